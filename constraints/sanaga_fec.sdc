@@ -88,12 +88,15 @@ set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # Resets, south edge
 if {[info exists test_value] && $test_value == 1} {
-  # In shift mode the tester drives both resets in step with its clocks, and
-  # test_mode takes the synchronizers out of their path.
+  # In shift mode the tester holds both resets released (interface
+  # specification, section Test): an asserted reset would clear the chains it
+  # shifts. The delays state the ports' budgets; the case analysis makes the
+  # resets constant, as scan_en and test_mode are.
   set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports rst_n]
   set_input_delay {*}$core -min 0.0 [get_ports rst_n]
   set_input_delay {*}$apb -max [expr {0.40 * $apb_period}] [get_ports presetn]
   set_input_delay {*}$apb -min 0.0 [get_ports presetn]
+  set_case_analysis 1 [get_ports {rst_n presetn}]
 } else {
   # Otherwise both resets are asynchronous. They reach the reset synchronizers
   # and the core's copy of presetn, so they keep a bound and no hold check.

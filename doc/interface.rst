@@ -532,6 +532,12 @@ periods of ``core_clk`` (160 ns in functional mode, 400 ns in shift mode).
 That covers the reset synchronizers and the request handshake between the
 clocks.
 
+In test mode (``test_mode`` at 1) the reset synchronizers are bypassed, so a
+tester asserts and releases either reset only while both clocks are stopped,
+and holds both resets high while it shifts the chains (``scan_en`` at 1). The
+shift mode of the constraints holds ``rst_n`` and ``presetn`` at 1 for that
+reason, and the release of a reset is timed in the functional mode only.
+
 LINK_STATUS.CORE_IN_RESET is 1 from the assertion of ``rst_n`` until the
 second ``pclk`` edge after ``rst_n`` rises. An access to a core register whose
 setup phase comes before the third ``pclk`` edge after ``rst_n`` rises ends

@@ -43,3 +43,37 @@ extra_rules = false
 
 [power]
 workload = "test=workload"
+
+# APB inputs that the slave reads nothing from
+[[allow]]
+what = "unread_input"
+names = ["s_apb_paddr[0]", "s_apb_paddr[1]", "s_apb_pprot"]
+reason = "registers are word-aligned and PPROT is ignored (interface specification, section Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_apb_penable"]
+reason = "the slave takes PSEL in its idle state as the setup phase and answers in the next cycle; the protocol makes that the access phase, which an assertion of the APB slave checks in the testbench"
+
+# Crossings between core_clk and apb_clk (plan, section Clocks; configuration
+# unit document, section Clock crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_apb.request", "u_apb_regs.u_core.acknowledge"]
+reason = "the four-phase request and acknowledge levels, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_apb.u_held_request.q"]
+reason = "held data of a request: loaded only as the request rises and read by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_core.u_answer.q"]
+reason = "the core's answer: held until the acknowledge falls and read by the APB side only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchronizer in both domains; the shift mode holds them at 1"
