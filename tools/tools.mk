@@ -94,7 +94,7 @@ $(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb
 endef
 
 $(eval $(call level_rules,fec_slice,slice,,tools/routed_repair.tcl))
-$(eval $(call level_rules,sanaga_fec,top,,tools/routed_repair.tcl flow/scripts/top_route.tcl))
+$(eval $(call level_rules,sanaga_fec,top,flow/scripts/top_clock_roots.tcl flow/scripts/top_clock_balance.tcl,tools/routed_repair.tcl flow/scripts/top_route.tcl))
 
 # The top is placed and routed with the routed slice's views.
 top-floorplan: slice-final
@@ -104,8 +104,12 @@ top-floorplan: slice-final
 SLICE_FINAL = $(BUILD)/fec_slice/final
 
 .PHONY: slice-final
-slice-final: slice-gds
-	mkdir -p $(SLICE_FINAL)
+slice-final: slice-gds $(SLICE_FINAL)/fec_slice_clock.txt
+
+# The views are written again only when the routed slice or the view script
+# changes, so that the top and sign-off see one set of files.
+$(SLICE_FINAL)/fec_slice_clock.txt: $(call results,fec_slice)/6_final.gds flow/scripts/slice_views.tcl
+	rm -rf $(SLICE_FINAL) && mkdir -p $(SLICE_FINAL)
 	cp $(call results,fec_slice)/6_final.def $(SLICE_FINAL)/fec_slice.def
 	cp $(call results,fec_slice)/6_final.gds $(SLICE_FINAL)/fec_slice.gds
 	cp $(call results,fec_slice)/6_final.v $(SLICE_FINAL)/fec_slice.v
