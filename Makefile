@@ -22,10 +22,10 @@ cases-check:
 bench:
 	scripts/run_bench.sh $(BUILD)/bench
 
-# sign-off groups run on every landing
+# sign-off groups run on every landing; coverage from the RTL freeze on
 .PHONY: signoff-function
 signoff-function:
-	$(SIGNOFF) run signoff/sanaga_fec.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function_sanaga_fec
+	$(SIGNOFF) run signoff/sanaga_fec.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function_sanaga_fec
 
 # constraints and taps of both levels before routing
 SLICE_GP_DEF = $(call results,fec_slice)/3_3_place_gp.def
@@ -59,6 +59,25 @@ checks:
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	exit $$status
+
+# Whole sign-off: both levels rebuilt from nothing to GDS (the routed repair
+# included), the sign-off command on the slice and then on the top, and the
+# own checks. Every step runs; the target fails if any of them fails, and
+# build/signoff/summary.txt keeps one line per step.
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD)/fec_slice $(BUILD)/sanaga_fec $(BUILD)/signoff/fec_slice $(BUILD)/signoff/sanaga_fec $(CHECKS)
+	mkdir -p $(BUILD)/signoff
+	status=0; : > $(BUILD)/signoff/summary.txt; \
+	step() { name=$$1; shift; if "$$@" > $(BUILD)/signoff/$$name.log 2>&1; then r=PASS; else r=FAIL; status=1; fi; \
+	  echo "$$r  $$name" | tee -a $(BUILD)/signoff/summary.txt; }; \
+	step layout_fec_slice $(MAKE) --no-print-directory slice-final; \
+	step signoff_fec_slice $(SIGNOFF) run signoff/fec_slice.toml -j $(THREADS) --out $(BUILD)/signoff/fec_slice; \
+	step layout_sanaga_fec $(MAKE) --no-print-directory top-final; \
+	step signoff_sanaga_fec $(SIGNOFF) run signoff/sanaga_fec.toml -j $(THREADS) --out $(BUILD)/signoff/sanaga_fec; \
+	step own_checks $(MAKE) --no-print-directory checks; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff/signoff_fec_slice.log $(BUILD)/signoff/signoff_sanaga_fec.log 2>/dev/null | tee -a $(BUILD)/signoff/summary.txt; \
 	exit $$status
 
 # landing checks, in the order CI runs them

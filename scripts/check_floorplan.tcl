@@ -60,7 +60,7 @@ proc setting {name} {
 
 # Targets of each level
 if {$level eq "fec_slice"} {
-  set die_size {2940.0 600.0}
+  set die_size {2772.0 600.0}
   set supply_layer TopMetal1
   set chain_clocks {0 clk 1 clk 2 clk 3 clk}
 } else {
@@ -132,14 +132,16 @@ if {$level eq "fec_slice"} {
   }
   verdict [expr {$found == 4}] banks "$found of 4"
 } else {
-  # Slice column at x = 700 with 40 um channels, memories R90 in the top strip
-  set strip_east 700.0
+  # Slice column at x = 868 with 40 um channels, memories R90 in the top strip
+  set strip_east 868.0
+  set slice_width 0.0
   set found 0
   foreach inst $macros {
     set name [$inst getName]
     lassign [box_um $inst] x0 y0 x1 y1
     if {[regexp {^u_slice([0-3])$} $name -> slice]} {
       incr found
+      set slice_width [expr {$x1 - $x0}]
       macro_check $inst R0 $strip_east [expr {20.0 + 640.0 * $slice}]
     } elseif {[regexp {^u_(op|table)_mem[01]\.} $name -> kind]} {
       set corner [expr {$kind eq "op" ? $y0 > $die_height / 2 : $y1 < $die_height / 2}]
@@ -150,7 +152,7 @@ if {$level eq "fec_slice"} {
       verdict 0 "macro $name" "not in the plan"
     }
   }
-  verdict [expr {$found == 4}] slices "$found of 4, egress strip [format %.0f [expr {$die_width - $strip_east - 2940.0}]] um"
+  verdict [expr {$found == 4}] slices "$found of 4, egress strip [format %.0f [expr {$die_width - $strip_east - $slice_width}]] um"
 }
 
 # Keep-outs: no row and no placed cell within the halo of a macro

@@ -16,8 +16,8 @@ export ADDITIONAL_TYP_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_
 export ADDITIONAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
 # Floorplan
-export DIE_AREA = 0 0 2940 600
-export CORE_AREA = 2.88 3.78 2937.12 593.46
+export DIE_AREA = 0 0 2772 600
+export CORE_AREA = 2.88 3.78 2769.12 593.46
 export MAKE_TRACKS = $(CURDIR)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL = $(CURDIR)/flow/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -52,7 +52,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/scan_stitch.tcl
 # Clock tree and repair. CTS_ARGS replaces the flow's own tree options, so
 # the cluster size of 8 (the kit's fanout limit) is given here again. The skew
 # bound keeps the port registers close to their mean arrival.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.15
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.15 -obstruction_aware
+# One tree for each group of clock loads (west of the slices, the egress strip,
+# the slice pins), then the groups balanced by buffers ahead of their roots
+export PRE_CTS_TCL = $(CURDIR)/flow/scripts/top_clock_roots.tcl
+export CLOCK_BALANCE_TCL = $(CURDIR)/flow/scripts/top_clock_balance.tcl
+export SLICE_VIEWS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CURDIR)/flow/scripts/post_cts.tcl
 export LEVEL_SDC = $(CURDIR)/constraints/sanaga_fec.sdc

@@ -31,4 +31,17 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name fec_slice_$corner $final/fec_slice_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final/fec_slice.lef
+
+  # The slice's own insertion delay, the mean arrival at its registers from
+  # the clock pin, for the top's clock balance
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  if {![llength $arrivals]} { utl::error FLW 940 "No register clock pins in the slice." }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set handle [open $final/fec_slice_clock.txt w]
+  puts $handle [format "%.4f %d" $mean [llength $arrivals]]
+  close $handle
+  utl::info FLW 941 [format "Mean clock arrival inside the slice %.3f ns over %d sinks." $mean [llength $arrivals]]
 }

@@ -1,12 +1,12 @@
 # Slice column and memory placement of the top
 
-# The slices stand in one column at x = 700, slice k at y = 20 + 640 k, all
+# The slices stand in one column at x = 868, slice k at y = 20 + 640 k, all
 # R0, so that each one's outputs leave through its own east edge into the
 # 200 um egress strip. The memories stand R90 with their pins facing east: the
 # operation memories at the north-west corner, the table memories at the
 # south-west corner, and the ingress pins between them. The 20 um gap of a
 # pair takes the wires and read registers of the western memory.
-set slice_x 700.0
+set slice_x 868.0
 set slice_y 20.0
 set slice_pitch 640.0
 set memory_margin 20.0
@@ -48,7 +48,13 @@ foreach inst [$block getInsts] {
 
 # The channels between the slices and the margins around the column carry
 # routing and repeaters only, so global placement keeps logic out of them.
-set column_east [expr {$slice_x + 2940.0}]
+set slice_width 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_slice0$} [$inst getName]]} {
+    set slice_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  }
+}
+set column_east [expr {$slice_x + $slice_width}]
 for {set slice 0} {$slice <= 4} {incr slice} {
   set low [expr {$slice == 0 ? 0.0 : $slice_y + $slice * $slice_pitch - 40.0}]
   set high [expr {$slice == 4 ? $die_top : $slice_y + $slice * $slice_pitch}]

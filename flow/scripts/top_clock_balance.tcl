@@ -1,0 +1,118 @@
+# Balance of the top's clock groups after the tree (see top_clock_roots.tcl)
+#
+# Each group's tree is built on its own, so the groups' mean arrivals differ.
+# A slice's registers see the arrival at its clock pin plus the slice's own
+# mean insertion delay, which its slow-corner view step writes next to the
+# views. Buffers go in ahead of the root of each early group, one at a time,
+# until every group's mean lies within half a buffer's delay of the latest.
+# Needs the constraints read, propagated clocks and placement parasitics.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# The flow sources this file inside a procedure, so what the procedures
+# below share lives in the global namespace.
+set handle [open $::env(SLICE_VIEWS)/fec_slice_clock.txt]
+set ::clock_slice_latency [lindex [read $handle] 0]
+close $handle
+utl::info FLW 950 [format "Slice insertion delay %.3f ns (from its view step)." $::clock_slice_latency]
+
+set ::clock_step_master [$db findMaster sg13g2_buf_8]
+if {$::clock_step_master eq "NULL"} { utl::error FLW 951 "No sg13g2_buf_8 in the libraries." }
+
+# clock sinks behind a net, through buffers, inverters and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
+        set pin [expr {[string match *lgcp* $master] ? "GCLK" : ([string match *inv* $master] ? "Y" : "X")}]
+        if {[$iterm getMTerm] ne [[$inst getMaster] findMTerm [expr {[string match *lgcp* $master] ? "CLK" : "A"}]]} {
+          continue
+        }
+        set out [[$inst findITerm $pin] getNet]
+        if {$out ne "NULL"} { lappend pending $out }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks} {
+  set values {}
+  foreach name $sinks {
+    set pin [get_pins $name]
+    lappend values [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc group_means {} {
+  set block [ord::get_db_block]
+  set means {}
+  foreach group {west east slices} {
+    set sinks [clock_sinks [$block findNet clk_$group]]
+    if {![llength $sinks]} { utl::error FLW 952 "No clock sinks behind clk_$group." }
+    set mean [mean_arrival $sinks]
+    if {$group eq "slices"} {
+      set mean [expr {$mean + $::clock_slice_latency}]
+    }
+    dict set means $group $mean
+  }
+  return $means
+}
+
+# one buffer ahead of a group's root
+proc delay_group {group index} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [$block findInst clkroot_$group]
+  set input [$root findITerm A]
+  set upstream [$input getNet]
+  set net [odb::dbNet_create $block clk_${group}_delay$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $::clock_step_master clkdelay_${group}_$index]
+  set location [$root getLocation]
+  $buffer setLocation [lindex $location 0] [expr {[lindex $location 1] + round(4.0 * $dbu * ($index + 1))}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm X] connect $net
+  $input disconnect
+  $input connect $net
+}
+
+set inserted {west 0 east 0 slices 0}
+set step 0.0
+estimate_parasitics -placement
+set means [group_means]
+for {set round 0} {$round < 40} {incr round} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  utl::info FLW 953 [format "Clock groups, round %d: west %.3f, east %.3f, slices %.3f ns (slices with their own %.3f)." \
+    $round [dict get $means west] [dict get $means east] [dict get $means slices] $::clock_slice_latency]
+  set worst_group ""
+  set worst_gap 0.0
+  dict for {group mean} $means {
+    if {$latest - $mean > $worst_gap} {
+      set worst_gap [expr {$latest - $mean}]
+      set worst_group $group
+    }
+  }
+  # half a buffer's delay as measured on the last insertion
+  set half [expr {$step > 0.0 ? $step / 2.0 : 0.05}]
+  if {$worst_gap <= $half} { break }
+  set before [dict get $means $worst_group]
+  dict incr inserted $worst_group
+  delay_group $worst_group [dict get $inserted $worst_group]
+  estimate_parasitics -placement
+  set means [group_means]
+  set step [expr {max($step, [dict get $means $worst_group] - $before)}]
+}
+utl::info FLW 954 "Delay buffers ahead of the roots: west [dict get $inserted west], east [dict get $inserted east], slices [dict get $inserted slices]."
