@@ -173,12 +173,25 @@ times the rules' capacitance, and in run 021 that cost a long SRAM write
 path, driven by small gates, 0.65 ns of slack against the router's own
 extraction.
 
-At the top the clock nets above the leaves, which carry ``clk`` to the slice
-clock pins, the egress strip and the top strip, are routed on Metal4 and
-Metal5 (top_route.tcl). The plan asks for Metal5 trunks, but each layer has
-one preferred direction here, so the north-south runs take Metal4. The tree
-builder places the trunk buffers itself, and the path of the trunks is not
-drawn by our scripts. The same script puts an ``sg13g2_antennanp`` beside
+At the top, ``clk`` is split before the tree into three groups of loads,
+each behind a root buffer at the clock pin (top_clock_roots.tcl): the top
+strip's registers, clock gates and memories; the egress strip; and the four
+slice clock pins. The tree builder then builds one tree per group, per gated
+clock and for ``apb_clk`` (``-clk_nets``), obstruction-aware so that it keeps
+its buffers off the slices. Given the whole net, it had laid one H-tree over
+the die, which reached the slice pins through the die's centre and its east
+quarter at 2.3 ns (run 026). The separate trees are not balanced to each other,
+so top_clock_balance.tcl, first in the repair after the tree, adds
+``sg13g2_buf_8`` buffers ahead of the roots of the early groups, one at a
+time, until every group's mean arrival is within half a buffer's delay of the
+latest. A slice counts its pin's arrival plus its own mean insertion delay,
+which the slice's slow-corner view step writes beside the views
+(fec_slice_clock.txt). Run 029 took 18 buffers on the top strip's root and 9
+on the egress strip's, and reached the slice pins at about 1.2 ns.
+
+The clock nets above the leaves are routed on Metal4 and Metal5
+(top_route.tcl). The plan asks for Metal5 trunks, but each layer has one
+preferred direction here, so the north-south runs take Metal4. The same script puts an ``sg13g2_antennanp`` beside
 every slice input and beside every gate that a slice drives (1,620 in run
 024), because the slice's LEF carries no antenna areas and check_antennas
 cannot see a long wire into a slice.
@@ -198,14 +211,15 @@ clock port's driving cell into every arc.
 Slice floorplan
 ---------------
 
-The die is 2,940 x 600 um, with 156 rows of 3.78 um between y = 3.78 and
+The die is 2,772 x 600 um, the outline fixed at RTL freeze (plan, section
+Area and utilization; 2,940 um up to run 027), with 156 rows of 3.78 um between y = 3.78 and
 593.46 um. The four banks (784.48 x 191.34 um each) form a 2 x 2 block at the
 west end. The bottom row is mirrored (MX) at y = 20 um, and the top row
 stands upright at y = 20 + 191.34 + 177 = 388.34 um, so every SRAM pin faces
 the 177 um channel between the rows and 20.3 um remain at the north edge. The
 columns start 4.8 um from the west edge and stand 4.8 um apart, so the block
-is 1,574 um wide and the logic area east of it 1,359 um, 12 um less than the
-plan's figure. Bank k sits in column k mod 2 and row k / 2.
+is 1,574 um wide and the logic area east of it 1,191 um (1,359 um before the
+freeze). Bank k sits in column k mod 2 and row k / 2.
 
 Rows stop 4.8 um beside and one row (3.78 um) above and below every macro.
 Pieces of row under 25 um, such as the strips west of and between the banks,
@@ -250,7 +264,7 @@ Top floorplan
 -------------
 
 The die is 3,840 x 2,560 um, with 675 rows between y = 3.78 and 2,555.28 um.
-Slice k stands R0 at x = 700, y = 20 + 640k, which leaves the 40 um channels
+Slice k stands R0 at x = 868 (700 up to run 027, with the wider slice), y = 20 + 640k, which leaves the 40 um channels
 and 20 um margins of the plan and the 200 um egress strip at x = 3,640 to
 3,840. The channels and margins carry a soft placement blockage, so that
 global placement leaves them to wires and repeaters. Placement still puts a
@@ -431,7 +445,7 @@ that the flow used and the level's settings, and fails on any of these:
   TopMetal2 at the top)
 * a macro that is not fixed, or not where the plan puts it and in its
   orientation (the banks at the slice's west end with the bottom pair in MX,
-  the slices R0 at x = 700 um, the memories R90 in the corners of the top
+  the slices R0 at x = 868 um, the memories R90 in the corners of the top
   strip)
 * a row or a legally placed cell inside a macro's keep-out
   (``MACRO_PLACE_HALO``). Global placement is not legal, so there only the

@@ -512,17 +512,21 @@ every 8 beat slots hold data. The table memories are exactly full.
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-A slice is 2,940 x 600 um (1.764 mm2). Its four banks of 784.48 x 191.34 um
-take 600,410 um2. At 53% utilization, judged on the placed slice as cells and
-macros over the core, there is room for 0.53 x 1,764,000 - 600,410 = 334,510
-um2 of cells. We expect about 290,000 um2 once the scan flops, about 550 hold
-delay cells at the SRAM inputs and the repair buffers are placed. That gives
-50.5% and leaves 15% growth on the cells. The outline is fixed at RTL freeze
-from the measured cell area.
+A slice is 2,772 x 600 um (1.663 mm2), the outline fixed at RTL freeze. Its
+four banks of 784.48 x 191.34 um take 600,410 um2. Utilization is judged on
+the placed slice as cells and macros over the core. The first routed slice
+(run 023, 2,940 um wide) held 259,400 um2 of cells after scan, hold and repair
+cells, 49.7% of its core; the freeze outline is the width at which that
+content fills 53% of the core: 2,772 um, with the core from x = 2.88 to
+2,769.12 um. The frozen slice measures 51.2% at global placement and 53%
+routed (run 028).
 
-The top is 3,840 x 2,560 um (9.83 mm2, 1.5:1). Its four SRAMs take 459,640
-um2 of the 1.79 mm2 top strip (700 um wide), and the top's cells leave most
-of the strip for the routing of ``sched_*`` and ``src_data``.
+The top is 3,840 x 2,560 um (9.83 mm2, 1.5:1). Its height is the slice
+column's (four slices of 600 um, three 40 um channels and two 20 um margins),
+so the narrower slice leaves the die as it was and widens the top strip to
+868 um. Its four SRAMs take 459,640 um2 of the 2.22 mm2 top strip, and the
+top's cells leave most of the strip for the routing of ``sched_*`` and
+``src_data``.
 
 Floorplan
 ---------
@@ -537,13 +541,13 @@ beside it.
 region                 x (um)            y (um)           notes
 =====================  ================  ===============  ===========================
 die                    0 to 3,840        0 to 2,560       9.83 mm2
-top logic              0 to 700          0 to 2,560       ingress, sequencer, tuple
+top logic              0 to 868          0 to 2,560       ingress, sequencer, tuple
                                                           generator, scheduler, APB,
                                                           four SRAMs
-``u_slice0``           700 to 3,640      20 to 620        R0
-``u_slice1``           700 to 3,640      660 to 1,260     R0
-``u_slice2``           700 to 3,640      1,300 to 1,900   R0
-``u_slice3``           700 to 3,640      1,940 to 2,540   R0
+``u_slice0``           868 to 3,640      20 to 620        R0
+``u_slice1``           868 to 3,640      660 to 1,260     R0
+``u_slice2``           868 to 3,640      1,300 to 1,900   R0
+``u_slice3``           868 to 3,640      1,940 to 2,540   R0
 egress strip           3,640 to 3,840    0 to 2,560       egress FIFO, ``m_axis_*``
                                                           pins
 =====================  ================  ===============  ===========================
@@ -554,9 +558,10 @@ of cells with its logic, which needs a strip of 130 to 150 um at a usual 60 to
 70% density. The strip's rows cover about 192 x 2,552 um (490,000 um2), so the
 unit fills them to about 46% and its registers stay beside their pins (run
 017). An 80 um strip was filled to 115% (run 005). The slice column therefore
-starts at x = 700 um, which leaves the top strip 700 um wide. It still holds
-the four memories (x = 20 to 423 um), the 259 ingress pins between them and
-the south pins from x = 440 to 700 um.
+ends at x = 3,640 um and, with the frozen slice, starts at x = 868 um, which
+leaves the top strip 868 um wide. It holds the four memories (x = 20 to 423
+um), the 259 ingress pins between them and the south pins from x = 440 to
+700 um.
 
 The channels between slices are 40 um and carry routing and repeaters only.
 In the top strip the operation memories stand side by side in R90 at the
@@ -638,12 +643,19 @@ The requirements allow 5.1 ns of insertion delay to any flop or SRAM. From a
 clock pin at the die's corner to the far end of slice 3 is about 5.5 mm, which
 a stock tree would not cover in time. Each slice's clock pin is therefore on
 its south edge just east of the bank block (about x = 1,700 um in the slice),
-so no register in the slice is more than about 2 mm of routing from it. The
-top builds Metal5 trunks from ``clk`` on the south edge, north along the west
-side of the slice column and east along the die's south margin and the
-channels to each slice's clock pin, and through the middle channel to the
-egress strip. The slice clock pins are balanced to one latency, and so are
-the egress registers and the slice output registers that feed them.
+so no register in the slice is more than about 2 mm of routing from it.
+
+The top's tree starts from three root buffers at ``clk`` on the south edge,
+one for each group of loads: the top strip's registers and memories, the
+egress strip, and the four slice clock pins. The tree builder builds one tree
+for each group (and for each gated clock and ``apb_clk``), so a group's tree
+spans only its own loads; given the whole net at once, it laid one H-tree over
+the die and reached the slice pins through the die's centre and east quarter
+(2.3 ns, run 026). After the trees, buffers ahead of the early roots bring
+each group's mean arrival within half a buffer's delay of the latest, where a
+slice counts its pin's arrival plus its own mean insertion delay (written by
+its slow-corner view step). The slice pins are reached first, at about 1.2
+ns, and the top's registers about as late as the slices' own (run 029).
 
 ==========================================  ==============  ========
 branch                                      route length    budget

@@ -32,11 +32,11 @@ write_timing_model -library_name fec_slice_$corner $final/fec_slice_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final/fec_slice.lef
 
-  # The slice's own insertion delay, the mean arrival at its registers from
-  # the clock pin, for the top's clock balance
+  # The slice's own insertion delay, the mean late arrival at its registers
+  # from the clock pin, for the top's clock balance
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
   if {![llength $arrivals]} { utl::error FLW 940 "No register clock pins in the slice." }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]

@@ -46,11 +46,12 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# late arrival: with both corners loaded, the early arrival is the fast
+# corner's, and the slice's own figure is the slow corner's late one
 proc mean_arrival {sinks} {
   set values {}
   foreach name $sinks {
-    set pin [get_pins $name]
-    lappend values [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    lappend values [get_property [get_pins $name] arrival_max_rise]
   }
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }

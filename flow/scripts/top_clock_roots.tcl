@@ -4,8 +4,8 @@
 # the slice clock pins were reached through the die's centre and its east
 # quarter (2.3 ns for 1.7 mm as the crow flies, run 101). Here the core_clk
 # loads are split by place into three groups, each behind a root buffer at the
-# clock pin, and the tree builder builds one tree per group (and one per gated
-# net and for apb_clk), so that each tree spans only its own group:
+# clock pin, and the tree builder builds one tree per group (after one per
+# gated net, and one for apb_clk), so that each tree spans only its own group:
 #   west    the top's registers, clock gates and memories west of the slices
 #   east    the egress strip east of the slices
 #   slices  the four slice clock pins
@@ -82,16 +82,19 @@ foreach group {west east slices} {
   utl::info FLW 935 "[llength $loads] core_clk loads behind clkroot_$group."
 }
 
-# Every net that needs a tree: the three roots, apb_clk and every gated clock.
-set tree_nets {clk_west clk_east clk_slices}
-set pclk_net [$block findNet pclk]
-if {$pclk_net eq "NULL"} { utl::error FLW 936 "No net pclk." }
-lappend tree_nets pclk
+# Trees on the gated nets first, each on its own; then one on each group root
+# and on apb_clk (the flow's own call, with -clk_nets), which counts the gated
+# trees' latency into its balance. Given the gated nets and the roots in one
+# call, the tree builder balanced no root against the gated trees behind it,
+# and the ungated registers came out up to 1 ns early.
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]} {
     set gclk [[$inst findITerm GCLK] getNet]
-    if {$gclk ne "NULL"} { lappend tree_nets [$gclk getName] }
+    if {$gclk ne "NULL"} { lappend gated_nets [$gclk getName] }
   }
 }
-utl::info FLW 937 "Clock trees on [llength $tree_nets] nets."
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
+if {[$block findNet pclk] eq "NULL"} { utl::error FLW 936 "No net pclk." }
+utl::info FLW 937 "Clock trees first on [llength $gated_nets] gated nets."
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets {clk_west clk_east clk_slices pclk}]]
