@@ -225,13 +225,21 @@ check-scan:
 	  || { tail -n 20 sim.log; exit 1; }
 	python3 scripts/check_scan.py judge $(CHECKS)/scan
 
+# Judged at the slow corner; the fast corner's run, a session of its own, gives
+# the hand-over figures at the port registers.
 check-clock-latency:
 	rm -rf $(CHECKS)/clock_latency && mkdir -p $(CHECKS)/clock_latency
-	$(FLAT_ENV) FLAT_CORNERS=slow REPORT_DIR=$(CHECKS)/clock_latency \
-	  $(CHECK_LIMIT) $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/check_clock_latency.tcl > $(CHECKS)/clock_latency/run.log 2>&1; \
-	status=$$?; \
-	grep -E '^(top part|slice part|core_clk|apb_clk|worst sink|port registers|FAIL|LATENCY)' $(CHECKS)/clock_latency/run.log; \
-	[ $$status -eq 0 ] && grep -q '^LATENCY PASS' $(CHECKS)/clock_latency/run.log
+	status=0; \
+	for corner in slow fast; do \
+	  mkdir -p $(CHECKS)/clock_latency/$$corner; \
+	  echo "== $$corner corner"; \
+	  $(FLAT_ENV) FLAT_CORNERS=$$corner REPORT_DIR=$(CHECKS)/clock_latency/$$corner \
+	    $(CHECK_LIMIT) $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/check_clock_latency.tcl > $(CHECKS)/clock_latency/$$corner/run.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(top part|slice part|core_clk|apb_clk|worst sink|port registers|FAIL|LATENCY)' $(CHECKS)/clock_latency/$$corner/run.log; \
+	  grep -q '^LATENCY PASS' $(CHECKS)/clock_latency/$$corner/run.log || status=1; \
+	done; \
+	exit $$status
 
 check-flat-timing:
 	rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
