@@ -1,4 +1,5 @@
-# Clock insertion delay of the flat design at the slow corner
+# Clock insertion delay of the flat design at one corner (FLAT_CORNERS): judged
+# at the slow corner, and run at the fast one for the hand-over figures
 
 set check_name LATENCY
 source [file join [file dirname [info script]] check_flat_load.tcl]
