@@ -4,8 +4,7 @@
 # the slice clock pins were reached through the die's centre and its east
 # quarter (2.3 ns for 1.7 mm as the crow flies, run 101). Here the core_clk
 # loads are split by place into three groups, each behind a root buffer at the
-# clock pin, and the tree builder builds one tree per group (after one per
-# gated net, and one for apb_clk), so that each tree spans only its own group:
+# clock pin, so that each group's tree spans only its own loads:
 #   west    the top's registers, clock gates and memories west of the slices
 #   east    the egress strip east of the slices
 #   slices  the four slice clock pins
@@ -82,19 +81,10 @@ foreach group {west east slices} {
   utl::info FLW 935 "[llength $loads] core_clk loads behind clkroot_$group."
 }
 
-# Trees on the gated nets first, each on its own; then one on each group root
-# and on apb_clk (the flow's own call, with -clk_nets), which counts the gated
-# trees' latency into its balance. Given the gated nets and the roots in one
-# call, the tree builder balanced no root against the gated trees behind it,
-# and the ungated registers came out up to 1 ns early.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]} {
-    set gclk [[$inst findITerm GCLK] getNet]
-    if {$gclk ne "NULL"} { lappend gated_nets [$gclk getName] }
-  }
-}
-if {[$block findNet pclk] eq "NULL"} { utl::error FLW 936 "No net pclk." }
-utl::info FLW 937 "Clock trees first on [llength $gated_nets] gated nets."
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets {clk_west clk_east clk_slices pclk}]]
+# The tree builder then runs in its own mode, from the clock sources: it builds
+# behind the roots and the clock gates and balances the gated trees against
+# the rest. Given the roots and the gated nets by -clk_nets instead, it left
+# each gated tree unbalanced against its root's other registers (ungated port
+# registers up to 1 ns early, run 029); given the gated nets first and the
+# roots in a second call, it stripped the gated trees' leaf buffers (75 clock
+# buffers over the fanout limit of 8, run 031).
