@@ -2,31 +2,31 @@ name,figure,value
 fec_slice,bench_burst_cycles_per_beat,7.667
 fec_slice,bench_repair_cycles_per_beat,2.614
 fec_slice,bench_source_cycles_per_beat,1
-fec_slice,cell_area_um2,259399
-fec_slice,core_area_um2,1.73026e+06
-fec_slice,die_area_um2,1.764e+06
+fec_slice,cell_area_um2,260486
+fec_slice,core_area_um2,1.6312e+06
+fec_slice,die_area_um2,1.6632e+06
 fec_slice,excepted_endpoints,0
 fec_slice,exceptions,2
-fec_slice,hold_slack_ns,0.093799
+fec_slice,hold_slack_ns,0.099251
 fec_slice,period_ns,8.533
-fec_slice,power_mw,10.8935
-fec_slice,setup_slack_ns,0.304695
+fec_slice,power_mw,10.7926
+fec_slice,setup_slack_ns,0.483315
 fec_slice,synth_cells,10052
 fec_slice,timed_endpoints,9408
-fec_slice,wire_length_um,1.3494e+06
+fec_slice,wire_length_um,1.30226e+06
 sanaga_fec,bench_burst_cycles_per_beat,7.667
 sanaga_fec,bench_repair_cycles_per_beat,2.614
 sanaga_fec,bench_source_cycles_per_beat,1
-sanaga_fec,cell_area_um2,637769
+sanaga_fec,cell_area_um2,607599
 sanaga_fec,core_area_um2,9.78306e+06
 sanaga_fec,die_area_um2,9.8304e+06
-sanaga_fec,excepted_endpoints,1602
-sanaga_fec,exceptions,8
-sanaga_fec,hold_slack_ns,0.099663
+sanaga_fec,excepted_endpoints,1590
+sanaga_fec,exceptions,9
+sanaga_fec,hold_slack_ns,0.088557
 sanaga_fec,max_delays_ns,8.5
 sanaga_fec,period_ns,8.533
-sanaga_fec,power_mw,65.4015
-sanaga_fec,setup_slack_ns,-18.7271
-sanaga_fec,synth_cells,23341
-sanaga_fec,timed_endpoints,27251
-sanaga_fec,wire_length_um,2.80979e+06
+sanaga_fec,power_mw,64.69
+sanaga_fec,setup_slack_ns,0.356544
+sanaga_fec,synth_cells,23419
+sanaga_fec,timed_endpoints,26260
+sanaga_fec,wire_length_um,2.50858e+06
