@@ -159,7 +159,7 @@ picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13
 pictures:
 	mkdir -p doc/images
 	$(call picture,fec_slice,$(SRAM_LEFS),900,3_6_place_repair_timing,placed)
-	$(call picture,sanaga_fec,$(SRAM_LEFS) $(call results,fec_slice)/fec_slice.lef,2400,3_6_place_repair_timing,placed)
+	$(call picture,sanaga_fec,$(SRAM_LEFS) $(SLICE_FINAL)/fec_slice.lef,2400,3_6_place_repair_timing,placed)
 	$(call picture,fec_slice,$(SRAM_LEFS),1800,6_final,routed)
 	$(call picture,sanaga_fec,$(SRAM_LEFS) $(SLICE_FINAL)/fec_slice.lef,2400,6_final,routed)
 
