@@ -28,3 +28,11 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 101,2026-12-23,4254982 (checks uncommitted); slice of run 023 and the top exported by sign-off at 01:21,both,own checks on the routed levels (flat),+0.072 func (-18.670 shift),0.00 func (-144.05 shift),0.243 slow / 0.051 fast,,,,,scan shift passes on 23 chains (14542 flops); reset fails (m_axis_tlast and m_axis_tuser unknown); clock insertion 3.867 ns worst but the top part 2.19 to 2.30 ns exceeds 2.0; flat func meets and shift misses from rst_n and presetn
 026,2026-12-23,4254982 with the flow files of run record 022 uncommitted,sanaga_fec,sign-off (routed; GDS),+0.072 func (-18.727 shift),0.00 func,0.338 slow / 0.100 fast,0,0,637769,83.3% with slices as macros,top at the latest commit with the views of run 023; testbench compiles and passes; power 65.4 mW and IR drop 0.03%; mutants 83.3% caught; shift mode misses from rst_n (constraints); 594 crossings unlisted; SIGNOFF FAIL (stale pending rows of run 025 and mutants)
 027,2026-12-23,4254982 with the flow files of run record 021 uncommitted,fec_slice,sign-off (routed; GDS and views),+0.305,0.00,0.363 slow / 0.094 fast,0,0,259399,49.7%,layout of run 023 against the latest RTL and testbench; every check passes; SIGNOFF FAIL only on the six pending rows of run 023 under which nothing failed any more (rows removed)
+028,2026-12-23,e7fd948 (views from the script of 29af34f),fec_slice,sign-off files (routed; GDS and views),+0.483,0.00,0.398 slow / 0.099 fast,0 (1953 gcell edges into the 30% reserve),0,260486,52.8%,freeze outline 2772 x 600 um from the cell area of run 023; 51.2% at global placement; figures from sign-off run 032
+029,2026-12-23,e7fd948,sanaga_fec,6 final and GDS,flow -0.73 (flow SDC with scan_en free),-2.61 (flow),0.08 slow,0 (5 gcell edges into the reserve),0,not recorded,80% with slices as macros,group roots with -clk_nets: slice pins at about 1.2 ns; sign-off's clock check (timing groups only) fails on port register spread 0.87 ns (ungated port registers early)
+030,2026-12-23,e7fd948,fec_slice,sign-off (routed; GDS and views),+0.483,0.00,0.398 slow / 0.099 fast,0,0,260486,52.8%,every check passes but record (figures of run 023 in runs/signoff.csv); views rewritten during the run
+031,2026-12-23,29af34f,sanaga_fec,6 final and GDS,flow +0.10 (flow SDC),0.00 (flow),not recorded,0 (7 gcell edges into the reserve),0,not recorded,not recorded,gated trees first and roots in a second call: port registers within 0.3 ns but 75 clock buffers over fanout 8 (sign-off run 033 electrical; run stopped)
+032,2026-12-23,2296692 (layout of run 028),fec_slice,sign-off --record (routed; GDS and views),+0.483,0.00,0.398 slow / 0.099 fast,0,0,260486,52.8%,SIGNOFF PASS
+034,2026-12-23,2296692,sanaga_fec,6 final and GDS,flow +0.33 (flow SDC),0.00 (flow),not recorded,0 (9 gcell edges into the reserve),0,607599,78.9% with slices as macros,tree builder in its own mode behind the group roots; 2 balance buffers ahead of the slices' root
+035,2026-12-23,2296692 (layout of run 034),sanaga_fec,sign-off --record (routed; GDS),+0.357 func (+1.955 shift),0.00,0.399 slow / 0.089 fast,0,0,607599,78.9% with slices as macros,SIGNOFF PASS; DRC without the kit's extra rules; power 64.7 mW; IR drop 0.029%
+102,2026-12-23,a97f9d2 (check scripts); sign-off files of runs 032 and 035,both,own checks on the routed levels (flat),+0.356 func (+1.953 shift),0.00,0.359 slow / 0.089 fast,,,,,all four pass: reset; scan 23 chains 14543 flops; clock insertion top part 1.33 to 1.50 ns and worst sink 2.77 ns; flat timing both modes and corners
