@@ -36,9 +36,18 @@ if {[llength $gaps]} {
   flat_fail "check_setup: [llength $gaps] gaps in the constraints, [lrange $gaps 0 4]"
 }
 
-proc slack_of {text} {
-  if {[regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} { return $slack }
-  return ""
+# the path of least slack in a report, which lists one path per path group:
+# {slack startpoint endpoint}, or empty if no path has a slack
+proc worst_path {text} {
+  set best ""
+  foreach chunk [lrange [split [string map [list "Startpoint:" "\x01Startpoint:"] $text] "\x01"] 1 end] {
+    if {![regexp {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $chunk -> slack]} { continue }
+    if {![regexp {Startpoint: (\S+)} $chunk -> from] || ![regexp {Endpoint: (\S+)} $chunk -> to]} {
+      flat_fail "unparsed path in a report"
+    }
+    if {$best eq "" || $slack < [lindex $best 0]} { set best [list $slack $from $to] }
+  }
+  return $best
 }
 
 # whole design, each corner
@@ -61,23 +70,27 @@ foreach corner $corners {
   }
 }
 
-# worst paths across a slice boundary, for the budget sheet
-proc slice_pins {direction patterns} {
+# worst paths across a slice boundary, for the budget sheet. The slice's
+# ports go by name: a direction filter on the instances' pins let every pin
+# through (run 102, where both directions reported the same input path).
+proc slice_pins {patterns} {
   set pins {}
   foreach pattern $patterns {
-    foreach pin [get_pins -quiet u_slice*/$pattern -filter "direction == $direction"] { lappend pins $pin }
+    foreach pin [get_pins -quiet u_slice*/$pattern] { lappend pins $pin }
   }
   return $pins
 }
+set slice_inputs {sched_* src_data* out_pop rst_n scan_in* scan_en test_mode}
+set slice_outputs {out_data* scan_out*}
 set crossings [list \
-  "top to slice" [slice_pins input *] \
-  "slice to top" [slice_pins output *] \
-  "commands in" [slice_pins input {sched_* src_data*}] \
-  "pop in" [slice_pins input out_pop] \
-  "reset in" [slice_pins input rst_n] \
-  "scan in" [slice_pins input {scan_in* scan_en test_mode}] \
-  "egress out" [slice_pins output out_data*] \
-  "scan out" [slice_pins output scan_out*]]
+  "top to slice" [slice_pins $slice_inputs] \
+  "slice to top" [slice_pins $slice_outputs] \
+  "commands in" [slice_pins {sched_* src_data*}] \
+  "pop in" [slice_pins out_pop] \
+  "reset in" [slice_pins rst_n] \
+  "scan in" [slice_pins {scan_in* scan_en test_mode}] \
+  "egress out" [slice_pins out_data*] \
+  "scan out" [slice_pins scan_out*]]
 foreach corner $corners {
   foreach {check delay} {setup max hold min} {
     foreach {crossing pins} $crossings {
@@ -88,8 +101,8 @@ foreach corner $corners {
       set stream [open $file w]
       puts $stream $text
       close $stream
-      set slack [slack_of $text]
-      if {$slack eq ""} {
+      set path [worst_path $text]
+      if {$path eq ""} {
         # A crossing held constant by the mode has no path, and says so.
         if {[string match "*No paths found*" $text]} {
           set line [format "%-6s %-5s %-6s %-13s no timed path" $mode $corner $check $crossing]
@@ -99,8 +112,7 @@ foreach corner $corners {
         }
         flat_fail "unparsed report of $check $crossing at $corner"
       }
-      regexp {Startpoint: (\S+)} $text -> from
-      regexp {Endpoint: (\S+)} $text -> to
+      lassign $path slack from to
       set line [format "%-6s %-5s %-6s %-13s slack %8.3f ns  %s to %s" $mode $corner $check $crossing $slack $from $to]
       puts $line
       puts $summary $line
