@@ -114,21 +114,65 @@ its clock tree, and this sheet gets the figures from the routed top.
      - fast corner
    * - ingress (``s_axis_*``)
      - ``core_clk``
-     - not measured
-     - not measured
+     - 2.499 ns (2.455 to 2.547)
+     - 1.165 ns (1.142 to 1.189)
    * - egress (``m_axis_*``)
      - ``core_clk``
-     - not measured
-     - not measured
+     - 2.499 ns (2.472 to 2.610)
+     - 1.159 ns (1.136 to 1.187)
    * - APB (``s_apb_*``)
      - ``apb_clk``
-     - not measured
-     - not measured
+     - 1.041 ns (1.016 to 1.054)
+     - 0.465 ns (0.436 to 0.490)
+
+The figures are the mean, least and worst arrival at the port registers of
+the flat routed design, each corner in a session of its own (own check
+``check-clock-latency``, run 102 on the layouts of runs 028 and 034).
 
 Measured
 --------
 
-The latest placed slice and top (runs 015 and 017 in runs/, placement with
+Routed
+~~~~~~
+
+On the routed levels the budgets are checked in two parts. The slice's
+sign-off (run 032) times the slice alone against the budgets above, given as
+its port delays, and meets every one at every corner. The flat timing run
+across both levels (own check ``check-flat-timing``, run 103 on the layouts of
+runs 028 and 034, all four slice instances with their own parasitics) times
+the joined paths. Its worst path across a slice boundary, by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup slack, slow / fast
+     - hold slack, slow / fast
+   * - scheduler and ingress into ``sched_*``, ``src_data``
+     - +3.435 / +6.553 ns
+     - +1.125 / +0.426 ns
+   * - egress into ``out_pop``
+     - +6.289 / +7.498 ns
+     - +0.954 / +0.333 ns
+   * - reset register into ``rst_n`` (recovery, removal)
+     - +3.901 / +6.519 ns
+     - +1.396 / +0.483 ns
+   * - ``out_data`` into the egress registers
+     - +5.748 / +7.360 ns
+     - +0.691 / +0.233 ns
+   * - ``scan_in`` into a slice, slice into ``scan_out``
+     - +1.722 and +1.299 / +3.680 and +3.491 ns
+     - +0.789 and +0.925 / +0.249 and +0.307 ns
+
+Every joined path meets in the functional mode at both corners, so the one
+set of budgets holds in all four placed contexts. ``out_pop``, which met by
+0.04 ns of its share at placement, has 6.3 ns of setup slack flat: each
+slice now has its own pop register in the egress unit (commit 45bd7a6).
+
+Placed
+~~~~~~
+
+The placed slice and top of runs 015 and 017 (placement with
 ideal clocks, slow corner) give these figures. "Used" is the delay of the
 longest path on that side of the boundary, with the capturing register's
 setup, in the worst of the four contexts. The slice's side is its inside
@@ -187,6 +231,5 @@ egress, or a timing model of the slice built from this sheet for the top's
 placement, would hold the share. Until then the figure is checked after each
 top run.
 
-These figures rest on placement estimates and ideal clocks. The sheet is to be
-checked again on the routed levels with their clock trees, and by the flat
-timing run across both levels.
+These placed figures rest on placement estimates and ideal clocks; the
+routed figures above replace them.

@@ -22,34 +22,37 @@ tool that exits with an error fails the check.
    * - target
      - what is checked
      - pass rule
-     - latest result (run 101)
+     - latest result
    * - ``check-scan``
      - a random stream through each of the 23 chains of the routed top with
        the four slices' netlists linked in, in shift mode
      - every chain gives back its stream after exactly its length, at most
        1,000 flops, and the lengths add up to the scan flops in the netlists
-     - pass: 16 slice chains of 549, top chains of 878 and 879, chain 22 of
-       485, 14,542 flops
+     - pass (run 102): 16 slice chains of 549, top chains of 879, chain 22
+       of 485, 14,543 flops
    * - ``check-reset-x``
      - the top's RTL from unknown state, both resets held for their minimum
        of 160 ns with idle inputs
      - no control output unknown in the 100 ``clk`` and 40 ``pclk`` cycles
        after the release
-     - fail: ``m_axis_tlast`` and ``m_axis_tuser`` stay unknown
+     - pass (run 102)
    * - ``check-clock-latency``
      - the insertion delay from ``clk`` and ``pclk`` to every flop and SRAM
-       clock pin, flat, at the slow corner
+       clock pin, flat, at the slow corner (judged) and at the fast corner
+       (figures), a session each
      - every sink at most 5.1 ns, the top's part at most 2.0 ns to each
        slice, the slice's part at most 2.5 ns
-     - fail: top's part 2.19 to 2.30 ns; worst sink 3.87 ns, slice part
-       1.54 ns
+     - pass (run 102): top's part 1.33 to 1.50 ns, slice part at most
+       1.28 ns, worst sink 2.77 ns; run 101 failed with the top's part at
+       2.19 to 2.30 ns
    * - ``check-flat-timing``
      - setup and hold of the flat design in both modes at the slow and fast
        corners
      - worst slack of setup (with recovery) and hold (with removal) at least
        0 in every mode and corner, and no exception that names an instance
-     - functional mode passes (+0.072 ns setup, +0.051 ns hold); shift mode
-       fails at -18.67 ns from ``rst_n``
+     - pass (runs 102 and 103): functional +0.356 ns setup and +0.089 ns
+       hold, shift +1.953 ns setup and +0.099 ns hold; run 101 failed in
+       shift mode at -18.67 ns from ``rst_n``
 
 Scan shift
 ----------

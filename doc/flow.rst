@@ -476,10 +476,11 @@ Results
 Routed
 ~~~~~~
 
-Sign-off's whole runs on the routed levels, with its own extraction, 5%
-derates and the specification's uncertainty. Run 023 is the slice, and run
-026 the top at commit 4254982 with run 023's slice views. The setup figures
-are those of the functional mode.
+Sign-off's whole runs on the routed levels of the frozen outline, with its
+own extraction, 5% derates and the specification's uncertainty. Run 032 is
+the slice (layout of run 028), and run 035 the top (layout of run 034, at
+commit 2296692) with the slice's views of run 028. The setup figures are
+those of the functional mode; both runs end in SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -493,31 +494,28 @@ are those of the functional mode.
      - hold WNS, slow / typical / fast
      - mean clock arrival, slow
    * - ``fec_slice``
-     - 023
-     - 14,412
-     - 259,399 um2
-     - 49.7%
-     - +0.305 / +1.656 / +2.175 ns
-     - 0.363 / 0.197 / 0.094 ns
-     - 1.44 ns
+     - 032
+     - 14,458
+     - 260,486 um2
+     - 52.8%
+     - +0.483 / +1.610 / +2.130 ns
+     - 0.398 / 0.212 / 0.099 ns
+     - 1.34 ns
    * - ``sanaga_fec``
-     - 026
-     - 34,415
-     - 637,769 um2
-     - 83.3% (slices as macros)
-     - +0.072 / +1.219 / +1.737 ns
-     - 0.338 / 0.199 / 0.100 ns
-     - 3.74 ns (``core_clk``)
+     - 035
+     - 32,386
+     - 607,599 um2
+     - 78.9% (slices as macros)
+     - +0.357 / +1.652 / +2.017 ns
+     - 0.399 / 0.209 / 0.089 ns
+     - 2.51 ns (``core_clk``)
 
-Both levels have no router violations, no DRC markers, no antenna violations,
-and pass LVS, the grid, placement and clock checks. The static drop is 0.02%
-of the supply at 10.9 mW in the slice and 0.03% at 65.4 mW at the top.
-Neither level is signed off. The slice passed every check in run 027 and
-failed only on pending rows that no longer had a miss under them, so it
-needs one more whole run. The top misses in shift mode by 18.7 ns, from ``rst_n``
-into the ``apb_clk`` registers, has 594 crossings without an entry in its
-sign-off configuration, 6 unread APB inputs, and catches 83.3% of the
-mutants. Every miss stands in signoff/pending (runs 021 to 026).
+Both levels have no router violations, no DRC markers (the top without the
+kit's extra rules), no antenna violations, and pass LVS, the grid, placement,
+crossing and clock checks. The static drop is 0.02% of the supply at 10.8 mW
+in the slice and 0.03% at 64.7 mW at the top. The shift mode meets by
++17.2 ns in the slice and +1.95 ns at the top. The earlier routed runs (021
+to 027, slice 2,940 um wide) are in runs/.
 
 Placed
 ~~~~~~
@@ -588,23 +586,13 @@ registers (+0.71 ns) and ``rst_n`` to the flops' resets (+0.93 ns). The
 Open problems
 -------------
 
-* The top misses in shift mode by up to 18.7 ns (run 026). ``rst_n`` is an
-  input on ``core_clk`` there, and its 20 ns input delay counts into the
-  8.5 ns crossing bound toward the ``apb_clk`` registers. The constraints
-  must change.
-* The plan's Metal5 trunks are approached by routing every clock net above
-  the leaves on Metal4 and Metal5. The tree builder chooses their path, and
-  the slice clock pins are not balanced against the egress registers. The
-  tree delays the whole top strip to the egress strip's latency, so the
-  top's registers arrive at 3.74 ns on average (run 026). That is inside the
-  plan's 4.5 ns for the egress strip and the 5.1 ns limit, but the top strip
-  needs far less.
 * The slice's Liberty views share one extraction at the rules' nominal
   capacitance for all three corners.
 * The router's repair on extracted wires keeps 0.7 ns of setup in hand for
   sign-off's extraction. At the top it stops short of that aim.
-* The top's share of the ``out_pop`` budget (Slice port budgets, section
-  Measured) and the latency at the top's port registers have not been
-  measured on the routed top, and flat timing across both levels has not
-  been run.
-* At the top, the kit's extra DRC rules are left out, as at a release.
+* At the top, the kit's extra DRC rules are left out, as at a release
+  (sign-off configuration, section decks): they take over an hour on a die of
+  this size and have not been run on the top.
+* The top's balance buffers (two in run 034) stand ahead of the slices'
+  root, in the part of the tree that the slices do not share with the top's
+  registers, so the 5% derate applies to them on every path between the two.
