@@ -92,8 +92,19 @@ therefore clock the framer's and the packet engine's interface registers with
 the same latency as the block's port registers, corner by corner. The budget
 sheet gives that latency for the ingress registers, the egress registers and
 the APB registers at the slow and fast corners. It is measured on the routed
-top by the project's clock-latency script, which has not run yet, so the
-sheet carries no figures so far.
+top by the project's clock-latency script (``check-clock-latency``). Run 102
+gave these mean arrivals:
+
+=====================  ==========  ==========
+port registers         slow        fast
+=====================  ==========  ==========
+ingress (``clk``)      2.499 ns    1.165 ns
+egress (``clk``)       2.499 ns    1.159 ns
+APB (``pclk``)         1.041 ns    0.465 ns
+=====================  ==========  ==========
+
+The figures hold for the layout of run 034. A new top layout comes with new
+figures in the budget sheet.
 
 Port budgets
 ------------
@@ -164,11 +175,16 @@ TopMetal1 and TopMetal2 carry the block's grid.
 Status
 ------
 
-Nothing has been signed off yet. The list below is the state of the
-hand-off and changes as runs land.
+Both levels have given SIGNOFF PASS in both modes: the slice in run 032 and
+the top, with the slices' views of that layout, in run 035. The project's own
+checks (four-state reset, scan shift through all 23 chains, clock insertion
+and flat timing at both corners) passed in runs 102 and 103 on the same
+layouts. The README gives the figures and the commit they come from.
 
-* No view has been built yet. The block has no routed database.
-* Clock latency at the port registers is not measured, so the budget sheet
-  has no latency figures.
-* Flat timing across both levels has not been run.
-* Static IR drop, DRC and LVS have not been run at either level.
+Open at hand-off:
+
+* The top's DRC ran without the kit's extra rule set, which the sign-off
+  configuration turns off at the top because of its run time. The slice ran
+  with it.
+* The clock latency above belongs to one layout. The chip's tree must be
+  balanced to the figures of the layout that is delivered.

@@ -464,10 +464,12 @@ can reach them:
 Coverage
 ~~~~~~~~
 
-``signoff run signoff/sanaga_fec.toml --only coverage -j 4 --out
-build/signoff/coverage_sanaga_fec`` on commit 8e78d1a gave 99.6% of lines
-(1,370 of 1,375) and 99.0% of branches (595 of 601). Coverage is not yet a
-bar. The points not reached are:
+Coverage has been a bar since the RTL freeze: the sign-off command's
+coverage check needs 90% of lines and 90% of branches, and CI runs it with
+the function checks on every landing. The top's whole sign-off run 035 gave
+99.6% of lines (1,370 of 1,375) and 99.0% of branches (595 of 601), and the
+slice's run 032 gave 100% of lines and 92.6% of branches, on the RTL of
+commit 8e78d1a. The points not reached at the top are:
 
 .. list-table::
    :header-rows: 1
