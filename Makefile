@@ -50,8 +50,26 @@ floorplan-check-top: slice-abstract top-place
 	  LEFS="$(SRAM_LEFS) $(call results,fec_slice)/fec_slice.lef" \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# The floorplan and scan targets once more on the routed levels, whose
+# repair and clock buffers count into the slice's utilization.
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	rm -rf $(CHECKS)/floorplan_final && mkdir -p $(CHECKS)/floorplan_final
+	status=0; \
+	LEVEL=fec_slice DEF=$(BUILD)/fec_slice/final/fec_slice.def CONFIG=flow/fec_slice/config.mk LEFS="$(SRAM_LEFS)" \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_final/fec_slice.log 2>&1 || status=1; \
+	LEVEL=sanaga_fec DEF=$(BUILD)/sanaga_fec/final/sanaga_fec.def CONFIG=flow/sanaga_fec/config.mk \
+	  LEFS="$(SRAM_LEFS) $(BUILD)/fec_slice/final/fec_slice.lef" \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_final/sanaga_fec.log 2>&1 || status=1; \
+	for level in fec_slice sanaga_fec; do \
+	  grep -h '^FAIL' $(CHECKS)/floorplan_final/$$level.log; \
+	  grep -q "^$$level: 0 checks failed" $(CHECKS)/floorplan_final/$$level.log || status=1; \
+	  grep -h "^$$level: .* checks failed" $(CHECKS)/floorplan_final/$$level.log || echo "$$level: no verdict"; \
+	done; \
+	exit $$status
+
 # own checks beside sign-off, each also a target of its own (tools/tools.mk)
-OWN_CHECKS = check-reset-x check-scan check-clock-latency check-flat-timing
+OWN_CHECKS = check-reset-x check-scan check-clock-latency check-flat-timing check-floorplan-final
 
 .PHONY: checks
 checks:

@@ -2,11 +2,12 @@ Own checks
 ==========
 
 The sign-off command judges each level on its own, with the slices as
-macros at the top. Four short checks of ours cover what it does not measure:
+macros at the top. Five short checks of ours cover what it does not measure:
 the scan chains shifted end to end through the routed top and its slices, a
 four-state simulation of the resets, the clock insertion delay against the
-plan's split between the levels, and flat timing across both levels. Each has
-its own make target, and ``make checks`` runs all four. Their rules are in
+plan's split between the levels, flat timing across both levels, and the
+floorplan and scan targets held once more on the routed levels. Each has its
+own make target, and ``make checks`` runs all five. Their rules are in
 tools/tools.mk, and each writes into build/checks/NAME.
 
 The scan, latency and flat timing checks read the routed levels as sign-off
@@ -53,6 +54,14 @@ tool that exits with an error fails the check.
      - pass (runs 102 and 103): functional +0.356 ns setup and +0.089 ns
        hold, shift +1.953 ns setup and +0.099 ns hold; run 101 failed in
        shift mode at -18.67 ns from ``rst_n``
+   * - ``check-floorplan-final``
+     - the floorplan check of CI (outline, routing layers, pin layers and
+       sides, macro places, keep-outs, slice utilization, chains) on the
+       routed DEF of each level
+     - every rule passes at both levels, utilization at most 53% in the
+       slice
+     - pass on the layouts of the clean rebuild at commit 18b3fd8: slice
+       52.8%, chains of 549 flops; top chains of 879 and 485 flops
 
 Scan shift
 ----------
@@ -146,6 +155,14 @@ Besides WNS, TNS and the ten worst paths of each group, the check reports the
 worst path across a slice boundary in each direction and by port group
 (commands, pop, reset, scan and the egress share), which the budget sheet
 uses.
+
+Floorplan on the routed levels
+------------------------------
+
+scripts/check_floorplan.tcl is the script that CI runs on the placed levels
+(Flow, section Landing checks). Here it reads build/LEVEL/final/LEVEL.def,
+so the slice's utilization counts the clock tree, the hold buffers and the
+router's repair as well, and the chains are traced through the final netlist.
 
 What the checks leave out
 -------------------------

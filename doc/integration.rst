@@ -106,6 +106,13 @@ APB (``pclk``)         1.041 ns    0.465 ns
 The figures hold for the layout of run 034. A new top layout comes with new
 figures in the budget sheet.
 
+Sign-off times the block's share of each port budget from that mean arrival
+with the 5% derate on the block's own tree, so on-chip variation inside the
+block is covered. The variation between the chip's tree to the framer or
+packet engine and the chip's tree up to our ``clk`` pin is not part of the
+block's share. Integration must cover it within the outside share of the
+budget.
+
 Port budgets
 ------------
 
@@ -144,8 +151,10 @@ Resets
 asserted alone and at any time. Each must be held low for at least 8 periods
 of both clocks, which is 160 ns in functional mode and 400 ns in shift mode.
 The interface specification (section Resets) gives what each reset clears
-and keeps. After a core reset in mid-block, firmware realigns the input with
-a write of CTRL with ENABLE and RESYNC.
+and keeps. After a core reset in mid-block the encoder realigns the input by
+itself: it discards beats up to and including the next ``s_axis_tlast``. A
+write of CTRL with ENABLE and RESYNC requests the same discard, for firmware
+that knows the input is out of step for another reason.
 
 Scan
 ----
