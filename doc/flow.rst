@@ -456,12 +456,19 @@ that the flow used and the level's settings, and fails on any of these:
   holds more than 1,000 flops, sees a clock other than its own or ends on a
   synchronizer's first stage, a scan flop on no chain or a flop without scan,
   and at the top a slice chain that does not pass straight through
+* a scan enable (each ``SCE`` pin, and each slice's ``scan_en`` at the top)
+  that does not reach the ``scan_en`` port through buffers and clock gates
 
 Chains are traced through buffers and inverters, so the port buffers and the
-repair's buffers do not break them. The check passes on runs 015 and 017. It
-failed on the real top of run 016, where chain 22 ended on a synchronizer's
-first stage, and on a copy of run 015's placement with one bank turned to R0
-(run 018).
+repair's buffers do not break them. The scan enable trace does not count
+inverters, so an enable inverted on its way would pass. The check passes on
+runs 015 and 017 and on the placed layouts of the clean rebuild at commit
+18b3fd8. It failed on the real top of run 016, where chain 22 ended on a
+synchronizer's first stage, on a copy of run 015's placement with one bank
+turned to R0 (run 018), and on 18 bad copies of the rebuild's layouts, one
+for each rule (run 105). Run 105 also found that a plain flop and a cut scan
+enable had passed, and the script was mended. ``check-floorplan-final`` runs
+the same script on the routed levels (Own checks).
 
 ``early-slice`` and ``early-top`` run sign-off's early checks on the slice's
 global placement and on the top's synthesized netlist. Both end in SIGNOFF

@@ -37,3 +37,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 035,2026-12-23,2296692 (layout of run 034),sanaga_fec,sign-off --record (routed; GDS),+0.357 func (+1.955 shift),0.00,0.399 slow / 0.089 fast,0,0,607599,78.9% with slices as macros,SIGNOFF PASS; DRC without the kit's extra rules; power 64.7 mW; IR drop 0.029%
 102,2026-12-23,a97f9d2 (check scripts); sign-off files of runs 032 and 035,both,own checks on the routed levels (flat),+0.356 func (+1.953 shift),0.00,0.359 slow / 0.089 fast,,,,,all four pass: reset; scan 23 chains 14543 flops; clock insertion top part 1.33 to 1.50 ns and worst sink 2.77 ns; flat timing both modes and corners
 103,2026-12-23,ef238a5 (flat-timing check); sign-off files of runs 032 and 035,both,flat timing again with the boundary paths taken by port name,+0.356 func (+1.953 shift),0.00,0.359 slow / 0.089 fast,,,,,verdicts as run 102; boundary lines for the budget sheet (run 102 printed one input path for both directions)
+105,2026-12-23,18b3fd8 (placed layouts of the clean rebuild); floorplan check as changed in this run,both,floorplan check on the placed levels and 18 bad copies (no layout run),,,,,,,51.2% slice at global placement,both layouts pass; each bad copy fails on its own rule; a plain flop and a cut scan enable (slice or top) had passed and now fail

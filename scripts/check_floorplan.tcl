@@ -368,8 +368,8 @@ proc next_stops {net} {
   return $stops
 }
 
-# Clock port behind a clock pin, through buffers and clock gates
-proc clock_root {iterm} {
+# Port behind a clock or scan enable pin, through buffers and clock gates
+proc root_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -415,7 +415,7 @@ dict for {bit clock} $chain_clocks {
       break
     }
     dict set chained [$flop getName] $bit
-    lappend clocks [clock_root [$flop findITerm CLK]]
+    lappend clocks [root_port [$flop findITerm CLK]]
     set last [$flop getName]
     incr length
     set stops [next_stops [[$flop findITerm Q] getNet]]
@@ -444,18 +444,28 @@ if {$level eq "sanaga_fec"} {
 verdict [expr {[llength $broken] == 0}] "scan chains" \
   "[dict size $chain_clocks] own chains of $lengths flops, [llength $broken] broken [lrange $broken 0 3]"
 
+# Flops and latches without scan are told by name, because a master read from
+# LEF alone is never marked sequential. A flop or clock gate whose scan enable
+# is cut or tied does not shift, though its chain traces whole, so every SCE
+# pin and each slice's scan_en must reach the scan_en port.
 set off_chain 0
 set plain 0
+set unenabled {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[scan_flop $inst] && ![dict exists $chained [$inst getName]]} {
     incr off_chain
-  } elseif {[$master isSequential] && ![scan_flop $inst] && ![string match *gcp* [$master getName]] && ![$master isBlock]} {
+  } elseif {[regexp {^sg13g2_(df|dl[hl])} [$master getName]]} {
     incr plain
   }
+  set enable [$inst findITerm [expr {[$master isBlock] ? "scan_en" : "SCE"}]]
+  if {$enable ne "NULL" && [root_port $enable] ne "scan_en"} {
+    lappend unenabled [$inst getName]
+  }
 }
-verdict [expr {$off_chain == 0 && $plain == 0 && [dict size $chained] > 0}] "flops on chains" \
-  "[dict size $chained] chained, $off_chain scan flops off every chain, $plain flops without scan"
+verdict [expr {$off_chain == 0 && $plain == 0 && [llength $unenabled] == 0 && [dict size $chained] > 0}] \
+  "flops on chains" "[dict size $chained] chained, $off_chain scan flops off every chain, $plain flops without scan,\
+  [llength $unenabled] scan enables off scan_en [lrange $unenabled 0 3]"
 
 puts "$level: $failures checks failed"
 if {$failures} {
