@@ -7,18 +7,45 @@ failing case, and the plan was fixed as shown. Findings R1 to R13 are from the
 first round. R14 to R16 came from a second review of the plan and the
 interface specification.
 
-The last column names the testbench run or the check that covers each case.
-The table was first written before any of them existed, so R1 to R16 still
-say "planned". Since then every bench run named here has been written and
-passes on the RTL (all twelve runs at commit a99ce90, on the RTL of 8e78d1a),
-and the top has had a routed sign-off run (run 026). What is still planned
-there is the sign-off timing of the top in shift mode, the clock-latency
-figures at the fast corner and the scan shift simulation with capture.
+The last column names what covers each case on the frozen RTL (commit
+8e78d1a) and on the layouts built from it. A run named by its case, such as
+run workload, is a run of the top-level testbench (Verification, section Test
+plan). All twelve runs pass on the frozen RTL with the bench of commit
+a99ce90, and the sign-off command runs the same twelve in its bench check,
+which passed in runs 032 and 035. Every assertion named in the table is
+checked in every bench run. ``r1_beat_holds`` is the bench's own, and the
+others are in the RTL.
+
+Timing, layout and scan cases are covered by the sign-off runs of the frozen
+layouts, run 032 of the slice and run 035 of the top, which both end in
+SIGNOFF PASS, and by the own checks of runs 102 and 103 (Own checks). The
+top's shift mode meets with +1.955 ns of setup slack (run 035), the clock
+latency is measured at both corners (run 102), and the scan shift is
+simulated through all 23 chains (run 102).
+
+Some cases are covered only in part or not at all:
+
+* R4. No run has a block with a single forced high-degree repair symbol. The
+  burst run sends two of them in one block.
+* R11. Scan shift is simulated through every chain, but capture and the
+  ATPG patterns are not.
+* R13. ``first_beat_latency`` checks the first beat of a group only while the
+  output path is empty and ``m_axis_tready`` stays high.
+* R2 and R13. No run record shows the RTL assertions named for them failing
+  on a bad input.
+* R22. No run measures the repair rate at the promised bound itself, a mean
+  N*G of 4*B per symbol.
+* R27. The last-ISI rule is not checked for REPAIR_COUNT = 0, which the
+  specification leaves open.
+* R28. The chip-level share of the OCV between the framer's clock tree and
+  ours has no check in the project. The Integration notes (section Clocks)
+  hand it to integration with the latency figures.
 
 R17 and R18 are different. They were found by the first placed runs of both
 levels, after the reviews, and changed the plan's floorplan and scan ports.
-The runs and the check named for them have been made. These two changes to
-the plan have not had an independent review.
+The third review (R19 to R29) then covered the plan with both changes in it.
+The outline fixed at RTL freeze (run 028), which narrowed the slice and moved
+the slice column, came after that review and has not been reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -40,10 +67,11 @@ the plan have not had an independent review.
        within 2.72 ns, with its pin at the middle of the east edge. The head
        is the front of a four-entry egress FIFO, and the slices are popped by
        credit.
-     - planned: run workload (source cycles per beat with tready high), run
-       backpressure (tready toggling every cycle and random drops, with an
-       assertion that data holds while not accepted), and sign-off timing of
-       the top from ``m_axis_tready`` at the slow corner
+     - run workload (1.000 source cycles per beat with tready high, run
+       035), run backpressure (tready toggling every cycle, then low in 40%
+       of cycles at random) under the assertion ``r1_beat_holds``, and
+       sign-off run 035 (functional setup +0.357 ns at the slow corner, the
+       paths from ``m_axis_tready`` included)
    * - R2
      - At B = 6 symbol 0 has its tail in banks 0 and 1 and symbol 1 in banks
        1 and 2. Packed into one cycle, both need bank 1 and one read is lost.
@@ -51,8 +79,9 @@ the plan have not had an independent review.
      - Tails are packed only when their bank masks are disjoint, and tails of
        3 beats never. The rate still holds (about 14 of 24 allowed cycles at
        B = 6).
-     - planned: run sizes (repair at B = 5, 6 and 7 against the model, with
-       an assertion of one access per bank per cycle)
+     - run sizes (repair at B = 5, 6 and 7 against the model), with the
+       assertions ``one_access_bank0`` to ``one_access_bank3`` of the bank
+       scheduler and ``reads_match_banks`` of its repair part
    * - R3
      - K = 6, K' = 10 (S = 7, H = 10), B = 4. The 84 zero beats do not fit
        into the 72 free bank slots of the 24-cycle source phase, so the solve
@@ -60,8 +89,8 @@ the plan have not had an independent review.
      - serious
      - The solve waits for the zero fill, which uses all four banks after the
        last source beat.
-     - planned: run small_k (K = 1 and K = 6 at full input rate against the
-       model)
+     - run small_k (K = 1 and K = 6 with K' = 10 and B = 4 at full input
+       rate against the model)
    * - R4
      - B = 32 and one repair symbol with N = 32. Each of its 8 groups needs 32
        read cycles, so its beats take 7.1 cycles each from first to last (8
@@ -72,16 +101,19 @@ the plan have not had an independent review.
        specified over a block of at least 16 repair symbols with a mean N of
        16 or less, and the short-burst figure is recorded as a limit of the
        memory organization.
-     - planned: the workload figure for repair cycles per beat, and run burst
-       (one and two forced high-degree repair symbols)
+     - run workload (2.614 repair cycles per beat in the worst block of 16
+       or more repair symbols, run 035) and run burst (two forced
+       high-degree repair symbols at B = 32, 7.667 cycles per beat, run
+       035). A block with one such symbol alone is not run.
    * - R5
      - K' = 10, B = 4. The last operation writes row 3 about six cycles after
        its read, while queued tuples let ISI 10 read row 3 two cycles after
        that read.
      - serious
      - The repair phase starts only when the last solve write has landed.
-     - planned: run hazard (a program whose last operation writes a row that
-       ISI K' reads)
+     - run hazard (a block of K' = 26 whose last operation writes a row that
+       ISI K' reads, then the same block on a copy of its program with nine
+       no-operations at BASE 1023)
    * - R6
      - K = 9, K' = 10, first repair ISI 0. ISI 0 leaves with ESI 16,777,215
        and the padding ISI 9 with ESI 8.
@@ -89,8 +121,10 @@ the plan have not had an independent review.
      - ESI follows the standard's three ranges (ESI = ISI below K, padding
        ISIs skipped, ISI - (K' - K) from K' on), and a first ISI from K to
        K'-1 is refused.
-     - planned: run reencode (K < K' and first repair ISI 0, checking
-       ``m_axis_tuser``)
+     - run reencode (K = 9, K' = 10, FIRST_ISI = 0, every ``m_axis_tuser``
+       against the ESI rule and the re-encoded symbols against the source),
+       and the commit checks of run apb (a first ISI of K and of K' - 1
+       refused)
    * - R7
      - An object with blocks of K' = 10 and 12. The second block starts its
        solve 44 cycles after its first beat, but reloading even 256
@@ -103,8 +137,12 @@ the plan have not had an independent review.
        either reset clears, ``s_axis_tready`` low at a block start until the
        encoder is armed, and memory writes refused while a block is in
        progress.
-     - planned: run back_to_back (blocks with different K') and run resets
-       (each reset alone in mid-block)
+     - run back_to_back (K' = 10 and 12 alternating on two loaded programs,
+       each commit made while the block before runs), run resets (``rst_n``
+       alone at beat 15 and in the solve and repair phases, ``presetn`` alone
+       in the source, solve and repair phases, each followed by a block), and
+       run apb (no block start without ENABLE or PROGRAM_READY, memory
+       writes refused while armed and during a block)
    * - R8
      - Firmware writes operation 700 and ``presetn`` is asserted one core
        cycle later. The held address and data reset to 0 while the request
@@ -113,8 +151,9 @@ the plan have not had an independent review.
      - The held data of a request is not cleared by ``presetn``, and the core
        ignores requests while its synchronized copy of ``presetn`` is
        asserted. No reset of one domain alone creates a request in the other.
-     - planned: run preset_write (``presetn`` alone in each cycle of an APB
-       write, then a read-back of both operation memories)
+     - run preset_write (``presetn`` alone at each core cycle of a
+       MEM_WDATA_LO write, rotating over the four memories, then a read-back
+       of words 0 and w-1 to w+1 of all four)
    * - R9
      - The bank block is 559.7 um tall, so a 580 um slice leaves 10 um
        margins, and a placed growth of 15 to 20% takes utilization to about
@@ -122,9 +161,12 @@ the plan have not had an independent review.
      - serious
      - Slice 2,940 x 600 um and die 3,840 x 2,560 um. Utilization is judged
        on the placed slice, and the outline is fixed at RTL freeze from the
-       measured cell area.
-     - planned: the project's utilization script on the placed slice, and
-       the floorplan check in CI
+       measured cell area. At the freeze the slice became 2,772 x 600 um,
+       sized for 53% from the cell area of the first routed slice (runs 023
+       and 028).
+     - ``floorplan-check`` in CI, which fails above 53% (51.2% at global
+       placement in run 028), and sign-off run 032 of the routed slice
+       (52.8%)
    * - R10
      - From a corner ``clk`` pin to the west band of slice 3 and on to its
        east registers is about 5.45 mm, 5.0 to 6.6 ns at stock repeater
@@ -133,15 +175,20 @@ the plan have not had an independent review.
      - The slice clock pin is on its south edge just east of the banks, and
        the top builds Metal5 trunks along the south margin and the channels.
        Budgets are 2.0 ns at the top and 2.5 ns in a slice.
-     - planned: the project's insertion-delay script on the flat database at
-       the slow corner
+     - ``check-clock-latency`` on the flat routed design, run 102. At the
+       slow corner the top's part is 1.326 to 1.495 ns, the slice's part at
+       most 1.280 ns and the worst sink 2.772 ns, and the fast corner's
+       worst sink is 1.279 ns. Run 101 had failed on the top's part (2.19
+       to 2.30 ns) before the top's clock tree was rebuilt (runs 029 to
+       034).
    * - R11
      - A slice holds about 2,400 flops, which two chains of at most 1,000
        cannot hold.
      - minor
      - Four chains per slice, and at most 1,000 flops on every chain.
-     - planned: the scan check in CI (chain lengths) and the scan shift
-       simulation
+     - ``floorplan-check`` in CI (chain lengths, 549 flops per slice chain in
+       run 015) and ``check-scan``, in which all 16 slice chains of 549
+       flops shift end to end (run 102). Capture is not simulated.
    * - R12
      - SRAM data inputs need 1.05 ns of hold at the slow corner and 0.41 ns
        at the fast one, more than the 0.85 and 0.34 ns quoted for the
@@ -149,8 +196,12 @@ the plan have not had an independent review.
      - minor
      - Corrected. About two delay cells per data bit (some 550 per slice)
        are counted in the cell and area budgets.
-     - planned: sign-off hold at ``u_slice*/u_bank*`` data inputs after the
-       clock tree, at both corners
+     - the hold slack check of sign-off at both corners, in the slice (run
+       032, +0.398 ns slow and +0.099 ns fast over every path) and flat
+       across the four slices (``check-flat-timing``, run 102, +0.359 ns
+       slow and +0.089 ns fast). In the slice's sign-off in the clean
+       rebuild of ``make signoff`` (run 104), the least hold slack at the
+       ``A_DIN`` pins of the four banks is +0.430 ns slow and +0.127 ns fast.
    * - R13
      - The four beats of a group reach the egress register 7 to 10 cycles
        after their shared read, so the eight-cycle figure holds only for the
@@ -158,14 +209,16 @@ the plan have not had an independent review.
      - minor
      - The eight cycles count from a group's last read to its first beat in
        the egress register.
-     - planned: a latency assertion in the testbench, active in every run
+     - the assertion ``first_beat_latency`` of the egress (7 cycles from a
+       group's last read to its first beat in the egress register while the
+       output path is empty and ``m_axis_tready`` stays high)
    * - R14
      - The SBN only counts up modulo 256, so the first block of a new object
        cannot return to SBN 0 without a core reset.
      - serious
      - SBN_START and SBN_LOAD in the staging set. A commit with SBN_LOAD makes
        the next block take SBN_START.
-     - planned: run back_to_back
+     - run back_to_back (SBN_LOAD on the third commit, SBNs 0, 1, 0, 1)
    * - R15
      - The port budgets left the clock insertion delay out. The egress
        registers see the clock up to 4.5 ns after the ``clk`` pin. Counted
@@ -176,8 +229,11 @@ the plan have not had an independent review.
      - The port budgets count from the mean clock arrival at the port
        registers (the sign-off convention). The latency is handed over per
        corner, and the framer and packet engine are clocked with it.
-     - planned: sign-off timing of the top, and the project's clock-latency
-       script, neither run yet
+     - sign-off run 035, which times the port budgets from the mean clock
+       arrival, and ``check-clock-latency`` (run 102), whose latencies at the
+       port registers are handed over in Slice port budgets, section Clock
+       latency at the top's port registers (ingress 2.499 and 1.165 ns,
+       egress 2.499 and 1.159 ns, APB 1.041 and 0.465 ns, slow and fast)
    * - R16
      - No rule realigned the input after an ``s_axis_tlast`` mismatch. After
        a core reset in mid-block the packet engine goes on with the old block,
@@ -188,7 +244,10 @@ the plan have not had an independent review.
        missing one flags an error and discards input through the next
        ``s_axis_tlast``. RESYNC with ENABLE discards through the next
        ``s_axis_tlast``.
-     - planned: run tlast
+     - run tlast (early tlast on beats B+1, B-1 and 0, a missing tlast
+       followed by B+3 beats, RESYNC with ENABLE), and run resets (``rst_n``
+       at beat 15, the rest of the block dropped and the next one taken
+       whole)
    * - R17
      - The egress unit holds 1,573 flops and about 227,000 um2 of cells.
        Fenced into the 80 um egress strip it filled the strip's rows to 115%
@@ -199,10 +258,16 @@ the plan have not had an independent review.
      - serious
      - The slice column moves west to x = 700 um, which makes the egress strip
        200 um wide and leaves the top strip 700 um wide for its memories, the
-       ingress pins and the south pins from x = 440 to 700 um.
-     - run 017 (placed top: 1,541 of the 1,573 egress flops in the strip,
-       every ``m_axis_*`` output met with 1.9 ns to spare), and the floorplan
-       check of both levels (``floorplan-check``, ``floorplan-check-top``)
+       ingress pins and the south pins from x = 440 to 700 um. At RTL freeze
+       the narrower slice moved the column to x = 868 um, which keeps the
+       200 um egress strip (run 028).
+     - run 017 (placed top, 1,541 of the 1,573 egress flops in the strip,
+       every ``m_axis_*`` output met with 1.9 ns to spare), the floorplan
+       check of both levels (``floorplan-check``, ``floorplan-check-top``,
+       run 018), sign-off run 035 of the routed top with the column at
+       x = 868 um, and the floorplan check of the frozen top, placed and
+       routed, in the clean rebuild at commit 18b3fd8 (run 105 and
+       ``check-floorplan-final``)
    * - R18
      - The top's ``core_clk`` domain holds about 5,270 flops, so four chains
        of at most 1,000 cannot hold it (1,316 and 1,317 flops per chain in
@@ -211,8 +276,10 @@ the plan have not had an independent review.
      - The top has 23 scan bits: six chains in its ``core_clk`` domain (16 to
        21) and one in its ``apb_clk`` domain (22), beside the slices' chains
        0 to 15.
-     - run 017 (chains of 877 and 878 flops, and 485), and the scan check of
-       ``floorplan-check-top``. The scan shift simulation is not written yet.
+     - run 017 (chains of 877 and 878 flops, and 485), the scan check of
+       ``floorplan-check-top``, and ``check-scan``, in which the six core
+       chains of 879 flops and chain 22 of 485 shift end to end with the
+       slices' chains, 23 chains and 14,543 flops in all (run 102)
 
 R19 to R29 came from an independent review of the plan after R17 and R18
 changed it, against the requirements, the plan and the interface alone.
@@ -233,7 +300,8 @@ changed it, against the requirements, the plan and the interface alone.
        takes 50 cycles.
      - serious
      - The reserve stage is limited to ``sched_*``; none has been added.
-     - run workload (source cycles per beat 1.000 with the seven-cycle path)
+     - run workload (source cycles per beat 1.000 with the seven-cycle path,
+       run 035)
    * - R20
      - The interface held ``s_axis_tready`` low whenever the encoder was not
        armed, and no discard may be pending while armed, yet discarded beats
@@ -242,7 +310,9 @@ changed it, against the requirements, the plan and the interface alone.
      - serious
      - ``s_axis_tready`` is high during a discard whatever the output path
        holds, and ENABLE = 0 does not stop a discard.
-     - run tlast (missing ``s_axis_tlast``, then a correct block)
+     - run tlast (a missing ``s_axis_tlast``, then B+3 beats taken at one per
+       cycle with ENABLE = 0 and a correct block, and a whole block dropped
+       at one per cycle while the output path is full)
    * - R21
      - After ``rst_n`` alone, STATUS is cleared, so firmware cannot tell
        whether the packet engine is inside a block. RESYNC after a reset
@@ -252,7 +322,11 @@ changed it, against the requirements, the plan and the interface alone.
      - A flag that ``rst_n`` does not clear records whether the input is inside
        a block, and the encoder discards through the next ``s_axis_tlast``
        when it leaves reset with the flag set.
-     - planned: a resets case with ``rst_n`` at beat 15 and one between blocks
+     - run resets (``rst_n`` alone at beat 15 of 40, after which the other
+       25 beats are dropped through their tlast and the next block is taken
+       whole with SBN 0, and ``rst_n`` alone between blocks, after which the
+       next block is taken whole), with the assertion
+       ``inside_block_follows_beats`` of the ingress
    * - R22
      - At B = 7 every neighbour needs a full-group read and a 3-beat tail read
        that never shares a cycle, so 16 symbols of N = 16 take 512 cycles for
@@ -261,44 +335,55 @@ changed it, against the requirements, the plan and the interface alone.
      - minor
      - The promise is stated as a mean N*G of at most 4*B per symbol (a mean N
        of 14 at B = 7). The standard's mean N is about 7.2.
-     - run sizes (B = 5, 6, 7 against the model); no run measures the bound
-       itself
+     - run sizes (B = 5, 6 and 7 against the model). No run measures the
+       rate of a block at the bound itself, a mean N*G of 4*B per symbol.
    * - R23
      - The pin table still had 136 south pins from x = 440 to 820 um, under
        ``u_slice0`` once the column moved to x = 700 um, and the top strip
        area was given for the old width.
      - minor
      - 140 south pins between x = 440 and 700 um, and a 1.79 mm2 strip.
-     - run 017 and ``floorplan-check-top`` (every pin on its edge and stretch)
+     - run 017 and ``floorplan-check-top`` (every pin on its edge and
+       stretch, run 018), which passes again on the frozen top, all 690
+       signal pins on their edge and stretch (run 105)
    * - R24
      - A pending SBN_LOAD had no stated outcome against a later commit without
        it, or against ``presetn``.
      - minor
      - A commit without SBN_LOAD leaves the pending load, one with it replaces
        SBN_START, and ``presetn`` clears a pending load.
-     - run back_to_back covers a load taken by the next block; the later-commit
-       case is planned
+     - run back_to_back (a load followed by a commit without SBN_LOAD still
+       loads, a second load replaces the first, and ``presetn`` clears a
+       pending load, each seen in STATUS.SBN or the next block's SBN)
    * - R25
      - RESYNC had no stated outcome while a discard was pending or during a
        source phase.
      - minor
      - There is one discard request, so a repeat changes nothing, and a RESYNC
        in a source phase takes effect when that phase ends.
-     - run tlast covers RESYNC after a core reset; the other two cases are
-       planned
+     - run tlast (RESYNC while the discard after ``rst_n`` in mid-block is
+       pending, with the block after it taken whole, and RESYNC in a source
+       phase, with that block encoded whole and the next one dropped)
    * - R26
      - The three-cycle commit hold on ``s_axis_tready`` also stalled a block
        in its source phase (320 beats in 323 cycles).
      - minor
      - The hold applies only between blocks.
-     - planned: a workload variant with a commit in mid-source
+     - run workload (at least one commit wholly inside the source phase of
+       the block before, which the run requires, and source beats at one
+       per cycle), and run back_to_back (``s_axis_tready`` low for exactly
+       one run of three cycles at each commit between blocks)
    * - R27
      - REPAIR_COUNT = 0 had no end of block, and FIRST_ISI = 16,777,200 with
        100 repair symbols wrapped the 24-bit ESI onto the source ESIs.
      - minor
      - A block with no repair symbols ends when its solve has landed, and a
        commit whose last ISI passes 2^24 - 1 is refused.
-     - planned: the apb run's commit checks for the new rule
+     - run small_k (K = 6 with REPAIR_COUNT = 0, the source beats pass,
+       STATUS shows the solve and the next block waits for it), and the
+       commit checks of run apb (last ISI 2^24 - 1 taken and 2^24 refused,
+       also across skipped padding ISIs). The last-ISI rule is not checked
+       for REPAIR_COUNT = 0.
    * - R28
      - The 2.72 ns left inside for ``m_axis_*`` did not show the 5% OCV on a
        4.5 ns clock tree, and the chip-level OCV between the framer's tree and
@@ -307,10 +392,16 @@ changed it, against the requirements, the plan and the interface alone.
      - Sign-off times the port budgets from the mean clock arrival with the
        derates applied, so the block's share is covered there. The chip-level
        share goes to integration with the latency figures.
-     - planned: sign-off timing of the routed top at both corners
+     - sign-off run 035 of the routed top with the 5% derates (setup +0.357,
+       +1.652 and +2.017 ns, hold +0.399, +0.209 and +0.089 ns at the slow,
+       typical and fast corners). The chip-level share has no check here.
+       The Integration notes (section Clocks) hand it to integration with
+       the latency figures of run 102.
    * - R29
      - In test mode the slice reset register sits on a scan chain, so every 0
        shifted through it clears the slices and their chains cannot shift.
      - serious
      - In test mode the slices take the reset pin, bypassing that register.
-     - planned: the scan shift simulation through every chain
+     - ``check-scan`` (run 102), which shifts random streams through all 23
+       chains with ``test_mode`` at 1 and both resets high, and in which the
+       16 slice chains shift end to end
