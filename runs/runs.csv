@@ -19,13 +19,11 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 018,2026-12-22,7e30fc9 with rtl/sanaga_fec.sv at blob fcf9d72 (23 scan bits) and the flow files uncommitted,both,floorplan check on runs 015 to 017,,,,,not routed,,,passes on runs 015 and 017; fails on run 016 and on a copy of run 015 with bank 1 in R0
 019,2026-12-22,7e30fc9 with rtl/sanaga_fec.sv at blob fcf9d72 (23 scan bits) and the flow files uncommitted,both,sign-off early on run 015 and the top netlist,,,,,not routed,,,SIGNOFF PARTIAL at both levels; slice port budgets in its sign-off configuration
 020,2026-12-22,7e30fc9 with rtl/sanaga_fec.sv at blob fcf9d72 (23 scan bits) and the flow files uncommitted,both,make ci from an empty level folder,,,,,not routed,,,21 min 54 s; slice gate floorplan check equivalence and both early checks pass; bench fails test=apb and test=resets
-100,2026-12-22,8a4522f (and a scratch copy with 4 lanes),fec_slice,synthesis only,,,,,,,,GF_LANES 8: 10056 cells; 4: 9517 cells; 8 kept as nearer 14000
 021,2026-12-22,dbef230 with the flow files of run record 021 uncommitted,fec_slice,sign-off (routed; GDS and views),-0.170,-0.17,0.365 slow / 0.093 fast,0 (2548 gcell edges into the 30% reserve),0,258817,49.7%,clock tree from the south pin (mean arrival 1.44 ns); routed repair with 0.2 ns in hand; SIGNOFF FAIL: one SRAM write path at the slow corner; testbench not built (no macro entry for the table memories)
 022,2026-12-22,dbef230 with the flow files of run record 022 uncommitted,sanaga_fec,6 final and GDS (flow figures),-0.433,-1.29,0.139,0 (373 gcell edges into the 30% reserve),0,not recorded,not recorded,first routed top with the views of run 021; 1620 diodes at the slice pins; worst path scan_en into the slices (flow only); no sign-off run
 023,2026-12-23,dbef230 with the flow files of run record 021 uncommitted,fec_slice,sign-off (routed; GDS and views),+0.305,0.00,0.363 slow / 0.094 fast,0 (2574 gcell edges into the 30% reserve),0,259399,49.7%,routed repair extracts exactly and keeps 0.7 ns in hand; every layout timing and deck check passes; SIGNOFF FAIL on bench coverage mutants gatesim (test=apb) rtl (rst_n sync) structure (test_mode unread)
 024,2026-12-23,dbef230 (top RTL exported from HEAD) with the flow files of run record 022 uncommitted,sanaga_fec,sign-off (routed; GDS),-0.136,-0.16,0.381 slow / 0.130 fast,0 (edges into the reserve not recorded),0,621379,83.2% with slices as macros,views of run 023; func setup misses at m_axis_tready into u_egress.available; shift mode misses by 17.7 ns from rst_n; testbench did not compile (edited during the run); SIGNOFF FAIL
 025,2026-12-23,45bd7a6 with the flow files of run record 022 uncommitted,sanaga_fec,sign-off (routed; GDS),+0.128 func (-17.175 shift),0.00 func,0.401 slow / 0.101 fast,0 (90 gcell edges into the 30% reserve),0,619456,83.2% with slices as macros,egress of 45bd7a6 closes m_axis_tready; func mode meets at all corners; shift mode misses from rst_n (constraints); rtl check fails because later commits changed the ingress and APB RTL; testbench did not compile; SIGNOFF FAIL
-101,2026-12-23,4254982 (checks uncommitted); slice of run 023 and the top exported by sign-off at 01:21,both,own checks on the routed levels (flat),+0.072 func (-18.670 shift),0.00 func (-144.05 shift),0.243 slow / 0.051 fast,,,,,scan shift passes on 23 chains (14542 flops); reset fails (m_axis_tlast and m_axis_tuser unknown); clock insertion 3.867 ns worst but the top part 2.19 to 2.30 ns exceeds 2.0; flat func meets and shift misses from rst_n and presetn
 026,2026-12-23,4254982 with the flow files of run record 022 uncommitted,sanaga_fec,sign-off (routed; GDS),+0.072 func (-18.727 shift),0.00 func,0.338 slow / 0.100 fast,0,0,637769,83.3% with slices as macros,top at the latest commit with the views of run 023; testbench compiles and passes; power 65.4 mW and IR drop 0.03%; mutants 83.3% caught; shift mode misses from rst_n (constraints); 594 crossings unlisted; SIGNOFF FAIL (stale pending rows of run 025 and mutants)
 027,2026-12-23,4254982 with the flow files of run record 021 uncommitted,fec_slice,sign-off (routed; GDS and views),+0.305,0.00,0.363 slow / 0.094 fast,0,0,259399,49.7%,layout of run 023 against the latest RTL and testbench; every check passes; SIGNOFF FAIL only on the six pending rows of run 023 under which nothing failed any more (rows removed)
 028,2026-12-23,e7fd948 (views from the script of 29af34f),fec_slice,sign-off files (routed; GDS and views),+0.483,0.00,0.398 slow / 0.099 fast,0 (1953 gcell edges into the 30% reserve),0,260486,52.8%,freeze outline 2772 x 600 um from the cell area of run 023; 51.2% at global placement; figures from sign-off run 032
@@ -35,6 +33,9 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 032,2026-12-23,2296692 (layout of run 028),fec_slice,sign-off --record (routed; GDS and views),+0.483,0.00,0.398 slow / 0.099 fast,0,0,260486,52.8%,SIGNOFF PASS
 034,2026-12-23,2296692,sanaga_fec,6 final and GDS,flow +0.33 (flow SDC),0.00 (flow),not recorded,0 (9 gcell edges into the reserve),0,607599,78.9% with slices as macros,tree builder in its own mode behind the group roots; 2 balance buffers ahead of the slices' root
 035,2026-12-23,2296692 (layout of run 034),sanaga_fec,sign-off --record (routed; GDS),+0.357 func (+1.955 shift),0.00,0.399 slow / 0.089 fast,0,0,607599,78.9% with slices as macros,SIGNOFF PASS; DRC without the kit's extra rules; power 64.7 mW; IR drop 0.029%
+100,2026-12-22,8a4522f (and a scratch copy with 4 lanes),fec_slice,synthesis only,,,,,,,,GF_LANES 8: 10056 cells; 4: 9517 cells; 8 kept as nearer 14000
+101,2026-12-23,4254982 (checks uncommitted); slice of run 023 and the top exported by sign-off at 01:21,both,own checks on the routed levels (flat),+0.072 func (-18.670 shift),0.00 func (-144.05 shift),0.243 slow / 0.051 fast,,,,,scan shift passes on 23 chains (14542 flops); reset fails (m_axis_tlast and m_axis_tuser unknown); clock insertion 3.867 ns worst but the top part 2.19 to 2.30 ns exceeds 2.0; flat func meets and shift misses from rst_n and presetn
 102,2026-12-23,a97f9d2 (check scripts); sign-off files of runs 032 and 035,both,own checks on the routed levels (flat),+0.356 func (+1.953 shift),0.00,0.359 slow / 0.089 fast,,,,,all four pass: reset; scan 23 chains 14543 flops; clock insertion top part 1.33 to 1.50 ns and worst sink 2.77 ns; flat timing both modes and corners
 103,2026-12-23,ef238a5 (flat-timing check); sign-off files of runs 032 and 035,both,flat timing again with the boundary paths taken by port name,+0.356 func (+1.953 shift),0.00,0.359 slow / 0.089 fast,,,,,verdicts as run 102; boundary lines for the budget sheet (run 102 printed one input path for both directions)
+104,2026-12-23,18b3fd8 (clean clone; make signoff THREADS=8),both,GDS and sign-off of both levels; own checks,+0.483 slice / +0.357 top func (+1.955 top shift),0.00,0.099 slice / 0.089 top fast,0,0,260486 slice / 607599 top,52.8% slice; 78.9% top with slices as macros,SIGNOFF PASS at both levels and all own checks pass; 36 min; figures equal runs 032 and 035
 105,2026-12-23,18b3fd8 (placed layouts of the clean rebuild); floorplan check as changed in this run,both,floorplan check on the placed levels and 18 bad copies (no layout run),,,,,,,51.2% slice at global placement,both layouts pass; each bad copy fails on its own rule; a plain flop and a cut scan enable (slice or top) had passed and now fail
