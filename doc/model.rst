@@ -336,7 +336,11 @@ Every case is independent of the others.
        activity. Three programs are loaded, and blocks of one K' reuse them
        at different B
    * - ``sizes``
-     - repair at B = 5, 6 and 7, whose tail groups are packed by bank mask
+     - repair at B = 5, 6 and 7, whose tail groups are packed by bank mask,
+       and a fourth block at B = 7 with 16 repair symbols whose mean N*G is
+       exactly 4*B, the interface's bound on the repair rate. The generator
+       takes the first 16 consecutive ISIs from K' = 20 up with a mean N of
+       14 (from ISI 142,165), and checks that the case has such a block
    * - ``small_k``
      - K = 1 and K = 6 at K' = 10, where the zero fill outlasts the source
        phase
@@ -384,9 +388,9 @@ Every case is independent of the others.
      - 1,521
      - project
    * - sizes
-     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20
-     - 308
-     - 524
+     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165
+     - 448
+     - 776
      - 1,637
      - project
    * - small_k
@@ -433,7 +437,7 @@ All commands run from the top of the repository.
    * - command
      - what it does
    * - ``python3 model/gen_cases.py``
-     - writes every case (about 2 seconds); ``--check`` compares with the
+     - writes every case (about 3 seconds); ``--check`` compares with the
        files in the repository instead
    * - ``python3 model/gen_doc.py``
      - fills in the generated tables of this document (about three minutes);

@@ -88,6 +88,17 @@ pairs. The bench computes Tuple and Enc of RFC 6330, sections 5.3.5.1 to
 the neighbour rows that hold source symbols. At W = 113 the tuple fields a
 and b exceed 63, which no listed block size gives.
 
+The same Tuple gives the bench the number of neighbours N of every repair
+symbol, so it can tell whether a block falls under the interface's repair
+promise (Sanaga-FEC interface, section Throughput): at most 4 cycles per
+repair beat for a block of at least 16 repair symbols whose mean N*G is at
+most 4*B, with G = ceil(B/4). The ``sizes`` case holds one block exactly at
+that bound. It has K = K' = 20, B = 7 and 16 repair symbols from ISI 142,165,
+the first 16 consecutive ISIs from K' up whose mean N is 14, so N*G is 28 on
+average. Their N are 11, 4, 5, 6, 31, 4, 31, 5, 6, 24, 5, 31, 4, 28, 23
+and 6. At B = 7 every neighbour takes one read for its full group and one for
+its 3-beat tail, which is never packed, so the bound leaves no slack.
+
 Test plan
 ---------
 
@@ -108,7 +119,8 @@ Test plan
        most 4 cycles per beat in blocks of 16 or more repair symbols. At
        least one commit must fall wholly inside the source phase of the
        block before, which the source rate then shows unstalled. Prints
-       the figures below, and gives the activity for power.
+       the figures below and each block's mean N*G (below 4*B in every
+       block), and gives the activity for power.
      - R1, R4, throughput, commit against block start
    * - ``backpressure``
      - sizes
@@ -120,9 +132,13 @@ Test plan
      - R1
    * - ``sizes``
      - sizes
-     - B = 5, 6 and 7
-     - every beat and the source rate
-     - R2
+     - B = 5, 6 and 7 with 12 repair symbols each, then the block at the
+       repair bound (B = 7, 16 repair symbols, mean N*G = 28)
+     - Every beat and the source rate. At most 4 cycles per repair beat in
+       each block of 16 or more repair symbols whose mean N*G, from the
+       bench's own Tuple, is at most 4*B, and at least one such block
+       exactly at 4*B. Records the rate of that block.
+     - R2, R22
    * - ``small_k``
      - small_k
      - K = 1 and K = 6 with K' = 10 and B = 4 at full input rate, then K = 6
@@ -134,11 +150,15 @@ Test plan
      - R3, REPAIR_COUNT = 0
    * - ``burst``
      - burst
-     - B = 32 with two forced high-degree repair symbols, then the K' = 101
-       block on rows as loaded, with FIRST_ISI = K - 4 and 24 repair symbols
-     - Every beat, and prints the burst figure, which has no bound. The
-       K' = 101 repair symbols against the bench's own Tuple and Enc, across
-       the 41 skipped padding ISIs.
+     - B = 32 with two forced high-degree repair symbols, then the same
+       block with REPAIR_COUNT = 1, so that the first of them (ISI 839,
+       N = 32) is sent alone, then the K' = 101 block on rows as loaded,
+       with FIRST_ISI = K - 4 and 24 repair symbols
+     - Every beat. Prints the burst figure over the two symbols and records
+       the rate of the one alone, neither with a bound. The lone symbol must
+       have N of 18 or more by the bench's own Tuple. The K' = 101 repair
+       symbols against the bench's own Tuple and Enc, across the 41 skipped
+       padding ISIs.
      - R4, tuples beyond the listed sizes
    * - ``hazard``
      - hazard
@@ -287,6 +307,26 @@ block, (last cycle - first cycle) / (beats - 1), in core cycles.
      - repair beats of the forced high-degree symbols
      - none (a limit of the memory organization)
 
+Two more rates are printed on lines that begin with ``RECORD`` instead of
+``FIGURE``, because the sign-off command takes every ``FIGURE`` line as a
+figure of its own and these are not among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - run
+     - measured over
+     - bound
+   * - ``bound_repair_cycles_per_beat``
+     - ``sizes``
+     - repair beats of the block whose mean N*G is exactly 4*B
+     - 4.0
+   * - ``burst_single_cycles_per_beat``
+     - ``burst``
+     - repair beats of the block with one forced high-degree symbol
+     - none
+
 Running
 -------
 
@@ -295,19 +335,23 @@ Running
 ``designs/sanaga_fec.json``, the kit's SRAM models with ``FUNCTIONAL`` and the
 clock-gate model in ``tb/cells/``, and runs every bench entry of that file
 with ``+period_ns`` last. It splits long processes into functions of 1,000
-statements as the sign-off build does. It prints one line per run and closes
-with ``N passed, N failed``. ``SEED=N`` gives Verilator's random start state
-and seed. ``+verbose`` prints every beat taken at both streams.
+statements as the sign-off build does. It prints one line per run with the
+run's ``FIGURE`` and ``RECORD`` lines, and closes with ``N passed, N
+failed``. ``SEED=N`` gives Verilator's random start state and seed.
+``+verbose`` prints every beat taken at both streams.
 
 Results
 -------
 
 The table is from ``scripts/run_bench.sh`` with SEED=1 on the RTL of commit
-8e78d1a. The build took about 70 s on two threads, and all twelve runs took
-10.0 s together. The sign-off bench check (``signoff run
-signoff/sanaga_fec.toml --only lock,design,bench,mutants``, output in
-``build/signoff/mutants_sanaga_fec``) passed all twelve runs on the same RTL
-in 8.4 s of simulation.
+8e78d1a and the bench of run 106. The build took about 90 s on two threads,
+and all twelve runs took 9.1 s together. Eleven runs pass, and the ``sizes``
+run fails on the repair bound (see Misses below). The sign-off bench check
+(``signoff run signoff/sanaga_fec.toml --only design,bench -j 4``) gave the
+same in run 106: the ``sizes`` run failed, the other eleven passed in 13.0 s
+of simulation together, and its three figures kept their values (repair
+2.614, source 1.000, burst 7.667). Before run 106 the same check passed all
+twelve runs in 8.4 s.
 
 .. list-table::
    :header-rows: 1
@@ -322,58 +366,64 @@ in 8.4 s of simulation.
      - repair 2.614, source 1.000
    * - ``backpressure``
      - pass
-     - 0.8
+     - 0.9
      -
    * - ``sizes``
-     - pass
-     - 0.8
-     -
+     - fail
+     - 0.9
+     - bound 4.811 (record)
    * - ``small_k``
      - pass
      - 0.5
      -
    * - ``burst``
      - pass
-     - 0.9
-     - burst 7.667
+     - 1.2
+     - burst 7.667, one symbol 7.323 (record)
    * - ``hazard``
      - pass
      - 0.8
      -
    * - ``reencode``
      - pass
-     - 0.4
+     - 0.5
      -
    * - ``back_to_back``
      - pass
-     - 0.6
+     - 0.7
      -
    * - ``apb``
      - pass
-     - 0.8
+     - 0.5
      -
    * - ``preset_write``
      - pass
-     - 0.9
+     - 0.5
      -
    * - ``resets``
      - pass
-     - 1.7
+     - 0.9
      -
    * - ``tlast``
      - pass
-     - 0.7
+     - 0.5
      -
 
-The same runs pass with SEED=2 to 8 and with Verilator's all-zeros and
-all-ones start states, the ``resets``, ``tlast`` and ``back_to_back`` runs
-also with ``+seed=2`` to ``+seed=7`` (other clock phases), and all twelve in
-Poppy in four states, five of them also from three random two-state starts
-of the design. In the ``resets`` sweeps every access that was waiting at
-``rst_n`` had PREADY rise at the first or second ``pclk`` edge after the
-assertion (30 or 31 of 34 accesses, 9 or 10 of them without PSLVERR), so
-the rule for the third edge on is met by accesses that start during the
-reset and is not reached by one that was waiting.
+With the bench before run 106, the same runs passed with SEED=2 to 8 and
+with Verilator's all-zeros and all-ones start states, the ``resets``,
+``tlast`` and ``back_to_back`` runs also with ``+seed=2`` to ``+seed=7``
+(other clock phases), and all twelve in Poppy in four states, five of them
+also from three random two-state starts of the design. Run 106 repeated
+with SEED=2 to 8 only the four runs whose case or code it changed
+(``workload``, ``backpressure``, ``sizes`` and ``burst``). They gave the
+results and figures of SEED=1, with the ``sizes`` run failing at 4.811
+every time. The other sweeps have not been repeated on the new bench.
+
+In the ``resets`` sweeps every access that was waiting at ``rst_n`` had
+PREADY rise at the first or second ``pclk`` edge after the assertion (30 or
+31 of 34 accesses, 9 or 10 of them without PSLVERR), so the rule for the
+third edge on is met by accesses that start during the reset and is not
+reached by one that was waiting.
 
 Before commit 8e78d1a, SEED=1 and SEED=8 failed every run at the first core
 clock edge of the power-up reset, where the RTL assertion
@@ -403,6 +453,76 @@ data corrupted after ``presetn``, ``s_axis_tready`` or ``m_axis_tvalid`` high
 in reset, an APB answer while ``presetn`` is low, ``rst_n`` held high, ERROR
 read as 0, and a non-zero bit in a zero-fill beat). These copies were
 scratch work and are not kept.
+
+The checks of run 106 were seen to fail in the same way. The repair bound
+fails on the frozen RTL itself. With a scratch ``sizes`` case whose fourth
+block starts at FIRST_ISI = K' (mean N*G 12.12, 1.721 cycles per repair
+beat), the bound held and the check for a block at the bound ended the run
+in BENCH FAIL instead. The lone burst symbol's N of 18 or more failed with
+a scratch ``burst`` case from FIRST_ISI = K' (ISI 26, N = 5).
+
+The RTL assertions that the review names were each seen to fire in run 106.
+Each was given a scratch copy of the repository with one change to its RTL,
+and the run named below stopped at the assertion with Verilator's
+``%Error: ... Assertion failed`` and failed. ``r1_beat_holds`` was given a
+change to the egress, because the bench cannot make a stalled beat change
+by itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - change in the scratch copy
+     - run
+     - fired at
+   * - ``one_access_bank0`` to ``one_access_bank3``
+     - the zero fill ignores a source write to bank n (its busy input
+       masked for that bank only), one copy per bank
+     - ``sizes``
+     - 304.684, 304.692, 304.666 and 304.675 us
+   * - ``reads_match_banks``
+     - 3-beat tails selected in pairs as 2-beat tails are, while the bank
+       mask stays that of one neighbour
+     - ``sizes``
+     - 413.914 us
+   * - ``first_beat_latency``
+     - the egress counts an announced group one cycle later, so every pop
+       and first beat comes a cycle late
+     - ``workload``
+     - 294.273 us
+   * - ``inside_block_follows_beats``
+     - the ingress flag follows taken beats instead of accepted ones, so
+       discarded beats leave it alone
+     - ``resets``
+     - 183.327 us
+   * - ``r1_beat_holds``
+     - the egress head loads in every cycle, also while stalled
+     - ``backpressure``
+     - 304.743 us, with the first data mismatch in the same cycle
+
+Misses
+~~~~~~
+
+The ``sizes`` run fails on the frozen RTL. Its block at the repair bound
+averages 4.811 cycles per repair beat, against the 4 that the interface
+promises for it (run 106). Every output beat of the block is correct, and
+the bench's mean N*G of 28.00 agrees with the case generator's.
+
+The block's reads add up to the bound, 448 cycles for 112 beats. But the
+repair scheduler reads a symbol only once its whole neighbour list is in a
+list buffer, and the tuple expansion fills the second buffer at one
+neighbour per cycle while the first is read. When a symbol's reads take
+fewer cycles than the next symbol's N, the banks wait for that list. The
+block has five such pairs (N = 6 before 31, 4 before 31, 6 before 24, 5
+before 31 and 4 before 28). Counting each symbol as the larger of its N*G
+and the next symbol's N gives 543 cycles, and 4.811 cycles per beat from
+the first repair beat to the last, which is the measured figure. A scratch
+case at B = 4 with a block of mean N = 16 (ISIs from 1,587,934) gave 5.810
+cycles per beat in the same run. It is not part of the bench.
+
+The miss is open. Until it is resolved, the sign-off bench check fails on
+the ``sizes`` run, and so does the mutants check, which needs every run to
+pass with no mutant on.
 
 Mutants
 ~~~~~~~
@@ -495,7 +615,9 @@ Not checked
 * Internal timing, which the ports cannot show: the read latency of review
   finding R13, the one access per bank and cycle of R2, and the bound of at
   most N*G read cycles for one repair symbol are left to the RTL's
-  assertions and the repair rate of whole blocks.
+  assertions and the repair rate of whole blocks. The assertions for R2 and
+  R13 were seen to fire on bad RTL in run 106. No assertion checks the N*G
+  cycles of one symbol.
 * The outcomes that need an APB access to reach the core in one exact cycle:
   an ERROR write against a new error in the same cycle, a memory access in
   the cycle of a block's first beat, and a commit in the cycle of a first
@@ -511,9 +633,12 @@ Not checked
   pending across ``rst_n``, the last-ISI rule for REPAIR_COUNT = 0, and WORD
   after a memory write that was carried out but answered with PSLVERR
   (either value is taken).
-* The repair bound applies to blocks whose mean N*G is at most 4*B, which
-  the bench cannot see. It applies the bound to the workload case, whose
-  blocks the model generates with a mean N near 7.
+* The repair rate at the bound itself is run for one block at B = 7 only.
+  No other B is run at a mean N*G of exactly 4*B. The ``workload`` run
+  applies the bound to every block of 16 or more repair symbols, whose mean
+  N*G is below 4*B in each (12.92 against 20 at the closest, B = 5).
+* The lone high-degree symbol of the ``burst`` run is at B = 32 only, and
+  its rate has no bound.
 * The solve time. No bound is stated, so a design that takes longer for a
   no-operation passes.
 * A set with S + H = 0, which commits but has no case, so the zero fill

@@ -66,6 +66,30 @@ def burst_first_isi(table_seed, k_prime, search=1 << 16):
     return k_prime + pairs.index(best)
 
 
+# Sizes case: first run of consecutive ISIs from K' up whose mean N*G is
+# exactly 4*B, the interface's bound on the repair rate
+def bound_first_isi(table_values, k_prime, beats, count, search=1 << 20):
+    code = raptorq.block_code(k_prime)
+    groups = (beats + 3) // 4
+    target = 4 * beats * count
+    reads = [len(raptorq.isi_neighbours(table_values, code, isi)) * groups for isi in range(k_prime, k_prime + count)]
+    total = sum(reads)
+    for first in range(k_prime, k_prime + search):
+        if total == target:
+            return first
+        added = len(raptorq.isi_neighbours(table_values, code, first + count)) * groups
+        total += added - reads[0]
+        reads = reads[1:] + [added]
+    raise AssertionError(f"no {count} ISIs in a row at mean N*G = {4 * beats} for K' = {k_prime}")
+
+
+def repair_reads(table_values, setup):
+    """Read cycles N*G of every repair symbol of a block, no tail packed."""
+    groups = (setup.beats + 3) // 4
+    isis = encoder.repair_isis(setup.k, setup.k_prime, setup.first_isi, setup.repair_count)
+    return [len(raptorq.isi_neighbours(table_values, setup.code, isi)) * groups for isi in isis]
+
+
 # Hazard case: the first K' from 10 whose program ends with a write to a row
 # that ISI K' reads, with the project's tables if one of the first five has
 # it, else with the first table seed after TABLE_SEED that gives it at 10
@@ -105,7 +129,8 @@ def case_specs():
             BlockSpec(12, 12, 5, 12),
             BlockSpec(18, 18, 6, 12),
             BlockSpec(20, 20, 7, 12),
-        ]),
+            BlockSpec(20, 20, 7, 16, first_isi=bound_first_isi(tables.random_tables(seed), 20, 7, 16)),
+        ], checks=["bound"]),
         CaseSpec("small_k", 0x5E04, [
             BlockSpec(1, 10, 4, 8),
             BlockSpec(6, 10, 4, 8),
@@ -268,6 +293,12 @@ def check_special(case):
             rows = raptorq.isi_neighbours(table_values, code, setup.k_prime)
             if setup.first_isi != setup.k_prime or last.dst not in rows:
                 raise AssertionError(f"last operation writes row {last.dst}, ISI K' reads {rows}")
+        elif check == "bound":
+            at_bound = [block for block in case.setups
+                        if block.repair_count >= 16 and block.first_isi >= block.k_prime
+                        and sum(repair_reads(table_values, block)) == 4 * block.beats * block.repair_count]
+            if not at_bound:
+                raise AssertionError("no block of 16 or more repair symbols with a mean N*G of 4*B")
         elif check == "reencode":
             isis = encoder.repair_isis(setup.k, setup.k_prime, setup.first_isi, setup.repair_count)
             if isis[:setup.k] != list(range(setup.k)) or isis[setup.k] != setup.k_prime:

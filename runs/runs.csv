@@ -39,3 +39,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 103,2026-12-23,ef238a5 (flat-timing check); sign-off files of runs 032 and 035,both,flat timing again with the boundary paths taken by port name,+0.356 func (+1.953 shift),0.00,0.359 slow / 0.089 fast,,,,,verdicts as run 102; boundary lines for the budget sheet (run 102 printed one input path for both directions)
 104,2026-12-23,18b3fd8 (clean clone; make signoff THREADS=8),both,GDS and sign-off of both levels; own checks,+0.483 slice / +0.357 top func (+1.955 top shift),0.00,0.099 slice / 0.089 top fast,0,0,260486 slice / 607599 top,52.8% slice; 78.9% top with slices as macros,SIGNOFF PASS at both levels and all own checks pass; 36 min; figures equal runs 032 and 035
 105,2026-12-23,18b3fd8 (placed layouts of the clean rebuild); floorplan check as changed in this run,both,floorplan check on the placed levels and 18 bad copies (no layout run),,,,,,,51.2% slice at global placement,both layouts pass; each bad copy fails on its own rule; a plain flop and a cut scan enable (slice or top) had passed and now fail
+106,2026-12-23,7aef7af with the bench of this run on the RTL of 8e78d1a,sanaga_fec,testbench (12 runs) and sign-off bench check,,,,,,,,sizes fails at the repair bound: 4.811 cycles per beat against 4 (mean N*G 28 at B = 7); lone burst symbol 7.323 recorded; named assertions fire on bad RTL copies

@@ -69,7 +69,7 @@ while read -r entry; do
     result=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-4s %-24s %6.1f s  %s\n' "$result" "$name" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  printf '%-4s %-24s %6.1f s  %s\n' "$result" "$name" "$seconds" "$(grep -e '^FIGURE' -e '^RECORD' "$log" | tr '\n' ' ')"
 done < "$build/runs.txt"
 
 printf 'all runs %.1f s\n' "$total_seconds"

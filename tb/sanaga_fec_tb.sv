@@ -509,6 +509,12 @@ module sanaga_fec_tb;
   // A whole block: K source symbols, then REPAIR_COUNT repair symbols from
   // FIRST_ISI with the padding ISIs skipped.
   function automatic void expect_block(input int b, input logic [7:0] sbn, input int slot, input bit case_sbn);
+    expect_symbols(b, field_repair_count(block_set[b]), sbn, slot, case_sbn);
+  endfunction
+
+  // block b with only its first repair_count repair symbols
+  function automatic void expect_symbols(input int b, input int repair_count, input logic [7:0] sbn,
+                                         input int slot, input bit case_sbn);
     int k;
     int k_prime;
     int beats;
@@ -520,7 +526,7 @@ module sanaga_fec_tb;
     expect_source(b, k * beats, sbn, slot, case_sbn);
     line = expect_offset[b] + k * beats;
     isi = field_first_isi(block_set[b]);
-    for (int n = 0; n < field_repair_count(block_set[b]); n++) begin
+    for (int n = 0; n < repair_count; n++) begin
       isi = next_isi(isi, k, k_prime);
       for (int i = 0; i < beats; i++) begin
         expect_line(line, {sbn, esi_of_isi(isi, k, k_prime)}, i == beats - 1, 1'b1, slot, i, case_sbn);
@@ -723,8 +729,10 @@ module sanaga_fec_tb;
       if (field_repair_count(block_set[slot_block[slot]]) >= 16) begin
         measured++;
         if (repair_rate(slot) > worst_repair) worst_repair = repair_rate(slot);
-        note($sformatf("block %0d: %0d repair beats at %0.3f cycles per beat, source %0.3f",
-                       slot_block[slot], u_sink.repair_beats[slot], repair_rate(slot), source_rate(slot)));
+        note($sformatf("block %0d: %0d repair beats at %0.3f cycles per beat, source %0.3f, mean N*G %0.2f (4*B = %0d)",
+                       slot_block[slot], u_sink.repair_beats[slot], repair_rate(slot), source_rate(slot),
+                       real'(repair_reads(block_set[slot_block[slot]])) / real'(field_repair_count(block_set[slot_block[slot]])),
+                       4 * field_beats(block_set[slot_block[slot]])));
       end
     end
     if (measured == 0) fail("workload: no block with 16 or more repair symbols to measure");
@@ -772,6 +780,7 @@ module sanaga_fec_tb;
       if (repair_rate(slot) > worst) worst = repair_rate(slot);
     end
     $display("FIGURE burst_cycles_per_beat %0.3f", worst);
+    test_burst_single();
     test_rows_as_loaded();
   endtask
 
@@ -1033,6 +1042,92 @@ module sanaga_fec_tb;
       neighbour_count++;
     end
   endfunction
+
+  function automatic void set_neighbours(input staging_t set, input int isi);
+    find_neighbours(isi, int'(set.precode2[25:16]), int'(set.precode1[9:0]), int'(set.precode1[25:16]),
+                    int'(set.precode2[9:0]));
+  endfunction
+
+  // read cycles N*G of a block's repair symbols, no tail packed
+  function automatic int repair_reads(input staging_t set);
+    int k;
+    int k_prime;
+    int groups;
+    int isi;
+    int total;
+    k = field_k(set);
+    k_prime = field_k_prime(set);
+    groups = (field_beats(set) + 3) / 4;
+    isi = field_first_isi(set);
+    total = 0;
+    for (int n = 0; n < field_repair_count(set); n++) begin
+      isi = next_isi(isi, k, k_prime);
+      set_neighbours(set, isi);
+      total += neighbour_count * groups;
+      isi++;
+    end
+    return total;
+  endfunction
+
+  // The interface promises at most 4 cycles per repair beat for a block of
+  // 16 or more repair symbols whose mean N*G is at most 4*B. The case holds
+  // one block exactly at that bound, at B = 7, where 3-beat tails never
+  // share a read cycle.
+  task automatic test_sizes();
+    staging_t set;
+    int       reads;
+    int       allowed;
+    int       at_bound;
+    real      worst;
+    test_standard("sizes");
+    at_bound = 0;
+    worst = 0.0;
+    for (int slot = 0; slot < next_slot; slot++) begin
+      set = block_set[slot_block[slot]];
+      if (field_repair_count(set) < 16) continue;
+      reads = repair_reads(set);
+      allowed = 4 * field_beats(set) * field_repair_count(set);
+      note($sformatf("block %0d: %0d repair beats at %0.3f cycles per beat, mean N*G %0.2f (4*B = %0d)",
+                     slot_block[slot], u_sink.repair_beats[slot], repair_rate(slot),
+                     real'(reads) / real'(field_repair_count(set)), 4 * field_beats(set)));
+      if (reads > allowed) continue;
+      if (reads == allowed) begin
+        at_bound++;
+        if (repair_rate(slot) > worst) worst = repair_rate(slot);
+      end
+      if (repair_rate(slot) > 4.0) begin
+        fail($sformatf("block %0d: repair beats average %0.3f cycles per beat at a mean N*G of %0.2f, more than 4",
+                       slot_block[slot], repair_rate(slot), real'(reads) / real'(field_repair_count(set))));
+      end
+    end
+    if (at_bound == 0) fail("sizes: no block of 16 or more repair symbols at a mean N*G of 4*B, so the bound went unchecked");
+    $display("RECORD bound_repair_cycles_per_beat %0.3f", worst);
+  endtask
+
+  // The burst block once more with its first forced high-degree repair
+  // symbol alone. Its rate is recorded beside the burst figure, not in it.
+  task automatic test_burst_single();
+    staging_t set;
+    int       slot;
+    int       kb;
+    int       count;
+    set = block_set[0];
+    set.repair_count = 32'd1;
+    set_neighbours(set, field_first_isi(set));
+    count = neighbour_count;
+    if (count < 18) fail($sformatf("burst: ISI %0d has N = %0d, not a high-degree symbol", field_first_isi(set), count));
+    kb = field_k(set) * field_beats(set);
+    stage(set);
+    commit(32'h1);
+    slot = new_slot(0);
+    expect_symbols(0, 1, take_sbn(), slot, 1'b0);
+    send_now(source_offset[0], kb, kb - 1, slot);
+    drain("burst block with one repair symbol");
+    check_idle("burst block with one repair symbol");
+    note($sformatf("burst block with ISI %0d (N = %0d) alone: %0d repair beats at %0.3f cycles per beat",
+                   field_first_isi(set), count, u_sink.repair_beats[slot], repair_rate(slot)));
+    $display("RECORD burst_single_cycles_per_beat %0.3f", repair_rate(slot));
+  endtask
 
   function automatic void expect_made(input logic [255:0] data, input logic [31:0] user, input bit last,
                                       input bit repair, input int slot, input int beat);
@@ -2289,7 +2384,7 @@ module sanaga_fec_tb;
 
   initial begin : sizes
     wait (selected == RUN_SIZES);
-    test_standard("sizes");
+    test_sizes();
     finish_run();
   end
 

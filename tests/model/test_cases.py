@@ -31,7 +31,7 @@ def test_case_check_sees_a_wrong_sbn():
 
 
 def test_special_case_checks_see_a_plain_case():
-    for check in ("burst", "hazard", "reencode"):
+    for check in ("burst", "hazard", "reencode", "bound"):
         spec = dataclasses.replace(SPECS["short"], checks=[check])
         plain = gen_cases.build_case(spec, {})
         with pytest.raises(AssertionError):
