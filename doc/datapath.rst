@@ -235,9 +235,19 @@ Repair reads
 
 The scheduler keeps a whole neighbour list, up to 33 entries, because it reads
 the list once per group. Two list buffers alternate, so the next list loads
-from the tuple generator while the current symbol is read. A symbol starts
-only when its whole list is loaded. Both buffers are emptied by
-``tuple_start``.
+from the tuple generator while the current symbol is read. The first group of
+a symbol is always a full group (B is at least 4), and it reads the list
+while the list is still loading, each entry in the cycle after it was
+written. The group then ends only once the list's last entry has been read.
+Later groups, and the tail packing below, see the whole list. Both buffers
+are emptied by ``tuple_start``.
+
+Reading the first group behind the load matters when a short symbol comes
+before a long one. A symbol's reads take N*G cycles, while its successor's
+list loads at one neighbour per cycle. Had the scheduler waited for whole
+lists, a symbol of N = 4 at B = 7 (8 read cycles) followed by one of N = 31
+would leave the banks idle for 23 cycles, and a block exactly at the
+interface's repair bound missed it at 4.811 cycles per beat (run 106).
 
 A full group reads one neighbour per cycle on all four banks. In a tail group
 of t beats, a neighbour of class r needs banks r to r+t-1 (mod 4), and reads

@@ -25,16 +25,12 @@ simulated through all 23 chains (run 102).
 
 Some cases are covered only in part or not at all:
 
-* R4. No run has a block with a single forced high-degree repair symbol. The
-  burst run sends two of them in one block.
 * R11. Scan shift is simulated through every chain, but capture and the
   ATPG patterns are not.
 * R13. ``first_beat_latency`` checks the first beat of a group only while the
   output path is empty and ``m_axis_tready`` stays high.
-* R2 and R13. No run record shows the RTL assertions named for them failing
-  on a bad input.
-* R22. No run measures the repair rate at the promised bound itself, a mean
-  N*G of 4*B per symbol.
+* R22. The bound is measured at B = 7 only. No block at the bound at B = 4,
+  where the tuple generator and the list load come closest, is in the bench.
 * R27. The last-ISI rule is not checked for REPAIR_COUNT = 0, which the
   specification leaves open.
 * R28. The chip-level share of the OCV between the framer's clock tree and
@@ -81,7 +77,8 @@ the slice column, came after that review and has not been reviewed.
        B = 6).
      - run sizes (repair at B = 5, 6 and 7 against the model), with the
        assertions ``one_access_bank0`` to ``one_access_bank3`` of the bank
-       scheduler and ``reads_match_banks`` of its repair part
+       scheduler and ``reads_match_banks`` of its repair part, each seen to
+       fire on a bad copy of the RTL (run 106)
    * - R3
      - K = 6, K' = 10 (S = 7, H = 10), B = 4. The 84 zero beats do not fit
        into the 72 free bank slots of the 24-cycle source phase, so the solve
@@ -104,7 +101,8 @@ the slice column, came after that review and has not been reviewed.
      - run workload (2.614 repair cycles per beat in the worst block of 16
        or more repair symbols, run 035) and run burst (two forced
        high-degree repair symbols at B = 32, 7.667 cycles per beat, run
-       035). A block with one such symbol alone is not run.
+       035), and the first of them alone at 7.323 cycles per beat (run
+       106).
    * - R5
      - K' = 10, B = 4. The last operation writes row 3 about six cycles after
        its read, while queued tuples let ISI 10 read row 3 two cycles after
@@ -211,7 +209,8 @@ the slice column, came after that review and has not been reviewed.
        the egress register.
      - the assertion ``first_beat_latency`` of the egress (7 cycles from a
        group's last read to its first beat in the egress register while the
-       output path is empty and ``m_axis_tready`` stays high)
+       output path is empty and ``m_axis_tready`` stays high), seen to
+       fire on a bad copy of the RTL (run 106)
    * - R14
      - The SBN only counts up modulo 256, so the first block of a new object
        cannot return to SBN 0 without a core reset.
@@ -335,8 +334,11 @@ changed it, against the requirements, the plan and the interface alone.
      - minor
      - The promise is stated as a mean N*G of at most 4*B per symbol (a mean N
        of 14 at B = 7). The standard's mean N is about 7.2.
-     - run sizes (B = 5, 6 and 7 against the model). No run measures the
-       rate of a block at the bound itself, a mean N*G of 4*B per symbol.
+     - run sizes (B = 5, 6 and 7 against the model, and a block of 16
+       repair symbols at B = 7 exactly at the bound, mean N*G 28, which must
+       average at most 4 cycles per beat). That block failed on the frozen
+       RTL at 4.811 (run 106) and passes at 3.955 after the repair
+       scheduler's change (run 107).
    * - R23
      - The pin table still had 136 south pins from x = 440 to 820 um, under
        ``u_slice0`` once the column moved to x = 700 um, and the top strip

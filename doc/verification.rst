@@ -343,15 +343,12 @@ failed``. ``SEED=N`` gives Verilator's random start state and seed.
 Results
 -------
 
-The table is from ``scripts/run_bench.sh`` with SEED=1 on the RTL of commit
-8e78d1a and the bench of run 106. The build took about 90 s on two threads,
-and all twelve runs took 9.1 s together. Eleven runs pass, and the ``sizes``
-run fails on the repair bound (see Misses below). The sign-off bench check
-(``signoff run signoff/sanaga_fec.toml --only design,bench -j 4``) gave the
-same in run 106: the ``sizes`` run failed, the other eleven passed in 13.0 s
-of simulation together, and its three figures kept their values (repair
-2.614, source 1.000, burst 7.667). Before run 106 the same check passed all
-twelve runs in 8.4 s.
+The table is from ``scripts/run_bench.sh`` with SEED=1 on the RTL with the
+repair scheduler's change of run 107 and the bench of run 106. The build
+took about 90 s, and all twelve runs took 9.5 s together. On the frozen RTL
+of 8e78d1a the ``sizes`` run had failed on the repair bound (see Misses
+below), and the sign-off bench check (``signoff run signoff/sanaga_fec.toml
+--only design,bench -j 4``) agreed in run 106.
 
 .. list-table::
    :header-rows: 1
@@ -363,22 +360,22 @@ twelve runs in 8.4 s.
    * - ``workload``
      - pass
      - 1.1
-     - repair 2.614, source 1.000
+     - repair 2.583, source 1.000 (2.614 before run 107)
    * - ``backpressure``
      - pass
      - 0.9
      -
    * - ``sizes``
-     - fail
+     - pass
      - 0.9
-     - bound 4.811 (record)
+     - bound 3.955 (record; 4.811 before run 107)
    * - ``small_k``
      - pass
      - 0.5
      -
    * - ``burst``
      - pass
-     - 1.2
+     - 1.3
      - burst 7.667, one symbol 7.323 (record)
    * - ``hazard``
      - pass
@@ -503,26 +500,28 @@ by itself.
 Misses
 ~~~~~~
 
-The ``sizes`` run fails on the frozen RTL. Its block at the repair bound
-averages 4.811 cycles per repair beat, against the 4 that the interface
-promises for it (run 106). Every output beat of the block is correct, and
+The ``sizes`` run failed on the frozen RTL. Its block at the repair bound
+averaged 4.811 cycles per repair beat, against the 4 that the interface
+promises for it (run 106). Every output beat of the block was correct, and
 the bench's mean N*G of 28.00 agrees with the case generator's.
 
 The block's reads add up to the bound, 448 cycles for 112 beats. But the
-repair scheduler reads a symbol only once its whole neighbour list is in a
+repair scheduler read a symbol only once its whole neighbour list was in a
 list buffer, and the tuple expansion fills the second buffer at one
-neighbour per cycle while the first is read. When a symbol's reads take
-fewer cycles than the next symbol's N, the banks wait for that list. The
+neighbour per cycle while the first is read. When a symbol's reads took
+fewer cycles than the next symbol's N, the banks waited for that list. The
 block has five such pairs (N = 6 before 31, 4 before 31, 6 before 24, 5
 before 31 and 4 before 28). Counting each symbol as the larger of its N*G
 and the next symbol's N gives 543 cycles, and 4.811 cycles per beat from
-the first repair beat to the last, which is the measured figure. A scratch
+the first repair beat to the last, which was the measured figure. A scratch
 case at B = 4 with a block of mean N = 16 (ISIs from 1,587,934) gave 5.810
 cycles per beat in the same run. It is not part of the bench.
 
-The miss is open. Until it is resolved, the sign-off bench check fails on
-the ``sizes`` run, and so does the mutants check, which needs every run to
-pass with no mutant on.
+The failing run is the reason for the one RTL change after the freeze (run
+107). The first group of a symbol now reads its list one entry behind the
+load (Data path, section Repair reads). The block then averages 3.955 cycles
+per beat, and the workload's worst block 2.583 instead of 2.614. No run is
+failing now.
 
 Mutants
 ~~~~~~~

@@ -2,7 +2,8 @@
 //
 // A symbol's whole list is buffered, because it is read once per group, and a
 // second buffer takes the next list meanwhile. A full group reads one
-// neighbour per cycle on all four banks. In a tail group of one beat we read
+// neighbour per cycle on all four banks, and the first group of a symbol
+// reads its list while it is still being loaded, one entry behind the load. In a tail group of one beat we read
 // the first pending neighbour of each row class (row mod 4) together, and in
 // a tail group of two beats the first pending neighbour with the first one of
 // the class two banks away, so packed reads never share a bank. Tails of three
@@ -51,7 +52,11 @@ module fec_bank_sched_repair (
   logic [3:0]         group;
   logic               open;
   logic [ENTRIES-1:0] pending;
+  logic [ENTRIES-1:0] unread;
+  logic [ENTRIES-1:0] loaded;
   logic [ENTRIES-1:0] candidates;
+  logic               complete;
+  logic               group_done;
   logic [ENTRIES-1:0] class_first [4];
   logic [3:0]         class_found;
   logic [ENTRIES-1:0] overall_first;
@@ -100,16 +105,22 @@ module fec_bank_sched_repair (
   // candidate neighbours of this cycle
   assign tail_group = group == group_count - 4'd1 && tail_beats != 2'd0;
   assign group_beats = tail_group ? {1'b0, tail_beats} : 3'd4;
-  assign active = go && full[read_buffer] && (open || credits >= 5'(group_beats));
+  assign complete = full[read_buffer];
+  assign unread = open ? pending : '1;
 
+  // Tails pack by the classes of the whole list, so they wait for it.
   always_comb begin
-    candidates = pending;
-    if (!open) begin
-      for (int index = 0; index < ENTRIES; index++) begin
-        candidates[index] = 6'(index) < length_store[read_buffer];
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (complete) begin
+        loaded[index] = 6'(index) < length_store[read_buffer];
+      end else begin
+        loaded[index] = read_buffer == load_buffer && !tail_group && 6'(index) < load_index;
       end
     end
   end
+
+  assign candidates = unread & loaded;
+  assign active = go && candidates != '0 && (open || credits >= 5'(group_beats));
 
   assign overall_first = candidates & (~candidates + 1'b1);
 
@@ -189,12 +200,13 @@ module fec_bank_sched_repair (
   end
 
   assign remaining = candidates & ~selected;
+  assign group_done = complete && remaining == '0;
   assign clear = active && !open;
   assign reserve = clear ? group_beats : 3'd0;
-  assign push = active && remaining == '0 ? group_beats : 3'd0;
+  assign push = active && group_done ? group_beats : 3'd0;
   assign push_first = group == 4'd0;
   assign esi = esi_store[read_buffer];
-  assign symbol_done = active && remaining == '0 && group == group_count - 4'd1;
+  assign symbol_done = active && group_done && group == group_count - 4'd1;
 
   // group and buffer state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -214,9 +226,9 @@ module fec_bank_sched_repair (
         full[load_buffer] <= 1'b1;
       end
       if (active) begin
-        pending <= remaining;
-        open <= remaining != '0;
-        if (remaining == '0) begin
+        pending <= unread & ~selected;
+        open <= !group_done;
+        if (group_done) begin
           if (symbol_done) begin
             group <= '0;
             full[read_buffer] <= 1'b0;
@@ -234,6 +246,11 @@ module fec_bank_sched_repair (
     (nb_valid && nb_ready) |-> load_index < 6'(ENTRIES));
   list_not_empty: assert property (@(posedge clk) disable iff (!rst_n)
     full[read_buffer] |-> length_store[read_buffer] != 6'd0);
+
+  // The last entry of a list comes with its end, so an open group always has
+  // an entry to read once its list is complete.
+  open_group_reads: assert property (@(posedge clk) disable iff (!rst_n)
+    (open && complete) |-> candidates != '0);
 
   // Every selected neighbour must get its own banks, so the reads of one
   // cycle add up to the banks enabled.

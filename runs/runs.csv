@@ -40,3 +40,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 104,2026-12-23,18b3fd8 (clean clone; make signoff THREADS=8),both,GDS and sign-off of both levels; own checks,+0.483 slice / +0.357 top func (+1.955 top shift),0.00,0.099 slice / 0.089 top fast,0,0,260486 slice / 607599 top,52.8% slice; 78.9% top with slices as macros,SIGNOFF PASS at both levels and all own checks pass; 36 min; figures equal runs 032 and 035
 105,2026-12-23,18b3fd8 (placed layouts of the clean rebuild); floorplan check as changed in this run,both,floorplan check on the placed levels and 18 bad copies (no layout run),,,,,,,51.2% slice at global placement,both layouts pass; each bad copy fails on its own rule; a plain flop and a cut scan enable (slice or top) had passed and now fail
 106,2026-12-23,7aef7af with the bench of this run on the RTL of 8e78d1a,sanaga_fec,testbench (12 runs) and sign-off bench check,,,,,,,,sizes fails at the repair bound: 4.811 cycles per beat against 4 (mean N*G 28 at B = 7); lone burst symbol 7.323 recorded; named assertions fire on bad RTL copies
+107,2026-12-23,36891ea with rtl/fec_bank_sched_repair.sv changed,sanaga_fec,testbench (12 runs),,,,,,,,all 12 pass; block at the repair bound 3.955 cycles per beat (4.811 on the frozen RTL); workload repair 2.583 (2.614)
