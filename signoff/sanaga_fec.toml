@@ -36,10 +36,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched after placement"
 
-# The kit's extra rules take over an hour on a die of this size. They are left
-# out as at a release, which the run prints.
+# The kit's extra rules run at the top too, though they add about half an
+# hour to the deck run on this die.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [power]
 workload = "test=workload"
