@@ -41,6 +41,7 @@ module fec_bank_sched_repair (
   logic [8:0]  base_store [2][ENTRIES];
   logic [1:0]  class_store [2][ENTRIES];
   logic [5:0]  length_store [2];
+  logic [ENTRIES-1:0] written [2];
   logic [23:0] esi_store [2];
   logic [1:0]  full;
   logic        load_buffer;
@@ -91,6 +92,25 @@ module fec_bank_sched_repair (
     end
   end
 
+  // Entries written to each buffer, so the reader needs no compare with the
+  // load index on its address path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written[0] <= '0;
+      written[1] <= '0;
+    end else if (flush) begin
+      written[0] <= '0;
+      written[1] <= '0;
+    end else begin
+      if (symbol_done) begin
+        written[read_buffer] <= '0;
+      end
+      if (nb_valid && nb_ready) begin
+        written[load_buffer][load_index] <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (nb_valid && nb_ready) begin
       base_store[load_buffer][load_index] <= row_base;
@@ -109,15 +129,7 @@ module fec_bank_sched_repair (
   assign unread = open ? pending : '1;
 
   // Tails pack by the classes of the whole list, so they wait for it.
-  always_comb begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (complete) begin
-        loaded[index] = 6'(index) < length_store[read_buffer];
-      end else begin
-        loaded[index] = read_buffer == load_buffer && !tail_group && 6'(index) < load_index;
-      end
-    end
-  end
+  assign loaded = complete || !tail_group ? written[read_buffer] : '0;
 
   assign candidates = unread & loaded;
   assign active = go && candidates != '0 && (open || credits >= 5'(group_beats));
@@ -246,6 +258,9 @@ module fec_bank_sched_repair (
     (nb_valid && nb_ready) |-> load_index < 6'(ENTRIES));
   list_not_empty: assert property (@(posedge clk) disable iff (!rst_n)
     full[read_buffer] |-> length_store[read_buffer] != 6'd0);
+
+  written_matches_length: assert property (@(posedge clk) disable iff (!rst_n)
+    complete |-> written[read_buffer] == (ENTRIES'(1) << length_store[read_buffer]) - ENTRIES'(1));
 
   // The last entry of a list comes with its end, so an open group always has
   // an entry to read once its list is complete.
