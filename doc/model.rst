@@ -337,10 +337,12 @@ Every case is independent of the others.
        at different B
    * - ``sizes``
      - repair at B = 5, 6 and 7, whose tail groups are packed by bank mask,
-       and a fourth block at B = 7 with 16 repair symbols whose mean N*G is
-       exactly 4*B, the interface's bound on the repair rate. The generator
-       takes the first 16 consecutive ISIs from K' = 20 up with a mean N of
-       14 (from ISI 142,165), and checks that the case has such a block
+       then two blocks of 16 repair symbols whose mean N*G is exactly 4*B,
+       the interface's bound on the repair rate, at B = 7 and at B = 4. For
+       each the generator takes the first 16 consecutive ISIs from K' = 20
+       up with that mean, a mean N of 14 at B = 7 (from ISI 142,165) and of
+       16 at B = 4 (from ISI 1,587,934). It checks that the case has a block
+       at the bound at both B
    * - ``small_k``
      - K = 1 and K = 6 at K' = 10, where the zero fill outlasts the source
        phase
@@ -388,9 +390,9 @@ Every case is independent of the others.
      - 1,521
      - project
    * - sizes
-     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165
-     - 448
-     - 776
+     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934
+     - 528
+     - 920
      - 1,637
      - project
    * - small_k

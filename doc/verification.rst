@@ -92,12 +92,30 @@ The same Tuple gives the bench the number of neighbours N of every repair
 symbol, so it can tell whether a block falls under the interface's repair
 promise (Sanaga-FEC interface, section Throughput): at most 4 cycles per
 repair beat for a block of at least 16 repair symbols whose mean N*G is at
-most 4*B, with G = ceil(B/4). The ``sizes`` case holds one block exactly at
-that bound. It has K = K' = 20, B = 7 and 16 repair symbols from ISI 142,165,
-the first 16 consecutive ISIs from K' up whose mean N is 14, so N*G is 28 on
-average. Their N are 11, 4, 5, 6, 31, 4, 31, 5, 6, 24, 5, 31, 4, 28, 23
-and 6. At B = 7 every neighbour takes one read for its full group and one for
-its 3-beat tail, which is never packed, so the bound leaves no slack.
+most 4*B, with G = ceil(B/4). The ``sizes`` case holds two blocks exactly at
+that bound, both with K = K' = 20 and 16 repair symbols taken as the first 16
+consecutive ISIs from K' up with the block's mean N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B
+     - first ISI
+     - mean N
+     - N of the 16 repair symbols
+   * - 7
+     - 142,165
+     - 14
+     - 11, 4, 5, 6, 31, 4, 31, 5, 6, 24, 5, 31, 4, 28, 23, 6
+   * - 4
+     - 1,587,934
+     - 16
+     - 4, 31, 4, 23, 8, 31, 14, 24, 7, 14, 4, 25, 5, 31, 13, 18
+
+At B = 7 every neighbour takes one read for its full group and one for its
+3-beat tail, which is never packed, so the bound leaves no slack. At B = 4 a
+symbol is one group, read in N cycles with all four banks, and the bound is
+one neighbour per cycle over the block.
 
 Test plan
 ---------
@@ -132,12 +150,13 @@ Test plan
      - R1
    * - ``sizes``
      - sizes
-     - B = 5, 6 and 7 with 12 repair symbols each, then the block at the
-       repair bound (B = 7, 16 repair symbols, mean N*G = 28)
+     - B = 5, 6 and 7 with 12 repair symbols each, then the two blocks at
+       the repair bound (16 repair symbols each, B = 7 at a mean N*G of 28
+       and B = 4 at 16)
      - Every beat and the source rate. At most 4 cycles per repair beat in
        each block of 16 or more repair symbols whose mean N*G, from the
        bench's own Tuple, is at most 4*B, and at least one such block
-       exactly at 4*B. Records the rate of that block.
+       exactly at 4*B at B = 4 and one at B = 7. Records the rate of each.
      - R2, R22
    * - ``small_k``
      - small_k
@@ -307,7 +326,7 @@ block, (last cycle - first cycle) / (beats - 1), in core cycles.
      - repair beats of the forced high-degree symbols
      - none (a limit of the memory organization)
 
-Two more rates are printed on lines that begin with ``RECORD`` instead of
+Three more rates are printed on lines that begin with ``RECORD`` instead of
 ``FIGURE``, because the sign-off command takes every ``FIGURE`` line as a
 figure of its own and these are not among them.
 
@@ -318,9 +337,13 @@ figure of its own and these are not among them.
      - run
      - measured over
      - bound
-   * - ``bound_repair_cycles_per_beat``
+   * - ``bound_b4_repair_cycles_per_beat``
      - ``sizes``
-     - repair beats of the block whose mean N*G is exactly 4*B
+     - repair beats of the block at B = 4 whose mean N*G is exactly 4*B
+     - 4.0
+   * - ``bound_b7_repair_cycles_per_beat``
+     - ``sizes``
+     - repair beats of the block at B = 7 whose mean N*G is exactly 4*B
      - 4.0
    * - ``burst_single_cycles_per_beat``
      - ``burst``
@@ -344,11 +367,12 @@ Results
 -------
 
 The table is from ``scripts/run_bench.sh`` with SEED=1 on the RTL with the
-repair scheduler's change of run 107 and the bench of run 106. The build
-took about 90 s, and all twelve runs took 9.5 s together. On the frozen RTL
-of 8e78d1a the ``sizes`` run had failed on the repair bound (see Misses
-below), and the sign-off bench check (``signoff run signoff/sanaga_fec.toml
---only design,bench -j 4``) agreed in run 106.
+repair scheduler's change of run 107 and the bench and ``sizes`` case of run
+110. The build took about 70 s, and all twelve runs took 10.9 s together.
+The ``sizes`` run fails on its block at the repair bound at B = 4 (see
+Misses below), and the sign-off bench check (``signoff run
+signoff/sanaga_fec.toml --only design,bench -j 4``) agrees. Its figures are
+those of the table.
 
 .. list-table::
    :header-rows: 1
@@ -363,19 +387,20 @@ below), and the sign-off bench check (``signoff run signoff/sanaga_fec.toml
      - repair 2.583, source 1.000 (2.614 before run 107)
    * - ``backpressure``
      - pass
-     - 0.9
+     - 1.8
      -
    * - ``sizes``
-     - pass
-     - 0.9
-     - bound 3.955 (record; 4.811 before run 107)
+     - fail
+     - 1.1
+     - bound at B = 4 4.048, a miss, and at B = 7 3.955 (records; B = 7
+       was 4.811 before run 107)
    * - ``small_k``
      - pass
-     - 0.5
+     - 0.6
      -
    * - ``burst``
      - pass
-     - 1.3
+     - 1.7
      - burst 7.667, one symbol 7.323 (record)
    * - ``hazard``
      - pass
@@ -383,7 +408,7 @@ below), and the sign-off bench check (``signoff run signoff/sanaga_fec.toml
      -
    * - ``reencode``
      - pass
-     - 0.5
+     - 0.4
      -
    * - ``back_to_back``
      - pass
@@ -391,15 +416,15 @@ below), and the sign-off bench check (``signoff run signoff/sanaga_fec.toml
      -
    * - ``apb``
      - pass
-     - 0.5
+     - 0.6
      -
    * - ``preset_write``
      - pass
-     - 0.5
+     - 0.6
      -
    * - ``resets``
      - pass
-     - 0.9
+     - 1.0
      -
    * - ``tlast``
      - pass
@@ -414,7 +439,10 @@ also from three random two-state starts of the design. Run 106 repeated
 with SEED=2 to 8 only the four runs whose case or code it changed
 (``workload``, ``backpressure``, ``sizes`` and ``burst``). They gave the
 results and figures of SEED=1, with the ``sizes`` run failing at 4.811
-every time. The other sweeps have not been repeated on the new bench.
+every time. Run 110 repeated with SEED=2 to 8 the two runs on the changed
+``sizes`` case. The ``sizes`` run failed at 4.048 at B = 4 and recorded
+3.955 at B = 7 every time, and ``backpressure`` passed. The other sweeps
+have not been repeated on the new bench.
 
 In the ``resets`` sweeps every access that was waiting at ``rst_n`` had
 PREADY rise at the first or second ``pclk`` edge after the assertion (30 or
@@ -456,7 +484,12 @@ fails on the frozen RTL itself. With a scratch ``sizes`` case whose fourth
 block starts at FIRST_ISI = K' (mean N*G 12.12, 1.721 cycles per repair
 beat), the bound held and the check for a block at the bound ended the run
 in BENCH FAIL instead. The lone burst symbol's N of 18 or more failed with
-a scratch ``burst`` case from FIRST_ISI = K' (ISI 26, N = 5).
+a scratch ``burst`` case from FIRST_ISI = K' (ISI 26, N = 5). The check
+for a bound block at both B of run 110 failed on two scratch ``sizes``
+cases, one without the block at B = 4 and one without the block at B = 7.
+Each run ended in BENCH FAIL with ``no block of 16 or more repair symbols at
+B = 4 with a mean N*G of 4*B``, or B = 7, and the generator refused both
+cases with the missing B named.
 
 The RTL assertions that the review names were each seen to fire in run 106.
 Each was given a scratch copy of the repository with one change to its RTL,
@@ -515,13 +548,38 @@ before 31 and 4 before 28). Counting each symbol as the larger of its N*G
 and the next symbol's N gives 543 cycles, and 4.811 cycles per beat from
 the first repair beat to the last, which was the measured figure. A scratch
 case at B = 4 with a block of mean N = 16 (ISIs from 1,587,934) gave 5.810
-cycles per beat in the same run. It is not part of the bench.
+cycles per beat in the same run.
 
 The failing run is the reason for the one RTL change after the freeze (run
 107). The first group of a symbol now reads its list one entry behind the
 load (Data path, section Repair reads). The block then averages 3.955 cycles
-per beat, and the workload's worst block 2.583 instead of 2.614. No run is
-failing now.
+per beat, and the workload's worst block 2.583 instead of 2.614.
+
+Run 110 added a second block at the bound, at B = 4 with 16 repair symbols
+of mean N = 16 (ISIs from 1,587,934), and the ``sizes`` run fails on it at
+4.048 cycles per repair beat. Every output beat is correct, and the bench's
+mean N*G of 16.00 agrees with the generator's.
+
+The design reads this block at the bound with no idle cycle. At B = 4 a
+symbol is one group, so each of its N reads takes all four banks, and its
+four beats are complete only after the last read. The output shows the first
+beat of every symbol exactly N cycles after that of the symbol before, and
+the four beats of each symbol on consecutive cycles. The rate is measured
+from the first repair beat to the last, which leaves out the 4 reads of the
+first symbol and takes in the 3 cycles after the last symbol's first beat.
+That gives (256 - 4 + 3) / 63 = 4.048, the measured figure. No schedule
+that reads one neighbour per cycle can do better, because no beat of a
+symbol can leave before its last read. By the same count a block exactly at
+the bound at B = 4 passes the bench's rule only when its first symbol has N
+of 7 or more.
+
+So the miss lies between the interface's promise, which does not say where
+a block's average starts and ends, and the bench's measure of it, rather
+than in a slow cycle of the RTL. The check is kept as it is and fails, and
+the ``sizes`` run is failing now. While it fails, sign-off cannot measure
+coverage or mutants, since both need every run to pass first. Their last
+figures on the current RTL come from the bench before run 110 (run 108):
+99.6% of lines, 98.9% of branches, and 86.7% and 80% of mutants.
 
 Mutants
 ~~~~~~~
@@ -632,10 +690,11 @@ Not checked
   pending across ``rst_n``, the last-ISI rule for REPAIR_COUNT = 0, and WORD
   after a memory write that was carried out but answered with PSLVERR
   (either value is taken).
-* The repair rate at the bound itself is run for one block at B = 7 only.
-  No other B is run at a mean N*G of exactly 4*B. The ``workload`` run
-  applies the bound to every block of 16 or more repair symbols, whose mean
-  N*G is below 4*B in each (12.92 against 20 at the closest, B = 5).
+* The repair rate at the bound itself is run for one block at B = 4 and
+  one at B = 7. No other B is run at a mean N*G of exactly 4*B. The
+  ``workload`` run applies the bound to every block of 16 or more repair
+  symbols, whose mean N*G is below 4*B in each (12.92 against 20 at the
+  closest, B = 5).
 * The lone high-degree symbol of the ``burst`` run is at B = 32 only, and
   its rate has no bound.
 * The solve time. No bound is stated, so a design that takes longer for a

@@ -6,6 +6,8 @@ import os
 import sys
 from dataclasses import dataclass, field
 
+import numpy as np
+
 import encoder
 import program
 import raptorq
@@ -18,6 +20,10 @@ CASES_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
 MAX_BLOCKS = 64
 MAX_SOURCE_BEATS = 16384
 MAX_EXPECTED_BEATS = 32768
+
+# B of the blocks at the repair bound: one group per symbol, and 3-beat
+# tails that never share a read cycle
+BOUND_BEATS = (4, 7)
 
 FILE_NAMES = ("counts.hex", "blocks.hex", "ops.hex", "tables.hex", "source.hex", "expect.hex")
 
@@ -66,20 +72,35 @@ def burst_first_isi(table_seed, k_prime, search=1 << 16):
     return k_prime + pairs.index(best)
 
 
+# N = d + d1 of Tuple[K', X] for ISIs first to first+count-1, vectorized
+# because the bound search runs over more than a million ISIs
+def neighbour_counts(table_values, code, first, count):
+    v0, v1, v2, v3 = (np.array(values, dtype=np.int64) for values in table_values)
+
+    def rand(y, i, m):
+        return (v0[(y + i) & 255] ^ v1[((y >> 8) + i) & 255] ^ v2[((y >> 16) + i) & 255]
+                ^ v3[((y >> 24) + i) & 255]) % m
+
+    a_step = (53591 + code.j * 997) | 1
+    x = np.arange(first, first + count, dtype=np.int64)
+    y = (10267 * (code.j + 1) + x * a_step) & 0xFFFFFFFF
+    degree = np.searchsorted(np.array(raptorq.DEGREE_THRESHOLDS), rand(y, 0, 1 << 20), side="right")
+    degree = np.minimum(degree, code.w - 2)
+    return degree + np.where(degree < 4, 2 + rand(x, 3, 2), 2)
+
+
 # Sizes case: first run of consecutive ISIs from K' up whose mean N*G is
 # exactly 4*B, the interface's bound on the repair rate
-def bound_first_isi(table_values, k_prime, beats, count, search=1 << 20):
+def bound_first_isi(table_values, k_prime, beats, count, search=1 << 22, chunk=1 << 18):
     code = raptorq.block_code(k_prime)
     groups = (beats + 3) // 4
     target = 4 * beats * count
-    reads = [len(raptorq.isi_neighbours(table_values, code, isi)) * groups for isi in range(k_prime, k_prime + count)]
-    total = sum(reads)
-    for first in range(k_prime, k_prime + search):
-        if total == target:
-            return first
-        added = len(raptorq.isi_neighbours(table_values, code, first + count)) * groups
-        total += added - reads[0]
-        reads = reads[1:] + [added]
+    for start in range(k_prime, k_prime + search, chunk):
+        reads = neighbour_counts(table_values, code, start, chunk + count - 1) * groups
+        sums = np.convolve(reads, np.ones(count, dtype=np.int64), mode="valid")
+        hits = np.flatnonzero(sums == target)
+        if hits.size:
+            return start + int(hits[0])
     raise AssertionError(f"no {count} ISIs in a row at mean N*G = {4 * beats} for K' = {k_prime}")
 
 
@@ -130,6 +151,7 @@ def case_specs():
             BlockSpec(18, 18, 6, 12),
             BlockSpec(20, 20, 7, 12),
             BlockSpec(20, 20, 7, 16, first_isi=bound_first_isi(tables.random_tables(seed), 20, 7, 16)),
+            BlockSpec(20, 20, 4, 16, first_isi=bound_first_isi(tables.random_tables(seed), 20, 4, 16)),
         ], checks=["bound"]),
         CaseSpec("small_k", 0x5E04, [
             BlockSpec(1, 10, 4, 8),
@@ -294,11 +316,13 @@ def check_special(case):
             if setup.first_isi != setup.k_prime or last.dst not in rows:
                 raise AssertionError(f"last operation writes row {last.dst}, ISI K' reads {rows}")
         elif check == "bound":
-            at_bound = [block for block in case.setups
+            at_bound = {block.beats for block in case.setups
                         if block.repair_count >= 16 and block.first_isi >= block.k_prime
-                        and sum(repair_reads(table_values, block)) == 4 * block.beats * block.repair_count]
-            if not at_bound:
-                raise AssertionError("no block of 16 or more repair symbols with a mean N*G of 4*B")
+                        and sum(repair_reads(table_values, block)) == 4 * block.beats * block.repair_count}
+            missing = [beats for beats in BOUND_BEATS if beats not in at_bound]
+            if missing:
+                raise AssertionError(f"no block of 16 or more repair symbols with a mean N*G of 4*B at B = "
+                                     f"{', '.join(str(beats) for beats in missing)}")
         elif check == "reencode":
             isis = encoder.repair_isis(setup.k, setup.k_prime, setup.first_isi, setup.repair_count)
             if isis[:setup.k] != list(range(setup.k)) or isis[setup.k] != setup.k_prime:

@@ -49,9 +49,14 @@ The burst rates do not change, because a single symbol of N = 32 at B = 32
 takes its eight groups of 32 reads whatever the list does.
 
 The module is part of the top only, so the slice's layout is unchanged. The
-top was synthesized, laid out and signed off again, and both levels were
-signed off with ``--record``, since the bench's repair figure changed. Those
-runs are recorded as runs 108 and 109.
+top was synthesized and laid out again. Its sign-off timing then missed
+setup by 0.062 ns on the new path from ``load_buffer`` to the bank address,
+through the compare of each entry with the load index. A mask of the entries
+written to each buffer (66 flops) took the compare off that path (commit
+2a026e6), and the relaid top then met setup with +0.111 ns and hold with
++0.069 ns (sign-off slack check alone). The function checks on that commit
+are run 108, and the sign-off runs of both levels with ``--record``, since
+the bench's repair figure changed, are run 109.
 
 Not run: a block at the bound at B = 4, where the list load and the tuple
 generator come closest to the read rate. A scratch case of run 106 at B = 4

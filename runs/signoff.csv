@@ -1,6 +1,6 @@
 name,figure,value
 fec_slice,bench_burst_cycles_per_beat,7.667
-fec_slice,bench_repair_cycles_per_beat,2.614
+fec_slice,bench_repair_cycles_per_beat,2.583
 fec_slice,bench_source_cycles_per_beat,1
 fec_slice,cell_area_um2,260486
 fec_slice,core_area_um2,1.6312e+06
@@ -9,7 +9,7 @@ fec_slice,excepted_endpoints,0
 fec_slice,exceptions,2
 fec_slice,hold_slack_ns,0.099251
 fec_slice,period_ns,8.533
-fec_slice,power_mw,10.7926
+fec_slice,power_mw,10.7978
 fec_slice,setup_slack_ns,0.483315
 fec_slice,synth_cells,10052
 fec_slice,timed_endpoints,9408

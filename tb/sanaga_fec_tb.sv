@@ -1071,17 +1071,19 @@ module sanaga_fec_tb;
 
   // The interface promises at most 4 cycles per repair beat for a block of
   // 16 or more repair symbols whose mean N*G is at most 4*B. The case holds
-  // one block exactly at that bound, at B = 7, where 3-beat tails never
-  // share a read cycle.
+  // one block exactly at that bound at B = 4, where every symbol is a single
+  // group, and one at B = 7, where 3-beat tails never share a read cycle.
+  localparam int BOUND_BEATS [2] = '{4, 7};
+
   task automatic test_sizes();
     staging_t set;
     int       reads;
     int       allowed;
-    int       at_bound;
-    real      worst;
+    int       at_bound [2];
+    real      worst [2];
     test_standard("sizes");
-    at_bound = 0;
-    worst = 0.0;
+    at_bound = '{0, 0};
+    worst = '{0.0, 0.0};
     for (int slot = 0; slot < next_slot; slot++) begin
       set = block_set[slot_block[slot]];
       if (field_repair_count(set) < 16) continue;
@@ -1091,17 +1093,26 @@ module sanaga_fec_tb;
                      slot_block[slot], u_sink.repair_beats[slot], repair_rate(slot),
                      real'(reads) / real'(field_repair_count(set)), 4 * field_beats(set)));
       if (reads > allowed) continue;
-      if (reads == allowed) begin
-        at_bound++;
-        if (repair_rate(slot) > worst) worst = repair_rate(slot);
+      for (int n = 0; n < 2; n++) begin
+        if (reads == allowed && field_beats(set) == BOUND_BEATS[n]) begin
+          at_bound[n]++;
+          if (repair_rate(slot) > worst[n]) worst[n] = repair_rate(slot);
+        end
       end
       if (repair_rate(slot) > 4.0) begin
         fail($sformatf("block %0d: repair beats average %0.3f cycles per beat at a mean N*G of %0.2f, more than 4",
                        slot_block[slot], repair_rate(slot), real'(reads) / real'(field_repair_count(set))));
       end
     end
-    if (at_bound == 0) fail("sizes: no block of 16 or more repair symbols at a mean N*G of 4*B, so the bound went unchecked");
-    $display("RECORD bound_repair_cycles_per_beat %0.3f", worst);
+
+    for (int n = 0; n < 2; n++) begin
+      if (at_bound[n] == 0) begin
+        fail($sformatf("sizes: no block of 16 or more repair symbols at B = %0d with a mean N*G of 4*B, so the bound went unchecked there",
+                       BOUND_BEATS[n]));
+      end else begin
+        $display("RECORD bound_b%0d_repair_cycles_per_beat %0.3f", BOUND_BEATS[n], worst[n]);
+      end
+    end
   endtask
 
   // The burst block once more with its first forced high-degree repair

@@ -4,6 +4,8 @@ import os
 import pytest
 
 import gen_cases
+import raptorq
+import tables
 
 SPECS = {spec.name: spec for spec in gen_cases.case_specs()}
 
@@ -36,6 +38,26 @@ def test_special_case_checks_see_a_plain_case():
         plain = gen_cases.build_case(spec, {})
         with pytest.raises(AssertionError):
             gen_cases.check_special(plain)
+
+
+@pytest.mark.parametrize("beats", gen_cases.BOUND_BEATS)
+def test_bound_check_needs_every_bound_b(beats):
+    sizes = SPECS["sizes"]
+    blocks = [block for block in sizes.blocks if not (block.beats == beats and block.repair_count >= 16)]
+    assert len(blocks) == len(sizes.blocks) - 1
+    case = gen_cases.build_case(dataclasses.replace(sizes, blocks=blocks), {})
+    with pytest.raises(AssertionError, match=f"at B = {beats}$"):
+        gen_cases.check_special(case)
+
+
+def test_neighbour_counts_follow_tuple():
+    table_values = tables.random_tables()
+    for k_prime in (10, 20, 49):
+        code = raptorq.block_code(k_prime)
+        for first in (k_prime, 1587934, (1 << 24) - 2000):
+            counts = gen_cases.neighbour_counts(table_values, code, first, 2000)
+            assert list(counts) == [len(raptorq.isi_neighbours(table_values, code, isi))
+                                    for isi in range(first, first + 2000)]
 
 
 def test_formats_are_fixed_width():
