@@ -51,6 +51,13 @@ if {[info exists test_value]} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Sign-off takes 1.12 times the extracted capacitance at the slow corner, and
+# repair prices the nominal one, so in the flow every net is kept below the
+# cells' 300 fF by that factor.
+if {![info exists test_value]} {
+  set_max_capacitance 0.26 [current_design]
+}
+
 # Port budgets count from the mean clock arrival at the port registers. In the
 # functional mode the stream ports have the budgets of their link partners, and
 # every other port 40% of its clock's period.

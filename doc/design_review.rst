@@ -29,8 +29,11 @@ Some cases are covered only in part or not at all:
   ATPG patterns are not.
 * R13. ``first_beat_latency`` checks the first beat of a group only while the
   output path is empty and ``m_axis_tready`` stays high.
-* R22. The bound is measured at B = 7 only. No block at the bound at B = 4,
-  where the tuple generator and the list load come closest, is in the bench.
+* R22. The block at the bound at B = 4 misses at 4.048 cycles per beat
+  (run 110). The design reads a neighbour in every cycle of that block, so
+  the interface's promise, measured from the first repair beat to the last,
+  cannot hold at the bound itself for every block. The promise needs to be
+  restated, and the miss stays listed until it is.
 * R27. The last-ISI rule is not checked for REPAIR_COUNT = 0, which the
   specification leaves open.
 * R28. The chip-level share of the OCV between the framer's clock tree and
@@ -338,7 +341,9 @@ changed it, against the requirements, the plan and the interface alone.
        repair symbols at B = 7 exactly at the bound, mean N*G 28, which must
        average at most 4 cycles per beat). That block failed on the frozen
        RTL at 4.811 (run 106) and passes at 3.955 after the repair
-       scheduler's change (run 107).
+       scheduler's change (run 107). A second block at the bound at B = 4
+       fails at 4.048 (run 110), with a read in every cycle, because the
+       rate counts from the first beat to the last. The promise is open.
    * - R23
      - The pin table still had 136 south pins from x = 440 to 820 um, under
        ``u_slice0`` once the column moved to x = 700 um, and the top strip

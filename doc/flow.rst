@@ -389,6 +389,11 @@ interface, and each port has a driver (sg13g2_buf_4), a 20 fF load and its
 budget. Derates of 5% early and late apply to cells and nets, and the clock
 uncertainty is 0.26 ns for setup and 0.05 ns for hold.
 
+At the top, the flow's SDC also caps every net at 260 fF. Sign-off takes
+1.12 times the extracted capacitance at the slow corner against the cells'
+300 fF, and the routed repair prices the nominal capacitance. Without the cap
+two nets of the top came out at 302.5 and 318.2 fF in sign-off (run 109).
+
 Port budgets count from the mean clock arrival at the port registers, as
 sign-off times them. Before the clock tree that is the ideal clock edge.
 Afterwards, the SDC asks sign-off's procedure ``at_mean_arrival`` for a
