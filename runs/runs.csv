@@ -42,4 +42,5 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 106,2026-12-23,7aef7af with the bench of this run on the RTL of 8e78d1a,sanaga_fec,testbench (12 runs) and sign-off bench check,,,,,,,,sizes fails at the repair bound: 4.811 cycles per beat against 4 (mean N*G 28 at B = 7); lone burst symbol 7.323 recorded; named assertions fire on bad RTL copies
 107,2026-12-23,36891ea with rtl/fec_bank_sched_repair.sv changed,sanaga_fec,testbench (12 runs),,,,,,,,all 12 pass; block at the repair bound 3.955 cycles per beat (4.811 on the frozen RTL); workload repair 2.583 (2.614)
 108,2026-12-23,2a026e6 (clean clone; make signoff-function THREADS=8),sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,all pass: 12 runs; lines 99.6% branches 98.9%; mutants 86.7% and 80%; repair figure 2.583
+109,2026-12-23,1fe7735 (slice) and 446422b (top),both,sign-off --record (routed; GDS),+0.483 slice / +0.396 top func (+1.606 top shift),0.00,0.099 slice / 0.094 top fast,0,0,260486 slice / 642851 top,52.8% slice; 79.3% top with slices as macros,SIGNOFF OPEN at both levels: only the B = 4 repair bound miss (run 110) and the coverage and mutant checks it stops; top DRC with the kit extra rules 0 markers; IR drop 0.035%
 110,2026-12-23,7c26393 with the bench and sizes case of this run (same result on 2a026e6),sanaga_fec,testbench (12 runs) and sign-off bench check,,,,,,,,sizes fails at the B = 4 repair bound: 4.048 cycles per beat against 4 (mean N 16 from ISI 1587934; one neighbour read every cycle; the first-to-last-beat measure leaves out the first symbol reads); B = 7 bound 3.955; figures unchanged
