@@ -114,20 +114,22 @@ its clock tree, and this sheet gets the figures from the routed top.
      - fast corner
    * - ingress (``s_axis_*``)
      - ``core_clk``
-     - 2.499 ns (2.455 to 2.547)
-     - 1.165 ns (1.142 to 1.189)
+     - 2.444 ns (2.413 to 2.504)
+     - 1.185 ns (1.168 to 1.208)
    * - egress (``m_axis_*``)
      - ``core_clk``
-     - 2.499 ns (2.472 to 2.610)
-     - 1.159 ns (1.136 to 1.187)
+     - 2.469 ns (2.437 to 2.505)
+     - 1.177 ns (1.139 to 1.203)
    * - APB (``s_apb_*``)
      - ``apb_clk``
-     - 1.041 ns (1.016 to 1.054)
-     - 0.465 ns (0.436 to 0.490)
+     - 0.932 ns (0.914 to 0.967)
+     - 0.429 ns (0.421 to 0.443)
 
 The figures are the mean, least and worst arrival at the port registers of
 the flat routed design, each corner in a session of its own (own check
-``check-clock-latency``, run 102 on the layouts of runs 028 and 034).
+``check-clock-latency`` in ``make signoff``, run 111 on the layouts of commit
+fa2bdd4). Run 102 gave 2.499, 2.499 and 1.041 ns at the slow corner on the
+layout of the frozen RTL.
 
 Measured
 --------
@@ -136,10 +138,10 @@ Routed
 ~~~~~~
 
 On the routed levels the budgets are checked in two parts. The slice's
-sign-off (run 032) times the slice alone against the budgets above, given as
+sign-off (runs 032 and 111) times the slice alone against the budgets above, given as
 its port delays, and meets every one at every corner. The flat timing run
-across both levels (own check ``check-flat-timing``, run 103 on the layouts of
-runs 028 and 034, all four slice instances with their own parasitics) times
+across both levels (own check ``check-flat-timing``, run 111 on the layouts of
+commit fa2bdd4, all four slice instances with their own parasitics) times
 the joined paths. Its worst path across a slice boundary, by group:
 
 .. list-table::
@@ -149,24 +151,24 @@ the joined paths. Its worst path across a slice boundary, by group:
      - setup slack, slow / fast
      - hold slack, slow / fast
    * - scheduler and ingress into ``sched_*``, ``src_data``
-     - +3.435 / +6.553 ns
-     - +1.125 / +0.426 ns
+     - +1.578 / +5.938 ns
+     - +1.107 / +0.407 ns
    * - egress into ``out_pop``
-     - +6.289 / +7.498 ns
-     - +0.954 / +0.333 ns
+     - +6.184 / +7.482 ns
+     - +0.929 / +0.317 ns
    * - reset register into ``rst_n`` (recovery, removal)
-     - +3.901 / +6.519 ns
-     - +1.396 / +0.483 ns
+     - +3.369 / +6.342 ns
+     - +1.477 / +0.534 ns
    * - ``out_data`` into the egress registers
-     - +5.748 / +7.360 ns
-     - +0.691 / +0.233 ns
+     - +5.768 / +7.378 ns
+     - +0.686 / +0.203 ns
    * - ``scan_in`` into a slice, slice into ``scan_out``
-     - +1.722 and +1.299 / +3.680 and +3.491 ns
-     - +0.789 and +0.925 / +0.249 and +0.307 ns
+     - +1.822 and +0.955 / +3.733 and +3.352 ns
+     - +0.908 and +0.946 / +0.313 and +0.304 ns
 
 Every joined path meets in the functional mode at both corners, so the one
 set of budgets holds in all four placed contexts. ``out_pop``, which met by
-0.04 ns of its share at placement, has 6.3 ns of setup slack flat: each
+0.04 ns of its share at placement, has 6.2 ns of setup slack flat: each
 slice now has its own pop register in the egress unit (commit 45bd7a6).
 
 Placed

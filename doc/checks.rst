@@ -29,39 +29,39 @@ tool that exits with an error fails the check.
        the four slices' netlists linked in, in shift mode
      - every chain gives back its stream after exactly its length, at most
        1,000 flops, and the lengths add up to the scan flops in the netlists
-     - pass (run 102): 16 slice chains of 549, top chains of 879, chain 22
-       of 485, 14,543 flops
+     - pass (run 111): 16 slice chains of 549, top chains of 888, chain 22
+       of 485, 14,597 flops
    * - ``check-reset-x``
      - the top's RTL from unknown state, both resets held for their minimum
        of 160 ns with idle inputs
      - no control output unknown in the 100 ``clk`` and 40 ``pclk`` cycles
        after the release
-     - pass (run 102)
+     - pass (runs 102 and 111)
    * - ``check-clock-latency``
      - the insertion delay from ``clk`` and ``pclk`` to every flop and SRAM
        clock pin, flat, at the slow corner (judged) and at the fast corner
        (figures), a session each
      - every sink at most 5.1 ns, the top's part at most 2.0 ns to each
        slice, the slice's part at most 2.5 ns
-     - pass (run 102): top's part 1.33 to 1.50 ns, slice part at most
-       1.28 ns, worst sink 2.77 ns; run 101 failed with the top's part at
+     - pass (run 111): top's part 1.30 to 1.38 ns, slice part at most
+       1.28 ns, worst sink 2.66 ns; run 101 failed with the top's part at
        2.19 to 2.30 ns
    * - ``check-flat-timing``
      - setup and hold of the flat design in both modes at the slow and fast
        corners
      - worst slack of setup (with recovery) and hold (with removal) at least
        0 in every mode and corner, and no exception that names an instance
-     - pass (runs 102 and 103): functional +0.356 ns setup and +0.089 ns
-       hold, shift +1.953 ns setup and +0.099 ns hold; run 101 failed in
-       shift mode at -18.67 ns from ``rst_n``
+     - pass (run 111): functional +0.395 ns setup and +0.094 ns hold,
+       shift +1.604 ns setup and +0.099 ns hold; run 101 failed in shift
+       mode at -18.67 ns from ``rst_n``
    * - ``check-floorplan-final``
      - the floorplan check of CI (outline, routing layers, pin layers and
        sides, macro places, keep-outs, slice utilization, chains) on the
        routed DEF of each level
      - every rule passes at both levels, utilization at most 53% in the
        slice
-     - pass on the layouts of the clean rebuild at commit 18b3fd8: slice
-       52.8%, chains of 549 flops; top chains of 879 and 485 flops
+     - pass (run 111): slice 52.8%, chains of 549 flops; top chains of 888
+       and 485 flops, every scan enable on ``scan_en``
 
 Scan shift
 ----------

@@ -490,9 +490,13 @@ Routed
 
 Sign-off's whole runs on the routed levels of the frozen outline, with its
 own extraction, 5% derates and the specification's uncertainty. Run 032 is
-the slice (layout of run 028), and run 035 the top (layout of run 034, at
-commit 2296692) with the slice's views of run 028. The setup figures are
-those of the functional mode; both runs end in SIGNOFF PASS.
+the slice (layout of run 028), and run 109 the top after the repair
+scheduler's change and the 260 fF cap (commit 446422b), with the slice's
+views of the same slice layout. The setup figures are those of the
+functional mode. Run 032 ended in SIGNOFF PASS, and so did run 035 on the
+top of the frozen RTL (+0.357 ns setup, +0.089 ns hold, 607,599 um2). Run
+109 ends in SIGNOFF OPEN at both levels, open only on the testbench's
+repair bound miss and the checks it stops (Verification, section Misses).
 
 .. list-table::
    :header-rows: 1
@@ -514,19 +518,19 @@ those of the functional mode; both runs end in SIGNOFF PASS.
      - 0.398 / 0.212 / 0.099 ns
      - 1.34 ns
    * - ``sanaga_fec``
-     - 035
-     - 32,386
-     - 607,599 um2
-     - 78.9% (slices as macros)
-     - +0.357 / +1.652 / +2.017 ns
-     - 0.399 / 0.209 / 0.089 ns
-     - 2.51 ns (``core_clk``)
+     - 109
+     - 35,709
+     - 642,851 um2
+     - 79.3% (slices as macros)
+     - +0.396 / +1.489 / +1.905 ns
+     - 0.388 / 0.224 / 0.094 ns
+     - 2.46 ns (``core_clk``)
 
-Both levels have no router violations, no DRC markers (the top without the
-kit's extra rules), no antenna violations, and pass LVS, the grid, placement,
-crossing and clock checks. The static drop is 0.02% of the supply at 10.8 mW
-in the slice and 0.03% at 64.7 mW at the top. The shift mode meets by
-+17.2 ns in the slice and +1.95 ns at the top. The earlier routed runs (021
+Both levels have no router violations, no DRC markers (the kit's extra rules
+included, at the top since run 109), no antenna violations, and pass LVS, the
+grid, placement, crossing and clock checks. The static drop is 0.02% of the
+supply at 10.8 mW in the slice and 0.04% at 65.1 mW at the top. The shift
+mode meets by +17.2 ns in the slice and +1.61 ns at the top. The earlier routed runs (021
 to 027, slice 2,940 um wide) are in runs/.
 
 Placed
@@ -602,9 +606,6 @@ Open problems
   capacitance for all three corners.
 * The router's repair on extracted wires keeps 0.7 ns of setup in hand for
   sign-off's extraction. At the top it stops short of that aim.
-* At the top, the kit's extra DRC rules are left out, as at a release
-  (sign-off configuration, section decks): they take over an hour on a die of
-  this size and have not been run on the top.
-* The top's balance buffers (two in run 034) stand ahead of the slices'
+* The top's balance buffers stand ahead of the slices'
   root, in the part of the tree that the slices do not share with the top's
   registers, so the 5% derate applies to them on every path between the two.

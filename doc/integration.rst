@@ -92,19 +92,19 @@ therefore clock the framer's and the packet engine's interface registers with
 the same latency as the block's port registers, corner by corner. The budget
 sheet gives that latency for the ingress registers, the egress registers and
 the APB registers at the slow and fast corners. It is measured on the routed
-top by the project's clock-latency script (``check-clock-latency``). Run 102
+top by the project's clock-latency script (``check-clock-latency``). Run 111
 gave these mean arrivals:
 
 =====================  ==========  ==========
 port registers         slow        fast
 =====================  ==========  ==========
-ingress (``clk``)      2.499 ns    1.165 ns
-egress (``clk``)       2.499 ns    1.159 ns
-APB (``pclk``)         1.041 ns    0.465 ns
+ingress (``clk``)      2.444 ns    1.185 ns
+egress (``clk``)       2.469 ns    1.177 ns
+APB (``pclk``)         0.932 ns    0.429 ns
 =====================  ==========  ==========
 
-The figures hold for the layout of run 034. A new top layout comes with new
-figures in the budget sheet.
+The figures hold for the layout of commit fa2bdd4. A new top layout comes
+with new figures in the budget sheet.
 
 Sign-off times the block's share of each port budget from that mean arrival
 with the 5% derate on the block's own tree, so on-chip variation inside the
@@ -184,16 +184,24 @@ TopMetal1 and TopMetal2 carry the block's grid.
 Status
 ------
 
-Both levels have given SIGNOFF PASS in both modes: the slice in run 032 and
-the top, with the slices' views of that layout, in run 035. The project's own
-checks (four-state reset, scan shift through all 23 chains, clock insertion
-and flat timing at both corners) passed in runs 102 and 103 on the same
-layouts. The README gives the figures and the commit they come from.
+The block is not signed off. Both levels end in SIGNOFF OPEN (run 111, from
+a clean checkout of commit fa2bdd4), and the one miss behind it is listed in
+signoff/pending. A block exactly at the interface's repair bound at B = 4
+averages 4.048 cycles per repair beat against the 4 promised, measured from
+its first repair beat to its last, although the design reads a neighbour in
+every cycle of it. While that testbench run fails, sign-off cannot measure
+coverage or mutants. Every layout, timing, electrical, power and deck check
+passes at both levels, the top's DRC with the kit's extra rules too, and so
+do the project's own checks. Both levels last gave SIGNOFF PASS in run 104
+(commit 18b3fd8), before the bound blocks were added to the testbench and
+the repair scheduler was changed for the block at B = 7.
 
 Open at hand-off:
 
-* The top's DRC ran without the kit's extra rule set, which the sign-off
-  configuration turns off at the top because of its run time. The slice ran
-  with it.
+* The repair promise at the bound (Sanaga-FEC interface, section
+  Throughput) needs to be restated, or its measure defined, before the
+  testbench run can pass. Traffic with the standard's degree distribution
+  is far from the bound (2.583 cycles per beat in the workload's worst
+  block).
 * The clock latency above belongs to one layout. The chip's tree must be
   balanced to the figures of the layout that is delivered.

@@ -44,3 +44,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 108,2026-12-23,2a026e6 (clean clone; make signoff-function THREADS=8),sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,all pass: 12 runs; lines 99.6% branches 98.9%; mutants 86.7% and 80%; repair figure 2.583
 109,2026-12-23,1fe7735 (slice) and 446422b (top),both,sign-off --record (routed; GDS),+0.483 slice / +0.396 top func (+1.606 top shift),0.00,0.099 slice / 0.094 top fast,0,0,260486 slice / 642851 top,52.8% slice; 79.3% top with slices as macros,SIGNOFF OPEN at both levels: only the B = 4 repair bound miss (run 110) and the coverage and mutant checks it stops; top DRC with the kit extra rules 0 markers; IR drop 0.035%
 110,2026-12-23,7c26393 with the bench and sizes case of this run (same result on 2a026e6),sanaga_fec,testbench (12 runs) and sign-off bench check,,,,,,,,sizes fails at the B = 4 repair bound: 4.048 cycles per beat against 4 (mean N 16 from ISI 1587934; one neighbour read every cycle; the first-to-last-beat measure leaves out the first symbol reads); B = 7 bound 3.955; figures unchanged
+111,2026-12-23,fa2bdd4 (clean clone; make signoff THREADS=8),both,GDS and sign-off of both levels; own checks,+0.483 slice / +0.396 top func (+1.606 top shift),0.00,0.099 slice / 0.094 top fast,0,0,260486 slice / 642851 top,52.8% slice; 79.3% top with slices as macros,SIGNOFF OPEN at both levels (only the listed B = 4 repair bound miss and the checks it stops); all own checks pass; top DRC with the kit extra rules 0; 50 min
