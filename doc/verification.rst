@@ -587,7 +587,8 @@ Mutants
 ``signoff run signoff/sanaga_fec.toml --only lock,design,bench,mutants -j 4
 --out build/signoff/mutants_sanaga_fec`` on commit 8e78d1a caught 26 of 30
 mutants over all modules (86.7%, bar 85%) and 16 of 20 in control logic
-(80%, bar 70%). Two tests were added for survivors of earlier runs: the
+(80%, bar 70%). Run 108 on the changed RTL of commit 2a026e6 gave the same
+figures and the same eight survivors. Two tests were added for survivors of earlier runs: the
 K' = 101 block on rows as loaded caught a stuck bit of tuple field b, which
 only W > 64 reaches, and the no-operations in the ``hazard`` run check the
 operation fetch. The eight survivors are these, and we found no run that
@@ -646,13 +647,20 @@ coverage check needs 90% of lines and 90% of branches, and CI runs it with
 the function checks on every landing. The top's whole sign-off run 035 gave
 99.6% of lines (1,370 of 1,375) and 99.0% of branches (595 of 601), and the
 slice's run 032 gave 100% of lines and 92.6% of branches, on the RTL of
-commit 8e78d1a. The points not reached at the top are:
+commit 8e78d1a. On the RTL with the repair scheduler's change, run 108
+gave 99.6% of lines (1,379 of 1,384) and 98.9% of branches (603 of 610),
+with the bench before run 110. Since run 110 the check cannot run, because
+the ``sizes`` run fails (Misses above). The points not reached at the top
+are:
 
 .. list-table::
    :header-rows: 1
 
    * - place
      - reason
+   * - ``fec_bank_sched_repair.sv:132``, the else arm of ``loaded``
+     - a tail group before its list is complete, which B of at least 4
+       never gives, since the first group of a symbol is always full
    * - ``fec_bank_sched_solve.sv:161``, the no-operation branch
      - the operation fetch drops every no-operation before the scheduler
    * - ``fec_bank_sched_zero.sv:58``, no zero rows below the source
