@@ -10,9 +10,11 @@ interface specification.
 The last column names what covers each case on the frozen RTL (commit
 8e78d1a) and on the layouts built from it. A run named by its case, such as
 run workload, is a run of the top-level testbench (Verification, section Test
-plan). All twelve runs pass on the frozen RTL with the bench of commit
+plan). All twelve runs passed on the frozen RTL with the bench of commit
 a99ce90, and the sign-off command runs the same twelve in its bench check,
-which passed in runs 032 and 035. Every assertion named in the table is
+which passed in runs 032 and 035. Runs 106 and 110 then added blocks at the
+repair bound. The one at B = 7 led to the only RTL change after the freeze
+(run 107), and the one at B = 4 still fails (R22 below). Every assertion named in the table is
 checked in every bench run. ``r1_beat_holds`` is the bench's own, and the
 others are in the RTL.
 
@@ -21,7 +23,9 @@ layouts, run 032 of the slice and run 035 of the top, which both end in
 SIGNOFF PASS, and by the own checks of runs 102 and 103 (Own checks). The
 top's shift mode meets with +1.955 ns of setup slack (run 035), the clock
 latency is measured at both corners (run 102), and the scan shift is
-simulated through all 23 chains (run 102).
+simulated through all 23 chains (run 102). The clean rebuild after the RTL
+change (run 111) passes every layout, timing and deck check and every own
+check again, and ends in SIGNOFF OPEN only on the testbench's bound miss.
 
 Some cases are covered only in part or not at all:
 
