@@ -491,7 +491,8 @@ Each run ended in BENCH FAIL with ``no block of 16 or more repair symbols at
 B = 4 with a mean N*G of 4*B``, or B = 7, and the generator refused both
 cases with the missing B named.
 
-The RTL assertions that the review names were each seen to fire in run 106.
+The RTL assertions that the review names were each seen to fire in run 106,
+and the two that run 107 added were seen to fire the same way afterwards.
 Each was given a scratch copy of the repository with one change to its RTL,
 and the run named below stopped at the assertion with Verilator's
 ``%Error: ... Assertion failed`` and failed. ``r1_beat_holds`` was given a
@@ -529,6 +530,16 @@ by itself.
      - the egress head loads in every cycle, also while stalled
      - ``backpressure``
      - 304.743 us, with the first data mismatch in the same cycle
+   * - ``written_matches_length``
+     - a list buffer's written-entry mask not cleared when its symbol ends
+       (run 107's RTL)
+     - ``sizes``, and ten other runs
+     - 330.445 us
+   * - ``open_group_reads``
+     - a group's pending entries kept without those not yet loaded, as
+       before the change of run 107
+     - ``sizes``, and five other runs
+     - 330.658 us
 
 Misses
 ~~~~~~

@@ -58,6 +58,24 @@ written to each buffer (66 flops) took the compare off that path (commit
 are run 108, and the sign-off runs of both levels with ``--record``, since
 the bench's repair figure changed, are run 109.
 
+The two new assertions were each given a scratch copy of the repository
+with one change to this module, and ``make bench`` stopped on them with
+Verilator's ``%Error: ... Assertion failed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - change in the scratch copy
+     - runs that failed on it
+   * - ``written_matches_length``
+     - the written-entry mask is not cleared at the end of a symbol
+     - 11 of 12 (``sizes`` at 330.445 us)
+   * - ``open_group_reads``
+     - a streaming group keeps only its loaded, unread entries pending, so
+       entries loaded later are lost
+     - 7 of 12 (``sizes`` at 330.658 us)
+
 Not run: a block at the bound at B = 4, where the list load and the tuple
 generator come closest to the read rate. A scratch case of run 106 at B = 4
 and mean N = 16 gave 5.810 cycles per beat on the frozen RTL; it was not
