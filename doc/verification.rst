@@ -533,7 +533,7 @@ by itself.
    * - ``written_matches_length``
      - a list buffer's written-entry mask not cleared when its symbol ends
        (run 107's RTL)
-     - ``sizes``, and ten other runs
+     - ``sizes``, and nine other runs
      - 330.445 us
    * - ``open_group_reads``
      - a group's pending entries kept without those not yet loaded, as

@@ -70,11 +70,13 @@ Verilator's ``%Error: ... Assertion failed``:
      - runs that failed on it
    * - ``written_matches_length``
      - the written-entry mask is not cleared at the end of a symbol
-     - 11 of 12 (``sizes`` at 330.445 us)
+     - 10 of 12 (``sizes`` at 330.445 us); ``burst`` stopped on
+       ``open_group_reads`` first
    * - ``open_group_reads``
      - a streaming group keeps only its loaded, unread entries pending, so
        entries loaded later are lost
-     - 7 of 12 (``sizes`` at 330.658 us)
+     - 6 of 12 (``sizes`` at 330.658 us); a seventh run failed on its
+       output check
 
 Not run: a block at the bound at B = 4, where the list load and the tuple
 generator come closest to the read rate. A scratch case of run 106 at B = 4
