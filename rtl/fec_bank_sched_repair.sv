@@ -3,11 +3,12 @@
 // A symbol's whole list is buffered, because it is read once per group, and a
 // second buffer takes the next list meanwhile. A full group reads one
 // neighbour per cycle on all four banks, and the first group of a symbol
-// reads its list while it is still being loaded, one entry behind the load. In a tail group of one beat we read
-// the first pending neighbour of each row class (row mod 4) together, and in
-// a tail group of two beats the first pending neighbour with the first one of
-// the class two banks away, so packed reads never share a bank. Tails of three
-// beats are read one neighbour at a time.
+// reads its list while it is still being loaded, one entry behind the load.
+// In a tail group of one beat we read the first pending neighbour of each row
+// class (row mod 4) together, and in a tail group of two beats the first
+// pending neighbour with the first one of the class two banks away, so packed
+// reads never share a bank. Tails of three beats are read one neighbour at a
+// time.
 
 module fec_bank_sched_repair (
   input  logic        clk,
