@@ -32,7 +32,8 @@ first group while its neighbour list loads (runs 106, 107).
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each and then the own checks. Run 111 did that on a
 clean clone of commit fa2bdd4 ([runs/111_clean_signoff.rst](runs/111_clean_signoff.rst)).
-The commits after it change only documents and the layout pictures.
+The commits after it change only documents, the layout pictures and the
+line breaks of one RTL comment.
 
 | level | verdict | setup WNS (func / shift) | TNS | hold WNS (fast) | DRC | LVS | IR drop | run, commit |
 |---|---|---|---|---|---|---|---|---|
