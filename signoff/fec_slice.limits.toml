@@ -21,3 +21,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 50.0                 # scan shift at 20 MHz
 uncertainty_ns = [0.05, 0.26]
+
+# Outline fixed at RTL freeze: 2,772 x 600 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1663200

@@ -61,3 +61,8 @@ max = 4.0
 [[goal]]
 figure = "bench_source_cycles_per_beat"
 max = 1.0
+
+# Outline fixed at RTL freeze: 3,840 x 2,560 um, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 9830400
