@@ -188,14 +188,52 @@ the plan, section Supported block sizes.
 Throughput
 ----------
 
-Source beats pass at one per cycle when ``m_axis_tready`` is high. A repair
-symbol with N neighbours takes at most N*G read cycles for its B beats, fewer
-where short tails share a cycle (the plan, section Repair rate). Repair beats
-therefore average at most 4 cycles per beat over a block of at least 16 repair
-symbols whose mean N*G is at most 4*B. With the standard's degree
-distribution the mean N is about 7.2, which keeps every supported B well
-inside that bound (at B = 7, where 3-beat tails never share a cycle, the
-bound is a mean N of 14).
+Source beats pass at one per cycle when ``m_axis_tready`` is high.
+
+The repair rate of a block is measured from its first repair beat to its last
+with ``m_axis_tready`` held high. If the first repair beat leaves in cycle
+c_first and the last in cycle c_last, the rate is (c_last - c_first) / (R*B - 1)
+cycles per beat, for R repair symbols of B beats. It must be at most 4 (7.5
+Gb/s) for every block of at least 16 repair symbols inside the envelope below.
+
+A repair symbol with N neighbours reads each of its G groups once per
+neighbour, so it takes N*G read cycles, or fewer where short tails share a
+cycle. Let T be the block's read cycles summed over its repair symbols. Two
+parts of that count fall outside the measure:
+
+* the fill F, the read cycles of the first symbol's first group, which end
+  before the first repair beat can leave (F = N of the first repair symbol);
+* the drain D, the beats of the last group that follow its last read. D is
+  g - 1, where g is the number of beats in a symbol's last group (4 when B is
+  a multiple of 4, B mod 4 otherwise).
+
+The envelope is
+
+  T <= 4*(R*B - 1) + F - D
+
+and a block at it measures exactly 4 cycles per beat, because the banks read
+in every cycle from the block's first read to its last. For example, at B = 4
+and R = 16 with a first symbol of N = 4, D is 3 and the envelope is T <= 253,
+a mean N of 15.8.
+
+D grows by one for each of the block's closing groups that reads fewer cycles
+than it has beats, which only a 4-beat group of three neighbours does. The
+envelope then shrinks by the same amount. The plan derives the envelope in
+section Repair rate.
+
+The design meets this only while the neighbour lists keep up with the banks.
+The tuple generator makes one list every 12 cycles and holds up to seven ahead
+of the banks, so a long enough run of symbols that read in fewer than 12
+cycles each leaves the banks idle, and each idle cycle adds 1/(R*B - 1) to the
+rate. A block inside the envelope with such a run can measure above 4. This is
+a known miss of the design, derived in the plan (section Repair rate) and not
+met by any block of the testbench. Standard blocks are far inside the
+envelope, since with the standard's degree distribution the mean N is about
+7.2.
+
+A block exactly at a mean N*G of 4*B, outside the envelope, measures up to
+(4*R*B - F + D) / (R*B - 1). The testbench's block of K' = 20, B = 4 and 16
+repair symbols from ISI 1,587,934 (F = 4) measures 255/63 = 4.048 in this way.
 
 Block sequence
 --------------

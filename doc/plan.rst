@@ -456,11 +456,73 @@ of its 8 groups, 256 cycles for 32 beats, which is 8 cycles per beat while it
 lasts. Counted from its first beat to its last, as the workload figure counts,
 it takes 224 + 3 = 227 cycles for 32 beats (7.1 cycles per beat). No schedule
 can do better with four single-port banks per slice, and about 6% of symbols
-have N of 18 or more. The rate is therefore specified over a block of at
-least 16 repair symbols whose mean N is 16 or less (the interface
-specification, section Throughput). The workload run measures it and the
-burst run records the short-burst figure, which is a limit of the memory
-organization.
+have N of 18 or more. The rate is therefore promised over a block of at least
+16 repair symbols (the interface specification, section Throughput). The
+workload run measures it and the burst run records the short-burst figure,
+which is a limit of the memory organization.
+
+The envelope
+^^^^^^^^^^^^
+
+The interface measures a block's rate from its first repair beat to its last.
+The scheduler reads the groups of one symbol after another, group 0 first,
+and pushes a group's beats when its last neighbour has been read. Its first
+group reads the list while the list is still loading, one entry behind, so a
+symbol's reads follow the previous symbol's without a gap. While the banks
+are never idle, the block's first read is in cycle r and its last in cycle
+r + T - 1, where T is the block's total read cycles. The first beat then
+leaves P cycles after the first group's last read, in cycle r + F - 1 + P,
+with F the first symbol's N. The last group's g beats leave one per cycle
+after its last read, the last in cycle r + T - 1 + P + (g - 1). The measure
+is therefore
+
+  S = T - F + D,  with D = g - 1,
+
+cycles for R*B - 1 beats, whatever the pipeline delay P. The rate is at most 4
+when S <= 4*(R*B - 1), which gives the envelope T <= 4*(R*B - 1) + F - D.
+
+The drain D follows from B alone, and every supported B falls into one of
+four rows. The first group of every symbol has four beats, since B is at
+least 4.
+
+=======  ==========================  =======  ==================
+B mod 4  beats of the last group, g  drain D  B
+=======  ==========================  =======  ==================
+0        4                           3        4, 8, ..., 32
+1        1                           0        5, 9, ..., 29
+2        2                           1        6, 10, ..., 30
+3        3                           2        7, 11, ..., 31
+=======  ==========================  =======  ==================
+
+The envelope differs from 4*R*B by the fixed cycles 4 + D - F and no more.
+At B = 4 and R = 16, with a first symbol of N = 4, it is T <= 249 + 4 = 253
+read cycles, a mean N of 15.8. A block of those 16 symbols reading 253 cycles
+measures S = 253 - 4 + 3 = 252 cycles for 63 beats, exactly 4. The block of
+the testbench with T = 256 (a mean N of 16) and the same first symbol lies
+outside the envelope and measures 255/63 = 4.048 cycles per beat. One idle
+read cycle would make it 256/63.
+
+T counts N*G for each symbol where no tail is packed (B mod 4 of 0 or 3). At
+B mod 4 of 1 or 2 the tail group reads the packed count, which is at most N
+and at least the largest number of the symbol's neighbours in one row class,
+so N*G bounds T from above there.
+
+Two cases enlarge the measure beyond S. A closing group of four beats with only
+three neighbours reads for three cycles and drains four beats, so D grows by
+one for each such group at the end of the block. And the banks idle when the
+next list is late. The tuple generator starts a tuple every 12 cycles while
+its four-entry queue has room. At the start of the repair phase the two list
+buffers hold the first two symbols, the expander the third and the queue the
+fourth to seventh. Over a run of m consecutive symbols that read c cycles in
+all, the generator supplies m - 7 new lists in about 12*(m - 7) cycles, so
+the banks idle when c falls below that by more than the generator's pipeline
+latency. At B = 4 a symbol reads in N cycles, and N is below 12 for most
+symbols, so a block at the envelope made of long runs of small N balanced by
+symbols of large N idles its banks. In the limit of long runs of N = 3 against
+N = 33 the rate approaches 4 + 9*17/120, about 5.3 cycles per beat. This is a
+limit of the tuple generator's rate, which was sized for the mean (12 of 16
+cycles at B = 4). It is listed as a miss of the promise, and no block of the
+testbench reaches it.
 
 Solve time
 ~~~~~~~~~~
