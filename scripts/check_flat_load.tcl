@@ -57,7 +57,11 @@ read_parasitics
 # constraints of the mode, with the tree built
 proc read_mode {mode} {
   set ::clock_tree_built 1
-  set sdc [file normalize constraints/sanaga_fec.$mode.sdc]
+  set sdc_dir constraints
+  if {[info exists ::env(FLAT_SDC_DIR)]} {
+    set sdc_dir $::env(FLAT_SDC_DIR)
+  }
+  set sdc [file normalize $sdc_dir/sanaga_fec.$mode.sdc]
   if {![file readable $sdc]} { flat_fail "missing $sdc" }
   if {[catch {source $sdc} message]} { flat_fail "$sdc: $message" }
   set_propagated_clock [all_clocks]
