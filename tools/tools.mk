@@ -202,11 +202,14 @@ CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB = $(KIT)/sg13g2_sram/lib
-FLAT_ENV = SIGNOFF_DIR=$(BUILD)/signoff \
+# The checks read this build's sign-off files, or those given on make's command line.
+FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff
+FLAT_SDC_DIR ?= constraints
+FLAT_ENV = SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
   LIBS_SLOW="$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
   LIBS_FAST="$(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib"
 
-.PHONY: check-reset-x check-scan check-clock-latency check-flat-timing
+.PHONY: check-reset-x check-scan check-clock-latency check-flat-timing check-slice-contexts budget-table
 
 check-reset-x:
 	rm -rf $(CHECKS)/reset_x && mkdir -p $(CHECKS)/reset_x
@@ -241,13 +244,37 @@ check-clock-latency:
 	done; \
 	exit $$status
 
+# One session for each mode and corner, then the verdict over all eight figures
 check-flat-timing:
 	rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
 	status=0; \
 	for mode in func shift; do \
-	  $(FLAT_ENV) FLAT_CORNERS="slow fast" FLAT_MODE=$$mode REPORT_DIR=$(CHECKS)/flat_timing \
-	    $(CHECK_LIMIT) $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/check_flat_timing.tcl > $(CHECKS)/flat_timing/$$mode.log 2>&1 || status=1; \
-	  grep -E '^(func|shift|exceptions|parasitics|FLAT)' $(CHECKS)/flat_timing/$$mode.log; \
-	  grep -q "^FLAT PASS: $$mode" $(CHECKS)/flat_timing/$$mode.log || status=1; \
+	  for corner in slow fast; do \
+	    $(FLAT_ENV) FLAT_CORNERS=$$corner FLAT_MODE=$$mode REPORT_DIR=$(CHECKS)/flat_timing \
+	      $(CHECK_LIMIT) $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/check_flat_timing.tcl \
+	      > $(CHECKS)/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
+	    grep -E '^(exceptions|parasitics|FLAT)' $(CHECKS)/flat_timing/$$mode.$$corner.log; \
+	    grep -q "^FLAT PASS: $$mode $$corner" $(CHECKS)/flat_timing/$$mode.$$corner.log || status=1; \
+	  done; \
 	done; \
+	python3 scripts/check_flat_figures.py $(CHECKS)/flat_timing || status=1; \
 	exit $$status
+
+# Port groups of the four slice contexts, functional mode, a session a corner
+check-slice-contexts:
+	rm -rf $(CHECKS)/slice_contexts && mkdir -p $(CHECKS)/slice_contexts
+	status=0; \
+	for corner in slow fast; do \
+	  $(FLAT_ENV) FLAT_CORNERS=$$corner REPORT_DIR=$(CHECKS)/slice_contexts \
+	    $(CHECK_LIMIT) $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/check_slice_contexts.tcl \
+	    > $(CHECKS)/slice_contexts/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(parasitics|CONTEXTS)' $(CHECKS)/slice_contexts/$$corner.log; \
+	done; \
+	python3 scripts/slice_contexts_table.py $(CHECKS)/slice_contexts $(CHECKS)/slice_contexts/budget_contexts.inc "not recorded" \
+	  || status=1; \
+	exit $$status
+
+# The budget sheet's context tables from the last check-slice-contexts, for run RUN
+budget-table:
+	test -n "$(RUN)" || { echo "RUN=number needed"; exit 1; }
+	python3 scripts/slice_contexts_table.py $(CHECKS)/slice_contexts doc/budget_contexts.inc $(RUN)
