@@ -69,7 +69,7 @@ check-floorplan-final:
 	exit $$status
 
 # own checks beside sign-off, each also a target of its own (tools/tools.mk)
-OWN_CHECKS = check-reset-x check-scan check-clock-latency check-flat-timing check-floorplan-final
+OWN_CHECKS = check-reset-x check-scan check-clock-latency check-flat-timing check-slice-contexts check-floorplan-final
 
 .PHONY: checks
 checks:
