@@ -209,7 +209,7 @@ FLAT_ENV = SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
   LIBS_SLOW="$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
   LIBS_FAST="$(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib"
 
-.PHONY: check-reset-x check-scan check-clock-latency check-flat-timing check-slice-contexts budget-table
+.PHONY: check-reset-x check-scan check-clock-latency check-flat-timing check-slice-contexts budget-table report-clock-derate
 
 check-reset-x:
 	rm -rf $(CHECKS)/reset_x && mkdir -p $(CHECKS)/reset_x
@@ -278,3 +278,19 @@ check-slice-contexts:
 budget-table:
 	test -n "$(RUN)" || { echo "RUN=number needed"; exit 1; }
 	python3 scripts/slice_contexts_table.py $(CHECKS)/slice_contexts doc/budget_contexts.inc $(RUN)
+
+# Derate cost of the clock balance buffers on the paths across each slice
+# boundary, flat and with the slices' timing models, a session a view and corner
+FLAT_SLICE_VIEWS ?= $(SLICE_FINAL)
+
+report-clock-derate:
+	rm -rf $(CHECKS)/clock_derate && mkdir -p $(CHECKS)/clock_derate
+	for view in flat models; do \
+	  for corner in slow fast; do \
+	    $(FLAT_ENV) SLICE_VIEWS=$(FLAT_SLICE_VIEWS) DERATE_VIEW=$$view FLAT_CORNERS=$$corner REPORT_DIR=$(CHECKS)/clock_derate \
+	      $(CHECK_LIMIT) $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/report_clock_derate.tcl \
+	      > $(CHECKS)/clock_derate/$$view.$$corner.log 2>&1 || { tail -n 5 $(CHECKS)/clock_derate/$$view.$$corner.log; exit 1; }; \
+	    echo "== $$view, $$corner corner"; \
+	    grep -E '^(balance|context|u_slice)' $(CHECKS)/clock_derate/$$view.$$corner.log; \
+	  done; \
+	done
