@@ -2,15 +2,16 @@ Own checks
 ==========
 
 The sign-off command judges each level on its own, with the slices as
-macros at the top. Five short checks of ours cover what it does not measure:
+macros at the top. Six short checks of ours cover what it does not measure:
 the scan chains shifted end to end through the routed top and its slices, a
 four-state simulation of the resets, the clock insertion delay against the
-plan's split between the levels, flat timing across both levels, and the
-floorplan and scan targets held once more on the routed levels. Each has its
-own make target, and ``make checks`` runs all five. Their rules are in
+plan's split between the levels, flat timing across both levels, the slice
+port budgets in each of the four placed slices, and the floorplan and scan
+targets held once more on the routed levels. Each has its own make target,
+and ``make checks`` runs all six. Their rules are in
 tools/tools.mk, and each writes into build/checks/NAME.
 
-The scan, latency and flat timing checks read the routed levels as sign-off
+The scan, latency, flat timing and slice context checks read the routed levels as sign-off
 exports them: build/signoff/LEVEL/layout/final.v and the extracted
 build/signoff/LEVEL/parasitics/CORNER.spef of ``fec_slice`` and
 ``sanaga_fec``. Sign-off must therefore have run on both levels first. A
@@ -48,12 +49,24 @@ tool that exits with an error fails the check.
        2.19 to 2.30 ns
    * - ``check-flat-timing``
      - setup and hold of the flat design in both modes at the slow and fast
-       corners
-     - worst slack of setup (with recovery) and hold (with removal) at least
-       0 in every mode and corner, and no exception that names an instance
-     - pass (run 111): functional +0.395 ns setup and +0.094 ns hold,
-       shift +1.604 ns setup and +0.099 ns hold; run 101 failed in shift
-       mode at -18.67 ns from ``rst_n``
+       corners, a session for each mode and corner
+     - all eight worst slacks (setup with recovery, hold with removal) read
+       and at least 0, and no exception that names an instance
+     - pass (run 130, on the layouts of run 111): functional +0.395 and
+       +0.388 ns (slow), +1.910 and +0.094 ns (fast); shift +1.604 and
+       +0.388 ns (slow), +6.070 and +0.099 ns (fast), setup and hold. Run
+       131 failed on a copy of the constraints at 8.0 ns (functional setup
+       -0.138 ns at the slow corner) and on a missing fast slice SPEF (4 of
+       8 figures read)
+   * - ``check-slice-contexts``
+     - least setup and hold slack of each slice port group in ``u_slice0``
+       to ``u_slice3``, flat, functional mode, at the slow and fast corners,
+       and the clock arrival at each slice's port registers
+     - all 80 slacks read and at least 0
+     - pass (run 130): least +0.871 ns setup (``scan_out`` of
+       ``u_slice2``, slow) and +0.203 ns hold (``out_data`` of
+       ``u_slice0``, fast). Run 131 failed on a copy of the constraints at
+       6.8 ns (two groups below 0) and on a missing fast slice SPEF
    * - ``check-floorplan-final``
      - the floorplan check of CI (outline, routing layers, pin layers and
        sides, macro places, keep-outs, slice utilization, chains) on the
@@ -132,11 +145,17 @@ Flat timing
 -----------
 
 scripts/check_flat_timing.tcl links the top's netlist with the slice's netlist
-for all four instances, reads the slow and fast libraries, the top's SPEF and
-the slice's SPEF once per instance (read_spef -path), and then the mode's SDC
-of the top with ``clock_tree_built`` set and the clocks propagated. The
-slices' internal paths are timed by the top's clocks as they arrive through
-the top's tree. Each mode runs in a session of its own.
+for all four instances, reads one corner's libraries, the top's SPEF and the
+slice's SPEF once per instance (read_spef -path), and then the mode's SDC of
+the top with ``clock_tree_built`` set and the clocks propagated. The slices'
+internal paths are timed by the top's clocks as they arrive through the top's
+tree. Each mode and corner runs in a session of its own, four in all. With
+two corners loaded in one session, the register nearest the mean clock
+arrival, which the port budgets count from, was picked over both corners.
+On the same layouts the path to ``scan_out[11]`` read +0.955 ns that way
+(run 111), counted from a register in ``u_slice2`` with 0.154 ns of
+common-path credit, and +0.871 ns with the slow corner alone (run 130),
+counted from a top register with 0.072 ns.
 
 Before timing, every net driver must carry parasitics (input ports that
 nothing reads have no net), and check_setup must find no unclocked register,
@@ -147,14 +166,60 @@ SDC keeps to it.
 
 The port budgets count from the mean clock arrival, which the SDC's
 ``at_mean_arrival`` takes here over every register of the flat design, slices
-included. At
-the top's own sign-off the mean covers the top's registers alone, so the
-port paths may differ slightly between the two runs.
+included. At the top's own sign-off the mean covers the top's registers
+alone, so the port paths may differ slightly between the two runs.
 
-Besides WNS, TNS and the ten worst paths of each group, the check reports the
-worst path across a slice boundary in each direction and by port group
-(commands, pop, reset, scan and the egress share), which the budget sheet
-uses.
+scripts/check_flat_figures.py then gives the verdict over the four sessions.
+It needs all eight figures, setup and hold for each mode and corner, and a
+session that stops early leaves its two figures missing, which fails the
+check as a negative slack does. build/checks/flat_timing/summary.txt holds
+the eight figures.
+
+Each session writes into build/checks/flat_timing, with MODE.CORNER as the
+prefix of every file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``summary.txt``
+     - WNS and TNS of setup and hold, and the worst path across a slice
+       boundary in each direction and by port group (commands, pop, reset,
+       scan and the egress share)
+   * - ``paths.txt``
+     - the five worst setup and five worst hold paths across a slice
+       boundary and from or to a port, one per endpoint, each with its
+       start, end and slack
+   * - ``setup.rpt``, ``hold.rpt``
+     - the ten worst paths of each path group, in full
+   * - ``CHECK.CROSSING.rpt``
+     - the worst path of each crossing in the summary, in full
+   * - ``effective.sdc``
+     - the constraints as read
+
+The full reports are part of the hand-off views. A run record keeps only an
+excerpt of the summary and path lists.
+
+Slice contexts
+--------------
+
+scripts/check_slice_contexts.tcl loads the flat design as the flat timing
+check does, in the functional mode, one corner per session. For each of the
+four slice instances and each port group of the budget sheet, it takes the
+least setup and hold slack of the paths through the group's pins. It also
+gives the clock arrival, midway between early and late, at the slice's port
+registers, which are the registers behind ``sched_*``, ``src_data``,
+``out_pop`` and ``scan_in`` and ahead of ``out_data`` and ``scan_out``. The
+reset, ``scan_en`` and ``test_mode`` reach every flop and are left out of
+that set. ``scan_en`` and ``test_mode`` are constant in the mode, so the scan
+group's figures come from ``scan_in``.
+
+scripts/slice_contexts_table.py fails the check when a figure is missing or
+below 0, and writes the budget sheet's tables into
+build/checks/slice_contexts/budget_contexts.inc. ``make budget-table RUN=N``
+writes the same tables into doc/budget_contexts.inc for run N, which the
+budget sheet includes, so the sheet's figures are only ever generated.
 
 Floorplan on the routed levels
 ------------------------------
@@ -164,10 +229,24 @@ scripts/check_floorplan.tcl is the script that CI runs on the placed levels
 so the slice's utilization counts the clock tree, the hold buffers and the
 router's repair as well, and the chains are traced through the final netlist.
 
+Clock derate report
+-------------------
+
+``make report-clock-derate`` is a report beside the checks, not part of
+``make checks``. For each slice instance it times the worst path through the
+slice's data pins, in the functional mode, flat and with the slices as their
+timing models, at each corner. Each path is timed as is, with no derate on
+the top's clock balance buffers, and with no derate on any clock path, and
+the report gives the slack gained each time and the common-path credit. It
+writes build/checks/clock_derate/VIEW.CORNER.txt (run 132).
+
 What the checks leave out
 -------------------------
 
 * The typical corner is not timed flat.
+* The slice contexts are taken in the functional mode only. In shift mode
+  the scan budgets are shares of 50 ns, and the flat timing check's shift
+  figures cover them.
 * A net that crosses a slice boundary counts as annotated once the top's part
   has parasitics, so a slice SPEF that lacks only its port nets is not seen
   by the annotation count.
