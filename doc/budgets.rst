@@ -138,38 +138,36 @@ Routed
 ~~~~~~
 
 On the routed levels the budgets are checked in two parts. The slice's
-sign-off (runs 032 and 111) times the slice alone against the budgets above, given as
-its port delays, and meets every one at every corner. The flat timing run
-across both levels (own check ``check-flat-timing``, run 111 on the layouts of
-commit fa2bdd4, all four slice instances with their own parasitics) times
-the joined paths. Its worst path across a slice boundary, by group:
+sign-off (runs 032 and 111) times the slice alone against the budgets above,
+given as its port delays, and meets every one at every corner. The flat
+design then times the joined paths in each of the four placed contexts, all
+four slice instances with their own parasitics (own check
+``check-slice-contexts``, functional mode, each corner in a session of its
+own). For each port group and context, the first table gives the least
+setup and hold slack of the paths through the group's pins, register to
+register or port to register, and the second the clock arrival at that
+slice's port registers.
 
-.. list-table::
-   :header-rows: 1
+.. include:: budget_contexts.inc
 
-   * - paths
-     - setup slack, slow / fast
-     - hold slack, slow / fast
-   * - scheduler and ingress into ``sched_*``, ``src_data``
-     - +1.578 / +5.938 ns
-     - +1.107 / +0.407 ns
-   * - egress into ``out_pop``
-     - +6.184 / +7.482 ns
-     - +0.929 / +0.317 ns
-   * - reset register into ``rst_n`` (recovery, removal)
-     - +3.369 / +6.342 ns
-     - +1.477 / +0.534 ns
-   * - ``out_data`` into the egress registers
-     - +5.768 / +7.378 ns
-     - +0.686 / +0.203 ns
-   * - ``scan_in`` into a slice, slice into ``scan_out``
-     - +1.822 and +0.955 / +3.733 and +3.352 ns
-     - +0.908 and +0.946 / +0.313 and +0.304 ns
+Both tables are written by ``make budget-table`` from the check's output and
+are never edited by hand. The figures above are those of run 130, the check
+run on the layouts of run 111 (commit fa2bdd4), and will be replaced from
+the final clean build.
 
-Every joined path meets in the functional mode at both corners, so the one
-set of budgets holds in all four placed contexts. ``out_pop``, which met by
-0.04 ns of its share at placement, has 6.2 ns of setup slack flat: each
-slice now has its own pop register in the egress unit (commit 45bd7a6).
+Every group meets in all four contexts at both corners, so the one set of
+budgets holds. The tightest setup is the scan output of ``u_slice2``
+(+0.871 ns at the slow corner), a path from a slice register to the top's
+``scan_out`` port, and the tightest hold is the egress share of
+``u_slice0`` (+0.203 ns at the fast corner). The commands and source beats
+are tightest in ``u_slice3``, the farthest slice from the scheduler
+(+1.578 ns). ``out_pop`` keeps over 6 ns of setup in every context, since
+each slice has its own pop register in the egress unit (commit 45bd7a6).
+
+The slices' port registers are clocked 2.48 to 2.55 ns after ``clk`` at the
+slow corner, within 0.11 ns of the top's port registers, and
+``u_slice2`` is the latest in both corners. Only ``u_slice1`` has a
+balance buffer ahead of its clock pin (run 132).
 
 Placed
 ~~~~~~
