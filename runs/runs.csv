@@ -45,3 +45,7 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 109,2026-12-23,1fe7735 (slice) and 446422b (top),both,sign-off --record (routed; GDS),+0.483 slice / +0.396 top func (+1.606 top shift),0.00,0.099 slice / 0.094 top fast,0,0,260486 slice / 642851 top,52.8% slice; 79.3% top with slices as macros,SIGNOFF OPEN at both levels: only the B = 4 repair bound miss (run 110) and the coverage and mutant checks it stops; top DRC with the kit extra rules 0 markers; IR drop 0.035%
 110,2026-12-23,7c26393 with the bench and sizes case of this run (same result on 2a026e6),sanaga_fec,testbench (12 runs) and sign-off bench check,,,,,,,,sizes fails at the B = 4 repair bound: 4.048 cycles per beat against 4 (mean N 16 from ISI 1587934; one neighbour read every cycle; the first-to-last-beat measure leaves out the first symbol reads); B = 7 bound 3.955; figures unchanged
 111,2026-12-23,fa2bdd4 (clean clone; make signoff THREADS=8),both,GDS and sign-off of both levels; own checks,+0.483 slice / +0.396 top func (+1.606 top shift),0.00,0.099 slice / 0.094 top fast,0,0,260486 slice / 642851 top,52.8% slice; 79.3% top with slices as macros,SIGNOFF OPEN at both levels (only the listed B = 4 repair bound miss and the checks it stops); all own checks pass; top DRC with the kit extra rules 0; 50 min
+130,2026-12-23,359ee71 (checks); sign-off files of run 111 (layouts of fa2bdd4),both,own checks: flat timing a session per mode and corner; slice contexts,+0.395 func slow / +1.910 func fast / +1.604 shift slow / +6.070 shift fast,0.00,+0.388 func slow / +0.094 func fast / +0.388 shift slow / +0.099 shift fast,,,,,all eight flat figures read and met; 80 context figures met (least +0.871 setup scan_out of u_slice2 and +0.203 hold out_data of u_slice0); scan_out[11] path +0.871 alone against +0.955 with both corners in one session
+131,2026-12-23,359ee71 (checks); copies of run 111's constraints and sign-off files,both,flat timing and slice context checks on bad inputs,-0.138 (period 8.0 ns),-1.205,,,,,,flat check fails at 8.0 ns and on a missing fast slice SPEF (4 of 8 figures); verdict fails on a removed figure; context check fails at 6.8 ns (two groups) and on the missing SPEF
+132,2026-12-23,07cef04 (report); sign-off files and slice views of run 111,both,clock derate on the paths across each slice boundary (flat and with slice models),+0.871 worst boundary (flat slow),0.00,+0.203 worst boundary (flat fast),,,,,one balance buffer (u_slice1 only; the slice root was copied by the tree builder); CRPR does not remove its derate: 8 ps slow / 3 ps fast on u_slice1 paths; whole clock derate after a 0.06 to 0.11 ns credit costs 0.13 to 0.19 ns flat slow
+133,2026-12-23,flow of 07cef04 (unchanged since fa2bdd4) with the top's balance step left out (not committed); slice of run 111,sanaga_fec,top tree to GDS again; sign-off parasitics and slack; flat checks,+0.505 top (+0.482 flat func slow),0.00,+0.077 top (+0.077 flat func fast),,,,,no gain: u_slice1 boundary setup +0.043 and hold -0.069 ns; other contexts moved up to -0.75 ns by repair of the data paths; flow unchanged
