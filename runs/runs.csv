@@ -49,3 +49,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 131,2026-12-23,359ee71 (checks); copies of run 111's constraints and sign-off files,both,flat timing and slice context checks on bad inputs,-0.138 (period 8.0 ns),-1.205,,,,,,flat check fails at 8.0 ns and on a missing fast slice SPEF (4 of 8 figures); verdict fails on a removed figure; context check fails at 6.8 ns (two groups) and on the missing SPEF
 132,2026-12-23,07cef04 (report); sign-off files and slice views of run 111,both,clock derate on the paths across each slice boundary (flat and with slice models),+0.871 worst boundary (flat slow),0.00,+0.203 worst boundary (flat fast),,,,,one balance buffer (u_slice1 only; the slice root was copied by the tree builder); CRPR does not remove its derate: 8 ps slow / 3 ps fast on u_slice1 paths; whole clock derate after a 0.06 to 0.11 ns credit costs 0.13 to 0.19 ns flat slow
 133,2026-12-23,flow of 07cef04 (unchanged since fa2bdd4) with the top's balance step left out (not committed); slice of run 111,sanaga_fec,top tree to GDS again; sign-off parasitics and slack; flat checks,+0.505 top (+0.482 flat func slow),0.00,+0.077 top (+0.077 flat func fast),,,,,no gain: u_slice1 boundary setup +0.043 and hold -0.069 ns; other contexts moved up to -0.75 ns by repair of the data paths; flow unchanged
+134,2026-12-23,flow of 07cef04 with the slices' balance step over every root copy (not committed); slice of run 111,sanaga_fec,top tree to GDS again; sign-off parasitics and slack; flat checks,+0.496 top (+0.482 flat func slow),0.00,+0.087 top (+0.087 flat func fast),,,,,four balance buffers (one per copy of the slice root); routed slices 0.05 to 0.22 ns after the top's port registers (0.01 to 0.11 in run 111); boundary slacks moved -0.53 to +0.70 ns by repair; flow unchanged
