@@ -22,7 +22,8 @@ log "Made 4 copies of gates"). ``clkroot_slices`` now drives only
 ``u_slice1``, and its copies drive ``u_slice0``, ``u_slice2`` and
 ``u_slice3`` straight from the tree on ``clk``. The balance step measures
 the slices' group on the net of ``clkroot_slices`` alone, so it measured
-``u_slice1`` and delayed ``u_slice1`` only.
+``u_slice1`` and delayed ``u_slice1`` only. Run 134 tried the step over all
+four copies.
 
 The launch and capture clock paths of a boundary path part inside the tree
 on ``clk``, 0.6 to 1.2 ns after the pin at the slow corner and always ahead
