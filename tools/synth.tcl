@@ -30,6 +30,10 @@ set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOX) {
   lappend blackboxes -blackbox $module
 }
+# Units kept apart only for the size table, never for the layout's netlist
+if {[info exists ::env(SYNTH_KEEP)]} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
 read_rtl -top $top -unit_per_file {*}$blackboxes {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

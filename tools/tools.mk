@@ -35,6 +35,18 @@ $(BUILD)/sanaga_fec/synth/sanaga_fec.v: $(TOP_RTL) constraints/sanaga_fec.sdc to
 	  SYNTH_SDC=constraints/sanaga_fec.sdc MACRO_LIBS="$(SRAM64_SLOW_LIB) $(SRAM32_SLOW_LIB)" \
 	  $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1
 
+# The top once more with its units kept apart, for the cell count of each
+# unit in the plan's size table. Kept borders cost some optimization, so the
+# total differs a little from the flat netlist's.
+TOP_UNITS = fec_ingress fec_sequencer fec_tuple_gen fec_bank_sched fec_egress fec_apb_regs
+
+.PHONY: top-units
+top-units:
+	rm -rf $(BUILD)/sanaga_fec/units && mkdir -p $(BUILD)/sanaga_fec/units
+	$(SYNTH_ENV) SYNTH_TOP=sanaga_fec SYNTH_RESETS="rst_n presetn" SYNTH_OUT=$(BUILD)/sanaga_fec/units SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOX=fec_slice \
+	  SYNTH_SDC=constraints/sanaga_fec.sdc MACRO_LIBS="$(SRAM64_SLOW_LIB) $(SRAM32_SLOW_LIB)" SYNTH_KEEP="$(TOP_UNITS)" \
+	  $(GATESYN) tools/synth.tcl > $(BUILD)/sanaga_fec/units/synth.log 2>&1
+
 .PHONY: synth-slice synth-top
 synth-slice: $(BUILD)/fec_slice/synth/fec_slice.v
 synth-top: $(BUILD)/sanaga_fec/synth/sanaga_fec.v
