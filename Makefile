@@ -68,6 +68,20 @@ check-floorplan-final:
 	done; \
 	exit $$status
 
+# Pin plan. doc/pins.rst, the slice's pin list and the top's pin picture are
+# written from the routed DEF of a clean build, named by PIN_RUN in the text.
+# CI holds the slice's placed pins to that list.
+PIN_RUN ?= the build in build/
+PIN_TOP_DEF ?= $(BUILD)/sanaga_fec/final/sanaga_fec.def
+PIN_SLICE_DEF ?= $(BUILD)/fec_slice/final/fec_slice.def
+
+.PHONY: pin-plan pin-check
+pin-plan:
+	python3 scripts/pin_plan.py write --top-def $(PIN_TOP_DEF) --slice-def $(PIN_SLICE_DEF) --run "$(PIN_RUN)" --build $(BUILD)/pins
+
+pin-check: slice-gp
+	python3 scripts/pin_plan.py check flow/fec_slice/pins.csv $(SLICE_GP_DEF)
+
 # own checks beside sign-off, each also a target of its own (tools/tools.mk)
 OWN_CHECKS = check-reset-x check-scan check-clock-latency check-flat-timing check-floorplan-final
 
@@ -99,7 +113,7 @@ signoff:
 	exit $$status
 
 # landing checks, in the order CI runs them
-CI_STEPS = model-test cases-check signoff-function slice-gate floorplan-check slice-equivalence early-slice early-top
+CI_STEPS = model-test cases-check signoff-function slice-gate floorplan-check pin-check slice-equivalence early-slice early-top
 
 .PHONY: ci
 ci:

@@ -120,6 +120,11 @@ Make targets
      - the floorplan and scan targets on the slice's global placement (CI)
    * - ``floorplan-check-top``
      - the same on the top's placed repair, with the slice's abstract
+   * - ``pin-check``
+     - the slice's pins on its global placement against its pin list (CI)
+   * - ``pin-plan``
+     - doc/pins.rst, the slice's pin list and the top's pin picture, from
+       the routed DEF of both levels
    * - ``slice-equivalence``
      - equivalence of the slice's placed netlist with its RTL (CI)
    * - ``early-slice``, ``early-top``
@@ -474,6 +479,16 @@ turned to R0 (run 018), and on 18 bad copies of the rebuild's layouts, one
 for each rule (run 105). Run 105 also found that a plain flop and a cut scan
 enable had passed, and the script was mended. ``check-floorplan-final`` runs
 the same script on the routed levels (Own checks).
+
+``pin-check`` compares every signal pin of the slice's global placement with
+the slice's pin list (flow/fec_slice/pins.csv), which ``pin-plan`` writes
+from the routed slice together with the pin plan (doc/pins.rst). A pin that
+has moved by as little as one track, changed its layer, or is missing or
+unplanned fails it, and so does a missing or unreadable DEF (run 140). The
+pins are placed by script at the floorplan, so the placed and the routed
+positions are the same, and run 140 found them equal in the floorplan, the
+global placement and the routed DEF. The top's pins are not checked in CI,
+since CI does not place the top.
 
 ``early-slice`` and ``early-top`` run sign-off's early checks on the slice's
 global placement and on the top's synthesized netlist. Both end in SIGNOFF

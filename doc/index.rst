@@ -24,6 +24,7 @@ integration notes.
    model
    verification
    flow
+   pins
    checks
    budgets
    design_review
