@@ -407,8 +407,9 @@ Sizes and margins
 -----------------
 
 The figures in this section are worked out from the parameters of the design
-and the standard. None of them has been measured yet. The workload and burst
-runs of the testbench will measure the rates, and the placed slice the area.
+and the standard, but for the cell counts at its end, which are measured.
+The workload and burst runs of the testbench measure the rates, and the
+placed slice the area.
 
 Repair rate
 ~~~~~~~~~~~
@@ -527,6 +528,60 @@ so the narrower slice leaves the die as it was and widens the top strip to
 868 um. Its four SRAMs take 459,640 um2 of the 2.22 mm2 top strip, and the
 top's cells leave most of the strip for the routing of ``sched_*`` and
 ``src_data``.
+
+Cell counts
+~~~~~~~~~~~
+
+The requirements estimated 14,000 cells for a slice and 16,000 for the top.
+Synthesis gives a slice 10,052 cells with 2,196 flops, and it places 14,458
+once scan, clock tree, hold and repair cells are in (run 111), 3% over the
+estimate. The top synthesizes to 23,844 cells with 5,813 flops, 49% over its
+estimate, and places 35,709. Both counts are for ``GF_LANES`` = 8, the
+ceiling of its range (run 100). The planned size is therefore the measured
+one, 10,052 synthesized cells a slice and 23,844 at the top, or 93,541 placed
+cells in all against the requirements' 72,000.
+
+The top's figure was given as one number and never divided among the units.
+The table divides it by each unit's flops, at the figure's mean of 2.75
+cells per flop, since the flops follow from the architecture (buffers,
+queues and registers) and the logic between them is what the estimate had
+to guess. The cells are counted by a synthesis of the top with its six units
+kept apart (``make top-units``, run 141), which gives 24,096 cells, 1% more
+than the flat netlist because no logic is shared across the kept borders.
+The flops are the same in both, and the flat netlist's register names give
+the same count per unit.
+
+=====================  ================  ======  =====  ==============  ===============  ==========
+unit                   instance          cells   flops  cells per flop  share of 16,000  difference
+=====================  ================  ======  =====  ==============  ===============  ==========
+ingress                ``u_ingress``     1,047   559    1.87            1,539            -32%
+sequencer              ``u_sequencer``   1,042   383    2.72            1,054            -1%
+tuple generator        ``u_tuple_gen``   5,872   922    6.37            2,538            +131%
+bank scheduler         ``u_bank_sched``  9,512   1,359  7.00            3,741            +154%
+egress                 ``u_egress``      3,824   1,577  2.42            4,341            -12%
+APB and configuration  ``u_apb_regs``    2,293   811    2.83            2,232            +3%
+others                 top level         506     202    2.50            556              -9%
+total                                    24,096  5,813  4.15            16,000           +51%
+=====================  ================  ======  =====  ==============  ===============  ==========
+
+"Others" are the read registers of the four memory wrappers, the slices'
+reset register, the memory read select and the tie cells of the top level.
+Three units differ from their share by more than a quarter.
+
+* The bank scheduler holds 6,706 of its cells in the repair scheduler. Its
+  two neighbour-list buffers are only 888 flops, but every cycle it searches
+  all entries for the first pending neighbour of each row class and selects
+  that entry's row with a wide one-hot multiplexer, which costs logic per
+  entry and per class, not per flop.
+* The tuple generator takes the remainders of four Rand values in four
+  reducers of about 500 cells each for 49 flops each, and its own datapath
+  multiplies and adds 32-bit values for y = B + X*A and the Rand words. This
+  is arithmetic that the estimate, made per flop, did not foresee.
+* The ingress is mostly the 256-bit input and output registers of a beat
+  with plain load enables, so it has fewer than two cells per flop.
+
+No cell was added to reach an estimate, and no function was taken out to
+meet one.
 
 Floorplan
 ---------

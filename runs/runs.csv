@@ -46,3 +46,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 110,2026-12-23,7c26393 with the bench and sizes case of this run (same result on 2a026e6),sanaga_fec,testbench (12 runs) and sign-off bench check,,,,,,,,sizes fails at the B = 4 repair bound: 4.048 cycles per beat against 4 (mean N 16 from ISI 1587934; one neighbour read every cycle; the first-to-last-beat measure leaves out the first symbol reads); B = 7 bound 3.955; figures unchanged
 111,2026-12-23,fa2bdd4 (clean clone; make signoff THREADS=8),both,GDS and sign-off of both levels; own checks,+0.483 slice / +0.396 top func (+1.606 top shift),0.00,0.099 slice / 0.094 top fast,0,0,260486 slice / 642851 top,52.8% slice; 79.3% top with slices as macros,SIGNOFF OPEN at both levels (only the listed B = 4 repair bound miss and the checks it stops); all own checks pass; top DRC with the kit extra rules 0; 50 min
 140,2026-12-23,a5b6d6d with the pin plan script; routed DEF of run 111 (fa2bdd4),both,pin plan from the routed DEF; slice pin check on placed and routed DEF,,,,,,,,213 slice and 690 top pins planned; slice pins equal at floorplan / global placement / routed; a moved clk (x 1700 to 1710 um) and four bad DEF copies fail
+141,2026-12-23,a5b6d6d (make top-units THREADS=4),sanaga_fec,synthesis with the six top units kept apart,,,,,,912288 with memories,,24096 cells and 5813 flops (flat 23844); bank scheduler 9512 (repair scheduler 6706) and tuple generator 5872 above their shares of the 16000 estimate
