@@ -173,10 +173,11 @@ whose hold times are long.
 Routing. Antenna repair runs after global and after detailed routing. Once
 detailed routing is done, the router repairs on extracted wires and routes
 the touched nets again (tools/routed_repair.tcl). It prices every net exactly
-and keeps 0.7 ns of setup in hand. Sign-off reads the slow corner with 1.12
-times the rules' capacitance, and in run 021 that cost a long SRAM write
-path, driven by small gates, 0.65 ns of slack against the router's own
-extraction.
+and aims to keep 0.7 ns of setup in hand. Sign-off reads the slow corner
+with 1.12 times the rules' capacitance, and in run 021 that cost a long SRAM
+write path, driven by small gates, 0.65 ns of slack against the router's own
+extraction. The slice holds the aim. The top does not, for a reason in its
+constraints (Routed repair at the top, below).
 
 At the top, ``clk`` is split before the tree into three groups of loads,
 each behind a root buffer at the clock pin (top_clock_roots.tcl): the top
@@ -614,13 +615,211 @@ registers (+0.71 ns) and ``rst_n`` to the flops' resets (+0.93 ns). The
 ``m_axis_*`` outputs, which missed by up to 0.109 ns with the 80 um strip
 (run 014), now meet with 1.9 ns to spare.
 
+Cells added at the top
+----------------------
+
+Synthesis gives the top 23,844 cells, and the routed top of run 111 holds
+35,709 (fill cells and macros left out, tie cells and antenna diodes
+counted), so placement, the clock tree and repair add 11,865. The flow names
+every cell that it inserts after the step that inserted it, so each cell of
+the routed DEF falls into one kind by its name, and the logs give the counts
+of each step. scripts/top_cells.py makes the count, and traces each repair
+buffer back to the net that it serves and each hold cell forward to the pin
+that it pads (run 142).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - where they come in
+   * - buffers of synthesis, removed
+     - -1,118
+     - floorplan (``REMOVE_ABC_BUFFERS``)
+   * - synthesized gates rebuilt or removed by repair
+     - -256
+     - placed repair, clock tree and routing stages
+   * - tie cells, 1,125 against synthesis' 9
+     - +1,116
+     - 5,345 at the floorplan, one per constant pin, of which placement merges
+       4,213 into a neighbour's
+   * - port buffers
+     - +666
+     - global placement, one at each signal port
+   * - repeaters and buffers for slew, capacitance, fanout and length
+     - +3,605
+     - 4,060 at placement, 425 on the global routes and 483 in the routed
+       repair, less those that timing repair later took out
+   * - timing repair (buffers, rebuilt logic)
+     - +2,885
+     - placed repair, repair after the tree, global route
+   * - hold cells
+     - +2,227
+     - 487 after the tree, 456 on the global routes, 1,284 in the routed
+       repair
+   * - clock tree
+     - +1,113
+     - 1,105 buffers of the trees, the three group roots, four copies of the
+       roots and one balance buffer
+   * - antenna diodes
+     - +1,627
+     - 1,539 beside the slice pins (top_route.tcl), 88 from the router
+   * - total
+     - +11,865
+     - 
+
+The tie cells hold the reset pin of every flop that has no reset in the RTL
+(4,697 pins), since the kit's only scan flop has an asynchronous reset, and
+the mode and test pins of the four memories (576 pins). The clock tree is
+what 5,900 sinks need at the kit's fanout limit of 8. Four groups have a
+cause in the constraints or the floorplan.
+
+``scan_en`` at the functional period (constraints). The flow reads the common
+SDC alone, which leaves ``scan_en`` free so that repair sees the scan paths.
+It therefore times every change of ``scan_en`` at 8.533 ns with its 40%
+budget of 3.41 ns, although both sign-off modes hold it constant. The net
+reaches every scan flop of the top, the egress strip 3 mm from the pin, and
+the four slices' ``scan_en`` pins, whose setup in the slice's timing model is
+2.73 ns. 857 of the timing-repair buffers lie on that net and nowhere else,
+besides 680 buffers that its 5,900 loads need at the fanout limit in any
+case. The same paths hold back the routed repair (next section). The fix is
+to time the flow's repairs in the two modes, as sign-off does: a functional
+scene with ``scan_en`` at 0 and a shift scene at 50 ns with ``scan_en`` at 1,
+for setup and for hold. We expect it to remove most of the 857 buffers.
+
+Hold at the stream ports (constraints and settings). The port budgets count
+from the mean clock arrival at the port registers with a minimum delay of 0,
+and every hold repair keeps 0.1 ns in hand (``HOLD_SLACK_MARGIN`` and the
+routed repair's margin), which was set for the memories' long hold times.
+An egress register that is clocked a little ahead of the mean has only its
+clock-to-output and its port buffer, about 0.18 ns at the fast corner, to
+cover the 0.05 ns uncertainty and the 0.1 ns margin. 851 hold cells pad the
+``m_axis_*`` outputs and 332 the ingress registers behind ``s_axis_*``. We
+timed the routed top of run 111 with the router's extraction and took the
+delay of the hold cells off each port path (run 143): all 264 output paths
+that have hold cells would meet hold without them, the least by +0.024 ns,
+while 72 of the 262 input paths would miss, the worst by 0.037 ns. The
+output cells are bought by the margin alone. The fix is to keep the margin
+at the memory pins, where it was meant, and to repair the ports to 0. That
+would save up to about 850 cells, once a sign-off hold run at the fast corner
+confirms it, since the margin also covers the gap between the router's
+extraction and sign-off's.
+
+Diodes beside the slice pins (the slice's abstract). top_route.tcl puts a
+diode beside every slice input and beside every gate that a slice drives,
+1,539 in run 111, because the slice's LEF carries no antenna areas and the
+antenna check cannot see a long wire into a slice. Elsewhere the router
+needed 88. Writing the slice pins' gate and diffusion areas into its LEF view
+would let the antenna repair place diodes only where a wire needs one. We
+expect most of the 1,539 to go.
+
+Long nets across the die (floorplan). The repair buffers behind a few
+drivers follow from where the floorplan puts their loads:
+
+* 727 repair and 331 timing buffers behind the ingress registers at the west
+  edge, which drive each slice's 64-bit share of ``src_data`` into its west
+  band, up to 2 mm away (Pin plan, section How the slice pins meet the top)
+* 279 repair and 205 timing buffers behind the scheduler's command registers,
+  whose ``sched_*`` bits each reach all four slices
+* 194 repair buffers behind the test bypass of the core reset synchronizer,
+  whose net reaches the reset flops all over the top strip and, through
+  about 40 buffers in a row, the egress strip 3 mm east, and 69 behind the
+  APB reset
+* about 170 repair buffers behind the egress unit's FIFO control, whose loads
+  run 2.5 mm along the 200 um strip, and 186 in the slice channels behind
+  its sideband and announcement registers (``ready_symbol``, the sideband
+  entries, ``announce_symbol``), whose nets cross the die between the
+  scheduler and the egress strip
+
+These stay with the column floorplan, and we know no cheaper placement.
+
+The top's SDC caps every net at 260 fF, 1.12 times below the cells' 300 fF,
+for sign-off's extraction (run 109). 489 of the repair buffers are named for
+capacitance. In each round of the routed repair the cap found 336 and 404
+nets and took 207 and 276 buffers, while 133 drivers stay above it, such as
+``u_slice0/scan_out[3]``, whose pin in the slice's timing model already
+carries 300 fF. The cap is what keeps sign-off's capacitance check clean, so
+it stays.
+
+Routed repair at the top
+------------------------
+
+The routed repair aims to keep 0.7 ns of setup slack at the slow corner by
+the router's extraction. At the top of run 111 it began at +0.362 ns and
+ended at +0.388 ns, with the report that the rounds end short of the target.
+Timing the routed database again with the flow's own settings (run 143), 13
+endpoints lie under 0.7 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - slack
+     - path
+   * - ``u_slice3/scan_en`` to ``u_slice0/scan_en``
+     - +0.380 to +0.495 ns
+     - ``scan_en`` input delay 3.41 ns, 0.46 ns of inverters at the top, the
+       slice's setup of 2.73 ns
+   * - nine bits of ``u_bank_sched.sched_addr``
+     - +0.602 to +0.698 ns
+     - from ``u_bank_sched.u_repair.read_buffer``, 30 gates of the repair
+       scheduler's entry selection
+
+The ``scan_en`` paths cannot reach 0.7 ns as constrained: with no wire at
+all they would have about 0.84 ns, and they already run through 16x
+inverters. Sign-off never times them, because both modes hold ``scan_en``.
+The repair works from the worst endpoint, which was ``u_slice3/scan_en`` in
+every round, and stopped when its moves there gained less than they cost, so
+the nine real paths were left 0.1 ns short. Sign-off, with its own
+extraction, gives them +0.396 ns.
+
+On a copy of the routed database with ``scan_en`` held at 0, as in the
+functional mode, the same repair command reached +0.712 ns in one round: it
+sized up five cells on the ``sched_addr`` paths, and added 307 repair and 80
+hold buffers as every round does. Hold stayed at +0.137 ns at the fast
+corner. Run with ``scan_en`` free, the command gains nothing and undoes all
+its rounds.
+Sign-off's timing (``--only slack``) on the DEF of that copy gives these
+figures against the routed database as it came from the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - as routed (run 111)
+     - repaired again, ``scan_en`` held
+   * - setup, functional, slow
+     - +0.396 ns
+     - +0.549 ns
+   * - hold, functional, fast
+     - +0.094 ns
+     - +0.111 ns
+   * - setup, shift, slow
+     - +1.606 ns
+     - +1.680 ns
+   * - hold, shift, fast
+     - +0.111 ns
+     - +0.111 ns
+
+The worst setup path is still ``read_buffer`` to ``sched_addr[16]``, now at
++0.549 ns. Only the slack check ran on the copy, which has no fill and no
+GDS.
+
+The aim of 0.7 ns therefore holds once the flow times the two modes as
+sign-off does (Cells added at the top, ``scan_en`` at the functional
+period), and sign-off then sees about 0.16 ns less than the router on the
+worst path. Until that change, the flow holds +0.388 ns by its own timing,
+and +0.60 ns on the paths that sign-off times.
+
 Open problems
 -------------
 
 * The slice's Liberty views share one extraction at the rules' nominal
   capacitance for all three corners.
-* The router's repair on extracted wires keeps 0.7 ns of setup in hand for
-  sign-off's extraction. At the top it stops short of that aim.
+* The router's repair on extracted wires aims at 0.7 ns of setup for
+  sign-off's extraction. At the top it stops at +0.388 ns on the flow-only
+  ``scan_en`` paths, and the two-mode repair that would reach the aim is not
+  in the flow yet (Routed repair at the top).
 * The top's balance buffers stand ahead of the slices'
   root, in the part of the tree that the slices do not share with the top's
   registers, so the 5% derate applies to them on every path between the two.

@@ -67,7 +67,7 @@ above by a few cells, because the borders differ.
     fec_tuple_deg            397 cells    41 flops
     fec_tuple_gen           2282 cells   383 flops   (multiply, Rand words, table reads)
 
-In the repair scheduler 1,553 of the 6,706 cells are two-input AND-OR gates
+In the repair scheduler 1,553 of the 6,706 cells are AND-OR-invert gates
 (``sg13g2_a22oi_1``) and 1,592 are inverters, the one-hot selection of a list
 entry and the per-class searches. The plan's size section takes these
 figures against the 16,000-cell estimate.

@@ -47,3 +47,5 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 111,2026-12-23,fa2bdd4 (clean clone; make signoff THREADS=8),both,GDS and sign-off of both levels; own checks,+0.483 slice / +0.396 top func (+1.606 top shift),0.00,0.099 slice / 0.094 top fast,0,0,260486 slice / 642851 top,52.8% slice; 79.3% top with slices as macros,SIGNOFF OPEN at both levels (only the listed B = 4 repair bound miss and the checks it stops); all own checks pass; top DRC with the kit extra rules 0; 50 min
 140,2026-12-23,a5b6d6d with the pin plan script; routed DEF of run 111 (fa2bdd4),both,pin plan from the routed DEF; slice pin check on placed and routed DEF,,,,,,,,213 slice and 690 top pins planned; slice pins equal at floorplan / global placement / routed; a moved clk (x 1700 to 1710 um) and four bad DEF copies fail
 141,2026-12-23,a5b6d6d (make top-units THREADS=4),sanaga_fec,synthesis with the six top units kept apart,,,,,,912288 with memories,,24096 cells and 5813 flops (flat 23844); bank scheduler 9512 (repair scheduler 6706) and tuple generator 5872 above their shares of the 16000 estimate
+142,2026-12-23,routed top of run 111 (fa2bdd4); scripts/top_cells.py,sanaga_fec,count of the cells added after synthesis (no run of the tools),,,,,,642851,,11865 added: 3605 slew/cap/fanout/length; 2885 timing; 2227 hold; 1627 diodes; 1125 ties; 1113 clock; 666 port buffers; less 1118 synthesis buffers and 256 rebuilt gates
+143,2026-12-23,routed top of run 111 (fa2bdd4) in the build folder; flow settings; THREADS=4,sanaga_fec,timing and the routed repair again on a copy of 5_2_route; sign-off slack on its DEF,+0.549 sign-off func (router +0.712),0.00,0.111 fast,,,,,scan_en held at 0: repair reaches the 0.7 ns aim (router) and sign-off setup +0.396 to +0.549; with scan_en free it gains nothing; 851 output hold cells not needed at 0 margin (router)
