@@ -677,6 +677,9 @@ Pins
      - 1
      - south, near x = 1,700 um
 
+The pin plan lists every port with its edge, layer, stretch and budget, as
+placed in the routed layout.
+
 Clocks
 ------
 

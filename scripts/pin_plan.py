@@ -356,9 +356,9 @@ the edge, layer and stretch on which it is placed in the routed layout of
 {run}, and with its budget from the functional-mode constraints
 (constraints/LEVEL.func.sdc). A budget is the share of the cycle that the
 constraints give to the outside of the port as its maximum input or output
-delay, counted from the mean clock arrival at the port registers. Every port
-has a minimum delay of 0. In shift mode both clocks run at 50 ns and every
-port has 40% of it. Positions are the pin centres in micrometres from the
+delay, counted from the mean clock arrival at the port registers, and every
+such port has a minimum delay of 0. In shift mode both clocks run at 50 ns
+and every port has 40% of it. Positions are the pin centres in micrometres from the
 level's own origin.
 
 The pins are placed by script at the floorplan (flow/scripts/top_pins.tcl and
@@ -517,7 +517,7 @@ def draw_top(path, top, described, build):
     with open(script, "w") as out:
         out.write("\n".join(commands) + "\n")
     run = subprocess.run(["convert", "-size", f"{width}x{height}", "xc:white", "-font", FONT,
-                          "-pointsize", "16", "-draw", " ".join(commands), "-colors", "32", path],
+                          "-pointsize", "16", "-draw", " ".join(commands), "-colors", "32", "-strip", path],
                          capture_output=True, text=True)
     if run.returncode != 0 or not os.path.isfile(path):
         raise PlanError(f"picture not drawn: {run.stderr.strip()[:300]}")
