@@ -373,9 +373,8 @@ The data flows from west to east, and the pins follow it.
 
 * The packet-engine ingress enters on the west edge, in the gap between the
   table memories at the south-west corner and the operation memories at the
-  north-west corner. The ingress registers sit right behind the pins at the
-  west side of the top strip, next to the sequencer and the tuple generator
-  that they feed.
+  north-west corner. The ingress input registers sit right behind the pins,
+  and each slice's share of a beat runs on east to the slice's west band.
 * The framer egress leaves on the east edge, from the egress strip. The 64
   data bits of each slice leave beside that slice, so a bit runs from the
   slice's ``out_data`` pin through the egress FIFO to its pin within the
