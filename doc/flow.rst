@@ -716,11 +716,12 @@ expect most of the 1,539 to go.
 Long nets across the die (floorplan). The repair buffers behind a few
 drivers follow from where the floorplan puts their loads:
 
-* 727 repair and 331 timing buffers behind the ingress registers at the west
-  edge, which drive each slice's 64-bit share of ``src_data`` into its west
-  band, up to 2 mm away (Pin plan, section How the slice pins meet the top)
-* 279 repair and 205 timing buffers behind the scheduler's command registers,
-  whose ``sched_*`` bits each reach all four slices
+* 656 repair and 318 timing buffers behind the ingress registers of
+  ``src_data`` near the west edge, which drive each slice's 64-bit share
+  into its west band, up to 2 mm away (Pin plan, section How the slice pins
+  meet the top)
+* 279 repair and 205 timing buffers behind the scheduler, most of them on
+  its command registers, whose ``sched_*`` bits each reach all four slices
 * 194 repair buffers behind the test bypass of the core reset synchronizer,
   whose net reaches the reset flops all over the top strip and, through
   about 40 buffers in a row, the egress strip 3 mm east, and 69 behind the

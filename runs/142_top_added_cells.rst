@@ -67,7 +67,7 @@ added at the top):
            registers behind out_data, 332 ingress registers behind s_axis_*,
            166 memory data and address pins, 36 others
     repair and timing buffers behind the scan_en port: 680 and 857
-    behind the ingress registers: 727 and 331
+    behind the ingress registers: 727 and 331, of which 656 and 318 on src_data
     behind the scheduler's registers: 279 and 205
     behind the core reset bypass and the APB reset: 194 and 69 (repair)
 
