@@ -59,10 +59,11 @@ placed DEF with one fault each fail too, each with exit 1:
    * - no DEF
      - ``PINS FAIL: ...: no such DEF``
 
-Not run
--------
+CI and what was not run
+-----------------------
 
-The whole of ``make ci`` was not run in this worktree. Only the slice's
-global placement and ``pin-check`` ran. The top's pins are not checked in CI,
-because CI does not place the top. The plan's figures are those of run 111
+``make ci THREADS=4`` at commit f1f1f03 passed all nine steps in 2 min 5 s,
+``pin-check`` in 2 s, on a build folder that already held the slice's
+placement, so the times are not those of a clean CI run. The top's pins are
+not checked in CI, because CI does not place the top. The plan's figures are those of run 111
 and must be written again from the clean build that closes.
