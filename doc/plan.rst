@@ -575,8 +575,9 @@ Three units differ from their share by more than a quarter.
   entry and per class, not per flop.
 * The tuple generator takes the remainders of four Rand values in four
   reducers of about 500 cells each for 49 flops each, and its own datapath
-  multiplies and adds 32-bit values for y = B + X*A and the Rand words. This
-  is arithmetic that the estimate, made per flop, did not foresee.
+  forms y = B + X*A with a shift-and-add multiply and combines the table
+  words into Rand values. This is arithmetic between few flops, which a
+  share by flops does not see.
 * The ingress is mostly the 256-bit input and output registers of a beat
   with plain load enables, so it has fewer than two cells per flop.
 
