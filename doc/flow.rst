@@ -682,10 +682,15 @@ reaches every scan flop of the top, the egress strip 3 mm from the pin, and
 the four slices' ``scan_en`` pins, whose setup in the slice's timing model is
 2.73 ns. 857 of the timing-repair buffers lie on that net and nowhere else,
 besides 680 buffers that its 5,900 loads need at the fanout limit in any
-case. The same paths hold back the routed repair (next section). The fix is
-to time the flow's repairs in the two modes, as sign-off does: a functional
-scene with ``scan_en`` at 0 and a shift scene at 50 ns with ``scan_en`` at 1,
-for setup and for hold. We expect it to remove most of the 857 buffers.
+case. The same paths hold back the routed repair (next section). The
+smallest fix holds ``scan_en`` at 0 in the branch of the SDC that the flow
+reads, as the functional mode does. The scan data pins are still checked for
+hold with ``scan_en`` at 0, so their padding stays. Laid out again with that
+one line (run 144), the top places 34,407 cells, 1,302 fewer, with 310
+timing buffers left on ``scan_en``. Sign-off's slack and electrical checks
+pass on it, with setup at +0.489 ns and hold at +0.113 ns in the functional
+mode, and +1.567 ns and +0.113 ns in shift mode. Timing the flow's repairs in
+both modes, as sign-off does, would be the complete form of the fix.
 
 Hold at the stream ports (constraints and settings). The port budgets count
 from the mean clock arrival at the port registers with a minimum delay of 0,
@@ -699,11 +704,15 @@ timed the routed top of run 111 with the router's extraction and took the
 delay of the hold cells off each port path (run 143): all 264 output paths
 that have hold cells would meet hold without them, the least by +0.024 ns,
 while 72 of the 262 input paths would miss, the worst by 0.037 ns. The
-output cells are bought by the margin alone. The fix is to keep the margin
-at the memory pins, where it was meant, and to repair the ports to 0. That
-would save up to about 850 cells, once a sign-off hold run at the fast corner
-confirms it, since the margin also covers the gap between the router's
-extraction and sign-off's.
+output cells are bought by the margin alone. Laid out again with no hold
+margin at all (run 145), the top has 1,205 fewer hold cells: the outputs
+keep 313, the scan data pins 2 of their 500, the memory pins 50 of 166.
+Sign-off still meets hold, but by +0.030 ns at an ``s_axis`` input and
++0.037 ns at a table memory's address, so the margin is worth about 0.06 ns
+there. The fix is to keep the margin at the memory pins, where it was meant,
+and at the ingress inputs, and to repair the outputs and the scan data pins
+to 0. We expect about 1,000 fewer hold cells from it. It was not tried as
+such, since the repair takes one margin for all endpoints.
 
 Diodes beside the slice pins (the slice's abstract). top_route.tcl puts a
 diode beside every slice input and beside every gate that a slice drives,
@@ -806,11 +815,15 @@ The worst setup path is still ``read_buffer`` to ``sched_addr[16]``, now at
 +0.549 ns. Only the slack check ran on the copy, which has no fill and no
 GDS.
 
-The aim of 0.7 ns therefore holds once the flow times the two modes as
-sign-off does (Cells added at the top, ``scan_en`` at the functional
-period), and sign-off then sees about 0.16 ns less than the router on the
-worst path. Until that change, the flow holds +0.388 ns by its own timing,
-and +0.60 ns on the paths that sign-off times.
+The whole top laid out again with ``scan_en`` held at 0 in the flow's SDC
+(run 144) confirms it. Its routed repair begins at +0.609 ns and ends at
++0.715 ns in its first round, and sign-off gives +0.489 ns.
+
+The aim of 0.7 ns therefore holds once the flow stops timing ``scan_en`` at
+the functional period (Cells added at the top), and sign-off then sees 0.16
+to 0.23 ns less than the router on the worst path. Until that change, the
+flow holds +0.388 ns by its own timing, and +0.60 ns on the paths that
+sign-off times.
 
 Open problems
 -------------
@@ -819,8 +832,8 @@ Open problems
   capacitance for all three corners.
 * The router's repair on extracted wires aims at 0.7 ns of setup for
   sign-off's extraction. At the top it stops at +0.388 ns on the flow-only
-  ``scan_en`` paths, and the two-mode repair that would reach the aim is not
-  in the flow yet (Routed repair at the top).
+  ``scan_en`` paths. Holding ``scan_en`` at 0 in the flow's SDC reaches the
+  aim (run 144), and is not in the flow yet (Routed repair at the top).
 * The top's balance buffers stand ahead of the slices'
   root, in the part of the tree that the slices do not share with the top's
   registers, so the 5% derate applies to them on every path between the two.

@@ -49,3 +49,5 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 141,2026-12-23,a5b6d6d (make top-units THREADS=4),sanaga_fec,synthesis with the six top units kept apart,,,,,,912288 with memories,,24096 cells and 5813 flops (flat 23844); bank scheduler 9512 (repair scheduler 6706) and tuple generator 5872 above their shares of the 16000 estimate
 142,2026-12-23,routed top of run 111 (fa2bdd4); scripts/top_cells.py,sanaga_fec,count of the cells added after synthesis (no run of the tools),,,,,,642851,,11865 added: 3605 slew/cap/fanout/length; 2885 timing; 2227 hold; 1627 diodes; 1125 ties; 1113 clock; 666 port buffers; less 1118 synthesis buffers and 256 rebuilt gates
 143,2026-12-23,routed top of run 111 (fa2bdd4) in the build folder; flow settings; THREADS=4,sanaga_fec,timing and the routed repair again on a copy of 5_2_route; sign-off slack on its DEF,+0.549 sign-off func (router +0.712),0.00,0.111 fast,,,,,scan_en held at 0: repair reaches the 0.7 ns aim (router) and sign-off setup +0.396 to +0.549; with scan_en free it gains nothing; 851 output hold cells not needed at 0 margin (router)
+144,2026-12-23,29a4526 in a scratch copy with scan_en held at 0 in the flow's SDC (not committed); THREADS=4,both,GDS of both levels; sign-off slack and electrical on the top,+0.489 func (+1.567 shift),0.00,0.113 fast,,0 router,,79% with macros,34407 placed cells (1302 fewer than run 111); routed repair ends at +0.715 ns (aim 0.7 met); slack and electrical pass; no DRC/LVS run
+145,2026-12-23,29a4526 in a scratch copy with HOLD_SLACK_MARGIN 0 and routed hold margin 0 (not committed); THREADS=4,both,GDS of both levels; sign-off slack and electrical on the top,+0.390 func (+1.682 shift),0.00,0.030 fast,,0 router,,79% with macros,34084 placed cells; hold cells 2227 to 1022; sign-off hold +0.030 ns at an s_axis input and +0.037 at a table memory address; no DRC/LVS run
