@@ -50,3 +50,9 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 132,2026-12-23,07cef04 (report); sign-off files and slice views of run 111,both,clock derate on the paths across each slice boundary (flat and with slice models),+0.871 worst boundary (flat slow),0.00,+0.203 worst boundary (flat fast),,,,,one balance buffer (u_slice1 only; the slice root was copied by the tree builder); CRPR does not remove its derate: 8 ps slow / 3 ps fast on u_slice1 paths; whole clock derate after a 0.06 to 0.11 ns credit costs 0.13 to 0.19 ns flat slow
 133,2026-12-23,flow of 07cef04 (unchanged since fa2bdd4) with the top's balance step left out (not committed); slice of run 111,sanaga_fec,top tree to GDS again; sign-off parasitics and slack; flat checks,+0.505 top (+0.482 flat func slow),0.00,+0.077 top (+0.077 flat func fast),,,,,no gain: u_slice1 boundary setup +0.043 and hold -0.069 ns; other contexts moved up to -0.75 ns by repair of the data paths; flow unchanged
 134,2026-12-23,flow of 07cef04 with the slices' balance step over every root copy (not committed); slice of run 111,sanaga_fec,top tree to GDS again; sign-off parasitics and slack; flat checks,+0.496 top (+0.482 flat func slow),0.00,+0.087 top (+0.087 flat func fast),,,,,four balance buffers (one per copy of the slice root); routed slices 0.05 to 0.22 ns after the top's port registers (0.01 to 0.11 in run 111); boundary slacks moved -0.53 to +0.70 ns by repair; flow unchanged
+140,2026-12-23,a5b6d6d with the pin plan script; routed DEF of run 111 (fa2bdd4),both,pin plan from the routed DEF; slice pin check on placed and routed DEF,,,,,,,,213 slice and 690 top pins planned; slice pins equal at floorplan / global placement / routed; a moved clk (x 1700 to 1710 um) and four bad DEF copies fail
+141,2026-12-23,a5b6d6d (make top-units THREADS=4),sanaga_fec,synthesis with the six top units kept apart,,,,,,912288 with memories,,24096 cells and 5813 flops (flat 23844); bank scheduler 9512 (repair scheduler 6706) and tuple generator 5872 above their shares of the 16000 estimate
+142,2026-12-23,routed top of run 111 (fa2bdd4); scripts/top_cells.py,sanaga_fec,count of the cells added after synthesis (no run of the tools),,,,,,642851,,11865 added: 3605 slew/cap/fanout/length; 2885 timing; 2227 hold; 1627 diodes; 1125 ties; 1113 clock; 666 port buffers; less 1118 synthesis buffers and 256 rebuilt gates
+143,2026-12-23,routed top of run 111 (fa2bdd4) in the build folder; flow settings; THREADS=4,sanaga_fec,timing and the routed repair again on a copy of 5_2_route; sign-off slack on its DEF,+0.549 sign-off func (router +0.712),0.00,0.111 fast,,,,,scan_en held at 0: repair reaches the 0.7 ns aim (router) and sign-off setup +0.396 to +0.549; with scan_en free it gains nothing; 851 output hold cells not needed at 0 margin (router)
+144,2026-12-23,29a4526 in a scratch copy with scan_en held at 0 in the flow's SDC (not committed); THREADS=4,both,GDS of both levels; sign-off slack and electrical on the top,+0.489 func (+1.567 shift),0.00,0.113 fast,,0 router,,79% with macros,34407 placed cells (1302 fewer than run 111); routed repair ends at +0.715 ns (aim 0.7 met); slack and electrical pass; no DRC/LVS run
+145,2026-12-23,29a4526 in a scratch copy with HOLD_SLACK_MARGIN 0 and routed hold margin 0 (not committed); THREADS=4,both,GDS of both levels; sign-off slack and electrical on the top,+0.390 func (+1.682 shift),0.00,0.030 fast,,0 router,,79% with macros,34084 placed cells; hold cells 2227 to 1022; sign-off hold +0.030 ns at an s_axis input and +0.037 at a table memory address; no DRC/LVS run
