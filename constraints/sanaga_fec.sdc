@@ -4,7 +4,7 @@ source /opt/signoff/sdc.tcl
 
 # A mode file sets the periods and the test inputs before it sources this file.
 # Read on its own, as the flow does, the file gives the functional clocks with
-# test_mode at 0 and scan_en left free, so that repair also sees the shift paths.
+# test_mode and scan_en at 0.
 if {![info exists core_period]} {
   set core_period 8.533
 }
@@ -44,7 +44,10 @@ if {[info exists test_value]} {
   set_case_analysis $test_value [get_ports test_mode]
   set_case_analysis $test_value [get_ports scan_en]
 } else {
+  # Left free, scan_en was timed at the functional period, which neither mode
+  # does, and the routed repair stalled on the slices' scan_en pins.
   set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Port drivers and loads
@@ -132,7 +135,7 @@ set_input_delay {*}$core -max [expr {0.40 * $core_period}] $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 if {[info exists test_value]} {
   # Both inputs are constant in either mode, so a second delay on apb_clk only
-  # states the budget. Left free in the flow, they count from core_clk alone
+  # states the budget. In the flow they count from core_clk alone
   # and their paths into the apb domain fall under the crossing bound.
   set_input_delay {*}$apb -max [expr {0.40 * $apb_period}] $test_inputs -add_delay
   set_input_delay {*}$apb -min 0.0 $test_inputs -add_delay

@@ -388,9 +388,10 @@ Each level has one common file and a file for each mode:
    * - constraints/LEVEL.shift.sdc
      - shift mode: both clocks at 50 ns, ``test_mode`` and ``scan_en`` at 1
 
-The flow reads the common file alone. It has the functional clocks, holds
-``test_mode`` at 0 and leaves ``scan_en`` free, so that repair sees the scan
-paths too and pads their hold. The file is arranged by clock and then by
+The flow reads the common file alone. It has the functional clocks and holds
+``test_mode`` and ``scan_en`` at 0. The scan data pins are still timed for
+hold, so repair pads the shift paths too. At the slice the flow's branch
+still leaves ``scan_en`` free, since the slice meets its aim with it. The file is arranged by clock and then by
 interface, and each port has a driver (sg13g2_buf_4), a 20 fF load and its
 budget. Derates of 5% early and late apply to cells and nets, and the clock
 uncertainty is 0.26 ns for setup and 0.05 ns for hold.
@@ -682,9 +683,9 @@ reaches every scan flop of the top, the egress strip 3 mm from the pin, and
 the four slices' ``scan_en`` pins, whose setup in the slice's timing model is
 2.73 ns. 857 of the timing-repair buffers lie on that net and nowhere else,
 besides 680 buffers that its 5,900 loads need at the fanout limit in any
-case. The same paths hold back the routed repair (next section). The
-smallest fix holds ``scan_en`` at 0 in the branch of the SDC that the flow
-reads, as the functional mode does. The scan data pins are still checked for
+case. The same paths held back the routed repair (next section). The
+fix, now in the top's constraints, holds ``scan_en`` at 0 in the branch of
+the SDC that the flow reads, as the functional mode does. The scan data pins are still checked for
 hold with ``scan_en`` at 0, so their padding stays. Laid out again with that
 one line (run 144), the top places 34,407 cells, 1,302 fewer, with 310
 timing buffers left on ``scan_en``. Sign-off's slack and electrical checks
