@@ -390,9 +390,9 @@ Every case is independent of the others.
      - 1,521
      - project
    * - sizes
-     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934
-     - 528
-     - 920
+     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360
+     - 1,388
+     - 2,468
      - 1,637
      - project
    * - small_k

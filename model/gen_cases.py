@@ -21,9 +21,9 @@ MAX_BLOCKS = 64
 MAX_SOURCE_BEATS = 16384
 MAX_EXPECTED_BEATS = 32768
 
-# B of the blocks at the repair bound: one group per symbol, and 3-beat
-# tails that never share a read cycle
-BOUND_BEATS = (4, 7)
+# B of the blocks at the repair envelope: one group per symbol, 3-beat tails
+# that never share a read cycle, and eight full groups
+ENVELOPE_BEATS = (4, 7, 32)
 
 FILE_NAMES = ("counts.hex", "blocks.hex", "ops.hex", "tables.hex", "source.hex", "expect.hex")
 
@@ -90,7 +90,7 @@ def neighbour_counts(table_values, code, first, count):
 
 
 # Sizes case: first run of consecutive ISIs from K' up whose mean N*G is
-# exactly 4*B, the interface's bound on the repair rate
+# exactly 4*B, the bound that the interface promised before the envelope
 def bound_first_isi(table_values, k_prime, beats, count, search=1 << 22, chunk=1 << 18):
     code = raptorq.block_code(k_prime)
     groups = (beats + 3) // 4
@@ -104,11 +104,75 @@ def bound_first_isi(table_values, k_prime, beats, count, search=1 << 22, chunk=1
     raise AssertionError(f"no {count} ISIs in a row at mean N*G = {4 * beats} for K' = {k_prime}")
 
 
+def read_groups(counts, beats):
+    """(beats, read cycles) of every group in read order, for B mod 4 of 0 or 3."""
+    if beats % 4 in (1, 2):
+        raise ValueError(f"B = {beats} packs its tails, so N*G is not its read count")
+    groups = (beats + 3) // 4
+    last = beats - 4 * (groups - 1)
+    return [(4 if group < groups - 1 else last, count) for count in counts for group in range(groups)]
+
+
+def envelope_terms(counts, beats):
+    """Read cycles T, fill F and drain D of a block with these N, in output order.
+
+    A group's beats leave one per cycle once its last read is done, so the
+    last beat comes D cycles after the last read, where D is the largest
+    of (beats from group j on - 1 - reads after group j) over the groups.
+    """
+    groups = read_groups(counts, beats)
+    drains = []
+    beats_from = 0
+    reads_after = 0
+    for group_beats, reads in reversed(groups):
+        beats_from += group_beats
+        drains.append(beats_from - 1 - reads_after)
+        reads_after += reads
+    return reads_after, groups[0][1], max(drains)
+
+
+def envelope_limit(counts, beats):
+    """Largest T of the envelope, 4*(R*B - 1) + F - D."""
+    _, fill, drain = envelope_terms(counts, beats)
+    return 4 * (len(counts) * beats - 1) + fill - drain
+
+
+# Sizes case: first run of consecutive ISIs from K' up that lies exactly at
+# the repair envelope with a first symbol shorter than the block's mean N.
+# Only N = 3 gives a group fewer reads than beats, so D is at most g_last - 1
+# plus G for each such symbol, which bounds the windows checked in full.
+def envelope_first_isi(table_values, k_prime, beats, count, search=1 << 24, chunk=1 << 18):
+    code = raptorq.block_code(k_prime)
+    groups = (beats + 3) // 4
+    last_beats = beats - 4 * (groups - 1)
+    most = 4 * (count * beats - 1)
+    ones = np.ones(count, dtype=np.int64)
+    end = min(k_prime + search, (1 << 24) - count)
+    for start in range(k_prime, end, chunk):
+        size = min(chunk, end - start)
+        counts = neighbour_counts(table_values, code, start, size + count - 1)
+        sums = np.convolve(counts, ones, mode="valid")
+        threes = np.convolve((counts == 3).astype(np.int64), ones, mode="valid")
+        first = counts[:size]
+        slack = most - (groups * sums - first) - (last_beats - 1)
+        for hit in np.flatnonzero((slack >= 0) & (slack <= groups * threes) & (first * count < sums)):
+            window = [int(n) for n in counts[hit:hit + count]]
+            if groups * sum(window) == envelope_limit(window, beats):
+                return start + int(hit)
+    raise AssertionError(f"no {count} ISIs in a row at the envelope with a short first symbol for B = {beats}, "
+                         f"K' = {k_prime}")
+
+
+def repair_counts(table_values, setup):
+    """N of every repair symbol of a block, in output order."""
+    isis = encoder.repair_isis(setup.k, setup.k_prime, setup.first_isi, setup.repair_count)
+    return [len(raptorq.isi_neighbours(table_values, setup.code, isi)) for isi in isis]
+
+
 def repair_reads(table_values, setup):
     """Read cycles N*G of every repair symbol of a block, no tail packed."""
     groups = (setup.beats + 3) // 4
-    isis = encoder.repair_isis(setup.k, setup.k_prime, setup.first_isi, setup.repair_count)
-    return [len(raptorq.isi_neighbours(table_values, setup.code, isi)) * groups for isi in isis]
+    return [count * groups for count in repair_counts(table_values, setup)]
 
 
 # Hazard case: the first K' from 10 whose program ends with a write to a row
@@ -152,6 +216,9 @@ def case_specs():
             BlockSpec(20, 20, 7, 12),
             BlockSpec(20, 20, 7, 16, first_isi=bound_first_isi(tables.random_tables(seed), 20, 7, 16)),
             BlockSpec(20, 20, 4, 16, first_isi=bound_first_isi(tables.random_tables(seed), 20, 4, 16)),
+        ] + [
+            BlockSpec(20, 20, beats, 16, first_isi=envelope_first_isi(tables.random_tables(seed), 20, beats, 16))
+            for beats in ENVELOPE_BEATS
         ], checks=["bound"]),
         CaseSpec("small_k", 0x5E04, [
             BlockSpec(1, 10, 4, 8),
@@ -316,13 +383,25 @@ def check_special(case):
             if setup.first_isi != setup.k_prime or last.dst not in rows:
                 raise AssertionError(f"last operation writes row {last.dst}, ISI K' reads {rows}")
         elif check == "bound":
-            at_bound = {block.beats for block in case.setups
-                        if block.repair_count >= 16 and block.first_isi >= block.k_prime
-                        and sum(repair_reads(table_values, block)) == 4 * block.beats * block.repair_count}
-            missing = [beats for beats in BOUND_BEATS if beats not in at_bound]
+            at_envelope = set()
+            limit_block = False
+            for block in case.setups:
+                if block.repair_count < 16 or block.first_isi < block.k_prime or block.beats % 4 in (1, 2):
+                    continue
+                counts = repair_counts(table_values, block)
+                total = sum(repair_reads(table_values, block))
+                if total == envelope_limit(counts, block.beats) and counts[0] * len(counts) < sum(counts):
+                    at_envelope.add(block.beats)
+                if (block.beats == 4 and total == 4 * block.beats * block.repair_count
+                        and total > envelope_limit(counts, block.beats)):
+                    limit_block = True
+            missing = [beats for beats in ENVELOPE_BEATS if beats not in at_envelope]
             if missing:
-                raise AssertionError(f"no block of 16 or more repair symbols with a mean N*G of 4*B at B = "
-                                     f"{', '.join(str(beats) for beats in missing)}")
+                raise AssertionError(f"no block of 16 or more repair symbols at the envelope with a short first "
+                                     f"symbol at B = {', '.join(str(beats) for beats in missing)}")
+            if not limit_block:
+                raise AssertionError("no block of 16 or more repair symbols at B = 4 with a mean N*G of 4*B "
+                                     "outside the envelope")
         elif check == "reencode":
             isis = encoder.repair_isis(setup.k, setup.k_prime, setup.first_isi, setup.repair_count)
             if isis[:setup.k] != list(range(setup.k)) or isis[setup.k] != setup.k_prime:

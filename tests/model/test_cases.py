@@ -40,14 +40,54 @@ def test_special_case_checks_see_a_plain_case():
             gen_cases.check_special(plain)
 
 
-@pytest.mark.parametrize("beats", gen_cases.BOUND_BEATS)
-def test_bound_check_needs_every_bound_b(beats):
+def sizes_without(keep):
     sizes = SPECS["sizes"]
-    blocks = [block for block in sizes.blocks if not (block.beats == beats and block.repair_count >= 16)]
+    table_values = tables.random_tables(sizes.table_seed)
+    blocks = []
+    for block in sizes.blocks:
+        spec = gen_cases.build_case(dataclasses.replace(sizes, blocks=[block], checks=[]), {})
+        if keep(spec.setups[0], table_values):
+            blocks.append(block)
     assert len(blocks) == len(sizes.blocks) - 1
-    case = gen_cases.build_case(dataclasses.replace(sizes, blocks=blocks), {})
-    with pytest.raises(AssertionError, match=f"at B = {beats}$"):
+    return gen_cases.build_case(dataclasses.replace(sizes, blocks=blocks), {})
+
+
+def at_envelope(setup, table_values):
+    if setup.repair_count < 16 or setup.beats % 4 in (1, 2):
+        return False
+    counts = gen_cases.repair_counts(table_values, setup)
+    return sum(gen_cases.repair_reads(table_values, setup)) == gen_cases.envelope_limit(counts, setup.beats)
+
+
+@pytest.mark.parametrize("beats", gen_cases.ENVELOPE_BEATS)
+def test_bound_check_needs_every_envelope_b(beats):
+    case = sizes_without(lambda setup, table_values: not (setup.beats == beats and at_envelope(setup, table_values)))
+    with pytest.raises(AssertionError, match=f"short first symbol at B = {beats}$"):
         gen_cases.check_special(case)
+
+
+def test_bound_check_needs_the_limit_block():
+    case = sizes_without(lambda setup, table_values: not (setup.beats == 4 and setup.repair_count >= 16
+                                                          and not at_envelope(setup, table_values)))
+    with pytest.raises(AssertionError, match="outside the envelope$"):
+        gen_cases.check_special(case)
+
+
+def test_envelope_terms_of_the_limit_block():
+    counts = [4, 31, 4, 23, 8, 31, 14, 24, 7, 14, 4, 25, 5, 31, 13, 18]
+    assert gen_cases.envelope_terms(counts, 4) == (256, 4, 3)
+    assert gen_cases.envelope_limit(counts, 4) == 253
+
+
+def test_drain_counts_short_last_groups():
+    # at B = 4, three reads for four beats leave one beat more after the last read
+    assert gen_cases.envelope_terms([20, 3], 4) == (23, 20, 4)
+    assert gen_cases.envelope_terms([20, 3, 3], 4) == (26, 20, 5)
+    # at B = 7 the 3-beat tail sets D = 2 unless the full group before it falls short
+    assert gen_cases.envelope_terms([9, 4], 7) == (26, 9, 2)
+    assert gen_cases.envelope_terms([9, 3], 7) == (24, 9, 3)
+    with pytest.raises(ValueError):
+        gen_cases.read_groups([9], 5)
 
 
 def test_neighbour_counts_follow_tuple():
