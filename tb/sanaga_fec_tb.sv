@@ -1069,49 +1069,131 @@ module sanaga_fec_tb;
     return total;
   endfunction
 
+  // Read cycles T, fill F and drain D of a block's repair symbols, where no
+  // tail is packed (B mod 4 of 0 or 3). D is the largest of (beats from group
+  // j on - 1 - reads after group j), taken here in one pass forward as
+  // (beats - T - 1) plus the largest of (reads through j - beats before j).
+  function automatic void repair_envelope(input staging_t set, output int total, output int fill,
+                                          output int drain);
+    int k;
+    int k_prime;
+    int groups;
+    int last_beats;
+    int isi;
+    int beats_before;
+    int most;
+    k = field_k(set);
+    k_prime = field_k_prime(set);
+    groups = (field_beats(set) + 3) / 4;
+    last_beats = field_beats(set) - 4 * (groups - 1);
+    isi = field_first_isi(set);
+    total = 0;
+    fill = 0;
+    beats_before = 0;
+    most = -(1 << 30);
+    for (int n = 0; n < field_repair_count(set); n++) begin
+      isi = next_isi(isi, k, k_prime);
+      set_neighbours(set, isi);
+      if (n == 0) fill = neighbour_count;
+      for (int group = 0; group < groups; group++) begin
+        total += neighbour_count;
+        if (total - beats_before > most) most = total - beats_before;
+        beats_before += group == groups - 1 ? last_beats : 4;
+      end
+      isi++;
+    end
+    drain = beats_before - 1 - total + most;
+  endfunction
+
   // The interface promises at most 4 cycles per repair beat for a block of
-  // 16 or more repair symbols whose mean N*G is at most 4*B. The case holds
-  // one block exactly at that bound at B = 4, where every symbol is a single
-  // group, and one at B = 7, where 3-beat tails never share a read cycle.
-  localparam int BOUND_BEATS [2] = '{4, 7};
+  // 16 or more repair symbols with T <= 4*(R*B - 1) + F - D. With the banks
+  // reading in every cycle from the first repair read to the last, the
+  // first repair beat to the last takes exactly T - F + D cycles, so at the
+  // envelope one idle read cycle shows. The case holds a block exactly at
+  // the envelope with a short first symbol at each of B = 4, 7 and 32, and
+  // the block of mean N*G = 4*B at B = 4 that lies outside it, whose span
+  // must be its derived T - F + D.
+  localparam int ENVELOPE_BEATS [3] = '{4, 7, 32};
 
   task automatic test_sizes();
     staging_t set;
-    int       reads;
-    int       allowed;
-    int       at_bound [2];
-    real      worst [2];
+    int       beats;
+    int       count;
+    int       total;
+    int       fill;
+    int       drain;
+    int       limit;
+    int       derived;
+    longint   span;
+    int       at_envelope [3];
+    real      worst [3];
+    int       limit_blocks;
+    real      limit_rate;
     test_standard("sizes");
-    at_bound = '{0, 0};
-    worst = '{0.0, 0.0};
+    at_envelope = '{0, 0, 0};
+    worst = '{0.0, 0.0, 0.0};
+    limit_blocks = 0;
+    limit_rate = 0.0;
     for (int slot = 0; slot < next_slot; slot++) begin
       set = block_set[slot_block[slot]];
-      if (field_repair_count(set) < 16) continue;
-      reads = repair_reads(set);
-      allowed = 4 * field_beats(set) * field_repair_count(set);
-      note($sformatf("block %0d: %0d repair beats at %0.3f cycles per beat, mean N*G %0.2f (4*B = %0d)",
-                     slot_block[slot], u_sink.repair_beats[slot], repair_rate(slot),
-                     real'(reads) / real'(field_repair_count(set)), 4 * field_beats(set)));
-      if (reads > allowed) continue;
-      for (int n = 0; n < 2; n++) begin
-        if (reads == allowed && field_beats(set) == BOUND_BEATS[n]) begin
-          at_bound[n]++;
+      beats = field_beats(set);
+      count = field_repair_count(set);
+      if (count < 16) continue;
+      if (beats % 4 == 1 || beats % 4 == 2) begin
+        note($sformatf("block %0d: B = %0d packs its tails, so it has no envelope figure", slot_block[slot], beats));
+        continue;
+      end
+      repair_envelope(set, total, fill, drain);
+      limit = 4 * (count * beats - 1) + fill - drain;
+      derived = total - fill + drain;
+      span = u_sink.repair_last[slot] - u_sink.repair_first[slot];
+      note($sformatf("block %0d: %0d repair beats in %0d cycles, %0.3f cycles per beat; T %0d, F %0d, D %0d, T - F + D %0d, envelope T <= %0d",
+                     slot_block[slot], u_sink.repair_beats[slot], span, repair_rate(slot), total, fill, drain, derived,
+                     limit));
+
+      if (total > limit) begin
+        if (total == 4 * beats * count) begin
+          if (span != longint'(derived)) begin
+            fail($sformatf("block %0d: outside the envelope at a mean N*G of 4*B, repair beats took %0d cycles, derived %0d",
+                           slot_block[slot], span, derived));
+          end
+          if (beats == 4) begin
+            limit_blocks++;
+            if (repair_rate(slot) > limit_rate) limit_rate = repair_rate(slot);
+          end
+        end
+        continue;
+      end
+
+      if (repair_rate(slot) > 4.0) begin
+        fail($sformatf("block %0d: repair beats average %0.3f cycles per beat inside the envelope, more than 4",
+                       slot_block[slot], repair_rate(slot)));
+      end
+      if (total < limit) continue;
+      if (span != longint'(derived)) begin
+        fail($sformatf("block %0d: at the envelope, repair beats took %0d cycles, not T - F + D = %0d",
+                       slot_block[slot], span, derived));
+      end
+      for (int n = 0; n < 3; n++) begin
+        if (beats == ENVELOPE_BEATS[n] && fill * count * ((beats + 3) / 4) < total) begin
+          at_envelope[n]++;
           if (repair_rate(slot) > worst[n]) worst[n] = repair_rate(slot);
         end
       end
-      if (repair_rate(slot) > 4.0) begin
-        fail($sformatf("block %0d: repair beats average %0.3f cycles per beat at a mean N*G of %0.2f, more than 4",
-                       slot_block[slot], repair_rate(slot), real'(reads) / real'(field_repair_count(set))));
-      end
     end
 
-    for (int n = 0; n < 2; n++) begin
-      if (at_bound[n] == 0) begin
-        fail($sformatf("sizes: no block of 16 or more repair symbols at B = %0d with a mean N*G of 4*B, so the bound went unchecked there",
-                       BOUND_BEATS[n]));
+    for (int n = 0; n < 3; n++) begin
+      if (at_envelope[n] == 0) begin
+        fail($sformatf("sizes: no block of 16 or more repair symbols at the envelope with a short first symbol at B = %0d, so the envelope went unchecked there",
+                       ENVELOPE_BEATS[n]));
       end else begin
-        $display("RECORD bound_b%0d_repair_cycles_per_beat %0.3f", BOUND_BEATS[n], worst[n]);
+        $display("RECORD envelope_b%0d_repair_cycles_per_beat %0.3f", ENVELOPE_BEATS[n], worst[n]);
       end
+    end
+    if (limit_blocks == 0) begin
+      fail("sizes: no block of 16 or more repair symbols at B = 4 with a mean N*G of 4*B outside the envelope, so the limit went unchecked");
+    end else begin
+      $display("RECORD limit_b4_repair_cycles_per_beat %0.3f", limit_rate);
     end
   endtask
 
