@@ -337,12 +337,17 @@ Every case is independent of the others.
        at different B
    * - ``sizes``
      - repair at B = 5, 6 and 7, whose tail groups are packed by bank mask,
-       then two blocks of 16 repair symbols whose mean N*G is exactly 4*B,
-       the interface's bound on the repair rate, at B = 7 and at B = 4. For
-       each the generator takes the first 16 consecutive ISIs from K' = 20
-       up with that mean, a mean N of 14 at B = 7 (from ISI 142,165) and of
-       16 at B = 4 (from ISI 1,587,934). It checks that the case has a block
-       at the bound at both B
+       then five blocks of 16 repair symbols at K = K' = 20 for the repair
+       envelope of the interface specification (section Throughput). Three
+       lie exactly at the envelope, T = 4*(R*B - 1) + F - D, at B = 4, 7
+       and 32, each with a first symbol shorter than the block's mean N
+       (from ISI 919,377, 268,786 and 5,659,360). The generator takes for
+       each the first 16 consecutive ISIs from K' up that qualify. Two more
+       have a mean N*G of exactly 4*B, the bound promised before the
+       envelope, at B = 7 (from ISI 142,165, inside the envelope) and at
+       B = 4 (from ISI 1,587,934, outside it, where the first-to-last
+       measure gives 255 / 63 = 4.048). The check needs the three blocks at
+       the envelope and the one outside it
    * - ``small_k``
      - K = 1 and K = 6 at K' = 10, where the zero fill outlasts the source
        phase
@@ -365,6 +370,20 @@ Every case is independent of the others.
      - four blocks alternating K' = 10 (K = 10) and K' = 12 (K = 11) with
        both programs loaded at different PROGRAM.BASE, and SBN_LOAD on the
        third block's commit, so the SBNs are 0, 1, 0, 1
+
+For the repair envelope the generator takes N of every repair symbol from
+Tuple, in output order, and splits each symbol into its G groups of 4 beats
+(g_last beats in the last). At B mod 4 of 0 or 3 no tail is packed, so every
+group takes N read cycles. T is the sum over the groups, F is N of the first
+symbol, and D is the largest value of (beats from group j on - 1 - reads
+after group j) over the groups j. D is g_last - 1 unless the last groups fall
+short of one read per beat, which only N = 3 can do. The search runs over
+windows of 16 ISIs with a vectorized Tuple, finds the windows whose T - F
+is within the possible range of D of the limit, and checks those in full.
+It takes about a second for all three blocks. As an example, the block at
+B = 4 from ISI 919,377 has N = 5, 31, 31, 9, 5, 31, 18, 14, 5, 26, 4, 31,
+5, 4, 6 and 29, so T = 254, F = 5 and D = 3, which is exactly
+4*63 + 5 - 3.
 
 .. begin generated cases
 

@@ -89,33 +89,85 @@ the neighbour rows that hold source symbols. At W = 113 the tuple fields a
 and b exceed 63, which no listed block size gives.
 
 The same Tuple gives the bench the number of neighbours N of every repair
-symbol, so it can tell whether a block falls under the interface's repair
-promise (Sanaga-FEC interface, section Throughput): at most 4 cycles per
-repair beat for a block of at least 16 repair symbols whose mean N*G is at
-most 4*B, with G = ceil(B/4). The ``sizes`` case holds two blocks exactly at
-that bound, both with K = K' = 20 and 16 repair symbols taken as the first 16
-consecutive ISIs from K' up with the block's mean N.
+symbol, so it can place each block against the interface's repair envelope
+(Sanaga-FEC interface, section Throughput). A block of R repair symbols of B
+beats has G = ceil(B/4) groups per symbol, with g_last beats in the last.
+Where no tail is packed (B mod 4 of 0 or 3) every group of a symbol takes N
+read cycles, and the bench adds them up in output order to T. F is N of the
+first symbol, the reads before the first repair beat can leave, and D is the
+drain after the last read, the largest value of (beats from group j on - 1 -
+reads after group j) over the groups j. The promise is at most 4 cycles per
+repair beat for a block of at least 16 repair symbols with T <= 4*(R*B - 1)
++ F - D. When the banks read in every cycle from the block's first repair
+read to its last, the repair beats take exactly T - F + D cycles from the
+first to the last, so a block at the envelope measures exactly 4, and one
+idle read cycle anywhere in it shows.
+
+The ``sizes`` case holds five blocks of 16 repair symbols at K = K' = 20 for
+this. Three lie exactly at the envelope, each with a first symbol shorter than
+the block's mean N, and two have a mean N*G of exactly 4*B, the bound that
+the interface gave before the envelope.
 
 .. list-table::
    :header-rows: 1
 
    * - B
      - first ISI
-     - mean N
      - N of the 16 repair symbols
+     - T
+     - F
+     - D
+     - T - F + D
+     - envelope
+   * - 4
+     - 919,377
+     - 5, 31, 31, 9, 5, 31, 18, 14, 5, 26, 4, 31, 5, 4, 6, 29
+     - 254
+     - 5
+     - 3
+     - 252
+     - at it
+   * - 7
+     - 268,786
+     - 4, 31, 31, 18, 5, 4, 30, 5, 30, 4, 4, 7, 6, 4, 29, 11
+     - 446
+     - 4
+     - 2
+     - 444
+     - at it
+   * - 32
+     - 5,659,360
+     - 7, 10, 31, 17, 29, 17, 31, 31, 6, 5, 8, 15, 4, 5, 31, 9
+     - 2,048
+     - 7
+     - 3
+     - 2,044
+     - at it
    * - 7
      - 142,165
-     - 14
      - 11, 4, 5, 6, 31, 4, 31, 5, 6, 24, 5, 31, 4, 28, 23, 6
+     - 448
+     - 11
+     - 2
+     - 439
+     - inside (up to 453)
    * - 4
      - 1,587,934
-     - 16
      - 4, 31, 4, 23, 8, 31, 14, 24, 7, 14, 4, 25, 5, 31, 13, 18
+     - 256
+     - 4
+     - 3
+     - 255
+     - outside (up to 253)
 
-At B = 7 every neighbour takes one read for its full group and one for its
-3-beat tail, which is never packed, so the bound leaves no slack. At B = 4 a
-symbol is one group, read in N cycles with all four banks, and the bound is
-one neighbour per cycle over the block.
+At B = 4 a symbol is one group, read in N cycles with all four banks, and
+its four beats can leave only after its last read. At B = 7 the 3-beat tail
+is read one neighbour per cycle and is never packed, and at B = 32 a symbol
+has eight full groups. The last block is the one of run 110. It lies outside
+the envelope, and the bench requires its repair beats to take exactly its
+derived 255 cycles (255 / 63 = 4.048 cycles per beat), which is the known
+limit of the promise for a block at a mean N*G of 4*B whose first symbol is
+short.
 
 Test plan
 ---------
@@ -150,13 +202,17 @@ Test plan
      - R1
    * - ``sizes``
      - sizes
-     - B = 5, 6 and 7 with 12 repair symbols each, then the two blocks at
-       the repair bound (16 repair symbols each, B = 7 at a mean N*G of 28
-       and B = 4 at 16)
-     - Every beat and the source rate. At most 4 cycles per repair beat in
-       each block of 16 or more repair symbols whose mean N*G, from the
-       bench's own Tuple, is at most 4*B, and at least one such block
-       exactly at 4*B at B = 4 and one at B = 7. Records the rate of each.
+     - B = 5, 6 and 7 with 12 repair symbols each, then the five blocks of
+       16 repair symbols above: at the repair envelope at B = 4, 7 and 32,
+       and at a mean N*G of 4*B at B = 7 (inside) and B = 4 (outside)
+     - Every beat and the source rate. T, F and D of each block of 16 or
+       more repair symbols from the bench's own Tuple. Inside the envelope
+       at most 4 cycles per repair beat. At the envelope also exactly T - F
+       + D cycles from the first repair beat to the last. For the block at
+       a mean N*G of 4*B outside the envelope exactly T - F + D. A block at
+       the envelope with a short first symbol at each of B = 4, 7 and 32,
+       and the block outside it at B = 4, must be present. Records the rate
+       of each.
      - R2, R22
    * - ``small_k``
      - small_k
@@ -326,7 +382,7 @@ block, (last cycle - first cycle) / (beats - 1), in core cycles.
      - repair beats of the forced high-degree symbols
      - none (a limit of the memory organization)
 
-Three more rates are printed on lines that begin with ``RECORD`` instead of
+Five more rates are printed on lines that begin with ``RECORD`` instead of
 ``FIGURE``, because the sign-off command takes every ``FIGURE`` line as a
 figure of its own and these are not among them.
 
@@ -337,14 +393,23 @@ figure of its own and these are not among them.
      - run
      - measured over
      - bound
-   * - ``bound_b4_repair_cycles_per_beat``
+   * - ``envelope_b4_repair_cycles_per_beat``
      - ``sizes``
-     - repair beats of the block at B = 4 whose mean N*G is exactly 4*B
-     - 4.0
-   * - ``bound_b7_repair_cycles_per_beat``
+     - repair beats of the block at the repair envelope at B = 4
+     - 4.0, and exactly T - F + D cycles
+   * - ``envelope_b7_repair_cycles_per_beat``
      - ``sizes``
-     - repair beats of the block at B = 7 whose mean N*G is exactly 4*B
-     - 4.0
+     - the same at B = 7
+     - 4.0, and exactly T - F + D cycles
+   * - ``envelope_b32_repair_cycles_per_beat``
+     - ``sizes``
+     - the same at B = 32
+     - 4.0, and exactly T - F + D cycles
+   * - ``limit_b4_repair_cycles_per_beat``
+     - ``sizes``
+     - repair beats of the block at B = 4 at a mean N*G of 4*B, outside the
+       envelope
+     - exactly T - F + D cycles (4.048 cycles per beat)
    * - ``burst_single_cycles_per_beat``
      - ``burst``
      - repair beats of the block with one forced high-degree symbol
@@ -368,11 +433,9 @@ Results
 
 The table is from ``scripts/run_bench.sh`` with SEED=1 on the RTL with the
 repair scheduler's change of run 107 and the bench and ``sizes`` case of run
-110. The build took about 70 s, and all twelve runs took 10.9 s together.
-The ``sizes`` run fails on its block at the repair bound at B = 4 (see
-Misses below), and the sign-off bench check (``signoff run
-signoff/sanaga_fec.toml --only design,bench -j 4``) agrees. Its figures are
-those of the table.
+112 (commit 0846815). The build took 78 s, and all twelve runs took 10.5 s
+together. Every run passes, and the sign-off bench check of run 113 agrees,
+with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -383,28 +446,27 @@ those of the table.
      - figures
    * - ``workload``
      - pass
-     - 1.1
+     - 1.3
      - repair 2.583, source 1.000 (2.614 before run 107)
    * - ``backpressure``
      - pass
-     - 1.8
+     - 1.5
      -
    * - ``sizes``
-     - fail
-     - 1.1
-     - bound at B = 4 4.048, a miss, and at B = 7 3.955 (records; B = 7
-       was 4.811 before run 107)
+     - pass
+     - 1.7
+     - envelope 4.000 at B = 4, 7 and 32, limit block 4.048 (records)
    * - ``small_k``
      - pass
-     - 0.6
+     - 0.5
      -
    * - ``burst``
      - pass
-     - 1.7
+     - 1.2
      - burst 7.667, one symbol 7.323 (record)
    * - ``hazard``
      - pass
-     - 0.8
+     - 0.7
      -
    * - ``reencode``
      - pass
@@ -412,7 +474,7 @@ those of the table.
      -
    * - ``back_to_back``
      - pass
-     - 0.7
+     - 0.6
      -
    * - ``apb``
      - pass
@@ -420,11 +482,11 @@ those of the table.
      -
    * - ``preset_write``
      - pass
-     - 0.6
+     - 0.5
      -
    * - ``resets``
      - pass
-     - 1.0
+     - 0.9
      -
    * - ``tlast``
      - pass
@@ -441,8 +503,11 @@ with SEED=2 to 8 only the four runs whose case or code it changed
 results and figures of SEED=1, with the ``sizes`` run failing at 4.811
 every time. Run 110 repeated with SEED=2 to 8 the two runs on the changed
 ``sizes`` case. The ``sizes`` run failed at 4.048 at B = 4 and recorded
-3.955 at B = 7 every time, and ``backpressure`` passed. The other sweeps
-have not been repeated on the new bench.
+3.955 at B = 7 every time, and ``backpressure`` passed. Run 112 repeated
+the same two runs with SEED=2 to 8 and with the all-zeros and all-ones
+start states. Both passed every time, and ``sizes`` recorded 4.000 at each
+envelope block and 4.048 at the limit block. The other sweeps have not been
+repeated on the new bench.
 
 In the ``resets`` sweeps every access that was waiting at ``rst_n`` had
 PREADY rise at the first or second ``pclk`` edge after the assertion (30 or
@@ -490,6 +555,22 @@ cases, one without the block at B = 4 and one without the block at B = 7.
 Each run ended in BENCH FAIL with ``no block of 16 or more repair symbols at
 B = 4 with a mean N*G of 4*B``, or B = 7, and the generator refused both
 cases with the missing B named.
+
+The envelope checks of run 112 were seen to fail on bad input. Four scratch
+``sizes`` cases, each without one of the three blocks at the envelope or
+without the block outside it, ended the ``sizes`` run in BENCH FAIL with
+``no block of 16 or more repair symbols at the envelope with a short first
+symbol at B = 4`` (or 7 or 32), or ``no block of 16 or more repair symbols
+at B = 4 with a mean N*G of 4*B outside the envelope``. The generator
+refused the same four cases with the same words, and these are model tests.
+A scratch copy of the repair scheduler that holds the banks idle for one
+read cycle once per block, in the first cycle that would read after the
+block's first symbol, made every exact check fail in the ``sizes`` run (7
+errors). Each block at the envelope took one cycle more than T - F + D
+(253, 445 and 2,045 cycles, 4.016, 4.009 and 4.002 cycles per beat), and the
+block outside it 256 cycles instead of 255. The block of run 106, inside the
+envelope, went from 439 to 440 cycles and passed, and the other eleven runs
+passed as well, since only the ``sizes`` run has blocks whose reads bind.
 
 The RTL assertions that the review names were each seen to fire in run 106,
 and the two that run 107 added were seen to fire the same way afterwards.
@@ -567,30 +648,24 @@ load (Data path, section Repair reads). The block then averages 3.955 cycles
 per beat, and the workload's worst block 2.583 instead of 2.614.
 
 Run 110 added a second block at the bound, at B = 4 with 16 repair symbols
-of mean N = 16 (ISIs from 1,587,934), and the ``sizes`` run fails on it at
-4.048 cycles per repair beat. Every output beat is correct, and the bench's
-mean N*G of 16.00 agrees with the generator's.
+of mean N = 16 (ISIs from 1,587,934), and the ``sizes`` run failed on it at
+4.048 cycles per repair beat. Every output beat was correct. The design
+reads this block with no idle cycle. At B = 4 each of a symbol's N reads
+takes all four banks, and its four beats are complete only after the last
+read, so the output shows the first beat of every symbol exactly N cycles
+after that of the symbol before. Measured from the first repair beat to the
+last, the block leaves out the 4 reads of the first symbol and takes in the
+3 cycles after the last read, (256 - 4 + 3) / 63 = 4.048. No schedule that
+reads one neighbour per cycle can do better.
 
-The design reads this block at the bound with no idle cycle. At B = 4 a
-symbol is one group, so each of its N reads takes all four banks, and its
-four beats are complete only after the last read. The output shows the first
-beat of every symbol exactly N cycles after that of the symbol before, and
-the four beats of each symbol on consecutive cycles. The rate is measured
-from the first repair beat to the last, which leaves out the 4 reads of the
-first symbol and takes in the 3 cycles after the last symbol's first beat.
-That gives (256 - 4 + 3) / 63 = 4.048, the measured figure. No schedule
-that reads one neighbour per cycle can do better, because no beat of a
-symbol can leave before its last read. By the same count a block exactly at
-the bound at B = 4 passes the bench's rule only when its first symbol has N
-of 7 or more.
-
-So the miss lies between the interface's promise, which does not say where
-a block's average starts and ends, and the bench's measure of it, rather
-than in a slow cycle of the RTL. The check is kept as it is and fails, and
-the ``sizes`` run is failing now. While it fails, sign-off cannot measure
-coverage or mutants, since both need every run to pass first. Their last
-figures on the current RTL come from the bench before run 110 (run 108):
-99.6% of lines, 98.9% of branches, and 86.7% and 80% of mutants.
+The miss was in the promise, which did not count the fill before the first
+beat and the drain after the last read. The interface now promises the rate
+inside the repair envelope, which counts both, and run 112 checks blocks
+exactly at it at B = 4, 7 and 32, where each measures exactly 4.000 cycles
+per beat and exactly T - F + D cycles. The block of run 110 stays in the
+case as the known limit of the promise. It lies outside the envelope (T =
+256 against at most 253), and the bench requires exactly its derived 255
+cycles, 4.048 cycles per beat. The ``sizes`` run passes.
 
 Mutants
 ~~~~~~~
@@ -599,7 +674,8 @@ Mutants
 --out build/signoff/mutants_sanaga_fec`` on commit 8e78d1a caught 26 of 30
 mutants over all modules (86.7%, bar 85%) and 16 of 20 in control logic
 (80%, bar 70%). Run 108 on the changed RTL of commit 2a026e6 gave the same
-figures and the same eight survivors. Two tests were added for survivors of earlier runs: the
+figures and the same eight survivors, and so did run 113 on the current RTL
+with the bench of run 112. Two tests were added for survivors of earlier runs: the
 K' = 101 block on rows as loaded caught a stuck bit of tuple field b, which
 only W > 64 reaches, and the no-operations in the ``hazard`` run check the
 operation fetch. The eight survivors are these, and we found no run that
@@ -650,6 +726,14 @@ can reach them:
      - It follows ``announce_valid``, which is reset, one cycle later, so it
        is 0 from the first edge in reset.
 
+The slice's own mutants check (run 113) caught 29 of 30 mutants over all
+its modules (96.7%) and 19 of 20 in control logic (95%), the figures of runs
+028 and 104. Its two survivors are the scale step of a slice's command
+register stuck at 0 (mutant 23), which is always 0 at 8 GF lanes, where a
+scale takes one step, and ``scale_c1`` never reset (mutant 108), whose input
+is 0 in reset, so the stale value lasts only to the first clock edge, as
+for mutant 8 above.
+
 Coverage
 ~~~~~~~~
 
@@ -658,10 +742,11 @@ coverage check needs 90% of lines and 90% of branches, and CI runs it with
 the function checks on every landing. The top's whole sign-off run 035 gave
 99.6% of lines (1,370 of 1,375) and 99.0% of branches (595 of 601), and the
 slice's run 032 gave 100% of lines and 92.6% of branches, on the RTL of
-commit 8e78d1a. On the RTL with the repair scheduler's change, run 108
-gave 99.6% of lines (1,379 of 1,384) and 98.9% of branches (603 of 610),
-with the bench before run 110. Since run 110 the check cannot run, because
-the ``sizes`` run fails (Misses above). The points not reached at the top
+commit 8e78d1a. On the current RTL with the bench of run 112, run 113 gave
+99.6% of lines (1,379 of 1,384) and 98.9% of branches (603 of 610) at the
+top, the figures of run 108, and 100% of lines (143 of 143) and 92.6% of
+branches (25 of 27) in the slice, whose two unreached points are the
+``fec_gf_scale.sv`` arms below. The points not reached at the top
 are:
 
 .. list-table::
@@ -669,7 +754,7 @@ are:
 
    * - place
      - reason
-   * - ``fec_bank_sched_repair.sv:132``, the else arm of ``loaded``
+   * - ``fec_bank_sched_repair.sv:133``, the else arm of ``loaded``
      - a tail group before its list is complete, which B of at least 4
        never gives, since the first group of a symbol is always full
    * - ``fec_bank_sched_solve.sv:161``, the no-operation branch
@@ -709,11 +794,14 @@ Not checked
   pending across ``rst_n``, the last-ISI rule for REPAIR_COUNT = 0, and WORD
   after a memory write that was carried out but answered with PSLVERR
   (either value is taken).
-* The repair rate at the bound itself is run for one block at B = 4 and
-  one at B = 7. No other B is run at a mean N*G of exactly 4*B. The
-  ``workload`` run applies the bound to every block of 16 or more repair
-  symbols, whose mean N*G is below 4*B in each (12.92 against 20 at the
-  closest, B = 5).
+* The repair envelope is run with one block of 16 repair symbols at each of
+  B = 4, 7 and 32. At B mod 4 of 1 or 2 short tails share read cycles, and
+  the bench does not model that packing, so no block at those B is run at
+  the envelope. The ``workload`` run holds every block of 16 or more repair
+  symbols to 4 cycles per beat, and all lie well inside the envelope. A
+  block inside the envelope is held only to 4 cycles per beat and not to
+  exactly T - F + D, so an idle read cycle there passes, as it did in the
+  block of run 106 with the scratch scheduler of run 112.
 * The lone high-degree symbol of the ``burst`` run is at B = 32 only, and
   its rate has no bound.
 * The solve time. No bound is stated, so a design that takes longer for a
