@@ -509,6 +509,11 @@ start states. Both passed every time, and ``sizes`` recorded 4.000 at each
 envelope block and 4.048 at the limit block. The other sweeps have not been
 repeated on the new bench.
 
+The sign-off command's gate-level check runs all twelve on the synthesized
+and the routed netlist, each from three random starts and from all ones.
+With the bench of run 112 on the netlists of run 111, every run passed at
+both levels (run 114), and each ``sizes`` run printed the records above.
+
 In the ``resets`` sweeps every access that was waiting at ``rst_n`` had
 PREADY rise at the first or second ``pclk`` edge after the assertion (30 or
 31 of 34 accesses, 9 or 10 of them without PSLVERR), so the rule for the

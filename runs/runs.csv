@@ -45,3 +45,6 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 109,2026-12-23,1fe7735 (slice) and 446422b (top),both,sign-off --record (routed; GDS),+0.483 slice / +0.396 top func (+1.606 top shift),0.00,0.099 slice / 0.094 top fast,0,0,260486 slice / 642851 top,52.8% slice; 79.3% top with slices as macros,SIGNOFF OPEN at both levels: only the B = 4 repair bound miss (run 110) and the coverage and mutant checks it stops; top DRC with the kit extra rules 0 markers; IR drop 0.035%
 110,2026-12-23,7c26393 with the bench and sizes case of this run (same result on 2a026e6),sanaga_fec,testbench (12 runs) and sign-off bench check,,,,,,,,sizes fails at the B = 4 repair bound: 4.048 cycles per beat against 4 (mean N 16 from ISI 1587934; one neighbour read every cycle; the first-to-last-beat measure leaves out the first symbol reads); B = 7 bound 3.955; figures unchanged
 111,2026-12-23,fa2bdd4 (clean clone; make signoff THREADS=8),both,GDS and sign-off of both levels; own checks,+0.483 slice / +0.396 top func (+1.606 top shift),0.00,0.099 slice / 0.094 top fast,0,0,260486 slice / 642851 top,52.8% slice; 79.3% top with slices as macros,SIGNOFF OPEN at both levels (only the listed B = 4 repair bound miss and the checks it stops); all own checks pass; top DRC with the kit extra rules 0; 50 min
+112,2026-12-23,0846815 (RTL of e40dea3; a scratch repair scheduler with one idle read cycle per block for the bad input),sanaga_fec,testbench (12 runs) with blocks at the repair envelope,,,,,,,,all 12 pass; envelope blocks at B = 4 / 7 / 32 (ISI 919377 / 268786 / 5659360) 4.000 cycles per beat each and exactly T - F + D; run-110 block exactly its derived 255 cycles (4.048); missing blocks and the idle read cycle fail (model and bench)
+113,2026-12-23,0846815,both,sign-off function checks (lock design bench coverage mutants),,,,,,,,all runs and bars pass; top lines 99.6% branches 98.9% mutants 86.7% and 80%; slice lines 100% branches 92.6% mutants 96.7% and 95%; same survivors; SIGNOFF FAIL only on the stale pending rows for bench coverage and mutants
+114,2026-12-23,0846815 bench on the netlists of run 111 (fa2bdd4),both,sign-off gate-level runs (synth and final),,,,,,,,all 12 runs pass on both netlists of both levels from three random starts and all ones; SIGNOFF FAIL only on the stale pending rows for gatesim synth and final test=sizes
