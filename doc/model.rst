@@ -337,12 +337,17 @@ Every case is independent of the others.
        at different B
    * - ``sizes``
      - repair at B = 5, 6 and 7, whose tail groups are packed by bank mask,
-       then two blocks of 16 repair symbols whose mean N*G is exactly 4*B,
-       the interface's bound on the repair rate, at B = 7 and at B = 4. For
-       each the generator takes the first 16 consecutive ISIs from K' = 20
-       up with that mean, a mean N of 14 at B = 7 (from ISI 142,165) and of
-       16 at B = 4 (from ISI 1,587,934). It checks that the case has a block
-       at the bound at both B
+       then five blocks of 16 repair symbols at K = K' = 20 for the repair
+       envelope of the interface specification (section Throughput). Three
+       lie exactly at the envelope, T = 4*(R*B - 1) + F - D, at B = 4, 7
+       and 32, each with a first symbol shorter than the block's mean N
+       (from ISI 919,377, 268,786 and 5,659,360). The generator takes for
+       each the first 16 consecutive ISIs from K' up that qualify. Two more
+       have a mean N*G of exactly 4*B, the bound promised before the
+       envelope, at B = 7 (from ISI 142,165, inside the envelope) and at
+       B = 4 (from ISI 1,587,934, outside it, where the first-to-last
+       measure gives 255 / 63 = 4.048). The check needs the three blocks at
+       the envelope and the one outside it
    * - ``small_k``
      - K = 1 and K = 6 at K' = 10, where the zero fill outlasts the source
        phase
@@ -365,6 +370,20 @@ Every case is independent of the others.
      - four blocks alternating K' = 10 (K = 10) and K' = 12 (K = 11) with
        both programs loaded at different PROGRAM.BASE, and SBN_LOAD on the
        third block's commit, so the SBNs are 0, 1, 0, 1
+
+For the repair envelope the generator takes N of every repair symbol from
+Tuple, in output order, and splits each symbol into its G groups of 4 beats
+(g_last beats in the last). At B mod 4 of 0 or 3 no tail is packed, so every
+group takes N read cycles. T is the sum over the groups, F is N of the first
+symbol, and D is the largest value of (beats from group j on - 1 - reads
+after group j) over the groups j. D is g_last - 1 unless the last groups fall
+short of one read per beat, which only N = 3 can do. The search runs over
+windows of 16 ISIs with a vectorized Tuple, finds the windows whose T - F
+is within the possible range of D of the limit, and checks those in full.
+It takes about a second for all three blocks. As an example, the block at
+B = 4 from ISI 919,377 has N = 5, 31, 31, 9, 5, 31, 18, 14, 5, 26, 4, 31,
+5, 4, 6 and 29, so T = 254, F = 5 and D = 3, which is exactly
+4*63 + 5 - 3.
 
 .. begin generated cases
 
@@ -390,9 +409,9 @@ Every case is independent of the others.
      - 1,521
      - project
    * - sizes
-     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934
-     - 528
-     - 920
+     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360
+     - 1,388
+     - 2,468
      - 1,637
      - project
    * - small_k
@@ -448,14 +467,15 @@ All commands run from the top of the repository.
      - prints the program for one K' as operation words, with the project's
        tables or with ``--tables FILE`` (1,024 words, V0 first)
    * - ``python3 -m pytest tests/model``
-     - runs the model's unit tests (about 3 seconds)
+     - runs the model's unit tests (about 7 seconds)
 
 The unit tests cover the GF(256) field laws over every pair and triple, the
 degree table against the steps 2^20/(d(d-1)) that it rounds, the parameter
 rows (S and W prime), Rand and Tuple against values worked out by hand from
 the RFC's formulas with simple tables, the LDPC and HDPC relations written out
-a second way, program correctness, re-encoding, the register words and the
-committed cases. Each check that takes an input (field laws, degree table,
+a second way, program correctness, re-encoding, the register words, the
+repair envelope's T, F and D (on the block of run 110 and on short last
+groups) and the committed cases. Each check that takes an input (field laws, degree table,
 parameter rows, precode relations, program checks, encoder model, case files
 and the special cases) has a companion test that feeds it a wrong input (a
 changed table entry, product, operation, digit or SBN) and expects it to
