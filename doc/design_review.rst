@@ -14,7 +14,8 @@ plan). All twelve runs passed on the frozen RTL with the bench of commit
 a99ce90, and the sign-off command runs the same twelve in its bench check,
 which passed in runs 032 and 035. Runs 106 and 110 then added blocks at the
 repair bound. The one at B = 7 led to the only RTL change after the freeze
-(run 107), and the one at B = 4 still fails (R22 below). Every assertion named in the table is
+(run 107). The one at B = 4 led to the restated envelope of the repair
+promise (R30 below). Every assertion named in the table is
 checked in every bench run. ``r1_beat_holds`` is the bench's own, and the
 others are in the RTL.
 
@@ -33,11 +34,12 @@ Some cases are covered only in part or not at all:
   ATPG patterns are not.
 * R13. ``first_beat_latency`` checks the first beat of a group only while the
   output path is empty and ``m_axis_tready`` stays high.
-* R22. The block at the bound at B = 4 misses at 4.048 cycles per beat
-  (run 110). The design reads a neighbour in every cycle of that block, so
-  the interface's promise, measured from the first repair beat to the last,
-  cannot hold at the bound itself for every block. The promise needs to be
-  restated, and the miss stays listed until it is.
+* R30. The interface's repair promise holds inside its envelope only while
+  the neighbour lists keep up with the banks. A block inside the envelope
+  with a long run of symbols that read in fewer than 12 cycles each idles
+  the banks and can measure above 4 cycles per beat (the plan, section
+  Repair rate). No testbench block reaches that case, and it is listed as a
+  miss of the design.
 * R27. The last-ISI rule is not checked for REPAIR_COUNT = 0, which the
   specification leaves open.
 * R28. The chip-level share of the OCV between the framer's clock tree and
@@ -49,6 +51,9 @@ levels, after the reviews, and changed the plan's floorplan and scan ports.
 The third review (R19 to R29) then covered the plan with both changes in it.
 The outline fixed at RTL freeze (run 028), which narrowed the slice and moved
 the slice column, came after that review and has not been reviewed.
+R30 was found by the testbench (run 110), after all three reviews. It
+changed the interface's repair promise, not the design, and the restated
+envelope has not been reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +421,23 @@ changed it, against the requirements, the plan and the interface alone.
      - ``check-scan`` (run 102), which shifts random streams through all 23
        chains with ``test_mode`` at 1 and both resets high, and in which the
        16 slice chains shift end to end
+   * - R30
+     - K' = 20, B = 4, 16 repair symbols from ISI 1,587,934, a mean N*G of
+       exactly 4*B and a first symbol of N = 4. The banks read in every
+       cycle, yet the block measures 255 cycles for 63 beats (4.048 cycles
+       per beat, run 110), because the measure from the first repair beat
+       to the last leaves out the first group's 4 reads and takes in the
+       3 beats that drain after the last read.
+     - serious
+     - The interface defines the measure and promises the rate inside the
+       envelope T <= 4*(R*B - 1) + F - D, derived in the plan (section
+       Repair rate) for every B. The run-110 block lies outside it and is
+       checked at its derived 255 cycles. The envelope also needs the
+       neighbour lists to keep up, which the design does not guarantee, so
+       that case is listed as a miss.
+     - run sizes (run 112): blocks exactly at the envelope at B = 4, 7 and
+       32 with a short first symbol each measure 4.000 cycles per beat and
+       exactly T - F + D cycles, and the run-110 block exactly 255 cycles.
+       A copy of the RTL with one idle read cycle a block fails all four
+       checks. The model's ``bound`` check rejects a case without any one
+       of them (run 112).
