@@ -1,4 +1,6 @@
-# Timing view of the routed slice at one corner, and its LEF
+# Parasitics and timing view of the routed slice at one corner, and its LEF
+
+source [file join [file dirname [info script]] view_steps.tcl]
 
 # One corner a session: with several corners loaded, each view would get the
 # slow corner's clock-to-output and hide hold misses at the top.
@@ -11,26 +13,22 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $results/6_final.odb
 
-# The timing model counts the clock port's driving cell into every arc, so the
-# views read a copy of the constraints without set_driving_cell.
-set handle [open $::env(LEVEL_SDC)]
-set lines [lsearch -all -inline -not -regexp [split [read $handle] "\n"] {^\s*set_driving_cell}]
-close $handle
-set views_sdc $results/fec_slice_views_$corner.sdc
-set handle [open $views_sdc w]
-puts $handle [join $lines "\n"]
-close $handle
+# The corner's own extraction
+set spef $final/fec_slice_$corner.spef
+write_corner_spef $corner $spef
 
-set ::clock_tree_built 1
-read_sdc $views_sdc
-set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
+read_view_sdc $::env(LEVEL_SDC) $results/fec_slice_views_$corner.sdc
+read_spef $spef
 
 # The model holds the tree's own latency, not the source's.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name fec_slice_$corner $final/fec_slice_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final/fec_slice.lef
+
+  # The netlist keeps the antenna diodes, so that it names every net and pin
+  # of the SPEF.
+  write_verilog -remove_cells $::env(FILL_CELLS) $final/fec_slice.v
 
   # The slice's own insertion delay, the mean late arrival at its registers
   # from the clock pin, for the top's clock balance

@@ -1,0 +1,80 @@
+# Steps shared by the view scripts of both levels
+
+# Capacitance and resistance factors on the kit's extraction rules, as sign-off
+# states its corners: max RC at slow, min RC at fast, the rules as they are at
+# typical. Its parasitics of run 111 scale capacitance by 1.12 and 0.88 and
+# keep resistance at the rules' value.
+set corner_rc {
+  slow {capacitance 1.12 resistance 1.0}
+  typ  {capacitance 1.00 resistance 1.0}
+  fast {capacitance 0.88 resistance 1.0}
+}
+
+# Extract the routed design with the kit's rules and write the corner's SPEF.
+proc write_corner_spef {corner spef} {
+  # The saved database holds the platform's estimate for each cut, a tenth of
+  # the kit's, so the cut resistances are set from the kit's technology LEF.
+  set stream [open $::env(VIEW_TECH_LEF)]
+  set layer ""
+  set cut 0
+  set cuts 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      incr cuts
+    } elseif {[regexp {^END\s} $line]} {
+      set cut 0
+    }
+  }
+  close $stream
+  if {!$cuts} { utl::error FLW 950 "No cut resistance in $::env(VIEW_TECH_LEF)." }
+
+  extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+  set raw $spef.rules
+  write_spef $raw
+
+  # Scale every capacitance (totals, to ground, couplings) and resistance.
+  set capacitance [dict get $::corner_rc $corner capacitance]
+  set resistance [dict get $::corner_rc $corner resistance]
+  set in [open $raw]
+  set out [open $spef w]
+  set section ""
+  set nets 0
+  while {[gets $in line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      regexp {^\S+} $line section
+      if {$section eq "*D_NET" && [regexp {^(.*\s)(\S+)$} $line -> head total]} {
+        set line $head[format %.6g [expr {$total * $capacitance}]]
+        incr nets
+      }
+    } elseif {($section eq "*CAP" || $section eq "*RES") && [regexp {^(.*\s)(\S+)$} $line -> head value]} {
+      set factor [expr {$section eq "*CAP" ? $capacitance : $resistance}]
+      set line $head[format %.6g [expr {$value * $factor}]]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  file delete $raw
+  if {!$nets} { utl::error FLW 951 "No nets in the extraction of $spef." }
+  utl::info FLW 952 [format "%s corner: %d nets, capacitance x%.2f, resistance x%.2f, %s" \
+    $corner $nets $capacitance $resistance $spef]
+}
+
+# The timing model counts the clock port's driving cell into every arc, so the
+# views read a copy of the constraints without set_driving_cell.
+proc read_view_sdc {sdc copy} {
+  set stream [open $sdc]
+  set lines [lsearch -all -inline -not -regexp [split [read $stream] "\n"] {^\s*set_driving_cell}]
+  close $stream
+  set stream [open $copy w]
+  puts $stream [join $lines "\n"]
+  close $stream
+  set ::clock_tree_built 1
+  read_sdc $copy
+  set_propagated_clock [all_clocks]
+}
