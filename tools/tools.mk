@@ -99,8 +99,9 @@ $(eval $(call level_rules,sanaga_fec,top,flow/scripts/top_clock_roots.tcl flow/s
 # The top is placed and routed with the routed slice's views.
 top-floorplan: slice-final
 
-# The routed slice as the top and sign-off take it: DEF, GDS, netlist, LEF
-# and a timing view for each corner, each view in a session of its own.
+# The routed slice as the top and sign-off take it: DEF, GDS, netlist, LEF,
+# and for each corner its own extraction and timing view, each corner in a
+# session of its own.
 SLICE_FINAL = $(BUILD)/fec_slice/final
 
 .PHONY: slice-final
@@ -108,11 +109,10 @@ slice-final: slice-gds $(SLICE_FINAL)/fec_slice_clock.txt
 
 # The views are written again only when the routed slice or the view script
 # changes, so that the top and sign-off see one set of files.
-$(SLICE_FINAL)/fec_slice_clock.txt: $(call results,fec_slice)/6_final.gds flow/scripts/slice_views.tcl
+$(SLICE_FINAL)/fec_slice_clock.txt: $(call results,fec_slice)/6_final.gds flow/scripts/slice_views.tcl flow/scripts/view_steps.tcl
 	rm -rf $(SLICE_FINAL) && mkdir -p $(SLICE_FINAL)
 	cp $(call results,fec_slice)/6_final.def $(SLICE_FINAL)/fec_slice.def
 	cp $(call results,fec_slice)/6_final.gds $(SLICE_FINAL)/fec_slice.gds
-	cp $(call results,fec_slice)/6_final.v $(SLICE_FINAL)/fec_slice.v
 	for corner in slow typ fast; do \
 	  $(call flow,fec_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 	    VIEW_CORNER=$$corner FINAL_DIR=$(SLICE_FINAL) > $(BUILD)/fec_slice/views_$$corner.log 2>&1 || exit 1; \
@@ -251,3 +251,30 @@ check-flat-timing:
 	  grep -q "^FLAT PASS: $$mode" $(CHECKS)/flat_timing/$$mode.log || status=1; \
 	done; \
 	exit $$status
+
+# Hand-off views of the routed top in build/views/sanaga_fec: each corner's
+# own extraction and a timing view of the whole block, with the slices' views
+# of that corner, each corner in a session of its own, and its LEF.
+VIEWS = $(BUILD)/views
+
+.PHONY: top-views
+top-views:
+	rm -rf $(VIEWS)/sanaga_fec && mkdir -p $(VIEWS)/sanaga_fec
+	for corner in slow typ fast; do \
+	  $(call flow,sanaga_fec) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS)/sanaga_fec > $(BUILD)/sanaga_fec/views_$$corner.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/sanaga_fec/views_$$corner.log; exit 1; }; \
+	done
+
+# Read-back of the views: LEF and GDS into KLayout, the netlists with their
+# Liberty, SPEF and SDC into OpenSTA, and each level's own Liberty in a
+# wrapper netlist
+STA ?= sta
+VIEWS_ENV = VIEWS_TIMER="$(STA) -no_splash -exit" \
+  LIBS_SLOW="$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
+  LIBS_TYP="$(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib" \
+  LIBS_FAST="$(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib"
+
+.PHONY: check-views
+check-views:
+	$(VIEWS_ENV) $(PYTHON_EXE) scripts/check_views.py $(VIEWS) 2>&1 | tee $(BUILD)/check_views.log; exit $${PIPESTATUS[0]}
