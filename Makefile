@@ -79,13 +79,34 @@ checks:
 	done; \
 	exit $$status
 
+# Hand-off views in build/views, from the routed layouts and own checks of
+# this build, with a manifest that names the commit and the run (RUN=), then
+# read back. Nothing is laid out again.
+SLICE_VIEW_FILES = fec_slice.gds fec_slice.lef fec_slice.v \
+  $(foreach corner,slow typ fast,fec_slice_$(corner).lib fec_slice_$(corner).spef)
+
+.PHONY: views
+views:
+	@test -n "$(RUN)" || { echo "views: name the run for the manifest, RUN=..."; exit 1; }
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/fec_slice $(VIEWS)/flat_timing
+	cd $(SLICE_FINAL) && cp $(SLICE_VIEW_FILES) $(VIEWS)/fec_slice/
+	cp $(call CHECKED_SDC,fec_slice) $(VIEWS)/fec_slice/
+	$(MAKE) --no-print-directory top-views
+	cp $(TOP_FINAL)/sanaga_fec.gds $(VIEWS)/sanaga_fec/
+	cp $(call CHECKED_SDC,sanaga_fec) $(VIEWS)/sanaga_fec/
+	@ls $(CHECKS)/flat_timing/*.rpt > /dev/null 2>&1 || { echo "views: no flat timing reports in $(CHECKS)/flat_timing"; exit 1; }
+	cp $(CHECKS)/flat_timing/*.rpt $(VIEWS)/flat_timing/
+	ls $(VIEWS)/flat_timing
+	python3 scripts/views_manifest.py $(VIEWS) "$(RUN)"
+	$(MAKE) --no-print-directory check-views
+
 # Whole sign-off: both levels rebuilt from nothing to GDS (the routed repair
-# included), the sign-off command on the slice and then on the top, and the
-# own checks. Every step runs; the target fails if any of them fails, and
-# build/signoff/summary.txt keeps one line per step.
+# included), the sign-off command on the slice and then on the top, the own
+# checks and the hand-off views. Every step runs; the target fails if any of
+# them fails, and build/signoff/summary.txt keeps one line per step.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/fec_slice $(BUILD)/sanaga_fec $(BUILD)/signoff/fec_slice $(BUILD)/signoff/sanaga_fec $(CHECKS)
+	rm -rf $(BUILD)/fec_slice $(BUILD)/sanaga_fec $(BUILD)/signoff/fec_slice $(BUILD)/signoff/sanaga_fec $(CHECKS) $(VIEWS)
 	mkdir -p $(BUILD)/signoff
 	status=0; : > $(BUILD)/signoff/summary.txt; \
 	step() { name=$$1; shift; if "$$@" > $(BUILD)/signoff/$$name.log 2>&1; then r=PASS; else r=FAIL; status=1; fi; \
@@ -95,6 +116,7 @@ signoff:
 	step layout_sanaga_fec $(MAKE) --no-print-directory top-final; \
 	step signoff_sanaga_fec $(SIGNOFF) run signoff/sanaga_fec.toml -j $(THREADS) --out $(BUILD)/signoff/sanaga_fec; \
 	step own_checks $(MAKE) --no-print-directory checks; \
+	step views $(MAKE) --no-print-directory views RUN="$(RUN)"; \
 	grep -h '^SIGNOFF' $(BUILD)/signoff/signoff_fec_slice.log $(BUILD)/signoff/signoff_sanaga_fec.log 2>/dev/null | tee -a $(BUILD)/signoff/summary.txt; \
 	exit $$status
 
@@ -107,4 +129,4 @@ ci:
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/bench $(BUILD)/ci $(BUILD)/signoff $(BUILD)/fec_slice $(BUILD)/sanaga_fec
+	rm -rf $(BUILD)/bench $(BUILD)/ci $(BUILD)/signoff $(BUILD)/fec_slice $(BUILD)/sanaga_fec $(BUILD)/views
