@@ -77,11 +77,17 @@ sign-off.
      - DEF, netlist, extracted SPEF and the GDS, merged with the SRAMs' GDS
        and at the top with the slices' GDS
      - 
-   * - views (slice only)
+   * - views (slice)
      - build/fec_slice/final
      - the routed slice as the top and sign-off take it: DEF, GDS, netlist,
-       LEF and a Liberty view for each of the slow, typical and fast corners
-     - slice_views.tcl
+       LEF, and for each of the slow, typical and fast corners its own SPEF
+       and a Liberty view
+     - slice_views.tcl, view_steps.tcl
+   * - hand-off views
+     - build/views
+     - both levels' views for chip integration, with a MANIFEST, read back
+       by ``check-views``
+     - top_views.tcl, view_steps.tcl
 
 The scripts lie in flow/scripts, the settings in flow/LEVEL/config.mk. The
 flow's tree stage loads 3_place.odb, so tools.mk copies the repaired
@@ -130,6 +136,16 @@ Make targets
        the slice port budgets, in timing_units.rpt
    * - ``pictures``
      - the placed and routed pictures under doc/images
+   * - ``views RUN=NAME``
+     - the hand-off views in build/views from the routed layouts of the
+       build (nothing is laid out again), the MANIFEST and ``check-views``;
+       the last step of ``make signoff``, which therefore needs ``RUN=``
+   * - ``top-views``
+     - the top's SPEF and Liberty per corner, its LEF and netlist, in
+       build/views/sanaga_fec
+   * - ``check-views``
+     - reads every view in build/views back and fails on a missing, empty
+       or unreadable one
 
 Settings
 --------
@@ -201,12 +217,29 @@ The GDS is merged with the SRAMs' GDS, and at the top with the slices' GDS.
 The kit keeps pin shapes on datatype 2 beside their text on datatype 25, so
 the merged GDS needs no copy of its pins to another datatype.
 
-Views. The slice's LEF and its Liberty views are written from the routed
-slice with its extracted SPEF, one corner per session (slice_views.tcl). With
-several corners loaded, every view would take the slow corner's
-clock-to-output and hide hold misses at the top. Each session reads a copy of
-the SDC without ``set_driving_cell``, because the timing model counts the
-clock port's driving cell into every arc.
+Views. Each corner's views come from that corner's own extraction, one
+corner per session (slice_views.tcl, top_views.tcl). A session reads the
+routed database, sets the cut resistances from the kit's technology LEF,
+extracts with the kit's rules and scales every capacitance by 1.12 at slow,
+1.00 at typical and 0.88 at fast, with resistance as extracted, which is how
+sign-off prices its corners. It then writes the corner's SPEF and, from it,
+the Liberty view. The cut resistances must be set because every saved
+database holds the platform's estimate of 2 ohm a via, a tenth of the kit's
+(run 120). With several corners loaded, every view would take the slow
+corner's clock-to-output and hide hold misses at the top. Each session reads
+a copy of the SDC without ``set_driving_cell``, because the timing model
+counts the clock port's driving cell into every arc. The slow session also
+writes the LEF abstract and the netlist, which keeps the antenna diodes so
+that it names every net of the SPEF. At the top the slices enter by their
+views of the same corner.
+
+The hand-off views (``make views``) hold for each level its GDS (the top's
+with the slices and memories merged), LEF, netlist, SPEF and Liberty for
+each corner and the SDC of both modes, then the own flat check's reports and
+a MANIFEST with each file's size and SHA-256, the commit and the run. The
+read-back loads the LEF and GDS into KLayout, each Liberty into a wrapper
+netlist that holds its block once, and each netlist with its Liberty, SPEF
+and SDC into the timer (runs 121 and 122).
 
 Slice floorplan
 ---------------
@@ -602,8 +635,9 @@ registers (+0.71 ns) and ``rst_n`` to the flops' resets (+0.93 ns). The
 Open problems
 -------------
 
-* The slice's Liberty views share one extraction at the rules' nominal
-  capacitance for all three corners.
+* The flow's own extraction, and with it the routed repair, takes the
+  platform's cut resistances, a tenth of the kit's. On the slice this reads
+  setup 45 ps better than the kit's values at the slow corner (run 120).
 * The router's repair on extracted wires keeps 0.7 ns of setup in hand for
   sign-off's extraction. At the top it stops short of that aim.
 * The top's balance buffers stand ahead of the slices'

@@ -45,3 +45,6 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 109,2026-12-23,1fe7735 (slice) and 446422b (top),both,sign-off --record (routed; GDS),+0.483 slice / +0.396 top func (+1.606 top shift),0.00,0.099 slice / 0.094 top fast,0,0,260486 slice / 642851 top,52.8% slice; 79.3% top with slices as macros,SIGNOFF OPEN at both levels: only the B = 4 repair bound miss (run 110) and the coverage and mutant checks it stops; top DRC with the kit extra rules 0 markers; IR drop 0.035%
 110,2026-12-23,7c26393 with the bench and sizes case of this run (same result on 2a026e6),sanaga_fec,testbench (12 runs) and sign-off bench check,,,,,,,,sizes fails at the B = 4 repair bound: 4.048 cycles per beat against 4 (mean N 16 from ISI 1587934; one neighbour read every cycle; the first-to-last-beat measure leaves out the first symbol reads); B = 7 bound 3.955; figures unchanged
 111,2026-12-23,fa2bdd4 (clean clone; make signoff THREADS=8),both,GDS and sign-off of both levels; own checks,+0.483 slice / +0.396 top func (+1.606 top shift),0.00,0.099 slice / 0.094 top fast,0,0,260486 slice / 642851 top,52.8% slice; 79.3% top with slices as macros,SIGNOFF OPEN at both levels (only the listed B = 4 repair bound miss and the checks it stops); all own checks pass; top DRC with the kit extra rules 0; 50 min
+120,2026-12-23,4a8ee65 on the routed layouts of run 111,both,slice views per corner; top timing with the slice views (sign-off --only timing),+0.396 top func slow,0.00,0.094 top fast,,,,,slice Liberty from each corner's own extraction (kit rules and cut resistances; capacitance x1.12 / x1.00 / x0.88); slice clock insertion slow 1.218 to 1.331 ns; out-of-slice setup slow 1.318 to 0.993 ns; into-slice hold fast 0.356 to 0.314 ns; whole top unchanged
+121,2026-12-23,9410e78 on the routed layouts of run 111,both,make views RUN=121 and check-views,0.294 top / 0.411 slice func slow (own extraction),,0.094 top / 0.099 slice fast,,,,,VIEWS PASS: 30 checks; 96 files in the MANIFEST; own extraction reads 2.3% more capacitance than sign-off's
+122,2026-12-23,9410e78,both,check-views on damaged copies of the views of run 121,,,,,,,,each of six faults fails the read-back: LEF cut in half; one net taken out of a SPEF; an empty and a truncated Liberty; the netlist without its antenna diodes; a stale MANIFEST
