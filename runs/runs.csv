@@ -48,6 +48,9 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 112,2026-12-23,0846815 (RTL of e40dea3; a scratch repair scheduler with one idle read cycle per block for the bad input),sanaga_fec,testbench (12 runs) with blocks at the repair envelope,,,,,,,,all 12 pass; envelope blocks at B = 4 / 7 / 32 (ISI 919377 / 268786 / 5659360) 4.000 cycles per beat each and exactly T - F + D; run-110 block exactly its derived 255 cycles (4.048); missing blocks and the idle read cycle fail (model and bench)
 113,2026-12-23,0846815,both,sign-off function checks (lock design bench coverage mutants),,,,,,,,all runs and bars pass; top lines 99.6% branches 98.9% mutants 86.7% and 80%; slice lines 100% branches 92.6% mutants 96.7% and 95%; same survivors; SIGNOFF FAIL only on the stale pending rows for bench coverage and mutants
 114,2026-12-23,0846815 bench on the netlists of run 111 (fa2bdd4),both,sign-off gate-level runs (synth and final),,,,,,,,all 12 runs pass on both netlists of both levels from three random starts and all ones; SIGNOFF FAIL only on the stale pending rows for gatesim synth and final test=sizes
+120,2026-12-23,4a8ee65 on the routed layouts of run 111,both,slice views per corner; top timing with the slice views (sign-off --only timing),+0.396 top func slow,0.00,0.094 top fast,,,,,slice Liberty from each corner's own extraction (kit rules and cut resistances; capacitance x1.12 / x1.00 / x0.88); slice clock insertion slow 1.218 to 1.331 ns; out-of-slice setup slow 1.318 to 0.993 ns; into-slice hold fast 0.356 to 0.314 ns; whole top unchanged
+121,2026-12-23,9410e78 on the routed layouts of run 111,both,make views RUN=121 and check-views,0.294 top / 0.411 slice func slow (own extraction),,0.094 top / 0.099 slice fast,,,,,VIEWS PASS: 30 checks; 96 files in the MANIFEST; own extraction reads 2.3% more capacitance than sign-off's
+122,2026-12-23,9410e78,both,check-views on damaged copies of the views of run 121,,,,,,,,each of six faults fails the read-back: LEF cut in half; one net taken out of a SPEF; an empty and a truncated Liberty; the netlist without its antenna diodes; a stale MANIFEST
 130,2026-12-23,359ee71 (checks); sign-off files of run 111 (layouts of fa2bdd4),both,own checks: flat timing a session per mode and corner; slice contexts,+0.395 func slow / +1.910 func fast / +1.604 shift slow / +6.070 shift fast,0.00,+0.388 func slow / +0.094 func fast / +0.388 shift slow / +0.099 shift fast,,,,,all eight flat figures read and met; 80 context figures met (least +0.871 setup scan_out of u_slice2 and +0.203 hold out_data of u_slice0); scan_out[11] path +0.871 alone against +0.955 with both corners in one session
 131,2026-12-23,359ee71 (checks); copies of run 111's constraints and sign-off files,both,flat timing and slice context checks on bad inputs,-0.138 (period 8.0 ns),-1.205,,,,,,flat check fails at 8.0 ns and on a missing fast slice SPEF (4 of 8 figures); verdict fails on a removed figure; context check fails at 6.8 ns (two groups) and on the missing SPEF
 132,2026-12-23,07cef04 (report); sign-off files and slice views of run 111,both,clock derate on the paths across each slice boundary (flat and with slice models),+0.871 worst boundary (flat slow),0.00,+0.203 worst boundary (flat fast),,,,,one balance buffer (u_slice1 only; the slice root was copied by the tree builder); CRPR does not remove its derate: 8 ps slow / 3 ps fast on u_slice1 paths; whole clock derate after a 0.06 to 0.11 ns credit costs 0.13 to 0.19 ns flat slow
