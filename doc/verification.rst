@@ -672,6 +672,14 @@ case as the known limit of the promise. It lies outside the envelope (T =
 256 against at most 253), and the bench requires exactly its derived 255
 cycles, 4.048 cycles per beat. The ``sizes`` run passes.
 
+One miss of the promise is known by reasoning only and has no run. The
+envelope holds while the neighbour lists keep up, and the tuple generator
+makes one list in 12 cycles with seven held ahead. A block inside the
+envelope with a long run of symbols that read in fewer than 12 cycles each
+idles the banks and measures above 4 (the plan, section Repair rate). No
+block of the case generator's ISIs has such a run, and no case was searched
+for one.
+
 Mutants
 ~~~~~~~
 
