@@ -677,8 +677,8 @@ envelope holds while the neighbour lists keep up, and the tuple generator
 makes one list in 12 cycles with seven held ahead. A block inside the
 envelope with a long run of symbols that read in fewer than 12 cycles each
 idles the banks and measures above 4 (the plan, section Repair rate). No
-block of the case generator's ISIs has such a run, and no case was searched
-for one.
+block of the testbench's cases has such a run, and no case was searched for
+one.
 
 Mutants
 ~~~~~~~
