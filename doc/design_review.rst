@@ -25,8 +25,10 @@ SIGNOFF PASS, and by the own checks of runs 102 and 103 (Own checks). The
 top's shift mode meets with +1.955 ns of setup slack (run 035), the clock
 latency is measured at both corners (run 102), and the scan shift is
 simulated through all 23 chains (run 102). The clean rebuild after the RTL
-change (run 111) passes every layout, timing and deck check and every own
-check again, and ends in SIGNOFF OPEN only on the testbench's bound miss.
+change (run 111) passed every layout, timing and deck check and every own
+check again, and ended in SIGNOFF OPEN only on the testbench's bound miss,
+which R30 settled. The build of run 150 passes every check at both levels
+but the top's record, which was renewed from it.
 
 Some cases are covered only in part or not at all:
 

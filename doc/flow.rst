@@ -823,6 +823,13 @@ sized up five cells on the ``sched_addr`` paths, and added 307 repair and 80
 hold buffers as every round does. Hold stayed at +0.137 ns at the fast
 corner. Run with ``scan_en`` free, the command gains nothing and undoes all
 its rounds.
+
+With ``scan_en`` held in the flow's SDC (run 150), the routed repair's first
+round left +0.731 ns by the router's extraction, so the aim is met. Rounds 2
+to 4 were undone because they raised the count of pins at their slew or
+capacitance limits, which the report gives as the reason the rounds end.
+Sign-off then gives +0.449 ns setup and +0.108 ns hold, and the top places
+34,317 cells.
 Sign-off's timing (``--only slack``) on the DEF of that copy gives these
 figures against the routed database as it came from the flow:
 

@@ -29,3 +29,4 @@ integration notes.
    budgets
    design_review
    integration
+   release

@@ -1,0 +1,45 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Sanaga-FEC is the commit tagged ``release-1.0``. Its RTL is
+the frozen RTL of commit 8e78d1a with the one change to the repair scheduler
+(run 107), and its layouts are those of run 150 (commit 53deea6), whose
+layout inputs the release commit keeps unchanged.
+
+The release build is ``make signoff RUN=151 THREADS=8`` on a clean clone of
+the release commit with an empty build folder, followed by ``signoff run
+signoff/LEVEL.toml --release`` at both levels on that build. Its verdicts and
+the MANIFEST of its views are recorded in run 151.
+
+The hand-off set is the folder build/views of that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - views
+   * - ``fec_slice``
+     - GDS, LEF abstract, Liberty at slow, typical and fast from per-corner
+       extraction, netlist, SPEF per corner, SDC per mode
+   * - ``sanaga_fec``
+     - GDS with the slices merged, LEF abstract and Liberty of the whole
+       block per corner, netlist, SPEF per corner, SDC per mode
+   * - both
+     - flat timing reports per mode and corner, MANIFEST
+
+The pin plan, the budget sheet and the integration notes take their figures
+from run 150.
+
+Open at release:
+
+* A block inside the repair envelope with a long run of symbols that read
+  faster than the tuple generator supplies lists can measure above 4 cycles
+  per beat (the plan, section Repair rate). It is known by reasoning and no
+  testbench block reaches it.
+* The top's clock balance step delays only ``u_slice1``, and the derate on
+  the unshared clock path costs 0.13 to 0.19 ns at the slice boundaries.
+* The hold margin at the stream outputs and the slice LEF's missing antenna
+  areas add about 2,500 cells at the top (Flow, section on added cells).
