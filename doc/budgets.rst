@@ -114,21 +114,21 @@ its clock tree, and this sheet gets the figures from the routed top.
      - fast corner
    * - ingress (``s_axis_*``)
      - ``core_clk``
-     - 2.444 ns (2.413 to 2.504)
-     - 1.185 ns (1.168 to 1.208)
+     - 2.430 ns (2.387 to 2.466)
+     - 1.179 ns (1.157 to 1.214)
    * - egress (``m_axis_*``)
      - ``core_clk``
-     - 2.469 ns (2.437 to 2.505)
-     - 1.177 ns (1.139 to 1.203)
+     - 2.499 ns (2.462 to 2.539)
+     - 1.212 ns (1.174 to 1.237)
    * - APB (``s_apb_*``)
      - ``apb_clk``
-     - 0.932 ns (0.914 to 0.967)
-     - 0.429 ns (0.421 to 0.443)
+     - 0.951 ns (0.934 to 0.969)
+     - 0.433 ns (0.417 to 0.454)
 
 The figures are the mean, least and worst arrival at the port registers of
 the flat routed design, each corner in a session of its own (own check
-``check-clock-latency`` in ``make signoff``, run 111 on the layouts of commit
-fa2bdd4). Run 102 gave 2.499, 2.499 and 1.041 ns at the slow corner on the
+``check-clock-latency`` in ``make signoff``, run 150 on the layouts of commit
+53deea6). Run 102 gave 2.499, 2.499 and 1.041 ns at the slow corner on the
 layout of the frozen RTL.
 
 Measured
@@ -151,23 +151,22 @@ slice's port registers.
 .. include:: budget_contexts.inc
 
 Both tables are written by ``make budget-table`` from the check's output and
-are never edited by hand. The figures above are those of run 130, the check
-run on the layouts of run 111 (commit fa2bdd4), and will be replaced from
-the final clean build.
+are never edited by hand. The figures above are those of run 150 (commit
+53deea6), whose layouts the release build repeats.
 
 Every group meets in all four contexts at both corners, so the one set of
-budgets holds. The tightest setup is the scan output of ``u_slice2``
-(+0.871 ns at the slow corner), a path from a slice register to the top's
+budgets holds. The tightest setup is the scan output of ``u_slice3``
+(+1.190 ns at the slow corner), a path from a slice register to the top's
 ``scan_out`` port, and the tightest hold is the egress share of
-``u_slice0`` (+0.203 ns at the fast corner). The commands and source beats
-are tightest in ``u_slice3``, the farthest slice from the scheduler
-(+1.578 ns). ``out_pop`` keeps over 6 ns of setup in every context, since
-each slice has its own pop register in the egress unit (commit 45bd7a6).
+``u_slice0`` (+0.215 ns at the fast corner). The commands and source beats
+are tightest in ``u_slice0`` (+2.138 ns). ``out_pop`` keeps over 6 ns of
+setup in every context, since each slice has its own pop register in the
+egress unit (commit 45bd7a6).
 
-The slices' port registers are clocked 2.48 to 2.55 ns after ``clk`` at the
-slow corner, within 0.11 ns of the top's port registers, and
-``u_slice2`` is the latest in both corners. Only ``u_slice1`` has a
-balance buffer ahead of its clock pin (run 132).
+The slices' port registers are clocked 2.40 to 2.48 ns after ``clk`` on
+mean at the slow corner, within 0.1 ns of the top's port registers.
+``u_slice1`` is the earliest at both corners, and only it has a balance
+buffer ahead of its clock pin (run 132).
 
 Placed
 ~~~~~~

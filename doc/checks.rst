@@ -30,31 +30,31 @@ tool that exits with an error fails the check.
        the four slices' netlists linked in, in shift mode
      - every chain gives back its stream after exactly its length, at most
        1,000 flops, and the lengths add up to the scan flops in the netlists
-     - pass (run 111): 16 slice chains of 549, top chains of 888, chain 22
-       of 485, 14,597 flops
+     - pass (runs 111 and 150): 16 slice chains of 549, top chains of 888,
+       chain 22 of 485, 14,597 flops
    * - ``check-reset-x``
      - the top's RTL from unknown state, both resets held for their minimum
        of 160 ns with idle inputs
      - no control output unknown in the 100 ``clk`` and 40 ``pclk`` cycles
        after the release
-     - pass (runs 102 and 111)
+     - pass (runs 102, 111 and 150)
    * - ``check-clock-latency``
      - the insertion delay from ``clk`` and ``pclk`` to every flop and SRAM
        clock pin, flat, at the slow corner (judged) and at the fast corner
        (figures), a session each
      - every sink at most 5.1 ns, the top's part at most 2.0 ns to each
        slice, the slice's part at most 2.5 ns
-     - pass (run 111): top's part 1.30 to 1.38 ns, slice part at most
-       1.28 ns, worst sink 2.66 ns; run 101 failed with the top's part at
+     - pass (run 150): top's part 1.23 to 1.31 ns, slice part at most
+       1.28 ns, worst sink 2.63 ns; run 101 failed with the top's part at
        2.19 to 2.30 ns
    * - ``check-flat-timing``
      - setup and hold of the flat design in both modes at the slow and fast
        corners, a session for each mode and corner
      - all eight worst slacks (setup with recovery, hold with removal) read
        and at least 0, and no exception that names an instance
-     - pass (run 130, on the layouts of run 111): functional +0.395 and
-       +0.388 ns (slow), +1.910 and +0.094 ns (fast); shift +1.604 and
-       +0.388 ns (slow), +6.070 and +0.099 ns (fast), setup and hold. Run
+     - pass (run 150): functional +0.448 and +0.393 ns (slow), +1.876
+       and +0.099 ns (fast); shift +1.262 and +0.393 ns (slow), +5.957 and
+       +0.099 ns (fast), setup and hold. Run
        131 failed on a copy of the constraints at 8.0 ns (functional setup
        -0.138 ns at the slow corner) and on a missing fast slice SPEF (4 of
        8 figures read)
@@ -63,8 +63,8 @@ tool that exits with an error fails the check.
        to ``u_slice3``, flat, functional mode, at the slow and fast corners,
        and the clock arrival at each slice's port registers
      - all 80 slacks read and at least 0
-     - pass (run 130): least +0.871 ns setup (``scan_out`` of
-       ``u_slice2``, slow) and +0.203 ns hold (``out_data`` of
+     - pass (run 150): least +1.190 ns setup (``scan_out`` of
+       ``u_slice3``, slow) and +0.215 ns hold (``out_data`` of
        ``u_slice0``, fast). Run 131 failed on a copy of the constraints at
        6.8 ns (two groups below 0) and on a missing fast slice SPEF
    * - ``check-floorplan-final``
@@ -73,7 +73,7 @@ tool that exits with an error fails the check.
        routed DEF of each level
      - every rule passes at both levels, utilization at most 53% in the
        slice
-     - pass (run 111): slice 52.8%, chains of 549 flops; top chains of 888
+     - pass (runs 111 and 150): slice 52.8%, chains of 549 flops; top chains of 888
        and 485 flops, every scan enable on ``scan_en``
 
 Scan shift
