@@ -661,6 +661,12 @@ of each step. scripts/top_cells.py makes the count, and traces each repair
 buffer back to the net that it serves and each hold cell forward to the pin
 that it pads (run 142).
 
+The table counts run 111. Since the flow's SDC holds ``scan_en`` (run 150),
+synthesis gives 24,018 cells and the routed top holds 34,317: 22,369 left
+from synthesis, 3,228 slew, capacitance, fanout and length buffers, 2,169
+timing, 2,083 hold, 1,495 antenna diodes, 1,154 tie cells, 1,147 clock tree
+cells and 672 port buffers, 11,948 added in all.
+
 .. list-table::
    :header-rows: 1
 
