@@ -597,10 +597,12 @@ Cell counts
 The requirements estimated 14,000 cells for a slice and 16,000 for the top.
 Synthesis gives a slice 10,052 cells with 2,196 flops, and it places 14,458
 once scan, clock tree, hold and repair cells are in (run 111), 3% over the
-estimate. The top synthesizes to 23,844 cells with 5,813 flops, 49% over its
-estimate, and places 35,709. Both counts are for ``GF_LANES`` = 8, the
-ceiling of its range (run 100). The planned size is therefore the measured
-one, 10,052 synthesized cells a slice and 23,844 at the top, or 93,541 placed
+estimate. The top synthesizes to 23,844 cells with 5,813 flops in run 111,
+49% over its estimate, and places 35,709. Since the flow's SDC holds
+``scan_en`` at 0 (run 150), it synthesizes to 24,018 and places 34,317. Both
+counts are for ``GF_LANES`` = 8, the ceiling of its range (run 100). The
+planned size is therefore the measured one, 10,052 synthesized cells a slice
+and 24,018 at the top, or 92,149 placed
 cells in all against the requirements' 72,000.
 
 The top's figure was given as one number and never divided among the units.
