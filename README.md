@@ -12,19 +12,20 @@ generator, bank scheduler, egress, the APB registers and four more SRAMs.
 
 ![Routed top level: operation and table memories at the west corners, the four slices in one column, the egress strip at the east edge](doc/images/sanaga_fec_routed.png)
 
-**Status: release 1.0 candidate, signed off at both levels in run 150.**
-`make signoff` on commit 53deea6 (run 150) gave SIGNOFF PASS at `fec_slice`,
-and at `sanaga_fec` every check passed except `record`, whose figures had
-moved with the layout. The record was renewed (commit 4acfca3), and
-the clean clone of the release commit (run 151) is recorded in
-[doc/release.rst](doc/release.rst) with its verdicts. Every own check passes,
-and the flat run meets setup and hold at both corners in both modes. What
+**Status: release 1.0 (tag `release-1.0`, commit 61eb003), signed off at
+both levels.** `make signoff` on a clean clone of that commit (run 151) gave
+SIGNOFF PASS at `fec_slice` and at `sanaga_fec`, every own check passed, the
+flat run met all eight setup and hold figures, and the hand-off views were
+read back ([runs/151_release_build.rst](runs/151_release_build.rst)). The
+slice's `signoff run --release` passed; the top's had not ended when this
+landed. The commits after the tag change only documents and records. What
 stays open is listed at the end.
 
 ## Targets and results
 
 Figures are from run 150 (commit 53deea6, `make signoff THREADS=8`), whose
-layout inputs are those of the release commit. Records are in
+layout inputs are those of the release commit; run 151 repeated them to the
+last digit. Records are in
 [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
@@ -99,7 +100,7 @@ Closed:
   checks (reset, scan shift, clock insertion, flat timing at both corners in
   both modes, slice contexts, floorplan and scan targets).
 - Slice Liberty at each corner from its own extraction (run 120).
-- Hand-off views with MANIFEST and read-back (runs 121, 122, 150).
+- Hand-off views with MANIFEST and read-back (runs 121, 122, 151).
 - Pin plan and budget sheet generated from the build (runs 140, 150).
 - The top's routed repair meets its 0.7 ns aim by the router's extraction
   since the flow's SDC holds `scan_en` at 0 (runs 143, 144, 150).
@@ -117,3 +118,4 @@ Open:
   missing antenna areas. Neither fix is in the flow (doc/flow.rst).
 - The flow's own extraction takes the platform's cut resistances, a tenth of
   the kit's (run 120).
+- The top's `signoff run --release` on the release build is not recorded.
