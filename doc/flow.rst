@@ -4,8 +4,8 @@ Implementation flow
 Both levels are built the same way. Synthesis turns the RTL into a netlist,
 and the router's make flow (OpenROAD-flow-scripts on the IHP SG13G2 platform)
 takes that netlist through floorplan and placement, with our own scripts as
-its hooks. The slice is built first, and its placed abstract stands in for the
-four slices in the top. Which tool runs each step, and their versions, are in
+its hooks. The slice is built and routed first, and its routed views stand in
+for the four slices in the top. Which tool runs each step, and their versions, are in
 the Tools notes in the tools folder.
 
 Stages
@@ -93,7 +93,10 @@ The scripts lie in flow/scripts, the settings in flow/LEVEL/config.mk. The
 flow's tree stage loads 3_place.odb, so tools.mk copies the repaired
 placement there before it starts. The top is placed and routed with the
 routed slice's views from build/fec_slice/final. The placed slice's abstract
-(abstract.tcl) now serves only the floorplan check of the top.
+(abstract.tcl) serves only the floorplan check of the top and is a LEF alone.
+Every Liberty view of either level is written in a session that loads one
+corner, since with several corners loaded the fast view gets the slow
+corner's delays and hides hold misses at the level above.
 
 Make targets
 ------------
