@@ -13,8 +13,8 @@ The release build is ``make signoff RUN=151 THREADS=8`` on a clean clone of
 the release commit with an empty build folder, followed by ``signoff run
 signoff/LEVEL.toml --release`` at both levels on that build. It gave SIGNOFF
 PASS at both levels, with every own check and the views' read-back passing,
-and the slice's release run passed. The top's release run had not ended
-when this was written. The MANIFEST of the views is doc/views_manifest.txt.
+and both release runs passed (SIGNOFF PASS, 29 checks at the slice and 30
+at the top). The MANIFEST of the views is doc/views_manifest.txt.
 
 The hand-off set is the folder build/views of that build:
 

@@ -27,6 +27,22 @@ files beside it. It passes in the project's own checkout (commit e40dea3
 on).
 
 ``signoff run signoff/fec_slice.toml --release`` on the same build gave
-``SIGNOFF PASS fec_slice: 29 passed``. The same run of the top was started
-on that build and had not ended when this record was written, so its
-verdict is not recorded here.
+``SIGNOFF PASS fec_slice: 29 passed``. The top's release run, started on
+the same build on the same day, stopped unfinished with the session that
+started it (its log ends after the rtl check at 1,140 s). It was run once
+more on the unchanged build, ``signoff run signoff/sanaga_fec.toml --release
+-j 8 --out build/signoff/release_sanaga_fec``, and passed in about 31
+minutes:
+
+::
+
+    PASS  slack        42 of 42 items passed, 130 s
+    PASS  drc          3 of 3 items passed, 1113 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_repair_cycles_per_beat=2.583 ... setup_slack_ns=0.44911 hold_slack_ns=0.10845
+    SIGNOFF PASS sanaga_fec: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The release bars skip the kit's extra deck rules at this size, as the note
+says. They ran and passed in the build's own sign-off of the top (run 151,
+``signoff_sanaga_fec``), whose configuration turns them on.

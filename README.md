@@ -17,9 +17,9 @@ both levels.** `make signoff` on a clean clone of that commit (run 151) gave
 SIGNOFF PASS at `fec_slice` and at `sanaga_fec`, every own check passed, the
 flat run met all eight setup and hold figures, and the hand-off views were
 read back ([runs/151_release_build.rst](runs/151_release_build.rst)). The
-slice's `signoff run --release` passed; the top's had not ended when this
-landed. The commits after the tag change only documents and records. What
-stays open is listed at the end.
+release runs (`signoff run --release`) passed at both levels on that build.
+The commits after the tag change only documents, records, tests and one
+unused flow output. What stays open is listed at the end.
 
 ## Targets and results
 
@@ -118,4 +118,3 @@ Open:
   missing antenna areas. Neither fix is in the flow (doc/flow.rst).
 - The flow's own extraction takes the platform's cut resistances, a tenth of
   the kit's (run 120).
-- The top's `signoff run --release` on the release build is not recorded.
