@@ -68,6 +68,30 @@ check-floorplan-final:
 	done; \
 	exit $$status
 
+# Process antennas in both routed GDS files, with a diode credited to a gate
+# only from the layer at which it joins (the kit's deck credits it to the
+# whole net). check-antenna-bad runs it on two gates under Metal2 plates, one
+# joined to its driver only on Metal3, and passes only if both are found.
+STDCELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+.PHONY: check-antenna check-antenna-bad
+check-antenna:
+	rm -rf $(CHECKS)/antenna && mkdir -p $(CHECKS)/antenna
+	status=0; \
+	python3 scripts/check_antenna.py --gds $(SLICE_FINAL)/fec_slice.gds --top fec_slice \
+	  --out $(CHECKS)/antenna/fec_slice --threads $(THREADS) || status=1; \
+	python3 scripts/check_antenna.py --gds $(TOP_FINAL)/sanaga_fec.gds --top sanaga_fec \
+	  --out $(CHECKS)/antenna/sanaga_fec --threads $(THREADS) || status=1; \
+	exit $$status
+
+check-antenna-bad:
+	rm -rf $(CHECKS)/antenna_bad && mkdir -p $(CHECKS)/antenna_bad
+	$(PYTHON_EXE) scripts/antenna_bad_input.py $(STDCELL_GDS) $(CHECKS)/antenna_bad/antenna_bad.gds
+	python3 scripts/check_antenna.py --gds $(CHECKS)/antenna_bad/antenna_bad.gds --top antenna_bad \
+	  --out $(CHECKS)/antenna_bad/strict --threads 2 > $(CHECKS)/antenna_bad/strict.txt; \
+	  status=$$?; cat $(CHECKS)/antenna_bad/strict.txt; test $$status -eq 1
+	grep -q '^antenna_bad: .* on 4 gates$$' $(CHECKS)/antenna_bad/strict.txt
+
 # Pin plan. doc/pins.rst, the slice's pin list and the top's pin picture are
 # written from the routed DEF of a clean build, named by PIN_RUN in the text.
 # CI holds the slice's placed pins to that list.
@@ -83,7 +107,8 @@ pin-check: slice-gp
 	python3 scripts/pin_plan.py check flow/fec_slice/pins.csv $(SLICE_GP_DEF)
 
 # own checks beside sign-off, each also a target of its own (tools/tools.mk)
-OWN_CHECKS = check-reset-x check-scan check-clock-latency check-flat-timing check-slice-contexts check-floorplan-final
+OWN_CHECKS = check-reset-x check-scan check-clock-latency check-flat-timing check-slice-contexts check-floorplan-final \
+  check-antenna
 
 .PHONY: checks
 checks:

@@ -2,14 +2,15 @@ Own checks
 ==========
 
 The sign-off command judges each level on its own, with the slices as
-macros at the top. Six short checks of ours cover what it does not measure:
+macros at the top. Seven checks of ours cover what it does not measure:
 the scan chains shifted end to end through the routed top and its slices, a
 four-state simulation of the resets, the clock insertion delay against the
 plan's split between the levels, flat timing across both levels, the slice
-port budgets in each of the four placed slices, and the floorplan and scan
-targets held once more on the routed levels. Each has its own make target,
-and ``make checks`` runs all six. Their rules are in
-tools/tools.mk, and each writes into build/checks/NAME.
+port budgets in each of the four placed slices, the floorplan and scan
+targets held once more on the routed levels, and process antennas in the
+merged GDS of both levels. Each has its own make target, and ``make checks``
+runs all seven. Their rules are in tools/tools.mk and the Makefile, and each
+writes into build/checks/NAME.
 
 The scan, latency, flat timing and slice context checks read the routed levels as sign-off
 exports them: build/signoff/LEVEL/layout/final.v and the extracted
@@ -75,6 +76,16 @@ tool that exits with an error fails the check.
        slice
      - pass (runs 111 and 150): slice 52.8%, chains of 549 flops; top chains of 888
        and 485 flops, every scan enable on ``scan_en``
+   * - ``check-antenna``
+     - the kit's antenna rules on the routed GDS of the slice and of the top
+       with the slices and SRAMs merged, each gate's net taken as it stands
+       after each layer, and a diode credited only from the layer at which
+       it joins
+     - no violation of any of the 31 rules
+     - pass (run 152, on the GDS of release build 151): no violation at
+       either level. ``check-antenna-bad`` fails it on two gates under
+       Metal2 plates, one joined to its driver only on Metal3, which the
+       kit's deck as shipped passes (run 152)
 
 Scan shift
 ----------
@@ -254,3 +265,18 @@ What the checks leave out
   testbench covers each reset alone, in mid-traffic and at each cycle of a
   crossing.
 * The scan check shifts only. Capture and the ATPG patterns are not run.
+
+Antennas
+--------
+
+The kit's antenna deck counts every diffusion on a net as protection for
+all of the net's gates, including a driver that only a higher metal joins.
+While the lower metals are made, though, such a gate has no diode and
+collects their charge. scripts/check_antenna.py therefore runs a copy of the
+kit's deck, written into the build folder at run time, in which each layer
+step of the cumulative ratios takes the net as it stands after that layer,
+and the ratio counts as zero only where a diode of more than 0.16 um2 has
+joined by then. The rest of the deck is unchanged. Sign-off's antenna check
+runs on the router's database, in which the slices are abstracts without
+antenna areas, so the nets that cross a slice edge are judged whole only
+here. The top takes about 13 minutes at 6 threads, the slice about 3.

@@ -219,7 +219,9 @@ The clock nets above the leaves are routed on Metal4 and Metal5
 preferred direction here, so the north-south runs take Metal4. The same script puts an ``sg13g2_antennanp`` beside
 every slice input and beside every gate that a slice drives (1,620 in run
 024), because the slice's LEF carries no antenna areas and check_antennas
-cannot see a long wire into a slice.
+cannot see a long wire into a slice. On the merged GDS of the release build
+the own antenna check, which credits a diode only from the layer at which it
+joins, finds no violation at either level (run 152).
 
 Finishing. Fill uses fill cells only, since the decap cells break rule M1.b.
 The GDS is merged with the SRAMs' GDS, and at the top with the slices' GDS.

@@ -47,6 +47,7 @@ last digit. Records are in
 | coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 113, 150 |
 | mutants | 85% and 70% | top 86.7% and 80%, slice 96.7% and 95% | 113, 150 |
 | DRC, LVS | clean | 0 markers at both levels (the kit's extra rules included), LVS pass | 150 |
+| process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 152 |
 | power (workload, typical) | recorded | slice 10.8 mW, top 65.0 mW | 150 |
 | cells | about 72,000 placed | slice 14,458 placed, top 34,317 placed (92,149 in all); see the plan, section on size | 150 |
 
@@ -102,6 +103,9 @@ Closed:
 - Slice Liberty at each corner from its own extraction (run 120).
 - Hand-off views with MANIFEST and read-back (runs 121, 122, 151).
 - Pin plan and budget sheet generated from the build (runs 140, 150).
+- Own antenna check on the merged GDS of both levels, stricter than the
+  kit's deck about drivers that join on a higher metal: clean on the release
+  build, and seen to fail on a bad input (run 152).
 - The top's routed repair meets its 0.7 ns aim by the router's extraction
   since the flow's SDC holds `scan_en` at 0 (runs 143, 144, 150).
 
