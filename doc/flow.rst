@@ -759,13 +759,54 @@ and at the ingress inputs, and to repair the outputs and the scan data pins
 to 0. We expect about 1,000 fewer hold cells from it. It was not tried as
 such, since the repair takes one margin for all endpoints.
 
-Diodes beside the slice pins (the slice's abstract). top_route.tcl puts a
-diode beside every slice input and beside every gate that a slice drives,
-1,539 in run 111, because the slice's LEF carries no antenna areas and the
-antenna check cannot see a long wire into a slice. Elsewhere the router
-needed 88. Writing the slice pins' gate and diffusion areas into its LEF view
-would let the antenna repair place diodes only where a wire needs one. We
-expect most of the 1,539 to go.
+Diodes beside the slice pins. top_route.tcl puts a diode beside every slice
+input and beside every gate that a slice drives, 1,539 in run 111 and 1,431
+of the 1,495 diodes in run 150. The routed slice's LEF does carry antenna
+areas (gate areas on 144 of its 145 inputs, diffusion areas on all 68
+outputs), so the earlier reason, an abstract without them, no longer holds.
+Three trials on the routed top of run 150 (run 153) show which diodes
+sign-off needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - diodes beside the slices
+     - diodes in all
+     - sign-off antenna
+     - own antenna check
+     - placed cells
+     - setup, hold (ns)
+   * - inputs and driven gates (release)
+     - 1,495
+     - pass
+     - pass
+     - 34,317
+     - +0.449, +0.108
+   * - driven gates only
+     - 916
+     - 2 nets fail (ratio up to 399)
+     - pass
+     - not counted
+     - +0.614, +0.098
+   * - none
+     - 64
+     - 5 nets fail (ratio up to 557)
+     - pass
+     - not counted
+     - +0.477, +0.098
+   * - inputs only
+     - 648
+     - pass
+     - pass
+     - 33,787
+     - +0.444, +0.116
+
+Every net that fails runs into a slice input on Metal3 or Metal4, and the
+router's repair leaves it, since the gate lies inside the slice. The diodes
+beside the gates that a slice drives are not needed by either check, and
+dropping them removes 847 diodes but adds about 320 repair buffers, 530
+fewer cells in all. The release keeps them, and the change is left for a
+later layout.
 
 Long nets across the die (floorplan). The repair buffers behind a few
 drivers follow from where the floorplan puts their loads:

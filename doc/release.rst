@@ -43,5 +43,7 @@ Open at release:
   testbench block reaches it.
 * The top's clock balance step delays only ``u_slice1``, and the derate on
   the unshared clock path costs 0.13 to 0.19 ns at the slice boundaries.
-* The hold margin at the stream outputs and the slice LEF's missing antenna
-  areas add about 2,500 cells at the top (Flow, section on added cells).
+* The hold margin at the stream outputs adds about 1,000 hold cells at the
+  top, and the diodes beside the gates that a slice drives, which neither
+  antenna check needs, about 530 cells net (Flow, section on added cells;
+  run 153).

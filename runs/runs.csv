@@ -65,3 +65,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 150,2026-12-23,53deea6 (working tree; make signoff THREADS=8; record renewed in 4acfca3),both,GDS and sign-off of both levels; own checks; views,+0.483 slice / +0.449 top func (+1.262 top shift),0.00,0.099 slice / 0.108 top fast,0,0,260486 slice / 633362 top,52.8% slice; 79.2% top with slices as macros,SIGNOFF PASS slice; top FAIL only on record (wire length moved with the scan_en change; renewed); flat 8 of 8 met; 80 context figures met; views read back
 151,2026-12-23,61eb003 release-1.0 (clean clone; make signoff RUN=151 THREADS=8),both,GDS and sign-off of both levels; own checks; views,+0.483 slice / +0.449 top func (+1.262 top shift),0.00,0.099 slice / 0.108 top fast,0,0,260486 slice / 633362 top,52.8% slice; 79.2% top,SIGNOFF PASS at both levels; all own checks; VIEWS PASS; --release PASS at both levels (top's rerun on the same build)
 152,2026-12-23,release build 151 (61eb003) GDS; scripts of this commit,both,own antenna check with a diode credited from its joining layer; bad input,,,,,,,,no violation at either level (31 rules); the bad input fails on 4 gates; the kit deck as shipped finds 2
+153,2026-12-23,routed top of run 150 (scratch worktrees; top_route.tcl changed and not committed); THREADS=6,sanaga_fec,route and GDS of the top three times; sign-off antenna and slack; own antenna check,+0.444 (inputs only),0.00,0.116 fast,,,634270 (inputs only),,slice-pin diodes: without the input diodes 2 to 5 nets fail sign-off antenna (ratio up to 557); without the driven-gate diodes all pass and the top has 33787 cells (530 fewer)

@@ -6,9 +6,11 @@
 # has one preferred direction. The leaf nets keep the signal layers.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# The slice abstract carries no antenna areas, so a long wire into a slice
-# input, or from a slice output into a gate, passes check_antennas unseen. A
-# diode goes beside every slice input and every gate that a slice drives.
+# The antenna repair leaves a long wire into a slice input over the limit,
+# since the gate it protects lies inside the slice, so a diode goes beside
+# every slice input. One also goes beside every gate that a slice drives,
+# whose driver joins the net only at the slice's Metal3 pin, although
+# neither antenna check needed those on the release layout.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round(6.0 * $dbu)}]

@@ -118,7 +118,8 @@ Open:
   unshared clock path costs 0.13 to 0.19 ns on boundary paths. Neither tree
   change tried gave a gain (runs 132 to 134).
 - About 1,000 hold cells are bought by the 0.1 ns hold margin at the stream
-  outputs, and the 1,539 diodes beside the slice pins by the slice LEF's
-  missing antenna areas. Neither fix is in the flow (doc/flow.rst).
+  outputs. The diodes beside the gates that a slice drives are not needed by
+  either antenna check, and dropping them saves 530 cells net (run 153).
+  Neither change is in the release layout (doc/flow.rst).
 - The flow's own extraction takes the platform's cut resistances, a tenth of
   the kit's (run 120).
