@@ -2,6 +2,7 @@
 """Write the testbench's test vectors into tests/cases/."""
 
 import argparse
+import json
 import os
 import sys
 from dataclasses import dataclass, field
@@ -11,6 +12,7 @@ import numpy as np
 import encoder
 import program
 import raptorq
+import supply
 import tables
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -25,7 +27,14 @@ MAX_EXPECTED_BEATS = 32768
 # that never share a read cycle, and eight full groups
 ENVELOPE_BEATS = (4, 7, 32)
 
-FILE_NAMES = ("counts.hex", "blocks.hex", "ops.hex", "tables.hex", "source.hex", "expect.hex")
+# B of the supply search: one group of N reads, and two groups of N, so that
+# symbols of N <= 5 read in under the 12 cycles of a tuple
+SUPPLY_BEATS = (4, 7)
+
+FILE_NAMES = ("counts.hex", "blocks.hex", "ops.hex", "tables.hex", "source.hex", "expect.hex", "spans.hex")
+
+# Blocks that model/gen_supply.py found to idle the banks most for want of lists
+SUPPLY_BLOCKS = os.path.join(REPOSITORY, "model", "supply_blocks.json")
 
 
 @dataclass
@@ -175,6 +184,34 @@ def repair_reads(table_values, setup):
     return [count * groups for count in repair_counts(table_values, setup)]
 
 
+def supply_searches():
+    with open(SUPPLY_BLOCKS, encoding="ascii") as handle:
+        return json.load(handle)["searches"]
+
+
+def supply_worst(beats):
+    """The block of the supply search at this B with the largest rate, if it exceeds 4."""
+    found = [entry for entry in supply_searches() if entry["beats"] == beats and entry["idle_list"] > 0
+             and entry["span"] > 4 * (entry["repair_count"] * beats - 1)]
+    if not found:
+        return None
+    return max(found, key=lambda entry: (entry["span"] / (entry["repair_count"] * beats - 1), -entry["repair_count"]))
+
+
+def supply_blocks():
+    worst = [supply_worst(beats) for beats in SUPPLY_BEATS]
+    return [BlockSpec(20, 20, entry["beats"], entry["repair_count"], first_isi=entry["first_isi"])
+            for entry in worst if entry is not None]
+
+
+def block_timing(table_values, setup):
+    """(span, idle read cycles waiting for lists) of a block's repair beats from the supply model."""
+    if setup.repair_count == 0:
+        return 0, 0
+    timing = supply.simulate(table_values, setup)
+    return timing.span, timing.idle_list
+
+
 # Hazard case: the first K' from 10 whose program ends with a write to a row
 # that ISI K' reads, with the project's tables if one of the first five has
 # it, else with the first table seed after TABLE_SEED that gives it at 10
@@ -219,7 +256,7 @@ def case_specs():
         ] + [
             BlockSpec(20, 20, beats, 16, first_isi=envelope_first_isi(tables.random_tables(seed), 20, beats, 16))
             for beats in ENVELOPE_BEATS
-        ], checks=["bound"]),
+        ] + supply_blocks(), checks=["bound", "supply"]),
         CaseSpec("small_k", 0x5E04, [
             BlockSpec(1, 10, 4, 8),
             BlockSpec(6, 10, 4, 8),
@@ -301,8 +338,10 @@ def build_case(spec, program_cache):
     expected_beats, sbns = encoder.run_case(table_values, setups, operation_words, source_beats)
 
     block_words = []
+    span_words = []
     for setup, sbn in zip(setups, sbns):
         block_words += setup.register_words() + [sbn, setup.source_beats]
+        span_words += block_timing(table_values, setup)
     counts = [len(setups), len(source_beats), len(expected_beats), len(block_words)]
 
     files = {
@@ -312,6 +351,7 @@ def build_case(spec, program_cache):
         "tables.hex": [f"{word:08x}" for word in tables.table_memory_words(table_values)],
         "source.hex": [f"{beat:064x}" for beat in source_beats],
         "expect.hex": [expect_line(beat) for beat in expected_beats],
+        "spans.hex": [f"{word:08x}" for word in span_words],
     }
     return Case(spec, setups, sbns, operation_words, tables.table_memory_words(table_values),
                 source_beats, expected_beats, files)
@@ -334,6 +374,7 @@ def check_files(files, table_seed):
     table_words = parse_hex(files["tables.hex"], 8)
     source_beats = parse_hex(files["source.hex"], 64)
     expected = parse_hex(files["expect.hex"], 73)
+    span_words = parse_hex(files["spans.hex"], 8)
 
     if len(counts) != 4 or len(memory_words) != 1024 or len(table_words) != 1024:
         raise AssertionError("counts.hex, ops.hex or tables.hex has the wrong length")
@@ -365,6 +406,12 @@ def check_files(files, table_seed):
     rebuilt = [tlast << 288 | tuser << 256 | data for tlast, tuser, data in beats]
     if rebuilt != expected:
         raise AssertionError("expect.hex differs from the model run on the other files")
+    table_values = tables.tables_from_memory_words(table_words)
+    spans = []
+    for setup in setups:
+        spans += block_timing(table_values, setup)
+    if spans != span_words:
+        raise AssertionError("spans.hex differs from the supply model run on the other files")
 
 
 def check_special(case):
@@ -402,6 +449,8 @@ def check_special(case):
             if not limit_block:
                 raise AssertionError("no block of 16 or more repair symbols at B = 4 with a mean N*G of 4*B "
                                      "outside the envelope")
+        elif check == "supply":
+            check_supply(case, table_values)
         elif check == "reencode":
             isis = encoder.repair_isis(setup.k, setup.k_prime, setup.first_isi, setup.repair_count)
             if isis[:setup.k] != list(range(setup.k)) or isis[setup.k] != setup.k_prime:
@@ -412,6 +461,37 @@ def check_special(case):
                 raise AssertionError("re-encoded symbols differ from the source")
         else:
             raise AssertionError(f"unknown check {check}")
+
+
+def check_supply(case, table_values):
+    """The searched blocks still give their figures, and the worst at each B is in the case."""
+    for entry in supply_searches():
+        setup = encoder.BlockSetup(k=20, k_prime=20, beats=entry["beats"], repair_count=entry["repair_count"],
+                                   first_isi=entry["first_isi"], program_base=0, program_length=1)
+        timing = supply.simulate(table_values, setup)
+        total, fill, drain = envelope_terms(timing.counts, entry["beats"])
+        found = (timing.counts, total, fill, drain, timing.span, timing.idle_list)
+        recorded = (entry["counts"], entry["read_cycles"], entry["fill"], entry["drain"], entry["span"],
+                    entry["idle_list"])
+        if found != recorded:
+            raise AssertionError(f"supply block B = {entry['beats']}, R = {entry['repair_count']} from ISI "
+                                 f"{entry['first_isi']} gives T, F, D, span and idle {found[1:]}, recorded {recorded[1:]}")
+
+    for beats in SUPPLY_BEATS:
+        worst = supply_worst(beats)
+        if worst is None:
+            continue
+        present = False
+        for block in case.setups:
+            if (block.beats, block.repair_count, block.first_isi) != (beats, worst["repair_count"], worst["first_isi"]):
+                continue
+            counts = repair_counts(table_values, block)
+            span, idle = block_timing(table_values, block)
+            inside = sum(repair_reads(table_values, block)) <= envelope_limit(counts, beats)
+            present = inside and idle > 0 and span > 4 * (block.repair_count * beats - 1)
+        if not present:
+            raise AssertionError(f"no list-limited block inside the envelope above 4 cycles per beat at B = {beats} "
+                                 f"(ISI {worst['first_isi']}, {worst['repair_count']} repair symbols)")
 
 
 def write_case(case, directory):

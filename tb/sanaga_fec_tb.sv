@@ -117,6 +117,7 @@ module sanaga_fec_tb;
   staging_t    block_set [0:MAX_BLOCKS-1];
   logic [31:0] block_commit [0:MAX_BLOCKS-1];
   logic [7:0]  block_sbn [0:MAX_BLOCKS-1];
+  logic [31:0] span_words [0:2*MAX_BLOCKS-1];
   int          source_offset [0:MAX_BLOCKS-1];
   int          expect_offset [0:MAX_BLOCKS-1];
 
@@ -213,12 +214,14 @@ module sanaga_fec_tb;
     directory = {"tests/cases/", name, "/"};
     for (int i = 0; i < 4; i++) counts[i] = '1;
     for (int i = 0; i < MAX_BLOCKS * BLOCK_WORDS; i++) block_words[i] = '1;
+    for (int i = 0; i < 2 * MAX_BLOCKS; i++) span_words[i] = '1;
     for (int i = 0; i < 1024; i++) begin
       op_words[i] = '1;
       table_words[i] = '1;
     end
     $readmemh({directory, "counts.hex"}, counts);
     $readmemh({directory, "blocks.hex"}, block_words);
+    $readmemh({directory, "spans.hex"}, span_words);
     $readmemh({directory, "ops.hex"}, op_words);
     $readmemh({directory, "tables.hex"}, table_words);
     u_source.load({directory, "source.hex"});
@@ -238,6 +241,10 @@ module sanaga_fec_tb;
     if (block_words[block_count * BLOCK_WORDS - 1] === '1
         || (block_count < MAX_BLOCKS && block_words[block_count * BLOCK_WORDS] !== '1)) begin
       fail($sformatf("case %s: blocks.hex does not hold %0d words", name, block_count * BLOCK_WORDS));
+    end
+    if (span_words[2 * block_count - 1] === '1
+        || (block_count < MAX_BLOCKS && span_words[2 * block_count] !== '1)) begin
+      fail($sformatf("case %s: spans.hex does not hold %0d words", name, 2 * block_count));
     end
     if (op_words[1023] === '1 || table_words[1023] === '1) begin
       fail($sformatf("case %s: ops.hex or tables.hex holds fewer than 1024 words", name));
@@ -697,6 +704,34 @@ module sanaga_fec_tb;
     return real'(u_sink.repair_last[slot] - u_sink.repair_first[slot]) / real'(u_sink.repair_beats[slot] - 1);
   endfunction
 
+  function automatic longint repair_span(input int slot);
+    return u_sink.repair_last[slot] - u_sink.repair_first[slot];
+  endfunction
+
+  // The case generator's supply model gives every block its span from the
+  // first repair beat to the last with m_axis_tready high, and the read
+  // cycles in which the banks wait for a neighbour list. A block that waits
+  // is limited by the tuple generator, not by its reads, and must take
+  // exactly the model's span.
+  function automatic int model_span(input int block);
+    return int'(span_words[2 * block]);
+  endfunction
+
+  function automatic int model_idle(input int block);
+    return int'(span_words[2 * block + 1]);
+  endfunction
+
+  function automatic bit list_limited(input int slot, input string what);
+    int block;
+    block = slot_block[slot];
+    if (model_idle(block) == 0) return 1'b0;
+    if (repair_span(slot) != longint'(model_span(block))) begin
+      fail($sformatf("block %0d: %s, the banks wait %0d read cycles for lists, so repair beats must take the supply model's %0d cycles, took %0d",
+                     block, what, model_idle(block), model_span(block), repair_span(slot)));
+    end
+    return 1'b1;
+  endfunction
+
   // Source beats pass at one per cycle while m_axis_tready is high.
   function automatic void check_source_rate(input int slot_count);
     for (int slot = 0; slot < slot_count; slot++) begin
@@ -729,10 +764,12 @@ module sanaga_fec_tb;
       if (field_repair_count(block_set[slot_block[slot]]) >= 16) begin
         measured++;
         if (repair_rate(slot) > worst_repair) worst_repair = repair_rate(slot);
-        note($sformatf("block %0d: %0d repair beats at %0.3f cycles per beat, source %0.3f, mean N*G %0.2f (4*B = %0d)",
+        note($sformatf("block %0d: %0d repair beats at %0.3f cycles per beat, source %0.3f, mean N*G %0.2f (4*B = %0d); %0d cycles, supply model %0d with %0d waiting",
                        slot_block[slot], u_sink.repair_beats[slot], repair_rate(slot), source_rate(slot),
                        real'(repair_reads(block_set[slot_block[slot]])) / real'(field_repair_count(block_set[slot_block[slot]])),
-                       4 * field_beats(block_set[slot_block[slot]])));
+                       4 * field_beats(block_set[slot_block[slot]]), repair_span(slot), model_span(slot_block[slot]),
+                       model_idle(slot_block[slot])));
+        void'(list_limited(slot, "in the workload"));
       end
     end
     if (measured == 0) fail("workload: no block with 16 or more repair symbols to measure");
@@ -1115,6 +1152,12 @@ module sanaga_fec_tb;
   // must be its derived T - F + D.
   localparam int ENVELOPE_BEATS [3] = '{4, 7, 32};
 
+  // A block inside the envelope whose banks wait for lists can measure above
+  // 4, a known limit of the tuple generator. The case holds the worst such
+  // block that the model's search found at B = 4, and at B = 7 if one there
+  // exceeds 4.
+  localparam int SUPPLY_BEATS [2] = '{4, 7};
+
   task automatic test_sizes();
     staging_t set;
     int       beats;
@@ -1129,7 +1172,11 @@ module sanaga_fec_tb;
     real      worst [3];
     int       limit_blocks;
     real      limit_rate;
+    int       supply_blocks [2];
+    real      supply_rate [2];
     test_standard("sizes");
+    supply_blocks = '{0, 0};
+    supply_rate = '{0.0, 0.0};
     at_envelope = '{0, 0, 0};
     worst = '{0.0, 0.0, 0.0};
     limit_blocks = 0;
@@ -1147,9 +1194,9 @@ module sanaga_fec_tb;
       limit = 4 * (count * beats - 1) + fill - drain;
       derived = total - fill + drain;
       span = u_sink.repair_last[slot] - u_sink.repair_first[slot];
-      note($sformatf("block %0d: %0d repair beats in %0d cycles, %0.3f cycles per beat; T %0d, F %0d, D %0d, T - F + D %0d, envelope T <= %0d",
+      note($sformatf("block %0d: %0d repair beats in %0d cycles, %0.3f cycles per beat; T %0d, F %0d, D %0d, T - F + D %0d, envelope T <= %0d; supply model %0d cycles with %0d waiting",
                      slot_block[slot], u_sink.repair_beats[slot], span, repair_rate(slot), total, fill, drain, derived,
-                     limit));
+                     limit, model_span(slot_block[slot]), model_idle(slot_block[slot])));
 
       if (total > limit) begin
         if (total == 4 * beats * count) begin
@@ -1160,6 +1207,16 @@ module sanaga_fec_tb;
           if (beats == 4) begin
             limit_blocks++;
             if (repair_rate(slot) > limit_rate) limit_rate = repair_rate(slot);
+          end
+        end
+        continue;
+      end
+
+      if (list_limited(slot, "inside the envelope")) begin
+        for (int n = 0; n < 2; n++) begin
+          if (beats == SUPPLY_BEATS[n] && model_span(slot_block[slot]) > 4 * (count * beats - 1)) begin
+            supply_blocks[n]++;
+            if (repair_rate(slot) > supply_rate[n]) supply_rate[n] = repair_rate(slot);
           end
         end
         continue;
@@ -1194,6 +1251,14 @@ module sanaga_fec_tb;
       fail("sizes: no block of 16 or more repair symbols at B = 4 with a mean N*G of 4*B outside the envelope, so the limit went unchecked");
     end else begin
       $display("RECORD limit_b4_repair_cycles_per_beat %0.3f", limit_rate);
+    end
+    if (supply_blocks[0] == 0) begin
+      fail("sizes: no block of 16 or more repair symbols inside the envelope at B = 4 that waits for lists above 4 cycles per beat, so the supply limit went unchecked");
+    end
+    for (int n = 0; n < 2; n++) begin
+      if (supply_blocks[n] != 0) begin
+        $display("RECORD supply_b%0d_repair_cycles_per_beat %0.3f", SUPPLY_BEATS[n], supply_rate[n]);
+      end
     end
   endtask
 

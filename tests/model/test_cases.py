@@ -3,8 +3,10 @@ import os
 
 import pytest
 
+import encoder
 import gen_cases
 import raptorq
+import supply
 import tables
 
 SPECS = {spec.name: spec for spec in gen_cases.case_specs()}
@@ -66,9 +68,15 @@ def test_bound_check_needs_every_envelope_b(beats):
         gen_cases.check_special(case)
 
 
+def outside_envelope(setup, table_values):
+    if setup.repair_count < 16 or setup.beats % 4 in (1, 2):
+        return False
+    counts = gen_cases.repair_counts(table_values, setup)
+    return sum(gen_cases.repair_reads(table_values, setup)) > gen_cases.envelope_limit(counts, setup.beats)
+
+
 def test_bound_check_needs_the_limit_block():
-    case = sizes_without(lambda setup, table_values: not (setup.beats == 4 and setup.repair_count >= 16
-                                                          and not at_envelope(setup, table_values)))
+    case = sizes_without(lambda setup, table_values: not (setup.beats == 4 and outside_envelope(setup, table_values)))
     with pytest.raises(AssertionError, match="outside the envelope$"):
         gen_cases.check_special(case)
 
@@ -100,9 +108,72 @@ def test_neighbour_counts_follow_tuple():
                                     for isi in range(first, first + 2000)]
 
 
+def test_supply_check_needs_the_b4_block():
+    worst = gen_cases.supply_worst(4)
+    case = sizes_without(lambda setup, table_values: setup.first_isi != worst["first_isi"])
+    with pytest.raises(AssertionError, match="at B = 4 "):
+        gen_cases.check_special(case)
+
+
+def setup_of(k_prime, beats, repair_count, first_isi):
+    return encoder.BlockSetup(k=k_prime, k_prime=k_prime, beats=beats, repair_count=repair_count,
+                              first_isi=first_isi, program_base=0, program_length=1)
+
+
+# Spans from the first repair beat to the last that the testbench measured on
+# the RTL (run 160), for the blocks of the sizes and workload cases
+MEASURED_SPANS = [
+    (setup_of(12, 5, 12, 12), 121),
+    (setup_of(18, 6, 12, 18), 103),
+    (setup_of(20, 7, 12, 20), 152),
+    (setup_of(20, 7, 16, 142165), 439),
+    (setup_of(20, 4, 16, 1587934), 255),
+    (setup_of(20, 4, 16, 919377), 252),
+    (setup_of(20, 7, 16, 268786), 444),
+    (setup_of(20, 32, 16, 5659360), 2044),
+    (setup_of(20, 4, 16, 6818880), 260),
+    (setup_of(10, 4, 32, 10), 328),
+    (setup_of(26, 4, 32, 26), 328),
+    (setup_of(12, 5, 24, 12), 238),
+    (setup_of(10, 8, 24, 10), 278),
+    (setup_of(26, 6, 16, 26), 158),
+    (setup_of(12, 32, 16, 12), 910),
+]
+
+
+@pytest.mark.parametrize("setup, span", MEASURED_SPANS, ids=lambda value: getattr(value, "first_isi", value))
+def test_supply_model_gives_the_measured_spans(setup, span):
+    assert supply.simulate(tables.random_tables(), setup).span == span
+
+
+def test_supply_model_sees_a_faster_period():
+    # one tuple per 11 cycles instead of 12 shortens the block that waits for lists
+    setup = setup_of(20, 4, 16, 6818880)
+    assert supply.simulate(tables.random_tables(), setup, tuple_cycles=11).span != 260
+
+
+def test_case_check_sees_a_wrong_span():
+    files = gen_cases.read_case(os.path.join(gen_cases.CASES_DIRECTORY, "sizes"))
+    files["spans.hex"][-2] = f"{int(files['spans.hex'][-2], 16) - 1:08x}"
+    with pytest.raises(AssertionError, match="spans.hex"):
+        gen_cases.check_files(files, SPECS["sizes"].table_seed)
+
+
+def test_estimate_stays_below_the_model():
+    table_values = tables.random_tables()
+    code = raptorq.block_code(20)
+    for beats in (4, 7):
+        for first in range(20, 1 << 24, 1 << 20):
+            counts = gen_cases.neighbour_counts(table_values, code, first, 16)
+            estimate = int(supply.estimate_spans(counts[None, :], beats)[0])
+            span = supply.simulate(table_values, setup_of(20, beats, 16, first)).span
+            assert span - 4 <= estimate <= span
+
+
 def test_formats_are_fixed_width():
     files = gen_cases.read_case(os.path.join(gen_cases.CASES_DIRECTORY, "workload"))
-    widths = {"counts.hex": 8, "blocks.hex": 8, "ops.hex": 16, "tables.hex": 8, "source.hex": 64, "expect.hex": 73}
+    widths = {"counts.hex": 8, "blocks.hex": 8, "ops.hex": 16, "tables.hex": 8, "source.hex": 64, "expect.hex": 73,
+              "spans.hex": 8}
     for name, width in widths.items():
         assert all(len(line) == width for line in files[name])
     assert len(files["ops.hex"]) == 1024 and len(files["tables.hex"]) == 1024
