@@ -305,6 +305,12 @@ prefix, so the testbench can read it with ``$readmemh``.
      - one 289-bit beat per line (73 digits)
      - every output beat in order: bit 288 ``m_axis_tlast``, bits 287:256
        ``m_axis_tuser``, bits 255:0 ``m_axis_tdata``
+   * - ``spans.hex``
+     - 2 words of 32 bits per block
+     - the block's span from its first repair beat to its last with
+       ``m_axis_tready`` high, in cycles, and the read cycles in which its
+       banks wait for a neighbour list, both from the supply model (see
+       `Supply model`_)
 
 The testbench commits each block's parameter set just before it sends the
 block's first beat, so every block has a commit of its own. All programs of a
@@ -315,8 +321,9 @@ output beats, which are the testbench's array sizes.
 Before it writes a case, the generator reads the case back from the text it is
 about to write, runs the model again from those lines alone (registers,
 operation words, table words and source beats) and compares the result with
-``expect.hex`` line by line. It also checks the property that each special
-case is there for, as listed below.
+``expect.hex`` line by line. It also checks
+``spans.hex`` against the supply model run on those lines, and the property
+that each special case is there for, as listed below.
 
 Cases
 -----
@@ -346,8 +353,10 @@ Every case is independent of the others.
        have a mean N*G of exactly 4*B, the bound promised before the
        envelope, at B = 7 (from ISI 142,165, inside the envelope) and at
        B = 4 (from ISI 1,587,934, outside it, where the first-to-last
-       measure gives 255 / 63 = 4.048). The check needs the three blocks at
-       the envelope and the one outside it
+       measure gives 255 / 63 = 4.048). A ninth block at B = 4 from ISI
+       6,818,880 lies inside the envelope and waits for neighbour lists
+       (see `Supply model`_). The checks need the three blocks at the
+       envelope, the one outside it and the one that waits
    * - ``small_k``
      - K = 1 and K = 6 at K' = 10, where the zero fill outlasts the source
        phase
@@ -385,6 +394,196 @@ B = 4 from ISI 919,377 has N = 5, 31, 31, 9, 5, 31, 18, 14, 5, 26, 4, 31,
 5, 4, 6 and 29, so T = 254, F = 5 and D = 3, which is exactly
 4*63 + 5 - 3.
 
+Supply model
+~~~~~~~~~~~~
+
+The envelope assumes that a symbol's neighbour list is ready when the banks
+want it. The lists come from the tuple generator, which starts one tuple every
+12 cycles and keeps at most seven lists ahead of the banks (Sanaga-FEC
+design plan, section Repair rate). At the start of the repair phase the two
+list buffers hold the first two lists, the expansion holds the third, and
+the queue the next four. A run of symbols that read in fewer than 12 cycles
+each uses up that lead, and the banks then wait.
+
+``model/supply.py`` follows one block's repair phase cycle by cycle with
+``m_axis_tready`` held high. It takes N of every symbol from Tuple and also
+the rows, because the PI rows from P to P1 - 1 cost the expansion a cycle
+each without a list entry, and tail groups of one or two beats pack by row
+class. Its parts are the ones of the plan: the generator, the four-entry
+queue, the expansion at one neighbour per cycle, the two list buffers with
+the first group of a symbol read one entry behind the load, the bank reads
+in groups, the 16 output credits per slice and the output path. The plan
+gives no latencies, so we measured them on the RTL in simulation. A scratch
+build of the testbench with a probe module bound into the tuple generator,
+the repair scheduler and the egress printed the cycle of every tuple start,
+tuple push, queue pop, list entry write, bank read, symbol end and output
+beat of the ``sizes`` run (run 160). The table gives the shortest time seen
+for each step, which is its time whenever the later step has nothing else
+to wait for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+     - seen
+   * - tuple start
+     - its push into the queue (12 table reads, 3 cycles of read data and
+       11 reduction steps)
+     - 23
+     - every one of 132 tuples
+   * - push
+     - pop into an idle expansion
+     - 1
+     - 28 tuples
+   * - pop
+     - the list's first entry written into a free buffer
+     - 2
+     - 64 lists
+   * - entry written
+     - bank read of it
+     - 1
+     - 1,484 entries
+   * - last read of a symbol
+     - next list entry written into its buffer
+     - 1
+     - 114 symbols
+   * - last read of a block's first group
+     - transfer of its first beat on ``m_axis``
+     - 8
+     - all 9 blocks
+
+The model gives the span S from the first repair beat to the last and the
+read cycles in which the banks wait for a list. A block with no such cycle
+takes S = T - F + D, as in the envelope. Each waiting cycle adds one, so a
+block that waits can measure above 4 cycles per beat inside the envelope.
+
+On the RTL the model gave the measured span exactly for all 15 blocks of the
+``sizes`` and ``workload`` cases (run 160), 12 that do not wait and three that
+do. The workload's blocks at B = 4 from ISI 10 and 26 wait 144 and 110 read
+cycles and take 328 cycles each (2.583 cycles per beat, the workload
+figure), and its B = 5 block waits 15 and takes 238. The testbench therefore
+holds every block that waits to exactly the model's span.
+
+``model/gen_supply.py`` searches for the worst such block at K' = 20, for
+B = 4 and 7 and R = 16, 24, 32, 48 and 64. It slides a window of R
+consecutive ISIs over every ISI from K' to 2^24 - 1 and keeps the windows
+inside the envelope. A symbol-level estimate of the span, vectorized over
+all windows, ranks them. It leaves out the PI rows passed over and the
+credits, and it fell 0 to 4 cycles short of the cycle model on the windows
+tried, never above. The cycle model then runs the windows from the largest
+estimate down until an estimate falls 8 cycles below the best span found.
+The search takes about four minutes, so it is not part of
+``make cases-check``. Its result is the generated file
+``model/supply_blocks.json``, which the case generator reads and confirms
+by running the cycle model on each of the ten blocks again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B
+     - R
+     - first ISI
+     - T
+     - envelope
+     - read cycles waiting
+     - S
+     - cycles per beat
+   * - 4
+     - 16
+     - 6,818,880
+     - 250
+     - 254
+     - 12
+     - 260
+     - 4.127
+   * - 4
+     - 24
+     - 1,744,629
+     - 362
+     - 382
+     - 19
+     - 379
+     - 3.989
+   * - 4
+     - 32
+     - 13,516,983
+     - 437
+     - 511
+     - 39
+     - 473
+     - 3.724
+   * - 4
+     - 48
+     - 8,605,736
+     - 596
+     - 774
+     - 80
+     - 666
+     - 3.487
+   * - 4
+     - 64
+     - 13,516,992
+     - 675
+     - 1,021
+     - 191
+     - 865
+     - 3.392
+   * - 7
+     - 16
+     - 268,786
+     - 446
+     - 446
+     - 0
+     - 444
+     - 4.000
+   * - 7
+     - 24
+     - 1,744,634
+     - 670
+     - 670
+     - 0
+     - 668
+     - 4.000
+   * - 7
+     - 32
+     - 6,312,682
+     - 904
+     - 916
+     - 0
+     - 880
+     - 3.946
+   * - 7
+     - 48
+     - 6,818,879
+     - 1,196
+     - 1,343
+     - 0
+     - 1,193
+     - 3.561
+   * - 7
+     - 64
+     - 15,465,131
+     - 1,456
+     - 1,790
+     - 0
+     - 1,454
+     - 3.253
+
+Only the block at B = 4 and R = 16 exceeds 4, and it goes into the
+``sizes`` case. Its N are 5, 28, 31, 31, 31, 4, 5, 31, 4, 31, 4, 6, 4, 4, 5
+and 26, so T = 250 against an envelope of 254. The four long symbols near the
+start let the generator fill its lead again, but the run of short symbols
+from the eleventh on uses it up, and the lists of the last two symbols come
+5 and 7 cycles late. S = 250 - 5 + 3 + 12 = 260 cycles for 63 beats. Longer
+blocks of real ISIs measure less, because no window has a long enough run of
+short symbols together with enough long ones to reach the envelope. At B = 7
+a symbol of N = 4 reads in 8 cycles, and the best blocks there do not wait
+at all. The plan's limit of about 5.3 cycles per beat needs long runs of
+N = 3, which real ISIs at K' = 20 do not give (N = 3 needs d = 1, about one
+symbol in 200).
+
 .. begin generated cases
 
 .. list-table::
@@ -409,9 +608,9 @@ B = 4 from ISI 919,377 has N = 5, 31, 31, 9, 5, 31, 18, 14, 5, 26, 4, 31,
      - 1,521
      - project
    * - sizes
-     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360
-     - 1,388
-     - 2,468
+     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360, 20/20 4 16 6818880
+     - 1,468
+     - 2,612
      - 1,637
      - project
    * - small_k
@@ -460,6 +659,9 @@ All commands run from the top of the repository.
    * - ``python3 model/gen_cases.py``
      - writes every case (about 3 seconds); ``--check`` compares with the
        files in the repository instead
+   * - ``python3 model/gen_supply.py``
+     - searches the ISIs for the blocks that wait longest for neighbour
+       lists and writes ``model/supply_blocks.json`` (about four minutes)
    * - ``python3 model/gen_doc.py``
      - fills in the generated tables of this document (about three minutes);
        ``--check`` fails if they are out of date
@@ -467,7 +669,7 @@ All commands run from the top of the repository.
      - prints the program for one K' as operation words, with the project's
        tables or with ``--tables FILE`` (1,024 words, V0 first)
    * - ``python3 -m pytest tests/model``
-     - runs the model's unit tests (about 7 seconds)
+     - runs the model's unit tests (about 10 seconds)
 
 The unit tests cover the GF(256) field laws over every pair and triple, the
 degree table against the steps 2^20/(d(d-1)) that it rounds, the parameter
@@ -475,11 +677,13 @@ rows (S and W prime), Rand and Tuple against values worked out by hand from
 the RFC's formulas with simple tables, the LDPC and HDPC relations written out
 a second way, program correctness, re-encoding, the register words, the
 repair envelope's T, F and D (on the block of run 110 and on short last
-groups) and the committed cases. Each check that takes an input (field laws, degree table,
+groups), the supply model against the 15 spans measured on the RTL in run
+160, its estimate against the model, and the committed cases. Each check that takes an input (field laws, degree table,
 parameter rows, precode relations, program checks, encoder model, case files
 and the special cases) has a companion test that feeds it a wrong input (a
-changed table entry, product, operation, digit or SBN) and expects it to
-fail.
+changed table entry, product, operation, digit, SBN or span, a case without
+its block that waits for lists, and a tuple generator of 11 cycles) and
+expects it to fail.
 
 Limits of the model
 -------------------

@@ -103,10 +103,11 @@ read to its last, the repair beats take exactly T - F + D cycles from the
 first to the last, so a block at the envelope measures exactly 4, and one
 idle read cycle anywhere in it shows.
 
-The ``sizes`` case holds five blocks of 16 repair symbols at K = K' = 20 for
+The ``sizes`` case holds six blocks of 16 repair symbols at K = K' = 20 for
 this. Three lie exactly at the envelope, each with a first symbol shorter than
-the block's mean N, and two have a mean N*G of exactly 4*B, the bound that
-the interface gave before the envelope.
+the block's mean N, two have a mean N*G of exactly 4*B, the bound that
+the interface gave before the envelope, and one lies inside the envelope but
+waits for neighbour lists.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +160,14 @@ the interface gave before the envelope.
      - 3
      - 255
      - outside (up to 253)
+   * - 4
+     - 6,818,880
+     - 5, 28, 31, 31, 31, 4, 5, 31, 4, 31, 4, 6, 4, 4, 5, 26
+     - 250
+     - 5
+     - 3
+     - 248
+     - inside (up to 254), waits 12 cycles for lists
 
 At B = 4 a symbol is one group, read in N cycles with all four banks, and
 its four beats can leave only after its last read. At B = 7 the 3-beat tail
@@ -168,6 +177,21 @@ the envelope, and the bench requires its repair beats to take exactly its
 derived 255 cycles (255 / 63 = 4.048 cycles per beat), which is the known
 limit of the promise for a block at a mean N*G of 4*B whose first symbol is
 short.
+
+T - F + D holds only while each list is ready when the banks want it. The
+tuple generator makes one list every 12 cycles and keeps at most seven ahead
+of the banks, so a run of symbols that read in fewer than 12 cycles each can
+leave the banks waiting. The case generator's supply model (Sanaga-FEC
+reference model, section Supply model) gives each block its span from the
+first repair beat to the last and the read cycles its banks wait, and writes
+both into ``spans.hex``. It gave the measured span of every block of the
+``sizes`` and ``workload`` cases exactly (run 160). A block that waits is held
+to exactly the model's span instead of T - F + D. The last block above is
+the worst that the model's search of every window of real ISIs at K' = 20
+found at B = 4. It lies inside the envelope and waits 12 read cycles for the
+lists of its last two symbols, so it takes 260 cycles, 4.127 cycles per beat.
+It is a known miss of the promise (see `Misses`_). The search found no block
+at B = 7 that exceeds 4.
 
 Test plan
 ---------
@@ -190,7 +214,9 @@ Test plan
        least one commit must fall wholly inside the source phase of the
        block before, which the source rate then shows unstalled. Prints
        the figures below and each block's mean N*G (below 4*B in every
-       block), and gives the activity for power.
+       block), and gives the activity for power. A block that waits for
+       neighbour lists (three of the six) must take exactly the supply
+       model's span.
      - R1, R4, throughput, commit against block start
    * - ``backpressure``
      - sizes
@@ -202,17 +228,20 @@ Test plan
      - R1
    * - ``sizes``
      - sizes
-     - B = 5, 6 and 7 with 12 repair symbols each, then the five blocks of
+     - B = 5, 6 and 7 with 12 repair symbols each, then the six blocks of
        16 repair symbols above: at the repair envelope at B = 4, 7 and 32,
-       and at a mean N*G of 4*B at B = 7 (inside) and B = 4 (outside)
+       at a mean N*G of 4*B at B = 7 (inside) and B = 4 (outside), and the
+       block at B = 4 that waits for lists
      - Every beat and the source rate. T, F and D of each block of 16 or
        more repair symbols from the bench's own Tuple. Inside the envelope
        at most 4 cycles per repair beat. At the envelope also exactly T - F
        + D cycles from the first repair beat to the last. For the block at
-       a mean N*G of 4*B outside the envelope exactly T - F + D. A block at
-       the envelope with a short first symbol at each of B = 4, 7 and 32,
-       and the block outside it at B = 4, must be present. Records the rate
-       of each.
+       a mean N*G of 4*B outside the envelope exactly T - F + D. A block
+       inside the envelope that the supply model says waits for lists is
+       held to exactly the model's span instead of 4 cycles per beat. A
+       block at the envelope with a short first symbol at each of B = 4, 7
+       and 32, the block outside it at B = 4, and a block at B = 4 that
+       waits and exceeds 4 must be present. Records the rate of each.
      - R2, R22
    * - ``small_k``
      - small_k
@@ -382,7 +411,7 @@ block, (last cycle - first cycle) / (beats - 1), in core cycles.
      - repair beats of the forced high-degree symbols
      - none (a limit of the memory organization)
 
-Five more rates are printed on lines that begin with ``RECORD`` instead of
+Six more rates are printed on lines that begin with ``RECORD`` instead of
 ``FIGURE``, because the sign-off command takes every ``FIGURE`` line as a
 figure of its own and these are not among them.
 
@@ -410,6 +439,11 @@ figure of its own and these are not among them.
      - repair beats of the block at B = 4 at a mean N*G of 4*B, outside the
        envelope
      - exactly T - F + D cycles (4.048 cycles per beat)
+   * - ``supply_b4_repair_cycles_per_beat``
+     - ``sizes``
+     - repair beats of the block at B = 4 inside the envelope that waits
+       for neighbour lists
+     - exactly the supply model's span (4.127 cycles per beat)
    * - ``burst_single_cycles_per_beat``
      - ``burst``
      - repair beats of the block with one forced high-degree symbol
@@ -432,10 +466,9 @@ Results
 -------
 
 The table is from ``scripts/run_bench.sh`` with SEED=1 on the RTL with the
-repair scheduler's change of run 107 and the bench and ``sizes`` case of run
-112 (commit 0846815). The build took 78 s, and all twelve runs took 10.5 s
-together. Every run passes, and the sign-off bench check of run 113 agrees,
-with the same figures.
+repair scheduler's change of run 107 and the bench and cases of run 160
+(commit e2fd393). All twelve runs took 11.0 s together. Every run passes, and
+the sign-off bench check of run 162 agrees, with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +479,7 @@ with the same figures.
      - figures
    * - ``workload``
      - pass
-     - 1.3
+     - 1.1
      - repair 2.583, source 1.000 (2.614 before run 107)
    * - ``backpressure``
      - pass
@@ -454,19 +487,20 @@ with the same figures.
      -
    * - ``sizes``
      - pass
-     - 1.7
-     - envelope 4.000 at B = 4, 7 and 32, limit block 4.048 (records)
+     - 1.6
+     - envelope 4.000 at B = 4, 7 and 32, limit block 4.048, block that
+       waits for lists 4.127 (records)
    * - ``small_k``
      - pass
      - 0.5
      -
    * - ``burst``
      - pass
-     - 1.2
+     - 1.4
      - burst 7.667, one symbol 7.323 (record)
    * - ``hazard``
      - pass
-     - 0.7
+     - 0.8
      -
    * - ``reencode``
      - pass
@@ -474,7 +508,7 @@ with the same figures.
      -
    * - ``back_to_back``
      - pass
-     - 0.6
+     - 0.7
      -
    * - ``apb``
      - pass
@@ -482,15 +516,15 @@ with the same figures.
      -
    * - ``preset_write``
      - pass
-     - 0.5
+     - 0.6
      -
    * - ``resets``
      - pass
-     - 0.9
+     - 1.2
      -
    * - ``tlast``
      - pass
-     - 0.5
+     - 0.6
      -
 
 With the bench before run 106, the same runs passed with SEED=2 to 8 and
@@ -506,7 +540,10 @@ every time. Run 110 repeated with SEED=2 to 8 the two runs on the changed
 3.955 at B = 7 every time, and ``backpressure`` passed. Run 112 repeated
 the same two runs with SEED=2 to 8 and with the all-zeros and all-ones
 start states. Both passed every time, and ``sizes`` recorded 4.000 at each
-envelope block and 4.048 at the limit block. The other sweeps have not been
+envelope block and 4.048 at the limit block. Run 160 repeated ``sizes``,
+``workload`` and ``backpressure`` the same way on the bench and cases of that
+run. All passed every time, with the workload figure 2.583 and the record
+4.127 for the block that waits for lists. The other sweeps have not been
 repeated on the new bench.
 
 The sign-off command's gate-level check runs all twelve on the synthesized
@@ -576,6 +613,20 @@ errors). Each block at the envelope took one cycle more than T - F + D
 block outside it 256 cycles instead of 255. The block of run 106, inside the
 envelope, went from 439 to 440 cycles and passed, and the other eleven runs
 passed as well, since only the ``sizes`` run has blocks whose reads bind.
+
+The supply checks of run 160 were seen to fail on bad input in run 161. A
+scratch copy of the tuple generator that starts the fifteenth tuple of every
+block one cycle late, and every later tuple with it, failed the ``sizes``
+run (the waiting block took 261 cycles, not the model's 260) and the
+``workload`` run (its three waiting blocks took 329, 329 and 239 cycles, not
+328, 328 and 238). The other ten runs passed on the copy, because no block
+of theirs waits for lists. A scratch ``sizes`` case whose ``spans.hex`` came
+from a model with a tuple every 11 cycles (258 cycles for the waiting block)
+failed with the measured 260, and one without the waiting block failed with
+``no block of 16 or more repair symbols inside the envelope at B = 4 that
+waits for lists above 4 cycles per beat``. The case generator refuses a case
+without that block, a ``spans.hex`` with one word changed, and the model
+gives another span with an 11-cycle generator, and these are model tests.
 
 The RTL assertions that the review names were each seen to fire in run 106,
 and the two that run 107 added were seen to fire the same way afterwards.
@@ -672,13 +723,22 @@ case as the known limit of the promise. It lies outside the envelope (T =
 256 against at most 253), and the bench requires exactly its derived 255
 cycles, 4.048 cycles per beat. The ``sizes`` run passes.
 
-One miss of the promise is known by reasoning only and has no run. The
-envelope holds while the neighbour lists keep up, and the tuple generator
-makes one list in 12 cycles with seven held ahead. A block inside the
-envelope with a long run of symbols that read in fewer than 12 cycles each
-idles the banks and measures above 4 (the plan, section Repair rate). No
-block of the testbench's cases has such a run, and no case was searched for
-one.
+A second miss of the promise is a limit of the tuple generator. The
+envelope holds while the neighbour lists keep up, and the generator makes one
+list in 12 cycles with seven held ahead of the banks. A block inside the
+envelope with a run of symbols that read in fewer than 12 cycles each makes
+the banks wait for lists and can measure above 4 (the plan, section Repair
+rate). The supply model's search of every window of 16, 24, 32, 48 and 64
+consecutive ISIs at K' = 20 found the worst such block at B = 4 and 16 repair
+symbols from ISI 6,818,880 (Sanaga-FEC reference model, section Supply
+model). It lies inside the envelope (T = 250 against 254), its banks wait 12
+read cycles for the lists of its last two symbols, and it measures 260 / 63 =
+4.127 cycles per repair beat in run 160, exactly the model's span. For the
+longer windows the model gives less (3.989 at R = 24 down to 3.392 at R =
+64), and the best blocks at B = 7 do not wait at all. The plan's estimate of about 5.3
+needs long runs of N = 3, which real ISIs at K' = 20 do not give. The design
+is not changed for this miss. The block stays in the ``sizes`` case, and
+the run passes only while the block takes exactly the model's 260 cycles.
 
 Mutants
 ~~~~~~~
@@ -688,10 +748,10 @@ Mutants
 mutants over all modules (86.7%, bar 85%) and 16 of 20 in control logic
 (80%, bar 70%). Run 108 on the changed RTL of commit 2a026e6 gave the same
 figures and the same eight survivors, and so did run 113 on the current RTL
-with the bench of run 112. Two tests were added for survivors of earlier runs: the
-K' = 101 block on rows as loaded caught a stuck bit of tuple field b, which
-only W > 64 reaches, and the no-operations in the ``hazard`` run check the
-operation fetch. The eight survivors are these, and we found no run that
+with the bench of run 112 and run 162 with the bench of run 160. Two tests
+were added for survivors of earlier runs: the K' = 101 block on rows as
+loaded caught a stuck bit of tuple field b, which only W > 64 reaches, and
+the no-operations in the ``hazard`` run check the operation fetch. The eight survivors are these, and we found no run that
 can reach them:
 
 .. list-table::
@@ -759,7 +819,8 @@ commit 8e78d1a. On the current RTL with the bench of run 112, run 113 gave
 99.6% of lines (1,379 of 1,384) and 98.9% of branches (603 of 610) at the
 top, the figures of run 108, and 100% of lines (143 of 143) and 92.6% of
 branches (25 of 27) in the slice, whose two unreached points are the
-``fec_gf_scale.sv`` arms below. The points not reached at the top
+``fec_gf_scale.sv`` arms below. Run 162, with the bench and cases of run
+160, gave the top the same figures. The points not reached at the top
 are:
 
 .. list-table::
@@ -807,6 +868,12 @@ Not checked
   pending across ``rst_n``, the last-ISI rule for REPAIR_COUNT = 0, and WORD
   after a memory write that was carried out but answered with PSLVERR
   (either value is taken).
+* The supply model's span is required only of blocks that wait for lists.
+  A block that does not wait is held to 4 cycles per beat, and to T - F + D
+  only at the envelope, although the model gave the span of all 15 blocks
+  of run 160 exactly. The model was checked against the RTL on those 15
+  blocks and the three bad inputs of run 161, and the search relies on it
+  for the windows that were not run.
 * The repair envelope is run with one block of 16 repair symbols at each of
   B = 4, 7 and 32. At B mod 4 of 1 or 2 short tails share read cycles, and
   the bench does not model that packing, so no block at those B is run at
