@@ -669,7 +669,7 @@ All commands run from the top of the repository.
      - prints the program for one K' as operation words, with the project's
        tables or with ``--tables FILE`` (1,024 words, V0 first)
    * - ``python3 -m pytest tests/model``
-     - runs the model's unit tests (about 10 seconds)
+     - runs the model's unit tests (about 12 seconds)
 
 The unit tests cover the GF(256) field laws over every pair and triple, the
 degree table against the steps 2^20/(d(d-1)) that it rounds, the parameter
@@ -678,7 +678,8 @@ the RFC's formulas with simple tables, the LDPC and HDPC relations written out
 a second way, program correctness, re-encoding, the register words, the
 repair envelope's T, F and D (on the block of run 110 and on short last
 groups), the supply model against the 15 spans measured on the RTL in run
-160, its estimate against the model, and the committed cases. Each check that takes an input (field laws, degree table,
+160 and its read cycles against N*G, its estimate against the model, and
+the committed cases. Each check that takes an input (field laws, degree table,
 parameter rows, precode relations, program checks, encoder model, case files
 and the special cases) has a companion test that feeds it a wrong input (a
 changed table entry, product, operation, digit, SBN or span, a case without

@@ -34,10 +34,6 @@ class Timing:
     beat_cycles: list
 
     @property
-    def idle(self):
-        return self.idle_list + self.idle_credit
-
-    @property
     def rate(self):
         return self.span / (len(self.beat_cycles) - 1)
 
@@ -123,18 +119,18 @@ def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES):
         push = push_at.pop(cycle, None)
 
         # neighbour expansion
-        go = cycle >= settle and symbols_done < setup.repair_count
         nb_ready = not full[load_buffer]
         out_free = not nb_valid or nb_ready
         in_lt = lt_left != 0
         pi_usable = pi_row < code.p
         emit = active and out_free and (in_lt or pi_usable)
         emit_last = emit and not in_lt and pi_left == 1
-        advance = active and ((out_free) if in_lt else (out_free or not pi_usable))
+        advance = active and (out_free if in_lt else (out_free or not pi_usable))
         emit_row = lt_row if in_lt else code.w + pi_row
         tuple_pop = bool(queue) and queue[0][1] < cycle and (not active or emit_last)
 
         # bank reads
+        go = cycle >= settle and symbols_done < setup.repair_count
         tail_group = group == groups - 1 and tail_beats != 0
         group_beats = tail_beats if tail_group else 4
         complete = full[read_buffer]
@@ -258,8 +254,7 @@ def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES):
 
         cycle += 1
 
-    groups_of = [reads_per_symbol[n] for n in range(setup.repair_count)]
-    return Timing(counts=counts, reads=groups_of, span=beat_cycles[-1] - beat_cycles[0],
+    return Timing(counts=counts, reads=reads_per_symbol, span=beat_cycles[-1] - beat_cycles[0],
                   first_read=read_cycles[0], last_read=read_cycles[-1], idle_list=idle_list,
                   idle_credit=idle_credit, beat_cycles=beat_cycles)
 

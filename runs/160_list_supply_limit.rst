@@ -34,8 +34,9 @@ What changed
        B = 4, and its ``supply`` check runs the model again on the ten
        searched blocks and needs that block in the case
    * - ``tests/model/test_cases.py``
-     - the model against the 15 spans measured here, its estimate against
-       it, and the bad inputs below (86 tests, 9.5 s)
+     - the model against the 15 spans measured here, its read cycles
+       against N*G, its estimate against it, and the bad inputs below (97
+       tests, 12 s)
    * - ``tb/sanaga_fec_tb.sv``
      - reads ``spans.hex``. In ``sizes`` a block inside the envelope that the
        model says waits for lists must take exactly the model's span, a
@@ -148,7 +149,7 @@ From the ``sizes`` log::
 
 ``sizes``, ``workload`` and ``backpressure`` passed again with SEED=2 to 8
 and with the all-zeros and all-ones start states, with the same figures
-and records. ``make cases-check`` takes 3.2 s and the model tests 9.9 s.
+and records. ``make cases-check`` takes 3.2 s and the model tests 12 s.
 
 .. list-table::
    :header-rows: 1

@@ -146,6 +146,14 @@ def test_supply_model_gives_the_measured_spans(setup, span):
     assert supply.simulate(tables.random_tables(), setup).span == span
 
 
+@pytest.mark.parametrize("setup", [setup for setup, _ in MEASURED_SPANS if setup.beats % 4 in (0, 3)],
+                         ids=lambda setup: setup.first_isi)
+def test_supply_model_reads_n_times_g(setup):
+    # with no tail packed, each symbol reads N*G cycles, as the bench counts them
+    timing = supply.simulate(tables.random_tables(), setup)
+    assert timing.reads == [count * setup.groups for count in timing.counts]
+
+
 def test_supply_model_sees_a_faster_period():
     # one tuple per 11 cycles instead of 12 shortens the block that waits for lists
     setup = setup_of(20, 4, 16, 6818880)
