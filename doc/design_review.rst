@@ -40,8 +40,9 @@ Some cases are covered only in part or not at all:
   the neighbour lists keep up with the banks. A block inside the envelope
   with a long run of symbols that read in fewer than 12 cycles each idles
   the banks and can measure above 4 cycles per beat (the plan, section
-  Repair rate). No testbench block reaches that case, and it is listed as a
-  miss of the design.
+  Repair rate). It is listed as a miss of the design. A cycle model of the
+  supply and a search of real ISIs at K' = 20 found the worst block at
+  B = 4 with 16 repair symbols, at 4.127 cycles per beat (run 160).
 * R27. The last-ISI rule is not checked for REPAIR_COUNT = 0, which the
   specification leaves open.
 * R28. The chip-level share of the OCV between the framer's clock tree and
@@ -436,10 +437,13 @@ changed it, against the requirements, the plan and the interface alone.
        Repair rate) for every B. The run-110 block lies outside it and is
        checked at its derived 255 cycles. The envelope also needs the
        neighbour lists to keep up, which the design does not guarantee, so
-       that case is listed as a miss.
+       that case is listed as a miss, measured but not fixed.
      - run sizes (run 112): blocks exactly at the envelope at B = 4, 7 and
        32 with a short first symbol each measure 4.000 cycles per beat and
        exactly T - F + D cycles, and the run-110 block exactly 255 cycles.
        A copy of the RTL with one idle read cycle a block fails all four
        checks. The model's ``bound`` check rejects a case without any one
-       of them (run 112).
+       of them (run 112). The worst block found that waits for lists
+       (B = 4, ISI 6,818,880) takes exactly its modelled 260 cycles, 4.127
+       per beat, and a tuple generator one cycle late fails it (runs 160
+       to 162).

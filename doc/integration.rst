@@ -218,7 +218,9 @@ Known limits at hand-off:
   example 4.048 cycles per beat at B = 4 (run 112).
 * Inside the envelope, a block with a long run of symbols that read faster
   than the tuple generator supplies lists (12 cycles each) can measure above
-  4. This is known by reasoning only (the plan, section Repair rate).
+  4. The worst block of real ISIs found at K' = 20 measures 4.127 cycles per
+  beat, at B = 4 with 16 repair symbols, and none at B = 7 exceeds 4 (run
+  160; the plan, section Repair rate).
   Traffic with the standard's degree distribution is far from the envelope
   (2.583 cycles per beat in the workload's worst block).
 * The clock latency above belongs to one layout. The chip's tree must be

@@ -226,10 +226,13 @@ The tuple generator makes one list every 12 cycles and holds up to seven ahead
 of the banks, so a long enough run of symbols that read in fewer than 12
 cycles each leaves the banks idle, and each idle cycle adds 1/(R*B - 1) to the
 rate. A block inside the envelope with such a run can measure above 4. This is
-a known miss of the design, derived in the plan (section Repair rate) and not
-met by any block of the testbench. Standard blocks are far inside the
-envelope, since with the standard's degree distribution the mean N is about
-7.2.
+a known miss of the design (the plan, section Repair rate). The worst block of
+real ISIs found at K' = 20 has 16 repair symbols at B = 4 from ISI 6,818,880.
+It lies inside the envelope (T = 250 against 254), its banks wait 12 read
+cycles for the lists of its last two symbols, and it measures 260/63 = 4.127
+cycles per beat (run 160). No block at B = 7 exceeds 4. Standard traffic is
+far inside the envelope, since with the standard's degree distribution the
+mean N is about 7.2.
 
 A block exactly at a mean N*G of 4*B, outside the envelope, measures up to
 (4*R*B - F + D) / (R*B - 1). The testbench's block of K' = 20, B = 4 and 16

@@ -522,8 +522,16 @@ symbols, so a block at the envelope made of long runs of small N balanced by
 symbols of large N idles its banks. In the limit of long runs of N = 3 against
 N = 33 the rate approaches 4 + 9*17/120, about 5.3 cycles per beat. This is a
 limit of the tuple generator's rate, which was sized for the mean (12 of 16
-cycles at B = 4). It is listed as a miss of the promise, and no block of the
-testbench reaches it.
+cycles at B = 4). It is listed as a miss of the promise.
+
+Real ISIs do not reach that limit, because N = 3 needs d = 1, about one
+symbol in 200. A cycle model of the supply (the reference model, section
+Supply model) searched every window of 16 to 64 consecutive ISIs at
+K' = 20. The worst block at B = 4 has 16 repair symbols and measures 4.127
+cycles per beat with 12 waiting cycles, exactly as modelled (run 160).
+Longer blocks measure less (3.392 at R = 64), and at B = 7 the best blocks
+do not wait at all. The testbench holds that block, and every other block
+that waits for lists, to its modelled span.
 
 Solve time
 ~~~~~~~~~~

@@ -39,8 +39,8 @@ Open at release:
 
 * A block inside the repair envelope with a long run of symbols that read
   faster than the tuple generator supplies lists can measure above 4 cycles
-  per beat (the plan, section Repair rate). It is known by reasoning and no
-  testbench block reaches it.
+  per beat (the plan, section Repair rate). The worst block found among
+  real ISIs measures 4.127 at B = 4 with 16 repair symbols (run 160).
 * The top's clock balance step delays only ``u_slice1``, and the derate on
   the unshared clock path costs 0.13 to 0.19 ns at the slice boundaries.
 * The hold margin at the stream outputs adds about 1,000 hold cells at the

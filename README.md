@@ -112,8 +112,10 @@ Closed:
 Open:
 - A block inside the repair envelope can measure above 4 cycles per beat
   when a long run of its symbols reads faster than the tuple generator's 12
-  cycles per list. This is a miss of the design, known by reasoning and not
-  reached by any testbench block (the plan, section Repair rate).
+  cycles per list. This is a miss of the design. The worst block found
+  among real ISIs at K' = 20 measures 4.127 cycles per beat at B = 4 with 16
+  repair symbols, and the testbench holds it to its modelled span (run 160;
+  the plan, section Repair rate).
 - The top's balance step delays only `u_slice1`, and the 5% derate on the
   unshared clock path costs 0.13 to 0.19 ns on boundary paths. Neither tree
   change tried gave a gain (runs 132 to 134).
