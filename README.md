@@ -36,7 +36,7 @@ last digit. Records are in
 | flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.448 / +1.876 ns, hold +0.393 / +0.099 ns; shift setup +1.262 / +5.957 ns, hold +0.393 / +0.099 ns (slow / fast) | 150 |
 | slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met (doc/budgets.rst) | 150 |
 | source rate | one beat per cycle | 1.000 cycles per beat | 150 (bench workload) |
-| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | 2.583 in the workload's worst block; 4.000 exactly at the envelope at B = 4, 7 and 32 | 112, 150 |
+| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | 2.583 in the workload's worst block; 4.000 exactly at the envelope at B = 4, 7 and 32; 4.127 in the worst block found that waits for lists (a listed miss) | 112, 150, 160 |
 | short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 150 (bench burst) |
 | partition utilization | 53% | 52.8% routed (2,772 x 600 um) | 150 |
 | die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 150 |
