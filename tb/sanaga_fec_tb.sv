@@ -732,6 +732,43 @@ module sanaga_fec_tb;
     return 1'b1;
   endfunction
 
+  // m_axis_tready low cycles since time 0
+  longint output_stall_cycles = 0;
+
+  always @(posedge clk) begin
+    if (m_axis_tready !== 1'b1) output_stall_cycles++;
+  end
+
+  // Every block of a case, waiting for lists or not, must take exactly the
+  // supply model's span from its first repair beat to its last. Below the
+  // envelope the 4 cycles per beat bound would hide an idle read cycle.
+  // The model holds m_axis_tready high, so a run that ever drops it fails
+  // here rather than compare against the wrong span.
+  function automatic void hold_model_spans(input string what);
+    int slot;
+    int count;
+    if (output_stall_cycles != 0) begin
+      fail($sformatf("%s: m_axis_tready was low for %0d cycles, so the supply model's spans do not apply",
+                     what, output_stall_cycles));
+      return;
+    end
+    count = 0;
+    for (int b = 0; b < block_count; b++) begin
+      slot = block_slot[b];
+      if (slot < 0 || field_repair_count(block_set[b]) == 0) continue;
+      count++;
+      if (u_sink.repair_beats[slot] != field_repair_count(block_set[b]) * field_beats(block_set[b])) begin
+        fail($sformatf("block %0d: %0d repair beats seen, %0d expected, so its span went unchecked",
+                       b, u_sink.repair_beats[slot], field_repair_count(block_set[b]) * field_beats(block_set[b])));
+      end else if (repair_span(slot) != longint'(model_span(b))) begin
+        fail($sformatf("block %0d: repair beats took %0d cycles, the supply model gives %0d with %0d waiting",
+                       b, repair_span(slot), model_span(b), model_idle(b)));
+      end
+    end
+    if (count == 0) fail($sformatf("%s: no block with repair symbols, so no span was checked", what));
+    note($sformatf("%s: %0d blocks held to the supply model's span", what, count));
+  endfunction
+
   // Source beats pass at one per cycle while m_axis_tready is high.
   function automatic void check_source_rate(input int slot_count);
     for (int slot = 0; slot < slot_count; slot++) begin
@@ -777,6 +814,7 @@ module sanaga_fec_tb;
     $display("FIGURE source_cycles_per_beat %0.3f", worst_source);
     if (worst_repair > 4.0) fail($sformatf("repair beats average %0.3f cycles per beat, more than 4", worst_repair));
     check_source_rate(next_slot);
+    hold_model_spans("workload");
   endtask
 
   // m_axis_tready toggles every cycle through the first blocks, then drops
@@ -805,6 +843,7 @@ module sanaga_fec_tb;
     run_blocks(0, block_count - 1);
     check_idle(name);
     check_source_rate(next_slot);
+    hold_model_spans(name);
   endtask
 
   task automatic test_burst();
@@ -1977,6 +2016,7 @@ module sanaga_fec_tb;
     u_apb.write(REG_CTRL, CTRL_RUN);
     run_blocks(0, block_count - 1);
     check_idle("preset_write");
+    hold_model_spans("preset_write");
   endtask
 
   // ---------------------------------------------------------------------
