@@ -185,8 +185,13 @@ leave the banks waiting. The case generator's supply model (Sanaga-FEC
 reference model, section Supply model) gives each block its span from the
 first repair beat to the last and the read cycles its banks wait, and writes
 both into ``spans.hex``. It gave the measured span of every block of the
-``sizes`` and ``workload`` cases exactly (run 160). A block that waits is held
-to exactly the model's span instead of T - F + D. The last block above is
+``sizes`` and ``workload`` cases exactly (run 160). Since run 163 every block
+of a run that keeps ``m_axis_tready`` high must take exactly the model's
+span, whether it waits or not, so an idle read cycle shows below the envelope
+as well as at it. This holds 25 blocks of 2 to 32 repair symbols in eight
+runs, and the model gives all 25 spans exactly. A run that drops
+``m_axis_tready`` even once fails this check rather than compare with a span
+that does not apply. The last block above is
 the worst that the model's search of every window of real ISIs at K' = 20
 found at B = 4. It lies inside the envelope and waits 12 read cycles for the
 lists of its last two symbols, so it takes 260 cycles, 4.127 cycles per beat.
@@ -195,6 +200,17 @@ at B = 7 that exceeds 4.
 
 Test plan
 ---------
+
+Eight runs hold every block of their case to exactly the supply model's
+span: ``workload``, ``sizes``, ``small_k``, ``burst``, ``hazard``,
+``reencode``, ``back_to_back`` and ``preset_write``. The check runs after
+the case's blocks, so it does not cover the blocks that some of these runs
+send later with a changed set or program. The other four runs are not held.
+``backpressure`` drives ``m_axis_tready`` low, against the model. ``apb``,
+``resets`` and ``tlast`` send the ``short`` block one at a time between
+register, reset and tlast tests, most of them paused, cut or followed by an
+error, and ``tlast`` also holds ``m_axis_tready`` low. Their whole blocks
+could be held too, but the check does not pick them out.
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +230,9 @@ Test plan
        least one commit must fall wholly inside the source phase of the
        block before, which the source rate then shows unstalled. Prints
        the figures below and each block's mean N*G (below 4*B in every
-       block), and gives the activity for power. A block that waits for
-       neighbour lists (three of the six) must take exactly the supply
-       model's span.
+       block), and gives the activity for power. Every block must take
+       exactly the supply model's span, and three of the six wait for
+       neighbour lists.
      - R1, R4, throughput, commit against block start
    * - ``backpressure``
      - sizes
@@ -236,10 +252,10 @@ Test plan
        more repair symbols from the bench's own Tuple. Inside the envelope
        at most 4 cycles per repair beat. At the envelope also exactly T - F
        + D cycles from the first repair beat to the last. For the block at
-       a mean N*G of 4*B outside the envelope exactly T - F + D. A block
-       inside the envelope that the supply model says waits for lists is
-       held to exactly the model's span instead of 4 cycles per beat. A
-       block at the envelope with a short first symbol at each of B = 4, 7
+       a mean N*G of 4*B outside the envelope exactly T - F + D. Every block
+       must take exactly the supply model's span, and a block inside the
+       envelope that waits for lists is held to that instead of 4 cycles
+       per beat. A block at the envelope with a short first symbol at each of B = 4, 7
        and 32, the block outside it at B = 4, and a block at B = 4 that
        waits and exceeds 4 must be present. Records the rate of each.
      - R2, R22
@@ -466,9 +482,10 @@ Results
 -------
 
 The table is from ``scripts/run_bench.sh`` with SEED=1 on the RTL with the
-repair scheduler's change of run 107 and the bench and cases of run 160
-(commit e2fd393). All twelve runs took 11.0 s together. Every run passes, and
-the sign-off bench check of run 162 agrees, with the same figures.
+repair scheduler's change of run 107, the cases of run 160 and the bench of
+run 163 (commit d0b6785). All twelve runs took 17.0 s together on a loaded
+machine (11.0 s in run 160). Every run passes, and the sign-off bench check
+of run 164 agrees, with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -479,52 +496,52 @@ the sign-off bench check of run 162 agrees, with the same figures.
      - figures
    * - ``workload``
      - pass
-     - 1.1
+     - 1.8
      - repair 2.583, source 1.000 (2.614 before run 107)
    * - ``backpressure``
      - pass
-     - 1.5
+     - 2.6
      -
    * - ``sizes``
      - pass
-     - 1.6
+     - 2.5
      - envelope 4.000 at B = 4, 7 and 32, limit block 4.048, block that
        waits for lists 4.127 (records)
    * - ``small_k``
      - pass
-     - 0.5
+     - 0.8
      -
    * - ``burst``
      - pass
-     - 1.4
+     - 2.2
      - burst 7.667, one symbol 7.323 (record)
    * - ``hazard``
      - pass
-     - 0.8
+     - 1.2
      -
    * - ``reencode``
      - pass
-     - 0.4
+     - 0.6
      -
    * - ``back_to_back``
      - pass
-     - 0.7
+     - 1.1
      -
    * - ``apb``
      - pass
-     - 0.6
+     - 0.8
      -
    * - ``preset_write``
      - pass
-     - 0.6
+     - 0.9
      -
    * - ``resets``
      - pass
-     - 1.2
+     - 1.7
      -
    * - ``tlast``
      - pass
-     - 0.6
+     - 0.8
      -
 
 With the bench before run 106, the same runs passed with SEED=2 to 8 and
@@ -544,7 +561,7 @@ envelope block and 4.048 at the limit block. Run 160 repeated ``sizes``,
 ``workload`` and ``backpressure`` the same way on the bench and cases of that
 run. All passed every time, with the workload figure 2.583 and the record
 4.127 for the block that waits for lists. The other sweeps have not been
-repeated on the new bench.
+repeated on the new bench, and run 163 repeated none of them.
 
 The sign-off command's gate-level check runs all twelve on the synthesized
 and the routed netlist, each from three random starts and from all ones.
@@ -619,14 +636,32 @@ scratch copy of the tuple generator that starts the fifteenth tuple of every
 block one cycle late, and every later tuple with it, failed the ``sizes``
 run (the waiting block took 261 cycles, not the model's 260) and the
 ``workload`` run (its three waiting blocks took 329, 329 and 239 cycles, not
-328, 328 and 238). The other ten runs passed on the copy, because no block
-of theirs waits for lists. A scratch ``sizes`` case whose ``spans.hex`` came
-from a model with a tuple every 11 cycles (258 cycles for the waiting block)
+328, 328 and 238). The other ten runs passed on the copy, because the only
+other block that waits, in ``reencode``, has 14 repair symbols, and that
+bench did not hold it to its span. A scratch ``sizes`` case whose
+``spans.hex`` came from a model with a tuple every 11 cycles (258 cycles for the waiting block)
 failed with the measured 260, and one without the waiting block failed with
 ``no block of 16 or more repair symbols inside the envelope at B = 4 that
 waits for lists above 4 cycles per beat``. The case generator refuses a case
 without that block, a ``spans.hex`` with one word changed, and the model
 gives another span with an 11-cycle generator, and these are model tests.
+
+The span check of run 163 was seen to fail on bad input as well. The
+scratch scheduler of run 112, rebuilt from the same change, failed 2 runs
+with the bench before run 163 (``sizes`` with the 8 errors of run 112 and the
+waiting block at 261 cycles, ``workload`` with its third block at 239) and 7
+runs with the new bench. ``small_k``, ``burst``, ``hazard``,
+``back_to_back`` and ``preset_write``, whose blocks have fewer than 16 repair
+symbols and passed before, now fail with every block one cycle over the
+model (for example ``block 0: repair beats took 52 cycles, the supply model
+gives 51 with 0 waiting`` in ``small_k``), and so does every block of
+``sizes`` and ``workload`` but two. Three blocks absorb the idle cycle and
+pass: the two ``workload`` blocks at B = 4, which wait 144 and 110 read
+cycles, and the ``reencode`` block, which waits 13. We take it that their
+banks wait for a list after the held cycle anyway, but this was not traced.
+A scratch bench that also holds the ``backpressure`` run failed it with
+``m_axis_tready was low for 25046 cycles, so the supply model's spans do not
+apply``.
 
 The RTL assertions that the review names were each seen to fire in run 106,
 and the two that run 107 added were seen to fire the same way afterwards.
@@ -868,20 +903,23 @@ Not checked
   pending across ``rst_n``, the last-ISI rule for REPAIR_COUNT = 0, and WORD
   after a memory write that was carried out but answered with PSLVERR
   (either value is taken).
-* The supply model's span is required only of blocks that wait for lists.
-  A block that does not wait is held to 4 cycles per beat, and to T - F + D
-  only at the envelope, although the model gave the span of all 15 blocks
-  of run 160 exactly. The model was checked against the RTL on those 15
-  blocks and the three bad inputs of run 161, and the search relies on it
-  for the windows that were not run.
+* The supply model's span is required of the 25 case blocks of the eight
+  runs that keep ``m_axis_tready`` high, not of the later blocks of those
+  runs nor of the whole blocks in ``apb``, ``resets`` and ``tlast``. The
+  model was checked against the RTL on those 25 blocks and the bad inputs of
+  runs 161 and 163, and the search relies on it for the windows that were
+  not run.
+* One idle read cycle in a block that waits for lists can be absorbed by
+  the wait and then passes. The scratch scheduler of run 163 went unseen in
+  the two ``workload`` blocks at B = 4 and in the ``reencode`` block, and was
+  caught in the other 22 blocks.
 * The repair envelope is run with one block of 16 repair symbols at each of
   B = 4, 7 and 32. At B mod 4 of 1 or 2 short tails share read cycles, and
   the bench does not model that packing, so no block at those B is run at
   the envelope. The ``workload`` run holds every block of 16 or more repair
-  symbols to 4 cycles per beat, and all lie well inside the envelope. A
-  block inside the envelope is held only to 4 cycles per beat and not to
-  exactly T - F + D, so an idle read cycle there passes, as it did in the
-  block of run 106 with the scratch scheduler of run 112.
+  symbols to 4 cycles per beat, and all lie well inside the envelope. Inside
+  the envelope a block is held to the supply model's span, not to T - F +
+  D, so its exact span is only as good as the model (run 163).
 * The lone high-degree symbol of the ``burst`` run is at B = 32 only, and
   its rate has no bound.
 * The solve time. No bound is stated, so a design that takes longer for a
