@@ -464,7 +464,9 @@ On the RTL the model gave the measured span exactly for all 15 blocks of the
 do. The workload's blocks at B = 4 from ISI 10 and 26 wait 144 and 110 read
 cycles and take 328 cycles each (2.583 cycles per beat, the workload
 figure), and its B = 5 block waits 15 and takes 238. The testbench therefore
-holds every block that waits to exactly the model's span.
+holds every block of a run with ``m_axis_tready`` high to exactly the model's
+span, whether it waits or not, and the model gave all 25 such blocks exactly
+(run 163).
 
 ``model/gen_supply.py`` searches for the worst such block at K' = 20, for
 B = 4 and 7 and R = 16, 24, 32, 48 and 64. It slides a window of R

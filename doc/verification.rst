@@ -783,7 +783,9 @@ Mutants
 mutants over all modules (86.7%, bar 85%) and 16 of 20 in control logic
 (80%, bar 70%). Run 108 on the changed RTL of commit 2a026e6 gave the same
 figures and the same eight survivors, and so did run 113 on the current RTL
-with the bench of run 112 and run 162 with the bench of run 160. Two tests
+with the bench of run 112, run 162 with the bench of run 160 and run 164
+with the bench of run 163, which holds every case block to the supply
+model's span and kills none of them. Two tests
 were added for survivors of earlier runs: the K' = 101 block on rows as
 loaded caught a stuck bit of tuple field b, which only W > 64 reaches, and
 the no-operations in the ``hazard`` run check the operation fetch. The eight survivors are these, and we found no run that
@@ -855,7 +857,7 @@ commit 8e78d1a. On the current RTL with the bench of run 112, run 113 gave
 top, the figures of run 108, and 100% of lines (143 of 143) and 92.6% of
 branches (25 of 27) in the slice, whose two unreached points are the
 ``fec_gf_scale.sv`` arms below. Run 162, with the bench and cases of run
-160, gave the top the same figures. The points not reached at the top
+160, and run 164, with the bench of run 163, gave the top the same figures. The points not reached at the top
 are:
 
 .. list-table::

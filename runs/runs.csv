@@ -70,3 +70,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 161,2026-12-23,e2fd393 with a scratch tuple generator (fifteenth tuple one cycle late) and scratch sizes cases,sanaga_fec,testbench supply checks on bad inputs,,,,,,,,sizes and workload fail on the scratch generator (261 and 329 / 329 / 239 against the model's 260 and 328 / 328 / 238); spans from an 11-cycle model and a case without the block fail; a first scratch copy that held one queued tuple for a cycle passed (absorbed)
 162,2026-12-23,e2fd393,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,all 12 runs pass; lines 99.6% branches 98.9% mutants 86.7% and 80% with the same eight survivors as run 113; SIGNOFF PARTIAL (only these checks run)
 163,2026-12-23,d0b6785 (RTL of e40dea3; a scratch repair scheduler with one idle read cycle per block and a scratch bench holding backpressure for the bad inputs),sanaga_fec,testbench (12 runs) with every case block held to the supply model's span,,,,,,,,all 12 pass; 25 blocks in 8 runs each exactly the model's span (10 never compared before); the idle read cycle fails 7 runs (2 before) incl. small_k at 52 against 51 and is absorbed in 3 blocks that wait for lists; backpressure held fails on m_axis_tready low
+164,2026-12-23,d0b6785,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,all 12 runs pass with every case block at the model's span; lines 99.6% branches 98.9% mutants 86.7% and 80% with the same eight survivors (none killed by the exact spans); SIGNOFF PARTIAL (only these checks run)
