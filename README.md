@@ -44,8 +44,8 @@ last digit. Records are in
 | static IR drop | 3% (1.5% per level) | slice 0.024%, top 0.031% | 150 |
 | scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, 888 and 485 at the top), 14,597 flops | 150 |
 | reset | no control output unknown after reset | passes | 150 |
-| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 113, 150 |
-| mutants | 85% and 70% | top 86.7% and 80%, slice 96.7% and 95% | 113, 150 |
+| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 113, 150, 164 |
+| mutants | 85% and 70% | top 86.7% and 80%, slice 96.7% and 95% | 113, 150, 164 |
 | DRC, LVS | clean | 0 markers at both levels (the kit's extra rules included), LVS pass | 150 |
 | process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 152 |
 | power (workload, typical) | recorded | slice 10.8 mW, top 65.0 mW | 150 |
@@ -97,6 +97,10 @@ Closed:
   of a block (interface, section Throughput). Blocks exactly at it at B = 4,
   7 and 32 measure 4.000 cycles per beat, and the block of run 110 outside it
   is checked at its derived 4.048 (run 112).
+- A cycle model of the repair phase gives the span of every block. The
+  testbench holds the 25 blocks of its eight runs with an always-ready
+  output to exactly that span, so one idle read cycle fails seven runs
+  (runs 160, 163). Coverage and mutants are unchanged by it (run 164).
 - Both levels routed to GDS on the frozen floorplan, each signed off; own
   checks (reset, scan shift, clock insertion, flat timing at both corners in
   both modes, slice contexts, floorplan and scan targets).
