@@ -35,6 +35,11 @@ The hand-off set is the folder build/views of that build:
 The pin plan, the budget sheet and the integration notes take their figures
 from run 150.
 
+After the release, a clean build of commit 9ebbd81 (run 154) gave the same
+layouts, every view but the GDS headers equal to the release build's, and
+SIGNOFF PASS at both levels with every own check, the new antenna check
+included. Its testbench adds the worst list-limited block found (run 160).
+
 Open at release:
 
 * A block inside the repair envelope with a long run of symbols that read

@@ -18,8 +18,12 @@ SIGNOFF PASS at `fec_slice` and at `sanaga_fec`, every own check passed, the
 flat run met all eight setup and hold figures, and the hand-off views were
 read back ([runs/151_release_build.rst](runs/151_release_build.rst)). The
 release runs (`signoff run --release`) passed at both levels on that build.
-The commits after the tag change only documents, records, tests, own checks
-and one unused flow output. What stays open is listed at the end.
+The commits after the tag change only documents, records, tests, own checks,
+one unused flow output and a comment. A clean build of commit 9ebbd81 after
+the tag (run 154) gave the same layouts and figures and passed every step,
+the new antenna check included
+([runs/154_head_build.rst](runs/154_head_build.rst)). What stays open is
+listed at the end.
 
 ## Targets and results
 
