@@ -82,8 +82,8 @@ tool that exits with an error fails the check.
        after each layer, and a diode credited only from the layer at which
        it joins
      - no violation of any of the 31 rules
-     - pass (run 152, on the GDS of release build 151): no violation at
-       either level. ``check-antenna-bad`` fails it on two gates under
+     - pass (run 152, on the GDS of release build 151, and run 154): no
+       violation at either level. ``check-antenna-bad`` fails it on two gates under
        Metal2 plates, one joined to its driver only on Metal3, which the
        kit's deck as shipped passes (run 152)
 
