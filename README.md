@@ -104,7 +104,8 @@ Closed:
 - A cycle model of the repair phase gives the span of every block. The
   testbench holds the 25 blocks of its eight runs with an always-ready
   output to exactly that span, so one idle read cycle fails seven runs
-  (runs 160, 163). Coverage and mutants are unchanged by it (run 164).
+  (runs 160, 163). Coverage and mutants are unchanged by it (run 164), and
+  the gate-level runs pass with it on the routed netlists (run 155).
 - Both levels routed to GDS on the frozen floorplan, each signed off; own
   checks (reset, scan shift, clock insertion, flat timing at both corners in
   both modes, slice contexts, floorplan and scan targets).
