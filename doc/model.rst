@@ -403,7 +403,7 @@ want it. The lists come from the tuple generator, which starts one tuple every
 design plan, section Repair rate). At the start of the repair phase the two
 list buffers hold the first two lists, the expansion holds the third, and
 the queue the next four. A run of symbols that read in fewer than 12 cycles
-each uses up that lead, and the banks then wait.
+each uses up that head start, and the banks then wait.
 
 ``model/supply.py`` follows one block's repair phase cycle by cycle with
 ``m_axis_tready`` held high. It takes N of every symbol from Tuple and also
@@ -576,7 +576,7 @@ by running the cycle model on each of the ten blocks again.
 Only the block at B = 4 and R = 16 exceeds 4, and it goes into the
 ``sizes`` case. Its N are 5, 28, 31, 31, 31, 4, 5, 31, 4, 31, 4, 6, 4, 4, 5
 and 26, so T = 250 against an envelope of 254. The four long symbols near the
-start let the generator fill its lead again, but the run of short symbols
+start let the generator fill its queue again, but the run of short symbols
 from the eleventh on uses it up, and the lists of the last two symbols come
 5 and 7 cycles late. S = 250 - 5 + 3 + 12 = 260 cycles for 63 beats. Longer
 blocks of real ISIs measure less, because no window has a long enough run of

@@ -28,8 +28,8 @@ on).
 
 ``signoff run signoff/fec_slice.toml --release`` on the same build gave
 ``SIGNOFF PASS fec_slice: 29 passed``. The top's release run, started on
-the same build on the same day, stopped unfinished with the session that
-started it (its log ends after the rtl check at 1,140 s). It was run once
+the same build on the same day, was stopped before it ended (its log ends
+after the rtl check at 1,140 s). It was run once
 more on the unchanged build, ``signoff run signoff/sanaga_fec.toml --release
 -j 8 --out build/signoff/release_sanaga_fec``, and passed in about 31
 minutes:

@@ -5,7 +5,7 @@ The own check ``check-antenna`` is new. It runs the kit's antenna deck with
 a diode credited to a gate only from the layer at which the diode joins the
 gate's net (Own checks, section Antennas). It ran on the hand-off GDS of
 release build 151 (``build/views`` of the clean clone of ``release-1.0``),
-by hand with the commands of the make target and 4 threads for the slice and
+with the commands of the make target and 4 threads for the slice and
 6 for the top:
 
 ::

@@ -6,7 +6,7 @@ every gate that a slice drives. The reason given since run 024, a slice
 abstract without antenna areas, no longer holds: the routed slice's LEF
 carries gate areas on 144 of its 145 inputs and diffusion areas on all 68
 outputs. Three trials tested the diodes on the routed top of run 150 (the
-release layout). Each took a scratch worktree with a copy of the top's
+release layout). Each took a scratch copy of the repository with a copy of the top's
 build up to the clock tree, one change to top_route.tcl (not committed),
 the router's route and finish stages at 6 threads, then ``signoff run
 signoff/sanaga_fec.toml --only size,placement,antenna,routing,parasitics,

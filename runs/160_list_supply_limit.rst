@@ -127,10 +127,10 @@ windows spread over the ISIs.
 
 Only the block at B = 4 and R = 16 exceeds 4. Its N are 5, 28, 31, 31, 31, 4,
 5, 31, 4, 31, 4, 6, 4, 4, 5 and 26 (T = 250, F = 5, D = 3, envelope 254). The
-run of short symbols from the eleventh on uses up the lead, and the lists of
-the last two symbols come 5 and 7 cycles late, so the block takes
-250 - 5 + 3 + 12 = 260 cycles for 63 beats, 4.127 cycles per beat. At B = 7
-no block waits at all. The plan's estimate of about 5.3 cycles per beat
+run of short symbols from the eleventh on uses up the lists queued ahead,
+and the lists of the last two symbols come 5 and 7 cycles late, so the block
+takes 250 - 5 + 3 + 12 = 260 cycles for 63 beats, 4.127 cycles per beat. At
+B = 7 no block waits at all. The plan's estimate of about 5.3 cycles per beat
 needs long runs of N = 3, which real ISIs at K' = 20 do not give.
 
 Bench

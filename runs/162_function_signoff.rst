@@ -13,7 +13,7 @@ Results
 
 ::
 
-    N/A   lock         (no locked specification beside the worktree, so nothing was compared)
+    N/A   lock         (no locked specification beside the checkout, so nothing was compared)
     PASS  design       14 of 14 items passed, 1 s
     PASS  bench        16 of 16 items passed, 77 s
     PASS  coverage     3 of 3 items passed, 80 s

@@ -163,7 +163,7 @@ with the bench of commit 9ebbd81 (before) and of d0b6785 (after):
      - pass
      - pass (not held)
 
-``small_k`` is the run asked for: its two blocks at B = 4 with 8 repair
+``small_k`` is the run that matters here: its two blocks at B = 4 with 8 repair
 symbols each take 51 cycles for 31 beats (1.645 cycles per beat), far
 inside any rate bound, and it passed on the copy before::
 

@@ -65,7 +65,7 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 150,2026-12-23,53deea6 (working tree; make signoff THREADS=8; record renewed in 4acfca3),both,GDS and sign-off of both levels; own checks; views,+0.483 slice / +0.449 top func (+1.262 top shift),0.00,0.099 slice / 0.108 top fast,0,0,260486 slice / 633362 top,52.8% slice; 79.2% top with slices as macros,SIGNOFF PASS slice; top FAIL only on record (wire length moved with the scan_en change; renewed); flat 8 of 8 met; 80 context figures met; views read back
 151,2026-12-23,61eb003 release-1.0 (clean clone; make signoff RUN=151 THREADS=8),both,GDS and sign-off of both levels; own checks; views,+0.483 slice / +0.449 top func (+1.262 top shift),0.00,0.099 slice / 0.108 top fast,0,0,260486 slice / 633362 top,52.8% slice; 79.2% top,SIGNOFF PASS at both levels; all own checks; VIEWS PASS; --release PASS at both levels (top's rerun on the same build)
 152,2026-12-23,release build 151 (61eb003) GDS; scripts of this commit,both,own antenna check with a diode credited from its joining layer; bad input,,,,,,,,no violation at either level (31 rules); the bad input fails on 4 gates; the kit deck as shipped finds 2
-153,2026-12-23,routed top of run 150 (scratch worktrees; top_route.tcl changed and not committed); THREADS=6,sanaga_fec,route and GDS of the top three times; sign-off antenna and slack; own antenna check,+0.444 (inputs only),0.00,0.116 fast,,,634270 (inputs only),,slice-pin diodes: without the input diodes 2 to 5 nets fail sign-off antenna (ratio up to 557); without the driven-gate diodes all pass and the top has 33787 cells (530 fewer)
+153,2026-12-23,routed top of run 150 (scratch copies; top_route.tcl changed and not committed); THREADS=6,sanaga_fec,route and GDS of the top three times; sign-off antenna and slack; own antenna check,+0.444 (inputs only),0.00,0.116 fast,,,634270 (inputs only),,slice-pin diodes: without the input diodes 2 to 5 nets fail sign-off antenna (ratio up to 557); without the driven-gate diodes all pass and the top has 33787 cells (530 fewer)
 154,2026-12-23,9ebbd81 (clean clone; make signoff RUN=154 THREADS=8),both,GDS and sign-off of both levels; seven own checks; views,+0.483 slice / +0.449 top func (+1.262 top shift),0.00,0.099 slice / 0.108 top fast,0,0,260486 slice / 633362 top,52.8% slice; 79.2% top,SIGNOFF PASS at both levels; all own checks with the antenna check; VIEWS PASS; views equal to run 151 except the GDS header dates
 155,2026-12-23,d9c09f7 on the build of run 154,sanaga_fec,sign-off function checks (design bench gatesim coverage mutants),,,,,,,,all pass on the routed netlists with the exact-span testbench; coverage 99.6% and 98.9%; mutants 86.7% and 80%
 160,2026-12-23,e2fd393 (RTL of e40dea3),sanaga_fec,supply model and search; testbench (12 runs) with the list-limited block,,,,,,,,all 12 pass; supply model gives all 15 measured spans of sizes and workload exactly; worst block inside the envelope at B = 4: ISI 6818880 (R = 16) 260 cycles = 4.127 cycles per beat with 12 read cycles waiting for lists; none above 4 at B = 7; workload 2.583 set by the list supply
