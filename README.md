@@ -28,9 +28,12 @@ listed at the end.
 ## Targets and results
 
 Figures are from run 150 (commit 53deea6, `make signoff THREADS=8`), whose
-layout inputs are those of the release commit; run 151 repeated them to the
-last digit. Records are in
-[runs/](runs/) and [runs/runs.csv](runs/runs.csv).
+layout inputs are those of the release commit; runs 151 (61eb003) and 154
+(9ebbd81) repeated them to the last digit. The other runs named below are
+112 and 113 (commit 0846815), 152 (the GDS of run 151, checked with the
+scripts of 3576d4a), 155 (d9c09f7 on run 154's netlists), 160 (e2fd393)
+and 164 (d0b6785). Records are in [runs/](runs/) and
+[runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -118,13 +121,16 @@ Closed:
 - The top's routed repair meets its 0.7 ns aim by the router's extraction
   since the flow's SDC holds `scan_en` at 0 (runs 143, 144, 150).
 
-Open:
+Open (the two misses of the design also stand in signoff/pending as the
+project's own rows, since no sign-off check measures them):
 - A block inside the repair envelope can measure above 4 cycles per beat
   when a long run of its symbols reads faster than the tuple generator's 12
   cycles per list. This is a miss of the design. The worst block found
   among real ISIs at K' = 20 measures 4.127 cycles per beat at B = 4 with 16
   repair symbols, and the testbench holds it to its modelled span (run 160;
   the plan, section Repair rate).
+- 92,149 cells are placed in all against the requirements' estimate of
+  about 72,000 (the plan, section on size; runs 141, 142, 150).
 - The top's balance step delays only `u_slice1`, and the 5% derate on the
   unshared clock path costs 0.13 to 0.19 ns on boundary paths. Neither tree
   change tried gave a gain (runs 132 to 134).
