@@ -18,10 +18,16 @@ with the commands of the make target and 4 threads for the slice and
     sanaga_fec: 31 rules, 0 violations
     PASS  sanaga_fec: no antenna violation
 
+These lines come from the script's first version, which ran the same deck
+and printed each rule's count, zeros included, before the committed version
+grouped the violations by gate. The committed version gave the same result
+on the same layouts in run 154 (``31 rules read, 0 violations on 0 gates``
+at both levels).
+
 The slice took about 2.5 minutes and the top, with the four slices and 20
-SRAMs merged (238 cells in the GDS), about 13. The 1,539 diodes that the
-top's routing script puts beside the slice pins therefore leave no gate
-unprotected, with the stricter credit too.
+SRAMs merged (238 cells in the GDS), about 13. The 1,495 diodes in the
+top (1,431 of them from the routing script, beside the slice pins) leave no
+gate unprotected, with the stricter credit too.
 
 ``make check-antenna-bad`` writes a GDS of three ``sg13g2_inv_1``: one input
 under a 20 x 20 um Metal2 plate, and one under a 20 x 23 um plate that its
