@@ -51,7 +51,7 @@ module fec_tuple_gen
   localparam int SLOT_V  = 4;
   localparam int SLOT_D1 = 5;
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
 
   setup_state_t setup_state;
   logic [4:0]   multiply_count;
@@ -114,7 +114,7 @@ module fec_tuple_gen
   logic [1:0]   in_flight;
 
   logic [46:0]  queue_head;
-  logic [2:0]   queue_count;
+  logic [3:0]   queue_count;
   logic         queue_pop;
   logic         flush;
   logic         esi_load;
@@ -197,7 +197,7 @@ module fec_tuple_gen
   // ISI and y
   assign padding = isi >= 24'(k) && isi < 24'(k_prime);
   assign padding_next = isi >= 24'(k_minus_1) && isi < 24'(k_prime_minus_1);
-  assign credit = 3'(in_flight) + queue_count < 3'(QUEUE_DEPTH);
+  assign credit = 4'(in_flight) + queue_count < 4'(QUEUE_DEPTH);
   assign step_isi = setup_state == SETUP_RUN && (reading ? phase == 4'd11 : padding);
   assign start_read = setup_state == SETUP_RUN && tuples_left != 24'd0 && credit &&
                       (reading ? phase == 4'd11 && !padding_next : !padding);
@@ -372,7 +372,8 @@ module fec_tuple_gen
   end
 
   fec_tuple_queue #(
-    .WIDTH (47)
+    .WIDTH (47),
+    .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -394,7 +395,7 @@ module fec_tuple_gen
     .p1          (p1),
     .esi_load    (esi_load),
     .esi_first   (first_esi),
-    .tuple_valid (queue_count != 3'd0),
+    .tuple_valid (queue_count != 4'd0),
     .tuple_d     (queue_head[46:42]),
     .tuple_a     (queue_head[41:32]),
     .tuple_b     (queue_head[31:22]),

@@ -1,7 +1,8 @@
-// Four-entry queue of computed tuples
+// Queue of computed tuples
 
 module fec_tuple_queue #(
-  parameter int WIDTH = 46
+  parameter int WIDTH = 46,
+  parameter int DEPTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,21 +12,24 @@ module fec_tuple_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic [WIDTH-1:0] head,
-  output logic [2:0]       count
+  output logic [$clog2(DEPTH):0] count
 );
 
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
-  logic [WIDTH-1:0] entry [4];
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = POINTER_BITS + 1;
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [WIDTH-1:0]        entry [DEPTH];
 
   // storage, one clock gate per entry
-  for (genvar i = 0; i < 4; i++) begin : g_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] stored;
 
     fec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == 2'(i)),
+      .enable      (push && write_pointer == POINTER_BITS'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -50,18 +54,18 @@ module fec_tuple_queue #(
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + 3'(push) - 3'(pop);
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count != 3'd4 || pop);
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> count != COUNT_BITS'(DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != '0);
   // verilator lint_on SYNCASYNCNET
 
 endmodule
