@@ -224,21 +224,27 @@ never starts the generator.
 Queue depth
 ~~~~~~~~~~~
 
-Tuples wait in a queue of four. The generator starts a tuple only while the
-tuples in its pipeline and those in the queue number fewer than four, so it
-computes at most five tuples ahead of the scheduler, counting the one being
-expanded.
+Tuples wait in a queue of eight. The generator starts a tuple only while the
+tuples in its pipeline and those in the queue number fewer than eight, so it
+computes at most nine tuples ahead of the scheduler, counting the one being
+expanded. With the two list buffers, the scheduler has 11 lists in hand when
+the repair phase starts.
 
 At B = 4 the scheduler reads a symbol of N neighbours in N cycles, and the
 mean N is about 7.2, so the scheduler can take lists faster than the 12
 cycles that the generator needs per tuple. The 12 cycles then set the repair
-rate (3 cycles per beat against the 4 allowed). A symbol of the longest list
-(30 LT and 2 PI rows) holds the expansion for 32 cycles, in which the
-generator completes two or three more tuples. Four places take them, so the
-generator does not stall behind a single long list, and the short lists
-after it drain the queue again. Setup and five tuples take about 90 cycles,
-less than the zero fill and solve of any real program, so the queue is
-normally full when the repair phase starts.
+rate of ordinary traffic (3 cycles per beat against the 4 allowed). A block
+near the repair envelope is different, because its mean N is close to 16: it
+only needs the lists ahead of a run of short symbols, and the depth sets how
+long such a run may be before the banks wait. A queue of four let a real
+block at K' = 20, B = 4 and 16 repair symbols wait 12 read cycles and measure
+4.127 cycles per beat (run 160). The plan, section Repair rate, derives the
+depth of eight from the supply model. The queue's entries are clock-gated
+registers of 47 bits, so the four added entries cost about 190 flops.
+
+Setup and nine tuples take about 160 cycles, less than the zero fill and
+solve of any real program, so the queue is normally full when the repair
+phase starts.
 
 Limits
 ~~~~~~
