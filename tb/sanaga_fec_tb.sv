@@ -1191,12 +1191,6 @@ module sanaga_fec_tb;
   // must be its derived T - F + D.
   localparam int ENVELOPE_BEATS [3] = '{4, 7, 32};
 
-  // A block inside the envelope whose banks wait for lists can measure above
-  // 4, a known limit of the tuple generator. The case holds the worst such
-  // block that the model's search found at B = 4, and at B = 7 if one there
-  // exceeds 4.
-  localparam int SUPPLY_BEATS [2] = '{4, 7};
-
   task automatic test_sizes();
     staging_t set;
     int       beats;
@@ -1211,15 +1205,15 @@ module sanaga_fec_tb;
     real      worst [3];
     int       limit_blocks;
     real      limit_rate;
-    int       supply_blocks [2];
-    real      supply_rate [2];
+    int       inside_blocks;
+    real      inside_rate;
     test_standard("sizes");
-    supply_blocks = '{0, 0};
-    supply_rate = '{0.0, 0.0};
     at_envelope = '{0, 0, 0};
     worst = '{0.0, 0.0, 0.0};
     limit_blocks = 0;
     limit_rate = 0.0;
+    inside_blocks = 0;
+    inside_rate = 0.0;
     for (int slot = 0; slot < next_slot; slot++) begin
       set = block_set[slot_block[slot]];
       beats = field_beats(set);
@@ -1251,19 +1245,15 @@ module sanaga_fec_tb;
         continue;
       end
 
-      if (list_limited(slot, "inside the envelope")) begin
-        for (int n = 0; n < 2; n++) begin
-          if (beats == SUPPLY_BEATS[n] && model_span(slot_block[slot]) > 4 * (count * beats - 1)) begin
-            supply_blocks[n]++;
-            if (repair_rate(slot) > supply_rate[n]) supply_rate[n] = repair_rate(slot);
-          end
-        end
-        continue;
-      end
-
+      // Inside the envelope the promise has no exception for a block whose
+      // banks wait for lists, so such a block is held to 4 as well.
+      void'(list_limited(slot, "inside the envelope"));
+      inside_blocks++;
+      if (repair_rate(slot) > inside_rate) inside_rate = repair_rate(slot);
       if (repair_rate(slot) > 4.0) begin
-        fail($sformatf("block %0d: repair beats average %0.3f cycles per beat inside the envelope, more than 4",
-                       slot_block[slot], repair_rate(slot)));
+        fail($sformatf("block %0d: repair beats average %0.3f cycles per beat inside the envelope, more than 4 (B = %0d, %0d repair symbols from ISI %0d, %0d cycles, %0d read cycles waiting for lists)",
+                       slot_block[slot], repair_rate(slot), beats, count, field_first_isi(set), span,
+                       model_idle(slot_block[slot])));
       end
       if (total < limit) continue;
       if (span != longint'(derived)) begin
@@ -1291,13 +1281,10 @@ module sanaga_fec_tb;
     end else begin
       $display("RECORD limit_b4_repair_cycles_per_beat %0.3f", limit_rate);
     end
-    if (supply_blocks[0] == 0) begin
-      fail("sizes: no block of 16 or more repair symbols inside the envelope at B = 4 that waits for lists above 4 cycles per beat, so the supply limit went unchecked");
-    end
-    for (int n = 0; n < 2; n++) begin
-      if (supply_blocks[n] != 0) begin
-        $display("RECORD supply_b%0d_repair_cycles_per_beat %0.3f", SUPPLY_BEATS[n], supply_rate[n]);
-      end
+    if (inside_blocks == 0) begin
+      fail("sizes: no block of 16 or more repair symbols inside the envelope, so the envelope rate went unmeasured");
+    end else begin
+      $display("FIGURE envelope_repair_cycles_per_beat %0.3f", inside_rate);
     end
   endtask
 
