@@ -44,6 +44,11 @@ extra_rules = true
 [power]
 workload = "test=workload"
 
+# Repair rate of every block inside the envelope (interface specification, section Throughput)
+[[goal]]
+figure = "bench_envelope_repair_cycles_per_beat"
+max = 4.0
+
 # APB inputs that the slave reads nothing from
 [[allow]]
 what = "unread_input"
