@@ -195,8 +195,10 @@ that does not apply. The last block above is
 the worst that the model's search of every window of real ISIs at K' = 20
 found at B = 4. It lies inside the envelope and waits 12 read cycles for the
 lists of its last two symbols, so it takes 260 cycles, 4.127 cycles per beat.
-It is a known miss of the promise (see `Misses`_). The search found no block
-at B = 7 that exceeds 4.
+It is a known miss of the promise (see `Misses`_), and the ``sizes`` run
+holds it to 4 cycles per beat like every other block inside the envelope, so
+the run fails on it (run 170). The search found no block at B = 7 that
+exceeds 4.
 
 Test plan
 ---------
@@ -249,15 +251,18 @@ could be held too, but the check does not pick them out.
        at a mean N*G of 4*B at B = 7 (inside) and B = 4 (outside), and the
        block at B = 4 that waits for lists
      - Every beat and the source rate. T, F and D of each block of 16 or
-       more repair symbols from the bench's own Tuple. Inside the envelope
-       at most 4 cycles per repair beat. At the envelope also exactly T - F
-       + D cycles from the first repair beat to the last. For the block at
-       a mean N*G of 4*B outside the envelope exactly T - F + D. Every block
-       must take exactly the supply model's span, and a block inside the
-       envelope that waits for lists is held to that instead of 4 cycles
-       per beat. A block at the envelope with a short first symbol at each of B = 4, 7
-       and 32, the block outside it at B = 4, and a block at B = 4 that
-       waits and exceeds 4 must be present. Records the rate of each.
+       more repair symbols from the bench's own Tuple. Every block inside
+       the envelope at most 4 cycles per repair beat, whether its banks
+       wait for lists or not, and the worst of them printed as a figure. At
+       the envelope also exactly T - F + D cycles from the first repair
+       beat to the last. For the block at a mean N*G of 4*B outside the
+       envelope exactly T - F + D. Every block must take exactly the supply
+       model's span. A block at the envelope with a short first symbol at
+       each of B = 4, 7 and 32, the block outside it at B = 4 and at least
+       one block inside the envelope must be present. Records the rate of
+       each block at or outside the envelope. A block of B mod 4 of 1 or 2
+       packs its tails and gets a note instead, with no envelope figure and
+       no bound.
      - R2, R22
    * - ``small_k``
      - small_k
@@ -422,14 +427,20 @@ block, (last cycle - first cycle) / (beats - 1), in core cycles.
      - ``workload``
      - source beats taken at ``s_axis``, worst block
      - 1.0
+   * - ``envelope_repair_cycles_per_beat``
+     - ``sizes``
+     - repair beats at ``m_axis``, worst block of 16 or more repair symbols
+       inside the repair envelope (B mod 4 of 0 or 3)
+     - 4.0
    * - ``burst_cycles_per_beat``
      - ``burst``
      - repair beats of the forced high-degree symbols
      - none (a limit of the memory organization)
 
-Six more rates are printed on lines that begin with ``RECORD`` instead of
-``FIGURE``, because the sign-off command takes every ``FIGURE`` line as a
-figure of its own and these are not among them.
+The sign-off command takes each of these as a figure with the prefix
+``bench_``, and its configuration bounds the repair, source and envelope
+figures. Five more rates are printed on lines that begin with ``RECORD``
+instead of ``FIGURE``, because these are not figures of their own.
 
 .. list-table::
    :header-rows: 1
@@ -455,11 +466,6 @@ figure of its own and these are not among them.
      - repair beats of the block at B = 4 at a mean N*G of 4*B, outside the
        envelope
      - exactly T - F + D cycles (4.048 cycles per beat)
-   * - ``supply_b4_repair_cycles_per_beat``
-     - ``sizes``
-     - repair beats of the block at B = 4 inside the envelope that waits
-       for neighbour lists
-     - exactly the supply model's span (4.127 cycles per beat)
    * - ``burst_single_cycles_per_beat``
      - ``burst``
      - repair beats of the block with one forced high-degree symbol
@@ -483,9 +489,11 @@ Results
 
 The table is from ``scripts/run_bench.sh`` with SEED=1 on the RTL with the
 repair scheduler's change of run 107, the cases of run 160 and the bench of
-run 163 (commit d0b6785). All twelve runs took 17.0 s together on a loaded
-machine (11.0 s in run 160). Every run passes, and the sign-off bench check
-of run 164 agrees, with the same figures.
+run 170 (commit 824da77). All twelve runs took 20.8 s together on a loaded
+machine (17.0 s in run 163). Eleven runs pass. The ``sizes`` run fails at its
+block that waits for lists, which measures 4.127 cycles per repair beat
+inside the envelope (see `Misses`_), and the sign-off bench check of run 170
+agrees, with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -496,20 +504,20 @@ of run 164 agrees, with the same figures.
      - figures
    * - ``workload``
      - pass
-     - 1.8
+     - 2.1
      - repair 2.583, source 1.000 (2.614 before run 107)
    * - ``backpressure``
      - pass
-     - 2.6
+     - 3.3
      -
    * - ``sizes``
-     - pass
-     - 2.5
-     - envelope 4.000 at B = 4, 7 and 32, limit block 4.048, block that
-       waits for lists 4.127 (records)
+     - fail
+     - 2.9
+     - envelope 4.127, from the block that waits for lists (4.000 at B = 4,
+       7 and 32 at the envelope, limit block 4.048 in records)
    * - ``small_k``
      - pass
-     - 0.8
+     - 0.7
      -
    * - ``burst``
      - pass
@@ -517,31 +525,31 @@ of run 164 agrees, with the same figures.
      - burst 7.667, one symbol 7.323 (record)
    * - ``hazard``
      - pass
-     - 1.2
+     - 1.3
      -
    * - ``reencode``
      - pass
-     - 0.6
+     - 0.9
      -
    * - ``back_to_back``
      - pass
-     - 1.1
+     - 1.7
      -
    * - ``apb``
      - pass
-     - 0.8
+     - 1.1
      -
    * - ``preset_write``
      - pass
-     - 0.9
+     - 1.3
      -
    * - ``resets``
      - pass
-     - 1.7
+     - 2.1
      -
    * - ``tlast``
      - pass
-     - 0.8
+     - 1.0
      -
 
 With the bench before run 106, the same runs passed with SEED=2 to 8 and
@@ -645,6 +653,13 @@ failed with the measured 260, and one without the waiting block failed with
 waits for lists above 4 cycles per beat``. The case generator refuses a case
 without that block, a ``spans.hex`` with one word changed, and the model
 gives another span with an 11-cycle generator, and these are model tests.
+Run 170 removed the check for a waiting block above 4, together with its
+record, when it held such blocks to 4 cycles per beat. The new bound fails
+on the current RTL itself (see `Misses`_). A scratch ``sizes`` case with
+only the three blocks of 12 repair symbols and the block outside the
+envelope failed the run with ``no block of 16 or more repair symbols inside
+the envelope, so the envelope rate went unmeasured`` and printed no
+envelope figure (run 172).
 
 The span check of run 163 was seen to fail on bad input as well. The
 scratch scheduler of run 112, rebuilt from the same change, failed 2 runs
@@ -771,9 +786,24 @@ read cycles for the lists of its last two symbols, and it measures 260 / 63 =
 4.127 cycles per repair beat in run 160, exactly the model's span. For the
 longer windows the model gives less (3.989 at R = 24 down to 3.392 at R =
 64), and the best blocks at B = 7 do not wait at all. The plan's estimate of about 5.3
-needs long runs of N = 3, which real ISIs at K' = 20 do not give. The design
-is not changed for this miss. The block stays in the ``sizes`` case, and
-the run passes only while the block takes exactly the model's 260 cycles.
+needs long runs of N = 3, which real ISIs at K' = 20 do not give.
+
+Until run 170 the ``sizes`` run excused a block that waits for lists from
+the 4 cycles per beat and required such a block above 4 to be present, so
+the run passed on a known miss of the promise. Since run 170 it holds every
+block of 16 or more repair symbols inside the envelope to 4 cycles per beat,
+whether its banks wait or not, and still to exactly the model's span. On the
+current RTL the run fails at this block::
+
+    ERROR 782099.919 ns [sizes] block 8: repair beats average 4.127 cycles per beat inside the envelope, more than 4 (B = 4, 16 repair symbols from ISI 6818880, 260 cycles, 12 read cycles waiting for lists)
+    FIGURE envelope_repair_cycles_per_beat 4.127
+    BENCH FAIL: 1 errors
+
+The sign-off command's bench check fails with it, and its coverage and
+mutant checks stop at the failing run. Its goal on
+``bench_envelope_repair_cycles_per_beat`` (at most 4.0) has no value,
+because the command takes no figure from a failing run. All four stand as
+open items in the pending list until the RTL meets 4 at this block.
 
 Mutants
 ~~~~~~~
@@ -785,7 +815,9 @@ mutants over all modules (86.7%, bar 85%) and 16 of 20 in control logic
 figures and the same eight survivors, and so did run 113 on the current RTL
 with the bench of run 112, run 162 with the bench of run 160 and run 164
 with the bench of run 163, which holds every case block to the supply
-model's span and kills none of them. Two tests
+model's span and kills none of them. With the bench of run 170 the check
+stops before drawing a mutant, because the ``sizes`` run fails with no
+mutant on, so these figures are not measured on that bench. Two tests
 were added for survivors of earlier runs: the K' = 101 block on rows as
 loaded caught a stuck bit of tuple field b, which only W > 64 reaches, and
 the no-operations in the ``hazard`` run check the operation fetch. The eight survivors are these, and we found no run that
@@ -857,8 +889,9 @@ commit 8e78d1a. On the current RTL with the bench of run 112, run 113 gave
 top, the figures of run 108, and 100% of lines (143 of 143) and 92.6% of
 branches (25 of 27) in the slice, whose two unreached points are the
 ``fec_gf_scale.sv`` arms below. Run 162, with the bench and cases of run
-160, and run 164, with the bench of run 163, gave the top the same figures. The points not reached at the top
-are:
+160, and run 164, with the bench of run 163, gave the top the same figures.
+With the bench of run 170 the check stops at the failing ``sizes`` run and
+gives no figure. The points not reached at the top in run 164 are:
 
 .. list-table::
    :header-rows: 1
