@@ -73,3 +73,7 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 162,2026-12-23,e2fd393,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,all 12 runs pass; lines 99.6% branches 98.9% mutants 86.7% and 80% with the same eight survivors as run 113; SIGNOFF PARTIAL (only these checks run)
 163,2026-12-23,d0b6785 (RTL of e40dea3; a scratch repair scheduler with one idle read cycle per block and a scratch bench holding backpressure for the bad inputs),sanaga_fec,testbench (12 runs) with every case block held to the supply model's span,,,,,,,,all 12 pass; 25 blocks in 8 runs each exactly the model's span (10 never compared before); the idle read cycle fails 7 runs (2 before) incl. small_k at 52 against 51 and is absorbed in 3 blocks that wait for lists; backpressure held fails on m_axis_tready low
 164,2026-12-23,d0b6785,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,all 12 runs pass with every case block at the model's span; lines 99.6% branches 98.9% mutants 86.7% and 80% with the same eight survivors (none killed by the exact spans); SIGNOFF PARTIAL (only these checks run)
+170,2026-12-23,824da77 bench; f9b4342 goal (RTL of e40dea3; cases of run 160),sanaga_fec,testbench (12 runs) with every block inside the envelope held to 4 cycles per beat; sign-off function checks (lock design bench coverage mutants goals),,,,,,,,sizes fails: block from ISI 6818880 (K' = 20 B = 4 R = 16) at 4.127 cycles per beat with 12 read cycles waiting for lists; FIGURE envelope_repair_cycles_per_beat 4.127; 11 other runs pass; bench FAIL; coverage and mutants stop at sizes; goal bench_envelope_repair_cycles_per_beat unmeasured (no figure from a failing run); SIGNOFF FAIL
+171,2026-12-23,da93fe2,sanaga_fec,sign-off function checks and goals with the new pending rows,,,,,,,,bench coverage mutants OPEN; envelope goal open; goals ERROR only on die_area_um2 (no layout in an --only run); no stale row; SIGNOFF FAIL
+172,2026-12-23,824da77 bench on a scratch sizes case (not kept),sanaga_fec,sizes run on a case without a block inside the envelope,,,,,,,,BENCH FAIL with no block of 16 or more repair symbols inside the envelope and the three missing envelope blocks; no envelope figure printed
+173,2026-12-23,da93fe2,sanaga_fec,sign-off function checks (lock design bench coverage mutants) with the new pending rows,,,,,,,,bench coverage mutants OPEN; no stale row; SIGNOFF PARTIAL
