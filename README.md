@@ -125,10 +125,14 @@ Open (the two misses of the design also stand in signoff/pending as the
 project's own rows, since no sign-off check measures them):
 - A block inside the repair envelope can measure above 4 cycles per beat
   when a long run of its symbols reads faster than the tuple generator's 12
-  cycles per list. This is a miss of the design. The worst block found
-  among real ISIs at K' = 20 measures 4.127 cycles per beat at B = 4 with 16
-  repair symbols, and the testbench holds it to its modelled span (run 160;
-  the plan, section Repair rate).
+  cycles per list. The `sizes` run now holds every block inside the envelope
+  to 4 cycles per beat and fails at the block of K' = 20, B = 4 and 16 repair
+  symbols from ISI 6,818,880 (4.127 cycles per beat, run 170), the new goal
+  on `bench_envelope_repair_cycles_per_beat` fails with it, and coverage and
+  mutants stop at that run. signoff/pending lists these rows at the top. The
+  slice's sign-off runs the same testbench, and gate-level simulation runs
+  it on the netlists, so both fail there too on this RTL; they were not run
+  at this commit. Issue 13 changes the RTL for it.
 - 92,149 cells are placed in all against the requirements' estimate of
   about 72,000 (the plan, section on size; runs 141, 142, 150).
 - The top's balance step delays only `u_slice1`, and the 5% derate on the
