@@ -4,7 +4,8 @@
 // rows b, b+a, b+2a, ... modulo W, then the d1 PI rows W + b1, with b1 stepping
 // by a1 modulo P1 and the values from P to P1-1 passed over. The next tuple is
 // loaded in the cycle that sends the last neighbour, so symbols follow each
-// other without a gap.
+// other without a gap. A PI step looks one value ahead, so a single value
+// from P to P1-1 costs no cycle and a list takes exactly N cycles.
 
 module fec_tuple_expand (
   input  logic        clk,
@@ -51,6 +52,9 @@ module fec_tuple_expand (
   logic [9:0]  lt_row_next;
   logic [10:0] pi_sum;
   logic [9:0]  pi_row_next;
+  logic [10:0] pi_skip_sum;
+  logic [9:0]  pi_row_skip;
+  logic [9:0]  pi_row_after;
   logic [8:0]  emit_row;
 
   assign out_free = !nb_valid || nb_ready;
@@ -68,6 +72,11 @@ module fec_tuple_expand (
   assign lt_row_next = lt_sum >= {1'b0, w} ? 10'(lt_sum - {1'b0, w}) : lt_sum[9:0];
   assign pi_sum = {1'b0, pi_row} + {1'b0, pi_step};
   assign pi_row_next = pi_sum >= {1'b0, p1} ? 10'(pi_sum - {1'b0, p1}) : pi_sum[9:0];
+
+  // one value ahead, for a step that lands from P to P1-1
+  assign pi_skip_sum = {1'b0, pi_row_next} + {1'b0, pi_step};
+  assign pi_row_skip = pi_skip_sum >= {1'b0, p1} ? 10'(pi_skip_sum - {1'b0, p1}) : pi_skip_sum[9:0];
+  assign pi_row_after = pi_row_next >= p ? pi_row_skip : pi_row_next;
 
   assign emit_row = 9'(in_lt ? lt_row : w + pi_row);
 
@@ -101,14 +110,21 @@ module fec_tuple_expand (
     if (tuple_pop) begin
       lt_row <= tuple_b;
       lt_step <= tuple_a;
+    end else if (advance && in_lt) begin
+      lt_row <= lt_row_next;
+    end
+  end
+
+  // A first b1 from P to P1-1 is stepped on while the LT rows are sent,
+  // whether or not the output is held; d is at least 1.
+  always_ff @(posedge clk) begin
+    if (tuple_pop) begin
       pi_row <= tuple_b1;
       pi_step <= tuple_a1;
-    end else if (advance) begin
-      if (in_lt) begin
-        lt_row <= lt_row_next;
-      end else begin
-        pi_row <= pi_row_next;
-      end
+    end else if (active && in_lt && !pi_usable) begin
+      pi_row <= pi_row_next;
+    end else if (advance && !in_lt) begin
+      pi_row <= pi_usable ? pi_row_after : pi_row_next;
     end
   end
 
