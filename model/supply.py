@@ -8,10 +8,13 @@ import encoder
 import raptorq
 
 # Tuple generator: one tuple per 12 table reads, pushed 23 cycles after its
-# start, and never more than four tuples queued or in flight
+# start, and never more than eight tuples queued or in flight
 TUPLE_CYCLES = 12
 PUSH_LATENCY = 23
-QUEUE_DEPTH = 4
+QUEUE_DEPTH = 8
+
+# Lists ready when the repair phase starts: two buffers, the expansion, the queue
+LEAD = 3 + QUEUE_DEPTH
 
 # Output FIFO entries of a slice, counted as credits by the scheduler
 CREDITS = 16
@@ -43,27 +46,48 @@ def _step(value, step, modulus):
     return value - modulus if value >= modulus else value
 
 
-def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES):
+def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES, queue_depth=QUEUE_DEPTH):
     """Run the repair phase of a block with m_axis_tready held high.
 
     The tuple generator starts at cycle 0 and the scheduler at cycle
     ``settle``, long enough for the lists to fill. ``tuple_cycles`` other
-    than 12 only shows that a check of the span fails on a slower supply.
+    than 12 only shows that a check of the span fails on a slower supply,
+    and ``queue_depth`` 4 gives the generator measured in run 160.
     """
-    code = setup.code
-    groups = setup.groups
-    tail_beats = setup.beats % 4
     isis = encoder.repair_isis(setup.k, setup.k_prime, setup.first_isi, setup.repair_count)
-    tuples = [raptorq.tuple_of(table_values, code, isi) for isi in isis]
+    tuples = [raptorq.tuple_of(table_values, setup.code, isi) for isi in isis]
+    return replay(setup.code, setup.beats, tuples, k=setup.k, first_isi=setup.first_isi, settle=settle,
+                  tuple_cycles=tuple_cycles, queue_depth=queue_depth)
+
+
+def synthetic_tuples(code, pairs):
+    """Tuples with these (d, d1) and steps of one row, from row 0 of the LT and PI rows."""
+    for d, d1 in pairs:
+        if not 1 <= d <= code.w - 2 or d1 not in (2, 3) or (d1 == 3 and d >= 4):
+            raise ValueError(f"no tuple has d = {d} and d1 = {d1} at K' = {code.k_prime}")
+    return [(d, 1, 0, d1, 1, 0) for d, d1 in pairs]
+
+
+def replay(code, beats, tuples, k=None, first_isi=0, settle=400, tuple_cycles=TUPLE_CYCLES, queue_depth=QUEUE_DEPTH):
+    """Run the repair phase on a given list of tuples (d, a, b, d1, a1, b1).
+
+    ISIs from K to K' - 1 cost the generator a cycle each, as in a block
+    whose FIRST_ISI lies below K', and K = K' skips none.
+    """
+    if k is None:
+        k = code.k_prime
+    repair_count = len(tuples)
+    groups = -(-beats // 4)
+    tail_beats = beats % 4
     counts = [len(raptorq.neighbours(code, value)) for value in tuples]
-    total_beats = setup.repair_count * setup.beats
+    total_beats = repair_count * beats
 
     # tuple generator
     reading = False
     phase = 0
-    tuples_left = setup.repair_count
+    tuples_left = repair_count
     in_flight = 0
-    isi = setup.first_isi
+    isi = first_isi
     started = 0
     push_at = {}
     queue = []
@@ -91,7 +115,7 @@ def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES):
     read_cycles = []
     idle_list = 0
     idle_credit = 0
-    reads_per_symbol = [0] * setup.repair_count
+    reads_per_symbol = [0] * repair_count
 
     # output path
     announce = ready = 0
@@ -104,15 +128,15 @@ def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES):
 
     all_entries = (1 << LIST_ENTRIES) - 1
     cycle = 0
-    limit = settle + 64 * total_beats + 100 * setup.repair_count + 1000
+    limit = settle + 64 * total_beats + 100 * repair_count + 1000
     while len(beat_cycles) < total_beats:
         if cycle > limit:
-            raise AssertionError(f"repair phase of ISI {setup.first_isi} did not end")
+            raise AssertionError(f"repair phase of ISI {first_isi} did not end")
 
         # tuple generator
-        padding = setup.k <= isi < setup.k_prime
-        padding_next = setup.k - 1 <= isi < setup.k_prime - 1
-        credit = in_flight + len(queue) < QUEUE_DEPTH
+        padding = k <= isi < code.k_prime
+        padding_next = k - 1 <= isi < code.k_prime - 1
+        credit = in_flight + len(queue) < queue_depth
         last_phase = phase == tuple_cycles - 1
         step_isi = last_phase if reading else padding
         start_read = tuples_left != 0 and credit and ((last_phase and not padding_next) if reading else not padding)
@@ -130,7 +154,7 @@ def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES):
         tuple_pop = bool(queue) and queue[0][1] < cycle and (not active or emit_last)
 
         # bank reads
-        go = cycle >= settle and symbols_done < setup.repair_count
+        go = cycle >= settle and symbols_done < repair_count
         tail_group = group == groups - 1 and tail_beats != 0
         group_beats = tail_beats if tail_group else 4
         complete = full[read_buffer]
@@ -141,18 +165,18 @@ def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES):
         selected = 0
         if candidates:
             overall_first = candidates & -candidates
-            first_class = classes[read_buffer][overall_first.bit_length() - 1]
-            class_first = [0, 0, 0, 0]
-            for index in range(LIST_ENTRIES):
-                bit = 1 << index
-                if candidates & bit and not class_first[classes[read_buffer][index]]:
-                    class_first[classes[read_buffer][index]] = bit
-            if tail_group and tail_beats == 1:
-                selected = class_first[0] | class_first[1] | class_first[2] | class_first[3]
-            elif tail_group and tail_beats == 2:
-                selected = class_first[first_class] | class_first[(first_class + 2) % 4]
-            else:
-                selected = overall_first
+            selected = overall_first
+            if tail_group and tail_beats in (1, 2):
+                first_class = classes[read_buffer][overall_first.bit_length() - 1]
+                class_first = [0, 0, 0, 0]
+                for index in range(LIST_ENTRIES):
+                    bit = 1 << index
+                    if candidates & bit and not class_first[classes[read_buffer][index]]:
+                        class_first[classes[read_buffer][index]] = bit
+                if tail_beats == 1:
+                    selected = class_first[0] | class_first[1] | class_first[2] | class_first[3]
+                else:
+                    selected = class_first[first_class] | class_first[(first_class + 2) % 4]
         group_done = complete and (candidates & ~selected) == 0
         reserve = group_beats if reads and not open_group else 0
         push_beats = group_beats if reads and group_done else 0
@@ -259,47 +283,119 @@ def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES):
                   idle_credit=idle_credit, beat_cycles=beat_cycles)
 
 
-# Symbol-level estimate of the same timing for many windows of ISIs at once.
-# It leaves out the PI rows that the expansion passes over and the output
-# credits, so it can fall short of simulate() by a few cycles, and it only
-# ranks windows for model/gen_supply.py.
-def estimate_spans(counts, beats):
-    """Estimated first-to-last repair beat span of every row of counts (windows x R)."""
+# Vectorized parts for the search over windows of ISIs
+def tuple_arrays(table_values, code, first, count):
+    """Tuple[K', X] as six arrays (d, a, b, d1, a1, b1) for X = first to first + count - 1."""
+    v0, v1, v2, v3 = (np.array(values, dtype=np.int64) for values in table_values)
+
+    def rand(y, i, m):
+        return (v0[(y + i) & 255] ^ v1[((y >> 8) + i) & 255] ^ v2[((y >> 16) + i) & 255]
+                ^ v3[((y >> 24) + i) & 255]) % m
+
+    a_step = (53591 + code.j * 997) | 1
+    x = np.arange(first, first + count, dtype=np.int64)
+    y = (10267 * (code.j + 1) + x * a_step) & 0xFFFFFFFF
+    d = np.searchsorted(np.array(raptorq.DEGREE_THRESHOLDS), rand(y, 0, 1 << 20), side="right")
+    d = np.minimum(d, code.w - 2)
+    a = 1 + rand(y, 1, code.w - 1)
+    b = rand(y, 2, code.w)
+    d1 = np.where(d < 4, 2 + rand(x, 3, 2), 2)
+    a1 = 1 + rand(x, 4, code.p1 - 1)
+    b1 = rand(x, 5, code.p1)
+    return d, a, b, d1, a1, b1
+
+
+def row_classes(code, d, a, b, d1, a1, b1):
+    """Neighbours in each row class (row mod 4, the bank of a tail beat) of every tuple: (count x 4)."""
+    classes = np.zeros((len(d), 4), dtype=np.int64)
+    rows = np.arange(len(d))
+    row = b.copy()
+    for step in range(int(d.max())):
+        if step:
+            row = (row + a) % code.w
+        np.add.at(classes, (rows[d > step], row[d > step] & 3), 1)
+
+    def skip(value):
+        while True:
+            high = value >= code.p
+            if not high.any():
+                return value
+            value = np.where(high, (value + a1) % code.p1, value)
+
+    row = skip(b1.copy())
+    for step in range(int(d1.max())):
+        if step:
+            row = skip((row + a1) % code.p1)
+        np.add.at(classes, (rows[d1 > step], (code.w + row[d1 > step]) & 3), 1)
+    return classes
+
+
+def tail_reads(classes, beats):
+    """Read cycles of a symbol's last group: packed by row class where it has one or two beats."""
+    if beats % 4 == 1:
+        return classes.max(axis=1)
+    if beats % 4 == 2:
+        return np.maximum(classes[:, 0], classes[:, 2]) + np.maximum(classes[:, 1], classes[:, 3])
+    return classes.sum(axis=1)
+
+
+def symbol_reads(counts, tails, beats):
+    return counts * ((beats + 3) // 4 - 1) + tails
+
+
+def envelope_prefixes(counts, tails, beats):
+    """T and the envelope 4*(R*B - 1) + F - D of the first R symbols of every row, for R = 1 to the row length.
+
+    D is the largest (beats from group j on - 1 - reads after group j), kept
+    as a running maximum of (reads to the end of group j - beats before it).
+    """
     windows, count = counts.shape
     groups = (beats + 3) // 4
     last_beats = beats - 4 * (groups - 1)
-    reads = counts * groups
-    never = np.full(windows, -(1 << 40), dtype=np.int64)
-    pop = [never] * count
-    start = [never] * count
-    first_write = [never] * count
-    ends = [never] * count
-    end = np.full(windows, -1, dtype=np.int64)
+    total = np.zeros((windows, count), dtype=np.int64)
+    limit = np.zeros((windows, count), dtype=np.int64)
+    reads_done = np.zeros(windows, dtype=np.int64)
+    beats_done = 0
+    most = np.full(windows, -(1 << 40), dtype=np.int64)
     for n in range(count):
-        # lists 0 to 2 are loaded or in the expansion at the start, 3 to 6 queued
-        if 3 <= n <= 6:
+        for group in range(groups):
+            last = group == groups - 1
+            reads = tails[:, n] if last else counts[:, n]
+            most = np.maximum(most, reads_done + reads - beats_done)
+            reads_done = reads_done + reads
+            beats_done += last_beats if last else 4
+        drain = beats_done - reads_done - 1 + most
+        total[:, n] = reads_done
+        limit[:, n] = 4 * (beats_done - 1) + counts[:, 0] - drain
+    return total, limit
+
+
+# Symbol-level estimate of simulate() for many windows at once. It leaves out
+# the PI rows that the expansion passes over, the output credits and the
+# output rate, so it can fall short of simulate() by a few cycles, and it
+# only ranks windows for model/gen_supply.py. A symbol's span depends on the
+# symbols before it alone, so one pass gives every block length.
+def estimate_spans(counts, reads, beats, queue_depth=QUEUE_DEPTH):
+    """Estimated span of the first R symbols of every row of counts (windows x count), for R = 1 to count."""
+    windows, count = counts.shape
+    last_beats = beats - 4 * ((beats + 3) // 4 - 1)
+    lead = 3 + queue_depth
+    never = np.full(windows, -(1 << 40), dtype=np.int64)
+    pop, start, first_write, ends = {}, {}, {}, {}
+    spans = np.empty((windows, count), dtype=np.int64)
+    end = np.full(windows, -1, dtype=np.int64)
+    offset = last_beats - counts[:, 0]
+    for n in range(count):
+        # lists 0 to 2 are loaded or in the expansion at the start, the next queued
+        if 3 <= n < lead:
             pop[n] = first_write[n - 1] + counts[:, n - 1] - 2
-        elif n >= 7:
-            start[n] = np.maximum(pop[n - QUEUE_DEPTH] + 1, start[n - 1] + TUPLE_CYCLES)
+        elif n >= lead:
+            start[n] = np.maximum(pop[n - queue_depth] + 1, start.get(n - 1, never) + TUPLE_CYCLES)
             pop[n] = np.maximum(start[n] + PUSH_LATENCY + 1, first_write[n - 1] + counts[:, n - 1] - 2)
-        if n >= 2:
-            first_write[n] = np.maximum(pop[n] + 2, ends[n - 2] + 1)
+        first_write[n] = np.maximum(pop.get(n, never) + 2, ends[n - 2] + 1) if n >= 2 else never
         end = np.maximum(end, first_write[n]) + reads[:, n]
         ends[n] = end
-    return end - (counts[:, 0] - 1) + (last_beats - 1)
-
-
-def drains(counts, beats):
-    """D of every row of counts, as envelope_terms gives it."""
-    groups = (beats + 3) // 4
-    last_beats = beats - 4 * (groups - 1)
-    windows, count = counts.shape
-    most = np.full(windows, last_beats - 1, dtype=np.int64)
-    beats_from = 0
-    reads_after = np.zeros(windows, dtype=np.int64)
-    for n in range(count - 1, -1, -1):
-        for group in range(groups - 1, -1, -1):
-            beats_from += last_beats if group == groups - 1 else 4
-            most = np.maximum(most, beats_from - 1 - reads_after)
-            reads_after = reads_after + counts[:, n]
-    return most
+        spans[:, n] = end + offset
+        for history in (pop, start, first_write, ends):
+            history.pop(n - queue_depth - 1, None)
+    return spans
