@@ -27,9 +27,11 @@ MAX_EXPECTED_BEATS = 32768
 # that never share a read cycle, and eight full groups
 ENVELOPE_BEATS = (4, 7, 32)
 
-# B of the supply search: one group of N reads, and two groups of N, so that
-# symbols of N <= 5 read in under the 12 cycles of a tuple
-SUPPLY_BEATS = (4, 7)
+# Blocks of the supply search in the sizes case: the worst at K' = 20 and
+# B = 4, and the block that waited with the four-entry queue (run 160)
+SUPPLY_K_PRIME = 20
+SUPPLY_BEATS = 4
+QUEUE_FOUR_BLOCK = (4, 16, 6818880)
 
 FILE_NAMES = ("counts.hex", "blocks.hex", "ops.hex", "tables.hex", "source.hex", "expect.hex", "spans.hex")
 
@@ -189,19 +191,21 @@ def supply_searches():
         return json.load(handle)["searches"]
 
 
-def supply_worst(beats):
-    """The block of the supply search at this B with the largest rate, if it exceeds 4."""
-    found = [entry for entry in supply_searches() if entry["beats"] == beats and entry["idle_list"] > 0
-             and entry["span"] > 4 * (entry["repair_count"] * beats - 1)]
+def supply_worst(k_prime=SUPPLY_K_PRIME, beats=SUPPLY_BEATS):
+    """The block of the supply search with the largest rate at this K' and B."""
+    found = [entry for entry in supply_searches() if (entry["k_prime"], entry["beats"]) == (k_prime, beats)]
     if not found:
-        return None
+        raise AssertionError(f"the supply search has no block at K' = {k_prime}, B = {beats}")
     return max(found, key=lambda entry: (entry["span"] / (entry["repair_count"] * beats - 1), -entry["repair_count"]))
 
 
 def supply_blocks():
-    worst = [supply_worst(beats) for beats in SUPPLY_BEATS]
-    return [BlockSpec(20, 20, entry["beats"], entry["repair_count"], first_isi=entry["first_isi"])
-            for entry in worst if entry is not None]
+    worst = supply_worst()
+    blocks = [(worst["beats"], worst["repair_count"], worst["first_isi"])]
+    if QUEUE_FOUR_BLOCK not in blocks:
+        blocks.append(QUEUE_FOUR_BLOCK)
+    return [BlockSpec(SUPPLY_K_PRIME, SUPPLY_K_PRIME, beats, count, first_isi=first_isi)
+            for beats, count, first_isi in blocks]
 
 
 def block_timing(table_values, setup):
@@ -464,34 +468,40 @@ def check_special(case):
 
 
 def check_supply(case, table_values):
-    """The searched blocks still give their figures, and the worst at each B is in the case."""
-    for entry in supply_searches():
-        setup = encoder.BlockSetup(k=20, k_prime=20, beats=entry["beats"], repair_count=entry["repair_count"],
-                                   first_isi=entry["first_isi"], program_base=0, program_length=1)
+    """The worst searched block of every K' and B still gives its figures, and the case holds the B = 4 blocks."""
+    searches = supply_searches()
+    worst = {}
+    for entry in searches:
+        key = (entry["k_prime"], entry["beats"])
+        rate = entry["span"] / (entry["repair_count"] * entry["beats"] - 1)
+        if key not in worst or rate > worst[key][0]:
+            worst[key] = (rate, entry)
+    rechecked = [entry for _, entry in worst.values()]
+    rechecked += [entry for entry in searches if entry["span"] > 4 * (entry["repair_count"] * entry["beats"] - 1)
+                  and entry not in rechecked]
+    for entry in rechecked:
+        setup = encoder.BlockSetup(k=entry["k_prime"], k_prime=entry["k_prime"], beats=entry["beats"],
+                                   repair_count=entry["repair_count"], first_isi=entry["first_isi"], program_base=0,
+                                   program_length=1)
         timing = supply.simulate(table_values, setup)
-        total, fill, drain = envelope_terms(timing.counts, entry["beats"])
-        found = (timing.counts, total, fill, drain, timing.span, timing.idle_list)
-        recorded = (entry["counts"], entry["read_cycles"], entry["fill"], entry["drain"], entry["span"],
-                    entry["idle_list"])
-        if found != recorded:
-            raise AssertionError(f"supply block B = {entry['beats']}, R = {entry['repair_count']} from ISI "
-                                 f"{entry['first_isi']} gives T, F, D, span and idle {found[1:]}, recorded {recorded[1:]}")
+        found = (timing.counts, sum(timing.reads), timing.span, timing.idle_list)
+        recorded = (entry["counts"], entry["read_cycles"], entry["span"], entry["idle_list"])
+        if found != recorded or entry["read_cycles"] > entry["envelope"]:
+            raise AssertionError(f"supply block K' = {entry['k_prime']}, B = {entry['beats']}, R = "
+                                 f"{entry['repair_count']} from ISI {entry['first_isi']} gives T, span and idle "
+                                 f"{found[1:]}, recorded {recorded[1:]} against the envelope {entry['envelope']}")
 
-    for beats in SUPPLY_BEATS:
-        worst = supply_worst(beats)
-        if worst is None:
-            continue
-        present = False
-        for block in case.setups:
-            if (block.beats, block.repair_count, block.first_isi) != (beats, worst["repair_count"], worst["first_isi"]):
-                continue
+    wanted = {(SUPPLY_BEATS, supply_worst()["repair_count"], supply_worst()["first_isi"]), QUEUE_FOUR_BLOCK}
+    for block in case.setups:
+        key = (block.beats, block.repair_count, block.first_isi)
+        if key in wanted and block.k_prime == SUPPLY_K_PRIME:
             counts = repair_counts(table_values, block)
-            span, idle = block_timing(table_values, block)
-            inside = sum(repair_reads(table_values, block)) <= envelope_limit(counts, beats)
-            present = inside and idle > 0 and span > 4 * (block.repair_count * beats - 1)
-        if not present:
-            raise AssertionError(f"no list-limited block inside the envelope above 4 cycles per beat at B = {beats} "
-                                 f"(ISI {worst['first_isi']}, {worst['repair_count']} repair symbols)")
+            if sum(repair_reads(table_values, block)) <= envelope_limit(counts, block.beats):
+                wanted.discard(key)
+    if wanted:
+        beats, count, first_isi = sorted(wanted)[0]
+        raise AssertionError(f"no block of the supply search inside the envelope at K' = {SUPPLY_K_PRIME}, B = {beats} "
+                             f"(ISI {first_isi}, {count} repair symbols)")
 
 
 def write_case(case, directory):

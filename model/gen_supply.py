@@ -23,9 +23,9 @@ WINDOW = max(REPAIR_COUNTS)
 LAST_ISI = (1 << 24) - 1
 
 # The estimate fell 0 to 6 cycles short of the cycle model on random windows
-# and never above it, so every window whose estimate is within 8 cycles of
-# the best span is simulated. A simulated window that falls short by more
-# stops the search.
+# and never above it. Windows are simulated until an estimate falls 8 cycles
+# below the best span, or twice the largest shortfall seen in the search if
+# that is more, because blocks that wait many times fall further short.
 MARGIN = 8
 RESULT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "supply_blocks.json")
 SEQUENCES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "supply_sequences.json")
@@ -88,9 +88,10 @@ def search(table_values, k_prime, beats, keep=20000, margin=MARGIN, chunk=1 << 1
 
     Every window of consecutive ISIs from K' to 2^24 - 1 is ranked by
     supply.estimate_spans(), and windows are run through the cycle model from
-    the largest estimate down until an estimate falls ``margin`` cycles
-    below the best span found. Ties go to the lowest ISI. A run of R
-    symbols also gives the span of every shorter block from the same ISI.
+    the largest estimate down until an estimate falls ``margin`` cycles, or
+    twice the largest shortfall seen, below the best span found. Ties go to
+    the lowest ISI. A run of R symbols also gives the span of every shorter
+    block from the same ISI.
     """
     code = raptorq.block_code(k_prime)
     top, inside_total = rank_windows(table_values, k_prime, beats, keep, chunk)
@@ -101,7 +102,7 @@ def search(table_values, k_prime, beats, keep=20000, margin=MARGIN, chunk=1 << 1
         simulated = 0
         shortfall = 0
         for estimate, isi in zip(top[count][0].tolist(), top[count][1].tolist()):
-            if estimate < 0 or (best is not None and estimate + margin < best[1]):
+            if estimate < 0 or (best is not None and estimate + max(margin, 2 * shortfall) < best[1]):
                 break
             if len(beat_cycles.get(isi, ())) < count * beats:
                 tuples = [raptorq.tuple_of(table_values, code, isi + n) for n in range(count)]
@@ -109,10 +110,10 @@ def search(table_values, k_prime, beats, keep=20000, margin=MARGIN, chunk=1 << 1
             cycles = beat_cycles[isi]
             span = cycles[count * beats - 1] - cycles[0]
             simulated += 1
-            shortfall = max(shortfall, span - estimate)
-            if span < estimate or span - estimate > margin:
+            if span < estimate:
                 raise AssertionError(f"K' = {k_prime}, B = {beats}, R = {count}, ISI {isi}: estimate {estimate} "
-                                     f"against the model's {span}, outside 0 to {margin} below")
+                                     f"above the model's {span}")
+            shortfall = max(shortfall, span - estimate)
             if best is None or (span, -isi) > (best[1], -best[0]):
                 best = (isi, span)
         else:
@@ -239,15 +240,23 @@ def worst_sequence(code, beats, count, tries=4):
     return best[2]
 
 
+def long_block_limit(fast_reads, slow_reads, beats):
+    """Rate of long blocks at the envelope with a fraction of fast symbols that each take max(12, B) cycles."""
+    fast_share = (slow_reads - 4 * beats) / (slow_reads - fast_reads)
+    return 4 + fast_share * (max(supply.TUPLE_CYCLES, beats) - fast_reads) / beats
+
+
 def sequence_job(job):
     k_prime, beats = job
     code = raptorq.block_code(k_prime)
     fast, slow = extreme_tuples(code, beats)
     entries = []
     for count in REPAIR_COUNTS:
-        entry = {"k_prime": k_prime, "beats": beats, "repair_count": count,
-                 "fast_reads": tuple_reads(code, fast, beats)[1], "slow_n": tuple_reads(code, slow, beats)[0],
-                 "slow_reads": tuple_reads(code, slow, beats)[1]}
+        fast_reads = tuple_reads(code, fast, beats)[1]
+        slow_n, slow_reads = tuple_reads(code, slow, beats)
+        entry = {"k_prime": k_prime, "beats": beats, "repair_count": count, "fast_reads": fast_reads,
+                 "slow_n": slow_n, "slow_reads": slow_reads,
+                 "long_block_limit": round(long_block_limit(fast_reads, slow_reads, beats), 3)}
         entry.update(worst_sequence(code, beats, count))
         entries.append(entry)
     worst = max(entries, key=lambda entry: entry["cycles_per_beat"])

@@ -88,13 +88,13 @@ def test_estimate_stays_within_the_margin(k_prime):
                 assert span - gen_supply.MARGIN <= estimates[count - 1] <= span, (beats, int(first), count)
 
 
-def test_search_stops_on_an_estimate_below_the_margin(monkeypatch):
+def test_search_stops_on_an_estimate_above_the_model(monkeypatch):
     honest = supply.estimate_spans
     monkeypatch.setattr(gen_supply, "LAST_ISI", 20 + 5000)
     monkeypatch.setattr(gen_supply, "REPAIR_COUNTS", (16,))
     assert gen_supply.search(TABLE_VALUES, 20, 4, keep=200)[0][3] <= gen_supply.MARGIN
-    monkeypatch.setattr(supply, "estimate_spans", lambda *values: honest(*values) - gen_supply.MARGIN - 1)
-    with pytest.raises(AssertionError, match="outside 0 to"):
+    monkeypatch.setattr(supply, "estimate_spans", lambda *values: honest(*values) + 1)
+    with pytest.raises(AssertionError, match="above the model"):
         gen_supply.search(TABLE_VALUES, 20, 4, keep=200)
 
 
@@ -122,3 +122,10 @@ def test_worst_sequence_at_b4_r24():
     entry = gen_supply.worst_sequence(raptorq.block_code(20), 4, 24)
     assert entry["read_cycles"] <= entry["envelope"]
     assert entry["idle_list"] > 0 and entry["cycles_per_beat"] > 4
+
+
+def test_long_block_limit():
+    # the plan's figure for N = 3 against N = 33 at B = 4, and K' = 20 with N up to 31
+    assert gen_supply.long_block_limit(3, 33, 4) == pytest.approx(4 + 9 * 17 / 120)
+    assert round(gen_supply.long_block_limit(3, 31, 4), 3) == 5.205
+    assert round(gen_supply.long_block_limit(9, 93, 12), 3) == 4.134
