@@ -353,10 +353,12 @@ Every case is independent of the others.
        have a mean N*G of exactly 4*B, the bound promised before the
        envelope, at B = 7 (from ISI 142,165, inside the envelope) and at
        B = 4 (from ISI 1,587,934, outside it, where the first-to-last
-       measure gives 255 / 63 = 4.048). A ninth block at B = 4 from ISI
-       6,818,880 lies inside the envelope and waits for neighbour lists
-       (see `Supply model`_). The checks need the three blocks at the
-       envelope, the one outside it and the one that waits
+       measure gives 255 / 63 = 4.048). Two more blocks at B = 4 come from
+       the supply search (see `Supply model`_): the worst block inside the
+       envelope at K' = 20, 17 repair symbols from ISI 5,800,469, and the
+       block of 16 from ISI 6,818,880 that waited for lists with the
+       four-entry queue. The checks need the three blocks at the envelope,
+       the one outside it and the two from the supply search
    * - ``small_k``
      - K = 1 and K = 6 at K' = 10, where the zero fill outlasts the source
        phase
@@ -399,27 +401,30 @@ Supply model
 
 The envelope assumes that a symbol's neighbour list is ready when the banks
 want it. The lists come from the tuple generator, which starts one tuple every
-12 cycles and keeps at most seven lists ahead of the banks (Sanaga-FEC
-design plan, section Repair rate). At the start of the repair phase the two
-list buffers hold the first two lists, the expansion holds the third, and
-the queue the next four. A run of symbols that read in fewer than 12 cycles
-each uses up that head start, and the banks then wait.
+12 cycles and keeps at most eight tuples queued or in flight. At the start of
+the repair phase the two list buffers hold the first two lists, the expansion
+holds the third, and the queue the next eight, so the banks have a lead of 11
+lists. A run of symbols that read in fewer than 12 cycles each uses up that
+lead, and the banks then wait. Until run 175 the queue held four tuples and
+the lead was 7 lists.
 
 ``model/supply.py`` follows one block's repair phase cycle by cycle with
 ``m_axis_tready`` held high. It takes N of every symbol from Tuple and also
 the rows, because the PI rows from P to P1 - 1 cost the expansion a cycle
 each without a list entry, and tail groups of one or two beats pack by row
-class. Its parts are the ones of the plan: the generator, the four-entry
-queue, the expansion at one neighbour per cycle, the two list buffers with
-the first group of a symbol read one entry behind the load, the bank reads
-in groups, the 16 output credits per slice and the output path. The plan
-gives no latencies, so we measured them on the RTL in simulation. A scratch
-build of the testbench with a probe module bound into the tuple generator,
-the repair scheduler and the egress printed the cycle of every tuple start,
-tuple push, queue pop, list entry write, bank read, symbol end and output
-beat of the ``sizes`` run (run 160). The table gives the shortest time seen
-for each step, which is its time whenever the later step has nothing else
-to wait for.
+class. Its parts are the ones of the plan: the generator, the tuple queue,
+the expansion at one neighbour per cycle, the two list buffers with the first
+group of a symbol read one entry behind the load, the bank reads in groups,
+the 16 output credits per slice and the output path. ``replay()`` runs it on
+any list of tuples, which is how the worst case below is built, and
+``simulate()`` runs it on a block's own ISIs. The queue depth is a parameter,
+so the model of the four-entry generator stays available. The plan gives no
+latencies, so we measured them on the RTL in simulation. A scratch build of
+the testbench with a probe module bound into the tuple generator, the repair
+scheduler and the egress printed the cycle of every tuple start, tuple push,
+queue pop, list entry write, bank read, symbol end and output beat of the
+``sizes`` run (run 160). The table gives the shortest time seen for each
+step, which is its time whenever the later step has nothing else to wait for.
 
 .. list-table::
    :header-rows: 1
@@ -455,136 +460,242 @@ to wait for.
      - all 9 blocks
 
 The model gives the span S from the first repair beat to the last and the
-read cycles in which the banks wait for a list. A block with no such cycle
-takes S = T - F + D, as in the envelope. Each waiting cycle adds one, so a
-block that waits can measure above 4 cycles per beat inside the envelope.
+read cycles in which the banks wait, either for a list or for output
+credits. A block with no such cycle takes S = T - F + D, as in the envelope.
+Each waiting cycle adds one, so a block that waits can measure above 4 cycles
+per beat inside the envelope.
 
-On the RTL the model gave the measured span exactly for all 15 blocks of the
-``sizes`` and ``workload`` cases (run 160), 12 that do not wait and three that
-do. The workload's blocks at B = 4 from ISI 10 and 26 wait 144 and 110 read
-cycles and take 328 cycles each (2.583 cycles per beat, the workload
-figure), and its B = 5 block waits 15 and takes 238. The testbench therefore
-holds every block of a run with ``m_axis_tready`` high to exactly the model's
-span, whether it waits or not, and the model gave all 25 such blocks exactly
-(run 163).
-
-``model/gen_supply.py`` searches for the worst such block at K' = 20, for
-B = 4 and 7 and R = 16, 24, 32, 48 and 64. It slides a window of R
-consecutive ISIs over every ISI from K' to 2^24 - 1 and keeps the windows
-inside the envelope. A symbol-level estimate of the span, vectorized over
-all windows, ranks them. It leaves out the PI rows passed over and the
-credits, and it fell 0 to 4 cycles short of the cycle model on the windows
-tried, never above. The cycle model then runs the windows from the largest
-estimate down until an estimate falls 8 cycles below the best span found.
-The search takes about four minutes, so it is not part of
-``make cases-check``. Its result is the generated file
-``model/supply_blocks.json``, which the case generator reads and confirms
-by running the cycle model on each of the ten blocks again.
+With four queue entries the model gave the measured span exactly for all 15
+blocks of the ``sizes`` and ``workload`` cases (run 160), 12 that do not wait
+and three that do, and for all 25 blocks of the runs with ``m_axis_tready``
+high (run 163). None of them waited for credits, so that part of the model
+has not been compared with the RTL. With eight entries the blocks that waited
+change as follows, and the other 12 keep their spans.
 
 .. list-table::
    :header-rows: 1
 
-   * - B
-     - R
+   * - block (K', B, R, first ISI)
+     - four entries: S, waiting
+     - eight entries: S, waiting
+   * - 20, 4, 16, 6,818,880
+     - 260, 12
+     - 248, 0
+   * - 10, 4, 32, 10
+     - 328, 144
+     - 280, 96
+   * - 26, 4, 32, 26
+     - 328, 110
+     - 280, 62
+   * - 12, 5, 24, 12
+     - 238, 15
+     - 223, 0
+
+The workload figure therefore falls from 2.583 to 2.205 cycles per beat
+(280 / 127) once the RTL has eight entries. The testbench holds every block
+to the model's span, so the new spans in ``spans.hex`` are checked when the
+RTL with eight entries runs.
+
+Search over real ISIs
+^^^^^^^^^^^^^^^^^^^^^
+
+The list supply can only hold the banks up where a symbol reads in fewer than
+12 cycles. The fastest symbol has N = 3 and reads 3 cycles per group of four
+beats. Its tail group reads 1 cycle at B mod 4 = 1 and 2 cycles at B mod 4 =
+2, where its three neighbours pack, and 3 cycles otherwise. That is 3, 4, 5,
+6, 6, 7, 8, 9, 9, 10 and 11 cycles for B = 4 to 14, and 12 at B = 15 and 16,
+so the search covers B = 4 to 14. Every one of these B is supported at every
+K' up to 49 (L*G at most 512). From B = 12 on, the output alone takes B
+cycles per symbol at one beat per cycle, so lists can no longer be the limit,
+but the output credits can (see `Any sequence of N`_).
+
+``python3 model/gen_supply.py --jobs 6`` searches K' = 20, 32 and 49 (49 is
+the largest K' the design accepts) at each of these B, for every R from 16 to
+64. It slides a window of 64 consecutive ISIs over every ISI from K' to
+2^24 - 1, and a block of R symbols is the first R symbols of a window. A
+block counts if it lies inside the envelope by its exact T. At B mod 4 of 1
+or 2 the tail group reads the packed count, which the search computes from
+each tuple's rows by row class as the banks do (the largest class at a 1-beat
+tail, the larger of classes 0 and 2 plus the larger of 1 and 3 at a 2-beat
+tail). D is the exact drain of the block's groups.
+
+A symbol-level estimate of the span ranks the windows. It follows the tuple
+generator, the queue, the expansion and the two buffers, but leaves out the
+PI rows passed over, the credits and the output rate, so it never exceeds the
+cycle model and falls short by a few cycles. The estimate after symbol n
+depends only on symbols 0 to n, so one pass over a window gives it for every
+R. On random windows at every searched B and K' it fell 0 to 6 cycles short
+(4,356 windows of 64 ISIs, every R from 16 to 64, run 175). Blocks that wait many times fall further
+short, because each wait can cost a cycle more than the estimate allows (9 at
+K' = 32, B = 4, R = 56 from ISI 13,086,062). The cycle model therefore runs
+the windows from the largest estimate down until an estimate falls 8 cycles,
+or twice the largest shortfall seen so far in that search, below the best
+span found. The result records the largest shortfall of every search. The
+stopping rule rests on the windows that were not simulated falling short by
+no more than that margin, which the tests check on random windows only.
+
+The search takes about 28 minutes on 6 processes. Its result is the generated
+file ``model/supply_blocks.json``, one line per K', B and R with the worst
+block inside the envelope, its N, T against the envelope, span, read cycles
+waiting for lists and for credits, rate, the number of windows inside the
+envelope and the number simulated. The result holds for the tables it was
+run with, by default the project's random tables. ``--tables FILE`` takes
+1,024 hex words in the order of the table memories, so that the search can be
+repeated with the tables that a system loads. The case generator runs the
+cycle model again on the worst block of every K' and B and on every block
+above 4 cycles per beat, and needs the same figures.
+
+The worst block of each K' and B over all R is at or below 4 cycles per
+beat except at B = 4 (run 175). The table gives its rate, its R and its read
+cycles waiting for lists and for credits.
+
+.. list-table::
+   :header-rows: 1
+
+None of the 1,617 blocks waits for output credits. Six blocks exceed 4 cycles
+per beat, all at B = 4 with 20 or fewer repair symbols and 1 to 3 waiting
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K', B, R
      - first ISI
      - T
      - envelope
-     - read cycles waiting
+     - waiting (lists + credits)
      - S
      - cycles per beat
-   * - 4
-     - 16
-     - 6,818,880
-     - 250
-     - 254
-     - 12
-     - 260
-     - 4.127
-   * - 4
-     - 24
-     - 1,744,629
-     - 362
-     - 382
-     - 19
-     - 379
-     - 3.989
-   * - 4
-     - 32
-     - 13,516,983
-     - 437
-     - 511
-     - 39
-     - 473
-     - 3.724
-   * - 4
-     - 48
-     - 8,605,736
-     - 596
-     - 774
-     - 80
-     - 666
-     - 3.487
-   * - 4
-     - 64
-     - 13,516,992
-     - 675
-     - 1,021
-     - 191
-     - 865
-     - 3.392
-   * - 7
-     - 16
-     - 268,786
-     - 446
-     - 446
-     - 0
-     - 444
-     - 4.000
-   * - 7
-     - 24
-     - 1,744,634
-     - 670
-     - 670
-     - 0
-     - 668
-     - 4.000
-   * - 7
-     - 32
-     - 6,312,682
-     - 904
-     - 916
-     - 0
-     - 880
-     - 3.946
-   * - 7
-     - 48
-     - 6,818,879
-     - 1,196
-     - 1,343
-     - 0
-     - 1,193
-     - 3.561
-   * - 7
-     - 64
-     - 15,465,131
-     - 1,456
-     - 1,790
-     - 0
-     - 1,454
-     - 3.253
+   * - 20, 4, 17
+     - 5,800,469
+     - 271
+     - 271
+     - 2 + 0
+     - 270
+     - 4.030
+   * - 20, 4, 18
+     - 9,734,806
+     - 286
+     - 286
+     - 2 + 0
+     - 286
+     - 4.028
+   * - 20, 4, 20
+     - 6,312,690
+     - 315
+     - 317
+     - 3 + 0
+     - 317
+     - 4.013
+   * - 32, 4, 16
+     - 1,278,937
+     - 257
+     - 257
+     - 1 + 0
+     - 253
+     - 4.016
+   * - 32, 4, 17
+     - 882,854
+     - 270
+     - 270
+     - 1 + 0
+     - 269
+     - 4.015
+   * - 32, 4, 18
+     - 13,771,502
+     - 286
+     - 286
+     - 1 + 0
+     - 285
+     - 4.014
 
-Only the block at B = 4 and R = 16 exceeds 4, and it goes into the
-``sizes`` case. Its N are 5, 28, 31, 31, 31, 4, 5, 31, 4, 31, 4, 6, 4, 4, 5
-and 26, so T = 250 against an envelope of 254. The four long symbols near the
-start let the generator fill its queue again, but the run of short symbols
-from the eleventh on uses it up, and the lists of the last two symbols come
-5 and 7 cycles late. S = 250 - 5 + 3 + 12 = 260 cycles for 63 beats. Longer
-blocks of real ISIs measure less, because no window has a long enough run of
-short symbols together with enough long ones to reach the envelope. At B = 7
-a symbol of N = 4 reads in 8 cycles, and the best blocks there do not wait
-at all. The plan's limit of about 5.3 cycles per beat needs long runs of
-N = 3, which real ISIs at K' = 20 do not give (N = 3 needs d = 1, about one
-symbol in 200).
+None of the six waits because of the queue depth. Each gives the same span
+with 4, 8, 16 or 64 queue entries, and with every tuple's PI walk replaced by
+one that skips no row it waits no cycle at all (run 175). At K' = 20 and 32,
+P = 10 and P1 = 11, so a PI walk that lands on row 10 costs the expansion a
+cycle without a list entry, and a short list that follows a short symbol
+arrives that cycle late. At K' = 49, P = P1 and no block exceeds 4. With the
+four-entry queue, the block from ISI 6,818,880 waited 12 cycles and measured
+4.127, and with eight it waits none (248 cycles, 3.937). The block at
+K' = 32 from ISI 13,771,502 still waits 8 cycles with four entries and 1 with
+eight.
+
+The searches simulated 30,602 windows in all. The largest shortfall of the
+estimate was 0 in 1,067 of the 1,617 searches and at most 11 (K' = 32,
+B = 4).
+
+Any sequence of N
+^^^^^^^^^^^^^^^^^
+
+Real ISIs rarely give N = 3 (it needs d = 1, about one symbol in 200), so we
+also drive the cycle model with synthetic tuples. ``gen_supply.py
+--sequences`` builds blocks of the form: slow symbols, one filler symbol, a
+run of m fast symbols, and one or two slow symbols at the end (optionally one
+fast symbol first). The fast tuple has N = 3 and the fewest read cycles c_f
+that any tuple of N = 3 gives at that B. The slow tuple has the largest N
+(N_max = 31 at K' = 20, 32 at K' = 32 and 49) and the most read cycles c_s
+that any tuple of that degree gives, packed tails included. The filler is the
+tuple with the most read cycles that keeps the block inside the envelope. For
+each R from 16 to 64 the smallest runs that fit are simulated, and the block
+with the largest rate is kept. This family is our choice, so its figures are
+a lower bound on the worst case, not a proof of it.
+
+At B = 4 the slow symbols before the run let the generator refill the queue,
+so the run starts with the full lead of 11 lists. List j of the run is then
+ready 12*j - 97 cycles after the run's first read, one list per 12 cycles
+from the twelfth on, while the banks would start symbol j after 3*j cycles.
+A run of m fast symbols and the symbol after it therefore wait
+
+  W = (12 - c_f)*m - 97 = 9*(m - 11) + 2
+
+read cycles for m of 11 or more, which the model gives exactly for m = 11 to
+25 (a model test). The envelope sets m. With F = 31 and D = 3 it allows
+31*(R - m - 1) + 3*m + f <= 16*R + 24, where f is the filler's read cycles,
+so m grows as about (15*R - 52)/28. A block at the envelope then measures
+S = 4*(4*R - 1) + W plus a few cycles of credit waiting.
+
+In long blocks the fast share of the symbols at the envelope is (c_s -
+4*B)/(c_s - c_f), and each fast symbol takes max(12, B) cycles instead of
+c_f, 12 because of the list supply and B because of the output at one beat
+per cycle. The rate tends to
+
+  4 + (c_s - 4*B)*(max(12, B) - c_f) / ((c_s - c_f)*B).
+
+The lead of 11 lists only delays the onset, so the limit is the same as with
+the four-entry queue. With the plan's N = 3 against N = 33 at B = 4 it gives
+the plan's 4 + 9*17/120, about 5.28. The model on the same family gives 4.808
+at R = 64, 5.050 at R = 256 and 5.097 at R = 1,024 at K' = 20 and B = 4,
+against the limit of 5.205.
+
+The table gives, for K' = 20, c_f and c_s, the largest rate of the family at
+R = 16, 32 and 64 with its read cycles waiting for lists and for credits, the
+shortest run of fast symbols after slow ones that waits for a list, the
+smallest R at which a block with list waiting exceeds 4, and the limit for
+long R (run 176). K' = 32 and 49, where N_max is 32, give up to 0.14 cycles
+per beat more (``model/supply_sequences.json``).
+
+.. list-table::
+   :header-rows: 1
+
+A block inside the envelope can wait for lists once it holds a run of fast
+symbols as long as the table's shortest run, from 11 at B = 4 to 86 at
+B = 11, since such a run reads far less than the envelope allows. From B = 12
+on the output takes at least 12 cycles per symbol and no run waits. For a
+block above 4 cycles per beat, list waiting needs that run together with
+enough slow symbols to reach the envelope. Within the family no block of 21
+or fewer repair symbols at B = 4 exceeds 4 through list waiting, and the
+bound rises to 24, 27, 30, 41 and 53 symbols at B = 5 to 9. At B = 10 and
+above no block of up to 64 symbols does.
+
+The output credits limit the rate on their own. A group of four beats with
+three neighbours reads in 3 cycles and its beats leave in 4, so a run of fast
+symbols builds up beats in the output FIFO. Once the 16 credits of a slice
+are taken, the banks wait. The envelope counts these symbols at c_f cycles,
+so the block takes longer than T - F + D. In the family this alone puts
+blocks of 16 symbols above 4 at every searched B (4.027 to 4.105). It is a
+limit of the envelope's assumption that the banks never idle, not of the
+list supply, and it is listed as a miss of the promise together with the
+list-supply limit.
 
 .. begin generated cases
 
@@ -610,9 +721,9 @@ symbol in 200).
      - 1,521
      - project
    * - sizes
-     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360, 20/20 4 16 6818880
-     - 1,468
-     - 2,612
+     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360, 20/20 4 17 5800469, 20/20 4 16 6818880
+     - 1,548
+     - 2,760
      - 1,637
      - project
    * - small_k
