@@ -73,3 +73,6 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 162,2026-12-23,e2fd393,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,all 12 runs pass; lines 99.6% branches 98.9% mutants 86.7% and 80% with the same eight survivors as run 113; SIGNOFF PARTIAL (only these checks run)
 163,2026-12-23,d0b6785 (RTL of e40dea3; a scratch repair scheduler with one idle read cycle per block and a scratch bench holding backpressure for the bad inputs),sanaga_fec,testbench (12 runs) with every case block held to the supply model's span,,,,,,,,all 12 pass; 25 blocks in 8 runs each exactly the model's span (10 never compared before); the idle read cycle fails 7 runs (2 before) incl. small_k at 52 against 51 and is absorbed in 3 blocks that wait for lists; backpressure held fails on m_axis_tready low
 164,2026-12-23,d0b6785,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,all 12 runs pass with every case block at the model's span; lines 99.6% branches 98.9% mutants 86.7% and 80% with the same eight survivors (none killed by the exact spans); SIGNOFF PARTIAL (only these checks run)
+175,2026-12-23,9bafe60 (model only; RTL unchanged),model,supply search over real ISIs (K' 20/32/49; B 4 to 14; R 16 to 64; 1608 s on 6 processes),,,,,,,,1617 searches and 30602 windows simulated; six blocks above 4 all at B = 4 and R 16 to 20 with 1 to 3 waiting cycles from the PI row passed over; worst 4.030 at K' = 20 R = 17 ISI 5800469; block 6818880 now 248 cycles without waiting; a first run with margin 8 stopped on a shortfall of 9
+176,2026-12-23,836e720 (model only),model,worst case over synthetic sequences of N,,,,,,,,long-block limit 5.205 at K' = 20 B = 4 (5.241 at 32 and 49); model 4.809 at R = 63; list waiting above 4 from R = 22 at B = 4 and none at B >= 10 up to R = 64; output credits alone above 4 at R = 16 at every B (4.027 to 4.105)
+177,2026-12-23,836e720 (model only),model,make cases; cases-check; model-test; bad inputs,,,,,,,,all pass (121 model tests in 36 s); sizes case without either supply block refused; estimate above the model stops the search; 1023-word table file refused
