@@ -77,3 +77,6 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 171,2026-12-23,da93fe2,sanaga_fec,sign-off function checks and goals with the new pending rows,,,,,,,,bench coverage mutants OPEN; envelope goal open; goals ERROR only on die_area_um2 (no layout in an --only run); no stale row; SIGNOFF FAIL
 172,2026-12-23,824da77 bench on a scratch sizes case (not kept),sanaga_fec,sizes run on a case without a block inside the envelope,,,,,,,,BENCH FAIL with no block of 16 or more repair symbols inside the envelope and the three missing envelope blocks; no envelope figure printed
 173,2026-12-23,da93fe2,sanaga_fec,sign-off function checks (lock design bench coverage mutants) with the new pending rows,,,,,,,,bench coverage mutants OPEN; no stale row; SIGNOFF PARTIAL
+175,2026-12-23,9bafe60 (model only; RTL unchanged),model,supply search over real ISIs (K' 20/32/49; B 4 to 14; R 16 to 64; 1608 s on 6 processes),,,,,,,,1617 searches and 30602 windows simulated; six blocks above 4 all at B = 4 and R 16 to 20 with 1 to 3 waiting cycles from the PI row passed over; worst 4.030 at K' = 20 R = 17 ISI 5800469; block 6818880 now 248 cycles without waiting; a first run with margin 8 stopped on a shortfall of 9
+176,2026-12-23,836e720 (model only),model,worst case over synthetic sequences of N,,,,,,,,long-block limit 5.205 at K' = 20 B = 4 (5.241 at 32 and 49); model 4.809 at R = 63; list waiting above 4 from R = 22 at B = 4 and none at B >= 10 up to R = 64; output credits alone above 4 at R = 16 at every B (4.027 to 4.105)
+177,2026-12-23,836e720 (model only),model,make cases; cases-check; model-test; bad inputs,,,,,,,,all pass (121 model tests in 36 s); sizes case without either supply block refused; estimate above the model stops the search; 1023-word table file refused
