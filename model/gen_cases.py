@@ -28,10 +28,12 @@ MAX_EXPECTED_BEATS = 32768
 ENVELOPE_BEATS = (4, 7, 32)
 
 # Blocks of the supply search in the sizes case: the worst at K' = 20 and
-# B = 4, and the block that waited with the four-entry queue (run 160)
+# B = 4, the block that waited with the four-entry queue (run 160), and the
+# block that waited for the PI value passed over (run 175)
 SUPPLY_K_PRIME = 20
 SUPPLY_BEATS = 4
 QUEUE_FOUR_BLOCK = (4, 16, 6818880)
+PI_SKIP_BLOCK = (4, 17, 5800469)
 
 FILE_NAMES = ("counts.hex", "blocks.hex", "ops.hex", "tables.hex", "source.hex", "expect.hex", "spans.hex")
 
@@ -202,8 +204,9 @@ def supply_worst(k_prime=SUPPLY_K_PRIME, beats=SUPPLY_BEATS):
 def supply_blocks():
     worst = supply_worst()
     blocks = [(worst["beats"], worst["repair_count"], worst["first_isi"])]
-    if QUEUE_FOUR_BLOCK not in blocks:
-        blocks.append(QUEUE_FOUR_BLOCK)
+    for block in (QUEUE_FOUR_BLOCK, PI_SKIP_BLOCK):
+        if block not in blocks:
+            blocks.append(block)
     return [BlockSpec(SUPPLY_K_PRIME, SUPPLY_K_PRIME, beats, count, first_isi=first_isi)
             for beats, count, first_isi in blocks]
 
@@ -491,7 +494,8 @@ def check_supply(case, table_values):
                                  f"{entry['repair_count']} from ISI {entry['first_isi']} gives T, span and idle "
                                  f"{found[1:]}, recorded {recorded[1:]} against the envelope {entry['envelope']}")
 
-    wanted = {(SUPPLY_BEATS, supply_worst()["repair_count"], supply_worst()["first_isi"]), QUEUE_FOUR_BLOCK}
+    wanted = {(SUPPLY_BEATS, supply_worst()["repair_count"], supply_worst()["first_isi"]), QUEUE_FOUR_BLOCK,
+              PI_SKIP_BLOCK}
     for block in case.setups:
         key = (block.beats, block.repair_count, block.first_isi)
         if key in wanted and block.k_prime == SUPPLY_K_PRIME:

@@ -46,18 +46,19 @@ def _step(value, step, modulus):
     return value - modulus if value >= modulus else value
 
 
-def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES, queue_depth=QUEUE_DEPTH):
+def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES, queue_depth=QUEUE_DEPTH, lookahead=True):
     """Run the repair phase of a block with m_axis_tready held high.
 
     The tuple generator starts at cycle 0 and the scheduler at cycle
     ``settle``, long enough for the lists to fill. ``tuple_cycles`` other
-    than 12 only shows that a check of the span fails on a slower supply,
-    and ``queue_depth`` 4 gives the generator measured in run 160.
+    than 12 only shows that a check of the span fails on a slower supply.
+    ``queue_depth`` 4 with ``lookahead`` off gives the RTL measured in run
+    160, whose expansion spent a cycle on each PI value from P to P1 - 1.
     """
     isis = encoder.repair_isis(setup.k, setup.k_prime, setup.first_isi, setup.repair_count)
     tuples = [raptorq.tuple_of(table_values, setup.code, isi) for isi in isis]
     return replay(setup.code, setup.beats, tuples, k=setup.k, first_isi=setup.first_isi, settle=settle,
-                  tuple_cycles=tuple_cycles, queue_depth=queue_depth)
+                  tuple_cycles=tuple_cycles, queue_depth=queue_depth, lookahead=lookahead)
 
 
 def synthetic_tuples(code, pairs):
@@ -68,7 +69,8 @@ def synthetic_tuples(code, pairs):
     return [(d, 1, 0, d1, 1, 0) for d, d1 in pairs]
 
 
-def replay(code, beats, tuples, k=None, first_isi=0, settle=400, tuple_cycles=TUPLE_CYCLES, queue_depth=QUEUE_DEPTH):
+def replay(code, beats, tuples, k=None, first_isi=0, settle=400, tuple_cycles=TUPLE_CYCLES, queue_depth=QUEUE_DEPTH,
+           lookahead=True):
     """Run the repair phase on a given list of tuples (d, a, b, d1, a1, b1).
 
     ISIs from K to K' - 1 cost the generator a cycle each, as in a block
@@ -250,15 +252,21 @@ def replay(code, beats, tuples, k=None, first_isi=0, settle=400, tuple_cycles=TU
             active = True
             lt_left, pi_left = d, d1
             lt_row, lt_step, pi_row, pi_step = b, a, b1, a1
-        elif advance:
-            if in_lt:
+        else:
+            if advance and in_lt:
                 lt_left -= 1
                 lt_row = _step(lt_row, lt_step, code.w)
-            else:
+            # a first b1 from P to P1-1 steps on during the LT rows, held or
+            # not, and a PI step passes over one such value at once
+            if lookahead and active and in_lt and not pi_usable:
+                pi_row = _step(pi_row, pi_step, code.p1)
+            elif advance and not in_lt:
+                pi_row = _step(pi_row, pi_step, code.p1)
+                if lookahead and pi_usable and pi_row >= code.p:
+                    pi_row = _step(pi_row, pi_step, code.p1)
                 if emit:
                     pi_left -= 1
                     active = not emit_last
-                pi_row = _step(pi_row, pi_step, code.p1)
 
         # clock edge: tuple generator
         if push is not None:

@@ -144,7 +144,7 @@ MEASURED_SPANS = [
 
 @pytest.mark.parametrize("setup, span", MEASURED_SPANS, ids=lambda value: getattr(value, "first_isi", value))
 def test_supply_model_gives_the_measured_spans(setup, span):
-    assert supply.simulate(tables.random_tables(), setup, queue_depth=4).span == span
+    assert supply.simulate(tables.random_tables(), setup, queue_depth=4, lookahead=False).span == span
 
 
 @pytest.mark.parametrize("setup", [setup for setup, _ in MEASURED_SPANS if setup.beats % 4 in (0, 3)],
@@ -158,7 +158,15 @@ def test_supply_model_reads_n_times_g(setup):
 def test_supply_model_sees_a_faster_period():
     # one tuple per 11 cycles instead of 12 shortens the block that waits for lists
     setup = setup_of(20, 4, 16, 6818880)
-    assert supply.simulate(tables.random_tables(), setup, tuple_cycles=11, queue_depth=4).span != 260
+    assert supply.simulate(tables.random_tables(), setup, tuple_cycles=11, queue_depth=4, lookahead=False).span != 260
+
+
+def test_supply_model_lookahead_removes_the_pi_waits():
+    # run 175's worst block waits two read cycles for the PI value passed over
+    setup = setup_of(20, 4, 17, 5800469)
+    assert supply.simulate(tables.random_tables(), setup, lookahead=False).idle_list == 2
+    timing = supply.simulate(tables.random_tables(), setup)
+    assert (timing.span, timing.idle_list) == (268, 0)
 
 
 def test_case_check_sees_a_wrong_span():
