@@ -221,18 +221,23 @@ than it has beats, which only a 4-beat group of three neighbours does. The
 envelope then shrinks by the same amount. The plan derives the envelope in
 section Repair rate.
 
-The design meets this only while the neighbour lists keep up with the banks.
-The tuple generator makes one list every 12 cycles and holds up to seven ahead
-of the banks, so a long enough run of symbols that read in fewer than 12
-cycles each leaves the banks idle, and each idle cycle adds 1/(R*B - 1) to the
-rate. A block inside the envelope with such a run can measure above 4. This is
-a known miss of the design (the plan, section Repair rate). The worst block of
-real ISIs found at K' = 20 has 16 repair symbols at B = 4 from ISI 6,818,880.
-It lies inside the envelope (T = 250 against 254), its banks wait 12 read
-cycles for the lists of its last two symbols, and it measures 260/63 = 4.127
-cycles per beat (run 160). No block at B = 7 exceeds 4. Standard traffic is
-far inside the envelope, since with the standard's degree distribution the
-mean N is about 7.2.
+The envelope holds while the neighbour lists keep up with the banks. The tuple
+generator makes one list every 12 cycles, and the banks hold 11 lists when the
+repair phase starts, so a long run of symbols that read in fewer than 12
+cycles each can use up that lead. Each waiting read cycle adds 1/(R*B - 1) to
+the rate. With the tables that the testbench loads, a search of every window
+of R consecutive ISIs from K' to 2^24 - 1, for R from 16 to 64, at K' = 20, 32
+and 49 and B from 4 to 14, found no block inside the envelope above 4 cycles
+per beat (the worst is exactly 4.000). At B of 15 and more no symbol reads
+faster than a list is made. The plan (section Repair rate) derives how far a
+sequence of neighbour counts chosen to defeat the supply can go above 4 inside
+the envelope: up to about 5.2 cycles per beat for long blocks at B = 4 by
+waiting for lists, and a few hundredths above 4 at any B by waiting for output
+credits. Such sequences do not occur among the searched ISIs. The search holds
+only for the tables it was run with, so it must be repeated with the tables
+that firmware loads (the reference model, section Supply model). Standard
+traffic is far inside the envelope, since with the standard's degree
+distribution the mean N is about 7.2.
 
 A block exactly at a mean N*G of 4*B, outside the envelope, measures up to
 (4*R*B - F + D) / (R*B - 1). The testbench's block of K' = 20, B = 4 and 16

@@ -406,13 +406,14 @@ the repair phase the two list buffers hold the first two lists, the expansion
 holds the third, and the queue the next eight, so the banks have a lead of 11
 lists. A run of symbols that read in fewer than 12 cycles each uses up that
 lead, and the banks then wait. Until run 175 the queue held four tuples and
-the lead was 7 lists.
+the lead was 7 lists, and until run 178 every PI value from P to P1 - 1 cost
+the expansion a cycle.
 
 ``model/supply.py`` follows one block's repair phase cycle by cycle with
 ``m_axis_tready`` held high. It takes N of every symbol from Tuple and also
-the rows, because the PI rows from P to P1 - 1 cost the expansion a cycle
-each without a list entry, and tail groups of one or two beats pack by row
-class. Its parts are the ones of the plan: the generator, the tuple queue,
+the rows, because a PI walk that meets two values from P to P1 - 1 in a
+row costs the expansion a cycle without a list entry, and tail groups of one
+or two beats pack by row class. Its parts are the ones of the plan: the generator, the tuple queue,
 the expansion at one neighbour per cycle, the two list buffers with the first
 group of a symbol read one entry behind the load, the bank reads in groups,
 the 16 output credits per slice and the output path. ``replay()`` runs it on
@@ -545,84 +546,50 @@ repeated with the tables that a system loads. The case generator runs the
 cycle model again on the worst block of every K' and B and on every block
 above 4 cycles per beat, and needs the same figures.
 
-The worst block of each K' and B over all R is at or below 4 cycles per
-beat except at B = 4 (run 175). The table gives its rate, its R and its read
-cycles waiting for lists and for credits.
+With the expansion's one-value lookahead on the PI walk (see below), the
+worst block of every K' and B over all R measures exactly 4.000 cycles per
+beat, and none of the 1,617 blocks exceeds 4 (run 178). Every one of them
+that waits for lists is at B = 4 and far inside the envelope, and none waits
+for output credits.
 
 .. list-table::
    :header-rows: 1
 
-None of the 1,617 blocks waits for output credits. Six blocks exceed 4 cycles
-per beat, all at B = 4 with 20 or fewer repair symbols and 1 to 3 waiting
-cycles.
+   * - K'
+     - worst rate, every B from 4 to 14
+     - blocks that wait for lists
+     - the highest rate among them (R, first ISI, waiting cycles)
+   * - 20
+     - 4.000
+     - 21, all at B = 4
+     - 3.257 (45, 6,818,880, 5)
+   * - 32
+     - 4.000
+     - 17, all at B = 4
+     - 3.469 (36, 3,891,803, 55)
+   * - 49
+     - 4.000
+     - 27, all at B = 4
+     - 3.406 (36, 12,509,864, 33)
 
-.. list-table::
-   :header-rows: 1
+The searches simulated 30,721 windows, and the largest shortfall of the
+estimate was 5 cycles.
 
-   * - K', B, R
-     - first ISI
-     - T
-     - envelope
-     - waiting (lists + credits)
-     - S
-     - cycles per beat
-   * - 20, 4, 17
-     - 5,800,469
-     - 271
-     - 271
-     - 2 + 0
-     - 270
-     - 4.030
-   * - 20, 4, 18
-     - 9,734,806
-     - 286
-     - 286
-     - 2 + 0
-     - 286
-     - 4.028
-   * - 20, 4, 20
-     - 6,312,690
-     - 315
-     - 317
-     - 3 + 0
-     - 317
-     - 4.013
-   * - 32, 4, 16
-     - 1,278,937
-     - 257
-     - 257
-     - 1 + 0
-     - 253
-     - 4.016
-   * - 32, 4, 17
-     - 882,854
-     - 270
-     - 270
-     - 1 + 0
-     - 269
-     - 4.015
-   * - 32, 4, 18
-     - 13,771,502
-     - 286
-     - 286
-     - 1 + 0
-     - 285
-     - 4.014
-
-None of the six waits because of the queue depth. Each gives the same span
-with 4, 8, 16 or 64 queue entries, and with every tuple's PI walk replaced by
-one that skips no row it waits no cycle at all (run 175). At K' = 20 and 32,
-P = 10 and P1 = 11, so a PI walk that lands on row 10 costs the expansion a
-cycle without a list entry, and a short list that follows a short symbol
-arrives that cycle late. At K' = 49, P = P1 and no block exceeds 4. With the
-four-entry queue, the block from ISI 6,818,880 waited 12 cycles and measured
-4.127, and with eight it waits none (248 cycles, 3.937). The block at
-K' = 32 from ISI 13,771,502 still waits 8 cycles with four entries and 1 with
-eight.
-
-The searches simulated 30,602 windows in all. The largest shortfall of the
-estimate was 0 in 1,067 of the 1,617 searches and at most 11 (K' = 32,
-B = 4).
+Before the lookahead, the same search found six blocks above 4 cycles per
+beat, all at B = 4 with 16 to 20 repair symbols and 1 to 3 waiting cycles,
+the worst at 4.030 (K' = 20, R = 17 from ISI 5,800,469; run 175). None of
+them waited because of the queue depth: each gave the same span with 4, 8,
+16 or 64 queue entries. At K' = 20 and 32, P = 10 and P1 = 11, so a PI walk
+that landed on row 10 cost the expansion a cycle without a list entry. At
+B = 4 the banks read a list as fast as it is written, so once they had
+caught up with the expansion, that cycle delayed the next list by one. The
+RTL now steps over such a value in the cycle that sends the row before it,
+and steps a first b1 in that range while the LT rows are sent, so a list of
+N neighbours takes exactly N cycles while P1 - P is at most 1, as at every
+supported K'. ``replay()`` and ``simulate()`` take ``lookahead``, on by
+default. With it off and four queue entries they give the RTL of run 160.
+With the lookahead, the 5,800,469 block takes 268 cycles and waits none, and
+the block from ISI 6,818,880 takes 248 (3.937).
 
 Any sequence of N
 ^^^^^^^^^^^^^^^^^
@@ -774,7 +741,8 @@ All commands run from the top of the repository.
        files in the repository instead
    * - ``python3 model/gen_supply.py``
      - searches the ISIs for the blocks that wait longest for neighbour
-       lists and writes ``model/supply_blocks.json`` (about four minutes)
+       lists and writes ``model/supply_blocks.json`` (about 27 minutes with ``--jobs 6``); ``--sequences`` writes
+       ``model/supply_sequences.json``
    * - ``python3 model/gen_doc.py``
      - fills in the generated tables of this document (about three minutes);
        ``--check`` fails if they are out of date
@@ -782,7 +750,7 @@ All commands run from the top of the repository.
      - prints the program for one K' as operation words, with the project's
        tables or with ``--tables FILE`` (1,024 words, V0 first)
    * - ``python3 -m pytest tests/model``
-     - runs the model's unit tests (about 12 seconds)
+     - runs the model's unit tests (about 35 seconds)
 
 The unit tests cover the GF(256) field laws over every pair and triple, the
 degree table against the steps 2^20/(d(d-1)) that it rounds, the parameter

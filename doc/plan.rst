@@ -511,27 +511,168 @@ so N*G bounds T from above there.
 Two cases enlarge the measure beyond S. A closing group of four beats with only
 three neighbours reads for three cycles and drains four beats, so D grows by
 one for each such group at the end of the block. And the banks idle when the
-next list is late. The tuple generator starts a tuple every 12 cycles while
-its four-entry queue has room. At the start of the repair phase the two list
-buffers hold the first two symbols, the expander the third and the queue the
-fourth to seventh. Over a run of m consecutive symbols that read c cycles in
-all, the generator supplies m - 7 new lists in about 12*(m - 7) cycles, so
-the banks idle when c falls below that by more than the generator's pipeline
-latency. At B = 4 a symbol reads in N cycles, and N is below 12 for most
-symbols, so a block at the envelope made of long runs of small N balanced by
-symbols of large N idles its banks. In the limit of long runs of N = 3 against
-N = 33 the rate approaches 4 + 9*17/120, about 5.3 cycles per beat. This is a
-limit of the tuple generator's rate, which was sized for the mean (12 of 16
-cycles at B = 4). It is listed as a miss of the promise.
+next list is late, which the next section takes up.
 
-Real ISIs do not reach that limit, because N = 3 needs d = 1, about one
-symbol in 200. A cycle model of the supply (the reference model, section
-Supply model) searched every window of 16 to 64 consecutive ISIs at
-K' = 20. The worst block at B = 4 has 16 repair symbols and measures 4.127
-cycles per beat with 12 waiting cycles, exactly as modelled (run 160).
-Longer blocks measure less (3.392 at R = 64), and at B = 7 the best blocks
-do not wait at all. The testbench holds that block, and every other block
-that waits for lists, to its modelled span.
+List supply
+^^^^^^^^^^^
+
+A list passes three stages before the banks read it. The tuple generator
+starts a tuple every 12 cycles while its pipeline and its queue hold fewer
+than eight tuples, and a tuple is queued 23 cycles after its start. The
+expansion takes one tuple at a time and writes its list into one of two list
+buffers, one entry per cycle. The banks read a list in N*G cycles, fewer
+where tails are packed, and start on a list one entry behind its writes. At
+the start of the repair phase the banks hold L = 11 lists: two in the
+buffers, one in the expansion and eight in the queue.
+
+The expansion writes as fast as the banks read at G = 1, so at B = 4 it can
+never get ahead of them once they have caught up with it. Any cycle in which
+it writes nothing then costs a read cycle. The only such cycles were the PI
+values from P to P1-1, which the walk passes over (RFC 6330, section
+5.3.5.3). The walk now steps over such a value in the cycle that sends the
+row before it, and a first b1 in that range is stepped on while the LT rows
+are sent. For every supported K', P1 - P is 0 or 1, so the expansion takes
+exactly N cycles for a list of N, and at B = 5 and above it gains on the
+banks with every group after the first.
+
+The generator is the slower stage. Lists are made at one per 12 cycles,
+while a symbol of N = 3 (d = 1 and d1 = 2, the shortest list) reads in 3*G
+cycles, or fewer where its tail is packed. The table gives the fewest read
+cycles of a symbol at each B up to 15. It is less than 12 for B from 4 to 14.
+
+=====  ==  ============  ===========
+B      G   fewest reads  allowed, 4B
+=====  ==  ============  ===========
+4      1   3             16
+5      2   4             20
+6      2   5             24
+7      2   6             28
+8      2   6             32
+9      3   7             36
+10     3   8             40
+11     3   9             44
+12     3   9             48
+13     4   10            52
+14     4   11            56
+15     4   12            60
+=====  ==  ============  ===========
+
+A tail of one beat reads one neighbour of each row class per cycle, and a
+tail of two reads two classes that differ by 2, so the three neighbours of
+a short list can share one or two cycles. From B = 15 on every symbol reads
+in 12 cycles or more, and the banks never wait for the generator once the
+first lists are in hand.
+
+Take a run of m symbols of N = 3 that starts with the full lead, after slow
+symbols that let the queue refill, with symbols of the largest N (N_max)
+around it to bring T up to the envelope. Its list j, counted from 0, becomes
+readable 12*(j - L) + 35 = 12*j - 97 cycles after the run's first read once
+the generator is the limit, while the banks would start it after T(j) = 3*j
+cycles. The banks wait before list j when T(j) is smaller, so the run waits
+in all
+
+  W = max over j of (12*j - 97 - T(j)) = 9*(m - 11) + 2
+
+read cycles for m of 11 or more, and none for a shorter run. The supply model
+gives exactly this for m from 11 to 25 (run 176). Every waiting cycle delays
+the last beat, so a block at the envelope measures 4 + W/(R*B - 1). The
+envelope sets m, about (N_max - 16)*R/(N_max - 3) at B = 4.
+
+In long blocks the share of fast symbols at the envelope is
+(c_s - 4*B)/(c_s - c_f), where c_f and c_s are the read cycles of the
+fastest and slowest symbols, and each fast symbol takes max(12, B) cycles
+instead of c_f. The rate then tends to
+
+  4 + (c_s - 4*B)*(max(12, B) - c_f) / ((c_s - c_f)*B)
+
+which is 5.205 at K' = 20 and B = 4 (N_max = 31) and 5.241 at K' = 32 and 49
+(N_max = 32). The deeper queue moves the point where waiting begins, not this
+limit, because the limit is 12 cycles per list against 3 read cycles for a
+list of N = 3. The model gives 4.808 at R = 64 and 5.097 at R = 1,024 for
+such blocks at K' = 20 and B = 4 (run 176).
+
+Built this way, no block of 21 or fewer repair symbols at B = 4 exceeds 4
+cycles per beat by waiting for lists, nor blocks of up to 24, 27, 30, 41 and
+53 symbols at B = 5 to 9, and at B = 10 to 14 none of up to 64 symbols does.
+These figures come from one family of sequences, chosen as the worst we could
+construct, so they bound the worst case from below and are not a proof.
+
+The output credits set a second limit of the same kind. A group of four
+beats with three neighbours reads in 3 cycles but its beats leave in 4, so a
+run of fast symbols fills the 16 output credits of a slice, and the banks
+then wait although the lists are there. The envelope counts such a symbol at
+its read cycles, so a block that mixes long runs of them with slow symbols
+takes longer than T - F + D. The same family puts blocks of 16 symbols above
+4 cycles per beat by credit waits alone at every B from 4 to 14 (4.027 to
+4.105, run 176). This is a limit of the envelope's assumption that the banks
+never idle. It is not met by any block of the real-ISI search below, and no
+RTL block has waited for credits, so this part of the model has not been
+compared with the RTL.
+
+Real ISIs
+^^^^^^^^^
+
+A list of N = 3 needs d = 1, about one symbol in 200, so real blocks are far
+from these sequences. A cycle model of the supply (the reference model,
+section Supply model) searched every window of R consecutive ISIs from K'
+to 2^24 - 1, for every R from 16 to 64, at K' = 20, 32 and 49 and at every
+B from 4 to 14, with the tables that the testbench loads. No block inside
+the envelope measures above 4 cycles per beat. The worst of every K' and B
+is exactly 4.000, a block at the envelope that never waits, and the blocks
+that wait for lists are all at B = 4, 36 or more repair symbols long and at
+most 3.469 cycles per beat (run 178). The testbench's ``sizes`` run holds
+the worst block at K' = 20 and B = 4 (16 repair symbols from ISI 919,377)
+and the two blocks that waited before the change, from ISI 6,818,880 (run
+160) and 5,800,469 (run 175), each to its modelled span.
+
+The search holds only for the tables it was run with. Firmware loads V0 to
+V3, and the tables of RFC 6330, section 5.5, give other neighbour counts, so
+the search must be run again with the tables that the chip will load
+(``model/gen_supply.py --tables``).
+
+Choice of the change
+^^^^^^^^^^^^^^^^^^^^
+
+Before the change, the queue held four tuples (L = 7), and run 160 found a
+real block inside the envelope at 4.127 cycles per beat (K' = 20, B = 4,
+R = 16 from ISI 6,818,880), whose banks waited 12 read cycles for the
+generator. These changes were weighed with the supply model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - effect in the model
+     - cost
+   * - fewer table reads per tuple, keeping the words that repeat between
+       consecutive ISIs
+     - Rand[X, i] for i = 3 to 5 repeats its V1 to V3 words while X stays
+       within 256, and V0 slides by one, but the three Rand[y, i] change in
+       V0 to V2 with every ISI. That leaves seven reads on table memory 0,
+       so 7 cycles per tuple, and 12 when X crosses a multiple of 256. By
+       the formula above with 7 for 12, the limit for long blocks would fall
+       to about 4.54 at K' = 20
+     - about 250 flops of held words, a second reducer for each of the four
+       remainders (each is busy for 12 cycles), and a new read schedule
+   * - a deeper queue (chosen: eight tuples, L = 11)
+     - the block of run 160 measures 3.937 and does not wait; no sequence
+       of the constructed sequences exceeds 4 by list waits up to 21 symbols at B = 4; the long-block limit is unchanged
+     - four entries of 47 bits, about 190 flops and 330 cells at synthesis
+   * - generation earlier in the block
+     - none: the generator already starts as the source phase ends, and
+       the queue is full long before the solve ends
+     - none
+   * - a third list buffer
+     - one more list held at the start, like one more queue entry; at
+       B = 4 the expansion cannot fill it ahead while the banks read
+     - a 33-entry buffer in the scheduler, more than the four queue entries
+   * - a faster expansion (chosen: no cycle for a passed-over PI value)
+     - removes the last waits of real blocks at B = 4 (K' = 20, R = 17 from
+       ISI 5,800,469 measured 4.030 with the deeper queue alone)
+     - a second modulo step of 10 bits in the walk
+
+The deeper queue and the faster walk together were the smallest change that
+the model showed meets the promise for the searched blocks.
 
 Solve time
 ~~~~~~~~~~

@@ -1,6 +1,7 @@
 name,figure,value
 fec_slice,bench_burst_cycles_per_beat,7.667
-fec_slice,bench_repair_cycles_per_beat,2.583
+fec_slice,bench_envelope_repair_cycles_per_beat,4
+fec_slice,bench_repair_cycles_per_beat,2.205
 fec_slice,bench_source_cycles_per_beat,1
 fec_slice,cell_area_um2,260486
 fec_slice,core_area_um2,1.6312e+06
