@@ -35,6 +35,10 @@ SUPPLY_BEATS = 4
 QUEUE_FOUR_BLOCK = (4, 16, 6818880)
 PI_SKIP_BLOCK = (4, 17, 5800469)
 
+# A block whose banks wait for output credits in the supply model (4 read
+# cycles at B = 32), so that the bench holds the model's credit path to the RTL
+CREDIT_BLOCK = (32, 16, 6818874)
+
 FILE_NAMES = ("counts.hex", "blocks.hex", "ops.hex", "tables.hex", "source.hex", "expect.hex", "spans.hex")
 
 # Blocks that model/gen_supply.py found to idle the banks most for want of lists
@@ -204,7 +208,7 @@ def supply_worst(k_prime=SUPPLY_K_PRIME, beats=SUPPLY_BEATS):
 def supply_blocks():
     worst = supply_worst()
     blocks = [(worst["beats"], worst["repair_count"], worst["first_isi"])]
-    for block in (QUEUE_FOUR_BLOCK, PI_SKIP_BLOCK):
+    for block in (QUEUE_FOUR_BLOCK, PI_SKIP_BLOCK, CREDIT_BLOCK):
         if block not in blocks:
             blocks.append(block)
     return [BlockSpec(SUPPLY_K_PRIME, SUPPLY_K_PRIME, beats, count, first_isi=first_isi)
