@@ -210,7 +210,11 @@ The expansion takes the oldest tuple and sends one row per cycle on
 ``nb_valid``, ``nb_ready``, ``nb_row``, ``nb_last`` and ``nb_esi``, as in
 RFC 6330, section 5.3.5.3: the d LT rows b, b+a, b+2a, ... modulo W, then d1
 PI rows W + b1, with b1 stepping by a1 modulo P1. Values of b1 from P to P1-1
-send nothing and cost one cycle each, even while the output is held.
+send nothing. A PI step that lands on such a value steps again in the same
+cycle, and a first b1 in that range is stepped on while the LT rows are
+sent, even while the output is held, so a list of N rows takes N cycles.
+Only a second such value in a row, which needs P1 - P of 2 or more and so no
+supported K', costs a cycle of its own.
 ``nb_last`` marks the last PI row. The next tuple is taken in the cycle that
 sends the last row, so a symbol's list follows the one before without a gap.
 After REPAIR_COUNT symbols nothing more is read or sent until the next
@@ -240,11 +244,13 @@ long such a run may be before the banks wait. A queue of four let a real
 block at K' = 20, B = 4 and 16 repair symbols wait 12 read cycles and measure
 4.127 cycles per beat (run 160). The plan, section Repair rate, derives the
 depth of eight from the supply model. The queue's entries are clock-gated
-registers of 47 bits, so the four added entries cost about 190 flops.
+registers of 47 bits, so the four added entries cost 188 flops (the tuple
+generator synthesizes to 1,113 flops against 922 in release 1.0, run 180).
 
-Setup and nine tuples take about 160 cycles, less than the zero fill and
-solve of any real program, so the queue is normally full when the repair
-phase starts.
+Setup and the 11 tuples of the lead take about 30 + 11*12 + 23 = 185
+cycles, plus the expansion's loading of the two buffers, far less than the
+zero fill and solve of any real program (at least about 2,500 cycles), so
+the lead is normally complete when the repair phase starts.
 
 Limits
 ~~~~~~

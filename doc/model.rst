@@ -644,6 +644,115 @@ per beat more (``model/supply_sequences.json``).
 .. list-table::
    :header-rows: 1
 
+   * - B
+     - c_f
+     - c_s
+     - R = 16 (lists + credits)
+     - R = 32
+     - R = 64
+     - shortest run that waits
+     - smallest R above 4 by list waits
+     - limit for long R
+   * - 4
+     - 3
+     - 31
+     - 4.048 (0 + 3)
+     - 4.417 (47 + 6)
+     - 4.808 (200 + 6)
+     - 11
+     - 22
+     - 5.205
+   * - 5
+     - 4
+     - 40
+     - 4.038 (0 + 3)
+     - 4.277 (38 + 7)
+     - 4.571 (177 + 6)
+     - 13
+     - 25
+     - 4.889
+   * - 6
+     - 5
+     - 48
+     - 4.032 (0 + 3)
+     - 4.147 (19 + 9)
+     - 4.402 (145 + 9)
+     - 15
+     - 28
+     - 4.651
+   * - 7
+     - 6
+     - 62
+     - 4.027 (0 + 4)
+     - 4.099 (11 + 12)
+     - 4.304 (125 + 12)
+     - 18
+     - 31
+     - 4.520
+   * - 8
+     - 6
+     - 62
+     - 4.094 (0 + 12)
+     - 4.110 (0 + 28)
+     - 4.209 (68 + 39)
+     - 22
+     - 42
+     - 4.402
+   * - 9
+     - 7
+     - 71
+     - 4.077 (0 + 11)
+     - 4.101 (0 + 29)
+     - 4.134 (27 + 52)
+     - 29
+     - 54
+     - 4.304
+   * - 10
+     - 8
+     - 79
+     - 4.069 (0 + 11)
+     - 4.088 (0 + 29)
+     - 4.099 (0 + 63)
+     - 43
+     - none up to 64
+     - 4.220
+   * - 11
+     - 9
+     - 93
+     - 4.074 (0 + 13)
+     - 4.083 (0 + 31)
+     - 4.098 (0 + 69)
+     - 86
+     - none up to 64
+     - 4.159
+   * - 12
+     - 9
+     - 93
+     - 4.105 (0 + 20)
+     - 4.115 (0 + 44)
+     - 4.128 (0 + 98)
+     - none
+     - none up to 64
+     - 4.134
+   * - 13
+     - 10
+     - 102
+     - 4.082 (0 + 19)
+     - 4.108 (0 + 46)
+     - 4.116 (0 + 97)
+     - none
+     - none up to 64
+     - 4.125
+   * - 14
+     - 11
+     - 110
+     - 4.085 (0 + 19)
+     - 4.096 (0 + 46)
+     - 4.108 (0 + 97)
+     - none
+     - none up to 64
+     - 4.117
+
 A block inside the envelope can wait for lists once it holds a run of fast
 symbols as long as the table's shortest run, from 11 at B = 4 to 86 at
 B = 11, since such a run reads far less than the envelope allows. From B = 12

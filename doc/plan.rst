@@ -565,18 +565,21 @@ first lists are in hand.
 
 Take a run of m symbols of N = 3 that starts with the full lead, after slow
 symbols that let the queue refill, with symbols of the largest N (N_max)
-around it to bring T up to the envelope. Its list j, counted from 0, becomes
-readable 12*(j - L) + 35 = 12*j - 97 cycles after the run's first read once
-the generator is the limit, while the banks would start it after T(j) = 3*j
-cycles. The banks wait before list j when T(j) is smaller, so the run waits
-in all
+around it to bring T up to the envelope. Count the run's lists from 0, and
+let list m be the slow symbol after it. Once the generator is the limit, list
+j becomes readable 12*j - 97 cycles after the run's first read, while the
+banks would start it after T(j) = 3*j cycles. The constant 97 (12*L less
+35) comes from the lead of L = 11 lists and the generator's pipeline; it was
+read off the supply model, not derived by hand. The banks wait before list j when T(j) is smaller, so the
+run and the symbol after it wait in all
 
-  W = max over j of (12*j - 97 - T(j)) = 9*(m - 11) + 2
+  W = max over j from 0 to m of (12*j - 97 - 3*j) = 9*(m - 11) + 2
 
 read cycles for m of 11 or more, and none for a shorter run. The supply model
-gives exactly this for m from 11 to 25 (run 176). Every waiting cycle delays
-the last beat, so a block at the envelope measures 4 + W/(R*B - 1). The
-envelope sets m, about (N_max - 16)*R/(N_max - 3) at B = 4.
+gives exactly this for m from 11 to 25 (run 176). A run at the very start of
+a block waits one symbol later. Every waiting cycle delays the last beat, so
+a block at the envelope measures 4 + W/(R*B - 1). The envelope sets m, about
+(N_max - 16)*R/(N_max - 3) at B = 4.
 
 In long blocks the share of fast symbols at the envelope is
 (c_s - 4*B)/(c_s - c_f), where c_f and c_s are the read cycles of the
@@ -619,7 +622,7 @@ to 2^24 - 1, for every R from 16 to 64, at K' = 20, 32 and 49 and at every
 B from 4 to 14, with the tables that the testbench loads. No block inside
 the envelope measures above 4 cycles per beat. The worst of every K' and B
 is exactly 4.000, a block at the envelope that never waits, and the blocks
-that wait for lists are all at B = 4, 36 or more repair symbols long and at
+that wait for lists are all at B = 4, 35 or more repair symbols long and at
 most 3.469 cycles per beat (run 178). The testbench's ``sizes`` run holds
 the worst block at K' = 20 and B = 4 (16 repair symbols from ISI 919,377)
 and the two blocks that waited before the change, from ISI 6,818,880 (run
@@ -657,7 +660,9 @@ generator. These changes were weighed with the supply model:
    * - a deeper queue (chosen: eight tuples, L = 11)
      - the block of run 160 measures 3.937 and does not wait; no sequence
        of the constructed sequences exceeds 4 by list waits up to 21 symbols at B = 4; the long-block limit is unchanged
-     - four entries of 47 bits, about 190 flops and 330 cells at synthesis
+     - four entries of 47 bits: with the walk below, the tuple generator
+       synthesizes to 6,344 cells and 1,113 flops against 5,861 and 922
+       (run 180)
    * - generation earlier in the block
      - none: the generator already starts as the source phase ends, and
        the queue is full long before the solve ends
