@@ -233,10 +233,15 @@ faster than a list is made. The plan (section Repair rate) derives how far a
 sequence of neighbour counts chosen to defeat the supply can go above 4 inside
 the envelope: up to about 5.2 cycles per beat for long blocks at B = 4 by
 waiting for lists, and a few hundredths above 4 at any B by waiting for output
-credits. Such sequences do not occur among the searched ISIs. The search holds
-only for the tables it was run with, so it must be repeated with the tables
-that firmware loads (the reference model, section Supply model). Standard
-traffic is far inside the envelope, since with the standard's degree
+credits. Such sequences do not occur among the searched ISIs. The design
+therefore keeps the promise for the searched blocks only, and these are open:
+the other nine supported K', blocks of more than 64 repair symbols, and waits
+for output credits at B of 15 and more, which the search did not cover. A real
+block of K' = 30, B = 32 and 16 repair symbols from ISI 13,598,178 measures
+exactly 4.000 in the supply model with 4 read cycles waiting for credits. The
+search holds only for the tables it was run with, so it must be repeated with
+the tables that firmware loads (the reference model, section Supply model).
+Standard traffic is far inside the envelope, since with the standard's degree
 distribution the mean N is about 7.2.
 
 A block exactly at a mean N*G of 4*B, outside the envelope, measures up to
