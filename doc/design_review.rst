@@ -36,13 +36,12 @@ Some cases are covered only in part or not at all:
   ATPG patterns are not.
 * R13. ``first_beat_latency`` checks the first beat of a group only while the
   output path is empty and ``m_axis_tready`` stays high.
-* R30. The interface's repair promise holds inside its envelope only while
-  the neighbour lists keep up with the banks. A block inside the envelope
-  with a long run of symbols that read in fewer than 12 cycles each idles
-  the banks and can measure above 4 cycles per beat (the plan, section
-  Repair rate). It is listed as a miss of the design. A cycle model of the
-  supply and a search of real ISIs at K' = 20 found the worst block at
-  B = 4 with 16 repair symbols, at 4.127 cycles per beat (run 160).
+* R30, R31, R32, R35 and R36. The interface's repair promise holds inside
+  its envelope only while the neighbour lists and the output credits keep
+  up with the banks. The tuple queue of eight and the PI walk that looks one
+  value ahead made every block of the search of real ISIs meet it (run
+  178), but constructed sequences still exceed 4 cycles per beat, and the
+  search covers three K', R up to 64, B up to 14 and the project's tables.
 * R27. The last-ISI rule is not checked for REPAIR_COUNT = 0, which the
   specification leaves open.
 * R28. The chip-level share of the OCV between the framer's clock tree and
@@ -57,6 +56,14 @@ the slice column, came after that review and has not been reviewed.
 R30 was found by the testbench (run 110), after all three reviews. It
 changed the interface's repair promise, not the design, and the restated
 envelope has not been reviewed.
+
+R31 to R40 come from a fourth review, of the change that made the neighbour
+lists keep up with the banks (the tuple queue of eight and the PI walk that
+looks one value ahead). A reviewer who had no part in the change worked
+concrete blocks through the plan's section Repair rate, the interface's
+section Throughput, the control document and the model document, at commit
+062ac59, using the supply model with short searches of its own. Its own
+searches are not project runs, so rows that rest on them name the review.
 
 .. list-table::
    :header-rows: 1
@@ -446,4 +453,90 @@ changed it, against the requirements, the plan and the interface alone.
        of them (run 112). The worst block found that waits for lists
        (B = 4, ISI 6,818,880) takes exactly its modelled 260 cycles, 4.127
        per beat, and a tuple generator one cycle late fails it (runs 160
-       to 162).
+       to 162). With the queue of eight and the PI lookahead it takes
+       248 cycles (3.937) and every block of the search of real ISIs
+       meets 4 (runs 178 and 180, and R31 to R40).
+   * - R31
+     - K' = 30, B = 32, 16 repair symbols from ISI 13,598,178 (T = 2,048
+       against an envelope of 2,052). The supply model gives 2,044 cycles,
+       exactly 4.000 cycles per beat, with 4 read cycles waiting for output
+       credits. The search skipped B of 15 and more, where no symbol reads
+       faster than a list is made, but a symbol of three neighbours reads
+       a group in 3 cycles and can still use up the 16 credits.
+     - serious
+     - Not fixed in the design: a larger output FIFO changes the slice, and
+       counting each group at the larger of its reads and beats changes the
+       envelope, and neither was in scope of this change. The interface
+       states that credit waits at B of 15 and more were not searched, and
+       the pending list keeps the row ``design_miss:repair_search_scope``.
+       The credit path of the model is now held to the RTL.
+     - run sizes: the block of K' = 20, B = 32 and 16 repair symbols from
+       ISI 6,818,874 waits 4 read cycles for credits in the model and takes
+       exactly the modelled 2,042 cycles on the RTL (run 180). The K' = 30
+       block is not in a case.
+   * - R32
+     - K' = 20, B = 8, R = 16 at the envelope (T = 536), built from runs of
+       N = 3: 4.094 cycles per beat by credit waits; K' = 20, B = 4, R = 63:
+       4.809 by list waits (run 176). The interface still read as an
+       unconditional promise, and the miss had left the pending list.
+     - serious
+     - The interface says that the design keeps the promise for the
+       searched blocks only and names what was not searched. The pending
+       list has ``design_miss:repair_constructed`` and
+       ``design_miss:repair_search_scope``, and the README lists both.
+     - runs 176 and 178 (model); no RTL run uses a constructed sequence
+   * - R33
+     - The figures that decided the change (run 178, the bench on the new
+       RTL, the recorded bench figures) had no record.
+     - serious
+     - Records of runs 178 and 180, and the release build's.
+     - runs 178 and 180
+   * - R34
+     - The control document said that PI values from P to P1-1 cost a
+       cycle each, the verification document, README and release notes
+       still gave the 4.127 failure, and the README named an issue.
+     - moderate
+     - Updated with the change.
+     - run sizes: the block from ISI 5,800,469 takes 268 cycles with the
+       lookahead and 270 without it (runs 175, 178, 180)
+   * - R35
+     - The search covers K' = 20, 32 and 49 of the twelve supported K', and
+       no block whose FIRST_ISI lies below K'. The review's own searches at
+       K' = 18, 26, 36, 42 and 48 (B = 4) and of FIRST_ISI below K' found
+       nothing above 4.
+     - moderate
+     - Listed as not searched (interface, pending row
+       ``design_miss:repair_search_scope``).
+     - the review's searches only
+   * - R36
+     - The promise covers every R of 16 or more, but nothing above R = 64
+       was searched. Constructed sequences give 5.050 at R = 256.
+     - moderate
+     - Listed as not searched. Real blocks at R = 64 lie far inside the
+       envelope (T of 675 against 1,021 in run 160), which is no proof.
+     - none
+   * - R37
+     - The plan said that blocks which wait were 36 or more symbols long;
+       K' = 32, B = 4, R = 35 from ISI 3,891,804 waits 43 cycles (3.446).
+     - minor
+     - Corrected to 35.
+     - run 178 (``model/supply_blocks.json``)
+   * - R38
+     - The derivation of a run's waits took j over the run only, which gives
+       9*(m - 11) - 7, and gave the constant 35 without its origin.
+     - minor
+     - j runs to the symbol after the run, and the constant is named as the
+       model's.
+     - run 176: the model gives 9*(m - 11) + 2 for m from 11 to 25
+   * - R39
+     - The model document's table of constructed sequences was empty.
+     - minor
+     - Restored from ``model/supply_sequences.json``.
+     - run 176
+   * - R40
+     - The control document gave 160 cycles for setup and nine tuples,
+       where the lead of 11 lists needs about 185, and the plan gave the
+       queue's cost without a run.
+     - minor
+     - Corrected, with the synthesized size of the tuple generator.
+     - run 180
