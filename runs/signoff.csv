@@ -16,18 +16,19 @@ fec_slice,synth_cells,10052
 fec_slice,timed_endpoints,9408
 fec_slice,wire_length_um,1.30226e+06
 sanaga_fec,bench_burst_cycles_per_beat,7.667
-sanaga_fec,bench_repair_cycles_per_beat,2.583
+sanaga_fec,bench_envelope_repair_cycles_per_beat,4
+sanaga_fec,bench_repair_cycles_per_beat,2.205
 sanaga_fec,bench_source_cycles_per_beat,1
-sanaga_fec,cell_area_um2,633362
+sanaga_fec,cell_area_um2,653485
 sanaga_fec,core_area_um2,9.78306e+06
 sanaga_fec,die_area_um2,9.8304e+06
 sanaga_fec,excepted_endpoints,1590
 sanaga_fec,exceptions,9
-sanaga_fec,hold_slack_ns,0.108451
+sanaga_fec,hold_slack_ns,0.083677
 sanaga_fec,max_delays_ns,8.5
 sanaga_fec,period_ns,8.533
-sanaga_fec,power_mw,64.9918
-sanaga_fec,setup_slack_ns,0.44911
-sanaga_fec,synth_cells,24018
-sanaga_fec,timed_endpoints,26542
-sanaga_fec,wire_length_um,2.58947e+06
+sanaga_fec,power_mw,21.9674
+sanaga_fec,setup_slack_ns,0.471498
+sanaga_fec,synth_cells,24484
+sanaga_fec,timed_endpoints,27309
+sanaga_fec,wire_length_um,2.66182e+06
