@@ -753,11 +753,13 @@ Synthesis gives a slice 10,052 cells with 2,196 flops, and it places 14,458
 once scan, clock tree, hold and repair cells are in (run 111), 3% over the
 estimate. The top synthesizes to 23,844 cells with 5,813 flops in run 111,
 49% over its estimate, and places 35,709. Since the flow's SDC holds
-``scan_en`` at 0 (run 150), it synthesizes to 24,018 and places 34,317. Both
-counts are for ``GF_LANES`` = 8, the ceiling of its range (run 100). The
-planned size is therefore the measured one, 10,052 synthesized cells a slice
-and 24,018 at the top, or 92,149 placed
-cells in all against the requirements' 72,000.
+``scan_en`` at 0 (run 150), it synthesized to 24,018 and placed 34,317.
+The queue of eight and the PI walk's lookahead (run 180) add 191 flops and
+466 synthesized cells, and the top now synthesizes to 24,484 cells with
+6,004 flops and places 35,572. Both counts are for ``GF_LANES`` = 8, the
+ceiling of its range (run 100). The planned size is therefore the measured
+one, 10,052 synthesized cells a slice and 24,484 at the top, or 93,404
+placed cells in all against the requirements' 72,000.
 
 The top's figure was given as one number and never divided among the units.
 The table divides it by each unit's flops, at the figure's mean of 2.75
@@ -781,6 +783,11 @@ APB and configuration  ``u_apb_regs``    2,293   811    2.83            2,232   
 others                 top level         506     202    2.50            556              -9%
 total                                    24,096  5,813  4.15            16,000           +51%
 =====================  ================  ======  =====  ==============  ===============  ==========
+
+The table is for the RTL of release 1.0. With the queue of eight and the
+PI walk's lookahead, the tuple generator synthesizes to 6,344 cells and
+1,113 flops, against 5,861 and 922 for the release-1.0 RTL in the same kept
+synthesis (run 180).
 
 "Others" are the read registers of the four memory wrappers, the slices'
 reset register, the memory read select and the tie cells of the top level.
