@@ -6,6 +6,7 @@ A * C = D, and sends the source symbols and then the repair symbols as
 256-bit beats with the FEC payload ID. Cycles are not modelled.
 """
 
+import dataclasses
 from dataclasses import dataclass
 
 import numpy as np
@@ -31,10 +32,11 @@ class BlockSetup:
     program_length: int
     sbn_start: int = 0
     sbn_load: bool = False
+    p1: int = None
 
     @property
     def code(self):
-        return raptorq.block_code(self.k_prime)
+        return raptorq.block_code(self.k_prime, self.p1)
 
     @property
     def groups(self):
@@ -102,6 +104,10 @@ def setup_from_register_words(words):
         sbn_start=words[8] & 0xFF,
         sbn_load=bool(words[9] & 2),
     )
+    # P1 may differ from the RFC's value, as the commit check allows
+    p1 = words[3] & 0x3FF
+    if p1 != raptorq.block_code(k_prime).p1:
+        setup = dataclasses.replace(setup, p1=p1)
     code = setup.code
     expected = [code.s | code.h << 16, code.w | code.p << 16, code.p1 | code.j << 16]
     if words[1:4] != expected:

@@ -1,6 +1,7 @@
 """RaptorQ parts of RFC 6330 that the encoder uses: Rand, Deg, Tuple, Enc,
 the systematic index parameters and the precode matrix A."""
 
+import dataclasses
 from dataclasses import dataclass
 
 import numpy as np
@@ -110,6 +111,7 @@ class BlockCode:
     s: int
     h: int
     w: int
+    p1_loaded: int = None
 
     @property
     def l(self):
@@ -121,6 +123,8 @@ class BlockCode:
 
     @property
     def p1(self):
+        if self.p1_loaded is not None:
+            return self.p1_loaded
         p1 = self.p
         while not is_prime(p1):
             p1 += 1
@@ -135,8 +139,14 @@ class BlockCode:
 _CODES = {row[0]: BlockCode(*row) for row in SYSTEMATIC_INDICES}
 
 
-def block_code(k_prime):
-    return _CODES[k_prime]
+def block_code(k_prime, p1=None):
+    """The code of K', or the same code with a P1 that firmware loaded in place of the RFC's."""
+    code = _CODES[k_prime]
+    if p1 is None or p1 == code.p1:
+        return code
+    if p1 < code.p or not is_prime(p1):
+        raise ValueError(f"P1 = {p1} is not a prime of at least P = {code.p}")
+    return dataclasses.replace(code, p1_loaded=p1)
 
 
 def all_k_primes():

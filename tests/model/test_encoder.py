@@ -106,3 +106,13 @@ def test_register_words_round_trip():
     assert words[:4] == [0x000C000B, 0x000A0007, 0x000A0013, 0x0276000B]
     assert words[7] == 0x01660118 and words[9] == 3
     assert encoder.setup_from_register_words(words) == setup
+
+
+def test_register_words_with_a_loaded_p1():
+    setup = encoder.BlockSetup(10, 10, 4, 3, 191, 640, 282, p1=13)
+    words = setup.register_words()
+    assert words[3] == 0x00FE000D
+    assert encoder.setup_from_register_words(words) == setup
+    words[3] = 0x00FE000C
+    with pytest.raises(ValueError):
+        encoder.setup_from_register_words(words)

@@ -89,6 +89,15 @@ def test_derived_parameters():
     assert raptorq.k_prime_for(9) == 10 and raptorq.k_prime_for(11) == 12
 
 
+def test_loaded_p1():
+    code = raptorq.block_code(10, 13)
+    assert (code.l, code.p, code.p1, code.w) == (27, 10, 13, 17)
+    assert raptorq.block_code(10, 11) is raptorq.block_code(10)
+    for p1 in (9, 12, 15):
+        with pytest.raises(ValueError):
+            raptorq.block_code(10, p1)
+
+
 def test_rand_byte_arithmetic():
     # each byte gets its own + i with no carry into the next
     assert raptorq.rand(BYTE_TABLES, 0x123456FF, 1, 1 << 32) == 0x13355700
