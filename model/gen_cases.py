@@ -35,6 +35,13 @@ SUPPLY_BEATS = 4
 QUEUE_FOUR_BLOCK = (4, 16, 6818880)
 PI_SKIP_BLOCK = (4, 17, 5800469)
 
+# Back-to-back case: a K' = 10 block loaded with P1 = 13, whose PI walks pass
+# over 10 to 12. From ISI 191 one walk meets two of them after its first b1
+# and one in the middle of its PI rows, which every RFC code with P1 - P of
+# 0 or 1 never does.
+PI_GAP_P1 = 13
+PI_GAP_FIRST_ISI = 191
+
 FILE_NAMES = ("counts.hex", "blocks.hex", "ops.hex", "tables.hex", "source.hex", "expect.hex", "spans.hex")
 
 # Blocks that model/gen_supply.py found to idle the banks most for want of lists
@@ -50,6 +57,7 @@ class BlockSpec:
     first_isi: int = None
     sbn_load: bool = False
     sbn_start: int = 0
+    p1: int = None
 
 
 @dataclass
@@ -211,6 +219,32 @@ def supply_blocks():
             for beats, count, first_isi in blocks]
 
 
+def pi_walk_waits(code, tuple_value):
+    """Cycles in which the expansion sends no PI row, as in the RTL.
+
+    A first b1 from P to P1-1 steps once per LT row, and a step in the PI
+    walk that lands there looks one value further. A value that is still
+    from P to P1-1 after that costs a cycle.
+    """
+    d, _, _, d1, a1, b1 = tuple_value
+    row = b1
+    for _ in range(d):
+        if row >= code.p:
+            row = (row + a1) % code.p1
+    waits = 0
+    left = d1
+    while left:
+        if row >= code.p:
+            waits += 1
+            row = (row + a1) % code.p1
+            continue
+        left -= 1
+        row = (row + a1) % code.p1
+        if row >= code.p:
+            row = (row + a1) % code.p1
+    return waits
+
+
 def block_timing(table_values, setup):
     """(span, idle read cycles waiting for lists) of a block's repair beats from the supply model."""
     if setup.repair_count == 0:
@@ -279,7 +313,8 @@ def case_specs():
             BlockSpec(11, 12, 4, 3),
             BlockSpec(10, 10, 4, 3, sbn_load=True, sbn_start=0),
             BlockSpec(11, 12, 4, 3),
-        ]),
+            BlockSpec(10, 10, 4, 3, first_isi=PI_GAP_FIRST_ISI, p1=PI_GAP_P1),
+        ], checks=["pi_gap"]),
     ]
     return specs
 
@@ -289,10 +324,11 @@ def place_programs(spec, programs):
     bases = {}
     words = []
     for block in spec.blocks:
-        if block.k_prime in bases:
+        key = (block.k_prime, block.p1)
+        if key in bases:
             continue
-        bases[block.k_prime] = len(words)
-        words += [program.encode_word(operation) for operation in programs[block.k_prime]]
+        bases[key] = len(words)
+        words += [program.encode_word(operation) for operation in programs[key]]
     if len(words) > program.PROGRAM_CAPACITY:
         raise AssertionError(f"case {spec.name}: programs need {len(words)} operations")
     return bases, words + [0] * (program.PROGRAM_CAPACITY - len(words))
@@ -312,11 +348,11 @@ def build_case(spec, program_cache):
     table_values = tables.random_tables(spec.table_seed)
     programs = {}
     for block in spec.blocks:
-        key = (block.k_prime, spec.table_seed)
+        code = raptorq.block_code(block.k_prime, block.p1)
+        key = (block.k_prime, spec.table_seed, block.p1)
         if key not in program_cache:
-            matrix = raptorq.constraint_matrix(table_values, raptorq.block_code(block.k_prime))
-            program_cache[key] = program.shortest(matrix, raptorq.block_code(block.k_prime))
-        programs[block.k_prime] = program_cache[key]
+            program_cache[key] = program.shortest(raptorq.constraint_matrix(table_values, code), code)
+        programs[(block.k_prime, block.p1)] = program_cache[key]
     bases, operation_words = place_programs(spec, programs)
 
     setups = []
@@ -328,10 +364,11 @@ def build_case(spec, program_cache):
             beats=block.beats,
             repair_count=block.repair_count,
             first_isi=first_isi,
-            program_base=bases[block.k_prime],
-            program_length=len(programs[block.k_prime]),
+            program_base=bases[(block.k_prime, block.p1)],
+            program_length=len(programs[(block.k_prime, block.p1)]),
             sbn_start=block.sbn_start,
             sbn_load=block.sbn_load,
+            p1=block.p1,
         )
         setup.validate()
         setups.append(setup)
@@ -458,6 +495,8 @@ def check_special(case):
                                      "outside the envelope")
         elif check == "supply":
             check_supply(case, table_values)
+        elif check == "pi_gap":
+            check_pi_gap(case, table_values)
         elif check == "reencode":
             isis = encoder.repair_isis(setup.k, setup.k_prime, setup.first_isi, setup.repair_count)
             if isis[:setup.k] != list(range(setup.k)) or isis[setup.k] != setup.k_prime:
@@ -508,6 +547,30 @@ def check_supply(case, table_values):
                              f"(ISI {first_isi}, {count} repair symbols)")
 
 
+def check_pi_gap(case, table_values):
+    """A block with P1 - P of 2 or more has a repair symbol whose PI walk waits, after its first b1 and within."""
+    found = []
+    for block in case.setups:
+        code = block.code
+        if code.p1 - code.p < 2:
+            continue
+        isis = encoder.repair_isis(block.k, block.k_prime, block.first_isi, block.repair_count)
+        for isi in isis:
+            value = raptorq.tuple_of(table_values, code, isi)
+            first = value[5]
+            for _ in range(value[0]):
+                if first >= code.p:
+                    first = (first + value[4]) % code.p1
+            waits = pi_walk_waits(code, value)
+            if waits:
+                found.append(("first" if first >= code.p else "within", isi, value, waits))
+    kinds = {kind for kind, _, _, _ in found}
+    if kinds != {"first", "within"}:
+        raise AssertionError(f"no repair symbol whose PI walk waits after its first b1 and one that waits within it "
+                             f"({found})")
+    return found
+
+
 def write_case(case, directory):
     os.makedirs(directory, exist_ok=True)
     for name in FILE_NAMES:
@@ -549,7 +612,8 @@ def main():
                 stale.append(spec.name)
         else:
             write_case(case, directory)
-        lengths = ", ".join(f"K'={s.k_prime}:{s.program_length}" for s in dict((s.k_prime, s) for s in case.setups).values())
+        lengths = ", ".join(f"K'={s.k_prime}{'' if s.p1 is None else f' P1={s.p1}'}:{s.program_length}"
+                            for s in dict(((s.k_prime, s.p1), s) for s in case.setups).values())
         print(f"{spec.name}: {len(case.setups)} blocks, {len(case.source_beats)} source beats, "
               f"{len(case.expected_beats)} expected beats, programs {lengths}")
     if stale:

@@ -35,7 +35,7 @@ def test_case_check_sees_a_wrong_sbn():
 
 
 def test_special_case_checks_see_a_plain_case():
-    for check in ("burst", "hazard", "reencode", "bound"):
+    for check in ("burst", "hazard", "reencode", "bound", "pi_gap"):
         spec = dataclasses.replace(SPECS["short"], checks=[check])
         plain = gen_cases.build_case(spec, {})
         with pytest.raises(AssertionError):
@@ -183,3 +183,26 @@ def test_formats_are_fixed_width():
     for name, width in widths.items():
         assert all(len(line) == width for line in files[name])
     assert len(files["ops.hex"]) == 1024 and len(files["tables.hex"]) == 1024
+
+
+def test_pi_gap_check_needs_the_loaded_p1():
+    back_to_back = SPECS["back_to_back"]
+    blocks = [dataclasses.replace(block, p1=None) for block in back_to_back.blocks]
+    plain = gen_cases.build_case(dataclasses.replace(back_to_back, blocks=blocks), {})
+    with pytest.raises(AssertionError):
+        gen_cases.check_special(plain)
+
+
+def test_pi_walk_waits_by_hand():
+    code = raptorq.block_code(10, 13)
+
+    # 9, then 10 and its lookahead 11, which waits, then 12 waits, then 0 and 1
+    assert gen_cases.pi_walk_waits(code, (2, 1, 15, 3, 1, 9)) == 2
+    assert raptorq.neighbours(code, (2, 1, 15, 3, 1, 9)) == [15, 16, 17 + 9, 17 + 0, 17 + 1]
+
+    # first b1 of 12 steps to 11 and 10 on the two LT rows, and 10 waits
+    assert gen_cases.pi_walk_waits(code, (2, 11, 1, 3, 12, 12)) == 1
+
+    # one value from P to P1-1 costs no cycle, and the RFC's P1 = 11 has one only
+    assert gen_cases.pi_walk_waits(code, (1, 1, 0, 2, 2, 9)) == 0
+    assert gen_cases.pi_walk_waits(raptorq.block_code(10), (1, 1, 0, 3, 1, 9)) == 0
