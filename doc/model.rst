@@ -380,7 +380,42 @@ Every case is independent of the others.
    * - ``back_to_back``
      - four blocks alternating K' = 10 (K = 10) and K' = 12 (K = 11) with
        both programs loaded at different PROGRAM.BASE, and SBN_LOAD on the
-       third block's commit, so the SBNs are 0, 1, 0, 1
+       third block's commit, so the SBNs are 0, 1, 0, 1. A fifth block,
+       SBN 2, is K' = 10 loaded with P1 = 13 in place of 11 (see below), 3
+       repair symbols from ISI 191 with a third program
+
+The fifth ``back_to_back`` block is there for the expansion's PI walk. For
+every supported K' (10 to 49), P1 - P is 0 or 1, so the walk never meets two
+values from P to P1-1 in a row, and the cycle in which the expansion sends no
+row never comes. Firmware can load another P1 through PRECODE2, and the
+COMMIT check refuses only a P1 below P or below 2 (a prime one keeps the
+walk finite). With P1 = 13 at K' = 10 (P = 10), the
+values 10, 11 and 12 are passed over. P1 enters Tuple (a1 and b1), the PI
+walk and, through the LT rows of ISIs 0 to K'-1, the precode matrix, so the
+generator builds the block's matrix and program with it, and the supply model
+gives its span. The ``pi_gap`` check needs a repair symbol that waits after
+its first b1 and one that waits within the walk, and fails on the same case
+with the RFC's P1. From ISI 191 they are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ISI
+     - tuple (d, a, b, d1, a1, b1)
+     - PI walk
+     - cycles without a row
+   * - 191
+     - 2, 11, 1, 3, 12, 12
+     - b1 = 12 steps to 11 and 10 on the two LT rows, 10 waits, then 9, 8
+       and 7
+     - 1
+   * - 193
+     - 2, 1, 15, 3, 1, 9
+     - 9, then 10 and its lookahead 11, 11 waits, 12 waits, then 0 and 1
+     - 2
+
+ISI 192 passes over no value. ``gen_cases.pi_walk_waits()`` counts the cycles
+with the RTL's rule.
 
 For the repair envelope the generator takes N of every repair symbol from
 Tuple, in output order, and splits each symbol into its G groups of 4 beats
@@ -721,9 +756,9 @@ list-supply limit.
      - 1,521
      - project
    * - sizes
-     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360, 20/20 4 17 5800469, 20/20 4 16 6818880
-     - 1,548
-     - 2,760
+     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360, 20/20 4 16 919377, 20/20 4 16 6818880, 20/20 4 17 5800469
+     - 1,628
+     - 2,904
      - 1,637
      - project
    * - small_k
@@ -751,10 +786,10 @@ list-supply limit.
      - 280
      - project
    * - back_to_back
-     - 10/10 4 3 10, 11/12 4 3 12, 10/10 4 3 10, 11/12 4 3 12
-     - 168
-     - 216
-     - 638
+     - 10/10 4 3 10, 11/12 4 3 12, 10/10 4 3 10, 11/12 4 3 12, 10/10 4 3 191 (P1 = 13)
+     - 208
+     - 268
+     - 920
      - project
 
 .. end generated cases

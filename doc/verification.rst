@@ -303,15 +303,19 @@ could be held too, but the check does not pick them out.
    * - ``back_to_back``
      - back_to_back
      - K' = 10 and 12 alternating, two programs loaded together, each commit
-       made while the block before runs, SBN_LOAD on the third commit. Then
+       made while the block before runs, SBN_LOAD on the third commit, and a
+       fifth block of K' = 10 loaded with P1 = 13 and its own program. Then
        four commits while armed between blocks, and SBN loads against later
        commits and ``presetn``.
-     - Every beat and the SBN sequence 0, 1, 0, 1. ``s_axis_tready`` high
+     - Every beat and the SBN sequence 0, 1, 0, 1, 2. In the fifth block
+       the PI walks of ISI 191 and 193 meet two values from P to P1-1 in a
+       row, which no RFC code does, so the expansion spends a cycle without
+       a row. ``s_axis_tready`` high
        while armed, and low for exactly one run of three cycles in each
        commit. A load followed by a commit without SBN_LOAD still loads, a
        second load replaces the first, and ``presetn`` clears a pending
        load (STATUS.SBN and the next block's SBN).
-     - R7, commit against block start, SBN load
+     - R7, commit against block start, SBN load, PI walk wait
    * - ``apb``
      - short
      - every register and every APB error of the specification

@@ -144,8 +144,9 @@ def cases_section():
     cache = {}
     for spec in gen_cases.case_specs():
         case = gen_cases.build_case(spec, cache)
-        blocks = ", ".join(f"{s.k}/{s.k_prime} {s.beats} {s.repair_count} {s.first_isi}" for s in case.setups)
-        loaded = sum(len(cache[(k_prime, spec.table_seed)]) for k_prime in {s.k_prime for s in case.setups})
+        blocks = ", ".join(f"{s.k}/{s.k_prime} {s.beats} {s.repair_count} {s.first_isi}"
+                           + ("" if s.p1 is None else f" (P1 = {s.p1})") for s in case.setups)
+        loaded = sum(len(cache[(k_prime, spec.table_seed, p1)]) for k_prime, p1 in {(s.k_prime, s.p1) for s in case.setups})
         seed = "project" if spec.table_seed == tables.TABLE_SEED else f"project + {spec.table_seed - tables.TABLE_SEED}"
         rows.append([spec.name, blocks, number(len(case.source_beats)), number(len(case.expected_beats)), number(loaded),
                      seed])
