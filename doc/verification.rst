@@ -824,8 +824,20 @@ stops before drawing a mutant, because the ``sizes`` run fails with no
 mutant on, so these figures are not measured on that bench. Two tests
 were added for survivors of earlier runs: the K' = 101 block on rows as
 loaded caught a stuck bit of tuple field b, which only W > 64 reaches, and
-the no-operations in the ``hazard`` run check the operation fetch. The eight survivors are these, and we found no run that
-can reach them:
+the no-operations in the ``hazard`` run check the operation fetch.
+
+The RTL with the eight-entry queue and the expansion's PI lookahead passes
+every run again, so the check draws its mutants once more. It renumbers
+them and adds one in the lookahead's control, mutant 108, ``pi_usable``
+stuck at 1 in ``in_lt || pi_usable`` of the expansion's ``emit``. That
+mutant sends a row in the cycle where the walk waits on a value from P to
+P1-1, and only a walk that meets two such values in a row has that cycle.
+No supported K' has one (P1 - P is 0 or 1), so it survived the bench
+without the block below (run 187). The fifth ``back_to_back`` block, K' =
+10 loaded with P1 = 13, has two such walks (ISI 191 and 193), and the
+``back_to_back`` run now kills it. Run 185 caught 26 of 30 over all modules (86.7%) and 16 of 20 in
+control logic (80%). The eight survivors are the ones of the earlier runs,
+numbered as in run 185, and we found no run that can reach them:
 
 .. list-table::
    :header-rows: 1
@@ -839,18 +851,18 @@ can reach them:
        the clock runs through every reset of minimum length. The stale value
        lasts until the first edge and at most enables one read whose data
        the reset pipeline drops.
-   * - 15
+   * - 16
      - busy of the b reducer stuck at 1
      - The reducer then gives a done every 16 cycles after its real one.
        The four reducers of a tuple are loaded back to back, so b1's done,
        which pushes the tuple, always comes first, and the next tuple's b
        is written again before its own push.
-   * - 24
+   * - 25
      - the core reset chain left out of the APB request reset
      - The request is then dropped one or two ``pclk`` cycles later, as
        soon as the slave sees the core in reset, and the core is in reset
        for at least eight ``pclk`` cycles, so it never sees the difference.
-   * - 25
+   * - 26
      - first stage of the acknowledge synchronizer never reset
      - ``pclk`` runs during ``presetn``, and the core drops the acknowledge
        within the 160 ns, so the stage holds 0 at the release either way.
@@ -859,15 +871,15 @@ can reach them:
      - The operation fetch never passes a no-operation to the scheduler
        (coverage shows the scheduler's no-operation branch unreached with
        nine of them in a program), so the mutated line sees none.
-   * - 99
+   * - 100
      - solve write-back delay line never reset
      - The line shifts in zeros every cycle, and its 7 stages (11 at 4 GF
        lanes) empty within the 18 core cycles of a minimum reset.
-   * - 101
+   * - 102
      - enable of the derived-constant clock gate stuck at 1
      - The derived constants are then recomputed every cycle from the same
        block parameters, which change only at a block start.
-   * - 106
+   * - 107
      - egress ``ready_valid`` never reset
      - It follows ``announce_valid``, which is reset, one cycle later, so it
        is 0 from the first edge in reset.
