@@ -387,11 +387,12 @@ Every case is independent of the others.
 The fifth ``back_to_back`` block is there for the expansion's PI walk. For
 every supported K' (10 to 49), P1 - P is 0 or 1, so the walk never meets two
 values from P to P1-1 in a row, and the cycle in which the expansion sends no
-row never comes. Firmware can load another P1 through PRECODE2, and the
-COMMIT check refuses only a P1 below P or below 2 (a prime one keeps the
-walk finite). With P1 = 13 at K' = 10 (P = 10), the
-values 10, 11 and 12 are passed over. P1 enters Tuple (a1 and b1), the PI
-walk and, through the LT rows of ISIs 0 to K'-1, the precode matrix, so the
+row never comes. Firmware must load the RFC's P1 (Block control and tuple
+generation, section Limits), but PRECODE2 takes another, and the COMMIT check
+refuses only a P1 below P or below 2. The bench uses that to reach the cycle,
+with a prime P1 so that the walk ends. With P1 = 13 at K' = 10 (P = 10), the
+values 10, 11 and 12 are passed over. P1 enters Tuple (a1 and b1), the PI walk
+and, through the LT rows of ISIs 0 to K'-1, the precode matrix, so the
 generator builds the block's matrix and program with it, and the supply model
 gives its span. The ``pi_gap`` check needs a repair symbol that waits after
 its first b1 and one that waits within the walk, and fails on the same case
