@@ -80,3 +80,6 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 175,2026-12-23,9bafe60 (model only; RTL unchanged),model,supply search over real ISIs (K' 20/32/49; B 4 to 14; R 16 to 64; 1608 s on 6 processes),,,,,,,,1617 searches and 30602 windows simulated; six blocks above 4 all at B = 4 and R 16 to 20 with 1 to 3 waiting cycles from the PI row passed over; worst 4.030 at K' = 20 R = 17 ISI 5800469; block 6818880 now 248 cycles without waiting; a first run with margin 8 stopped on a shortfall of 9
 176,2026-12-23,836e720 (model only),model,worst case over synthetic sequences of N,,,,,,,,long-block limit 5.205 at K' = 20 B = 4 (5.241 at 32 and 49); model 4.809 at R = 63; list waiting above 4 from R = 22 at B = 4 and none at B >= 10 up to R = 64; output credits alone above 4 at R = 16 at every B (4.027 to 4.105)
 177,2026-12-23,836e720 (model only),model,make cases; cases-check; model-test; bad inputs,,,,,,,,all pass (121 model tests in 36 s); sizes case without either supply block refused; estimate above the model stops the search; 1023-word table file refused
+185,2026-12-24,ecef82c,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,mutants 26 of 30 (86.7%) and 16 of 20 in control (80%); mutant 108 caught by back_to_back; survivors 8 16 25 26 92 100 102 107; lines 99.64% and branches 98.867%; bench coverage mutants fail only on the stale sizes pending rows; SIGNOFF FAIL
+186,2026-12-24,ecef82c (mutant run on a scratch RTL; not kept),sanaga_fec,bench with SEED=1; back_to_back on the RTL with pi_usable stuck at 1 in emit,,,,,,,,12 passed; back_to_back holds 5 blocks to the model's span; the mutant fails back_to_back with 8 errors on the beats of ISI 191 and 193
+187,2026-12-24,42c34bd,sanaga_fec,sign-off lock design bench mutants before the P1 = 13 block,,,,,,,,mutants 26 of 30 (86.7%) and 15 of 20 in control (75%); survivor 108 (pi_usable stuck at 1 in emit) besides the eight of run 185; bench and mutants fail only on the stale sizes pending rows; SIGNOFF FAIL
