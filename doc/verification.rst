@@ -167,7 +167,7 @@ waits for neighbour lists.
      - 5
      - 3
      - 248
-     - inside (up to 254), waits 12 cycles for lists
+     - inside (up to 254), waited 12 cycles for lists with the queue of four
 
 At B = 4 a symbol is one group, read in N cycles with all four banks, and
 its four beats can leave only after its last read. At B = 7 the 3-beat tail
@@ -179,9 +179,9 @@ limit of the promise for a block at a mean N*G of 4*B whose first symbol is
 short.
 
 T - F + D holds only while each list is ready when the banks want it. The
-tuple generator makes one list every 12 cycles and keeps at most seven ahead
-of the banks, so a run of symbols that read in fewer than 12 cycles each can
-leave the banks waiting. The case generator's supply model (Sanaga-FEC
+tuple generator makes one list every 12 cycles and keeps at most 11 ahead of
+the banks (seven before run 180), so a run of symbols that read in fewer than
+12 cycles each can leave the banks waiting. The case generator's supply model (Sanaga-FEC
 reference model, section Supply model) gives each block its span from the
 first repair beat to the last and the read cycles its banks wait, and writes
 both into ``spans.hex``. It gave the measured span of every block of the
@@ -191,14 +191,19 @@ span, whether it waits or not, so an idle read cycle shows below the envelope
 as well as at it. This holds 25 blocks of 2 to 32 repair symbols in eight
 runs, and the model gives all 25 spans exactly. A run that drops
 ``m_axis_tready`` even once fails this check rather than compare with a span
-that does not apply. The last block above is
-the worst that the model's search of every window of real ISIs at K' = 20
-found at B = 4. It lies inside the envelope and waits 12 read cycles for the
-lists of its last two symbols, so it takes 260 cycles, 4.127 cycles per beat.
-It is a known miss of the promise (see `Misses`_), and the ``sizes`` run
-holds it to 4 cycles per beat like every other block inside the envelope, so
-the run fails on it (run 170). The search found no block at B = 7 that
-exceeds 4.
+that does not apply. The last block above is the one that run 160 found
+at B = 4: with the queue of four it waited 12 read cycles for lists and took
+260 cycles, 4.127 cycles per beat. Since run 170 the ``sizes`` run holds it,
+like every other block inside the envelope, to 4 cycles per beat, and the
+run failed on it on the RTL of release 1.0 (run 170). With the queue of
+eight and the PI walk's lookahead it takes 248 cycles and does not wait (run
+180). The case also holds the worst block of the search at K' = 20 and
+B = 4 (16 repair symbols from ISI 919,377, exactly 4.000), the block that
+waited for a passed-over PI value until the lookahead (17 repair symbols
+from ISI 5,800,469, 268 cycles, 4.000, and 270 without the lookahead), and
+a block at B = 32 whose banks wait 4 read cycles for output credits
+(16 repair symbols from ISI 6,818,874, 2,042 cycles). Each takes exactly its
+modelled span on the RTL.
 
 Test plan
 ---------
@@ -492,12 +497,12 @@ Results
 -------
 
 The table is from ``scripts/run_bench.sh`` with SEED=1 on the RTL with the
-repair scheduler's change of run 107, the cases of run 160 and the bench of
-run 170 (commit 824da77). All twelve runs took 20.8 s together on a loaded
-machine (17.0 s in run 163). Eleven runs pass. The ``sizes`` run fails at its
-block that waits for lists, which measures 4.127 cycles per repair beat
-inside the envelope (see `Misses`_), and the sign-off bench check of run 170
-agrees, with the same figures.
+queue of eight and the PI walk's lookahead, the cases of run 178 with the
+credit block and the bench of run 170 (run 180, commit b54f411). All twelve
+runs pass, in 16.7 s together. On the RTL of release 1.0 the ``sizes`` run
+failed at 4.127 cycles per repair beat (run 170). The back_to_back block
+with P1 = 13 was added after this table (run 185), and all twelve runs pass
+with it (21.0 s).
 
 .. list-table::
    :header-rows: 1
@@ -509,16 +514,17 @@ agrees, with the same figures.
    * - ``workload``
      - pass
      - 2.1
-     - repair 2.583, source 1.000 (2.614 before run 107)
+     - repair 2.205, source 1.000 (2.583 with the queue of four, 2.614
+       before run 107)
    * - ``backpressure``
      - pass
      - 3.3
      -
    * - ``sizes``
-     - fail
-     - 2.9
-     - envelope 4.127, from the block that waits for lists (4.000 at B = 4,
-       7 and 32 at the envelope, limit block 4.048 in records)
+     - pass
+     - 2.8
+     - envelope 4.000 (4.000 at B = 4, 7 and 32 at the envelope, limit
+       block 4.048 in records; 4.127 on the RTL of release 1.0, run 170)
    * - ``small_k``
      - pass
      - 0.7
@@ -572,7 +578,8 @@ start states. Both passed every time, and ``sizes`` recorded 4.000 at each
 envelope block and 4.048 at the limit block. Run 160 repeated ``sizes``,
 ``workload`` and ``backpressure`` the same way on the bench and cases of that
 run. All passed every time, with the workload figure 2.583 and the record
-4.127 for the block that waits for lists. The other sweeps have not been
+4.127 for the block that waits for lists. None of these sweeps was repeated
+on the RTL of run 180. The other sweeps have not been
 repeated on the new bench, and run 163 repeated none of them.
 
 The sign-off command's gate-level check runs all twelve on the synthesized
@@ -658,8 +665,8 @@ waits for lists above 4 cycles per beat``. The case generator refuses a case
 without that block, a ``spans.hex`` with one word changed, and the model
 gives another span with an 11-cycle generator, and these are model tests.
 Run 170 removed the check for a waiting block above 4, together with its
-record, when it held such blocks to 4 cycles per beat. The new bound fails
-on the current RTL itself (see `Misses`_). A scratch ``sizes`` case with
+record, when it held such blocks to 4 cycles per beat. The new bound failed
+on the RTL of release 1.0 itself (run 170) and passes on the RTL of run 180. A scratch ``sizes`` case with
 only the three blocks of 12 repair symbols and the block outside the
 envelope failed the run with ``no block of 16 or more repair symbols inside
 the envelope, so the envelope rate went unmeasured`` and printed no
@@ -777,37 +784,27 @@ case as the known limit of the promise. It lies outside the envelope (T =
 256 against at most 253), and the bench requires exactly its derived 255
 cycles, 4.048 cycles per beat. The ``sizes`` run passes.
 
-A second miss of the promise is a limit of the tuple generator. The
-envelope holds while the neighbour lists keep up, and the generator makes one
-list in 12 cycles with seven held ahead of the banks. A block inside the
-envelope with a run of symbols that read in fewer than 12 cycles each makes
-the banks wait for lists and can measure above 4 (the plan, section Repair
-rate). The supply model's search of every window of 16, 24, 32, 48 and 64
-consecutive ISIs at K' = 20 found the worst such block at B = 4 and 16 repair
-symbols from ISI 6,818,880 (Sanaga-FEC reference model, section Supply
-model). It lies inside the envelope (T = 250 against 254), its banks wait 12
-read cycles for the lists of its last two symbols, and it measures 260 / 63 =
-4.127 cycles per repair beat in run 160, exactly the model's span. For the
-longer windows the model gives less (3.989 at R = 24 down to 3.392 at R =
-64), and the best blocks at B = 7 do not wait at all. The plan's estimate of about 5.3
-needs long runs of N = 3, which real ISIs at K' = 20 do not give.
-
-Until run 170 the ``sizes`` run excused a block that waits for lists from
-the 4 cycles per beat and required such a block above 4 to be present, so
-the run passed on a known miss of the promise. Since run 170 it holds every
+A second miss of the promise was a limit of the list supply. The envelope
+holds while the neighbour lists keep up, and with the queue of four the
+generator held seven lists ahead of the banks. The block of K' = 20, B = 4
+and 16 repair symbols from ISI 6,818,880 lies inside the envelope (T = 250
+against 254) and measured 260 / 63 = 4.127 cycles per repair beat in run
+160, exactly the model's span. Since run 170 the ``sizes`` run holds every
 block of 16 or more repair symbols inside the envelope to 4 cycles per beat,
-whether its banks wait or not, and still to exactly the model's span. On the
-current RTL the run fails at this block::
+whether its banks wait or not, and on the RTL of release 1.0 it failed::
 
     ERROR 782099.919 ns [sizes] block 8: repair beats average 4.127 cycles per beat inside the envelope, more than 4 (B = 4, 16 repair symbols from ISI 6818880, 260 cycles, 12 read cycles waiting for lists)
     FIGURE envelope_repair_cycles_per_beat 4.127
     BENCH FAIL: 1 errors
 
-The sign-off command's bench check fails with it, and its coverage and
-mutant checks stop at the failing run. Its goal on
-``bench_envelope_repair_cycles_per_beat`` (at most 4.0) has no value,
-because the command takes no figure from a failing run. All four stand as
-open items in the pending list until the RTL meets 4 at this block.
+With the queue of eight and the PI walk's lookahead (run 180) the run
+passes, the block takes 248 cycles, and the sign-off command's goal on
+``bench_envelope_repair_cycles_per_beat`` (at most 4.0) reads 4.000. The
+search of real ISIs finds no block inside the envelope above 4 (run 178).
+What stays open is listed in the pending list as the project's own rows:
+blocks built from constructed sequences of neighbour counts still exceed 4
+(run 176), and the search covers three K', R up to 64, B up to 14 and the
+project's tables only (the plan, section Repair rate).
 
 Mutants
 ~~~~~~~
@@ -906,8 +903,13 @@ top, the figures of run 108, and 100% of lines (143 of 143) and 92.6% of
 branches (25 of 27) in the slice, whose two unreached points are the
 ``fec_gf_scale.sv`` arms below. Run 162, with the bench and cases of run
 160, and run 164, with the bench of run 163, gave the top the same figures.
-With the bench of run 170 the check stops at the failing ``sizes`` run and
-gives no figure. The points not reached at the top in run 164 are:
+With the bench of run 170 on the RTL of release 1.0 the check stopped at
+the failing ``sizes`` run. On the RTL of run 180 with the P1 = 13 block
+(run 185) it gives 99.64% of lines and 98.87% of branches; the walk's
+fallback cycle, which only that block reaches, is among the points reached.
+Before it, run 180 listed the fallback's two arms (``fec_tuple_expand.sv``
+lines 102 and 127) as not reached. The points not reached at the top in run
+185 are the seven of run 164:
 
 .. list-table::
    :header-rows: 1
