@@ -216,12 +216,16 @@ Known limits at hand-off:
 * A block at a mean N*G of exactly 4*B whose first symbol is short lies
   outside the repair envelope and can measure up to its derived figure, for
   example 4.048 cycles per beat at B = 4 (run 112).
-* Inside the envelope, a block with a long run of symbols that read faster
-  than the tuple generator supplies lists (12 cycles each) can measure above
-  4. The worst block of real ISIs found at K' = 20 measures 4.127 cycles per
-  beat, at B = 4 with 16 repair symbols, and none at B = 7 exceeds 4 (run
-  160; the plan, section Repair rate).
+* Inside the envelope, the promise is kept for the blocks that the supply
+  model's search covered: every window of real ISIs for R from 16 to 64 at
+  K' = 20, 32 and 49 and B from 4 to 14, with the project's tables (run
+  178). The chip loads other tables, so the search must be run again with
+  them (``model/gen_supply.py --tables``). Blocks built from constructed
+  sequences of neighbour counts exceed 4 cycles per beat by waiting for
+  lists (up to about 5.2 for long blocks at B = 4) or for output credits (a
+  few hundredths at any B), and the other K', R above 64 and credit waits at
+  B of 15 and more were not searched (the plan, section Repair rate).
   Traffic with the standard's degree distribution is far from the envelope
-  (2.583 cycles per beat in the workload's worst block).
+  (2.205 cycles per beat in the workload's worst block, run 180).
 * The clock latency above belongs to one layout. The chip's tree must be
   balanced to the figures of the layout that is delivered.
