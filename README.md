@@ -123,18 +123,17 @@ Closed:
 
 Open (the two misses of the design also stand in signoff/pending as the
 project's own rows, since no sign-off check measures them):
-- A block inside the repair envelope can measure above 4 cycles per beat
-  when a long run of its symbols reads faster than the tuple generator's 12
-  cycles per list. The `sizes` run now holds every block inside the envelope
-  to 4 cycles per beat and fails at the block of K' = 20, B = 4 and 16 repair
-  symbols from ISI 6,818,880 (4.127 cycles per beat, run 170), the new goal
-  on `bench_envelope_repair_cycles_per_beat` fails with it, and coverage and
-  mutants stop at that run. signoff/pending lists these rows at the top. The
-  slice's sign-off runs the same testbench, and gate-level simulation runs
-  it on the netlists, so both fail there too on this RTL; they were not run
-  at this commit. Issue 13 changes the RTL for it.
-- 92,149 cells are placed in all against the requirements' estimate of
-  about 72,000 (the plan, section on size; runs 141, 142, 150).
+- The repair promise inside the envelope is kept for the blocks that the
+  supply model's search covered (every window of real ISIs for R from 16 to
+  64 at K' = 20, 32 and 49 and B from 4 to 14, with the project's tables;
+  run 178), since the tuple queue holds eight tuples and the PI walk looks
+  one value ahead (run 180). Blocks built from constructed sequences of
+  neighbour counts still exceed 4 cycles per beat, and the other K', R above
+  64, credit waits at B of 15 and more and the tables that firmware loads
+  were not searched. Both stand in signoff/pending as the project's own
+  rows.
+- 93,404 cells are placed in all against the requirements' estimate of
+  about 72,000 (the plan, section on size; runs 141, 142, 150, 180).
 - The top's balance step delays only `u_slice1`, and the 5% derate on the
   unshared clock path costs 0.13 to 0.19 ns on boundary paths. Neither tree
   change tried gave a gain (runs 132 to 134).
