@@ -27,7 +27,7 @@ sanaga_fec,exceptions,9
 sanaga_fec,hold_slack_ns,0.083677
 sanaga_fec,max_delays_ns,8.5
 sanaga_fec,period_ns,8.533
-sanaga_fec,power_mw,21.9674
+sanaga_fec,power_mw,65.2373
 sanaga_fec,setup_slack_ns,0.471498
 sanaga_fec,synth_cells,24484
 sanaga_fec,timed_endpoints,27309
