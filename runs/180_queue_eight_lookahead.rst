@@ -149,13 +149,15 @@ is within 0.07 ns of it.
 Power
 -----
 
-The recorded power fell from 65.0 to 22.0 mW, but not because of the
-design. ``signoff run signoff/sanaga_fec.toml --only power`` on the layout
-of the rebuilt release-1.0 tag gives 21.8 mW with the sign-off command of
-this session (1.6d), against the 65.0 mW that run 150 recorded, so the
-command's power estimate changed between the two runs. On the same command
-the new RTL costs 0.2 mW more (21.97 against 21.8 mW). Both runs note that
-the slices count only with what their Liberty states.
+The power of 22.0 mW recorded here is not comparable with the 65.0 mW of
+run 150. The sign-off command counts each slice with the power of the
+slice's own sign-off run when that run is in the build, and with only what
+the slice's Liberty states otherwise. This build had no slice sign-off, so
+the slices counted with almost nothing. ``signoff run signoff/sanaga_fec.toml
+--only power`` on the layout of the rebuilt release-1.0 tag, also without a
+slice run, gives 21.8 mW, so the new RTL adds about 0.2 mW at the top. In
+the release build, where the slice is signed off first, the top measures
+65.237 mW with each slice at 10.82 mW (commit 8a707cf renews the record).
 
 Not done
 --------

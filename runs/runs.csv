@@ -81,7 +81,7 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 176,2026-12-23,836e720 (model only),model,worst case over synthetic sequences of N,,,,,,,,long-block limit 5.205 at K' = 20 B = 4 (5.241 at 32 and 49); model 4.809 at R = 63; list waiting above 4 from R = 22 at B = 4 and none at B >= 10 up to R = 64; output credits alone above 4 at R = 16 at every B (4.027 to 4.105)
 177,2026-12-23,836e720 (model only),model,make cases; cases-check; model-test; bad inputs,,,,,,,,all pass (121 model tests in 36 s); sizes case without either supply block refused; estimate above the model stops the search; 1023-word table file refused
 178,2026-12-23,65bf4a3 (model; RTL of 16ca5c9),model,supply search over real ISIs with the PI lookahead (K' 20/32/49; B 4 to 14; R 16 to 64; 1620 s on 6 processes),,,,,,,,1617 searches and 30721 windows simulated; no block above 4; worst of every K' and B 4.000 without waiting; waiting blocks only at B = 4 and R >= 36 (at most 3.469); largest shortfall 5
-180,2026-12-24,b54f411 (layout of 16ca5c9; record 231cea6),sanaga_fec,bench; synthesis; make top-final THREADS=8; sign-off on the branch layout (stopped in drc); --record at both levels; release-1.0 tag rebuilt to GDS,0.471,0,0.084,,,653485,,12 bench runs pass (envelope 4.000; workload 2.205); credit-wait block 2042 cycles as modelled; 35572 placed and 24484 synthesized cells; survivors those of run 164 renumbered plus 108 in the PI walk; lvs open on the unsigned slice; power 22.0 mW (21.8 mW on release 1.0 with this sign-off command)
+180,2026-12-24,b54f411 (layout of 16ca5c9; record 231cea6),sanaga_fec,bench; synthesis; make top-final THREADS=8; sign-off on the branch layout (stopped in drc); --record at both levels; release-1.0 tag rebuilt to GDS,0.471,0,0.084,,,653485,,12 bench runs pass (envelope 4.000; workload 2.205); credit-wait block 2042 cycles as modelled; 35572 placed and 24484 synthesized cells; survivors those of run 164 renumbered plus 108 in the PI walk; lvs open on the unsigned slice; power 22.0 mW with the slices counted by Liberty alone (21.8 mW on release 1.0 the same way; 65.237 mW with the slice's own run)
 185,2026-12-24,ecef82c,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,mutants 26 of 30 (86.7%) and 16 of 20 in control (80%); mutant 108 caught by back_to_back; survivors 8 16 25 26 92 100 102 107; lines 99.64% and branches 98.867%; bench coverage mutants fail only on the stale sizes pending rows; SIGNOFF FAIL
 186,2026-12-24,ecef82c (mutant run on a scratch RTL; not kept),sanaga_fec,bench with SEED=1; back_to_back on the RTL with pi_usable stuck at 1 in emit,,,,,,,,12 passed; back_to_back holds 5 blocks to the model's span; the mutant fails back_to_back with 8 errors on the beats of ISI 191 and 193
 187,2026-12-24,42c34bd,sanaga_fec,sign-off lock design bench mutants before the P1 = 13 block,,,,,,,,mutants 26 of 30 (86.7%) and 15 of 20 in control (75%); survivor 108 (pi_usable stuck at 1 in emit) besides the eight of run 185; bench and mutants fail only on the stale sizes pending rows; SIGNOFF FAIL
