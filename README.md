@@ -12,51 +12,50 @@ generator, bank scheduler, egress, the APB registers and four more SRAMs.
 
 ![Routed top level: operation and table memories at the west corners, the four slices in one column, the egress strip at the east edge](doc/images/sanaga_fec_routed.png)
 
-**Status: release 1.0 (tag `release-1.0`, commit 61eb003), signed off at
-both levels.** `make signoff` on a clean clone of that commit (run 151) gave
-SIGNOFF PASS at `fec_slice` and at `sanaga_fec`, every own check passed, the
-flat run met all eight setup and hold figures, and the hand-off views were
-read back ([runs/151_release_build.rst](runs/151_release_build.rst)). The
-release runs (`signoff run --release`) passed at both levels on that build.
-The commits after the tag change only documents, records, tests, own checks,
-one unused flow output and a comment. A clean build of commit 9ebbd81 after
-the tag (run 154) gave the same layouts and figures and passed every step,
-the new antenna check included
-([runs/154_head_build.rst](runs/154_head_build.rst)). What stays open is
-listed at the end.
+**Status: release 1.1 (commit 8a707cf, tag `release-1.1`).** Its RTL
+changes the tuple generator so that the neighbour lists keep up with the
+banks: the tuple queue holds eight tuples and the PI walk looks one value
+ahead (run 180). The testbench now holds every block of 16 or more repair
+symbols inside the repair envelope to 4 cycles per beat; it failed at 4.127
+on the RTL of release 1.0 (run 170) and passes on this RTL, and the supply
+model's search of real ISIs finds no block inside the envelope above 4 (run
+178). `make signoff` on a clean clone of 231cea6, which has the same RTL,
+constraints and flow, gave SIGNOFF PASS at `fec_slice` and every own check,
+and at `sanaga_fec` failed only the record of the power figure, which
+8a707cf renews (run 181). [[RELEASE_STATUS]] Release 1.0 (tag `release-1.0`,
+61eb003) still builds: the tag rebuilt to GDS gives the placed count of
+run 150 (run 180). What stays open is listed at the end.
 
 ## Targets and results
 
-Figures are from run 150 (commit 53deea6, `make signoff THREADS=8`), whose
-layout inputs are those of the release commit; runs 151 (61eb003) and 154
-(9ebbd81) repeated them to the last digit. The other runs named below are
-112 and 113 (commit 0846815), 152 (the GDS of run 151, checked with the
-scripts of 3576d4a), 155 (d9c09f7 on run 154's netlists), 160 (e2fd393)
-and 164 (d0b6785). Records are in [runs/](runs/) and
+Figures are from run 181 (commit 231cea6, `make signoff THREADS=8`), whose
+layout inputs are those of the release commit 8a707cf. The other runs named
+below are 170 (824da77), 178 (65bf4a3), 180 (b54f411 and 231cea6), 185
+(ecef82c) and 152 (release 1.0's GDS). Records are in [runs/](runs/) and
 [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.483 ns; top +0.449 ns (functional) | 150 |
-| hold | both corners | slice +0.099 ns, top +0.108 ns (fast) | 150 |
-| shift mode (20 MHz) | met | slice +17.238 ns, top +1.262 ns setup; hold +0.099 and +0.122 ns | 150 |
-| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.448 / +1.876 ns, hold +0.393 / +0.099 ns; shift setup +1.262 / +5.957 ns, hold +0.393 / +0.099 ns (slow / fast) | 150 |
-| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met (doc/budgets.rst) | 150 |
-| source rate | one beat per cycle | 1.000 cycles per beat | 150 (bench workload) |
-| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | 2.583 in the workload's worst block; 4.000 exactly at the envelope at B = 4, 7 and 32; 4.127 in the worst block found that waits for lists (a listed miss) | 112, 150, 160 |
-| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 150 (bench burst) |
-| partition utilization | 53% | 52.8% routed (2,772 x 600 um) | 150 |
-| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 150 |
-| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.627 ns worst sink; top part 1.23 to 1.31 ns, slice part at most 1.28 ns | 150 |
-| static IR drop | 3% (1.5% per level) | slice 0.024%, top 0.031% | 150 |
-| scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, 888 and 485 at the top), 14,597 flops | 150 |
-| reset | no control output unknown after reset | passes | 150 |
-| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 113, 150, 164 |
-| mutants | 85% and 70% | top 86.7% and 80%, slice 96.7% and 95% | 113, 150, 164 |
-| DRC, LVS | clean | 0 markers at both levels (the kit's extra rules included), LVS pass | 150 |
-| process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 152 |
-| power (workload, typical) | recorded | slice 10.8 mW, top 65.0 mW | 150 |
-| cells | about 72,000 placed | slice 14,458 placed, top 34,317 placed (92,149 in all); see the plan, section on size | 150 |
+| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.483 ns; top +0.471 ns (functional) | 181 |
+| hold | both corners | slice +0.099 ns, top +0.084 ns (fast) | 181 |
+| shift mode (20 MHz) | met | slice +17.238 ns, top +1.606 ns setup; hold +0.099 and +0.114 ns | 181 |
+| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.471 / +1.956 ns, hold +0.376 / +0.084 ns; shift setup +1.607 / +5.972 ns, hold +0.378 / +0.099 ns (slow / fast) | 181 |
+| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 181 |
+| source rate | one beat per cycle | 1.000 cycles per beat | 181 (bench workload) |
+| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope (goal `bench_envelope_repair_cycles_per_beat` at most 4.0); search of real ISIs (K' = 20, 32, 49; B 4 to 14; R 16 to 64; project's tables): worst 4.000, none above 4; constructed sequences exceed 4 (a listed miss) | 178, 181 |
+| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 181 (bench burst) |
+| partition utilization | 53% | 52.8% routed (2,772 x 600 um) | 181 |
+| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 181 |
+| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.700 ns worst sink; top part 1.23 to 1.42 ns, slice part at most 1.28 ns | 181 |
+| static IR drop | 3% (1.5% per level) | slice 0.024%, top 0.031% | 181 |
+| scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, 919 or 920 and 485 at the top), 14,788 flops | 181 |
+| reset | no control output unknown after reset | passes | 181 |
+| coverage | 90% of lines and branches | top 99.6% and 98.5%, slice 100% and 92.6% | 181, 185 |
+| mutants | 85% and 70% | top 86.7% and 80% with the P1 = 13 block (75% without it), slice 96.7% and 95% | 181, 185 |
+| DRC, LVS | clean | 0 markers at both levels (the kit's extra rules included), LVS pass | 181 |
+| process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 181 |
+| power (workload, typical) | recorded | slice 10.8 mW, top 65.2 mW | 181 |
+| cells | about 72,000 placed | slice 14,458 placed, top 35,572 placed (93,404 in all); see the plan, section on size | 181 |
 
 ## Using the repository
 
@@ -97,9 +96,11 @@ the release notes.
 
 Closed:
 - Specification, reference model, generated test cases, and the design
-  review record (R1 to R30).
-- Whole RTL at full size, frozen at 8e78d1a, with one change since for a
-  failing test (run 107).
+  review record (R1 to R40; R31 to R40 from an independent review of the
+  list-supply change).
+- Whole RTL at full size, frozen at 8e78d1a, with one change for a failing
+  test (run 107) and, for release 1.1, the tuple queue of eight and the PI
+  walk's lookahead (runs 160, 170, 175, 178, 180).
 - The repair promise restated as an envelope that counts the fill and drain
   of a block (interface, section Throughput). Blocks exactly at it at B = 4,
   7 and 32 measure 4.000 cycles per beat, and the block of run 110 outside it
@@ -107,21 +108,23 @@ Closed:
 - A cycle model of the repair phase gives the span of every block. The
   testbench holds the 25 blocks of its eight runs with an always-ready
   output to exactly that span, so one idle read cycle fails seven runs
-  (runs 160, 163). Coverage and mutants are unchanged by it (run 164), and
-  the gate-level runs pass with it on the routed netlists (run 155).
-- Both levels routed to GDS on the frozen floorplan, each signed off; own
+  (runs 160, 163), and since run 180 it holds blocks that waited for lists
+  or for a passed-over PI value and a block that waits for output credits.
+  The gate-level runs pass on the routed netlists (run 181).
+- Both levels routed to GDS on the frozen floorplan, each signed off; the
+  slice of release 1.1 is the slice of release 1.0, view for view; own
   checks (reset, scan shift, clock insertion, flat timing at both corners in
   both modes, slice contexts, floorplan and scan targets).
 - Slice Liberty at each corner from its own extraction (run 120).
-- Hand-off views with MANIFEST and read-back (runs 121, 122, 151).
+- Hand-off views with MANIFEST and read-back (runs 121, 122, 151, 181).
 - Pin plan and budget sheet generated from the build (runs 140, 150).
 - Own antenna check on the merged GDS of both levels, stricter than the
   kit's deck about drivers that join on a higher metal: clean on the release
-  build, and seen to fail on a bad input (run 152).
+  build, and seen to fail on a bad input (runs 152, 181).
 - The top's routed repair meets its 0.7 ns aim by the router's extraction
   since the flow's SDC holds `scan_en` at 0 (runs 143, 144, 150).
 
-Open (the two misses of the design also stand in signoff/pending as the
+Open (the misses of the design also stand in signoff/pending as the
 project's own rows, since no sign-off check measures them):
 - The repair promise inside the envelope is kept for the blocks that the
   supply model's search covered (every window of real ISIs for R from 16 to
@@ -130,8 +133,9 @@ project's own rows, since no sign-off check measures them):
   one value ahead (run 180). Blocks built from constructed sequences of
   neighbour counts still exceed 4 cycles per beat, and the other K', R above
   64, credit waits at B of 15 and more and the tables that firmware loads
-  were not searched. Both stand in signoff/pending as the project's own
-  rows.
+  were not searched; a real block of K' = 30 and B = 32 measures exactly
+  4.000 in the model with 4 read cycles waiting for credits (design review,
+  R31). Both stand in signoff/pending as the project's own rows.
 - 93,404 cells are placed in all against the requirements' estimate of
   about 72,000 (the plan, section on size; runs 141, 142, 150, 180).
 - The top's balance step delays only `u_slice1`, and the 5% derate on the
