@@ -36,7 +36,8 @@ Every own check of run 181 passed: reset (RESET X PASS), scan (23 chains,
 14,788 flops), clock latency (worst sink 2.700 ns against 5.1), flat timing
 (8 of 8 figures), slice contexts (80 figures in 4 contexts at 2 corners),
 the floorplan of both levels (0 checks failed) and the antenna check.
-[[VIEWS181]]
+The views step passed (``PASS  views``): every hand-off view written,
+listed in the MANIFEST with commit 231cea6 and run 181, and read back.
 
 The slice's views are byte for byte those of the release-1.0 tag rebuilt in
 run 180 (netlist, LEF, DEF, Liberty at three corners, SPEF), and its
