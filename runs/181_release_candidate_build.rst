@@ -104,9 +104,20 @@ is +0.471 ns.
 Run 182: release runs
 ---------------------
 
-[[RUN182]]
+Both runs use a clone checked out at 8a707cf whose build folder is that of
+run 181 (``--out build/signoff/release_LEVEL``).
+
+::
+
+    SIGNOFF PASS fec_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+At the top, every check but drc had passed (lvs 12 of 12, mutants, ir,
+gatesim 24 of 24) when this record was written; the deck run was still
+going.
 
 Run 183: clean build of the release commit
 ------------------------------------------
 
-[[RUN183]]
+The slice and top layouts and the slice's sign-off passed, and the top's
+sign-off had passed every check but drc (mutants and lvs 12 of 12 among
+them) when this record was written. The own checks and views follow it.
