@@ -43,9 +43,9 @@ of the power figure (65.237 mW against a record of 21.967 taken in a build
 without a slice run). 8a707cf renews that record. The release runs of both
 levels (run 182) ran with the files of 8a707cf on the layout of run 181,
 and ``make signoff RUN=183 THREADS=8`` on a clean clone of 8a707cf is the
-release build (runs 181 to 183). The slice's release run passed; the
-top's release run and run 183 were still in the deck run when these notes
-were written.
+release build (runs 181 to 183). Both release runs gave SIGNOFF PASS (29
+checks at the slice, 30 at the top). Run 183 was still in the top's deck
+run when these notes were written.
 
 Open at release 1.1:
 

@@ -111,9 +111,13 @@ run 181 (``--out build/signoff/release_LEVEL``).
 
     SIGNOFF PASS fec_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-At the top, every check but drc had passed (lvs 12 of 12, mutants, ir,
-gatesim 24 of 24) when this record was written; the deck run was still
-going.
+::
+
+    SIGNOFF PASS sanaga_fec: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The top's release run judged the renewed record (power 65.237 mW) and the
+goal ``bench_envelope_repair_cycles_per_beat`` at most 4.0 (4.000). The tag
+``release-1.1`` is set on 8a707cf.
 
 Run 183: clean build of the release commit
 ------------------------------------------
