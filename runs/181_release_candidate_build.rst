@@ -122,6 +122,16 @@ goal ``bench_envelope_repair_cycles_per_beat`` at most 4.0 (4.000). The tag
 Run 183: clean build of the release commit
 ------------------------------------------
 
-The slice and top layouts and the slice's sign-off passed, and the top's
-sign-off had passed every check but drc (mutants and lvs 12 of 12 among
-them) when this record was written. The own checks and views follow it.
+``make signoff RUN=183 THREADS=8`` on a clean clone of 8a707cf::
+
+    PASS  layout_fec_slice
+    PASS  signoff_fec_slice
+    PASS  layout_sanaga_fec
+    PASS  signoff_sanaga_fec
+    SIGNOFF PASS fec_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS sanaga_fec: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Its figures equal run 181's (top setup +0.471 ns, hold +0.084 ns, 35,572
+placed cells, power 65.237 mW), and the top's mutants reach 80% in control
+logic with the P1 = 13 block. The own checks and views were still running
+when this record was written.

@@ -24,9 +24,10 @@ constraints and flow, gave SIGNOFF PASS at `fec_slice` and every own check,
 and at `sanaga_fec` failed only the record of the power figure, which
 8a707cf renews (run 181). The release runs (`signoff run --release`) with the files of 8a707cf on that
 layout gave SIGNOFF PASS at both levels (29 checks at the slice, 30 at the
-top; run 182). The clean build of 8a707cf itself (run 183) had passed both
-layouts and the slice's sign-off, and its top sign-off was in the deck run,
-when this was written. Release 1.0 (tag `release-1.0`,
+top; run 182). The clean build of 8a707cf itself (`make signoff RUN=183 THREADS=8`) gave
+SIGNOFF PASS at `fec_slice` (29 checks) and at `sanaga_fec` (30 checks, the
+record and the envelope goal included); its own checks and views were
+still running when this was written. Release 1.0 (tag `release-1.0`,
 61eb003) still builds: the tag rebuilt to GDS gives the placed count of
 run 150 (run 180). What stays open is listed at the end.
 
