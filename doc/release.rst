@@ -56,6 +56,9 @@ Open at release 1.1:
   and the other nine supported K', R above 64, credit waits at B of 15 and
   more, and the tables that firmware loads were not searched (pending rows
   ``design_miss:repair_constructed`` and ``design_miss:repair_search_scope``).
+* Mutant 90 (``u_bank_sched.sched_repair_done`` never reset) survives in
+  run 183 and has no better test yet; control mutants are at 75% there
+  (bar 70%).
 * 93,404 cells are placed in all against the requirements' estimate of
   about 72,000 (pending row ``design_miss:placed_cells``).
 * The open items of release 1.0 below other than the list-supply miss.

@@ -132,6 +132,12 @@ Run 183: clean build of the release commit
     SIGNOFF PASS sanaga_fec: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 Its figures equal run 181's (top setup +0.471 ns, hold +0.084 ns, 35,572
-placed cells, power 65.237 mW), and the top's mutants reach 80% in control
-logic with the P1 = 13 block. The own checks and views were still running
+placed cells, power 65.237 mW). The P1 = 13 block kills mutant 108, but
+the top's control mutants stay at 75% (15 of 20, bar 70%), because mutant
+90 (``rtl/fec_bank_sched.sv:144``, ``u_bank_sched.sched_repair_done`` never
+reset) survives in this run. It was caught in runs 181 and 185, whose
+benches differ from this one only by the P1 = 13 block and by the credit
+block of ``sizes``, so which run caught it there and why it escapes here
+was not found in this session. It has no better test yet and is listed as
+open. The own checks and views were still running
 when this record was written.

@@ -56,7 +56,7 @@ below are 170 (824da77), 178 (65bf4a3), 180 (b54f411 and 231cea6), 185
 | scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, 919 or 920 and 485 at the top), 14,788 flops | 181 |
 | reset | no control output unknown after reset | passes | 181 |
 | coverage | 90% of lines and branches | top 99.6% and 98.5%, slice 100% and 92.6% | 181, 185 |
-| mutants | 85% and 70% | top 86.7% and 80% with the P1 = 13 block (75% without it), slice 96.7% and 95% | 181, 185 |
+| mutants | 85% and 70% | top 86.7% and 75% (run 183: survivor 108 killed by the P1 = 13 block, survivor 90 new; 80% in run 185), slice 96.7% and 95% | 181, 183, 185 |
 | DRC, LVS | clean | 0 markers at both levels (the kit's extra rules included), LVS pass | 181 |
 | process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 181 |
 | power (workload, typical) | recorded | slice 10.8 mW, top 65.2 mW | 181 |
@@ -141,6 +141,9 @@ project's own rows, since no sign-off check measures them):
   were not searched; a real block of K' = 30 and B = 32 measures exactly
   4.000 in the model with 4 read cycles waiting for credits (design review,
   R31). Both stand in signoff/pending as the project's own rows.
+- Mutant 90 (`u_bank_sched.sched_repair_done` never reset) survives in the
+  clean build of the release commit (run 183), though runs 181 and 185
+  caught it. It has no better test yet (runs 181 to 183 record).
 - 93,404 cells are placed in all against the requirements' estimate of
   about 72,000 (the plan, section on size; runs 141, 142, 150, 180).
 - The top's balance step delays only `u_slice1`, and the 5% derate on the
