@@ -833,8 +833,13 @@ No supported K' has one (P1 - P is 0 or 1), so it survived the bench
 without the block below (run 187). The fifth ``back_to_back`` block, K' =
 10 loaded with P1 = 13, has two such walks (ISI 191 and 193), and the
 ``back_to_back`` run now kills it. Run 185 caught 26 of 30 over all modules (86.7%) and 16 of 20 in
-control logic (80%). The eight survivors are the ones of the earlier runs,
-numbered as in run 185, and we found no run that can reach them:
+control logic (80%). In the clean build of the release commit (run 183)
+mutant 108 is killed too, but mutant 90 (``rtl/fec_bank_sched.sv:144``,
+``u_bank_sched.sched_repair_done`` never reset) survives there, which runs
+181 and 185 caught, so that run gives 15 of 20 in control logic (75%). It
+has no better test yet and is listed as open. The eight survivors of run
+185 are the ones of the earlier runs, numbered as in run 185, and we found
+no run that can reach them:
 
 .. list-table::
    :header-rows: 1
