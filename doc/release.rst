@@ -45,8 +45,9 @@ levels (run 182) ran with the files of 8a707cf on the layout of run 181,
 and ``make signoff RUN=183 THREADS=8`` on a clean clone of 8a707cf is the
 release build (runs 181 to 183). Both release runs gave SIGNOFF PASS (29
 checks at the slice, 30 at the top). Run 183 gave SIGNOFF PASS at both
-levels (29 and 30 checks); its own checks and views were still running when
-these notes were written.
+levels (29 and 30 checks), every own check passed, and its views were read
+back. Its MANIFEST is doc/views_manifest.txt, and the hand-off set is the
+folder build/views of that build.
 
 Open at release 1.1:
 

@@ -132,12 +132,23 @@ Run 183: clean build of the release commit
     SIGNOFF PASS sanaga_fec: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 Its figures equal run 181's (top setup +0.471 ns, hold +0.084 ns, 35,572
-placed cells, power 65.237 mW). The P1 = 13 block kills mutant 108, but
+placed cells, power 65.237 mW, flat func setup +0.471 / +1.956 ns and hold
++0.376 / +0.084 ns, shift setup +1.607 / +5.972 ns and hold +0.378 / +0.099
+ns). The P1 = 13 block kills mutant 108, but
 the top's control mutants stay at 75% (15 of 20, bar 70%), because mutant
 90 (``rtl/fec_bank_sched.sv:144``, ``u_bank_sched.sched_repair_done`` never
 reset) survives in this run. It was caught in runs 181 and 185, whose
 benches differ from this one only by the P1 = 13 block and by the credit
 block of ``sizes``, so which run caught it there and why it escapes here
 was not found in this session. It has no better test yet and is listed as
-open. The own checks and views were still running
-when this record was written.
+open.
+
+The own checks and views then passed::
+
+    PASS  own_checks
+    PASS  views
+    FLAT PASS: 8 of 8 figures read, every one at least 0
+    CONTEXTS PASS: 80 figures, 4 contexts at 2 corners, every one at least 0
+    PASS  sanaga_fec: no antenna violation
+
+The MANIFEST of its views (commit 8a707cf, run 183) is doc/views_manifest.txt.

@@ -87,3 +87,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 187,2026-12-24,42c34bd,sanaga_fec,sign-off lock design bench mutants before the P1 = 13 block,,,,,,,,mutants 26 of 30 (86.7%) and 15 of 20 in control (75%); survivor 108 (pi_usable stuck at 1 in emit) besides the eight of run 185; bench and mutants fail only on the stale sizes pending rows; SIGNOFF FAIL
 181,2026-12-24,231cea6 clean clone,both,make signoff RUN=181 THREADS=8,0.471,0,0.084,,0,653485,79.4%,slice SIGNOFF PASS; top 29 passed and record failed on power (21.967 recorded without a slice run; 65.237 measured); own checks and views pass; flat 8 of 8; contexts 80 figures
 182,2026-12-24,8a707cf on the layout of run 181,both,signoff run --release at fec_slice and sanaga_fec,0.471,0,0.084,,0,653485,79.4%,SIGNOFF PASS fec_slice (29 passed) and sanaga_fec (30 passed); record with power 65.237 mW and goal bench_envelope_repair_cycles_per_beat 4.000 pass
+183,2026-12-24,8a707cf clean clone (release-1.1),both,make signoff RUN=183 THREADS=8,0.471,0,0.084,,0,653485,79.4%,SIGNOFF PASS fec_slice (29) and sanaga_fec (30); own checks and views pass; flat 8 of 8; contexts 80 figures; mutant 108 killed and survivor 90 new (control 75%)

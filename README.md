@@ -26,8 +26,9 @@ and at `sanaga_fec` failed only the record of the power figure, which
 layout gave SIGNOFF PASS at both levels (29 checks at the slice, 30 at the
 top; run 182). The clean build of 8a707cf itself (`make signoff RUN=183 THREADS=8`) gave
 SIGNOFF PASS at `fec_slice` (29 checks) and at `sanaga_fec` (30 checks, the
-record and the envelope goal included); its own checks and views were
-still running when this was written. Release 1.0 (tag `release-1.0`,
+record and the envelope goal included), every own check passed (flat 8 of 8,
+80 budget figures, antenna), and the views were read back, with the figures
+of run 181. Its MANIFEST is doc/views_manifest.txt. Release 1.0 (tag `release-1.0`,
 61eb003) still builds: the tag rebuilt to GDS gives the placed count of
 run 150 (run 180). What stays open is listed at the end.
 
