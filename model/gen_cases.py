@@ -100,18 +100,8 @@ def burst_first_isi(table_seed, k_prime, search=1 << 16):
 # N = d + d1 of Tuple[K', X] for ISIs first to first+count-1, vectorized
 # because the bound search runs over more than a million ISIs
 def neighbour_counts(table_values, code, first, count):
-    v0, v1, v2, v3 = (np.array(values, dtype=np.int64) for values in table_values)
-
-    def rand(y, i, m):
-        return (v0[(y + i) & 255] ^ v1[((y >> 8) + i) & 255] ^ v2[((y >> 16) + i) & 255]
-                ^ v3[((y >> 24) + i) & 255]) % m
-
-    a_step = (53591 + code.j * 997) | 1
-    x = np.arange(first, first + count, dtype=np.int64)
-    y = (10267 * (code.j + 1) + x * a_step) & 0xFFFFFFFF
-    degree = np.searchsorted(np.array(raptorq.DEGREE_THRESHOLDS), rand(y, 0, 1 << 20), side="right")
-    degree = np.minimum(degree, code.w - 2)
-    return degree + np.where(degree < 4, 2 + rand(x, 3, 2), 2)
+    d, _, _, d1, _, _ = supply.tuple_arrays(table_values, code, first, count)
+    return d + d1
 
 
 # Sizes case: first run of consecutive ISIs from K' up whose mean N*G is
