@@ -247,10 +247,10 @@ depth of eight from the supply model. The queue's entries are clock-gated
 registers of 47 bits, so the four added entries cost 188 flops (the tuple
 generator synthesizes to 1,113 flops against 922 in release 1.0, run 180).
 
-Setup and the 11 tuples of the lead take about 30 + 11*12 + 23 = 185
+Setup and the 11 tuples held ahead take about 30 + 11*12 + 23 = 185
 cycles, plus the expansion's loading of the two buffers, far less than the
 zero fill and solve of any real program (at least about 2,500 cycles), so
-the lead is normally complete when the repair phase starts.
+all 11 lists are normally ready when the repair phase starts.
 
 Limits
 ~~~~~~

@@ -535,7 +535,7 @@ changed it, against the requirements, the plan and the interface alone.
      - run 176
    * - R40
      - The control document gave 160 cycles for setup and nine tuples,
-       where the lead of 11 lists needs about 185, and the plan gave the
+       where the 11 lists held ahead need about 185, and the plan gave the
        queue's cost without a run.
      - minor
      - Corrected, with the synthesized size of the tuple generator.

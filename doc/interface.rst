@@ -224,7 +224,7 @@ section Repair rate.
 The envelope holds while the neighbour lists keep up with the banks. The tuple
 generator makes one list every 12 cycles, and the banks hold 11 lists when the
 repair phase starts, so a long run of symbols that read in fewer than 12
-cycles each can use up that lead. Each waiting read cycle adds 1/(R*B - 1) to
+cycles each can use up those lists. Each waiting read cycle adds 1/(R*B - 1) to
 the rate. With the tables that the testbench loads, a search of every window
 of R consecutive ISIs from K' to 2^24 - 1, for R from 16 to 64, at K' = 20, 32
 and 49 and B from 4 to 14, found no block inside the envelope above 4 cycles

@@ -439,10 +439,10 @@ The envelope assumes that a symbol's neighbour list is ready when the banks
 want it. The lists come from the tuple generator, which starts one tuple every
 12 cycles and keeps at most eight tuples queued or in flight. At the start of
 the repair phase the two list buffers hold the first two lists, the expansion
-holds the third, and the queue the next eight, so the banks have a lead of 11
-lists. A run of symbols that read in fewer than 12 cycles each uses up that
-lead, and the banks then wait. Until run 175 the queue held four tuples and
-the lead was 7 lists, and until run 178 every PI value from P to P1 - 1 cost
+holds the third, and the queue the next eight, so the banks have 11 lists in
+hand. A run of symbols that read in fewer than 12 cycles each uses up that
+stock, and the banks then wait. Until run 175 the queue held four tuples and
+the banks held 7 lists, and until run 178 every PI value from P to P1 - 1 cost
 the expansion a cycle.
 
 ``model/supply.py`` follows one block's repair phase cycle by cycle with
@@ -644,7 +644,7 @@ with the largest rate is kept. This family is our choice, so its figures are
 a lower bound on the worst case, not a proof of it.
 
 At B = 4 the slow symbols before the run let the generator refill the queue,
-so the run starts with the full lead of 11 lists. List j of the run is then
+so the run starts with all 11 lists in hand. List j of the run is then
 ready 12*j - 97 cycles after the run's first read, one list per 12 cycles
 from the twelfth on, while the banks would start symbol j after 3*j cycles.
 A run of m fast symbols and the symbol after it therefore wait
@@ -664,7 +664,7 @@ per cycle. The rate tends to
 
   4 + (c_s - 4*B)*(max(12, B) - c_f) / ((c_s - c_f)*B).
 
-The lead of 11 lists only delays the onset, so the limit is the same as with
+Holding 11 lists ahead only delays the onset, so the limit is the same as with
 the four-entry queue. With the plan's N = 3 against N = 33 at B = 4 it gives
 the plan's 4 + 9*17/120, about 5.28. The model on the same family gives 4.808
 at R = 64, 5.050 at R = 256 and 5.097 at R = 1,024 at K' = 20 and B = 4,

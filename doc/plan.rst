@@ -563,13 +563,13 @@ a short list can share one or two cycles. From B = 15 on every symbol reads
 in 12 cycles or more, and the banks never wait for the generator once the
 first lists are in hand.
 
-Take a run of m symbols of N = 3 that starts with the full lead, after slow
+Take a run of m symbols of N = 3 that starts with all 11 lists in hand, after slow
 symbols that let the queue refill, with symbols of the largest N (N_max)
 around it to bring T up to the envelope. Count the run's lists from 0, and
 let list m be the slow symbol after it. Once the generator is the limit, list
 j becomes readable 12*j - 97 cycles after the run's first read, while the
 banks would start it after T(j) = 3*j cycles. The constant 97 (12*L less
-35) comes from the lead of L = 11 lists and the generator's pipeline; it was
+35) comes from the L = 11 lists held ahead and the generator's pipeline; it was
 read off the supply model, not derived by hand. The banks wait before list j when T(j) is smaller, so the
 run and the symbol after it wait in all
 

@@ -14,7 +14,7 @@ PUSH_LATENCY = 23
 QUEUE_DEPTH = 8
 
 # Lists ready when the repair phase starts: two buffers, the expansion, the queue
-LEAD = 3 + QUEUE_DEPTH
+LISTS_IN_HAND = 3 + QUEUE_DEPTH
 
 # Output FIFO entries of a slice, counted as credits by the scheduler
 CREDITS = 16
@@ -387,7 +387,7 @@ def estimate_spans(counts, reads, beats, queue_depth=QUEUE_DEPTH):
     """Estimated span of the first R symbols of every row of counts (windows x count), for R = 1 to count."""
     windows, count = counts.shape
     last_beats = beats - 4 * ((beats + 3) // 4 - 1)
-    lead = 3 + queue_depth
+    in_hand = 3 + queue_depth
     never = np.full(windows, -(1 << 40), dtype=np.int64)
     pop, start, first_write, ends = {}, {}, {}, {}
     spans = np.empty((windows, count), dtype=np.int64)
@@ -395,9 +395,9 @@ def estimate_spans(counts, reads, beats, queue_depth=QUEUE_DEPTH):
     offset = last_beats - counts[:, 0]
     for n in range(count):
         # lists 0 to 2 are loaded or in the expansion at the start, the next queued
-        if 3 <= n < lead:
+        if 3 <= n < in_hand:
             pop[n] = first_write[n - 1] + counts[:, n - 1] - 2
-        elif n >= lead:
+        elif n >= in_hand:
             start[n] = np.maximum(pop[n - queue_depth] + 1, start.get(n - 1, never) + TUPLE_CYCLES)
             pop[n] = np.maximum(start[n] + PUSH_LATENCY + 1, first_write[n - 1] + counts[:, n - 1] - 2)
         first_write[n] = np.maximum(pop.get(n, never) + 2, ends[n - 2] + 1) if n >= 2 else never
