@@ -34,34 +34,35 @@ run 150 (run 180). What stays open is listed at the end.
 
 ## Targets and results
 
-Figures are from run 181 (commit 231cea6, `make signoff THREADS=8`), whose
-layout inputs are those of the release commit 8a707cf. The other runs named
-below are 170 (824da77), 178 (65bf4a3), 180 (b54f411 and 231cea6), 185
-(ecef82c) and 152 (release 1.0's GDS). Records are in [runs/](runs/) and
+Figures are from run 183, the clean build of the release commit 8a707cf
+(`make signoff THREADS=8`); run 181 (commit 231cea6, same RTL, constraints
+and flow) gave the same layout figures. The other runs named below are 170
+(824da77), 178 (65bf4a3), 185 (ecef82c), and 180 (b54f411, with its record
+in 231cea6). Records are in [runs/](runs/) and
 [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.483 ns; top +0.471 ns (functional) | 181 |
-| hold | both corners | slice +0.099 ns, top +0.084 ns (fast) | 181 |
-| shift mode (20 MHz) | met | slice +17.238 ns, top +1.606 ns setup; hold +0.099 and +0.114 ns | 181 |
-| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.471 / +1.956 ns, hold +0.376 / +0.084 ns; shift setup +1.607 / +5.972 ns, hold +0.378 / +0.099 ns (slow / fast) | 181 |
-| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 181 |
-| source rate | one beat per cycle | 1.000 cycles per beat | 181 (bench workload) |
-| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope (goal `bench_envelope_repair_cycles_per_beat` at most 4.0); search of real ISIs (K' = 20, 32, 49; B 4 to 14; R 16 to 64; project's tables): worst 4.000, none above 4; constructed sequences exceed 4 (a listed miss) | 178, 181 |
-| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 181 (bench burst) |
-| partition utilization | 53% | 52.8% routed (2,772 x 600 um) | 181 |
-| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 181 |
-| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.700 ns worst sink; top part 1.23 to 1.42 ns, slice part at most 1.28 ns | 181 |
-| static IR drop | 3% (1.5% per level) | slice 0.024%, top 0.031% | 181 |
-| scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, 919 or 920 and 485 at the top), 14,788 flops | 181 |
-| reset | no control output unknown after reset | passes | 181 |
-| coverage | 90% of lines and branches | top 99.6% and 98.5%, slice 100% and 92.6% | 181, 185 |
+| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.483 ns; top +0.471 ns (functional) | 183 |
+| hold | both corners | slice +0.099 ns, top +0.084 ns (fast) | 183 |
+| shift mode (20 MHz) | met | slice +17.238 ns, top +1.606 ns setup; hold +0.099 and +0.114 ns | 183 |
+| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.471 / +1.956 ns, hold +0.376 / +0.084 ns; shift setup +1.607 / +5.972 ns, hold +0.378 / +0.099 ns (slow / fast) | 183 |
+| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 183 |
+| source rate | one beat per cycle | 1.000 cycles per beat | 183 (bench workload) |
+| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope (goal `bench_envelope_repair_cycles_per_beat` at most 4.0); search of real ISIs (K' = 20, 32, 49; B 4 to 14; R 16 to 64; project's tables): worst 4.000, none above 4; constructed sequences exceed 4 (a listed miss) | 178, 183 |
+| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 183 (bench burst) |
+| partition utilization | 53% | 52.8% routed (2,772 x 600 um) | 183 |
+| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 183 |
+| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.700 ns worst sink; top part 1.23 to 1.42 ns, slice part at most 1.28 ns | 183 |
+| static IR drop | 3% (1.5% per level) | slice 0.024%, top 0.031% | 183 |
+| scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, 919 or 920 and 485 at the top), 14,788 flops | 183 |
+| reset | no control output unknown after reset | passes | 183 |
+| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 183, 185 |
 | mutants | 85% and 70% | top 86.7% and 75% (run 183: survivor 108 killed by the P1 = 13 block, survivor 90 new; 80% in run 185), slice 96.7% and 95% | 181, 183, 185 |
-| DRC, LVS | clean | 0 markers at both levels (the kit's extra rules included), LVS pass | 181 |
-| process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 181 |
-| power (workload, typical) | recorded | slice 10.8 mW, top 65.2 mW | 181 |
-| cells | about 72,000 placed | slice 14,458 placed, top 35,572 placed (93,404 in all); see the plan, section on size | 181 |
+| DRC, LVS | clean | 0 markers at both levels (the kit's extra rules included), LVS pass | 183 |
+| process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 183 |
+| power (workload, typical) | recorded | slice 10.8 mW, top 65.2 mW | 183 |
+| cells | about 72,000 placed | slice 14,458 placed, top 35,572 placed (93,404 in all); see the plan, section on size | 183 |
 
 ## Using the repository
 
