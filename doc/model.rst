@@ -833,9 +833,9 @@ list-supply limit.
      - 1,521
      - project
    * - sizes
-     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360, 20/20 4 16 919377, 20/20 4 16 6818880, 20/20 4 17 5800469, 20/20 32 16 6818874
-     - 2,268
-     - 4,056
+     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360, 20/20 4 16 6818880, 20/20 4 17 5800469, 20/20 32 16 6818874
+     - 2,188
+     - 3,912
      - 1,637
      - project
    * - small_k

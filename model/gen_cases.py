@@ -269,6 +269,15 @@ def hazard_setting(candidates=(10, 12, 18, 20, 26), tries=200):
     raise AssertionError("no setting gives the hazard")
 
 
+def unique_blocks(blocks):
+    """The blocks in order, each once: the search's worst block can be one already in the case."""
+    kept = []
+    for block in blocks:
+        if block not in kept:
+            kept.append(block)
+    return kept
+
+
 def case_specs():
     seed = tables.TABLE_SEED
     hazard_k_prime, hazard_seed = hazard_setting()
@@ -282,7 +291,7 @@ def case_specs():
             BlockSpec(26, 26, 6, 16),
             BlockSpec(12, 12, 32, 16),
         ]),
-        CaseSpec("sizes", 0x5E03, [
+        CaseSpec("sizes", 0x5E03, unique_blocks([
             BlockSpec(12, 12, 5, 12),
             BlockSpec(18, 18, 6, 12),
             BlockSpec(20, 20, 7, 12),
@@ -291,7 +300,7 @@ def case_specs():
         ] + [
             BlockSpec(20, 20, beats, 16, first_isi=envelope_first_isi(tables.random_tables(seed), 20, beats, 16))
             for beats in ENVELOPE_BEATS
-        ] + supply_blocks(), checks=["bound", "supply"]),
+        ] + supply_blocks()), checks=["bound", "supply"]),
         CaseSpec("small_k", 0x5E04, [
             BlockSpec(1, 10, 4, 8),
             BlockSpec(6, 10, 4, 8),
