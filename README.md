@@ -28,7 +28,10 @@ top; run 182). The clean build of 8a707cf itself (`make signoff RUN=183 THREADS=
 SIGNOFF PASS at `fec_slice` (29 checks) and at `sanaga_fec` (30 checks, the
 record and the envelope goal included), every own check passed (flat 8 of 8,
 80 budget figures, antenna), and the views were read back, with the figures
-of run 181. Its MANIFEST is doc/views_manifest.txt. Release 1.0 (tag `release-1.0`,
+of run 181. Its MANIFEST is doc/views_manifest.txt. The commits after the tag change documents, records, the pending list, the
+pictures of the top, the case generator's tuple code (now the supply
+model's) and the `sizes` case, which listed one block twice; all twelve
+bench runs and the landing checks pass on them. Release 1.0 (tag `release-1.0`,
 61eb003) still builds: the tag rebuilt to GDS gives the placed count of
 run 150 (run 180). What stays open is listed at the end.
 
