@@ -61,7 +61,7 @@ in 231cea6). Records are in [runs/](runs/) and
 | scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, 919 or 920 and 485 at the top), 14,788 flops | 183 |
 | reset | no control output unknown after reset | passes | 183 |
 | coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 183, 185 |
-| mutants | 85% and 70% | top 86.7% and 75% (run 183: survivor 108 killed by the P1 = 13 block, survivor 90 new; 80% in run 185), slice 96.7% and 95% | 181, 183, 185 |
+| mutants | 85% and 70% | top 86.7% and 75% (run 183: survivor 108 killed by the P1 = 13 block, survivor 90 new; 80% in run 185 and in the landing checks of 40eb910, which caught 90), slice 96.7% and 95% | 181, 183, 185 |
 | DRC, LVS | clean | 0 markers at both levels (the kit's extra rules included), LVS pass | 183 |
 | process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 183 |
 | power (workload, typical) | recorded | slice 10.8 mW, top 65.2 mW | 183 |
