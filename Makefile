@@ -17,6 +17,20 @@ cases:
 cases-check:
 	python3 model/gen_cases.py --check
 
+# repair-rate search over every supported K' and B; TABLES names a file of
+# the 1,024 table words that firmware loads (default: the project's tables)
+SEARCH_JOBS ?= 8
+.PHONY: supply-search supply-long
+supply-search:
+	mkdir -p $(BUILD)/supply
+	set -o pipefail; python3 model/gen_supply.py --jobs $(SEARCH_JOBS) $(if $(TABLES),--tables $(TABLES)) \
+	  --output $(BUILD)/supply/supply_blocks.json | tee $(BUILD)/supply/search.log
+
+supply-long:
+	mkdir -p $(BUILD)/supply
+	set -o pipefail; python3 model/gen_supply.py --long-check --jobs $(SEARCH_JOBS) $(if $(TABLES),--tables $(TABLES)) \
+	  --output $(BUILD)/supply/supply_long.json | tee $(BUILD)/supply/long.log
+
 # testbench on the RTL
 .PHONY: bench
 bench:

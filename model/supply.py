@@ -35,6 +35,8 @@ class Timing:
     idle_list: int
     idle_credit: int
     beat_cycles: list
+    list_waits: list
+    credit_waits: list
 
     @property
     def rate(self):
@@ -117,6 +119,8 @@ def replay(code, beats, tuples, k=None, first_isi=0, settle=400, tuple_cycles=TU
     read_cycles = []
     idle_list = 0
     idle_credit = 0
+    list_waits = []
+    credit_waits = []
     reads_per_symbol = [0] * repair_count
 
     # output path
@@ -189,8 +193,10 @@ def replay(code, beats, tuples, k=None, first_isi=0, settle=400, tuple_cycles=TU
         elif go and read_cycles:
             if candidates and not open_group and credits < group_beats:
                 idle_credit += 1
+                credit_waits.append(cycle)
             else:
                 idle_list += 1
+                list_waits.append(cycle)
 
         # output path, m_axis_tready high
         pop_allowed = available != int(pop_sent)
@@ -288,7 +294,8 @@ def replay(code, beats, tuples, k=None, first_isi=0, settle=400, tuple_cycles=TU
 
     return Timing(counts=counts, reads=reads_per_symbol, span=beat_cycles[-1] - beat_cycles[0],
                   first_read=read_cycles[0], last_read=read_cycles[-1], idle_list=idle_list,
-                  idle_credit=idle_credit, beat_cycles=beat_cycles)
+                  idle_credit=idle_credit, beat_cycles=beat_cycles, list_waits=list_waits,
+                  credit_waits=credit_waits)
 
 
 # Vectorized parts for the search over windows of ISIs
@@ -376,6 +383,30 @@ def envelope_prefixes(counts, tails, beats):
         total[:, n] = reads_done
         limit[:, n] = 4 * (beats_done - 1) + counts[:, 0] - drain
     return total, limit
+
+
+def symbol_peaks(counts, tails, beats):
+    """Largest (reads up to the end of a group - beats before it) within each symbol."""
+    full = (beats + 3) // 4 - 1
+    last = counts * full + tails - 4 * full
+    if not full:
+        return last
+    return np.maximum(np.maximum(counts, counts * full - 4 * (full - 1)), last)
+
+
+def window_terms(counts, tails, reads, peaks, beats):
+    """T, the envelope and the span without waits of the first R symbols of every row, as envelope_prefixes.
+
+    The span without waits is R*B - 1 - F plus the largest (reads before a
+    symbol - its B*k beats before + its peak) up to R.
+    """
+    total = np.cumsum(reads, axis=1)
+    before = total - reads - beats * np.arange(counts.shape[1], dtype=np.int64)
+    most = np.maximum.accumulate(before + peaks, axis=1)
+    lengths = beats * np.arange(1, counts.shape[1] + 1, dtype=np.int64)
+    plain = lengths - 1 - counts[:, :1] + most
+    limit = 4 * (lengths - 1) + counts[:, :1] - (lengths - total - 1 + most)
+    return total, limit, plain
 
 
 # Symbol-level estimate of simulate() for many windows at once. It leaves out

@@ -1,4 +1,5 @@
 import numpy as np
+from numpy.lib.stride_tricks import sliding_window_view
 import pytest
 
 import encoder
@@ -17,10 +18,52 @@ def window(k_prime, beats, first, count):
     return code, counts, tails, reads
 
 
-def test_searched_beats_read_faster_than_a_tuple():
-    assert gen_supply.searched_beats(20) == list(range(4, 15))
-    assert gen_supply.searched_beats(49) == list(range(4, 15))
+def test_searched_beats_are_the_supported_ones():
+    assert gen_supply.searched_beats(20) == list(range(4, 33))
+    assert gen_supply.searched_beats(49) == list(range(4, 29))
+    assert [beats for beats in range(4, 33) if gen_supply.lists_can_bind(beats)] == list(range(4, 15))
     assert [gen_supply.fastest_reads(beats) for beats in (4, 5, 6, 7, 14, 15)] == [3, 4, 5, 6, 11, 12]
+
+
+@pytest.mark.parametrize("beats", range(4, 33))
+def test_window_terms_follow_envelope_prefixes(beats):
+    # real ISIs and runs of short and long lists, tails in random row classes
+    generator = np.random.default_rng(beats)
+    _, counts, tails, reads = window(20, beats, 919377, 300)
+    synthetic = generator.choice([3, 4, 5, 31], size=300)
+    classes = np.zeros((300, 4), dtype=np.int64)
+    for index, count in enumerate(synthetic):
+        np.add.at(classes[index], generator.integers(0, 4, count), 1)
+    synthetic_tails = supply.tail_reads(classes, beats)
+    for values, tail_values in ((counts, tails), (synthetic, synthetic_tails)):
+        read_values = supply.symbol_reads(values, tail_values, beats)
+        views = [sliding_window_view(array, 64) for array in
+                 (values, tail_values, read_values, supply.symbol_peaks(values, tail_values, beats))]
+        total, limit = supply.envelope_prefixes(views[0], views[1], beats)
+        found_total, found_limit, plain = supply.window_terms(*views, beats)
+        lengths = beats * np.arange(1, 65)
+        assert (found_total == total).all() and (found_limit == limit).all()
+        assert (plain == total + 4 * (lengths - 1) - limit).all()
+
+
+@pytest.mark.parametrize("beats", [4, 8, 12, 16, 17, 20, 32])
+def test_credit_waits_stay_within_the_gains(beats):
+    # runs of N = 3 among N = 4 after slow symbols: waits never exceed the gains less CREDIT_HELD
+    code = raptorq.block_code(20)
+    for lead in (0, 1, 3):
+        for fast in range(1, 20):
+            for between in (0, 1, 3):
+                pairs = [(29, 2)] * lead + ([(1, 2)] + [(2, 2)] * between) * fast + [(29, 2)] * 2
+                timing = supply.replay(code, beats, supply.synthetic_tuples(code, pairs))
+                gains = int(gen_supply.credit_gains(np.array(timing.counts), beats).sum())
+                assert timing.idle_credit <= max(0, gains - gen_supply.CREDIT_HELD)
+
+
+def test_credit_bound_fails_on_a_smaller_allowance():
+    code = raptorq.block_code(20)
+    timing = supply.replay(code, 32, supply.synthetic_tuples(code, [(29, 2), (1, 2), (29, 2), (29, 2)]))
+    gains = int(gen_supply.credit_gains(np.array(timing.counts), 32).sum())
+    assert timing.idle_credit == gains - gen_supply.CREDIT_HELD > max(0, gains - gen_supply.CREDIT_HELD - 1)
 
 
 def test_vectorized_tuples_follow_tuple():
@@ -77,7 +120,7 @@ def test_estimate_stays_within_the_margin(k_prime):
     # random windows at every searched B, every R from one run of 64 symbols
     generator = np.random.default_rng(k_prime)
     code = raptorq.block_code(k_prime)
-    for beats in gen_supply.searched_beats(k_prime):
+    for beats in filter(gen_supply.lists_can_bind, gen_supply.searched_beats(k_prime)):
         for first in generator.integers(k_prime, (1 << 24) - 64, 2):
             _, counts, tails, reads = window(k_prime, beats, int(first), 64)
             estimates = supply.estimate_spans(counts[None, :], reads[None, :], beats)[0]
@@ -92,7 +135,7 @@ def test_search_stops_on_an_estimate_above_the_model(monkeypatch):
     honest = supply.estimate_spans
     monkeypatch.setattr(gen_supply, "LAST_ISI", 20 + 5000)
     monkeypatch.setattr(gen_supply, "REPAIR_COUNTS", (16,))
-    assert gen_supply.search(TABLE_VALUES, 20, 4, keep=200)[0][3] <= gen_supply.MARGIN
+    assert gen_supply.search(TABLE_VALUES, 20, 4, keep=200)[0][0][4] <= gen_supply.MARGIN
     monkeypatch.setattr(supply, "estimate_spans", lambda *values: honest(*values) + 1)
     with pytest.raises(AssertionError, match="above the model"):
         gen_supply.search(TABLE_VALUES, 20, 4, keep=200)
@@ -129,3 +172,19 @@ def test_long_block_limit():
     assert gen_supply.long_block_limit(3, 33, 4) == pytest.approx(4 + 9 * 17 / 120)
     assert round(gen_supply.long_block_limit(3, 31, 4), 3) == 5.205
     assert round(gen_supply.long_block_limit(9, 93, 12), 3) == 4.134
+
+
+def test_long_block_bound_flags_a_block_that_waits():
+    # at B = 4 blocks of N = 7 stay far inside; slow symbols then 80 of N = 3 can exceed 4
+    calm = np.full(400, 7)
+    assert gen_supply.long_block_bound(calm, calm, 4)[0] > 0
+    mixed = np.concatenate([np.full(100, 7), np.full(60, 31), np.full(80, 3), np.full(100, 7)])
+    margin, first, symbol, failing = gen_supply.long_block_bound(mixed, mixed, 4)
+    assert margin < 0 and failing > 0 and 40 <= first <= 160
+
+
+def test_long_blocks_stay_within_the_bound():
+    # the no-wait span plus every symbol's most waits covers the model at R = 128
+    entries = gen_supply.long_check_job((TABLE_VALUES, 20, 8, 128))
+    assert all(entry["holds"] for entry in entries)
+    assert entries[1]["idle_list"] + entries[1]["idle_credit"] > 0
