@@ -2199,6 +2199,46 @@ module sanaga_fec_tb;
     end
   endtask
 
+  // rst_n in each cycle from REPAIR_END_LEAD cycles before a block's last
+  // repair beat to two cycles after it. The sequencer ends the repair phase
+  // on a one-cycle flag from the scheduler about ten cycles before that beat
+  // leaves, so one of these resets comes in the cycle the flag is set and one
+  // while it is high. Each is followed by block 0, offered from the
+  // assertion on and taken in the first cycle that the encoder is armed
+  // again, whose beats and status are checked.
+  localparam int REPAIR_END_LEAD = 20;
+
+  task automatic core_reset_at_repair_end();
+    int     slot;
+    int     repair_total;
+    int     before_last;
+    longint end_offset;
+    string  what;
+
+    // block timed without a reset
+    offer_block(slot);
+    finish_block("block timed for rst_n at the end of the repair phase");
+    repair_total = u_sink.repair_beats[slot];
+    end_offset = u_sink.repair_last[slot] - u_source.first_cycle[slot];
+
+    before_last = 0;
+    for (int lead = REPAIR_END_LEAD; lead >= -2; lead--) begin
+      what = $sformatf("rst_n %0d cycles before the last repair beat", lead);
+      offer_block(slot);
+      wait (u_source.slot_beats[slot] > 0);
+      while (u_sink.cycle < u_source.first_cycle[slot] + end_offset - lead) @(posedge clk);
+      if (u_sink.repair_beats[slot] < repair_total) before_last++;
+      core_reset_in_block(what);
+      check_idle($sformatf("block after %s", what));
+    end
+    if (before_last == 0 || before_last > REPAIR_END_LEAD + 1) begin
+      fail($sformatf("rst_n sweep at the end of the repair phase: %0d of %0d resets came before the last repair beat",
+                     before_last, REPAIR_END_LEAD + 3));
+    end
+    note($sformatf("rst_n at the end of the repair phase: %0d resets before the last of %0d repair beats, %0d after it",
+                   before_last, repair_total, REPAIR_END_LEAD + 3 - before_last));
+  endtask
+
   bit hold_busy = 0;
 
   task automatic test_resets();
@@ -2239,6 +2279,7 @@ module sanaga_fec_tb;
     offer_block(slot);
     wait (u_sink.repair_beats[slot] >= 3);
     core_reset_in_block("rst_n in the repair phase");
+    core_reset_at_repair_end();
 
     // presetn alone in the source phase: the block finishes
     offer_block(slot);
