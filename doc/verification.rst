@@ -356,8 +356,10 @@ could be held too, but the check does not pick them out.
        repair phase. A core register access with its setup at the first,
        second and third ``pclk`` edge after ``rst_n`` rises. ``rst_n`` at
        each core cycle of a memory write and of a commit, and ``presetn``
-       alone and both resets at each core cycle of a commit. Every reset is
-       at its minimum length.
+       alone and both resets at each core cycle of a commit. ``rst_n`` in
+       each core cycle from 20 cycles before the block's last repair beat to
+       2 after it, each followed by the same block, offered from the
+       assertion on. Every reset is at its minimum length.
      - After ``rst_n`` at beat 15: PHASE 4 with ENABLE = 0, the other 25
        beats taken at one per cycle and dropped through their tlast, no
        output, ERROR 0, and the next block waiting for firmware and then
@@ -372,6 +374,11 @@ could be held too, but the check does not pick them out.
        assertion, PSLVERR from the third edge on, and no PSLVERR for one
        answered before it. Memory contents, WORD and COMMITTED after each
        crossing, and a block on any commit that lands after ``presetn``.
+       After each ``rst_n`` at the end of the repair phase: STATUS 0, the
+       block held until firmware enables the encoder, then taken in the
+       first armed cycle with all its beats correct, and STATUS idle after
+       it. The sweep must put at least one reset before the last repair
+       beat and one after it.
      - resets, R7, R8, realignment
    * - ``tlast``
      - short
@@ -832,14 +839,42 @@ P1-1, and only a walk that meets two such values in a row has that cycle.
 No supported K' has one (P1 - P is 0 or 1), so it survived the bench
 without the block below (run 187). The fifth ``back_to_back`` block, K' =
 10 loaded with P1 = 13, has two such walks (ISI 191 and 193), and the
-``back_to_back`` run now kills it. Run 185 caught 26 of 30 over all modules (86.7%) and 16 of 20 in
-control logic (80%). In the clean build of the release commit (run 183)
-mutant 108 is killed too, but mutant 90 (``rtl/fec_bank_sched.sv:144``,
-``u_bank_sched.sched_repair_done`` never reset) survives there, which runs
-181 and 185 caught, so that run gives 15 of 20 in control logic (75%). It
-has no better test yet and is listed as open. The eight survivors of run
-185 are the ones of the earlier runs, numbered as in run 185, and we found
-no run that can reach them:
+``back_to_back`` run now kills it. Run 185 caught 26 of 30 over all
+modules (86.7%) and 16 of 20 in control logic (80%).
+
+Mutant 90 (``rtl/fec_bank_sched.sv:144``, ``u_bank_sched.sched_repair_done``
+never reset) has had two verdicts on the same RTL and bench. No run of the
+bench has ever caught it. Runs 181, 185 and 187 and the landing checks of
+commit 40eb910 called it equivalent, while the clean build of the release
+commit (run 183) and run 190 counted it a survivor, which takes control
+logic to 15 of 20 (75%). The verdict comes from one property-directed proof
+that the sign-off command gives a fixed limit of processor time, 23 s on
+this design. In every run that called the mutant equivalent the proof ended
+with ``Property proved`` after 11.8 to 17.2 s. Run 183 shared the machine
+with another sign-off run, and run 190 ran at a load average of about 15 on
+its 15 processors. In both, each attempt was stopped at the limit, 23 s
+after it started, with an empty log. The command's second
+proof, which has not decided any mutant at the top, was stopped as well.
+The varying verdict is therefore a fault of the sign-off command, and it
+stands in the pending list as a tool row.
+
+The mutant is equivalent, as the proof says. The flag is loaded every
+cycle with ``repair_symbol_done && repair_left == 1``, and ``repair_left``
+is 0 while the core is in reset, so a stale 1 lasts only to the first clock
+edge after the assertion. The core reset is released through a two-flop
+synchronizer, so there are at least two such edges. The sequencer reads the
+flag only in its repair phase, and after any reset it starts in the idle
+phase and needs an APB enable, a source phase and a solve before it gets
+there. The ``resets`` run now sweeps ``rst_n`` across the end of the repair
+phase, including the cycle in which the flag is set and the cycle in which
+it is high, and starts the next block in the first cycle that the encoder
+is armed. On a scratch copy of the RTL without the flag's reset the sweep
+catches the flag at 1 inside a reset, and the run still passes with the
+seeds 1 to 3 and from the all-ones start. The same sweep fails on a
+sequencer whose phase register loses its reset (run 192).
+
+The eight survivors of run 185 are the ones of the earlier runs, numbered
+as in run 185, and we found no run that can reach them:
 
 .. list-table::
    :header-rows: 1
