@@ -844,19 +844,19 @@ modules (86.7%) and 16 of 20 in control logic (80%).
 
 Mutant 90 (``rtl/fec_bank_sched.sv:144``, ``u_bank_sched.sched_repair_done``
 never reset) has had two verdicts on the same RTL and bench. No run of the
-bench has ever caught it. Runs 181, 185 and 187 and the landing checks of
-commit 40eb910 called it equivalent, while the clean build of the release
-commit (run 183) and run 190 counted it a survivor, which takes control
-logic to 15 of 20 (75%). The verdict comes from one property-directed proof
-that the sign-off command gives a fixed limit of processor time, 23 s on
-this design. In every run that called the mutant equivalent the proof ended
-with ``Property proved`` after 11.8 to 17.2 s. Run 183 shared the machine
-with another sign-off run, and run 190 ran at a load average of about 15 on
-its 15 processors. In both, each attempt was stopped at the limit, 23 s
-after it started, with an empty log. The command's second
-proof, which has not decided any mutant at the top, was stopped as well.
-The varying verdict is therefore a fault of the sign-off command, and it
-stands in the pending list as a tool row.
+bench has ever caught it. Runs 181, 182, 185 and 187 and the landing checks
+of commit 40eb910 called it equivalent, while the clean build of the release
+commit (run 183) and runs 190 and 191 counted it a survivor, which takes
+control logic to 15 of 20 (75%). The verdict comes from one
+property-directed proof that the sign-off command gives a fixed limit of
+processor time, 23 s on this design. In every run that called the mutant
+equivalent the proof ended with ``Property proved`` after 11.8 to 17.2 s.
+Run 183 shared the machine with the release check (run 182), and run 190 ran
+at a load average of about 15 on its 15 processors, as did run 191. In each,
+every attempt was stopped at the limit, 23 s after it started, with an empty
+log. The command's second proof, which has not decided any mutant at the
+top, was stopped as well. The varying verdict is therefore a fault of the
+sign-off command, and it stands in the pending list as a tool row.
 
 The mutant is equivalent, as the proof says. The flag is loaded every
 cycle with ``repair_symbol_done && repair_left == 1``, and ``repair_left``

@@ -88,3 +88,6 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 181,2026-12-24,231cea6 clean clone,both,make signoff RUN=181 THREADS=8,0.471,0,0.084,,0,653485,79.4%,slice SIGNOFF PASS; top 29 passed and record failed on power (21.967 recorded without a slice run; 65.237 measured); own checks and views pass; flat 8 of 8; contexts 80 figures
 182,2026-12-24,8a707cf on the layout of run 181,both,signoff run --release at fec_slice and sanaga_fec,0.471,0,0.084,,0,653485,79.4%,SIGNOFF PASS fec_slice (29 passed) and sanaga_fec (30 passed); record with power 65.237 mW and goal bench_envelope_repair_cycles_per_beat 4.000 pass
 183,2026-12-24,8a707cf clean clone (release-1.1),both,make signoff RUN=183 THREADS=8,0.471,0,0.084,,0,653485,79.4%,SIGNOFF PASS fec_slice (29) and sanaga_fec (30); own checks and views pass; flat 8 of 8; contexts 80 figures; mutant 108 killed and survivor 90 new (control 75%)
+190,2026-12-24,f15d14a,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,mutants 26 of 30 (86.7%) and 15 of 20 in control (75%); mutant 90 passes every run including the new rst_n sweep and survives because both of its proofs were stopped at the 23 s processor-time limit at a load average of about 15; survivors 8 16 25 26 90 92 100 102 107; lines 99.64% and branches 98.867%; SIGNOFF PARTIAL
+191,2026-12-24,f15d14a with the tool row in the pending list,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,same figures and survivors as run 190; mutant 90's proofs again stopped at 23 s; the tool row adds only a note since control passes; SIGNOFF PARTIAL
+192,2026-12-24,f15d14a (and scratch RTL copies; not kept),sanaga_fec,bench with SEED=1; resets with seeds 2 and 3 and the all-ones start; resets on two scratch RTLs,,,,,,,,12 passed in 25.1 s (resets 3.8 s); rst_n sweep 21 resets before the last repair beat and 2 after; RTL without the flag's reset passes with seeds 1 to 3 and all ones; RTL whose sequencer phase register loses its reset fails the sweep (STATUS 0x38 after the first reset and watchdog)
