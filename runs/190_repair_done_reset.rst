@@ -2,13 +2,13 @@ Runs 190 to 192: mutant 90 and a reset sweep at the end of the repair phase
 ============================================================================
 
 Mutant 90 is the scheduler's one-cycle repair-done flag with its reset
-removed (``rtl/fec_bank_sched.sv:144``, ``u_bank_sched.sched_repair_done
-is never reset``). The sequencer ends a block's repair phase on that flag.
-On the same RTL and bench the mutants check has called it equivalent in
-runs 181, 182 (the release check), 185 and 187 and in the three landing
-checks of commit 40eb910, and a survivor in the clean build of the release
-commit (run 183). No run of the bench ever caught it,
-so the earlier record that runs 181 and 185 caught it was wrong.
+removed (``rtl/fec_bank_sched.sv:144``, ``u_bank_sched.sched_repair_done is
+never reset``). The sequencer ends a block's repair phase on that flag. On
+the same RTL and bench the mutants check has called it equivalent in runs
+181, 182 (the release check), 185 and 187 and in the three landing checks of
+commit 40eb910, and a survivor in the clean build of the release commit (run
+183). No run of the bench ever caught it, so the earlier record that runs
+181 and 185 caught it was wrong.
 
 Cause
 -----
@@ -26,24 +26,23 @@ equivalent, the first proof ended in time (run 181 shown)::
     Property proved.  Time =    16.54 sec
 
 The same proof took 16.42 s in run 182, 14.06 s in run 185, 15.20 s in run
-187 and 14.15, 16.55
-and 14.67 s in the landing checks, and its second form, without the
-command's assumptions on held inputs, took 11.75 to 17.18 s. The model it
-works on is the same in runs 181 and 183 (the same Yosys log hash,
+187 and 14.15, 16.55 and 14.67 s in the landing checks, and its second form,
+without the command's assumptions on held inputs, took 11.75 to 17.18 s. The
+model it works on is the same in runs 181 and 183 (the same Yosys log hash,
 ``d232ce6a33``). In run 183 both logs of mutant 90 are empty. The last
-property proof was started at 02:39:02 and the second proof 30 s later, at
-02:39:32, and the mutant was written down as::
+property proof opened its log at 02:39:09 and the second proof started at
+02:39:32, 23 s later, and the mutant was written down as::
 
     90,control,survived,,rtl/fec_bank_sched.sv:144: u_bank_sched.sched_repair_done is never reset
 
 The mutants check of run 183 ran from 02:04 to 02:43 with 8 jobs. The
 release check of run 182 (``signoff run --release``) was running its
 gate-level simulations on the same 15-processor machine at the time, and
-wrote logs from 02:37 to 02:42. A proof that took 12 to 17 s in
-the other runs overran 23 s of processor time there.
-The verdict therefore depends on the machine's load, not on the design or
-the bench, which is a fault of the sign-off command. It is listed as a tool
-row in the pending list.
+wrote logs from 02:37 to 02:42. A proof that took 12 to 17 s in the other
+runs overran 23 s of processor time there. The verdict therefore depends on
+how long one deterministic proof takes in a given run, most likely through
+the machine's load, and not on the design or the bench, which is a fault of
+the sign-off command. It is listed as a tool row in the pending list.
 
 The mutant is equivalent. The flag is loaded every cycle with
 ``repair_symbol_done && repair_left == 24'd1``, and ``repair_left`` is
@@ -107,15 +106,15 @@ lock,design,bench,coverage,mutants -j 4 --out build/signoff_190`` on commit
 f15d14a. Design, bench, coverage and mutants pass. Mutant 90 ran through
 every bench run, the new sweep included, and every run passed. Its proofs
 then met the same fate as in run 183. The machine ran at a load average of
-about 15 on 15 processors, and the bench runs ended at 06:33:01, the second
-property proof started at 06:33:25 and the last proof at 06:33:48, each
-stopped at 23 s with an empty log::
+about 15 on 15 processors. The bench runs ended at 06:33:01, the two
+property proofs started at 06:33:01 and 06:33:25 and the last proof at
+06:33:48, each stopped at its limit with an empty log::
 
     survivor 90 (control): rtl/fec_bank_sched.sv:144: u_bank_sched.sched_repair_done is never reset
 
-The load shows in the times of proofs that did end. Mutant 8's took 4.40 s
-in run 190 against 2.02 to 2.95 s in the nine earlier runs, and mutant 12's
-second form 3.31 s against 1.77 to 2.59 s.
+The processor time of one proof varies between runs. Mutant 8's took
+4.40 s in run 190, 2.66 s in run 191 and 2.02 to 2.95 s in the nine earlier
+runs, and mutant 12's second form 3.31 s, 2.01 s and 1.77 to 2.59 s.
 
 .. list-table::
    :header-rows: 1
