@@ -32,11 +32,12 @@ MARGIN = 8
 # Blocks that can wait for output credits, simulated for each K' and B at most
 CREDIT_LIMIT = 1500
 
-# Credit gains absorbed before the banks can wait: a wait needs 13 of the 16
-# credits held with no group open, and the output pops a beat every cycle
-# while more than 9 are held (4 for the group being read, 4 in the push path
-# and one popped but not yet returned)
-CREDIT_HELD = 4
+# Credit gains absorbed before the banks can wait. A group reserves its
+# credits at its last read, which waits while 13 of the 16 are held, and the
+# output returns one every cycle while more than 6 are held, so a wait takes
+# a gain of 7 first. The RTL of release 1.1 reserved at the first read and
+# waited with 4 less (the plan, section List supply).
+CREDIT_HELD = 7
 RESULT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "supply_blocks.json")
 SEQUENCES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "supply_sequences.json")
 LONG_CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "supply_long.json")

@@ -48,7 +48,8 @@ def _step(value, step, modulus):
     return value - modulus if value >= modulus else value
 
 
-def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES, queue_depth=QUEUE_DEPTH, lookahead=True):
+def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES, queue_depth=QUEUE_DEPTH, lookahead=True,
+             reserve_last=True):
     """Run the repair phase of a block with m_axis_tready held high.
 
     The tuple generator starts at cycle 0 and the scheduler at cycle
@@ -56,11 +57,13 @@ def simulate(table_values, setup, settle=400, tuple_cycles=TUPLE_CYCLES, queue_d
     than 12 only shows that a check of the span fails on a slower supply.
     ``queue_depth`` 4 with ``lookahead`` off gives the RTL measured in run
     160, whose expansion spent a cycle on each PI value from P to P1 - 1.
+    ``reserve_last`` off reserves a group's output credits at its first read,
+    as the RTL of release 1.1 did, instead of at its last.
     """
     isis = encoder.repair_isis(setup.k, setup.k_prime, setup.first_isi, setup.repair_count)
     tuples = [raptorq.tuple_of(table_values, setup.code, isi) for isi in isis]
     return replay(setup.code, setup.beats, tuples, k=setup.k, first_isi=setup.first_isi, settle=settle,
-                  tuple_cycles=tuple_cycles, queue_depth=queue_depth, lookahead=lookahead)
+                  tuple_cycles=tuple_cycles, queue_depth=queue_depth, lookahead=lookahead, reserve_last=reserve_last)
 
 
 def synthetic_tuples(code, pairs):
@@ -72,7 +75,7 @@ def synthetic_tuples(code, pairs):
 
 
 def replay(code, beats, tuples, k=None, first_isi=0, settle=400, tuple_cycles=TUPLE_CYCLES, queue_depth=QUEUE_DEPTH,
-           lookahead=True):
+           lookahead=True, reserve_last=True):
     """Run the repair phase on a given list of tuples (d, a, b, d1, a1, b1).
 
     ISIs from K to K' - 1 cost the generator a cycle each, as in a block
@@ -167,7 +170,6 @@ def replay(code, beats, tuples, k=None, first_isi=0, settle=400, tuple_cycles=TU
         unread = pending if open_group else all_entries
         loaded = written[read_buffer] if (complete or not tail_group) else 0
         candidates = unread & loaded
-        reads = go and candidates != 0 and (open_group or credits >= group_beats)
         selected = 0
         if candidates:
             overall_first = candidates & -candidates
@@ -184,14 +186,19 @@ def replay(code, beats, tuples, k=None, first_isi=0, settle=400, tuple_cycles=TU
                 else:
                     selected = class_first[first_class] | class_first[(first_class + 2) % 4]
         group_done = complete and (candidates & ~selected) == 0
-        reserve = group_beats if reads and not open_group else 0
+        if reserve_last:
+            reads = go and candidates != 0 and (not group_done or credits >= group_beats)
+            reserve = group_beats if reads and group_done else 0
+        else:
+            reads = go and candidates != 0 and (open_group or credits >= group_beats)
+            reserve = group_beats if reads and not open_group else 0
         push_beats = group_beats if reads and group_done else 0
         symbol_done = reads and group_done and group == groups - 1
         if reads:
             read_cycles.append(cycle)
             reads_per_symbol[symbols_done] += 1
         elif go and read_cycles:
-            if candidates and not open_group and credits < group_beats:
+            if candidates and (group_done if reserve_last else not open_group) and credits < group_beats:
                 idle_credit += 1
                 credit_waits.append(cycle)
             else:

@@ -47,23 +47,37 @@ def test_window_terms_follow_envelope_prefixes(beats):
 
 
 @pytest.mark.parametrize("beats", [4, 8, 12, 16, 17, 20, 32])
-def test_credit_waits_stay_within_the_gains(beats):
-    # runs of N = 3 among N = 4 after slow symbols: waits never exceed the gains less CREDIT_HELD
+@pytest.mark.parametrize("reserve_last, held", [(True, gen_supply.CREDIT_HELD), (False, 4)])
+def test_credit_waits_stay_within_the_gains(beats, reserve_last, held):
+    # runs of N = 3 among N = 4 after slow symbols: waits never exceed the gains less those held
     code = raptorq.block_code(20)
+    reached = False
     for lead in (0, 1, 3):
         for fast in range(1, 20):
-            for between in (0, 1, 3):
+            for between in (0, 1, 2, 3):
                 pairs = [(29, 2)] * lead + ([(1, 2)] + [(2, 2)] * between) * fast + [(29, 2)] * 2
-                timing = supply.replay(code, beats, supply.synthetic_tuples(code, pairs))
+                timing = supply.replay(code, beats, supply.synthetic_tuples(code, pairs), reserve_last=reserve_last)
                 gains = int(gen_supply.credit_gains(np.array(timing.counts), beats).sum())
-                assert timing.idle_credit <= max(0, gains - gen_supply.CREDIT_HELD)
+                assert timing.idle_credit <= max(0, gains - held)
+                reached |= timing.idle_credit == gains - held > 0
+    assert reached or beats % 4
 
 
 def test_credit_bound_fails_on_a_smaller_allowance():
+    # two symbols of N = 3 among slow ones at B = 32 wait exactly their gain less CREDIT_HELD
     code = raptorq.block_code(20)
-    timing = supply.replay(code, 32, supply.synthetic_tuples(code, [(29, 2), (1, 2), (29, 2), (29, 2)]))
+    timing = supply.replay(code, 32, supply.synthetic_tuples(code, [(29, 2), (1, 2), (1, 2), (29, 2), (29, 2)]))
     gains = int(gen_supply.credit_gains(np.array(timing.counts), 32).sum())
     assert timing.idle_credit == gains - gen_supply.CREDIT_HELD > max(0, gains - gen_supply.CREDIT_HELD - 1)
+
+
+def test_last_read_reservation_removes_the_credit_miss():
+    # K' = 30, B = 24: 16 repair symbols from ISI 15,682,519 wait 2 cycles with first-read reservation (4.005)
+    setup = encoder.BlockSetup(k=30, k_prime=30, beats=24, repair_count=16, first_isi=15682519, program_base=0,
+                               program_length=1)
+    before = supply.simulate(TABLE_VALUES, setup, reserve_last=False)
+    after = supply.simulate(TABLE_VALUES, setup)
+    assert (before.span, before.idle_credit, after.span, after.idle_credit) == (1534, 2, 1532, 0)
 
 
 def test_vectorized_tuples_follow_tuple():
@@ -153,12 +167,16 @@ def test_table_file_needs_1024_words(tmp_path):
 
 
 def test_list_waits_of_a_fast_run_at_b4():
-    # after the 11 lists of the lead, each symbol of N = 3 waits 12 - 3 cycles
+    # after the 11 lists held ahead, each symbol of N = 3 waits 12 - 3 cycles; reserving credits at a
+    # group's last read moves two of the run's credit waits to list waits and keeps the span
     code = raptorq.block_code(20)
     fast, slow = gen_supply.extreme_tuples(code, 4)
     for run in (11, 12, 16, 25):
-        timing = supply.replay(code, 4, [slow] * 20 + [fast] * run + [slow])
-        assert timing.idle_list == 9 * (run - 11) + 2
+        tuples = [slow] * 20 + [fast] * run + [slow]
+        first = supply.replay(code, 4, tuples, reserve_last=False)
+        last = supply.replay(code, 4, tuples)
+        assert first.idle_list == 9 * (run - 11) + 2
+        assert (last.span, last.idle_list + last.idle_credit) == (first.span, first.idle_list + first.idle_credit)
 
 
 def test_worst_sequence_at_b4_r24():
