@@ -30,7 +30,7 @@ LAST_ISI = (1 << 24) - 1
 MARGIN = 8
 
 # Blocks that can wait for output credits, simulated for each K' and B at most
-CREDIT_LIMIT = 1500
+CREDIT_LIMIT = 300
 
 # Credit gains absorbed before the banks can wait. A group reserves its
 # credits at its last read, which waits while 13 of the 16 are held, and the
@@ -124,7 +124,7 @@ def rank_windows(table_values, k_prime, beats, keep, chunk):
     credit_top = {count: empty for count in REPAIR_COUNTS}
     inside_total = {count: 0 for count in REPAIR_COUNTS}
     stream_counts, stream_reads = [], []
-    for first in range(k_prime, last_first + 1, chunk):
+    for first in range(0, last_first + 1, chunk):
         size = min(chunk, last_first + 1 - first)
         counts, tails, reads = window_arrays(table_values, code, beats, first, size + WINDOW - 1)
         stream = size if first + size <= last_first else LAST_ISI + 1 - first
@@ -307,8 +307,8 @@ def search(table_values, k_prime, beats, keep=20000, margin=MARGIN, chunk=1 << 1
     summary = {
         "k_prime": k_prime, "beats": beats, "credit_block": None if credit is None else list(credit[1:]),
         "credit_simulated": credit_simulated, "credit_exhausted": exhausted,
-        "long_margin": long_margin, "long_first_isi": k_prime + long_first,
-        "long_symbol": None if long_symbol < 0 else k_prime + long_symbol, "long_failing": long_failing,
+        "long_margin": long_margin, "long_first_isi": long_first,
+        "long_symbol": None if long_symbol < 0 else long_symbol, "long_failing": long_failing,
         "simulated": checked[0],
     }
     return results, summary
@@ -563,8 +563,31 @@ def main():
     parser.add_argument("--long-check", action="store_true",
                         help="run blocks of 128 and 256 symbols against the long-block bound and write "
                              "model/supply_long.json")
+    parser.add_argument("--join", nargs="+", metavar="FILE",
+                        help="join the results of searches over parts of the pairs into one file")
     parser.add_argument("--output")
     arguments = parser.parse_args()
+
+    if arguments.join:
+        parts = []
+        for path in arguments.join:
+            with open(path, encoding="ascii") as handle:
+                parts.append(json.load(handle))
+        fixed = {key: value for key, value in parts[0].items() if not isinstance(value, list)
+                 and key not in ("seconds", "jobs")}
+        for part in parts[1:]:
+            if {key: value for key, value in part.items() if key in fixed} != fixed:
+                raise ValueError("the parts were searched with different settings or tables")
+        result = {**fixed, "seconds": sum(part["seconds"] for part in parts), "jobs": parts[0]["jobs"],
+                  "pairs": sorted((pair for part in parts for pair in part["pairs"]),
+                                  key=lambda pair: (pair["k_prime"], pair["beats"])),
+                  "searches": sorted((entry for part in parts for entry in part["searches"]),
+                                     key=lambda entry: (entry["k_prime"], entry["beats"], entry["repair_count"]))}
+        keys = [(pair["k_prime"], pair["beats"]) for pair in result["pairs"]]
+        if len(set(keys)) != len(keys):
+            raise ValueError("a pair of K' and B was searched twice")
+        write_result(result, arguments.output or RESULT)
+        return 0
 
     if arguments.tables:
         words = read_table_words(arguments.tables)
@@ -612,7 +635,7 @@ def main():
         "generator": "model/gen_supply.py",
         **source,
         "queue_depth": supply.QUEUE_DEPTH,
-        "isis": f"K' to {LAST_ISI}",
+        "isis": f"0 to {LAST_ISI}",
         "keep": arguments.keep,
         "margin": MARGIN,
         "credit_limit": CREDIT_LIMIT,
