@@ -39,6 +39,15 @@ PI_SKIP_BLOCK = (4, 17, 5800469)
 # cycles at B = 32), so that the bench holds the model's credit path to the RTL
 CREDIT_BLOCK = (32, 16, 6818874)
 
+# A real block inside the envelope that measured 4.005 cycles per beat when
+# a group reserved its credits at its first read, 2 read cycles waiting for
+# credits (K', B, R, first ISI; run 195)
+CREDIT_MISS_BLOCK = (30, 24, 16, 15682519)
+
+# The search's worst block that waits for credits is taken from B = 15 on,
+# where lists can no longer make the banks wait
+CREDIT_LEAST_BEATS = 15
+
 # Back-to-back case: a K' = 10 block loaded with P1 = 13, whose PI walks pass
 # over 10 to 12. From ISI 191 one walk meets two of them after its first b1
 # and one in the middle of its PI rows, which every RFC code with P1 - P of
@@ -195,6 +204,31 @@ def supply_searches():
         return json.load(handle)["searches"]
 
 
+def supply_pairs():
+    with open(SUPPLY_BLOCKS, encoding="ascii") as handle:
+        return json.load(handle)["pairs"]
+
+
+def _severity(entry):
+    """Rate first, then the most waiting cycles, then the smallest K', B, R and ISI."""
+    return (entry["span"] / (entry["repair_count"] * entry["beats"] - 1), entry["idle_list"] + entry["idle_credit"],
+            -entry["k_prime"], -entry["beats"], -entry["repair_count"], -entry["first_isi"])
+
+
+def search_worst():
+    """The block of the whole search with the largest rate."""
+    return max(supply_searches(), key=_severity)
+
+
+def credit_worst():
+    """The search's block with the largest rate among those that wait for credits, from B = 15 on."""
+    found = [pair["credit_block"] for pair in supply_pairs()
+             if pair["beats"] >= CREDIT_LEAST_BEATS and pair["credit_block"] is not None]
+    if not found:
+        raise AssertionError(f"the supply search has no block from B = {CREDIT_LEAST_BEATS} on that waits for credits")
+    return max(found, key=_severity)
+
+
 def supply_worst(k_prime=SUPPLY_K_PRIME, beats=SUPPLY_BEATS):
     """The block of the supply search with the largest rate at this K' and B."""
     found = [entry for entry in supply_searches() if (entry["k_prime"], entry["beats"]) == (k_prime, beats)]
@@ -203,14 +237,18 @@ def supply_worst(k_prime=SUPPLY_K_PRIME, beats=SUPPLY_BEATS):
     return max(found, key=lambda entry: (entry["span"] / (entry["repair_count"] * beats - 1), -entry["repair_count"]))
 
 
-def supply_blocks():
+def supply_keys():
+    """(K', B, R, first ISI) of the supply blocks that the sizes case holds to their spans."""
     worst = supply_worst()
-    blocks = [(worst["beats"], worst["repair_count"], worst["first_isi"])]
-    for block in (QUEUE_FOUR_BLOCK, PI_SKIP_BLOCK, CREDIT_BLOCK):
-        if block not in blocks:
-            blocks.append(block)
-    return [BlockSpec(SUPPLY_K_PRIME, SUPPLY_K_PRIME, beats, count, first_isi=first_isi)
-            for beats, count, first_isi in blocks]
+    keys = [(SUPPLY_K_PRIME, worst["beats"], worst["repair_count"], worst["first_isi"])]
+    keys += [(SUPPLY_K_PRIME, *block) for block in (QUEUE_FOUR_BLOCK, PI_SKIP_BLOCK, CREDIT_BLOCK)]
+    keys.append(CREDIT_MISS_BLOCK)
+    return list(dict.fromkeys(keys))
+
+
+def supply_blocks():
+    return [BlockSpec(k_prime, k_prime, beats, count, first_isi=first_isi)
+            for k_prime, beats, count, first_isi in supply_keys()]
 
 
 def pi_walk_waits(code, tuple_value):
@@ -529,24 +567,23 @@ def check_supply(case, table_values):
                                    repair_count=entry["repair_count"], first_isi=entry["first_isi"], program_base=0,
                                    program_length=1)
         timing = supply.simulate(table_values, setup)
-        found = (timing.counts, sum(timing.reads), timing.span, timing.idle_list)
-        recorded = (entry["counts"], entry["read_cycles"], entry["span"], entry["idle_list"])
+        found = (sum(timing.reads), timing.span, timing.idle_list, timing.idle_credit)
+        recorded = (entry["read_cycles"], entry["span"], entry["idle_list"], entry["idle_credit"])
         if found != recorded or entry["read_cycles"] > entry["envelope"]:
             raise AssertionError(f"supply block K' = {entry['k_prime']}, B = {entry['beats']}, R = "
                                  f"{entry['repair_count']} from ISI {entry['first_isi']} gives T, span and idle "
-                                 f"{found[1:]}, recorded {recorded[1:]} against the envelope {entry['envelope']}")
+                                 f"{found}, recorded {recorded} against the envelope {entry['envelope']}")
 
-    wanted = {(SUPPLY_BEATS, supply_worst()["repair_count"], supply_worst()["first_isi"]), QUEUE_FOUR_BLOCK,
-              PI_SKIP_BLOCK}
+    wanted = set(supply_keys()) - {(SUPPLY_K_PRIME, *CREDIT_BLOCK)}
     for block in case.setups:
-        key = (block.beats, block.repair_count, block.first_isi)
-        if key in wanted and block.k_prime == SUPPLY_K_PRIME:
+        key = (block.k_prime, block.beats, block.repair_count, block.first_isi)
+        if key in wanted:
             counts = repair_counts(table_values, block)
             if sum(repair_reads(table_values, block)) <= envelope_limit(counts, block.beats):
                 wanted.discard(key)
     if wanted:
-        beats, count, first_isi = sorted(wanted)[0]
-        raise AssertionError(f"no block of the supply search inside the envelope at K' = {SUPPLY_K_PRIME}, B = {beats} "
+        k_prime, beats, count, first_isi = sorted(wanted)[0]
+        raise AssertionError(f"no block of the supply search inside the envelope at K' = {k_prime}, B = {beats} "
                              f"(ISI {first_isi}, {count} repair symbols)")
 
 
