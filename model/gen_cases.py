@@ -57,6 +57,9 @@ PI_GAP_FIRST_ISI = 191
 
 FILE_NAMES = ("counts.hex", "blocks.hex", "ops.hex", "tables.hex", "source.hex", "expect.hex", "spans.hex")
 
+# Further cases of a run, one name a line, in the folder of its first case
+MORE_FILE = "more.txt"
+
 # Blocks that model/gen_supply.py found to idle the banks most for want of lists
 SUPPLY_BLOCKS = os.path.join(REPOSITORY, "model", "supply_blocks.json")
 
@@ -80,6 +83,8 @@ class CaseSpec:
     blocks: list
     table_seed: int = tables.TABLE_SEED
     checks: list = field(default_factory=list)
+    more: list = None
+    part_of: str = None
 
 
 @dataclass
@@ -316,7 +321,52 @@ def unique_blocks(blocks):
     return kept
 
 
-def case_specs():
+def program_of(program_cache, table_seed, k_prime, p1=None):
+    key = (k_prime, table_seed, p1)
+    if key not in program_cache:
+        code = raptorq.block_code(k_prime, p1)
+        program_cache[key] = program.shortest(raptorq.constraint_matrix(tables.random_tables(table_seed), code), code)
+    return program_cache[key]
+
+
+def sizes_specs(seed, fixed, further, program_cache):
+    """The sizes case and the further cases that take the blocks whose programs do not fit beside its own.
+
+    A block goes to the first case that already loads its K', else to the
+    first with room for its program, else to a new case.
+    """
+    parts = [list(fixed)]
+    loaded = [{block.k_prime for block in fixed}]
+    used = [sum(len(program_of(program_cache, tables.TABLE_SEED, k_prime)) for k_prime in loaded[0])]
+    for block in further:
+        if any(block in blocks for blocks in parts):
+            continue
+        length = len(program_of(program_cache, tables.TABLE_SEED, block.k_prime))
+        if length > program.PROGRAM_CAPACITY:
+            raise AssertionError(f"K' = {block.k_prime} needs {length} operations, more than the program memory")
+        for n in range(len(parts)):
+            if block.k_prime in loaded[n] or used[n] + length <= program.PROGRAM_CAPACITY:
+                break
+        else:
+            parts.append([])
+            loaded.append(set())
+            used.append(0)
+            n = len(parts) - 1
+        if block.k_prime not in loaded[n]:
+            loaded[n].add(block.k_prime)
+            used[n] += length
+        parts[n].append(block)
+
+    names = ["sizes"] + [f"sizes_{n + 1}" for n in range(1, len(parts))]
+    specs = [CaseSpec(names[0], seed, parts[0], checks=["bound", "supply"], more=names[1:])]
+    specs += [CaseSpec(name, seed + (n << 8), blocks, checks=["bound", "supply"], part_of=names[0])
+              for n, (name, blocks) in enumerate(zip(names[1:], parts[1:]), start=1)]
+    return specs
+
+
+def case_specs(program_cache=None):
+    if program_cache is None:
+        program_cache = {}
     seed = tables.TABLE_SEED
     hazard_k_prime, hazard_seed = hazard_setting()
     specs = [
@@ -329,7 +379,7 @@ def case_specs():
             BlockSpec(26, 26, 6, 16),
             BlockSpec(12, 12, 32, 16),
         ]),
-        CaseSpec("sizes", 0x5E03, unique_blocks([
+        *sizes_specs(0x5E03, unique_blocks([
             BlockSpec(12, 12, 5, 12),
             BlockSpec(18, 18, 6, 12),
             BlockSpec(20, 20, 7, 12),
@@ -338,7 +388,7 @@ def case_specs():
         ] + [
             BlockSpec(20, 20, beats, 16, first_isi=envelope_first_isi(tables.random_tables(seed), 20, beats, 16))
             for beats in ENVELOPE_BEATS
-        ] + supply_blocks()), checks=["bound", "supply"]),
+        ]), supply_blocks(), program_cache),
         CaseSpec("small_k", 0x5E04, [
             BlockSpec(1, 10, 4, 8),
             BlockSpec(6, 10, 4, 8),
@@ -389,11 +439,7 @@ def build_case(spec, program_cache):
     table_values = tables.random_tables(spec.table_seed)
     programs = {}
     for block in spec.blocks:
-        code = raptorq.block_code(block.k_prime, block.p1)
-        key = (block.k_prime, spec.table_seed, block.p1)
-        if key not in program_cache:
-            program_cache[key] = program.shortest(raptorq.constraint_matrix(table_values, code), code)
-        programs[(block.k_prime, block.p1)] = program_cache[key]
+        programs[(block.k_prime, block.p1)] = program_of(program_cache, spec.table_seed, block.k_prime, block.p1)
     bases, operation_words = place_programs(spec, programs)
 
     setups = []
@@ -438,6 +484,8 @@ def build_case(spec, program_cache):
         "expect.hex": [expect_line(beat) for beat in expected_beats],
         "spans.hex": [f"{word:08x}" for word in span_words],
     }
+    if spec.more is not None:
+        files[MORE_FILE] = list(spec.more)
     return Case(spec, setups, sbns, operation_words, tables.table_memory_words(table_values),
                 source_beats, expected_beats, files)
 
@@ -499,9 +547,14 @@ def check_files(files, table_seed):
         raise AssertionError("spans.hex differs from the supply model run on the other files")
 
 
-def check_special(case):
-    """The property that each special case exists to exercise."""
+def check_special(case, further=()):
+    """The property that each special case exists to exercise.
+
+    The bound and supply checks hold over the case and its further cases
+    together, since the run applies them to all of them.
+    """
     table_values = tables.random_tables(case.spec.table_seed)
+    joined = list(case.setups) + [setup for part in further for setup in part.setups]
     for check in case.spec.checks:
         setup = case.setups[0]
         code = setup.code
@@ -517,7 +570,7 @@ def check_special(case):
         elif check == "bound":
             at_envelope = set()
             limit_block = False
-            for block in case.setups:
+            for block in joined:
                 if block.repair_count < 16 or block.first_isi < block.k_prime or block.beats % 4 in (1, 2):
                     continue
                 counts = repair_counts(table_values, block)
@@ -535,7 +588,7 @@ def check_special(case):
                 raise AssertionError("no block of 16 or more repair symbols at B = 4 with a mean N*G of 4*B "
                                      "outside the envelope")
         elif check == "supply":
-            check_supply(case, table_values)
+            check_supply(joined, table_values)
         elif check == "pi_gap":
             check_pi_gap(case, table_values)
         elif check == "reencode":
@@ -550,7 +603,7 @@ def check_special(case):
             raise AssertionError(f"unknown check {check}")
 
 
-def check_supply(case, table_values):
+def check_supply(setups, table_values):
     """The worst searched block of every K' and B still gives its figures, and the case holds the B = 4 blocks."""
     searches = supply_searches()
     worst = {}
@@ -575,7 +628,7 @@ def check_supply(case, table_values):
                                  f"{found}, recorded {recorded} against the envelope {entry['envelope']}")
 
     wanted = set(supply_keys()) - {(SUPPLY_K_PRIME, *CREDIT_BLOCK)}
-    for block in case.setups:
+    for block in setups:
         key = (block.k_prime, block.beats, block.repair_count, block.first_isi)
         if key in wanted:
             counts = repair_counts(table_values, block)
@@ -613,14 +666,15 @@ def check_pi_gap(case, table_values):
 
 def write_case(case, directory):
     os.makedirs(directory, exist_ok=True)
-    for name in FILE_NAMES:
+    for name, lines in case.files.items():
         with open(os.path.join(directory, name), "w", encoding="ascii", newline="\n") as handle:
-            handle.write("\n".join(case.files[name]) + "\n")
+            handle.write("".join(f"{line}\n" for line in lines))
 
 
 def read_case(directory):
     files = {}
-    for name in FILE_NAMES:
+    names = FILE_NAMES + ((MORE_FILE,) if os.path.exists(os.path.join(directory, MORE_FILE)) else ())
+    for name in names:
         with open(os.path.join(directory, name), encoding="ascii") as handle:
             files[name] = handle.read().splitlines()
     return files
@@ -633,19 +687,25 @@ def main():
     parser.add_argument("--output", default=CASES_DIRECTORY, help="directory that holds one folder per case")
     arguments = parser.parse_args()
 
-    specs = case_specs()
+    program_cache = {}
+    specs = case_specs(program_cache)
     known = [spec.name for spec in specs]
     unknown = [name for name in arguments.names if name not in known]
     if unknown:
         parser.error(f"unknown case {unknown[0]}; cases are {', '.join(known)}")
-    selected = [spec for spec in specs if not arguments.names or spec.name in arguments.names]
 
-    program_cache = {}
+    # a case and its further cases are written and checked together
+    heads = {spec.part_of or spec.name for spec in specs if spec.name in arguments.names}
+    selected = [spec for spec in specs if not arguments.names or (spec.part_of or spec.name) in heads]
+
+    cases = {spec.name: build_case(spec, program_cache) for spec in selected}
     stale = []
     for spec in selected:
-        case = build_case(spec, program_cache)
+        case = cases[spec.name]
         check_files(case.files, spec.table_seed)
-        check_special(case)
+        head = cases[spec.part_of or spec.name]
+        check_special(case, [cases[name] for name in head.spec.more or () if name != spec.name]
+                      + ([head] if head is not case else []))
         directory = os.path.join(arguments.output, spec.name)
         if arguments.check:
             if not os.path.isdir(directory) or read_case(directory) != case.files:

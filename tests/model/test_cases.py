@@ -42,16 +42,30 @@ def test_special_case_checks_see_a_plain_case():
             gen_cases.check_special(plain)
 
 
-def sizes_without(keep):
-    sizes = SPECS["sizes"]
-    table_values = tables.random_tables(sizes.table_seed)
-    blocks = []
-    for block in sizes.blocks:
-        spec = gen_cases.build_case(dataclasses.replace(sizes, blocks=[block], checks=[]), {})
-        if keep(spec.setups[0], table_values):
-            blocks.append(block)
-    assert len(blocks) < len(sizes.blocks)
-    return gen_cases.build_case(dataclasses.replace(sizes, blocks=blocks), {})
+FURTHER_SIZES = [spec for spec in SPECS.values() if spec.part_of == "sizes"]
+
+
+class SizesWithout:
+    """The sizes case and its further cases with the blocks that keep() refuses left out."""
+
+    def __init__(self, keep):
+        table_values = tables.random_tables(SPECS["sizes"].table_seed)
+        cache = {}
+        self.cases = []
+        dropped = 0
+        for spec in [SPECS["sizes"]] + FURTHER_SIZES:
+            blocks = []
+            for block in spec.blocks:
+                single = gen_cases.build_case(dataclasses.replace(spec, blocks=[block], checks=[]), cache)
+                if keep(single.setups[0], table_values):
+                    blocks.append(block)
+            dropped += len(spec.blocks) - len(blocks)
+            if blocks:
+                self.cases.append(gen_cases.build_case(dataclasses.replace(spec, blocks=blocks), cache))
+        assert dropped > 0
+
+    def check(self):
+        gen_cases.check_special(self.cases[0], self.cases[1:])
 
 
 def at_envelope(setup, table_values):
@@ -63,9 +77,9 @@ def at_envelope(setup, table_values):
 
 @pytest.mark.parametrize("beats", gen_cases.ENVELOPE_BEATS)
 def test_bound_check_needs_every_envelope_b(beats):
-    case = sizes_without(lambda setup, table_values: not (setup.beats == beats and at_envelope(setup, table_values)))
+    case = SizesWithout(lambda setup, table_values: not (setup.beats == beats and at_envelope(setup, table_values)))
     with pytest.raises(AssertionError, match=f"short first symbol at B = {beats}$"):
-        gen_cases.check_special(case)
+        case.check()
 
 
 def outside_envelope(setup, table_values):
@@ -76,9 +90,9 @@ def outside_envelope(setup, table_values):
 
 
 def test_bound_check_needs_the_limit_block():
-    case = sizes_without(lambda setup, table_values: not (setup.beats == 4 and outside_envelope(setup, table_values)))
+    case = SizesWithout(lambda setup, table_values: not (setup.beats == 4 and outside_envelope(setup, table_values)))
     with pytest.raises(AssertionError, match="outside the envelope$"):
-        gen_cases.check_special(case)
+        case.check()
 
 
 def test_envelope_terms_of_the_limit_block():
@@ -110,9 +124,50 @@ def test_neighbour_counts_follow_tuple():
 
 @pytest.mark.parametrize("first_isi", [gen_cases.supply_worst()["first_isi"], gen_cases.QUEUE_FOUR_BLOCK[2]])
 def test_supply_check_needs_the_b4_blocks(first_isi):
-    case = sizes_without(lambda setup, table_values: setup.first_isi != first_isi)
+    case = SizesWithout(lambda setup, table_values: setup.first_isi != first_isi)
     with pytest.raises(AssertionError, match=f"B = 4 \\(ISI {first_isi},"):
-        gen_cases.check_special(case)
+        case.check()
+
+
+def test_sizes_checks_hold_over_the_further_cases():
+    sizes = gen_cases.build_case(SPECS["sizes"], {})
+    further = [gen_cases.build_case(spec, {}) for spec in FURTHER_SIZES]
+    gen_cases.check_special(sizes, further)
+    for n, case in enumerate(further):
+        gen_cases.check_special(case, [sizes] + further[:n] + further[n + 1:])
+
+
+def test_supply_check_needs_the_credit_miss_block():
+    k_prime, beats, count, first_isi = gen_cases.CREDIT_MISS_BLOCK
+    case = SizesWithout(lambda setup, table_values: setup.first_isi != first_isi)
+    with pytest.raises(AssertionError, match=f"K' = {k_prime}, B = {beats} \\(ISI {first_isi},"):
+        case.check()
+
+
+def test_sizes_lists_its_further_cases():
+    assert SPECS["sizes"].more == [spec.name for spec in FURTHER_SIZES]
+    assert FURTHER_SIZES, "every supply block fits beside the sizes case, so no further case is exercised"
+    files = gen_cases.read_case(os.path.join(gen_cases.CASES_DIRECTORY, "sizes"))
+    assert files[gen_cases.MORE_FILE] == SPECS["sizes"].more
+    for spec in FURTHER_SIZES:
+        assert gen_cases.MORE_FILE not in gen_cases.read_case(os.path.join(gen_cases.CASES_DIRECTORY, spec.name))
+
+
+def test_sizes_blocks_are_packed_by_program_memory():
+    fixed = [gen_cases.BlockSpec(12, 12, 5, 12), gen_cases.BlockSpec(18, 18, 6, 12), gen_cases.BlockSpec(20, 20, 7, 12)]
+    further = [gen_cases.BlockSpec(30, 30, 24, 16), gen_cases.BlockSpec(10, 10, 4, 16),
+               gen_cases.BlockSpec(49, 49, 4, 16), gen_cases.BlockSpec(30, 30, 4, 16)]
+    specs = gen_cases.sizes_specs(0x5E03, fixed, further, {})
+
+    # K' = 12, 18 and 20 take 1,637 operations, so K' = 10 (280) fits beside
+    # them and K' = 30 (1,020) and 49 (1,897) need a case each
+    assert [[block.k_prime for block in spec.blocks] for spec in specs] == [[12, 18, 20, 10], [30, 30], [49]]
+    assert [spec.name for spec in specs] == ["sizes", "sizes_2", "sizes_3"]
+    assert specs[0].more == ["sizes_2", "sizes_3"]
+    assert all(spec.part_of == "sizes" and spec.more is None for spec in specs[1:])
+    cache = {}
+    for spec in specs:
+        gen_cases.build_case(dataclasses.replace(spec, checks=[]), cache)
 
 
 def setup_of(k_prime, beats, repair_count, first_isi):
