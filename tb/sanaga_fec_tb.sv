@@ -111,6 +111,7 @@ module sanaga_fec_tb;
   logic [63:0] op_words [0:1023];
   logic [31:0] table_words [0:1023];
 
+  bit          case_loaded = 0;
   int          block_count = 0;
   int          source_total = 0;
   int          expect_total = 0;
@@ -212,6 +213,7 @@ module sanaga_fec_tb;
     int    source_sum;
     int    expect_sum;
     directory = {"tests/cases/", name, "/"};
+    case_loaded = 0;
     for (int i = 0; i < 4; i++) counts[i] = '1;
     for (int i = 0; i < MAX_BLOCKS * BLOCK_WORDS; i++) block_words[i] = '1;
     for (int i = 0; i < 2 * MAX_BLOCKS; i++) span_words[i] = '1;
@@ -280,7 +282,35 @@ module sanaga_fec_tb;
     end
     note($sformatf("case %s: %0d blocks, %0d source beats, %0d output beats",
                    name, block_count, source_total, expect_total));
+    case_loaded = 1;
   endtask
+
+  // Names of the further cases that a case lists in its more.txt, one a
+  // line. The generator writes the file, so a case without it fails.
+  function automatic void read_more_cases(input string name, ref string names [$]);
+    int    file;
+    string line;
+    bit    valid;
+    names.delete();
+    file = $fopen({"tests/cases/", name, "/more.txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s: more.txt cannot be read, so its further cases are unknown", name));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      while (line.len() > 0 && (line[line.len() - 1] == 8'h0a || line[line.len() - 1] == 8'h0d)) begin
+        line = line.substr(0, line.len() - 2);
+      end
+      if (line.len() == 0) continue;
+      valid = 1;
+      for (int i = 0; i < line.len(); i++) begin
+        if (!(line[i] inside {["a":"z"], ["0":"9"], "_"})) valid = 0;
+      end
+      if (valid) names.push_back(line);
+      else fail($sformatf("case %s: more.txt names \"%s\", which is no case name", name, line));
+    end
+    $fclose(file);
+  endfunction
 
   // ---------------------------------------------------------------------
   // Resets
@@ -758,11 +788,11 @@ module sanaga_fec_tb;
       if (slot < 0 || field_repair_count(block_set[b]) == 0) continue;
       count++;
       if (u_sink.repair_beats[slot] != field_repair_count(block_set[b]) * field_beats(block_set[b])) begin
-        fail($sformatf("block %0d: %0d repair beats seen, %0d expected, so its span went unchecked",
-                       b, u_sink.repair_beats[slot], field_repair_count(block_set[b]) * field_beats(block_set[b])));
+        fail($sformatf("%s block %0d: %0d repair beats seen, %0d expected, so its span went unchecked",
+                       what, b, u_sink.repair_beats[slot], field_repair_count(block_set[b]) * field_beats(block_set[b])));
       end else if (repair_span(slot) != longint'(model_span(b))) begin
-        fail($sformatf("block %0d: repair beats took %0d cycles, the supply model gives %0d with %0d waiting",
-                       b, repair_span(slot), model_span(b), model_idle(b)));
+        fail($sformatf("%s block %0d: repair beats took %0d cycles, the supply model gives %0d with %0d waiting",
+                       what, b, repair_span(slot), model_span(b), model_idle(b)));
       end
     end
     if (count == 0) fail($sformatf("%s: no block with repair symbols, so no span was checked", what));
@@ -1191,8 +1221,17 @@ module sanaga_fec_tb;
   // must be its derived T - F + D.
   localparam int ENVELOPE_BEATS [3] = '{4, 7, 32};
 
-  task automatic test_sizes();
+  // sizes run totals over all its cases
+  int  envelope_blocks [3] = '{0, 0, 0};
+  real envelope_worst [3] = '{0.0, 0.0, 0.0};
+  int  limit_blocks = 0;
+  real limit_rate = 0.0;
+  int  inside_blocks = 0;
+  real inside_rate = 0.0;
+
+  function automatic void judge_sizes_blocks(input string name);
     staging_t set;
+    int       slot;
     int       beats;
     int       count;
     int       total;
@@ -1201,41 +1240,29 @@ module sanaga_fec_tb;
     int       limit;
     int       derived;
     longint   span;
-    int       at_envelope [3];
-    real      worst [3];
-    int       limit_blocks;
-    real      limit_rate;
-    int       inside_blocks;
-    real      inside_rate;
-    test_standard("sizes");
-    at_envelope = '{0, 0, 0};
-    worst = '{0.0, 0.0, 0.0};
-    limit_blocks = 0;
-    limit_rate = 0.0;
-    inside_blocks = 0;
-    inside_rate = 0.0;
-    for (int slot = 0; slot < next_slot; slot++) begin
-      set = block_set[slot_block[slot]];
+    for (int b = 0; b < block_count; b++) begin
+      slot = block_slot[b];
+      set = block_set[b];
       beats = field_beats(set);
       count = field_repair_count(set);
-      if (count < 16) continue;
+      if (slot < 0 || count < 16) continue;
       if (beats % 4 == 1 || beats % 4 == 2) begin
-        note($sformatf("block %0d: B = %0d packs its tails, so it has no envelope figure", slot_block[slot], beats));
+        note($sformatf("%s block %0d: B = %0d packs its tails, so it has no envelope figure", name, b, beats));
         continue;
       end
       repair_envelope(set, total, fill, drain);
       limit = 4 * (count * beats - 1) + fill - drain;
       derived = total - fill + drain;
       span = u_sink.repair_last[slot] - u_sink.repair_first[slot];
-      note($sformatf("block %0d: %0d repair beats in %0d cycles, %0.3f cycles per beat; T %0d, F %0d, D %0d, T - F + D %0d, envelope T <= %0d; supply model %0d cycles with %0d waiting",
-                     slot_block[slot], u_sink.repair_beats[slot], span, repair_rate(slot), total, fill, drain, derived,
-                     limit, model_span(slot_block[slot]), model_idle(slot_block[slot])));
+      note($sformatf("%s block %0d: K' %0d, B %0d, %0d repair beats in %0d cycles, %0.3f cycles per beat; T %0d, F %0d, D %0d, T - F + D %0d, envelope T <= %0d; supply model %0d cycles with %0d waiting",
+                     name, b, field_k_prime(set), beats, u_sink.repair_beats[slot], span, repair_rate(slot), total,
+                     fill, drain, derived, limit, model_span(b), model_idle(b)));
 
       if (total > limit) begin
         if (total == 4 * beats * count) begin
           if (span != longint'(derived)) begin
-            fail($sformatf("block %0d: outside the envelope at a mean N*G of 4*B, repair beats took %0d cycles, derived %0d",
-                           slot_block[slot], span, derived));
+            fail($sformatf("%s block %0d: outside the envelope at a mean N*G of 4*B, repair beats took %0d cycles, derived %0d",
+                           name, b, span, derived));
           end
           if (beats == 4) begin
             limit_blocks++;
@@ -1251,29 +1278,64 @@ module sanaga_fec_tb;
       inside_blocks++;
       if (repair_rate(slot) > inside_rate) inside_rate = repair_rate(slot);
       if (repair_rate(slot) > 4.0) begin
-        fail($sformatf("block %0d: repair beats average %0.3f cycles per beat inside the envelope, more than 4 (B = %0d, %0d repair symbols from ISI %0d, %0d cycles, %0d read cycles waiting for lists)",
-                       slot_block[slot], repair_rate(slot), beats, count, field_first_isi(set), span,
-                       model_idle(slot_block[slot])));
+        fail($sformatf("%s block %0d: repair beats average %0.3f cycles per beat inside the envelope, more than 4 (K' = %0d, B = %0d, %0d repair symbols from ISI %0d, %0d cycles, %0d read cycles waiting for lists)",
+                       name, b, repair_rate(slot), field_k_prime(set), beats, count, field_first_isi(set), span,
+                       model_idle(b)));
       end
       if (total < limit) continue;
       if (span != longint'(derived)) begin
-        fail($sformatf("block %0d: at the envelope, repair beats took %0d cycles, not T - F + D = %0d",
-                       slot_block[slot], span, derived));
+        fail($sformatf("%s block %0d: at the envelope, repair beats took %0d cycles, not T - F + D = %0d",
+                       name, b, span, derived));
       end
       for (int n = 0; n < 3; n++) begin
         if (beats == ENVELOPE_BEATS[n] && fill * count * ((beats + 3) / 4) < total) begin
-          at_envelope[n]++;
-          if (repair_rate(slot) > worst[n]) worst[n] = repair_rate(slot);
+          envelope_blocks[n]++;
+          if (repair_rate(slot) > envelope_worst[n]) envelope_worst[n] = repair_rate(slot);
         end
       end
     end
+  endfunction
+
+  // A further case starts from both resets, so that its SBNs count from 0
+  // as the generator gives them, and loads its own programs.
+  task automatic run_further_case(input string name);
+    load_case(name);
+    if (!case_loaded) return;
+    pulse_both_resets(RESET_MIN_NS);
+    wait_link_up();
+    load_memories();
+    u_apb.write(REG_CTRL, CTRL_RUN);
+    next_slot = 0;
+    run_blocks(0, block_count - 1);
+    check_idle(name);
+    check_source_rate(next_slot);
+    hold_model_spans(name);
+  endtask
+
+  // The sizes case lists further cases in more.txt for the blocks whose
+  // programs do not fit beside its own. They run in turn, and the envelope
+  // checks and figures hold over all of them.
+  task automatic test_sizes();
+    string further [$];
+    int    cases_run;
+    test_standard("sizes");
+    judge_sizes_blocks("sizes");
+    cases_run = 1;
+    read_more_cases("sizes", further);
+    foreach (further[n]) begin
+      run_further_case(further[n]);
+      if (!case_loaded) continue;
+      judge_sizes_blocks(further[n]);
+      cases_run++;
+    end
+    note($sformatf("sizes: %0d of %0d cases run", cases_run, further.size() + 1));
 
     for (int n = 0; n < 3; n++) begin
-      if (at_envelope[n] == 0) begin
+      if (envelope_blocks[n] == 0) begin
         fail($sformatf("sizes: no block of 16 or more repair symbols at the envelope with a short first symbol at B = %0d, so the envelope went unchecked there",
                        ENVELOPE_BEATS[n]));
       end else begin
-        $display("RECORD envelope_b%0d_repair_cycles_per_beat %0.3f", ENVELOPE_BEATS[n], worst[n]);
+        $display("RECORD envelope_b%0d_repair_cycles_per_beat %0.3f", ENVELOPE_BEATS[n], envelope_worst[n]);
       end
     end
     if (limit_blocks == 0) begin
