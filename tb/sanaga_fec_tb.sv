@@ -2670,8 +2670,10 @@ module sanaga_fec_tb;
     finish_run();
   end
 
+  // Each further case of the sizes run adds about 0.45 ms.
   initial begin : sizes
     wait (selected == RUN_SIZES);
+    watchdog_ns = 6.0e6;
     test_sizes();
     finish_run();
   end
