@@ -311,12 +311,24 @@ prefix, so the testbench can read it with ``$readmemh``.
        ``m_axis_tready`` high, in cycles, and the read cycles in which its
        banks wait for a neighbour list, both from the supply model (see
        `Supply model`_)
+   * - ``more.txt``
+     - one case name per line, in the ``sizes`` folder only
+     - the further cases that the ``sizes`` run loads after this one, in
+       order (none is an empty file)
 
 The testbench commits each block's parameter set just before it sends the
 block's first beat, so every block has a commit of its own. All programs of a
 case are loaded together before the first block, one after another from
 operation 0. A case has at most 64 blocks, 16,384 source beats and 32,768
 output beats, which are the testbench's array sizes.
+
+The programs of one case must fit the 2,048 operations of the program memory.
+The supply blocks of the ``sizes`` run can be of any K' from 10 to 49, and
+K' = 49 alone takes 1,897 operations, so the generator packs them into
+further cases (``sizes_2``, ``sizes_3`` and so on) and lists those in
+``sizes/more.txt``. A block joins the first case that already loads its K',
+else the first with room for its program, else a new case. The ``sizes``
+case keeps its own fixed blocks and the K' = 20 supply blocks.
 
 Before it writes a case, the generator reads the case back from the text it is
 about to write, runs the model again from those lines alone (registers,
@@ -328,7 +340,8 @@ that each special case is there for, as listed below.
 Cases
 -----
 
-Every case is independent of the others.
+Every case is independent of the others, except that ``sizes`` names its
+further cases, whose blocks its run checks together with its own.
 
 .. list-table::
    :header-rows: 1
@@ -357,8 +370,16 @@ Every case is independent of the others.
        the supply search (see `Supply model`_): the worst block inside the
        envelope at K' = 20, 17 repair symbols from ISI 5,800,469, and the
        block of 16 from ISI 6,818,880 that waited for lists with the
-       four-entry queue. The checks need the three blocks at the envelope,
-       the one outside it and the two from the supply search
+       four-entry queue. The last block, at B = 32 from ISI 6,818,874,
+       waits for output credits. The checks need the three blocks at the
+       envelope, the one outside it and every supply block but the credit
+       block, over ``sizes`` and its further cases together
+   * - ``sizes_2``
+     - the supply block whose program does not fit beside those of
+       ``sizes``: K' = 30, B = 24 and 16 repair symbols from ISI
+       15,682,519, a real block inside the envelope whose banks waited 2
+       read cycles for output credits while a group reserved them at its
+       first read (1,020 operations). It carries the checks of ``sizes``
    * - ``small_k``
      - K = 1 and K = 6 at K' = 10, where the zero fill outlasts the source
        phase
@@ -837,6 +858,12 @@ list-supply limit.
      - 2,188
      - 3,912
      - 1,637
+     - project
+   * - sizes_2
+     - 30/30 24 16 15682519
+     - 720
+     - 1,104
+     - 1,020
      - project
    * - small_k
      - 1/10 4 8 10, 6/10 4 8 10

@@ -188,8 +188,10 @@ both into ``spans.hex``. It gave the measured span of every block of the
 ``sizes`` and ``workload`` cases exactly (run 160). Since run 163 every block
 of a run that keeps ``m_axis_tready`` high must take exactly the model's
 span, whether it waits or not, so an idle read cycle shows below the envelope
-as well as at it. This holds 25 blocks of 2 to 32 repair symbols in eight
-runs, and the model gives all 25 spans exactly. A run that drops
+as well as at it. This holds 29 blocks of 2 to 32 repair symbols in
+eight runs and nine cases (run 200). The model gave every span exactly
+until it moved the credit reservation to a group's last read, and since
+then it differs from the current RTL on the two credit blocks only. A run that drops
 ``m_axis_tready`` even once fails this check rather than compare with a span
 that does not apply. The last block above is the one that run 160 found
 at B = 4: with the queue of four it waited 12 read cycles for lists and took
@@ -201,9 +203,31 @@ eight and the PI walk's lookahead it takes 248 cycles and does not wait (run
 B = 4 (16 repair symbols from ISI 919,377, exactly 4.000), the block that
 waited for a passed-over PI value until the lookahead (17 repair symbols
 from ISI 5,800,469, 268 cycles, 4.000, and 270 without the lookahead), and
-a block at B = 32 whose banks wait 4 read cycles for output credits
-(16 repair symbols from ISI 6,818,874, 2,042 cycles). Each takes exactly its
-modelled span on the RTL.
+a block at B = 32 whose banks wait for output credits (16 repair symbols
+from ISI 6,818,874). Each took exactly its modelled span on the RTL of run
+180. The supply model now reserves a group's output credits at its last
+read, where the RTL still reserves them at its first, so the credit block
+has a modelled span of 2,039 cycles with 1 read cycle waiting, against the
+2,042 cycles and 4 waits that the RTL takes (run 200, see Misses).
+
+A case loads the programs of all its K' at once, and these must fit the
+2,048 operations of the program memory. The fixed blocks of ``sizes`` take
+1,637 (K' = 12, 18 and 20), while the supply search can name a block at any
+K' from 10 to 49 (K' = 30 takes 1,020 operations and K' = 49 takes 1,897).
+The case generator therefore places the supply blocks whose programs do not
+fit beside those of ``sizes`` in further cases, ``sizes_2``, ``sizes_3``
+and so on, and lists them in ``tests/cases/sizes/more.txt``. The ``sizes``
+run reads that list, so it does not depend on which folders exist, and runs
+each listed case in turn after its own. Before each further case it pulses
+both resets for the minimum length, so that the SBN count starts again from
+0 as the generator gives it, and then loads that case's programs and
+tables. A listed case that cannot be read, or a missing list, fails the
+run. Every block of every case is held to its modelled span, and the
+envelope checks, records and figure below are taken over all the cases
+together. At present ``sizes_2`` holds one block, K' = 30, B = 24 and 16
+repair symbols from ISI 15,682,519, a real block inside the envelope (T =
+1,554, exactly at the envelope) whose banks waited 2 read cycles for output
+credits when a group reserved them at its first read.
 
 Test plan
 ---------
@@ -250,11 +274,15 @@ could be held too, but the check does not pick them out.
        assertion
      - R1
    * - ``sizes``
-     - sizes
+     - sizes, then each case that ``sizes/more.txt`` lists (now
+       ``sizes_2``)
      - B = 5, 6 and 7 with 12 repair symbols each, then the six blocks of
        16 repair symbols above: at the repair envelope at B = 4, 7 and 32,
        at a mean N*G of 4*B at B = 7 (inside) and B = 4 (outside), and the
-       block at B = 4 that waits for lists
+       block at B = 4 that waits for lists, then the supply blocks (the
+       worst at K' = 20 and B = 4, the PI block, the credit block at
+       B = 32 and, in ``sizes_2``, the K' = 30 credit block). Both resets
+       and a new load come before each further case
      - Every beat and the source rate. T, F and D of each block of 16 or
        more repair symbols from the bench's own Tuple. Every block inside
        the envelope at most 4 cycles per repair beat, whether its banks
@@ -267,7 +295,9 @@ could be held too, but the check does not pick them out.
        one block inside the envelope must be present. Records the rate of
        each block at or outside the envelope. A block of B mod 4 of 1 or 2
        packs its tails and gets a note instead, with no envelope figure and
-       no bound.
+       no bound. These checks, the records and the figure hold over all the
+       cases of the run together, and a listed case that cannot be read
+       fails the run.
      - R2, R22
    * - ``small_k``
      - small_k
@@ -509,7 +539,10 @@ credit block and the bench of run 170 (run 180, commit b54f411). All twelve
 runs pass, in 16.7 s together. On the RTL of release 1.0 the ``sizes`` run
 failed at 4.127 cycles per repair beat (run 170). The back_to_back block
 with P1 = 13 was added after this table (run 185), and all twelve runs pass
-with it (21.0 s).
+with it (21.0 s). With the supply model that reserves credits at a group's
+last read and the further case ``sizes_2``, the ``sizes`` run fails on the
+current RTL with an envelope figure of 4.005, while the other eleven runs
+pass (run 200, see Misses).
 
 .. list-table::
    :header-rows: 1
@@ -813,6 +846,31 @@ blocks built from constructed sequences of neighbour counts still exceed 4
 (run 176), and the search covers three K', R up to 64, B up to 14 and the
 project's tables only (the plan, section Repair rate).
 
+A third miss is in the reservation of output credits. The RTL reserves a
+group's credits at its first read, so a group can wait for credits that the
+groups still being read would have returned in time. The real block of
+K' = 30, B = 24 and 16 repair symbols from ISI 15,682,519 lies exactly at
+the envelope (T = 1,554) and takes 1,534 cycles, 4.005 cycles per repair
+beat, with 2 read cycles waiting for credits. The supply model now reserves
+at a group's last read and gives 1,532 cycles, exactly T - F + D. Its
+program does not fit beside those of ``sizes``, so it runs as ``sizes_2``,
+and since run 200 the ``sizes`` run fails on the current RTL::
+
+    ERROR 995799.919 ns [sizes] sizes block 10: repair beats took 2042 cycles, the supply model gives 2039 with 0 waiting
+    ERROR 1444779.919 ns [sizes] sizes_2 block 0: repair beats took 1534 cycles, the supply model gives 1532 with 0 waiting
+    ERROR 1444779.919 ns [sizes] sizes_2 block 0: repair beats average 4.005 cycles per beat inside the envelope, more than 4 (K' = 30, B = 24, 16 repair symbols from ISI 15682519, 1534 cycles, 0 read cycles waiting for lists)
+    ERROR 1444779.919 ns [sizes] sizes_2 block 0: at the envelope, repair beats took 1534 cycles, not T - F + D = 1532
+    FIGURE envelope_repair_cycles_per_beat 4.005
+    BENCH FAIL: 4 errors
+
+The first line is the K' = 20 credit block at B = 32, which stays inside 4
+cycles per beat (3.996) but no longer takes its modelled span. The "0
+waiting" of these lines counts the waits for lists only. On a scratch copy
+of the RTL whose repair scheduler reserves at a group's last read, the run
+passes with both blocks at their modelled spans (2,039 and 1,532 cycles)
+and the figure at 4.000 (run 200). The miss stays listed until the RTL
+changes.
+
 Mutants
 ~~~~~~~
 
@@ -996,10 +1054,10 @@ Not checked
   pending across ``rst_n``, the last-ISI rule for REPAIR_COUNT = 0, and WORD
   after a memory write that was carried out but answered with PSLVERR
   (either value is taken).
-* The supply model's span is required of the 25 case blocks of the eight
+* The supply model's span is required of the 29 case blocks of the eight
   runs that keep ``m_axis_tready`` high, not of the later blocks of those
   runs nor of the whole blocks in ``apb``, ``resets`` and ``tlast``. The
-  model was checked against the RTL on those 25 blocks and the bad inputs of
+  model was checked against the RTL on the 25 blocks of that time and the bad inputs of
   runs 161 and 163, and the search relies on it for the windows that were
   not run.
 * One idle read cycle in a block that waits for lists can be absorbed by
