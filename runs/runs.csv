@@ -91,3 +91,5 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 190,2026-12-24,f15d14a,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,mutants 26 of 30 (86.7%) and 15 of 20 in control (75%); mutant 90 passes every run including the new rst_n sweep and survives because both of its proofs were stopped at the 23 s processor-time limit at a load average of about 15; survivors 8 16 25 26 90 92 100 102 107; lines 99.64% and branches 98.867%; SIGNOFF PARTIAL
 191,2026-12-24,f15d14a with the tool row in the pending list,sanaga_fec,sign-off function checks (lock design bench coverage mutants),,,,,,,,same figures and survivors as run 190; mutant 90's proofs again stopped at 23 s; the tool row adds only a note since control passes; SIGNOFF PARTIAL
 192,2026-12-24,f15d14a (and scratch RTL copies; not kept),sanaga_fec,bench with SEED=1; resets with seeds 2 and 3 and the all-ones start; resets on two scratch RTLs,,,,,,,,12 passed in 25.1 s (resets 3.8 s); rst_n sweep 21 resets before the last repair beat and 2 after; RTL without the flag's reset passes with seeds 1 to 3 and all ones; RTL whose sequencer phase register loses its reset fails the sweep (STATUS 0x38 after the first reset and watchdog)
+200,2026-12-24,00682e1 (and a scratch RTL copy that reserves credits at a group's last read; not kept),sanaga_fec,bench with SEED=1 on sizes and its further case sizes_2,,,,,,,,11 passed and sizes failed in 19.8 s (sizes 3.6 s; 18.0 s and 2.7 s on main 6647dcc): sizes block 10 (K' 20 B 32) 2042 cycles against the model's 2039 and sizes_2 block 0 (K' 30 B 24 from ISI 15682519) 1534 cycles against 1532 or 4.005 cycles per beat; envelope figure 4.005; the scratch RTL passes all 12 with both blocks at their modelled spans and the figure at 4.000
+201,2026-12-24,00682e1,sanaga_fec,sign-off design and bench checks,,,,,,,,bench 15 of 16 items; test=sizes fails on the credit blocks as in run 200; SIGNOFF FAIL
