@@ -69,6 +69,7 @@ module fec_bank_sched_repair (
   logic               tail_group;
   logic [2:0]         group_beats;
   logic               active;
+  logic [3:0]         bank_enable;
   logic [3:0]         tail_mask;
   logic [1:0]         bank_class [4];
 
@@ -133,7 +134,9 @@ module fec_bank_sched_repair (
   assign loaded = complete || !tail_group ? written[read_buffer] : '0;
 
   assign candidates = unread & loaded;
-  assign active = go && candidates != '0 && (open || credits >= 5'(group_beats));
+  // Credits are taken at a group's last read, so that the group's own reads
+  // never wait for entries that only its push needs.
+  assign active = go && candidates != '0 && (!group_done || credits >= 5'(group_beats));
 
   assign overall_first = candidates & (~candidates + 1'b1);
 
@@ -176,23 +179,23 @@ module fec_bank_sched_repair (
       default: tail_mask = 4'b0111;
     endcase
     selected = overall_first;
-    rd_mask = 4'b0000;
+    bank_enable = 4'b0000;
     for (int bank = 0; bank < 4; bank++) begin
       logic [1:0] offset;
       offset = 2'(bank) - first_class;
       bank_class[bank] = first_class;
       if (tail_group && tail_beats == 2'd1) begin
         bank_class[bank] = 2'(bank);
-        rd_mask[bank] = class_found[bank];
+        bank_enable[bank] = class_found[bank];
       end else if (tail_group && tail_beats == 2'd2) begin
         if (offset >= 2'd2) begin
           bank_class[bank] = first_class + 2'd2;
         end
-        rd_mask[bank] = class_found[bank_class[bank]];
+        bank_enable[bank] = class_found[bank_class[bank]];
       end else if (tail_group) begin
-        rd_mask[bank] = tail_mask[offset];
+        bank_enable[bank] = tail_mask[offset];
       end else begin
-        rd_mask[bank] = 1'b1;
+        bank_enable[bank] = 1'b1;
       end
     end
     if (tail_group && tail_beats == 2'd1) begin
@@ -200,10 +203,10 @@ module fec_bank_sched_repair (
     end else if (tail_group && tail_beats == 2'd2) begin
       selected = class_first[first_class] | class_first[first_class + 2'd2];
     end
-    if (!active) begin
-      rd_mask = 4'b0000;
-    end
   end
+
+  // Active depends on the selection, so the enables are gated after it.
+  assign rd_mask = active ? bank_enable : 4'b0000;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -215,7 +218,7 @@ module fec_bank_sched_repair (
   assign remaining = candidates & ~selected;
   assign group_done = complete && remaining == '0;
   assign clear = active && !open;
-  assign reserve = clear ? group_beats : 3'd0;
+  assign reserve = active && group_done ? group_beats : 3'd0;
   assign push = active && group_done ? group_beats : 3'd0;
   assign push_first = group == 4'd0;
   assign esi = esi_store[read_buffer];
