@@ -267,8 +267,12 @@ Credits and the egress sideband
 
 The scheduler counts free entries of the slice output FIFOs as credits, 16
 after reset. A source beat takes one credit when it is issued. A repair group
-takes its beats in credits when its first read issues, and a group starts
-only with that many credits. The egress returns one credit with every pop
+takes its beats in credits when its last read issues, and that read waits
+until there are that many. The group's earlier reads need no credit, since
+only its push fills FIFO entries. Until release 1.1 a group took its credits
+at its first read, which held them over its whole read time and made real
+blocks wait inside the repair envelope (the plan, section List supply). The
+egress returns one credit with every pop
 (``eg_credit``), which frees its FIFO entry one cycle later. Because every
 push lands at least five cycles after its command, a returned credit can be
 used at once.
