@@ -93,3 +93,7 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 192,2026-12-24,f15d14a (and scratch RTL copies; not kept),sanaga_fec,bench with SEED=1; resets with seeds 2 and 3 and the all-ones start; resets on two scratch RTLs,,,,,,,,12 passed in 25.1 s (resets 3.8 s); rst_n sweep 21 resets before the last repair beat and 2 after; RTL without the flag's reset passes with seeds 1 to 3 and all ones; RTL whose sequencer phase register loses its reset fails the sweep (STATUS 0x38 after the first reset and watchdog)
 200,2026-12-24,00682e1 (and a scratch RTL copy that reserves credits at a group's last read; not kept),sanaga_fec,bench with SEED=1 on sizes and its further case sizes_2,,,,,,,,11 passed and sizes failed in 19.8 s (sizes 3.6 s; 18.0 s and 2.7 s on main 6647dcc): sizes block 10 (K' 20 B 32) 2042 cycles against the model's 2039 and sizes_2 block 0 (K' 30 B 24 from ISI 15682519) 1534 cycles against 1532 or 4.005 cycles per beat; envelope figure 4.005; the scratch RTL passes all 12 with both blocks at their modelled spans and the figure at 4.000
 201,2026-12-24,00682e1,sanaga_fec,sign-off design and bench checks,,,,,,,,bench 15 of 16 items; test=sizes fails on the credit blocks as in run 200; SIGNOFF FAIL
+193,2026-12-24,3137605 with patience 6 (scratch),sanaga_fec,signoff run --only design bench mutants -j 4 on a loaded machine,,,,,,,,patience does not reach the proof's 23 s limit; mutant 90 survived again; 26 of 30 and 15 of 20 (75%)
+195,2026-12-24,8835569,model,supply search at 336 pairs with credit waits (release 1.1 design),,,,,,,,16464 searches in 6365 s on 11 processes; 7 real blocks above 4 by credit waits at B 20 to 29 (worst 4.005 at K' 30 B 24 R 16 ISI 15682519); long-block bound negative at B 4
+196,2026-12-24,8835569,model,long-block check at R 128 and 256 (release 1.1 design),,,,,,,,112 blocks in 349 s; none above the bound; constructed up to 5.083
+202,2026-12-24,51281f1,sanaga_fec,bench with SEED=1 after the last-read credit change,,,,,,,,12 passed in 29.3 s on a loaded machine; sizes 4.000 over sizes and sizes_2; workload 2.205; burst 7.667
