@@ -65,6 +65,14 @@ section Throughput, the control document and the model document, at commit
 062ac59, using the supply model with short searches of its own. Its own
 searches are not project runs, so rows that rest on them name the review.
 
+R41 to R51 come from a fifth review, of the search at every supported K'
+and B and of the change that takes a repair group's credits at its last
+read. A reviewer who had no part in them read the changed plan sections of
+Repair rate against the requirements and the interface, with the RTL change,
+the supply model, the search code and its tests, and probed them with
+scripts of its own. Those probes are not project runs, so rows that rest on
+them name the review.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 32 24
@@ -464,11 +472,10 @@ changed it, against the requirements, the plan and the interface alone.
        faster than a list is made, but a symbol of three neighbours reads
        a group in 3 cycles and can still use up the 16 credits.
      - serious
-     - Not fixed in the design: a larger output FIFO changes the slice, and
-       counting each group at the larger of its reads and beats changes the
-       envelope, and neither was in scope of this change. The interface
-       states that credit waits at B of 15 and more were not searched, and
-       the pending list keeps the row ``design_miss:repair_search_scope``.
+     - Fixed in release 1.2. The search of every supported pair found seven
+       such real blocks above 4, up to 4.005 (run 195), and a group now
+       takes its credits at its last read (the plan, section Credit
+       reservation).
        The credit path of the model is now held to the RTL.
      - run sizes: the block of K' = 20, B = 32 and 16 repair symbols from
        ISI 6,818,874 waits 4 read cycles for credits in the model and takes
@@ -540,3 +547,93 @@ changed it, against the requirements, the plan and the interface alone.
      - minor
      - Corrected, with the synthesized size of the tuple generator.
      - run 180
+   * - R41
+     - The long-block bound charges every symbol at least 12 cycles, so at
+       B = 4, where a symbol may take 16, it is negative for 10 of the 12 K'
+       (down to -48). The block it flags at K' = 32 from ISI 715,690 is far
+       inside the envelope (2.89 cycles per beat at R = 65), yet the plan,
+       the interface and the integration notes said that the bound covers
+       every longer block.
+     - serious
+     - The documents claim the bound from B = 5 on only, and blocks of more
+       than 64 symbols at B = 4 stay open in ``design_miss:repair_search_scope``.
+       A recursion of the lead that credits the lists held ahead fell up to
+       23 cycles short of the model and is not used.
+     - runs 195, 198 and 199 (the margins), pending list
+   * - R42
+     - The model's default moved to last-read credits in a commit before the
+       RTL change, so the committed cases failed on that commit, and the
+       branch with the RTL change had no regenerated cases and no run.
+     - serious
+     - The cases were regenerated with the model, the sizes run failed on the
+       old RTL and passes on the new one, and both landed before any build.
+     - runs 200 and 202
+   * - R43
+     - The plan said that ISI 6,818,874 at B = 32 waits 4 cycles for credits,
+       which is the old design's figure (1 with last-read credits), and the
+       case generator did not yet take the search's worst blocks.
+     - moderate
+     - Corrected, and the sizes run holds the search's worst block and its
+       worst credit-waiting block from B = 15 on.
+     - runs 198, 199 and the release build
+   * - R44
+     - The credit allowance of 7 was argued from a level at which the output
+       pops every cycle, which is false in a transient after an idle output.
+       The review's exhaustive search of the states of the model's credit
+       and output path found the largest waits less gains to be -7 at every
+       B from 4 to 32 (-8 where B mod 4 = 3), -4 with first-read credits, and
+       no wait without a gain.
+     - moderate
+     - The plan names the state search as the support for the constant; the
+       search checks every simulated window against the allowance, and two
+       model tests show it is reached exactly.
+     - model tests (test_credit_waits_stay_within_the_gains,
+       test_credit_bound_fails_on_a_smaller_allowance); review
+   * - R45
+     - Blocks whose first repair ISI lies below K' were neither searched nor
+       bounded, and blocks with K < K' pass padding ISIs that cost the
+       generator a cycle each.
+     - moderate
+     - The search starts at ISI 0, which covers K = K'. Blocks with K < K'
+       are named as not searched in the interface and the pending list.
+     - runs 198 and 199, pending list
+   * - R46
+     - Runs were cited inconsistently, the long-block check predated the
+       model change, and the claim that the changed design has no block
+       above 4 rested on a run not yet made.
+     - moderate
+     - The records of runs 195 to 199 name the design each ran, and the long
+       check was repeated with last-read credits.
+     - runs 195 to 199
+   * - R47
+     - The model document still gave the credit allowance as 4.
+     - minor
+     - Corrected to 7.
+     - model document, section Search over real ISIs
+   * - R48
+     - The plan claimed that any constructed block is some table's real
+       block, but it showed this only for the sequence of d and d1, not for
+       the rows that set packed tails and passed-over PI values.
+     - minor
+     - The claim is restricted to the sequence of N.
+     - the plan, section Other tables
+   * - R49
+     - The plan did not say that the search below B = 15 stops at a heuristic
+       margin, nor that the credit-waiting search stops at a limit of
+       candidates at some pairs.
+     - minor
+     - Both are stated in the plan and the model document.
+     - runs 198 and 199 (pairs not exhausted are recorded)
+   * - R50
+     - The cost table's two other options were not run in the model.
+     - minor
+     - The plan says that their effects follow from the credit bound.
+     - the plan, section Credit reservation
+   * - R51
+     - The read decision now waits for the group's last read, which puts
+       the priority encoders and the selection in front of the read enables,
+       the credit count and the repair counters, and its timing was not
+       measured.
+     - moderate
+     - The top was laid out with the change and signed off.
+     - run 203 and the release build
