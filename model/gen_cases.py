@@ -248,6 +248,8 @@ def supply_keys():
     keys = [(SUPPLY_K_PRIME, worst["beats"], worst["repair_count"], worst["first_isi"])]
     keys += [(SUPPLY_K_PRIME, *block) for block in (QUEUE_FOUR_BLOCK, PI_SKIP_BLOCK, CREDIT_BLOCK)]
     keys.append(CREDIT_MISS_BLOCK)
+    keys += [(entry["k_prime"], entry["beats"], entry["repair_count"], entry["first_isi"])
+             for entry in (search_worst(), credit_worst())]
     return list(dict.fromkeys(keys))
 
 
