@@ -216,16 +216,25 @@ Known limits at hand-off:
 * A block at a mean N*G of exactly 4*B whose first symbol is short lies
   outside the repair envelope and can measure up to its derived figure, for
   example 4.048 cycles per beat at B = 4 (run 112).
-* Inside the envelope, the promise is kept for the blocks that the supply
-  model's search covered: every window of real ISIs for R from 16 to 64 at
-  K' = 20, 32 and 49 and B from 4 to 14, with the project's tables (run
-  178). The chip loads other tables, so the search must be run again with
-  them (``model/gen_supply.py --tables``). Blocks built from constructed
-  sequences of neighbour counts exceed 4 cycles per beat by waiting for
-  lists (up to about 5.2 for long blocks at B = 4) or for output credits (a
-  few hundredths at any B), and the other K', R above 64 and credit waits at
-  B of 15 and more were not searched (the plan, section Repair rate).
-  Traffic with the standard's degree distribution is far from the envelope
-  (2.205 cycles per beat in the workload's worst block, run 180).
+* Inside the envelope, the supply model's search of every window of real
+  ISIs for R from 16 to 64, at every supported pair of K' and B and with the
+  project's tables, finds no block above 4 cycles per beat, and a derived
+  bound covers every longer block at B of 5 or more (runs 198 and 199).
+  Longer blocks at B = 4 and blocks with K < K' were not searched. The worst block measures exactly 4.000, and the sizes run holds the worst and the worst that waits for credits from B = 15 on to their modelled spans. The chip loads
+  other tables, so the search must be run again with them:
+
+      make supply-search TABLES=tables.hex SEARCH_JOBS=12
+
+  where tables.hex holds the 1,024 table words in the order of the table
+  memories, one hex word a line. It took 8,284 s (about 2.3 hours) in all on 12 processes
+  here, and writes build/supply/supply_blocks.json with one line per K', B
+  and R and one per K' and B with the long-block margin, which must not be
+  negative. ``make supply-long`` checks the long-block bound against the
+  model at R = 128 and 256. Blocks built from constructed sequences of
+  neighbour counts, which other table contents can produce, exceed 4 cycles
+  per beat by waiting for lists (up to about 5.2 for long blocks at B = 4)
+  or for output credits (the plan, section Repair rate). Traffic with the
+  standard's degree distribution is far from the envelope (2.205 cycles per
+  beat in the workload's worst block, run 180).
 * The clock latency above belongs to one layout. The chip's tree must be
   balanced to the figures of the layout that is delivered.

@@ -225,22 +225,21 @@ The envelope holds while the neighbour lists keep up with the banks. The tuple
 generator makes one list every 12 cycles, and the banks hold 11 lists when the
 repair phase starts, so a long run of symbols that read in fewer than 12
 cycles each can use up those lists. Each waiting read cycle adds 1/(R*B - 1) to
-the rate. With the tables that the testbench loads, a search of every window
-of R consecutive ISIs from K' to 2^24 - 1, for R from 16 to 64, at K' = 20, 32
-and 49 and B from 4 to 14, found no block inside the envelope above 4 cycles
-per beat (the worst is exactly 4.000). At B of 15 and more no symbol reads
-faster than a list is made. The plan (section Repair rate) derives how far a
-sequence of neighbour counts chosen to defeat the supply can go above 4 inside
-the envelope: up to about 5.2 cycles per beat for long blocks at B = 4 by
-waiting for lists, and a few hundredths above 4 at any B by waiting for output
-credits. Such sequences do not occur among the searched ISIs. The design
-therefore keeps the promise for the searched blocks only, and these are open:
-the other nine supported K', blocks of more than 64 repair symbols, and waits
-for output credits at B of 15 and more, which the search did not cover. A real
-block of K' = 30, B = 32 and 16 repair symbols from ISI 13,598,178 measures
-exactly 4.000 in the supply model with 4 read cycles waiting for credits. The
-search holds only for the tables it was run with, so it must be repeated with
-the tables that firmware loads (the reference model, section Supply model).
+the rate, and so does each read cycle that the banks wait for output credits
+after a run of symbols with three neighbours. With the tables that the
+testbench loads, a search of every window of R consecutive ISIs from K' to
+2^24 - 1, for R from 16 to 64, at every supported K' and B, with both kinds
+of waiting, found no block inside the envelope above 4 cycles per beat; the worst is exactly 4.000 (runs 198 and 199). A bound
+derived in the plan (section Repair rate) shows that no block of more than
+64 repair symbols at B of 5 or more exceeds 4 with these tables. Longer
+blocks at B = 4, and blocks with K < K', were not searched, and the promise
+is open for them. Sequences of neighbour counts
+chosen to defeat the supply, which other table contents can produce, go
+above 4 inside the envelope: up to about 5.2 cycles per beat for long blocks
+at B = 4 by waiting for lists, and a few hundredths above 4 at any B by
+waiting for output credits. The search holds only for the tables it was run
+with, so it must be repeated with the tables that firmware loads (the
+integration notes give the command).
 Standard traffic is far inside the envelope, since with the standard's degree
 distribution the mean N is about 7.2.
 

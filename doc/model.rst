@@ -557,83 +557,158 @@ RTL with eight entries runs.
 Search over real ISIs
 ^^^^^^^^^^^^^^^^^^^^^
 
-The list supply can only hold the banks up where a symbol reads in fewer than
-12 cycles. The fastest symbol has N = 3 and reads 3 cycles per group of four
-beats. Its tail group reads 1 cycle at B mod 4 = 1 and 2 cycles at B mod 4 =
-2, where its three neighbours pack, and 3 cycles otherwise. That is 3, 4, 5,
-6, 6, 7, 8, 9, 9, 10 and 11 cycles for B = 4 to 14, and 12 at B = 15 and 16,
-so the search covers B = 4 to 14. Every one of these B is supported at every
-K' up to 49 (L*G at most 512). From B = 12 on, the output alone takes B
-cycles per symbol at one beat per cycle, so lists can no longer be the limit,
-but the output credits can (see `Any sequence of N`_).
+``make supply-search`` (``model/gen_supply.py``) searches every supported
+pair of K' and B (the plan, section Supported block sizes: B from 4 to 32,
+and to 28 at K' = 46, 48 and 49), for every R from 16 to 64. It slides a
+window of 64 consecutive ISIs over every ISI from K' to 2^24 - 1, and a
+block of R symbols is the first R symbols of a window. A block counts if it
+lies inside the envelope by its exact T. At B mod 4 of 1 or 2 the tail group
+reads the packed count, which the search computes from each tuple's rows by
+row class as the banks do (the largest class at a 1-beat tail, the larger of
+classes 0 and 2 plus the larger of 1 and 3 at a 2-beat tail). D is the exact
+drain of the block's groups.
 
-``python3 model/gen_supply.py --jobs 6`` searches K' = 20, 32 and 49 (49 is
-the largest K' the design accepts) at each of these B, for every R from 16 to
-64. It slides a window of 64 consecutive ISIs over every ISI from K' to
-2^24 - 1, and a block of R symbols is the first R symbols of a window. A
-block counts if it lies inside the envelope by its exact T. At B mod 4 of 1
-or 2 the tail group reads the packed count, which the search computes from
-each tuple's rows by row class as the banks do (the largest class at a 1-beat
-tail, the larger of classes 0 and 2 plus the larger of 1 and 3 at a 2-beat
-tail). D is the exact drain of the block's groups.
+Each window gets a bound on its span for every R, and the cycle model runs
+the windows from the largest bound down. The bound has two parts.
 
-A symbol-level estimate of the span ranks the windows. It follows the tuple
-generator, the queue, the expansion and the two buffers, but leaves out the
-PI rows passed over, the credits and the output rate, so it never exceeds the
-cycle model and falls short by a few cycles. The estimate after symbol n
-depends only on symbols 0 to n, so one pass over a window gives it for every
-R. On random windows at every searched B and K' it fell 0 to 6 cycles short
-(4,356 windows of 64 ISIs, every R from 16 to 64, run 175). Blocks that wait many times fall further
-short, because each wait can cost a cycle more than the estimate allows (9 at
-K' = 32, B = 4, R = 56 from ISI 13,086,062). The cycle model therefore runs
-the windows from the largest estimate down until an estimate falls 8 cycles,
-or twice the largest shortfall seen so far in that search, below the best
-span found. The result records the largest shortfall of every search. The
-stopping rule rests on the windows that were not simulated falling short by
-no more than that margin, which the tests check on random windows only.
+* The span without waits, R*B - 1 - F plus the largest (reads up to the end
+  of a group - beats before it) over the block's groups. The search takes it
+  from one peak per symbol, so one pass over a window gives every R. Where a
+  symbol can read in fewer than 12 cycles (B of 14 or less) the lists can
+  bind, and a symbol-level estimate of the list supply takes its place where
+  it is larger.
+* The credit gain, B div 4 for every symbol of N = 3, less 7, which bounds
+  the waits for output credits (the plan, section List supply).
 
-The search takes about 28 minutes on 6 processes. Its result is the generated
-file ``model/supply_blocks.json``, one line per K', B and R with the worst
-block inside the envelope, its N, T against the envelope, span, read cycles
-waiting for lists and for credits, rate, the number of windows inside the
-envelope and the number simulated. The result holds for the tables it was
-run with, by default the project's random tables. ``--tables FILE`` takes
-1,024 hex words in the order of the table memories, so that the search can be
-repeated with the tables that a system loads. The case generator runs the
+From B = 15 on the bound is exact for a window without a gain, and it never
+falls below the model, so the search stops at the first bound below the best
+span and needs no margin. Below B = 15 the list estimate leaves out the PI
+rows passed over, the credits and the output rate. It never exceeds the
+cycle model and falls short by a few cycles: on random windows at every
+searched B and K' it fell 0 to 6 cycles short (4,356 windows of 64 ISIs,
+every R from 16 to 64, run 175). Blocks that wait many times fall further
+short, because each wait can cost a cycle more than the estimate allows (9
+at K' = 32, B = 4, R = 56 from ISI 13,086,062). There the cycle model runs
+the windows until a bound falls 8 cycles, or twice the largest shortfall
+seen so far in that search, below the best span found. That stopping rule
+rests on the windows that were not simulated falling short by no more than
+the margin, which the tests check on random windows only. Every simulated
+window is also checked against its bound, and a credit wait above the gain
+or a span outside the bound stops the search.
+
+Besides the worst block for every R, the search looks for the worst block
+that waits for credits at each K' and B, over every R by rate. It runs the
+windows with a gain from the largest bound down until the bound falls below
+the best rate found, or until 300 have run, which the result records as
+not exhausted.
+
+The result is the generated file ``model/supply_blocks.json``: one line per
+K', B and R with the worst block inside the envelope, its T against the
+envelope, span, read cycles waiting for lists and for credits, rate, the
+number of windows inside the envelope and the number simulated, and one line
+per K' and B with the worst block that waits for credits, the least margin
+of the long-block bound (the plan, section Blocks of more than 64 symbols)
+and the search's run time. The result holds for the tables it was run with,
+by default the project's random tables. ``TABLES=FILE`` (``--tables``) takes
+1,024 hex words in the order of the table memories, so that the search can
+be repeated with the tables that a system loads. The case generator runs the
 cycle model again on the worst block of every K' and B and on every block
 above 4 cycles per beat, and needs the same figures.
 
-With the expansion's one-value lookahead on the PI walk (see below), the
-worst block of every K' and B over all R measures exactly 4.000 cycles per
-beat, and none of the 1,617 blocks exceeds 4 (run 178). Every one of them
-that waits for lists is at B = 4 and far inside the envelope, and none waits
-for output credits.
+The search of the release 1.2 design (runs 198 and 199) found no block inside the envelope above 4 at any pair, and every worst block measures at most 4.000. It simulated 164,956 windows. The table gives the result for each K'.
+
+.. begin generated search
 
 .. list-table::
    :header-rows: 1
 
    * - K'
-     - worst rate, every B from 4 to 14
-     - blocks that wait for lists
-     - the highest rate among them (R, first ISI, waiting cycles)
+     - B
+     - worst rate
+     - blocks that wait for lists, the highest rate (B, R, first ISI, waits)
+     - worst block that waits for credits (B, R, first ISI, waits)
+     - least margin beyond R = 64 (B)
+   * - 10
+     - 4 to 32
+     - 3.486
+     - 31, 2.800 (4, 64, 12,774,601, 215)
+     - 2.871 (32, 16, 2,839,548, 1)
+     - 167 (4)
+   * - 12
+     - 4 to 32
+     - 3.822
+     - 29, 2.858 (4, 60, 12,275,627, 210)
+     - 3.169 (32, 17, 2,787,972, 1)
+     - 140 (4)
+   * - 18
+     - 4 to 32
+     - 4.000
+     - 27, 3.276 (4, 41, 5,272,361, 68)
+     - 3.810 (32, 18, 15,341,314, 1)
+     - -27 (4)
    * - 20
+     - 4 to 32
      - 4.000
-     - 21, all at B = 4
-     - 3.257 (45, 6,818,880, 5)
+     - 21, 3.257 (4, 45, 6,818,880, 5)
+     - 3.990 (32, 16, 6,818,874, 1)
+     - -18 (4)
+   * - 26
+     - 4 to 32
+     - 4.000
+     - 26, 3.442 (4, 37, 11,278,070, 33)
+     - 3.985 (32, 17, 4,994,383, 1)
+     - -29 (4)
+   * - 30
+     - 4 to 32
+     - 4.000
+     - 22, 3.371 (4, 38, 9,194,483, 82)
+     - 3.994 (32, 16, 13,598,178, 1)
+     - -35 (4)
    * - 32
+     - 4 to 32
      - 4.000
-     - 17, all at B = 4
-     - 3.469 (36, 3,891,803, 55)
+     - 17, 3.469 (4, 36, 3,891,803, 55)
+     - 3.971 (32, 17, 2,192,365, 1)
+     - -48 (4)
+   * - 36
+     - 4 to 32
+     - 4.000
+     - 25, 3.483 (4, 36, 4,884,659, 17)
+     - 3.939 (32, 19, 767,889, 1)
+     - -12 (4)
+   * - 42
+     - 4 to 32
+     - 4.000
+     - 27, 3.430 (4, 38, 10,055,608, 42)
+     - 3.941 (32, 17, 9,532,558, 1)
+     - -8 (4)
+   * - 46
+     - 4 to 28
+     - 4.000
+     - 24, 3.351 (4, 38, 7,112,171, 8)
+     - 3.856 (23, 19, 14,973,672, 2)
+     - -19 (4)
+   * - 48
+     - 4 to 28
+     - 4.000
+     - 21, 3.303 (4, 44, 16,569,053, 84)
+     - none
+     - -9 (4)
    * - 49
+     - 4 to 28
      - 4.000
-     - 27, all at B = 4
-     - 3.406 (36, 12,509,864, 33)
+     - 27, 3.406 (4, 36, 12,509,864, 33)
+     - 3.142 (23, 20, 16,385,236, 2)
+     - -36 (4)
 
-The searches simulated 30,721 windows, and the largest shortfall of the
-estimate was 5 cycles.
+.. end generated search
 
-Before the lookahead, the same search found six blocks above 4 cycles per
-beat, all at B = 4 with 16 to 20 repair symbols and 1 to 3 waiting cycles,
+``make supply-long`` (``--long-check``) runs blocks of 128 and 256 symbols
+through the cycle model against the long-block bound and writes
+``model/supply_long.json`` (run 196).
+
+Before the lookahead, the search of K' = 20, 32 and 49 at B from 4 to 14
+found six blocks above 4 cycles per beat, all at B = 4 with 16 to 20 repair symbols and 1 to 3 waiting cycles,
 the worst at 4.030 (K' = 20, R = 17 from ISI 5,800,469; run 175). None of
 them waited because of the queue depth: each gave the same span with 4, 8,
 16 or 64 queue entries. At K' = 20 and 32, P = 10 and P1 = 11, so a PI walk
@@ -854,15 +929,15 @@ list-supply limit.
      - 1,521
      - project
    * - sizes
-     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360, 20/20 4 16 6818880, 20/20 4 17 5800469, 20/20 32 16 6818874
-     - 2,188
-     - 3,912
+     - 12/12 5 12 12, 18/18 6 12 18, 20/20 7 12 20, 20/20 7 16 142165, 20/20 4 16 1587934, 20/20 4 16 919377, 20/20 7 16 268786, 20/20 32 16 5659360, 20/20 4 16 6818880, 20/20 4 17 5800469, 20/20 32 16 6818874, 18/18 4 16 12568425
+     - 2,260
+     - 4,048
      - 1,637
      - project
    * - sizes_2
-     - 30/30 24 16 15682519
-     - 720
-     - 1,104
+     - 30/30 24 16 15682519, 30/30 32 16 13598178
+     - 1,680
+     - 2,576
      - 1,020
      - project
    * - small_k
@@ -912,8 +987,10 @@ All commands run from the top of the repository.
      - writes every case (about 3 seconds); ``--check`` compares with the
        files in the repository instead
    * - ``python3 model/gen_supply.py``
-     - searches the ISIs for the blocks that wait longest for neighbour
-       lists and writes ``model/supply_blocks.json`` (about 27 minutes with ``--jobs 6``); ``--sequences`` writes
+     - searches the ISIs for the worst blocks at every supported K' and B and
+       writes ``model/supply_blocks.json`` (8,284 s with ``--jobs 12``,
+       ``make supply-search``); ``--long-check`` writes
+       ``model/supply_long.json`` and ``--sequences``
        ``model/supply_sequences.json``
    * - ``python3 model/gen_doc.py``
      - fills in the generated tables of this document (about three minutes);

@@ -608,30 +608,120 @@ its read cycles, so a block that mixes long runs of them with slow symbols
 takes longer than T - F + D. The same family puts blocks of 16 symbols above
 4 cycles per beat by credit waits alone at every B from 4 to 14 (4.027 to
 4.105, run 176). This is a limit of the envelope's assumption that the banks
-never idle. It is not met by any block of the real-ISI search below, and no
-RTL block has waited for credits, so this part of the model has not been
-compared with the RTL.
+never idle.
+
+The credit waits of a block are bounded by its fast groups. A group takes its
+credits at its last read, which waits while 13 or more of the 16 are held.
+While more than 6 are held, the output sends a beat and returns a credit in
+every cycle once a wait has begun. That level was read off the supply model,
+and an exhaustive search of the states of the model's credit and output path
+at every B from 4 to 32 gives the same allowance (design review, R41). From the
+last cycle with 6 or fewer held to the end of a wait, every group therefore
+adds its beats less its read cycles to the count, and only a full group of a
+symbol of N = 3 adds anything, one. A block waits at most its gain, B div 4
+for every symbol of N = 3, less 7. Two symbols of N = 3 between slow symbols
+at B = 32 wait exactly 16 - 7 cycles in the model (a model test), and one
+such symbol at B = 32 still waits one cycle, so B = 32 keeps a single gain of
+margin. A tail group of one or two beats waits only while 16 or 15 credits
+are held. Release
+1.1 took a group's credits at its first read and held them over the group's
+reads as well, so a block waited up to its gain less 4, and one symbol of
+N = 3 at B of 20 or more was enough (see `Credit reservation`_).
+
+The testbench compares the model's credit path with the RTL on two blocks,
+since the ``sizes`` run holds each block to its modelled span: K' = 20,
+B = 32 and 16 repair symbols from ISI 6,818,874, whose banks waited 4 read
+cycles for credits with first-read credits (run 180) and wait 1 now, and the search's worst block from B = 15 on that waits for credits, K' = 30, B = 32 and 16 repair symbols from ISI 13,598,178 (1 read cycle, 3.994 cycles per beat, run 198).
 
 Real ISIs
 ^^^^^^^^^
 
-A list of N = 3 needs d = 1, about one symbol in 200, so real blocks are far
-from these sequences. A cycle model of the supply (the reference model,
-section Supply model) searched every window of R consecutive ISIs from K'
-to 2^24 - 1, for every R from 16 to 64, at K' = 20, 32 and 49 and at every
-B from 4 to 14, with the tables that the testbench loads. No block inside
-the envelope measures above 4 cycles per beat. The worst of every K' and B
-is exactly 4.000, a block at the envelope that never waits, and the blocks
-that wait for lists are all at B = 4, 35 or more repair symbols long and at
-most 3.469 cycles per beat (run 178). The testbench's ``sizes`` run holds
-the worst block at K' = 20 and B = 4 (16 repair symbols from ISI 919,377)
-and the two blocks that waited before the change, from ISI 6,818,880 (run
-160) and 5,800,469 (run 175), each to its modelled span.
+A list of N = 3 needs d = 1 and d1 = 2, about one symbol in 400, so real
+blocks are far from these sequences. A cycle model of the supply (the
+reference model, section Supply model) searched every window of R
+consecutive ISIs from K' to 2^24 - 1, for every R from 16 to 64, at every
+supported pair of K' and B (section `Supported block sizes`_, 336 pairs),
+with the waits for lists and for output credits and the tables that the
+testbench loads, and from ISI 0 so that blocks that start below K' are
+included. Blocks with K < K', whose ISIs skip the padding symbols, were not
+searched. From B = 15 on the search is exact, since every window is bounded
+from above. Below B = 15 it ranks the windows by an estimate that can fall a
+few cycles short and stops at a margin below the best span, which the model
+tests check on random windows only (the reference model, section Search over
+real ISIs). The search of B from 15 on took 4,249 s (run 198) and that of B from 4 to 14 took 4,035 s (run 199), each on 12 processes, the two sharing the machine.
+
+No block inside the envelope measures above 4 cycles per beat at any of the 336 pairs. The worst is exactly 4.000, blocks at the envelope that never wait. The blocks that wait for lists are all at B = 4 and at most 3.483 cycles per beat (K' = 36, R = 36 from ISI 4,884,659, 17 waiting cycles), and 24 of the worst blocks of a K', B and R wait for credits, all at B of 20 or more and at most 4.000. The credit-waiting search reached its limit of candidates at 143 pairs, so there the worst block that waits for credits is not known, and at B of 14 and less it found none. On the design of release 1.1 the same search found seven blocks above 4 (run 195, see `Credit reservation`_).
+
+The ``sizes`` run holds the search's worst block, K' = 18, B = 4 and 16 repair symbols from ISI 12,568,425 (4.000, the first of the blocks at 4.000 by K', B, R and ISI), and its
+worst block from B = 15 on that waits for credits, K' = 30, B = 32 and 16 repair symbols from ISI 13,598,178 (1 read cycle, 3.994 cycles per beat, run 198), each to
+its modelled span. It also keeps the worst block at K' = 20 and B = 4 (16
+repair symbols from ISI 919,377) and the two blocks that waited before the
+change, from ISI 6,818,880 (run 160) and 5,800,469 (run 175).
+
+Blocks of more than 64 symbols
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Longer blocks are bounded instead of searched. A symbol of c read cycles can
+add at most max(0, 12 - c) read cycles of list waits: once the lists in hand
+are used up, the generator needs 12 cycles a list while the banks need c, and
+any list that was ready earlier only shortens the wait. Its credit gain bounds
+its credit waits. Without waits, a block spans R*B - 1 - F plus the largest,
+over its groups, of the reads up to the end of a group less the beats before
+it, which is at most the sum over i < k of (c_i - B) plus c_k for some
+symbol k. With w_i the most waits of symbol i, a block is within 4 cycles per
+beat if for every symbol k
+
+  sum over i < k of (c_i + w_i - 4B) + (c_k + w_k - 3B) + sum over k < i < R of (w_i - 3B) - F + 3 <= 0.
+
+Every w_i is below 3B, so the last sum only falls as the block grows. From a
+given first symbol, the worst block ends after its symbol k or at the
+shortest length, and one pass of prefix sums over every ISI bounds every
+block of 65 or more symbols, up to the last ISI. The search computes this
+bound at every pair of K' and B. From B = 5 on the least margin is 41 cycles (K' = 32, B = 5), so no block of more than 64 symbols exceeds 4 cycles per beat there with the project's tables. At B = 4 the margin is negative at 10 of the 12 K', down to -48 at K' = 32 (runs 198 and 199).
+
+The bound ignores the 11 lists held ahead, so it is loose, but it never
+falls below the model. Runs 196 and 197 check it at R = 128 and 256 for K' = 10,
+20, 32 and 49 and B = 4, 5, 8, 14, 15, 20 and 28, on the real block of least
+margin among the first 2^20 ISIs and on the worst constructed block of the
+family above, which waits by design. With last-read credits every one of the 112 blocks stayed within the bound (run 197), the constructed ones up to 5.083 cycles per beat included, as with the design of release 1.1 (run 196).
+
+The bound charges every symbol at least 12 cycles, which at B = 4 is most of
+the 16 that a symbol may take, so there a few symbols of N = 32 in a row make
+it fail although the block is far inside the envelope. At B = 4 it therefore
+proves nothing, and blocks of more than 64 symbols at B = 4 stay unsearched
+and open. A bound that credits the 11 lists held ahead would close them, but
+a recursion of the lead with a fixed 97 cycles, as in the runs of fast
+symbols above, fell up to 23 cycles short of the model on random sequences,
+so it is not used.
+
+Other tables
+^^^^^^^^^^^^
 
 The search holds only for the tables it was run with. Firmware loads V0 to
 V3, and the tables of RFC 6330, section 5.5, give other neighbour counts, so
 the search must be run again with the tables that the chip will load
-(``model/gen_supply.py --tables``).
+(``make supply-search TABLES=FILE``, the integration notes give its run
+time).
+
+The design does not rule out the constructed sequences. The degree d of
+ISI X comes from the low 20 bits of V0[y] xor V1[y >> 8] xor V2[y >> 16] xor
+V3[y >> 24] (each index mod 256), and y steps by an odd constant from one ISI
+to the next, so 256 consecutive ISIs read 256 different V0 entries. d1 comes
+from V0 at X + 3 in the same way, and since every degree interval is more
+than 1,000 wide, one V0 word can serve the d of one ISI and the d1 of another.
+With free table contents, any sequence of d and d1, and so of N, over 256
+consecutive ISIs can occur. The rows, and with them the packed tails and the
+PI values passed over, come from words that each ISI shares with others, so
+whether a table can also give a constructed block's row classes was not
+shown. The tuple itself
+bounds N to 3 <= N <= W, since d is at most W - 2 and d1 = 3 only below
+d = 4. With a fixed table such as the standard's, the mean N is about 7, so
+runs of symbols that read faster than a list is made are common at B = 4,
+but the slow symbols that bring such a run up to the envelope are rare, and
+the constructed blocks at 5.2 need both. A single symbol of N = 3 among slow
+symbols, which is all that credit waits need at B = 32, does occur among
+real ISIs. A search with the firmware's tables finds either kind where it
+occurs, and the long-block bound above shows whether longer blocks can.
 
 Choice of the change
 ^^^^^^^^^^^^^^^^^^^^
@@ -678,6 +768,50 @@ generator. These changes were weighed with the supply model:
 
 The deeper queue and the faster walk together were the smallest change that
 the model showed meets the promise for the searched blocks.
+
+Credit reservation
+^^^^^^^^^^^^^^^^^^
+
+Release 1.1 took a repair group's credits at its first read. The search of
+every supported pair (run 195), run with that design, found real blocks
+inside the envelope above 4 cycles per beat, all at B of 20 or more, each
+waiting one or two read cycles for credits. The worst was K' = 30, B = 24 and 16 repair symbols from ISI 15,682,519, at 1,534 cycles (4.005) against the envelope's 1,532, and the others were at K' = 26, 32, 36 and 48 and B = 20 to 29, from 4.002 to 4.004. Each holds one
+symbol of N = 3 among symbols slow enough to bring the block to the
+envelope, and with B div 4 of 5 or more, that one symbol's gain already
+exceeds the 4 credits that the output absorbed.
+
+These changes were weighed with the supply model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - effect in the model
+     - cost
+   * - credits taken at a group's last read (chosen)
+     - the gain absorbed grows from 4 to 7; every block that run 195 found
+       above 4 measures at most 4.000, and the search of the changed design
+       finds none above 4 (run 198)
+     - no flop; the read decision waits for the group's last read, which
+       puts the comparison of the remaining candidates in front of the read
+       enable
+   * - four more output FIFO entries in each slice
+     - each entry absorbs one more gain; four give about the same as the
+       change above
+     - 256 flops and a wider read multiplexer in each slice, which is at
+       52.8% of its 53% utilization limit, and a new slice layout
+   * - the credit returned with the pop instead of a cycle later
+     - one more gain absorbed
+     - the pop already crosses the die (datapath document, section Credits
+       and the egress sideband)
+
+The model runs only the chosen change. The effects of the other two follow
+from the credit bound above, with one more credit held back for each entry
+or cycle gained.
+
+The last-read reservation is the smallest change. It is confined to the top's
+scheduler and leaves the slices, the memories, the envelope and its measure
+as they are.
 
 Solve time
 ~~~~~~~~~~

@@ -1,10 +1,67 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Sanaga-FEC is the commit tagged ``release-1.2``, named by its
+hash in the README.
+It finishes the check of the repair promise that release 1.1 left open, and
+changes one line of the bank scheduler's decision because that check found
+real blocks that miss.
+
+What changed:
+
+* The supply model's search covers every supported pair of K' and B (12 K',
+  B from 4 to 32, or 28 from K' = 46) for every R from 16 to 64 and every
+  window of real ISIs from ISI 0, with the waits for lists and for output
+  credits (``make supply-search``, which takes the table file that firmware
+  loads). On the design of release 1.1 it found seven real blocks inside the
+  envelope above 4 cycles per beat, all at B of 20 and more and up to 4.005,
+  each waiting one or two read cycles for credits (run 195).
+* A repair group now takes its output credits at its last read instead of
+  its first (the plan, section Credit reservation). With it the search finds
+  no block inside the envelope above 4 (runs 198 and 199). The slices, the
+  memories, the ports, the envelope and its measure are unchanged.
+* A bound derived in the plan (section Blocks of more than 64 symbols)
+  covers every longer block from B = 5 on, and it was checked against the
+  model at R = 128 and 256 (run 197).
+* The ``sizes`` run holds its blocks over more than one case, so that it can
+  hold supply blocks of any K': the block that missed (K' = 30, B = 24, R =
+  16 from ISI 15,682,519), the search's worst block and its worst block from
+  B = 15 on that waits for credits, each to its modelled span. It failed on
+  the RTL of release 1.1 (run 200) and passes on this RTL (run 202).
+* The ``resets`` run sweeps ``rst_n`` across the end of the repair phase
+  (run 192). Mutant 90 is equivalent: its verdict follows whether the
+  mutants check's proof ends within its processor-time limit on a loaded
+  machine, a fault of the check that stands as a tool row in the pending
+  list (runs 190, 193).
+* The design review gained R41 to R51.
+
+A trial layout of the top with the change (run 203) met setup by +0.526 ns
+and hold by +0.095 ns in the sign-off command's timing checks, against
++0.471 and +0.084 ns for release 1.1. The release build is ``make signoff
+RUN=204 THREADS=8`` on a clean clone of the release commit beside the locked
+limits, so that the lock check applies, followed by ``signoff run
+signoff/LEVEL.toml --release`` at both levels (run 205).
+
+Open at release 1.2:
+
+* Blocks of more than 64 repair symbols at B = 4 and blocks with K < K' were
+  not searched, the search holds for the project's tables only, and
+  constructed sequences of neighbour counts still exceed 4 cycles per beat
+  (pending rows ``design_miss:repair_search_scope`` and
+  ``design_miss:repair_constructed``).
+* The varying verdict of mutant 90 (pending row
+  ``tool_miss:mutant_90_verdict``).
+* About 93,400 cells are placed in all against the requirements' estimate of
+  about 72,000 (pending row ``design_miss:placed_cells``).
+* The open items of release 1.0 below other than the list-supply miss.
+
 Release 1.1
 -----------
 
-Release 1.1 of Sanaga-FEC is the commit tagged ``release-1.1`` (231cea6).
+Release 1.1 of Sanaga-FEC is commit 8a707cf, tagged ``release-1.1``.
 It changes the RTL of the tuple generator so that the neighbour lists keep
 up with the banks, which release 1.0 did not always do inside the repair
 envelope: a real block of K' = 20, B = 4 and 16 repair symbols from ISI
@@ -49,6 +106,10 @@ levels (29 and 30 checks), every own check passed, and its views were read
 back. Its MANIFEST is doc/views_manifest.txt, and the hand-off set is the
 folder build/views of that build.
 
+Tags are not carried by every copy of the repository, so the notes name
+each release by its commit. ``git tag release-1.1 8a707cf`` sets the tag
+again where it is missing.
+
 Open at release 1.1:
 
 * The repair promise is kept for the searched blocks only. Constructed
@@ -67,7 +128,7 @@ Open at release 1.1:
 Release 1.0
 -----------
 
-Release 1.0 of Sanaga-FEC is the commit tagged ``release-1.0``. Its RTL is
+Release 1.0 of Sanaga-FEC is commit 61eb003, tagged ``release-1.0``. Its RTL is
 the frozen RTL of commit 8e78d1a with the one change to the repair scheduler
 (run 107), and its layouts are those of run 150 (commit 53deea6), whose
 layout inputs the release commit keeps unchanged.

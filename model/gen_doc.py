@@ -2,6 +2,7 @@
 """Write the generated tables of doc/model.rst."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -153,6 +154,41 @@ def cases_section():
     return list_table(header, rows)
 
 
+def search_section():
+    """One row per K' from the supply search's result."""
+    with open(gen_cases.SUPPLY_BLOCKS, encoding="ascii") as handle:
+        result = json.load(handle)
+    header = ["K'", "B", "worst rate", "blocks that wait for lists, the highest rate (B, R, first ISI, waits)",
+              "worst block that waits for credits (B, R, first ISI, waits)", "least margin beyond R = 64 (B)"]
+
+    def rate(entry):
+        return entry["span"] / (entry["repair_count"] * entry["beats"] - 1)
+
+    rows = []
+    for k_prime in sorted({entry["k_prime"] for entry in result["searches"]}):
+        searches = [entry for entry in result["searches"] if entry["k_prime"] == k_prime]
+        pairs = [pair for pair in result["pairs"] if pair["k_prime"] == k_prime]
+        beats = sorted({entry["beats"] for entry in searches})
+        waiting = [entry for entry in searches if entry["idle_list"]]
+        if waiting:
+            top = max(waiting, key=rate)
+            lists = (f"{len(waiting)}, {rate(top):.3f} ({top['beats']}, {top['repair_count']}, "
+                     f"{number(top['first_isi'])}, {top['idle_list']})")
+        else:
+            lists = "none"
+        credits = [pair["credit_block"] for pair in pairs if pair["credit_block"]]
+        if credits:
+            top = max(credits, key=rate)
+            credit = (f"{rate(top):.3f} ({top['beats']}, {top['repair_count']}, {number(top['first_isi'])}, "
+                      f"{top['idle_credit']})")
+        else:
+            credit = "none"
+        least = min(pairs, key=lambda pair: pair["long_margin"])
+        rows.append([str(k_prime), f"{beats[0]} to {beats[-1]}", f"{max(map(rate, searches)):.3f}", lists, credit,
+                     f"{number(least['long_margin'])} ({least['beats']})"])
+    return list_table(header, rows)
+
+
 def generated_sections():
     table_values = tables.random_tables()
     lengths = [(k_prime, program_or_none(table_values, raptorq.block_code(k_prime))) for k_prime in raptorq.all_k_primes()]
@@ -175,6 +211,7 @@ def generated_sections():
         "supported": supported_section(lengths),
         "statistics": statistics_section(table_values),
         "cases": cases_section(),
+        "search": search_section(),
     }
 
 
