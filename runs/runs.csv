@@ -97,3 +97,7 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 195,2026-12-24,8835569,model,supply search at 336 pairs with credit waits (release 1.1 design),,,,,,,,16464 searches in 6365 s on 11 processes; 7 real blocks above 4 by credit waits at B 20 to 29 (worst 4.005 at K' 30 B 24 R 16 ISI 15682519); long-block bound negative at B 4
 196,2026-12-24,8835569,model,long-block check at R 128 and 256 (release 1.1 design),,,,,,,,112 blocks in 349 s; none above the bound; constructed up to 5.083
 202,2026-12-24,51281f1,sanaga_fec,bench with SEED=1 after the last-read credit change,,,,,,,,12 passed in 29.3 s on a loaded machine; sizes 4.000 over sizes and sizes_2; workload 2.205; burst 7.667
+197,2026-12-24,5fe908e,model,long-block check at R 128 and 256 with last-read credits,,,,,,,,112 blocks in 593 s; none above the bound
+198,2026-12-24,5fe908e,model,supply search B 15 to 32 with last-read credits,,,,,,,,9996 searches in 4249 s on 12 processes; none above 4; worst credit waiter K' 30 B 32 R 16 ISI 13598178 at 3.994
+199,2026-12-24,5fe908e,model,supply search B 4 to 14 with last-read credits,,,,,,,,6468 searches in 4035 s on 12 processes; none above 4; list waiters at most 3.483
+203,2026-12-24,0ae2f9a,sanaga_fec,make top-final THREADS=4 and signoff --only timing,0.526,0,0.095,,,,,8 timing checks pass; setup +0.526 and hold +0.095 against +0.471 and +0.084 in run 183
