@@ -12,47 +12,45 @@ generator, bank scheduler, egress, the APB registers and four more SRAMs.
 
 ![Routed top level: operation and table memories at the west corners, the four slices in one column, the egress strip at the east edge](doc/images/sanaga_fec_routed.png)
 
-**Status: release 1.1 (commit 8a707cf, tag `release-1.1`).** Its RTL
-changes the tuple generator so that the neighbour lists keep up with the
-banks: the tuple queue holds eight tuples and the PI walk looks one value
-ahead (run 180). The testbench now holds every block of 16 or more repair
-symbols inside the repair envelope to 4 cycles per beat; it failed at 4.127
-on the RTL of release 1.0 (run 170) and passes on this RTL, and the supply
-model's search of real ISIs finds no block inside the envelope above 4 (run
-178). `make signoff` on a clean clone of 231cea6, which has the same RTL,
-constraints and flow, gave SIGNOFF PASS at `fec_slice` and every own check,
-and at `sanaga_fec` failed only the record of the power figure, which
-8a707cf renews (run 181). The release runs (`signoff run --release`) with the files of 8a707cf on that
-layout gave SIGNOFF PASS at both levels (29 checks at the slice, 30 at the
-top; run 182). The clean build of 8a707cf itself (`make signoff RUN=183 THREADS=8`) gave
-SIGNOFF PASS at `fec_slice` (29 checks) and at `sanaga_fec` (30 checks, the
-record and the envelope goal included), every own check passed (flat 8 of 8,
-80 budget figures, antenna), and the views were read back, with the figures
-of run 181. Its MANIFEST is doc/views_manifest.txt. The commits after the tag change documents, records, the pending list, the
-pictures of the top, the case generator's tuple code (now the supply
-model's) and the `sizes` case, which listed one block twice; all twelve
-bench runs and the landing checks pass on them. Release 1.0 (tag `release-1.0`,
-61eb003) still builds: the tag rebuilt to GDS gives the placed count of
-run 150 (run 180). What stays open is listed at the end.
+**Status: release 1.2 candidate, commit 5cd9226.** Release 1.2 finishes the
+check of the repair promise. The supply model's search of every window of
+real ISIs at every supported K' and B (R from 16 to 64, from ISI 0, with
+waits for lists and for output credits) found seven real blocks inside the
+envelope above 4 cycles per beat on the design of release 1.1, up to 4.005,
+all waiting for credits (run 195). A repair group now takes its output
+credits at its last read instead of its first, and the same search of the
+changed design finds none above 4 (runs 198 and 199). The `sizes` run holds
+the block that missed, the search's worst block and its worst
+credit-waiting block from B = 15 on to their modelled spans; it failed on
+the RTL of release 1.1 (run 200) and passes now (run 202). The top laid out
+with the change met timing by +0.526 ns setup and +0.095 ns hold (run 203).
+The release build of 5cd9226 (`make signoff RUN=204 THREADS=8` on a clean
+clone beside the locked limits) and the release runs (run 205) are under
+way; until they are recorded here, the figures below are those of release
+1.1 (run 183, commit 8a707cf) except where a run says otherwise.
+
+Releases are named by commit as well as by tag, since tags do not travel
+with every copy: release 1.1 is 8a707cf (`release-1.1`), release 1.0 is
+61eb003 (`release-1.0`). Both still build. What stays open is listed at the
+end.
 
 ## Targets and results
 
-Figures are from run 183, the clean build of the release commit 8a707cf
-(`make signoff THREADS=8`); run 181 (commit 231cea6, same RTL, constraints
-and flow) gave the same layout figures. The other runs named below are 170
-(824da77), 178 (65bf4a3), 185 (ecef82c), and 180 (b54f411, with its record
-in 231cea6). Records are in [runs/](runs/) and
+Figures are from run 183, the clean build of release 1.1 (commit 8a707cf),
+unless the run column names another: 195 (8835569), 198 and 199 (5fe908e),
+200 (6bf42a8), 202 (51281f1) and 203 (0ae2f9a), whose RTL is that of the
+release 1.2 candidate. Records are in [runs/](runs/) and
 [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.483 ns; top +0.471 ns (functional) | 183 |
-| hold | both corners | slice +0.099 ns, top +0.084 ns (fast) | 183 |
+| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.483 ns; top +0.526 ns with last-read credits (+0.471 ns at release 1.1) | 183, 203 |
+| hold | both corners | slice +0.099 ns, top +0.095 ns (+0.084 ns at release 1.1) | 183, 203 |
 | shift mode (20 MHz) | met | slice +17.238 ns, top +1.606 ns setup; hold +0.099 and +0.114 ns | 183 |
 | flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.471 / +1.956 ns, hold +0.376 / +0.084 ns; shift setup +1.607 / +5.972 ns, hold +0.378 / +0.099 ns (slow / fast) | 183 |
 | slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 183 |
 | source rate | one beat per cycle | 1.000 cycles per beat | 183 (bench workload) |
-| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope (goal `bench_envelope_repair_cycles_per_beat` at most 4.0); search of real ISIs (K' = 20, 32, 49; B 4 to 14; R 16 to 64; project's tables): worst 4.000, none above 4; constructed sequences exceed 4 (a listed miss) | 178, 183 |
+| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4 (seven up to 4.005 before the credit change, run 195); bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202 |
 | short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 183 (bench burst) |
 | partition utilization | 53% | 52.8% routed (2,772 x 600 um) | 183 |
 | die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 183 |
@@ -61,7 +59,7 @@ in 231cea6). Records are in [runs/](runs/) and
 | scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, 919 or 920 and 485 at the top), 14,788 flops | 183 |
 | reset | no control output unknown after reset | passes | 183 |
 | coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 183, 185 |
-| mutants | 85% and 70% | top 86.7% and 75% (run 183: survivor 108 killed by the P1 = 13 block, survivor 90 new; 80% in run 185 and in the landing checks of 40eb910, which caught 90), slice 96.7% and 95% | 181, 183, 185 |
+| mutants | 85% and 70% | top 86.7% and 75% or 80%: mutant 90 is equivalent and is called equivalent or survivor as the check's 23 s proof ends or not on a loaded machine (a tool row); slice 96.7% and 95% | 183, 190, 193 |
 | DRC, LVS | clean | 0 markers at both levels (the kit's extra rules included), LVS pass | 183 |
 | process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 183 |
 | power (workload, typical) | recorded | slice 10.8 mW, top 65.2 mW | 183 |
@@ -106,8 +104,8 @@ the release notes.
 
 Closed:
 - Specification, reference model, generated test cases, and the design
-  review record (R1 to R40; R31 to R40 from an independent review of the
-  list-supply change).
+  review record (R1 to R51; R31 to R40 and R41 to R51 from independent
+  reviews of the list-supply and credit changes).
 - Whole RTL at full size, frozen at 8e78d1a, with one change for a failing
   test (run 107) and, for release 1.1, the tuple queue of eight and the PI
   walk's lookahead (runs 160, 170, 175, 178, 180).
@@ -136,19 +134,18 @@ Closed:
 
 Open (the misses of the design also stand in signoff/pending as the
 project's own rows, since no sign-off check measures them):
-- The repair promise inside the envelope is kept for the blocks that the
-  supply model's search covered (every window of real ISIs for R from 16 to
-  64 at K' = 20, 32 and 49 and B from 4 to 14, with the project's tables;
-  run 178), since the tuple queue holds eight tuples and the PI walk looks
-  one value ahead (run 180). Blocks built from constructed sequences of
-  neighbour counts still exceed 4 cycles per beat, and the other K', R above
-  64, credit waits at B of 15 and more and the tables that firmware loads
-  were not searched; a real block of K' = 30 and B = 32 measures exactly
-  4.000 in the model with 4 read cycles waiting for credits (design review,
-  R31). Both stand in signoff/pending as the project's own rows.
-- Mutant 90 (`u_bank_sched.sched_repair_done` never reset) survives in the
-  clean build of the release commit (run 183), though runs 181 and 185
-  caught it. It has no better test yet (runs 181 to 183 record).
+- The repair promise is shown for every window of real ISIs with R from 16
+  to 64 at every supported K' and B, and by a derived bound for longer
+  blocks from B = 5 on, with the project's tables (runs 197 to 199). Not
+  covered: blocks of more than 64 repair symbols at B = 4, where the bound
+  is too loose, blocks with K < K', and the tables that firmware loads
+  (`make supply-search TABLES=FILE`). Constructed sequences of neighbour
+  counts, which other tables can produce, still exceed 4 cycles per beat.
+- Mutant 90 (`u_bank_sched.sched_repair_done` never reset) is equivalent, but
+  the mutants check calls it a survivor when its proof does not end within
+  23 s of processor time on a loaded machine (runs 183, 190, 191, 193). The
+  pending list keeps this as a tool row, and the `resets` run's sweep of
+  `rst_n` across the end of the repair phase stands in (run 192).
 - 93,404 cells are placed in all against the requirements' estimate of
   about 72,000 (the plan, section on size; runs 141, 142, 150, 180).
 - The top's balance step delays only `u_slice1`, and the 5% derate on the
