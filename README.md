@@ -83,7 +83,9 @@ runs the sign-off command on each, the own checks and then `make views`,
 which writes the hand-off views to build/views with a MANIFEST and reads
 every view back. build/signoff/summary.txt keeps one line per step. It takes
 about an hour on 8 threads. Other targets: `make checks` (the own checks),
-`make bench`, `make pin-plan`, `make budget-table`, `make pictures`.
+`make bench`, `make pin-plan`, `make budget-table`, `make pictures`, and
+`make supply-search TABLES=FILE` (the repair-rate search with the tables that
+firmware loads, about 2.3 hours on 12 processes) with `make supply-long`.
 `build/` holds every generated file.
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off;
