@@ -101,3 +101,5 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 198,2026-12-24,5fe908e,model,supply search B 15 to 32 with last-read credits,,,,,,,,9996 searches in 4249 s on 12 processes; none above 4; worst credit waiter K' 30 B 32 R 16 ISI 13598178 at 3.994
 199,2026-12-24,5fe908e,model,supply search B 4 to 14 with last-read credits,,,,,,,,6468 searches in 4035 s on 12 processes; none above 4; list waiters at most 3.483
 203,2026-12-24,0ae2f9a,sanaga_fec,make top-final THREADS=4 and signoff --only timing,0.526,0,0.095,,,,,8 timing checks pass; setup +0.526 and hold +0.095 against +0.471 and +0.084 in run 183
+204,2026-12-24,5cd9226,both,make signoff RUN=204 THREADS=8 on a clean clone,0.526,0,0.095,,0,,79.4%,slice SIGNOFF PASS (30 passed); top 30 passed and record failed (wire length 2.59 m against 2.66 m recorded); own checks and views pass; mutant 90 proved equivalent
+205,2026-12-24,5cd9226,sanaga_fec,signoff --only (13 checks) --record on run 204's layout,0.526,0,0.095,,,657383,79.4%,17 figures written; six changed (wire length; cell area; slacks; power 65.205 mW; 24040 synthesized cells)
