@@ -4,8 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of Sanaga-FEC is the commit tagged ``release-1.2``, named by its
-hash in the README.
+Release 1.2 of Sanaga-FEC is commit f2d82bc, tagged ``release-1.2``.
 It finishes the check of the repair promise that release 1.1 left open, and
 changes one line of the bank scheduler's decision because that check found
 real blocks that miss.
@@ -35,15 +34,30 @@ What changed:
   (run 192). Mutant 90 is equivalent: its verdict follows whether the
   mutants check's proof ends within its processor-time limit on a loaded
   machine, a fault of the check that stands as a tool row in the pending
-  list (runs 190, 193).
+  list (runs 190, 193). It was proved equivalent in runs 204, 206 and 208
+  and survived in the top's release run (run 207), where the control
+  mutants were 75% against a bar of 70%.
 * The design review gained R41 to R51.
 
-A trial layout of the top with the change (run 203) met setup by +0.526 ns
-and hold by +0.095 ns in the sign-off command's timing checks, against
-+0.471 and +0.084 ns for release 1.1. The release build is ``make signoff
-RUN=204 THREADS=8`` on a clean clone of the release commit beside the locked
-limits, so that the lock check applies, followed by ``signoff run
-signoff/LEVEL.toml --release`` at both levels (run 205).
+The release commit is f2d82bc, tagged ``release-1.2``. ``make signoff
+RUN=204 THREADS=8`` on a clean clone of 5cd9226 beside the locked limits,
+which has the same RTL, constraints and flow, gave SIGNOFF PASS at the slice
+(30 checks, lock included) and every own check, and at the top failed only
+the record: the change shortened the top's wire length by 2.7% (2.590 m
+against 2.662 m), beyond the record's 2%. f2d82bc renews the record from
+that layout (run 205). The release runs of both levels (run 207) ran with
+the files of f2d82bc on the layout of run 204, and ``make signoff RUN=208
+THREADS=8`` on a clean clone of f2d82bc is the release build (runs 204 to
+208). Both release runs gave SIGNOFF PASS (30 checks at the slice, 31 at the
+top), as did run 208 at both levels (30 and 31), with every own check
+passing and the views read back. Its MANIFEST is doc/views_manifest.txt.
+
+The top meets setup by +0.526 ns and hold by +0.095 ns, against +0.471 and
++0.084 ns for release 1.1, and places 35,403 cells (35,572). The slice is
+that of releases 1.0 and 1.1, view for view; its GDS file differs only in
+the date fields of its structure headers.
+
+``git tag release-1.2 f2d82bc`` sets the tag again where it is missing.
 
 Open at release 1.2:
 
@@ -54,8 +68,8 @@ Open at release 1.2:
   ``design_miss:repair_constructed``).
 * The varying verdict of mutant 90 (pending row
   ``tool_miss:mutant_90_verdict``).
-* About 93,400 cells are placed in all against the requirements' estimate of
-  about 72,000 (pending row ``design_miss:placed_cells``).
+* 93,235 cells are placed in all against the requirements' estimate of about
+  72,000 (pending row ``design_miss:placed_cells``).
 * The open items of release 1.0 below other than the list-supply miss.
 
 Release 1.1

@@ -99,3 +99,78 @@ and wrote 17 figures to runs/signoff.csv. Six of them changed: wire length
 2.590 m, cell area 657,383 um2, setup +0.526 ns, hold +0.095 ns, power
 65.205 mW and 24,040 synthesized cells. The renewed file is in the release
 commit; the slice's figures did not change.
+
+Run 206: the mutants check again
+--------------------------------
+
+The pending list's tool row on mutant 90 was tried again with signoff 1.6d:
+``signoff run signoff/sanaga_fec.toml --only design,bench,mutants -j 4`` on
+commit b4b9d00 (the RTL of 5cd9226), while run 205 loaded the machine with
+8 more jobs (load average about 5 to 15 on 15 processors). Mutant 90 was
+proved equivalent (its property proof in 10.76 s) and the top's mutants
+were 86.7% and 80%, with the survivors of run 204. The proof's limit is
+unchanged (``prlimit --cpu=23``), so the row stays.
+
+Run 207: release runs
+---------------------
+
+Both runs use a clone checked out at f2d82bc whose build folder is that of
+run 204 (``--out build/signoff/release_LEVEL``), with ``-j 4`` each, side
+by side with each other and with the clean build of run 208.
+
+::
+
+    SIGNOFF PASS fec_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+::
+
+    SIGNOFF PASS sanaga_fec: 31 passed; not applicable: frozen, rebuilt, faults
+
+``lock`` passed at both levels. In release runs the sign-off command leaves
+out the kit's extra DRC rules at more than 10,000 cells (``note: the kit's
+extra rules were not run: this is a release of over 10,000 cells``); runs
+204 and 208 ran them and passed. The top's release run judged the renewed
+record (19 of 19 figures) and the goal ``bench_envelope_repair_cycles_per_beat``
+at most 4.0 (4.000).
+
+In the top's release run mutant 90 survived, and the control mutants were
+75% (15 of 20, bar 70%). Its property proof started at 15:41:38 and the
+next proof at 15:42:02, and its log is empty::
+
+    prlimit --cpu=23 --core=0 yosys-abc -c 'read_blif spread90.blif; strash; scleanup; &get; &lcorr; &scl; &put; pdr'
+    -rw-r--r-- 1 root root   0 15:41:38 spread90.log
+
+This is the case that the tool row ``tool_miss:mutant_90_verdict``
+describes: the same RTL and bench were proved equivalent in runs 204 and
+206 and survived here, where the machine was running two other sign-off
+runs.
+
+Run 208: clean build of the release commit
+------------------------------------------
+
+``make signoff RUN=208 THREADS=8`` on a clean clone of f2d82bc inside the
+workspace, with an empty build folder, from 14:46 to 17:03 beside the runs
+of 206 and 207::
+
+    PASS  layout_fec_slice
+    PASS  signoff_fec_slice
+    PASS  layout_sanaga_fec
+    PASS  signoff_sanaga_fec
+    PASS  own_checks
+    PASS  views
+    SIGNOFF PASS fec_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sanaga_fec: 31 passed; not applicable: frozen, rebuilt, faults
+
+``lock`` passed at both levels and counts in both totals. Its figures equal
+run 204's (table above): top setup +0.526 ns, hold +0.095 ns, shift +2.115 /
++0.108 ns, 35,403 placed cells, 65.205 mW, flat func setup +0.482 / +1.927
+ns and hold +0.386 / +0.095 ns, shift setup +2.112 / +6.305 ns and hold
++0.386 / +0.096 ns, clock latency 2.753 ns worst sink, 80 context figures
+met, 23 scan chains with 14,788 flops, no antenna violation. Mutant 90 was
+proved equivalent (property proof 11.32 s); the top's mutants were 86.7%
+and 80%. Every view of its MANIFEST (doc/views_manifest.txt) has the bytes
+of run 204's except the two GDS files, and the slice's GDS differs from
+release 1.1's (run 183) only in the date fields of its structure headers
+(1,206 bytes, all inside the 201 BGNLIB and BGNSTR records).
+
+The tag ``release-1.2`` is set on f2d82bc.

@@ -103,3 +103,6 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 203,2026-12-24,0ae2f9a,sanaga_fec,make top-final THREADS=4 and signoff --only timing,0.526,0,0.095,,,,,8 timing checks pass; setup +0.526 and hold +0.095 against +0.471 and +0.084 in run 183
 204,2026-12-24,5cd9226,both,make signoff RUN=204 THREADS=8 on a clean clone,0.526,0,0.095,,0,,79.4%,slice SIGNOFF PASS (30 passed); top 30 passed and record failed (wire length 2.59 m against 2.66 m recorded); own checks and views pass; mutant 90 proved equivalent
 205,2026-12-24,5cd9226,sanaga_fec,signoff --only (13 checks) --record on run 204's layout,0.526,0,0.095,,,657383,79.4%,17 figures written; six changed (wire length; cell area; slacks; power 65.205 mW; 24040 synthesized cells)
+206,2026-12-24,b4b9d00,sanaga_fec,signoff --only design bench mutants -j 4 on a loaded machine,,,,,,,,mutant 90 proved equivalent in 10.76 s; 86.7% and 80%; the tool row stays
+207,2026-12-24,f2d82bc,both,signoff --release on run 204's layout,0.526,0,0.095,,0,657383,79.4%,SIGNOFF PASS fec_slice (30) and sanaga_fec (31); lock passes; mutant 90 survived at the top (proof stopped at 23 s; control 75%)
+208,2026-12-24,f2d82bc,both,make signoff RUN=208 THREADS=8 on a clean clone (release build),0.526,0,0.095,,0,657383,79.4%,SIGNOFF PASS fec_slice (30) and sanaga_fec (31) with lock; own checks and views pass; figures equal run 204; mutant 90 proved equivalent (11.32 s)

@@ -12,58 +12,57 @@ generator, bank scheduler, egress, the APB registers and four more SRAMs.
 
 ![Routed top level: operation and table memories at the west corners, the four slices in one column, the egress strip at the east edge](doc/images/sanaga_fec_routed.png)
 
-**Status: release 1.2 candidate, commit 5cd9226.** Release 1.2 finishes the
-check of the repair promise. The supply model's search of every window of
-real ISIs at every supported K' and B (R from 16 to 64, from ISI 0, with
-waits for lists and for output credits) found seven real blocks inside the
-envelope above 4 cycles per beat on the design of release 1.1, up to 4.005,
-all waiting for credits (run 195). A repair group now takes its output
-credits at its last read instead of its first, and the same search of the
-changed design finds none above 4 (runs 198 and 199). The `sizes` run holds
-the block that missed, the search's worst block and its worst
-credit-waiting block from B = 15 on to their modelled spans; it failed on
-the RTL of release 1.1 (run 200) and passes now (run 202). The top laid out
-with the change met timing by +0.526 ns setup and +0.095 ns hold (run 203).
-The release build of 5cd9226 (`make signoff RUN=204 THREADS=8` on a clean
-clone beside the locked limits) and the release runs (run 205) are under
-way; until they are recorded here, the figures below are those of release
-1.1 (run 183, commit 8a707cf) except where a run says otherwise.
+**Status: release 1.2, commit f2d82bc (tag `release-1.2`).** Release 1.2
+finishes the check of the repair promise. The supply model's search of every
+window of real ISIs at every supported K' and B (R from 16 to 64, from ISI
+0, with waits for lists and for output credits) found seven real blocks
+inside the envelope above 4 cycles per beat on the design of release 1.1, up
+to 4.005, all waiting for credits (run 195). A repair group now takes its
+output credits at its last read instead of its first, and the same search of
+the changed design finds none above 4 (runs 198 and 199). The `sizes` run
+holds the block that missed, the search's worst block and its worst
+credit-waiting block from B = 15 on to their modelled spans; it failed on the
+RTL of release 1.1 (run 200) and passes now (run 202). The clean build of
+the release commit (`make signoff RUN=208 THREADS=8` on a clone beside the
+locked limits, so that the lock check applies) gives SIGNOFF PASS at
+`fec_slice` (30 checks) and `sanaga_fec` (31 checks), every own check and
+the views' read-back pass, and the release runs (`signoff run --release`,
+run 207) pass at both levels (runs 204 to 208).
 
 Releases are named by commit as well as by tag, since tags do not travel
-with every copy: release 1.1 is 8a707cf (`release-1.1`), release 1.0 is
-61eb003 (`release-1.0`). Both still build. What stays open is listed at the
-end.
+with every copy: release 1.2 is f2d82bc (`release-1.2`), release 1.1 is
+8a707cf (`release-1.1`), release 1.0 is 61eb003 (`release-1.0`). All three
+build. What stays open is listed at the end.
 
 ## Targets and results
 
-Figures are from run 183, the clean build of release 1.1 (commit 8a707cf),
+Figures are from run 208, the clean build of release 1.2 (commit f2d82bc),
 unless the run column names another: 195 (8835569), 198 and 199 (5fe908e),
-200 (6bf42a8), 202 (51281f1) and 203 (0ae2f9a), whose RTL is that of the
-release 1.2 candidate. Records are in [runs/](runs/) and
+200 (6bf42a8) and 202 (51281f1). Records are in [runs/](runs/) and
 [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.483 ns; top +0.526 ns with last-read credits (+0.471 ns at release 1.1) | 183, 203 |
-| hold | both corners | slice +0.099 ns, top +0.095 ns (+0.084 ns at release 1.1) | 183, 203 |
-| shift mode (20 MHz) | met | slice +17.238 ns, top +1.606 ns setup; hold +0.099 and +0.114 ns | 183 |
-| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.471 / +1.956 ns, hold +0.376 / +0.084 ns; shift setup +1.607 / +5.972 ns, hold +0.378 / +0.099 ns (slow / fast) | 183 |
-| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 183 |
-| source rate | one beat per cycle | 1.000 cycles per beat | 183 (bench workload) |
-| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4 (seven up to 4.005 before the credit change, run 195); bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202 |
-| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 183 (bench burst) |
-| partition utilization | 53% | 52.8% routed (2,772 x 600 um) | 183 |
-| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 183 |
-| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.700 ns worst sink; top part 1.23 to 1.42 ns, slice part at most 1.28 ns | 183 |
-| static IR drop | 3% (1.5% per level) | slice 0.024%, top 0.031% | 183 |
-| scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, 919 or 920 and 485 at the top), 14,788 flops | 183 |
-| reset | no control output unknown after reset | passes | 183 |
-| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 183, 185 |
-| mutants | 85% and 70% | top 86.7% and 75% or 80%: mutant 90 is equivalent and is called equivalent or survivor as the check's 23 s proof ends or not on a loaded machine (a tool row); slice 96.7% and 95% | 183, 190, 193 |
-| DRC, LVS | clean | 0 markers at both levels (the kit's extra rules included), LVS pass | 183 |
-| process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 183 |
-| power (workload, typical) | recorded | slice 10.8 mW, top 65.2 mW | 183 |
-| cells | about 72,000 placed | slice 14,458 placed, top 35,572 placed (93,404 in all); see the plan, section on size | 183 |
+| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.483 ns; top +0.526 ns (+0.471 ns at release 1.1) | 208 |
+| hold | both corners | slice +0.099 ns, top +0.095 ns (+0.084 ns at release 1.1) | 208 |
+| shift mode (20 MHz) | met | slice +17.238 ns, top +2.115 ns setup; hold +0.099 and +0.108 ns | 208 |
+| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.482 / +1.927 ns, hold +0.386 / +0.095 ns; shift setup +2.112 / +6.305 ns, hold +0.386 / +0.096 ns (slow / fast) | 208 |
+| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 208 |
+| source rate | one beat per cycle | 1.000 cycles per beat | 208 (bench workload) |
+| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4 (seven up to 4.005 before the credit change, run 195); bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 208 |
+| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 208 (bench burst) |
+| partition utilization | 53% | 52.8% routed (2,772 x 600 um) | 208 |
+| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 208 |
+| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.753 ns worst sink; top part 1.23 to 1.48 ns, slice part at most 1.28 ns | 208 |
+| static IR drop | 3% (1.5% per level) | slice 0.024%, top 0.027% | 208 |
+| scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, 919 or 920 and 485 at the top), 14,788 flops | 208 |
+| reset | no control output unknown after reset | passes | 208 |
+| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 208 |
+| mutants | 85% and 70% | top 86.7% and 80% with mutant 90 proved equivalent (runs 204, 206, 208), 75% where its proof was stopped at the check's 23 s limit on a loaded machine (run 207; a tool row); slice 96.7% and 95% | 204, 206 to 208, 190, 193 |
+| DRC, LVS | clean | 0 markers at both levels, LVS pass; the release runs leave out the kit's extra rules at over 10,000 cells, which the plain runs include | 207, 208 |
+| process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 208 |
+| power (workload, typical) | recorded | slice 10.8 mW, top 65.2 mW | 208 |
+| cells | about 72,000 placed | slice 14,458 placed, top 35,403 placed (93,235 in all); see the plan, section on size | 208 |
 
 ## Using the repository
 
@@ -82,7 +81,8 @@ sign-off checks of both levels. It takes about 5 minutes on 8 threads.
 runs the sign-off command on each, the own checks and then `make views`,
 which writes the hand-off views to build/views with a MANIFEST and reads
 every view back. build/signoff/summary.txt keeps one line per step. It takes
-about an hour on 8 threads. Other targets: `make checks` (the own checks),
+about two and a quarter hours on 8 threads (run 208, beside two other
+sign-off runs). Other targets: `make checks` (the own checks),
 `make bench`, `make pin-plan`, `make budget-table`, `make pictures`, and
 `make supply-search TABLES=FILE` (the repair-rate search with the tables that
 firmware loads, about 2.3 hours on 12 processes) with `make supply-long`.
@@ -109,8 +109,9 @@ Closed:
   review record (R1 to R51; R31 to R40 and R41 to R51 from independent
   reviews of the list-supply and credit changes).
 - Whole RTL at full size, frozen at 8e78d1a, with one change for a failing
-  test (run 107) and, for release 1.1, the tuple queue of eight and the PI
-  walk's lookahead (runs 160, 170, 175, 178, 180).
+  test (run 107), for release 1.1 the tuple queue of eight and the PI walk's
+  lookahead (runs 160, 170, 175, 178, 180), and for release 1.2 output
+  credits taken at a repair group's last read (runs 195, 198 to 200, 202).
 - The repair promise restated as an envelope that counts the fill and drain
   of a block (interface, section Throughput). Blocks exactly at it at B = 4,
   7 and 32 measure 4.000 cycles per beat, and the block of run 110 outside it
@@ -122,11 +123,13 @@ Closed:
   or for a passed-over PI value and a block that waits for output credits.
   The gate-level runs pass on the routed netlists (run 181).
 - Both levels routed to GDS on the frozen floorplan, each signed off; the
-  slice of release 1.1 is the slice of release 1.0, view for view; own
+  slice of release 1.2 is the slice of releases 1.0 and 1.1, view for view
+  (its GDS differs only in the date fields of its structure headers, run
+  204); own
   checks (reset, scan shift, clock insertion, flat timing at both corners in
   both modes, slice contexts, floorplan and scan targets).
 - Slice Liberty at each corner from its own extraction (run 120).
-- Hand-off views with MANIFEST and read-back (runs 121, 122, 151, 181).
+- Hand-off views with MANIFEST and read-back (runs 121, 122, 151, 181, 208).
 - Pin plan and budget sheet generated from the build (runs 140, 150).
 - Own antenna check on the merged GDS of both levels, stricter than the
   kit's deck about drivers that join on a higher metal: clean on the release
@@ -143,13 +146,14 @@ project's own rows, since no sign-off check measures them):
   is too loose, blocks with K < K', and the tables that firmware loads
   (`make supply-search TABLES=FILE`). Constructed sequences of neighbour
   counts, which other tables can produce, still exceed 4 cycles per beat.
-- Mutant 90 (`u_bank_sched.sched_repair_done` never reset) is equivalent, but
-  the mutants check calls it a survivor when its proof does not end within
-  23 s of processor time on a loaded machine (runs 183, 190, 191, 193). The
-  pending list keeps this as a tool row, and the `resets` run's sweep of
-  `rst_n` across the end of the repair phase stands in (run 192).
-- 93,404 cells are placed in all against the requirements' estimate of
-  about 72,000 (the plan, section on size; runs 141, 142, 150, 180).
+- Mutant 90 (`u_bank_sched.sched_repair_done` never reset) is equivalent,
+  and was proved so in the clean builds (runs 204, 208) and in a retry on a
+  loaded machine (run 206), but the mutants check calls it a survivor when
+  its proof does not end within 23 s of processor time (runs 183, 190, 191,
+  193, and the top's release run 207). The pending list keeps this as a tool row, and the `resets` run's
+  sweep of `rst_n` across the end of the repair phase stands in (run 192).
+- 93,235 cells are placed in all against the requirements' estimate of
+  about 72,000 (the plan, section on size; runs 141, 142, 150, 180, 208).
 - The top's balance step delays only `u_slice1`, and the 5% derate on the
   unshared clock path costs 0.13 to 0.19 ns on boundary paths. Neither tree
   change tried gave a gain (runs 132 to 134).
