@@ -11,7 +11,7 @@ FIFO. The egress (``fec_egress``) pops the four FIFOs in lockstep and drives
 ``m_axis_*``.
 
 Beat j of row i lies in bank (i + j) mod 4 at address i*G + floor(j/4), with
-G = ceil(B/4). We call i mod 4 the row's class. The four beats of a group
+G = ceil(B/4). i mod 4 is called the row's class. The four beats of a group
 therefore sit at one address in four different banks, and beat position
 p = j mod 4 of row i is found in bank (i + p) mod 4.
 
@@ -321,7 +321,7 @@ announced beats as available. It keeps the sideband of up to 8 symbols in a
 queue and counts beats to find ``m_axis_tlast``. A pop reaches the slices in
 the next cycle, the data is on ``out_data`` one cycle after that, and it is
 written into the egress FIFO at the end of that cycle. The egress FIFO has
-four entries, and its head is the egress register. We call the number of
+four entries, and its head is the egress register. The number of
 beats in the egress register, in the FIFO entries and in flight from the
 slices the occupancy. A pop is issued while the occupancy is below four,
 counting a transfer in the same cycle, so a steady stream pops once per

@@ -59,7 +59,7 @@ envelope has not been reviewed.
 
 R31 to R40 come from a fourth review, of the change that made the neighbour
 lists keep up with the banks (the tuple queue of eight and the PI walk that
-looks one value ahead). A reviewer who had no part in the change worked
+looks one value ahead). The review, made apart from the change, worked
 concrete blocks through the plan's section Repair rate, the interface's
 section Throughput, the control document and the model document, at commit
 062ac59, using the supply model with short searches of its own. Its own
@@ -67,7 +67,7 @@ searches are not project runs, so rows that rest on them name the review.
 
 R41 to R51 come from a fifth review, of the search at every supported K'
 and B and of the change that takes a repair group's credits at its last
-read. A reviewer who had no part in them read the changed plan sections of
+read. The review, made apart from the change, read the changed plan sections of
 Repair rate against the requirements and the interface, with the RTL change,
 the supply model, the search code and its tests, and probed them with
 scripts of its own. Those probes are not project runs, so rows that rest on
@@ -251,7 +251,7 @@ them name the review.
    * - R15
      - The port budgets left the clock insertion delay out. The egress
        registers see the clock up to 4.5 ns after the ``clk`` pin. Counted
-       from the pin, the framer's 5.55 ns and our 2.98 ns leave that latency
+       from the pin, the framer's 5.55 ns and the block's 2.98 ns leave that latency
        unaccounted, and the plan did not say from which point the budgets
        count.
      - serious
@@ -557,7 +557,7 @@ changed it, against the requirements, the plan and the interface alone.
      - serious
      - The documents claim the bound from B = 5 on only, and blocks of more
        than 64 symbols at B = 4 stay open in ``design_miss:repair_search_scope``.
-       A recursion of the lead that credits the lists held ahead fell up to
+       A recursion that credits the lists held ahead fell up to
        23 cycles short of the model and is not used.
      - runs 195, 198 and 199 (the margins), pending list
    * - R42

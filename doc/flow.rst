@@ -3,7 +3,7 @@ Implementation flow
 
 Both levels are built the same way. Synthesis turns the RTL into a netlist,
 and the router's make flow (OpenROAD-flow-scripts on the IHP SG13G2 platform)
-takes that netlist through floorplan and placement, with our own scripts as
+takes that netlist through floorplan and placement, with the project's own scripts as
 its hooks. The slice is built and routed first, and its routed views stand in
 for the four slices in the top. Which tool runs each step, and their versions, are in
 the Tools notes in the tools folder.
@@ -23,7 +23,7 @@ sign-off.
    * - stage
      - result
      - what happens
-     - our scripts
+     - project scripts
    * - synthesis
      - build/LEVEL/synth/LEVEL.v
      - RTL to cells at the slow corner; the top keeps ``fec_slice`` as a
@@ -176,7 +176,7 @@ logic area, while 0.60 keeps it beside the banks. Timing-driven global
 placement is off, since the scan flow on this kit is known to work only
 without it (Tools, section Notes), and the placed repair stage
 does the timing work instead. The macro placer
-gets the same halo as our keep-outs (``MACRO_PLACE_HALO``), so its soft
+gets the same halo as the project's keep-outs (``MACRO_PLACE_HALO``), so its soft
 blockages agree with the rows.
 
 Clock tree. The tree is built from the level's clock pin with at most 8
@@ -744,8 +744,8 @@ routed repair's margin), which was set for the memories' long hold times.
 An egress register that is clocked a little ahead of the mean has only its
 clock-to-output and its port buffer, about 0.18 ns at the fast corner, to
 cover the 0.05 ns uncertainty and the 0.1 ns margin. 851 hold cells pad the
-``m_axis_*`` outputs and 332 the ingress registers behind ``s_axis_*``. We
-timed the routed top of run 111 with the router's extraction and took the
+``m_axis_*`` outputs and 332 the ingress registers behind ``s_axis_*``. Run
+143 timed the routed top of run 111 with the router's extraction and took the
 delay of the hold cells off each port path (run 143): all 264 output paths
 that have hold cells would meet hold without them, the least by +0.024 ns,
 while 72 of the 262 input paths would miss, the worst by 0.037 ns. The

@@ -122,7 +122,7 @@ uncertainty of 0.26 ns for setup and 0.05 ns for hold, at every corner.
 Sign-off times the block's share of each port budget from that mean arrival
 with the 5% derate on the block's own tree, so on-chip variation inside the
 block is covered. The variation between the chip's tree to the framer or
-packet engine and the chip's tree up to our ``clk`` pin is not part of the
+packet engine and the chip's tree up to the block's ``clk`` pin is not part of the
 block's share. Integration must cover it within the outside share of the
 budget.
 

@@ -71,7 +71,7 @@ column c in every other row at step 3 instead makes the backward pass
 unnecessary, and the generator tries that too, but it is rarely shorter.)
 
 The order of the pivot columns is free, and it decides the length of the
-program. We pick each next column by a cost over the rows and columns still
+program. The generator picks each next column by a cost over the rows and columns still
 open. One cost is the Markowitz count (entries in the pivot row less one,
 times entries in the pivot column less one). The other estimates the
 operations that the pivot causes: its eliminations now and one backward step
@@ -202,8 +202,8 @@ the table above). Firmware that loads the standard's tables generates its
 programs with them (``python3 model/gen_program.py K' --tables FILE``), and
 the tool refuses a program longer than 2,048 operations.
 
-The same list results with the standard's tables. We ran the program
-generator once for the 16 values of K' from 10 to 69 with a copy of V0 to V3
+The same list results with the standard's tables. The program
+generator was run once for the 16 values of K' from 10 to 69 with a copy of V0 to V3
 kept outside the repository: K' = 49 needs 1,867 operations and K' = 55 needs
 2,264. With those tables A has an inverse for all 69 values of K' typed in, as
 the RFC's choice of J(K') promises. That is weak evidence for the matrix construction, since a
@@ -736,7 +736,7 @@ that any tuple of N = 3 gives at that B. The slow tuple has the largest N
 that any tuple of that degree gives, packed tails included. The filler is the
 tuple with the most read cycles that keeps the block inside the envelope. For
 each R from 16 to 64 the smallest runs that fit are simulated, and the block
-with the largest rate is kept. This family is our choice, so its figures are
+with the largest rate is kept. This family is a choice of the model, so its figures are
 a lower bound on the worst case, not a proof of it.
 
 At B = 4 the slow symbols before the run let the generator refill the queue,

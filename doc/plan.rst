@@ -43,7 +43,7 @@ One block is in the encoder at a time. A block goes through three phases.
    symbol's ESI.
 
 The solve depends only on K', so the program is computed off-chip and loaded
-over APB. We keep the block's parameters in a staging set that one commit
+over APB. The block's parameters are kept in a staging set that one commit
 write moves to the core, so a block never sees half of a change. The block
 sequence, the commit and the error rules are in the interface specification,
 sections Block sequence and Commit.
@@ -96,7 +96,7 @@ T is a multiple of 32 bytes from 128 to 1,024, so a symbol has B = T/32 beats
 (4 to 32) and takes G = ceil(B/4) rows in each bank. Row i of D is symbol i.
 Beat j of symbol i lies in bank (i + j) mod 4 at row i*G + floor(j/4). Four
 consecutive beats of one symbol therefore lie in four different banks at one
-row and are read in one cycle. We call them a group. A symbol has floor(B/4)
+row and are read in one cycle. They form a group. A symbol has floor(B/4)
 full groups and, when t = B mod 4 is not zero, a tail group of t beats in
 banks i to i+t-1 (mod 4).
 
@@ -360,7 +360,7 @@ SRAM pins with no logic in front of it, and why the lane rotation waits for
 the next cycle.
 
 The scheduler is built for at most eight cycles from issue to the egress
-register, and the path above uses seven. We hold the eighth in reserve. If
+register, and the path above uses seven. The eighth is held in reserve. If
 the routed top cannot carry ``sched_*`` to the far slices in one cycle, one
 register stage can be added there without changing the credit count or the
 depth of the egress FIFO. The reserve does not cover ``out_data``: a stage
@@ -690,7 +690,7 @@ the 16 that a symbol may take, so there a few symbols of N = 32 in a row make
 it fail although the block is far inside the envelope. At B = 4 it therefore
 proves nothing, and blocks of more than 64 symbols at B = 4 stay unsearched
 and open. A bound that credits the 11 lists held ahead would close them, but
-a recursion of the lead with a fixed 97 cycles, as in the runs of fast
+a recursion over the lists held ahead with a fixed 97 cycles, as in the runs of fast
 symbols above, fell up to 23 cycles short of the model on random sequences,
 so it is not used.
 

@@ -723,7 +723,7 @@ model (for example ``block 0: repair beats took 52 cycles, the supply model
 gives 51 with 0 waiting`` in ``small_k``), and so does every block of
 ``sizes`` and ``workload`` but two. Three blocks absorb the idle cycle and
 pass: the two ``workload`` blocks at B = 4, which wait 144 and 110 read
-cycles, and the ``reencode`` block, which waits 13. We take it that their
+cycles, and the ``reencode`` block, which waits 13. It is assumed that their
 banks wait for a list after the held cycle anyway, but this was not traced.
 A scratch bench that also holds the ``backpressure`` run failed it with
 ``m_axis_tready was low for 25046 cycles, so the supply model's spans do not

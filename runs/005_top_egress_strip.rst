@@ -2,7 +2,7 @@ Run 005: the egress unit does not fit the strip
 ===============================================
 
 The plan puts the egress unit in the strip east of the slice column, x =
-3,760 to 3,840 um. We fenced every ``u_egress`` cell into that strip, and the
+3,760 to 3,840 um. Every ``u_egress`` cell was fenced into that strip, and the
 first placement stopped:
 
 ::

@@ -35,9 +35,9 @@ violations after 71 diodes and 37 jumpers, and no overflow beyond the 30% of
 each layer that global routing holds back. The flow's own timing after
 detailed routing was -1.30 ns. One cause was the sizing pass at the end of
 the repair on global routes, which made a buffer on an SRAM read net smaller
-(``rebuffer6336``, buf_4 to buf_1, 0.45 pF of wire). We added the router's
-repair on extracted wires after detailed routing, with 0.2 ns of setup in
-hand, and it closed at +0.228 ns. Sign-off still failed one endpoint:
+(``rebuffer6336``, buf_4 to buf_1, 0.45 pF of wire). A repair
+on extracted wires after detailed routing was added to the router's flow,
+with 0.2 ns of setup in hand, and it closed at +0.228 ns. Sign-off still failed one endpoint:
 
 ::
 

@@ -3,7 +3,7 @@ Run 100: GF(256) lanes of the slice
 
 The plan left the number of GF(256) multiply lanes in each slice open between
 4 and 8 (planned 8), to be settled by trial synthesis so that the slice comes
-nearest its estimate of 14,000 cells. We synthesized the slice twice with the
+nearest its estimate of 14,000 cells. The slice was synthesized twice with the
 project's synthesis script at the slow corner, at commit 8a4522f, once as
 committed (``SLICE_GF_LANES`` = 8 in the shared package) and once from a
 scratch copy of the same RTL with the value set to 4. Synthesis trials are

@@ -3,7 +3,7 @@ Run 110: a second block at the repair bound, at B = 4
 
 The ``sizes`` run held one block exactly at the interface's repair bound, at
 B = 7 (run 106), and after the repair scheduler's change of run 107 it
-passed at 3.955 cycles per repair beat. We added a second block at the
+passed at 3.955 cycles per repair beat. A second block was added at the
 bound at B = 4, where a symbol is a single group and the bound is one
 neighbour read per cycle over the block. Everything ran on the RTL of
 commit 7c26393 with the bench in the working tree, built into a build folder

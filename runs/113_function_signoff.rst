@@ -2,7 +2,7 @@ Run 113: function checks of both levels with the envelope bench
 ================================================================
 
 With the ``sizes`` run passing again (run 112), the sign-off command's
-bench, coverage and mutants checks can run on the current RTL. We ran them
+bench, coverage and mutants checks can run on the current RTL. They ran
 at both levels on commit 0846815, each into an output folder of its own:
 
 ::

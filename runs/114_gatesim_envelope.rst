@@ -2,7 +2,7 @@ Run 114: the envelope bench on the netlists of run 111
 =======================================================
 
 The gate-level runs of both levels had been open on the ``sizes`` miss of run
-110. We ran them again with the bench and case of run 112 (commit 0846815)
+110. They ran again with the bench and case of run 112 (commit 0846815)
 on the synthesized and routed netlists of the clean build of run 111
 (commit fa2bdd4). The RTL of the two commits differs only in a reflowed
 comment of the repair scheduler, so the netlists stand for the current RTL.

@@ -31,12 +31,12 @@ the kit's technology LEF, extracts with the kit's rules
 (``VIEW_RCX_RULES``), scales every capacitance by 1.12, 1.00 or 0.88 and
 keeps resistance, writes build/fec_slice/final/fec_slice_CORNER.spef, reads
 it and writes that corner's Liberty. The steps live in
-flow/scripts/view_steps.tcl, which the top's views use too. We ran the view
-rule on the routed slice of run 111 (a copy of the release build), with the
+flow/scripts/view_steps.tcl, which the top's views use too. The view
+rule ran on the routed slice of run 111 (a copy of the release build), with the
 layout stages left alone (``make -o .../6_final.gds
 build/fec_slice/final/fec_slice_clock.txt``), at commit 4a8ee65.
 
-Our extraction against sign-off's parasitics of run 111, summed over the
+The flow's extraction against sign-off's parasitics of run 111, summed over the
 14,777 nets that both hold:
 
 .. list-table::
@@ -55,7 +55,7 @@ Our extraction against sign-off's parasitics of run 111, summed over the
      - 208.09 / 203.33 pF (+2.3%)
      - 2.838 / 2.851 Mohm
 
-Our extraction reads 2.3% more capacitance than sign-off's at every corner,
+The flow's extraction reads 2.3% more capacitance than sign-off's at every corner,
 so the views are slightly pessimistic.
 
 Boundary figures

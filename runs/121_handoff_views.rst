@@ -88,7 +88,7 @@ THREADS=4``, 1 min 25 s. Every check passes:
   missing from the netlist, and setup and hold slack must come out.
 
 The timing figures prove that the files link. They are not sign-off figures.
-Our extraction reads 2.3% more capacitance than sign-off's (run 120), so the
+The flow's extraction reads 2.3% more capacitance than sign-off's (run 120), so the
 top's setup here is 0.294 ns against sign-off's 0.396 ns, and the slice's
 0.411 ns against 0.483 ns.
 

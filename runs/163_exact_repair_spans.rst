@@ -173,7 +173,7 @@ inside any rate bound, and it passed on the copy before::
 
 The idle cycle went unseen in three blocks that wait for lists: blocks 0
 and 1 of ``workload`` (B = 4, waiting 144 and 110 read cycles) and the
-``reencode`` block (waiting 13). We take it that their banks wait for a list
+``reencode`` block (waiting 13). It is assumed that their banks wait for a list
 right after the held cycle, so the cycle costs nothing, but this was not
 traced. The other 22 blocks each took one cycle more than the model.
 

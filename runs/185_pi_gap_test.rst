@@ -10,8 +10,8 @@ check found a new survivor in the expansion's control on the RTL of commit
     survivor 108 (control): rtl/fec_tuple_expand.sv:66: u_tuple_gen.u_expand.pi_usable stuck at 1 in
     'in_lt || pi_usable', in the logic of u_tuple_gen.u_expand.emit
 
-The mutant sends row W + b1 in the cycle where the walk should wait. We
-added a fifth block to the ``back_to_back`` case: K' = 10 loaded with P1 =
+The mutant sends row W + b1 in the cycle where the walk should wait. A
+fifth block was added to the ``back_to_back`` case: K' = 10 loaded with P1 =
 13 in place of 11, which the COMMIT check takes, 3 repair symbols at B = 4
 from ISI 191, with its own program. The values 10, 11 and 12 are then passed
 over. ISI 191 (tuple 2, 11, 1, 3, 12, 12) has b1 = 12, which steps to 11 and
@@ -94,7 +94,7 @@ Runs 185 and 187 end in SIGNOFF FAIL. The bench, coverage and mutants checks
 each meet their own items but fail one item, ``nothing fails under the
 pending row``, for the rows that the ``sizes`` run's miss of run 170 left in
 ``signoff/pending`` on this branch's start. That run passes on the RTL with
-the lookahead, and the branch it came from removes those rows after our
-start commit, so we left them as they are. The ``back_to_back`` run was not
+the lookahead, and the branch it came from removes those rows after this
+branch's start commit, so they were left as they are. The ``back_to_back`` run was not
 repeated with other seeds or clock phases. ``python3 model/gen_doc.py
 --check`` passes on the model document.
