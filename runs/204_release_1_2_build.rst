@@ -174,3 +174,87 @@ release 1.1's (run 183) only in the date fields of its structure headers
 (1,206 bytes, all inside the 201 BGNLIB and BGNSTR records).
 
 The tag ``release-1.2`` is set on f2d82bc.
+
+Excerpts of run 208's sign-off logs
+-----------------------------------
+
+The check lines of build/signoff/signoff_LEVEL.log (notes left out), copied
+from the logs of run 208::
+
+    signoff 1.6d: fec_slice (block, ihp-sg13g2); logs in build/signoff/fec_slice
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  structure    7 of 7 items passed, 16 s
+    PASS  crossings    2 of 2 items passed, 44 s
+    PASS  antenna      1 of 1 items passed, 44 s
+    PASS  placement    3 of 3 items passed, 81 s
+    PASS  grid         7 of 7 items passed, 84 s
+    PASS  parasitics   3 of 3 items passed, 106 s
+    PASS  electrical   19 of 19 items passed, 107 s
+    PASS  corners      12 of 12 items passed, 107 s
+    PASS  slack        42 of 42 items passed, 108 s
+    PASS  rtl          6 of 6 items passed, 209 s
+    PASS  exceptions   3 of 3 items passed, 311 s
+    PASS  clocks       10 of 10 items passed, 312 s
+    PASS  constrained  19 of 19 items passed, 312 s
+    PASS  sdc          20 of 20 items passed, 314 s
+    PASS  bench        15 of 15 items passed, 363 s
+    PASS  macros       7 of 7 items passed, 374 s
+    PASS  equiv        6 of 6 items passed, 393 s
+    PASS  routing      6 of 6 items passed, 456 s
+    PASS  coverage     3 of 3 items passed, 542 s
+    PASS  power        3 of 3 items passed, 572 s
+    PASS  lvs          10 of 10 items passed, 613 s
+    PASS  ir           2 of 2 items passed, 615 s
+    PASS  gatesim      24 of 24 items passed, 616 s
+    PASS  mutants      2 of 2 items passed, 783 s
+    PASS  drc          3 of 3 items passed, 1493 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fec_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff 1.6d: sanaga_fec (block, ihp-sg13g2); logs in build/signoff/sanaga_fec
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  antenna      1 of 1 items passed, 171 s
+    PASS  placement    3 of 3 items passed, 203 s
+    PASS  grid         7 of 7 items passed, 223 s
+    PASS  equiv        6 of 6 items passed, 228 s
+    PASS  bench        16 of 16 items passed, 231 s
+    PASS  crossings    6 of 6 items passed, 246 s
+    PASS  parasitics   3 of 3 items passed, 276 s
+    PASS  electrical   19 of 19 items passed, 278 s
+    PASS  slack        42 of 42 items passed, 280 s
+    PASS  corners      12 of 12 items passed, 281 s
+    PASS  coverage     3 of 3 items passed, 325 s
+    PASS  exceptions   3 of 3 items passed, 756 s
+    PASS  clocks       16 of 16 items passed, 757 s
+    PASS  constrained  19 of 19 items passed, 758 s
+    PASS  macros       15 of 15 items passed, 760 s
+    PASS  sdc          23 of 23 items passed, 866 s
+    PASS  gatesim      24 of 24 items passed, 870 s
+    PASS  power        4 of 4 items passed, 1790 s
+    PASS  routing      6 of 6 items passed, 2060 s
+    PASS  ir           2 of 2 items passed, 2325 s
+    PASS  rtl          7 of 7 items passed, 2373 s
+    PASS  mutants      2 of 2 items passed, 2636 s
+    PASS  lvs          12 of 12 items passed, 2803 s
+    PASS  drc          3 of 3 items passed, 4669 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sanaga_fec: 31 passed; not applicable: frozen, rebuilt, faults
+
+The layout pictures in doc/images (the top placed and routed) are drawn
+with ``make pictures`` from run 204's layout, whose inputs are those of run
+208.

@@ -37,8 +37,11 @@ build. What stays open is listed at the end.
 ## Targets and results
 
 Figures are from run 208, the clean build of release 1.2 (commit f2d82bc),
-unless the run column names another: 195 (8835569), 198 and 199 (5fe908e),
-200 (6bf42a8) and 202 (51281f1). Records are in [runs/](runs/) and
+unless the run column names another: 190 (f15d14a), 193 (3137605), 195
+(8835569), 198 and 199 (5fe908e), 200 (6bf42a8), 202 (51281f1), 204
+(5cd9226, the same RTL, constraints and flow as f2d82bc), 206 (b4b9d00, the
+same RTL) and 207 (the release runs, f2d82bc on the layout of 204). Records
+are in [runs/](runs/) and
 [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
@@ -122,12 +125,19 @@ Closed:
   (runs 160, 163), and since run 180 it holds blocks that waited for lists
   or for a passed-over PI value and a block that waits for output credits.
   The gate-level runs pass on the routed netlists (run 181).
-- Both levels routed to GDS on the frozen floorplan, each signed off; the
+- Both levels routed to GDS on the frozen floorplan and signed off: SIGNOFF
+  PASS at `fec_slice` (30 checks) and `sanaga_fec` (31, lock included) in
+  the clean build of f2d82bc and in its release runs (runs 207, 208). The
   slice of release 1.2 is the slice of releases 1.0 and 1.1, view for view
-  (its GDS differs only in the date fields of its structure headers, run
-  204); own
-  checks (reset, scan shift, clock insertion, flat timing at both corners in
-  both modes, slice contexts, floorplan and scan targets).
+  (its GDS differs only in the date fields of its structure headers, runs
+  204, 208). Own checks pass (reset, scan shift, clock insertion, flat
+  timing at both corners in both modes, slice contexts, floorplan and scan
+  targets; run 208).
+- The repair rate searched at every supported K' and B for R from 16 to 64
+  over every window of real ISIs with list and credit waits: none above 4
+  after the credit change (runs 195, 198, 199), a bound for longer blocks
+  from B = 5 on (run 197), and the `sizes` run holding the missed, worst
+  and worst credit-waiting blocks to their modelled spans (runs 200, 202).
 - Slice Liberty at each corner from its own extraction (run 120).
 - Hand-off views with MANIFEST and read-back (runs 121, 122, 151, 181, 208).
 - Pin plan and budget sheet generated from the build (runs 140, 150).
@@ -150,8 +160,9 @@ project's own rows, since no sign-off check measures them):
   and was proved so in the clean builds (runs 204, 208) and in a retry on a
   loaded machine (run 206), but the mutants check calls it a survivor when
   its proof does not end within 23 s of processor time (runs 183, 190, 191,
-  193, and the top's release run 207). The pending list keeps this as a tool row, and the `resets` run's
-  sweep of `rst_n` across the end of the repair phase stands in (run 192).
+  193, and the top's release run 207). The pending list keeps this as a
+  tool row, and the `resets` run's sweep of `rst_n` across the end of the
+  repair phase stands in (run 192).
 - 93,235 cells are placed in all against the requirements' estimate of
   about 72,000 (the plan, section on size; runs 141, 142, 150, 180, 208).
 - The top's balance step delays only `u_slice1`, and the 5% derate on the
