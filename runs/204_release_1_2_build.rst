@@ -161,12 +161,9 @@ of 206 and 207::
     SIGNOFF PASS fec_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS sanaga_fec: 31 passed; not applicable: frozen, rebuilt, faults
 
-``lock`` passed at both levels and counts in both totals. Its figures equal
-run 204's (table above): top setup +0.526 ns, hold +0.095 ns, shift +2.115 /
-+0.108 ns, 35,403 placed cells, 65.205 mW, flat func setup +0.482 / +1.927
-ns and hold +0.386 / +0.095 ns, shift setup +2.112 / +6.305 ns and hold
-+0.386 / +0.096 ns, clock latency 2.753 ns worst sink, 80 context figures
-met, 23 scan chains with 14,788 flops, no antenna violation. Mutant 90 was
+``lock`` passed at both levels and counts in both totals. Every figure of
+both report.json files equals run 204's except the bench's simulation time
+(top 32.1 s against 28.0 s), and so do the own checks' figures. Mutant 90 was
 proved equivalent (property proof 11.32 s); the top's mutants were 86.7%
 and 80%. Every view of its MANIFEST (doc/views_manifest.txt) has the bytes
 of run 204's except the two GDS files, and the slice's GDS differs from
