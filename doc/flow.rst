@@ -445,7 +445,7 @@ Afterwards, the SDC asks sign-off's procedure ``at_mean_arrival`` for a
 reference register whose clock arrives at the mean, so the budgets follow the
 tree. This fixes the reference point for the block's neighbours too. The
 packet engine, the framer and the APB master must clock their interface
-registers with the latency of our port registers, which we hand over per
+registers with the latency of the block's port registers, which is handed over per
 corner in the budget sheet. The flow must read the SDC again once the clock
 tree is built, with ``clock_tree_built`` set, for the budgets to follow it.
 The top's port budgets are the specification's, and the slice's are in the
@@ -756,7 +756,7 @@ Sign-off still meets hold, but by +0.030 ns at an ``s_axis`` input and
 +0.037 ns at a table memory's address, so the margin is worth about 0.06 ns
 there. The fix is to keep the margin at the memory pins, where it was meant,
 and at the ingress inputs, and to repair the outputs and the scan data pins
-to 0. We expect about 1,000 fewer hold cells from it. It was not tried as
+to 0. About 1,000 fewer hold cells are expected from it. It was not tried as
 such, since the repair takes one margin for all endpoints.
 
 Diodes beside the slice pins. top_route.tcl puts a diode beside every slice
@@ -827,7 +827,7 @@ drivers follow from where the floorplan puts their loads:
   entries, ``announce_symbol``), whose nets cross the die between the
   scheduler and the egress strip
 
-These stay with the column floorplan, and we know no cheaper placement.
+These stay with the column floorplan, and no cheaper placement is known.
 
 The top's SDC caps every net at 260 fF, 1.12 times below the cells' 300 fF,
 for sign-off's extraction (run 109). 489 of the repair buffers are named for
