@@ -2,7 +2,7 @@ Own checks
 ==========
 
 The sign-off command judges each level on its own, with the slices as
-macros at the top. Seven checks of ours cover what it does not measure:
+macros at the top. Seven own checks cover what it does not measure:
 the scan chains shifted end to end through the routed top and its slices, a
 four-state simulation of the resets, the clock insertion delay against the
 plan's split between the levels, flat timing across both levels, the slice

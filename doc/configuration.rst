@@ -112,7 +112,7 @@ the write data.
 Handshake
 ~~~~~~~~~
 
-We use a four-phase handshake. A reset can only lower ``request`` or
+The handshake is four-phase. A reset can only lower ``request`` or
 ``acknowledge``, and neither a falling request nor a falling acknowledge means
 anything on its own, so no reset of one domain can start an access in the
 other domain or answer one. A two-phase toggle would turn a reset into a

@@ -45,7 +45,7 @@ Some cases are covered only in part or not at all:
 * R27. The last-ISI rule is not checked for REPAIR_COUNT = 0, which the
   specification leaves open.
 * R28. The chip-level share of the OCV between the framer's clock tree and
-  ours has no check in the project. The Integration notes (section Clocks)
+  the block's has no check in the project. The Integration notes (section Clocks)
   hand it to integration with the latency figures.
 
 R17 and R18 are different. They were found by the first placed runs of both
@@ -421,7 +421,7 @@ changed it, against the requirements, the plan and the interface alone.
    * - R28
      - The 2.72 ns left inside for ``m_axis_*`` did not show the 5% OCV on a
        4.5 ns clock tree, and the chip-level OCV between the framer's tree and
-       ours has no owner.
+       the block's has no owner.
      - minor
      - Sign-off times the port budgets from the mean clock arrival with the
        derates applied, so the block's share is covered there. The chip-level

@@ -477,7 +477,7 @@ the 16 output credits per slice and the output path. ``replay()`` runs it on
 any list of tuples, which is how the worst case below is built, and
 ``simulate()`` runs it on a block's own ISIs. The queue depth is a parameter,
 so the model of the four-entry generator stays available. The plan gives no
-latencies, so we measured them on the RTL in simulation. A scratch build of
+latencies, so they were measured on the RTL in simulation. A scratch build of
 the testbench with a probe module bound into the tuple generator, the repair
 scheduler and the egress printed the cycle of every tuple start, tuple push,
 queue pop, list entry write, bank read, symbol end and output beat of the
@@ -726,8 +726,8 @@ the block from ISI 6,818,880 takes 248 (3.937).
 Any sequence of N
 ^^^^^^^^^^^^^^^^^
 
-Real ISIs rarely give N = 3 (it needs d = 1, about one symbol in 200), so we
-also drive the cycle model with synthetic tuples. ``gen_supply.py
+Real ISIs rarely give N = 3 (it needs d = 1, about one symbol in 200), so the
+cycle model is also driven with synthetic tuples. ``gen_supply.py
 --sequences`` builds blocks of the form: slow symbols, one filler symbol, a
 run of m fast symbols, and one or two slow symbols at the end (optionally one
 fast symbol first). The fast tuple has N = 3 and the fewest read cycles c_f

@@ -3,10 +3,10 @@ Sanaga-FEC plan
 
 Sanaga-FEC is the RaptorQ encoder (RFC 6330) of the satellite gateway
 baseband chip, in IHP SG13G2 at 117.19 MHz (8.533 ns). The packet engine
-delivers source blocks on a 256-bit AXI4-Stream input at the west edge. We
-forward every source beat to the framer at the east edge as it arrives, keep a
-copy in symbol memory, solve the precode in place and then send as many repair
-symbols as firmware asks for. Firmware configures the block over APB4.
+delivers source blocks on a 256-bit AXI4-Stream input at the west edge. The
+encoder forwards every source beat to the framer at the east edge as it arrives,
+keeps a copy in symbol memory, solves the precode in place and then sends as many
+repair symbols as firmware asks for. Firmware configures the block over APB4.
 
 The design is split by bytes. Four identical hardened partitions
 (``fec_slice``, instances ``u_slice0`` to ``u_slice3``) each own 8 bytes of
@@ -597,8 +597,8 @@ such blocks at K' = 20 and B = 4 (run 176).
 Built this way, no block of 21 or fewer repair symbols at B = 4 exceeds 4
 cycles per beat by waiting for lists, nor blocks of up to 24, 27, 30, 41 and
 53 symbols at B = 5 to 9, and at B = 10 to 14 none of up to 64 symbols does.
-These figures come from one family of sequences, chosen as the worst we could
-construct, so they bound the worst case from below and are not a proof.
+These figures come from one family of sequences, chosen as the worst that could be
+constructed, so they bound the worst case from below and are not a proof.
 
 The output credits set a second limit of the same kind. A group of four
 beats with three neighbours reads in 3 cycles but its beats leave in 4, so a
@@ -1134,7 +1134,7 @@ Timing budgets
 --------------
 
 The framer and the packet engine each take a fixed share of the cycle outside
-the block, and we get the rest. Every port has a register behind it, and
+the block, and the block gets the rest. Every port has a register behind it, and
 ``m_axis_tready`` drives the egress head's load enable directly.
 
 .. list-table::
@@ -1165,7 +1165,7 @@ the block, and we get the rest. Every port has a register behind it, and
 The port budgets count from the mean clock arrival at the port registers,
 which is how sign-off times them. The framer and the packet engine must
 therefore be clocked with that same latency, or the difference comes off
-their share or ours. The latency is measured per corner on the routed top and
+their share or the block's. The latency is measured per corner on the routed top and
 handed to integration (Integration notes, section Clocks). The budget sheet
 splits each top-to-slice path into a part in the top and a part in the slice,
 and one sheet holds in all four placed contexts.

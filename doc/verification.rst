@@ -932,7 +932,7 @@ seeds 1 to 3 and from the all-ones start. The same sweep fails on a
 sequencer whose phase register loses its reset (run 192).
 
 The eight survivors of run 185 are the ones of the earlier runs, numbered
-as in run 185, and we found no run that can reach them:
+as in run 185, and no run that can reach them was found:
 
 .. list-table::
    :header-rows: 1
