@@ -17,9 +17,9 @@ clocks.
 
 The worst paths were the egress head's select, spread over 2.5 mm of the
 strip, built from chains of one-size slew buffers. The flow never repairs
-setup before the clock tree, so we added its placed repair stage
-(3_6_place_repair_timing) to ``slice-place`` and ``top-place``. Run 003 with
-it:
+setup before the clock tree, so its placed repair stage
+(3_6_place_repair_timing) was added to ``slice-place`` and ``top-place``.
+Run 003 with it:
 
 ============  =========  ==========  =================  =======================
 run           WNS        TNS         hold WNS           worst endpoint
@@ -28,7 +28,7 @@ run           WNS        TNS         hold WNS           worst endpoint
 003           -0.603 ns  -2.70 ns    0.150 / 0.060 ns   ``u_slice2/scan_en``
 ============  =========  ==========  =================  =======================
 
-Run 002 also showed two faults of our own, both since fixed:
+Run 002 also showed two faults of the project's own, both since fixed:
 
 * The stitching stopped on its chain limit, since the top's core domain has
   5,270 flops for four chains (FLW-0908, 1,316 and 1,317 flops each). The

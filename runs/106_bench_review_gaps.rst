@@ -4,9 +4,9 @@ Run 106: bench gaps R4 and R22, and the named assertions on bad RTL
 The review record listed two bench gaps and one missing proof. No run had a
 block with one forced high-degree repair symbol alone (R4), no run measured
 the repair rate of a block at the interface's bound (R22), and no record
-showed the RTL assertions named for R2 and R13 firing. We added both cases
-to existing runs, so the bench still has twelve runs, and made each named
-assertion fire on a scratch copy of the repository. Everything ran on the
+showed the RTL assertions named for R2 and R13 firing. Both cases were added
+to existing runs, so the bench still has twelve runs, and each named
+assertion was made to fire on a scratch copy of the repository. Everything ran on the
 frozen RTL of commit 8e78d1a with the bench in the working tree on 7aef7af,
 built into a build folder of its own.
 

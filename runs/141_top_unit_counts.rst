@@ -3,7 +3,7 @@ Run 141: cells and flops of each top unit
 
 The top synthesizes flat, so its netlist does not say which unit a gate
 belongs to. Register names do (``u_egress.m_axis_tdata[125]$_DFF_P_``), but
-the gates between them are numbered. We synthesized the top once more with
+the gates between them are numbered. The top was synthesized once more with
 its six units kept apart, ``make top-units THREADS=4`` at commit a5b6d6d
 (RTL and constraints as in run 111), which took 6 s. The layout's netlist is
 not touched by this target.

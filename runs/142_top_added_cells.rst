@@ -2,9 +2,9 @@ Run 142: the cells that the flow adds at the top
 ================================================
 
 Synthesis gives the top 23,844 cells and the routed top of run 111 places
-35,709, fill cells and macros left out. We counted the 11,865 between them
-in the DEF of every saved stage of run 111 and in its logs, and traced the
-inserted cells through the routed netlist with scripts/top_cells.py
+35,709, fill cells and macros left out. The 11,865 between them were counted
+in the DEF of every saved stage of run 111 and in its logs, and the
+inserted cells were traced through the routed netlist with scripts/top_cells.py
 (``kinds``, ``repair`` and ``hold`` on 6_final.v and 6_final.def). Nothing
 was built or timed in this run.
 

@@ -3,8 +3,8 @@ Runs 144 and 145: the top laid out again with each cause removed
 
 Runs 142 and 143 found two causes of added cells in the top's constraints
 and settings: the flow times ``scan_en`` at the functional period, and every
-hold repair keeps 0.1 ns in hand. To measure what each costs, we built both
-levels from RTL to GDS (``make top-final THREADS=4``) three times, in
+hold repair keeps 0.1 ns in hand. To measure what each costs, both levels
+were built from RTL to GDS (``make top-final THREADS=4``) three times, in
 scratch copies of commit 29a4526 with their own build folders, changed only
 as below. The copies are not committed and the flow is unchanged.
 

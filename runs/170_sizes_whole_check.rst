@@ -84,7 +84,7 @@ value rather than 4.127, and it fails as unmeasured. Coverage and mutants
 need every run to pass before they measure anything, so both stop at the
 ``sizes`` run. ``die_area_um2`` has no value because the layout is not
 part of this run. The gate-level check needs the netlists and was not run.
-It runs the same bench, so we expect it to fail at the same block on the
+It runs the same bench, so it is expected to fail at the same block on the
 netlists of this RTL, and it will need its own pending row then.
 
 .. list-table::

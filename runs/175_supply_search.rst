@@ -138,7 +138,7 @@ The bad inputs, each seen to fail:
 Not done
 --------
 
-* The family of synthetic sequences is our choice. Its rates are a lower
+* The search covers one chosen family of synthetic sequences. Its rates are a lower
   bound on the worst case over any sequence, and the R bounds above hold
   only within it.
 * The stopping rule of the search rests on windows that were not simulated
