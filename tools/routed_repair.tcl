@@ -3,5 +3,6 @@
 # Sign-off extracts every net exactly and takes 1.12 times the rules'
 # capacitance at the slow corner, which cost up to 0.65 ns on long nets
 # driven by small gates (run 021). The repair therefore prices every net
-# exactly and keeps 0.7 ns of setup and 0.1 ns of hold in hand.
-repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES) -exact" -setup_margin 0.7 -hold_margin 0.1 -more_rounds
+# exactly and keeps 0.7 ns of setup in hand, and the flow's hold margin.
+repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES) -exact" -setup_margin 0.7 \
+  -hold_margin $::env(FLOW_HOLD_MARGIN) -more_rounds

@@ -54,7 +54,19 @@ synth-top: $(BUILD)/sanaga_fec/synth/sanaga_fec.v
 # Layout: the flow's make on the router, one work folder per level. The
 # synthesized netlist and the flow's constraints are copied in as the flow's
 # synthesis results, and -o keeps its own synthesis from running.
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) FLOW_VARIANT=base
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) FLOW_VARIANT=base \
+  PLATFORM_DIR=$(RUN_PLATFORM)
+
+# The platform as the flow reads it: the installed one, linked file by file,
+# with a setRC.tcl that adds the kit's cut resistances (flow/scripts/kit_rc.tcl)
+STOCK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+RUN_PLATFORM = $(BUILD)/platform/ihp-sg13g2
+
+$(RUN_PLATFORM)/setRC.tcl: flow/scripts/kit_rc.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	for file in $(STOCK_PLATFORM)/*; do ln -s $$file $(@D)/; done
+	rm $@
+	printf 'source %s\nsource %s\n' $(STOCK_PLATFORM)/setRC.tcl $(CURDIR)/flow/scripts/kit_rc.tcl > $@
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 flow = $(FLOW) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) SLICE_VIEWS=$(BUILD)/fec_slice/final \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
@@ -64,12 +76,14 @@ to_def = STAGE_ODB=$(1).odb STAGE_DEF=$(1).def $(LAYPNR) -exit -threads $(THREAD
 
 define level_rules
 # A new netlist or SDC, judged by content, restarts the level's layout.
-$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc
+$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc $(RUN_PLATFORM)/setRC.tcl
 	mkdir -p $$(@D)
-	if ! cmp -s $(BUILD)/$(1)/synth/$(1).v $$@ || ! cmp -s constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc; then \
+	if ! cmp -s $(BUILD)/$(1)/synth/$(1).v $$@ || ! cmp -s constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc \
+	  || ! cmp -s $(RUN_PLATFORM)/setRC.tcl $(call results,$(1))/setRC.tcl; then \
 	  rm -f $(call results,$(1))/[1-6]_*; \
 	  cp $(BUILD)/$(1)/synth/$(1).v $$@; \
 	  cp constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc; \
+	  cp $(RUN_PLATFORM)/setRC.tcl $(call results,$(1))/setRC.tcl; \
 	fi
 	touch $$@
 
