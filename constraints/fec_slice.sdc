@@ -3,8 +3,9 @@
 source /opt/signoff/sdc.tcl
 
 # A mode file sets the period and the test inputs before it sources this file.
-# Read on its own, as the flow does, the file gives the functional clock with
-# test_mode at 0 and scan_en left free, so that repair also sees the shift paths.
+# Read on its own, as the flow does, the file gives the functional mode with
+# the flow's hold margins. The timing views read it with timing_view set, and
+# then get neither the margins nor a constant scan_en.
 if {![info exists clock_period]} {
   set clock_period 8.533
 }
@@ -25,8 +26,13 @@ if {[info exists test_value]} {
   # Functional mode holds both at 0, shift mode at 1.
   set_case_analysis $test_value [get_ports test_mode]
   set_case_analysis $test_value [get_ports scan_en]
-} else {
+} elseif {[info exists timing_view]} {
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Left free, scan_en was timed at the functional period, which neither mode
+  # does, and took 154 timing buffers (run 208).
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Port drivers and loads
@@ -56,3 +62,14 @@ set_input_delay {*}$core -max [expr {0.40 * $clock_period}] $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 set_output_delay {*}$core -max [expr {0.40 * $clock_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# Flow hold margins. Repair keeps HOLD_SLACK_MARGIN everywhere, for what the
+# flow's timing misses against sign-off's. The memory pins and the inputs get
+# 0.08 ns more, because sign-off read them closest to their hold limits once
+# the flow's margin was taken away (Implementation flow, section Hold margins).
+if {![info exists test_value] && ![info exists timing_view]} {
+  set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  set_clock_uncertainty -hold 0.13 [get_pins -of_objects $memories -filter "name == A_CLK"]
+  set_input_delay {*}$core -min -0.08 $west_inputs
+  set_input_delay {*}$core -min -0.08 $east_inputs
+}

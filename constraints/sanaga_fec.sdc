@@ -4,7 +4,8 @@ source /opt/signoff/sdc.tcl
 
 # A mode file sets the periods and the test inputs before it sources this file.
 # Read on its own, as the flow does, the file gives the functional clocks with
-# test_mode and scan_en at 0.
+# test_mode and scan_en at 0 and the flow's hold margins. The views read it
+# with timing_view set, and then get no hold margins.
 if {![info exists core_period]} {
   set core_period 8.533
 }
@@ -139,4 +140,17 @@ if {[info exists test_value]} {
   # and their paths into the apb domain fall under the crossing bound.
   set_input_delay {*}$apb -max [expr {0.40 * $apb_period}] $test_inputs -add_delay
   set_input_delay {*}$apb -min 0.0 $test_inputs -add_delay
+}
+
+# Flow hold margins. Repair keeps HOLD_SLACK_MARGIN everywhere, for what the
+# flow's timing misses against sign-off's. The memory pins and the stream and
+# APB inputs get 0.08 ns more, because sign-off read them closest to their hold
+# limits once the flow's margin was taken away (Implementation flow, section
+# Hold margins). The stream outputs and the scan data pins get no more.
+if {![info exists test_value] && ![info exists timing_view]} {
+  set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  set_clock_uncertainty -hold 0.13 [get_pins -of_objects $memories -filter "name == A_CLK"]
+  set_input_delay {*}$core -min -0.08 $ingress_inputs
+  set_input_delay {*}$core -min -0.08 [get_ports m_axis_tready]
+  set_input_delay {*}$apb -min -0.08 $apb_inputs
 }

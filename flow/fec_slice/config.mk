@@ -35,6 +35,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/slice_fences.tcl
+# Output buffers go to their pins ahead of repair on the placement, and the
+# memory pins share their tie cells after it.
+export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/output_buffers.tcl
+export POST_RESIZE_TCL = $(CURDIR)/flow/scripts/tie_share.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/scan_stitch.tcl
 
 # Clock tree and repair. CTS_ARGS replaces the flow's own tree options, so
@@ -44,7 +48,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CURDIR)/flow/scripts/post_cts.tcl
 export LEVEL_SDC = $(CURDIR)/constraints/fec_slice.sdc
-export HOLD_SLACK_MARGIN = 0.1
+# Hold margin of every repair: what the flow's timing was seen to miss against
+# sign-off's. The memory pins and inputs take more in the SDC.
+export FLOW_HOLD_MARGIN = 0.02
+export HOLD_SLACK_MARGIN = $(FLOW_HOLD_MARGIN)
 
 # Routing. The router's repair on extracted wires follows detailed routing.
 export POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/routed_repair.tcl
@@ -55,3 +62,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Views: each corner's own extraction with the kit's rules and cut resistances
 export VIEW_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export VIEW_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+export KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -8,9 +8,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # The antenna repair leaves a long wire into a slice input over the limit,
 # since the gate it protects lies inside the slice, so a diode goes beside
-# every slice input. One also goes beside every gate that a slice drives,
-# whose driver joins the net only at the slice's Metal3 pin, although
-# neither antenna check needed those on the release layout.
+# every slice input. The gates that a slice drives get none here: the slice's
+# output pins carry their drivers' diffusion areas, and neither antenna check
+# needed those diodes (run 153).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round(6.0 * $dbu)}]
@@ -47,14 +47,6 @@ foreach inst [$block getInsts] {
         set y [expr {$y - $offset}]
       }
       add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set gate [$load getInst]
-        if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
-          lassign [$gate getLocation] x y
-          add_diode $net $x $y
-        }
-      }
     }
   }
 }

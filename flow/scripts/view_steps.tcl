@@ -66,12 +66,14 @@ proc write_corner_spef {corner spef} {
 }
 
 # The timing model counts the clock port's driving cell into every arc, so the
-# views read a copy of the constraints without set_driving_cell.
+# views read a copy of the constraints without set_driving_cell. timing_view
+# leaves out what only the flow's repairs take.
 proc read_view_sdc {sdc copy} {
   set stream [open $sdc]
   set lines [lsearch -all -inline -not -regexp [split [read $stream] "\n"] {^\s*set_driving_cell}]
   close $stream
   set stream [open $copy w]
+  puts $stream "set timing_view 1"
   puts $stream [join $lines "\n"]
   close $stream
   set ::clock_tree_built 1

@@ -1,0 +1,27 @@
+# Cut resistances from the kit's technology LEF, after the platform's wire values
+
+# The platform gives every cut 2 ohm (TopVia1 0.4, TopVia2 0.22), a tenth of
+# the kit's values, and its estimates and the saved databases keep them. Every
+# stage that times or repairs sources this file through the platform's
+# setRC.tcl, so that the flow prices each via as sign-off's extraction does.
+set stream [open $::env(KIT_TECH_LEF)]
+set layer ""
+set cut 0
+set cuts 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> layer]} {
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && $layer ne "Cont" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    # Liberty's resistance unit is the kilohm.
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    incr cuts
+  } elseif {[regexp {^END\s} $line]} {
+    set cut 0
+  }
+}
+close $stream
+if {$cuts != 6} {
+  utl::error FLW 955 "Found $cuts of the 6 routing cut resistances in $::env(KIT_TECH_LEF)."
+}
