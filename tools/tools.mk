@@ -66,7 +66,7 @@ $(RUN_PLATFORM)/setRC.tcl: flow/scripts/kit_rc.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	for file in $(STOCK_PLATFORM)/*; do ln -s $$file $(@D)/; done
 	rm $@
-	printf 'source %s\nsource %s\n' $(STOCK_PLATFORM)/setRC.tcl $(CURDIR)/flow/scripts/kit_rc.tcl > $@
+	printf 'set stock_rc %s\nsource $$stock_rc\nsource %s\n' $(STOCK_PLATFORM)/setRC.tcl $(CURDIR)/flow/scripts/kit_rc.tcl > $@
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 flow = $(FLOW) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) SLICE_VIEWS=$(BUILD)/fec_slice/final \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
@@ -320,6 +320,20 @@ report-clock-derate:
 	    grep -E '^(balance|context|u_slice)' $(CHECKS)/clock_derate/$$view.$$corner.log; \
 	  done; \
 	done
+
+# Worst setup and hold of both routed levels as the flow times them, a
+# session a level and mode, beside sign-off's from FLOW_SIGNOFF_DIR
+FLOW_SIGNOFF_DIR ?= $(BUILD)/signoff
+
+.PHONY: flow-slack
+flow-slack:
+	for level in fec_slice sanaga_fec; do \
+	  for mode in func shift; do \
+	    $(call flow,$$level) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_slack.tcl RUN_LOG_NAME_STEM=6_flow_slack_$$mode \
+	      FLOW_MODE=$$mode > $(BUILD)/$$level/flow_slack_$$mode.log 2>&1 || { tail -n 5 $(BUILD)/$$level/flow_slack_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/flow_signoff_table.py $(BUILD) $(FLOW_SIGNOFF_DIR) | tee $(BUILD)/flow_signoff_table.rst; exit $${PIPESTATUS[0]}
 
 # Hand-off views of the routed top in build/views/sanaga_fec: each corner's
 # own extraction and a timing view of the whole block, with the slices' views
