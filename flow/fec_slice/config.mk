@@ -39,6 +39,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/slice_fences.tcl
 # memory pins share their tie cells after it.
 export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/output_buffers.tcl
 export POST_RESIZE_TCL = $(CURDIR)/flow/scripts/tie_share.tcl
+
+# Sign-off takes 1.12 times the rules' capacitance at the slow corner, and the
+# repairs price the nominal one, so they keep 11% of every capacitance limit
+# in hand (run 209 left a memory output at 69 fF against its 64).
+export CAP_MARGIN = 11
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/scan_stitch.tcl
 
 # Clock tree and repair. CTS_ARGS replaces the flow's own tree options, so
@@ -48,10 +53,13 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CURDIR)/flow/scripts/post_cts.tcl
 export LEVEL_SDC = $(CURDIR)/constraints/fec_slice.sdc
-# Hold margin of every repair: what the flow's timing was seen to miss against
-# sign-off's. The memory pins and inputs take more in the SDC.
+# Hold margins. The repair on extracted wires keeps FLOW_HOLD_MARGIN in
+# hand, for what the flow's timing was seen to miss against sign-off's. The
+# earlier repairs pad only the ends that miss: with a margin of 0 or more they
+# also pad ends that meet it narrowly, 300 cells in the slice's global-route
+# repair of run 210. The memory pins and inputs take more in the SDC.
 export FLOW_HOLD_MARGIN = 0.02
-export HOLD_SLACK_MARGIN = $(FLOW_HOLD_MARGIN)
+export HOLD_SLACK_MARGIN = -0.001
 
 # Routing. The router's repair on extracted wires follows detailed routing.
 export POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/routed_repair.tcl

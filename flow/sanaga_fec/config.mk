@@ -65,10 +65,13 @@ export SLICE_VIEWS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CURDIR)/flow/scripts/post_cts.tcl
 export LEVEL_SDC = $(CURDIR)/constraints/sanaga_fec.sdc
-# Hold margin of every repair: what the flow's timing was seen to miss against
-# sign-off's. The memory pins and inputs take more in the SDC.
+# Hold margins. The repair on extracted wires keeps FLOW_HOLD_MARGIN in
+# hand, for what the flow's timing was seen to miss against sign-off's. The
+# earlier repairs pad only the ends that miss: with a margin of 0 or more they
+# also pad ends that meet it narrowly, 300 cells in the slice's global-route
+# repair of run 210. The memory pins and inputs take more in the SDC.
 export FLOW_HOLD_MARGIN = 0.02
-export HOLD_SLACK_MARGIN = $(FLOW_HOLD_MARGIN)
+export HOLD_SLACK_MARGIN = -0.001
 
 # Routing: clock trunks on Metal4 and Metal5, diodes at the slice pins, and the
 # router's repair on extracted wires after detailed routing

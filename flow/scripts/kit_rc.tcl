@@ -25,3 +25,24 @@ close $stream
 if {$cuts != 6} {
   utl::error FLW 955 "Found $cuts of the 6 routing cut resistances in $::env(KIT_TECH_LEF)."
 }
+
+# Corner capacitance as sign-off states its corners: the rules' value times
+# 1.12 at the slow corner and 0.88 at the fast one. Read nominal, the routed
+# slice's accumulator paths came out 0.41 ns later at sign-off than in the
+# flow (run 211). Sessions without these corners keep the nominal values.
+set corner_factors {slow 1.12 fast 0.88}
+set stream [open $stock_rc]
+set wire_lines [lsearch -all -inline -regexp [split [read $stream] "\n"] {^set_(layer|wire)_rc .*-capacitance}]
+close $stream
+set scaled {}
+foreach {corner factor} $corner_factors {
+  foreach line $wire_lines {
+    regexp {\-capacitance\s+(\S+)} $line -> capacitance
+    set command "[regsub {\-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $factor}]"] -corner $corner"
+    if {[catch {eval $command}]} {
+      break
+    }
+    lappend scaled $corner
+  }
+}
+utl::info FLW 956 "Wire capacitance scaled for corners: [lsort -unique $scaled]"

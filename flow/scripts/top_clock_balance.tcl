@@ -109,6 +109,17 @@ for {set round 0} {$round < 40} {incr round} {
   # half a buffer's delay as measured on the last insertion
   set half [expr {$step > 0.0 ? $step / 2.0 : 0.05}]
   if {$worst_gap <= $half} { break }
+
+  # A buffer that would leave the groups further apart than now is not put
+  # in. Without this the step chased the groups in turn for 40 rounds
+  # (run 211), since their gaps were no multiple of one buffer's delay.
+  if {$step > 0.0} {
+    set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
+    set after [dict replace $means $worst_group [expr {[dict get $means $worst_group] + $step}]]
+    if {[tcl::mathfunc::max {*}[dict values $after]] - [tcl::mathfunc::min {*}[dict values $after]] >= $spread} {
+      break
+    }
+  }
   set before [dict get $means $worst_group]
   dict incr inserted $worst_group
   delay_group $worst_group [dict get $inserted $worst_group]
