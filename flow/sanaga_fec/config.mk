@@ -73,6 +73,12 @@ export LEVEL_SDC = $(CURDIR)/constraints/sanaga_fec.sdc
 export FLOW_HOLD_MARGIN = 0.02
 export HOLD_SLACK_MARGIN = -0.001
 
+# No repair on the global routes: their estimate read the top 0.25 ns worse
+# than the routed extraction did and bought 580 timing buffers and 1,589
+# resized cells for it (run 212). The repair after detailed routing, on
+# extracted wires, does that work.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Routing: clock trunks on Metal4 and Metal5, diodes at the slice pins, and the
 # router's repair on extracted wires after detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/scripts/top_route.tcl
