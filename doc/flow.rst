@@ -186,17 +186,18 @@ bound on their spread around the mean arrival. The port budgets count from
 that mean, so the flow's own repair after the tree is skipped
 (``SKIP_CTS_REPAIR_TIMING``), and post_cts.tcl reads the SDC again with
 ``clock_tree_built`` set before it repairs setup and hold at both corners.
-Hold repair keeps 0.1 ns in hand (``HOLD_SLACK_MARGIN``) for the SRAM inputs,
-whose hold times are long.
+The hold margins differ by class of endpoint (Area recovery, section Hold
+margins).
 
-Routing. Antenna repair runs after global and after detailed routing. Once
+Routing. Antenna repair runs after global and after detailed routing. The
+slice repairs on its global routes, the top does not (Area recovery). Once
 detailed routing is done, the router repairs on extracted wires and routes
 the touched nets again (tools/routed_repair.tcl). It prices every net exactly
 and aims to keep 0.7 ns of setup in hand. Sign-off reads the slow corner
 with 1.12 times the rules' capacitance, and in run 021 that cost a long SRAM
 write path, driven by small gates, 0.65 ns of slack against the router's own
-extraction. The slice holds the aim. The top does not, for a reason in its
-constraints (Routed repair at the top, below).
+extraction. Since release 1.3 the estimates before routing take that factor
+too (Area recovery, section Flow and sign-off timing).
 
 At the top, ``clk`` is split before the tree into three groups of loads,
 each behind a root buffer at the clock pin (top_clock_roots.tcl): the top
@@ -217,9 +218,9 @@ on the egress strip's, and reached the slice pins at about 1.2 ns.
 The clock nets above the leaves are routed on Metal4 and Metal5
 (top_route.tcl). The plan asks for Metal5 trunks, but each layer has one
 preferred direction here, so the north-south runs take Metal4. The same script puts an ``sg13g2_antennanp`` beside
-every slice input and beside every gate that a slice drives (1,620 in run
-024), because the slice's LEF carries no antenna areas and check_antennas
-cannot see a long wire into a slice. On the merged GDS of the release build
+every slice input (580 in run 213), because check_antennas cannot see a long
+wire into a slice, whose gate lies inside it. Until release 1.2 it also put
+one beside every gate that a slice drives (1,620 in run 024). On the merged GDS of the release build
 the own antenna check, which credits a diode only from the layer at which it
 joins, finds no violation at either level (run 152).
 
@@ -657,6 +658,10 @@ registers (+0.71 ns) and ``rst_n`` to the flops' resets (+0.93 ns). The
 Cells added at the top
 ----------------------
 
+This section counts the top of runs 111 to 153. Release 1.3 took the fixes
+named here into the flow, and the section Area recovery gives the counts
+before and after.
+
 Synthesis gives the top 23,844 cells, and the routed top of run 111 holds
 35,709 (fill cells and macros left out, tie cells and antenna diodes
 counted), so placement, the clock tree and repair add 11,865. The flow names
@@ -805,8 +810,8 @@ Every net that fails runs into a slice input on Metal3 or Metal4, and the
 router's repair leaves it, since the gate lies inside the slice. The diodes
 beside the gates that a slice drives are not needed by either check, and
 dropping them removes 847 diodes but adds about 320 repair buffers, 530
-fewer cells in all. The release keeps them, and the change is left for a
-later layout.
+fewer cells in all. Release 1.2 kept them. Release 1.3 drops them (Area
+recovery).
 
 Long nets across the die (floorplan). The repair buffers behind a few
 drivers follow from where the floorplan puts their loads:
@@ -834,7 +839,8 @@ for sign-off's extraction (run 109). 489 of the repair buffers are named for
 capacitance. In each round of the routed repair the cap found 336 and 404
 nets and took 207 and 276 buffers, while 133 drivers stay above it, such as
 ``u_slice0/scan_out[3]``, whose pin in the slice's timing model already
-carries 300 fF. The cap is what keeps sign-off's capacitance check clean, so
+carries 300 fF. That was the wire behind an output buffer that stood 1.6 mm
+from its pin, and release 1.3 puts the buffer at the pin (Area recovery). The cap is what keeps sign-off's capacitance check clean, so
 it stays.
 
 Routed repair at the top
@@ -918,12 +924,452 @@ to 0.23 ns less than the router on the worst path. Until that change, the
 flow holds +0.388 ns by its own timing, and +0.60 ns on the paths that
 sign-off times.
 
+Area recovery
+-------------
+
+Release 1.2 placed 14,458 cells in each slice and 35,403 at the top, 47% and
+44% more than synthesis gave the two levels. Release 1.3 cuts each class of
+added cell at its cause and brings the flow's timing into line with
+sign-off's, so that repair no longer buys cells for errors in the flow's own
+view. The counts below come from scripts/top_cells.py on the routed DEF and
+netlist of run 208 (release 1.2, the same layout as the clean build of
+commit 251ccce) and of runs 212 (slice) and 213 (top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - slice, run 208
+     - slice, run 212
+     - top, run 208
+     - top, run 213
+   * - left from synthesis
+     - 9,123
+     - 9,122
+     - 22,598
+     - 22,202
+   * - slew, capacitance, fanout and length buffers
+     - 2,000
+     - 1,847
+     - 3,989
+     - 3,217
+   * - timing repair
+     - 694
+     - 756
+     - 2,092
+     - 2,833
+   * - hold cells
+     - 785
+     - 492
+     - 2,166
+     - 1,204
+   * - tie cells
+     - 1,154
+     - 474
+     - 1,165
+     - 868
+   * - clock tree
+     - 410
+     - 401
+     - 1,228
+     - 1,200
+   * - port buffers
+     - 211
+     - 208
+     - 667
+     - 676
+   * - antenna diodes
+     - 81
+     - 62
+     - 1,498
+     - 671
+   * - placed cells
+     - 14,458
+     - 13,362
+     - 35,403
+     - 32,871
+
+With four slices the block now places 86,319 cells, against 93,235 in
+release 1.2 and the aims of 13,000 a slice and 33,000 at the top. The top
+meets its aim. The slice misses it by 362 cells after three layouts, for the
+reasons given under Cells added in the slice.
+
+Cells added in the slice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each repair buffer is traced back through the buffers ahead of it to the net
+that it serves, each hold cell forward to the pin that it pads, and each tie
+cell to the pins that it holds. The groups, with the setting or floorplan
+feature behind each, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - run 208
+     - run 212
+     - cause
+   * - ties at memory pins (828 pins)
+     - 828
+     - 140
+     - one tie per pin from the floorplan, which repair never merges at a
+       block's pins
+   * - ties at flop reset pins (2,154 pins)
+     - 326
+     - 334
+     - the kit's only scan flop has a reset, held high on every flop
+       without one. The fanout limit of 8 allows no fewer than 270
+   * - buffers on ``scan_en`` (2,225 loads)
+     - 476
+     - 399
+     - fanout limit of 8 (at least 318 buffers), and 154 timing buffers in
+       run 208 while the flow timed ``scan_en`` at the functional period
+   * - buffers on the 108 nets of more than 8 loads
+     - 889
+     - 718
+     - fanout limit of 8. Half of these nets are the accumulator's and the
+       banks' 64-bit selects, whose loads span the four banks
+   * - buffers on nets of up to 8 loads into the memories
+     - 385
+     - 377
+     - memory inputs whose drivers stand up to 2 mm away across the banks,
+       and the memories' tighter slew limits
+   * - buffers on other nets of up to 8 loads
+     - 381
+     - 404
+     - long nets along the 2.77 mm slice and weak drivers
+   * - hold cells at the memory data and address pins
+     - 326
+     - 310
+     - the memories' long hold times
+   * - hold cells at scan data pins
+     - 261
+     - 4
+     - the 0.1 ns hold margin at every endpoint (run 208)
+   * - hold cells at outputs and register data
+     - 68
+     - 88
+     - outputs timed from the mean clock arrival with a minimum delay of 0
+
+The hold groups are the 30 largest of scripts/top_cells.py's hold report.
+What remains is set by the fanout limit, which sign-off checks on every net
+(clock nets too), by the distance from the west pins across four banks to
+the east edge, and by the memories' own slew and hold limits. None of these
+can move without a change to the RTL or the floorplan, which stay.
+
+Changes at both levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each change was laid out at both levels and judged on the routed layout
+with sign-off's timing and electrical checks.
+
+* Memory pins share tie cells (flow/scripts/tie_share.tcl, after repair on
+  the placement). Up to 8 constant pins of one memory and polarity share a
+  tie, along at most 40 um of the memory's edge. 8 is the fanout limit that
+  sign-off checks, and eight pins of one polarity lie within about 40 um
+  there, so the shared net is a short Metal2 stub of about 7 fF. The router's
+  repair gives every block pin its own tie again (RSZ-9912), so the shared
+  ties and their nets are marked dont_touch, and the router then warns
+  (RSZ-9918) on each. Sign-off's electrical and antenna checks pass on them.
+  This took 688 ties out of each slice and 297 out of the top (run 209).
+* The slice's flow holds ``scan_en`` at 0, as the functional mode does
+  (constraints). Left free, it was timed at the functional period, which
+  neither sign-off mode does. The top has done so since run 144. Both modes
+  hold ``scan_en`` and ``test_mode`` constant, so the flow's constraints now
+  equal the functional mode's, and the scan data pins are still timed for
+  setup and hold there. The shift mode differs only in its 50 ns period and
+  in ``test_mode`` at 1. Its paths are timed after routing (Flow and
+  sign-off timing, below) but not repaired separately, because the router
+  drops the first mode's constraints when a second mode is read (a probe
+  on the slice's tree stage, not kept).
+* Hold margins per class of endpoint (Hold margins, below).
+* No diode beside the gates that a slice drives at the top
+  (top_route.tcl). Neither antenna check needed them (run 153). The top's
+  diodes fell from 1,498 to 671, and sign-off's antenna check and the own
+  antenna check pass (runs 213 and the release build).
+* Output buffers stand at their pins (flow/scripts/output_buffers.tcl,
+  before repair on the placement). Global placement had put the buffer of
+  ``scan_out[3]`` beside its register, 1.6 mm from the pin, and the wire
+  from buffer to pin lay outside every repair. The slice's timing model then
+  gave the pin that wire's capacitance, 336 fF, on top of delay tables that
+  already held it, so the top read that load twice and could not repair it.
+  The 300 fF seen at the top (Cells added at the top) was this wire. With
+  the buffer at the pin, the largest output capacitance in the slice's
+  model is 8 fF (run 212). The slice's inputs keep capacitances up to
+  413 fF (``src_data[50]``; 441 fF on ``sched_push[1]`` in run 208), since
+  their buffers stand beside their loads. That load is real, and the top's
+  repair sees it.
+* The flow prices vias and wires as sign-off does (Flow and sign-off
+  timing, below).
+* The slice's repairs keep 11% of each capacitance limit in hand
+  (``CAP_MARGIN``), as the top's SDC does with its 260 fF cap, because
+  sign-off reads 1.12 times the rules' capacitance at the slow corner. Run
+  209 left a memory output at 69 fF against its limit of 64.
+* The top does no repair on the global routes (``SKIP_INCREMENTAL_REPAIR``).
+  Their estimate read the top 0.25 ns worse than the routed extraction, and
+  the repair there took 580 buffers and resized 1,589 cells for it (run
+  212). The repair after detailed routing, on extracted wires, does that
+  work: the top went from 33,718 to 32,871 cells, and sign-off's setup from
+  +0.421 to +0.637 ns (run 213). The slice keeps the step, which adds 11
+  buffers and 45 hold cells there.
+* The clock balance step stops before a buffer would leave the groups
+  further apart than they are. In run 211 the groups' gaps were no multiple
+  of one buffer's delay, and the step put 40 buffers ahead of the three
+  roots in turn, which cost the top 1,500 timing and 1,400 hold cells.
+
+Timing repair grew at both levels (slice 694 to 756, top 2,092 to 2,833),
+because placement and the tree's repair now see the slow corner's
+capacitance and the kit's vias. That is what moved sign-off's setup at the
+slice from +0.483 to +0.653 ns and at the top from +0.526 to +0.637 ns.
+
+Hold margins
+~~~~~~~~~~~~
+
+Until release 1.2 every hold repair kept 0.1 ns in hand at every endpoint,
+a margin that was set for the memories' long hold times. Release 1.3 sets
+it per class of endpoint. The figures below are the repair's aims. Sign-off
+reads hold with its own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - margin
+     - reason
+   * - memory pins (clock uncertainty 0.13 ns on each memory's ``A_CLK`` in
+       the flow's SDC, against the clock's 0.05)
+     - 0.10 ns
+     - with no margin at all, sign-off read a table memory's address +0.037
+       ns from its limit (run 145)
+   * - inputs of both levels (minimum input delay -0.08 ns in the flow's
+       SDC)
+     - 0.10 ns
+     - with no margin, sign-off read an ``s_axis`` input +0.030 ns from its
+       limit (run 145)
+   * - every other endpoint, the outputs and the scan data pins among them
+     - 0.02 ns
+     - the largest difference between the flow's and sign-off's hold slack
+       in the table under Flow and sign-off timing is 9 ps
+
+The 0.02 ns is kept by the repair on extracted wires (``FLOW_HOLD_MARGIN``).
+The repairs before routing take ``HOLD_SLACK_MARGIN`` = -0.001 ns. With a
+margin of 0 or more the router's hold repair also pads ends that already
+meet it narrowly, and on the slice's global routes that took 300 cells after
+every end had met (run 210). The extra margins at memory pins and inputs
+live in the SDC's flow-only part, which the mode files and the timing views
+do not read (``timing_view``). Sign-off's hold after the change: slice
++0.071 ns, top +0.083 ns (runs 212 and 213).
+
+Repair limits
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - value in the flow
+     - where it comes from
+   * - fanout
+     - 8
+     - the kit's Liberty (``default_max_fanout``), which sign-off's
+       electrical check applies to every net, clock nets too
+   * - transition
+     - 2.507 ns, and each memory pin's own limit
+     - the kit's Liberty and the memories' views, as sign-off checks them.
+       The flow adds no margin
+   * - capacitance
+     - each pin's Liberty limit (300 fF for most cells, 64 fF at memory
+       outputs) less 11% in the slice; 260 fF at the top
+     - sign-off reads 1.12 times the rules' capacitance at the slow corner,
+       and repair prices the nominal one. Both are tighter than the kit's
+       limits by exactly that factor
+   * - wire length
+     - none
+     - sign-off has no length limit
+
+Flow and sign-off timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage that times or repairs now reads the kit's cut resistances and
+sign-off's corner capacitance. The flow runs on a run-time copy of the
+platform (build/platform) whose setRC.tcl adds flow/scripts/kit_rc.tcl
+after the platform's own values. That file sets each via's resistance from
+the kit's technology LEF (20 ohm a cut on Via1 to Via4, 4 and 2.2 ohm on
+the top vias, where the platform has a tenth of that) and scales the wire
+capacitance by 1.12 at the slow corner and 0.88 at the fast one, as
+sign-off states its corners. The saved databases keep the kit's cut
+resistances, so the router's extraction after detailed routing takes them
+as well. That extraction cannot scale capacitance by corner, so it stays at
+the rules' nominal value.
+
+Read nominal, the slice's accumulator paths (``coef_c3[7]`` to
+``u_accum.g_acc[0].value[4]``) came out 0.43 ns later at sign-off than in
+the flow, 0.41 ns of it in the data path, and sign-off's setup fell to
++0.306 ns (run 211). With the corner capacitance in the estimates, the
+repairs before routing work on those paths, and sign-off reads +0.653 ns
+(run 212).
+
+``make flow-slack`` times each routed level in each mode in a session of
+its own, with the flow's extraction and the mode's constraints, and
+scripts/flow_signoff_table.py sets the worst slacks beside sign-off's
+(setup with recovery, hold with removal). On the layouts of runs 212 and
+213, with sign-off's reports of the same runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - check
+     - flow (ns)
+     - sign-off (ns)
+     - flow less sign-off
+   * - fec_slice
+     - func
+     - slow
+     - setup
+     - +0.706
+     - +0.653
+     - +53 ps (over 30 ps)
+   * - fec_slice
+     - func
+     - slow
+     - hold
+     - +0.293
+     - +0.287
+     - +6 ps
+   * - fec_slice
+     - func
+     - fast
+     - setup
+     - +2.179
+     - +2.208
+     - -29 ps
+   * - fec_slice
+     - func
+     - fast
+     - hold
+     - +0.071
+     - +0.071
+     - -0 ps
+   * - fec_slice
+     - shift
+     - slow
+     - setup
+     - +17.620
+     - +17.582
+     - +38 ps (over 30 ps)
+   * - fec_slice
+     - shift
+     - slow
+     - hold
+     - +0.293
+     - +0.287
+     - +6 ps
+   * - fec_slice
+     - shift
+     - fast
+     - setup
+     - +18.766
+     - +18.795
+     - -29 ps
+   * - fec_slice
+     - shift
+     - fast
+     - hold
+     - +0.071
+     - +0.071
+     - -0 ps
+   * - sanaga_fec
+     - func
+     - slow
+     - setup
+     - +0.657
+     - +0.637
+     - +20 ps
+   * - sanaga_fec
+     - func
+     - slow
+     - hold
+     - +0.284
+     - +0.293
+     - -9 ps
+   * - sanaga_fec
+     - func
+     - fast
+     - setup
+     - +1.849
+     - +1.872
+     - -23 ps
+   * - sanaga_fec
+     - func
+     - fast
+     - hold
+     - +0.084
+     - +0.083
+     - +2 ps
+   * - sanaga_fec
+     - shift
+     - slow
+     - setup
+     - +2.859
+     - +2.449
+     - +410 ps (over 30 ps)
+   * - sanaga_fec
+     - shift
+     - slow
+     - hold
+     - +0.284
+     - +0.293
+     - -9 ps
+   * - sanaga_fec
+     - shift
+     - fast
+     - setup
+     - +6.209
+     - +6.347
+     - -138 ps (over 30 ps)
+   * - sanaga_fec
+     - shift
+     - fast
+     - hold
+     - +0.084
+     - +0.083
+     - +2 ps
+
+Twelve of the sixteen figures agree within 30 ps, every hold figure among
+them within 9 ps. The four others are explained by their paths:
+
+* Slice, functional setup at the slow corner, +53 ps. Both worst paths run
+  from a memory's output to its read register (``u_bank0.u_macro/A_DOUT[39]``
+  in the flow, ``u_bank1.u_macro/A_DOUT[43]`` at sign-off). The memory's
+  output delay rises steeply with its load, and the routed extraction prices
+  that net at the rules' nominal capacitance, where sign-off takes 1.12
+  times it.
+* Slice, shift setup at the slow corner, +38 ps. Both are the recovery check
+  of ``rst_n`` at ``u_fifo.read_pointer`` behind a chain of slew buffers,
+  the same cause.
+* Top, shift setup, +410 ps at slow and -138 ps at fast. Both sides read the
+  same path, the APB request held for the core domain
+  (``u_held_request.q[168]`` to ``u_answer.q[30]``), bounded at 8.5 ns by the
+  crossing's ``set_max_delay``. It crosses the die, and its delay is mostly
+  wire, so sign-off's 1.12 and 0.88 factors move it most. It has 2.4 ns to
+  spare, and in the functional mode it is not the worst path.
+
+The routed repair still aims at 0.7 ns of setup on nominal extraction. The
+slice ends its repair at +0.622 ns and the top at +0.657 ns, and sign-off
+reads +0.653 and +0.637 ns.
+
 Open problems
 -------------
 
-* The flow's own extraction, and with it the routed repair, takes the
-  platform's cut resistances, a tenth of the kit's. On the slice this reads
-  setup 45 ps better than the kit's values at the slow corner (run 120).
+* The router's extraction after detailed routing prices capacitance at the
+  rules' nominal value at both corners, where sign-off scales it by 1.12 and
+  0.88. The estimates before routing take the factors (Area recovery,
+  section Flow and sign-off timing).
+* The slice places 13,362 cells against the aim of 13,000 (Area recovery,
+  section Cells added in the slice).
 * The top's balance buffers stand ahead of the slices'
   root, in the part of the tree that the slices do not share with the top's
   registers, so the 5% derate applies to them on every path between the two.
