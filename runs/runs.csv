@@ -106,3 +106,8 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 206,2026-12-24,b4b9d00,sanaga_fec,signoff --only design bench mutants -j 4 on a loaded machine,,,,,,,,mutant 90 proved equivalent in 10.76 s; 86.7% and 80%; the tool row stays
 207,2026-12-24,f2d82bc,both,signoff --release on run 204's layout,0.526,0,0.095,,0,657383,79.4%,SIGNOFF PASS fec_slice (30) and sanaga_fec (31); lock passes; mutant 90 survived at the top (proof stopped at 23 s; control 75%)
 208,2026-12-24,f2d82bc,both,make signoff RUN=208 THREADS=8 on a clean clone (release build),0.526,0,0.095,,0,657383,79.4%,SIGNOFF PASS fec_slice (30) and sanaga_fec (31) with lock; own checks and views pass; figures equal run 204; mutant 90 proved equivalent (11.32 s)
+209,2026-12-24,70d2580,both,make top-final THREADS=8; signoff --only timing antenna,0.641,0,0.077,,,,,slice 13393 and top 33722 placed cells; slice setup +0.474 hold +0.098 and electrical fails on u_bank1 A_DOUT[49] 69.44 fF against 64; top timing passes; derate 0.146 to 0.184 ns flat slow
+210,2026-12-24,70d2580 with CAP_MARGIN 11 (working copy),fec_slice,make slice-final; signoff --only timing antenna,0.463,0,0.067,,,,,13747 placed cells; hold cells 886 after the global-route repair padded ends that met
+211,2026-12-24,70d2580 with hold margin -0.001 before routing (working copy),both,make top-final; slice signoff --only timing antenna,0.306,0,0.072,,,,,slice 13386 cells; accumulator path 0.43 ns later at sign-off than in the flow; top balance step ran 40 rounds (35363 cells) and was stopped before sign-off
+212,2026-12-24,4c69844,both,make top-final; signoff --only timing antenna,0.421,0,0.087,,,,,slice 13362 cells at +0.653 / +0.071 ns; top 33718 cells at +0.421 / +0.087 ns
+213,2026-12-24,8567360,both,make top-final; signoff --only timing antenna; own checks; flow-slack; --record at both levels,0.637,0,0.083,,,,,top 32871 cells; flat 8 of 8; contexts 80; latency pass; flow within 30 ps of sign-off in 12 of 16 figures; slice power 10.85 mW
