@@ -15,8 +15,8 @@ from pathlib import Path
 LEVELS = ("fec_slice", "sanaga_fec")
 MODES = ("func", "shift")
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
-LINE = re.compile(r"^(\w+) (\w+) (\w+) setup (-?[0-9.]+) hold (-?[0-9.]+)$")
-ITEM = re.compile(r"^(-?[0-9.]+) ns")
+LINE = re.compile(r"^(\w+) (\w+) (\w+) setup (-?[0-9.]+) hold (-?[0-9.]+) \| (.+) \| (.+)$")
+ITEM = re.compile(r"^(-?[0-9.]+) ns \(at least 0\), (.+)$")
 AIM = 0.030
 
 
@@ -27,7 +27,7 @@ def flow_figures(build, level, mode):
         match = LINE.match(line)
         if not match or match.group(1) != level or match.group(2) != mode:
             raise ValueError(f"{path}: unreadable line '{line}'")
-        figures[match.group(3)] = (float(match.group(4)), float(match.group(5)))
+        figures[match.group(3)] = ((float(match.group(4)), match.group(6)), (float(match.group(5)), match.group(7)))
     return figures
 
 
@@ -39,11 +39,14 @@ def signoff_figures(signoff, level):
         for corner, name in CORNERS.items():
             pair = []
             for check in ("setup", "hold"):
-                values = [float(ITEM.match(items[key]).group(1))
-                          for key in (f"{check}/{mode}/{name}", f"output_{check}/{mode}/{name}") if key in items]
+                # The flow's worst slack also counts the reset pins' recovery and removal.
+                asynchronous = "recovery" if check == "setup" else "removal"
+                keys = (f"{check}/{mode}/{name}", f"output_{check}/{mode}/{name}", f"{asynchronous}/{mode}/{name}")
+                values = [ITEM.match(items[key]).group(1, 2) for key in keys if key in items]
                 if not values:
                     raise ValueError(f"{level}: no {check} item for {mode} at {name}")
-                pair.append(min(values))
+                slack, path = min(values, key=lambda value: float(value[0]))
+                pair.append((float(slack), path))
             figures[(mode, corner)] = tuple(pair)
     return figures
 
@@ -58,21 +61,23 @@ def main():
                 ours = flow_figures(build, level, mode)
                 for corner in CORNERS:
                     for index, check in enumerate(("setup", "hold")):
-                        flow = ours[corner][index]
-                        final = theirs[(mode, corner)][index]
-                        rows.append((level, mode, corner, check, flow, final, flow - final))
+                        flow, flow_path = ours[corner][index]
+                        final, final_path = theirs[(mode, corner)][index]
+                        rows.append((level, mode, corner, check, flow, final, flow - final, flow_path, final_path))
     except (OSError, KeyError, ValueError, AttributeError) as error:
         print(f"TABLE FAIL: {error}")
         return 1
 
     print(".. list-table::\n   :header-rows: 1\n")
     print("   * - level\n     - mode\n     - corner\n     - check\n     - flow (ns)\n     - sign-off (ns)\n     - flow less sign-off")
-    for level, mode, corner, check, flow, final, difference in rows:
+    for level, mode, corner, check, flow, final, difference, flow_path, final_path in rows:
         flag = "" if abs(difference) <= AIM else " (over 30 ps)"
         print(f"   * - {level}\n     - {mode}\n     - {corner}\n     - {check}\n     - {flow:+.3f}\n     - {final:+.3f}\n"
               f"     - {difference * 1000:+.0f} ps{flag}")
-    over = sum(1 for row in rows if abs(row[6]) > AIM)
-    print(f"\n{len(rows)} figures, {over} more than 30 ps apart")
+    over = [row for row in rows if abs(row[6]) > AIM]
+    print(f"\n{len(rows)} figures, {len(over)} more than 30 ps apart\n")
+    for level, mode, corner, check, flow, final, difference, flow_path, final_path in over:
+        print(f"* {level} {mode} {corner} {check}: flow ``{flow_path}``, sign-off ``{final_path}``")
     return 0
 
 

@@ -27,9 +27,14 @@ read_spef $spef
 
 set out [open $::env(REPORTS_DIR)/flow_slack_$mode.txt w]
 foreach corner {slow fast} {
-  set setup [worst_slack -corner $corner -max]
-  set hold [worst_slack -corner $corner -min]
-  puts $out [format "%s %s %s setup %.4f hold %.4f" $design $mode $corner $setup $hold]
+  set figures {}
+  foreach check {max min} {
+    set path [lindex [find_timing_paths -corner $corner -path_delay $check -sort_by_slack -group_path_count 1] 0]
+    lappend figures [get_property $path slack] \
+      "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+  }
+  lassign $figures setup setup_path hold hold_path
+  puts $out [format "%s %s %s setup %.4f hold %.4f | %s | %s" $design $mode $corner $setup $hold $setup_path $hold_path]
   report_checks -corner $corner -path_delay max -digits 3 -format end -group_path_count 3
   report_checks -corner $corner -path_delay min -digits 3 -format end -group_path_count 3
 }
