@@ -5,6 +5,9 @@ Reads the routed netlist and DEF (6_final.v, 6_final.def) and prints:
 kinds   the placed cells by kind, fill and macros left out
 repair  the repair buffers by the net they serve, traced back through buffers
 hold    the hold cells by the pin they pad, traced forward through buffers
+nets    the slew, capacitance, fanout and length buffers by the load count and
+        span of the net they serve, and whether it reaches a memory
+ties    the tie cells by the kind of pin they hold
 """
 
 import collections
@@ -79,6 +82,30 @@ def read_places(path):
     if not places:
         raise SystemExit(f"{path}: no components read")
     return places
+
+
+def read_corners(path):
+    corners = {}
+    with open(path) as design:
+        for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+\s.*?(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", design.read(), re.M):
+            corners[match.group(1).replace("\\", "")] = (int(match.group(2)) / 1000.0, int(match.group(3)) / 1000.0)
+    return corners
+
+
+def tie_nets(netlist, name):
+    # the nets on a tie's output, buses included
+    text = open(netlist).read() if netlist not in TEXTS else TEXTS[netlist]
+    TEXTS[netlist] = text
+    match = re.search(r"^\s*sg13g2_tie\w+\s+\\?" + re.escape(name) + r"\s*\((.*?)\);", text, re.S | re.M)
+    if not match:
+        return []
+    nets = []
+    for pin, expression in re.findall(r"\.(L_HI|L_LO)\(((?:[^()]|\{[^}]*\})*)\)", match.group(1)):
+        nets += [net.strip().lstrip("\\").strip() for net in expression.strip("{} \n").split(",") if net.strip()]
+    return nets
+
+
+TEXTS = {}
 
 
 def bus(name):
@@ -159,6 +186,60 @@ def main():
             groups[" + ".join(sorted(ends))] += 1
         for ends, count in groups.most_common(30):
             print(f"{count:6d}  {ends}")
+    elif mode == "nets":
+        outputs = {}
+        for net, (name, pin) in drivers.items():
+            outputs.setdefault(name, net)
+
+        def leaves(net, found):
+            for load, pin in loads.get(net, []):
+                if kinds.get(load) in inserted and BUFFER.match(masters.get(load, "")):
+                    leaves(outputs.get(load), found)
+                else:
+                    found.append(load)
+            return found
+
+        served = collections.Counter()
+        for name, kind in kinds.items():
+            if kind == "slew, capacitance, fanout, length" and BUFFER.match(masters[name]):
+                served[source(name)] += 1
+        corners = read_corners(design)
+        groups, nets = collections.Counter(), collections.Counter()
+        for root, count in served.items():
+            net = inputs.get(root) if root.startswith("port") else outputs.get(root)
+            if root.startswith("port"):
+                net = root.split(" ", 1)[1]
+            found = leaves(net, [])
+            points = [corners[cell] for cell in found + [root] if cell in corners]
+            span = (max(x for x, y in points) - min(x for x, y in points)
+                    + max(y for x, y in points) - min(y for x, y in points)) if points else 0.0
+            if root == "port scan_en":
+                group = "scan_en"
+            elif root.startswith("port"):
+                group = "other input ports"
+            elif len(found) > 8:
+                group = "more than 8 loads, span " + ("over 1 mm" if span > 1000 else "under 1 mm")
+            else:
+                group = "8 loads or fewer, span " + ("over 1 mm" if span > 1000 else "0.5 to 1 mm" if span > 500 else "under 0.5 mm")
+            if any(masters.get(cell, "").startswith("RM_") for cell in found):
+                group += ", into a memory"
+            groups[group] += count
+            nets[group] += 1
+        for group, count in groups.most_common():
+            print(f"{count:6d} buffers on {nets[group]:5d} nets  {group}")
+    elif mode == "ties":
+        groups, pins = collections.Counter(), collections.Counter()
+        for name, master in masters.items():
+            if "tie" not in master:
+                continue
+            held = [(load, pin) for net in tie_nets(netlist, name) for load, pin in loads.get(net, [])]
+            kinds_held = sorted({"memory pins" if masters.get(load, "").startswith("RM_") else
+                                 "flop reset pins" if pin == "RESET_B" else "other pins" for load, pin in held}) or ["no load"]
+            group = " + ".join(kinds_held)
+            groups[group] += 1
+            pins[group] += len(held)
+        for group, count in groups.most_common():
+            print(f"{count:6d} ties holding {pins[group]:6d} pins  {group}")
     else:
         raise SystemExit(f"unknown mode {mode}")
 
