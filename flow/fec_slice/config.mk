@@ -40,10 +40,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/slice_fences.tcl
 export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/output_buffers.tcl
 export POST_RESIZE_TCL = $(CURDIR)/flow/scripts/tie_share.tcl
 
-# Sign-off takes 1.12 times the rules' capacitance at the slow corner, and the
-# repairs price the nominal one, so they keep 11% of every capacitance limit
-# in hand (run 209 left a memory output at 69 fF against its 64).
-export CAP_MARGIN = 11
+# The estimates before routing take sign-off's slow-corner capacitance, and
+# the routed extraction the rules' nominal one, so only the routed repair keeps
+# 11% of each capacitance limit in hand (run 209 left a memory output at 69 fF
+# against its 64).
+export ROUTED_CAP_MARGIN = 11
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/scan_stitch.tcl
 
 # Clock tree and repair. CTS_ARGS replaces the flow's own tree options, so

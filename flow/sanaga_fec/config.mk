@@ -68,8 +68,8 @@ export LEVEL_SDC = $(CURDIR)/constraints/sanaga_fec.sdc
 # Hold margins. The repair on extracted wires keeps FLOW_HOLD_MARGIN in
 # hand, for what the flow's timing was seen to miss against sign-off's. The
 # earlier repairs pad only the ends that miss: with a margin of 0 or more they
-# also pad ends that meet it narrowly, 300 cells in the slice's global-route
-# repair of run 210. The memory pins and inputs take more in the SDC.
+# also pad ends that meet it narrowly. The memory pins and inputs take more in
+# the SDC.
 export FLOW_HOLD_MARGIN = 0.02
 export HOLD_SLACK_MARGIN = -0.001
 

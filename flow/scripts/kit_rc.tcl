@@ -26,8 +26,8 @@ if {$cuts != 6} {
   utl::error FLW 955 "Found $cuts of the 6 routing cut resistances in $::env(KIT_TECH_LEF)."
 }
 
-# Corner capacitance as sign-off states its corners: the rules' value times
-# 1.12 at the slow corner and 0.88 at the fast one. Read nominal, the routed
+# Corner capacitance as sign-off states its corners: the platform's value
+# times 1.12 at the slow corner and 0.88 at the fast one. Read nominal, the routed
 # slice's accumulator paths came out 0.41 ns later at sign-off than in the
 # flow (run 211). Sessions without these corners keep the nominal values.
 set corner_factors {slow 1.12 fast 0.88}
@@ -36,13 +36,26 @@ set wire_lines [lsearch -all -inline -regexp [split [read $stream] "\n"] {^set_(
 close $stream
 set scaled {}
 foreach {corner factor} $corner_factors {
+  set lines 0
   foreach line $wire_lines {
     regexp {\-capacitance\s+(\S+)} $line -> capacitance
     set command "[regsub {\-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $factor}]"] -corner $corner"
     if {[catch {eval $command}]} {
       break
     }
+    incr lines
+  }
+  if {$lines == [llength $wire_lines]} {
     lappend scaled $corner
   }
 }
-utl::info FLW 956 "Wire capacitance scaled for corners: [lsort -unique $scaled]"
+
+# A session of the flow's corners that scaled fewer stops here.
+if {[info exists ::env(CORNERS)]} {
+  foreach corner $::env(CORNERS) {
+    if {$corner ni $scaled} {
+      utl::error FLW 957 "Wire capacitance not scaled for corner $corner."
+    }
+  }
+}
+utl::info FLW 956 "Wire capacitance scaled for corners: $scaled"

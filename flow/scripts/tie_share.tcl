@@ -46,9 +46,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Runs of pins along the edge, each run on the tie of its first pin. The
-# router's repair gives each memory pin its own tie again (RSZ-9912) unless
-# the shared tie and its net are dont_touch.
+# Runs of pins along the edge, each run on the tie of its first pin. Timing
+# repair gives each pin of a block its own tie again unless the shared tie and
+# its net are dont_touch. The ties hold constant pins only, so no repair needs
+# to change them.
 set moved 0
 set shared {}
 foreach key [dict keys $groups] {
@@ -64,7 +65,7 @@ foreach key [dict keys $groups] {
       set first_x $x
       set first_y $y
       set first_net [$load getNet]
-      set count 1
+      set count [expr {[llength [$first_net getITerms]] - 1}]
       continue
     }
     if {[$load getNet] ne $first_net} {
