@@ -111,3 +111,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 211,2026-12-24,70d2580 with hold margin -0.001 before routing (working copy),both,make top-final; slice signoff --only timing antenna,0.306,0,0.072,,,,,slice 13386 cells; accumulator path 0.43 ns later at sign-off than in the flow; top balance step ran 40 rounds (35363 cells) and was stopped before sign-off
 212,2026-12-24,4c69844,both,make top-final; signoff --only timing antenna,0.421,0,0.087,,,,,slice 13362 cells at +0.653 / +0.071 ns; top 33718 cells at +0.421 / +0.087 ns
 213,2026-12-24,8567360,both,make top-final; signoff --only timing antenna; own checks; flow-slack; --record at both levels,0.637,0,0.083,,,,,top 32871 cells; flat 8 of 8; contexts 80; latency pass; flow within 30 ps of sign-off in 12 of 16 figures; slice power 10.85 mW
+214,2026-12-24,cb612bc (tag trial-214-clock-trunk; not merged),sanaga_fec,make top-final THREADS=4 from the tree on; signoff --only timing,0.608,0,0.065,,,,,shared clock trunk buffer for the slices and both top groups; tree builder moved it to the east strip; worst unshared-path derate 0.184 to 0.258 ns flat slow (0.124 to 0.208 with models); 32813 placed cells (33722 before)
