@@ -73,6 +73,12 @@ the supply model, the search code and its tests, and probed them with
 scripts of its own. Those probes are not project runs, so rows that rest on
 them name the review.
 
+R52 to R72 come from a sixth review, of release 1.3's area recovery. The
+review, made apart from the change, read the flow document's section Area
+recovery and the changed settings, the constraints and flow settings changed
+since release 1.2 and the new flow scripts, against the requirements, with
+the build logs of runs 209 to 213. It ran no build.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 32 24
@@ -637,3 +643,108 @@ changed it, against the requirements, the plan and the interface alone.
      - moderate
      - The top was laid out with the change and signed off.
      - run 203 and the release build
+   * - R52
+     - The flow-to-sign-off table was made by uncommitted versions of the two scripts, and the record held run 208's figures at the top.
+     - serious
+     - Both scripts committed as they ran; the record renewed at both levels on the release layout.
+     - commit 3b72991; run 215
+   * - R53
+     - The release 1.3 layouts were judged by sign-off's timing group and antenna check alone, and the flow document did not say so.
+     - serious
+     - The document names the checks that ran on each layout; the rest ran in the release build.
+     - release build (run 216)
+   * - R54
+     - Read alone, the hand-off's common SDC carries the flow's hold margins, and the top's views still read scan_en held at 0 and the 260 fF cap.
+     - moderate
+     - The integration notes say that the common SDC is read through the mode files. The top's view constraints are unchanged since release 1.2 and stay open.
+     - integration notes, section Constraints
+   * - R55
+     - The slice's capacitance margin counted sign-off's factor twice before routing and not at all in the routed repair.
+     - moderate
+     - The margin moved to the routed repair alone. The top's 260 fF cap still counts it twice before routing, which the document states.
+     - run 215
+   * - R56
+     - The hold margins were chosen from two figures of run 145, not derived endpoint by endpoint.
+     - moderate
+     - Open. The reasons and figures are stated once in the flow document.
+     - flow document, section Hold margins
+   * - R57
+     - Hold at most endpoints rests on the routed repair alone, and nothing fails when it ends short.
+     - minor
+     - Stated in the flow document. Sign-off's hold check is the bar.
+     - release build
+   * - R58
+     - Skipping the top's global-route repair also skips its slew and capacitance repair.
+     - minor
+     - Stated. The routed repair repairs them, and sign-off's electrical check passes.
+     - runs 213, 215
+   * - R59
+     - The routed repair's 0.7 ns setup aim is no longer derived and is met at neither level.
+     - moderate
+     - Open, listed under Open problems.
+     - flow document, Open problems
+   * - R60
+     - The balance step's new stop rule was not seen to act, and no message gives the final spread.
+     - minor
+     - The Settings text names both stop rules. The message stays open.
+     - run 211 (the loop it ends)
+   * - R61
+     - Stale sentences in Settings contradicted the new settings.
+     - moderate
+     - Rewritten.
+     - flow document, Settings
+   * - R62
+     - The shift mode's difference was misstated, and the reason for not repairing it rests on a probe that was not kept.
+     - minor
+     - Corrected. The probe is named as not kept, and the item is under Open problems.
+     - flow document
+   * - R63
+     - The router's messages were named outside tools/, and the dont_touch on shared ties had no stated reason.
+     - moderate
+     - Moved to the tool notes. The reason (constant pins only) and the hazard for later ECOs are stated.
+     - tools/README.rst; flow document
+   * - R64
+     - tie_share.tcl did not count a tie's existing loads against the fanout limit.
+     - minor
+     - It counts them.
+     - commit 0aaeef7; sign-off electrical (run 215)
+   * - R65
+     - kit_rc.tcl could fall back to nominal capacitance without an error.
+     - minor
+     - A session of the flow's corners that scaled fewer now stops.
+     - commit 0aaeef7
+   * - R66
+     - A change to kit_rc.tcl did not restart an incremental layout.
+     - minor
+     - The run-time setRC.tcl holds its text, which the layout compares.
+     - commit 1dc70ce
+   * - R67
+     - The area was measured against aims that no document derives, and the comparison with the requirements' figures was left out.
+     - moderate
+     - The requirements' estimates come first, then the release's aims.
+     - flow document, section Area recovery
+   * - R68
+     - The slice's groups had no committed generator.
+     - moderate
+     - scripts/top_cells.py has the modes nets and ties.
+     - commit beae7ce
+   * - R69
+     - make flow-slack extracts without the routed repair's exact pricing.
+     - minor
+     - Stated beside the table.
+     - flow document, section Flow and sign-off timing
+   * - R70
+     - The slice's inputs keep up to 413 fF at their pins, and input buffers at their pins were not tried.
+     - minor
+     - Open.
+     - none
+   * - R71
+     - Hold-margin comments were repeated, the top's cited a slice run, and the m_axis_tready input's margin has no figure of its own.
+     - minor
+     - The top's comment corrected. m_axis_tready takes the inputs' class margin, as stated.
+     - flow document, section Hold margins
+   * - R72
+     - Open problems left out the hazards that the changes bring.
+     - minor
+     - Listed.
+     - flow document, Open problems
