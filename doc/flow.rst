@@ -59,9 +59,9 @@ sign-off.
      - post_cts.tcl
    * - global route
      - 5_1_grt
-     - routing on Metal2 to Metal5, repair on the routes, antenna diodes. At
-       the top, the clock trunks go on Metal4 and Metal5 and a diode goes
-       beside every slice pin first.
+     - routing on Metal2 to Metal5, repair on the routes (slice only),
+       antenna diodes. At the top, the clock trunks go on Metal4 and Metal5
+       and a diode goes beside every slice input first.
      - top_route.tcl (top only)
    * - detailed route
      - 5_2_route
@@ -210,7 +210,8 @@ quarter at 2.3 ns (run 026). The separate trees are not balanced to each other,
 so top_clock_balance.tcl, first in the repair after the tree, adds
 ``sg13g2_buf_8`` buffers ahead of the roots of the early groups, one at a
 time, until every group's mean arrival is within half a buffer's delay of the
-latest. A slice counts its pin's arrival plus its own mean insertion delay,
+latest, or until the next buffer would leave the groups further apart than
+they are. A slice counts its pin's arrival plus its own mean insertion delay,
 which the slice's slow-corner view step writes beside the views
 (fec_slice_clock.txt). Run 029 took 18 buffers on the top strip's root and 9
 on the egress strip's, and reached the slice pins at about 1.2 ns.
@@ -235,8 +236,9 @@ routed database, sets the cut resistances from the kit's technology LEF,
 extracts with the kit's rules and scales every capacitance by 1.12 at slow,
 1.00 at typical and 0.88 at fast, with resistance as extracted, which is how
 sign-off prices its corners. It then writes the corner's SPEF and, from it,
-the Liberty view. The cut resistances must be set because every saved
-database holds the platform's estimate of 2 ohm a via, a tenth of the kit's
+the Liberty view. The cut resistances are set again because the databases
+of releases up to 1.2 held the platform's estimate of 2 ohm a via, a tenth
+of the kit's
 (run 120). With several corners loaded, every view would take the slow
 corner's clock-to-output and hide hold misses at the top. Each session reads
 a copy of the SDC without ``set_driving_cell``, because the timing model
@@ -429,8 +431,10 @@ Each level has one common file and a file for each mode:
 
 The flow reads the common file alone. It has the functional clocks and holds
 ``test_mode`` and ``scan_en`` at 0. The scan data pins are still timed for
-hold, so repair pads the shift paths too. At the slice the flow's branch
-still leaves ``scan_en`` free, since the slice meets its aim with it. The file is arranged by clock and then by
+hold, so repair pads the shift paths too. Both levels have done so since
+release 1.3. A flow-only part adds the hold margins (Area recovery, section
+Hold margins), which the mode files and the timing views leave out. The
+file is arranged by clock and then by
 interface, and each port has a driver (sg13g2_buf_4), a 20 fF load and its
 budget. Derates of 5% early and late apply to cells and nets, and the clock
 uncertainty is 0.26 ns for setup and 0.05 ns for hold.
@@ -990,8 +994,11 @@ commit 251ccce) and of runs 212 (slice) and 213 (top).
      - 32,871
 
 With four slices the block now places 86,319 cells, against 93,235 in
-release 1.2 and the aims of 13,000 a slice and 33,000 at the top. The top
-meets its aim. The slice misses it by 362 cells after three layouts, for the
+release 1.2. The requirements estimated 14,000 cells a slice, 16,000 at
+the top and about 72,000 in all. The slice is now under its estimate, the
+top stays twice its estimate, and the block is 20% over the total. This
+release aimed at 13,000 a slice and 33,000 at the top. The top meets that
+aim, and the slice misses it by 362 cells after three layouts, for the
 reasons given under Cells added in the slice.
 
 Cells added in the slice
@@ -1061,24 +1068,29 @@ Changes at both levels
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each change was laid out at both levels and judged on the routed layout
-with sign-off's timing and electrical checks.
+with sign-off's timing group (slack, electrical, clocks and the rest) and
+antenna check. The other checks (equivalence, DRC, LVS, IR drop and the
+function groups) ran only in the release build, on the final layout.
 
 * Memory pins share tie cells (flow/scripts/tie_share.tcl, after repair on
   the placement). Up to 8 constant pins of one memory and polarity share a
   tie, along at most 40 um of the memory's edge. 8 is the fanout limit that
   sign-off checks, and eight pins of one polarity lie within about 40 um
-  there, so the shared net is a short Metal2 stub of about 7 fF. The router's
-  repair gives every block pin its own tie again (RSZ-9912), so the shared
-  ties and their nets are marked dont_touch, and the router then warns
-  (RSZ-9918) on each. Sign-off's electrical and antenna checks pass on them.
+  there, so the shared net is a short Metal2 stub of about 7 fF. The
+  router's timing repair gives every pin of a block its own tie again, so
+  the shared ties and their nets are marked dont_touch, and the router
+  warns on each (Tools, section Notes). The ties hold constant pins only,
+  so no repair has reason to change them. Later ECO scripts must leave them
+  too. Sign-off's electrical and antenna checks pass on them.
   This took 688 ties out of each slice and 297 out of the top (run 209).
 * The slice's flow holds ``scan_en`` at 0, as the functional mode does
   (constraints). Left free, it was timed at the functional period, which
   neither sign-off mode does. The top has done so since run 144. Both modes
   hold ``scan_en`` and ``test_mode`` constant, so the flow's constraints now
   equal the functional mode's, and the scan data pins are still timed for
-  setup and hold there. The shift mode differs only in its 50 ns period and
-  in ``test_mode`` at 1. Its paths are timed after routing (Flow and
+  setup and hold there. The shift mode differs in its 50 ns period, in
+  ``test_mode`` and ``scan_en`` at 1, and at the top in both resets held
+  released. Its paths are timed after routing (Flow and
   sign-off timing, below) but not repaired separately, because the router
   drops the first mode's constraints when a second mode is read (a probe
   on the slice's tree stage, not kept).
@@ -1086,7 +1098,7 @@ with sign-off's timing and electrical checks.
 * No diode beside the gates that a slice drives at the top
   (top_route.tcl). Neither antenna check needed them (run 153). The top's
   diodes fell from 1,498 to 671, and sign-off's antenna check and the own
-  antenna check pass (runs 213 and the release build).
+  antenna check pass (run 213 for sign-off's, the release build for both).
 * Output buffers stand at their pins (flow/scripts/output_buffers.tcl,
   before repair on the placement). Global placement had put the buffer of
   ``scan_out[3]`` beside its register, 1.6 mm from the pin, and the wire
@@ -1101,16 +1113,19 @@ with sign-off's timing and electrical checks.
   repair sees it.
 * The flow prices vias and wires as sign-off does (Flow and sign-off
   timing, below).
-* The slice's repairs keep 11% of each capacitance limit in hand
-  (``CAP_MARGIN``), as the top's SDC does with its 260 fF cap, because
-  sign-off reads 1.12 times the rules' capacitance at the slow corner. Run
-  209 left a memory output at 69 fF against its limit of 64.
+* The slice's routed repair keeps 11% of each capacitance limit in hand,
+  because sign-off reads 1.12 times the rules' capacitance at the slow
+  corner and the routed extraction the nominal one. Run 209 left a memory
+  output at 69 fF against its limit of 64. Runs 210 to 213 kept the margin
+  in every repair (``CAP_MARGIN``), which counted the factor twice once the
+  estimates took it. The release's layout (run 215) keeps it in the routed
+  repair alone.
 * The top does no repair on the global routes (``SKIP_INCREMENTAL_REPAIR``).
   Their estimate read the top 0.25 ns worse than the routed extraction, and
   the repair there took 580 buffers and resized 1,589 cells for it (run
   212). The repair after detailed routing, on extracted wires, does that
-  work: the top went from 33,718 to 32,871 cells, and sign-off's setup from
-  +0.421 to +0.637 ns (run 213). The slice keeps the step, which adds 11
+  work, its slew and capacitance repair included: the top went from 33,718
+  to 32,871 cells, and sign-off's setup from +0.421 to +0.637 ns (run 213). The slice keeps the step, which adds 11
   buffers and 45 hold cells there.
 * The clock balance step stops before a buffer would leave the groups
   further apart than they are. In run 211 the groups' gaps were no multiple
@@ -1151,7 +1166,10 @@ reads hold with its own extraction.
      - the largest difference between the flow's and sign-off's hold slack
        in the table under Flow and sign-off timing is 9 ps
 
-The 0.02 ns is kept by the repair on extracted wires (``FLOW_HOLD_MARGIN``).
+The ``m_axis_tready`` input takes the inputs' margin with the others. The
+0.02 ns is kept by the repair on extracted wires (``FLOW_HOLD_MARGIN``), so
+hold outside the memory pins and inputs rests on that one repair, and
+sign-off's hold check is the bar.
 The repairs before routing take ``HOLD_SLACK_MARGIN`` = -0.001 ns. With a
 margin of 0 or more the router's hold repair also pads ends that already
 meet it narrowly, and on the slice's global routes that took 300 cells after
@@ -1179,10 +1197,14 @@ Repair limits
        The flow adds no margin
    * - capacitance
      - each pin's Liberty limit (300 fF for most cells, 64 fF at memory
-       outputs) less 11% in the slice; 260 fF at the top
-     - sign-off reads 1.12 times the rules' capacitance at the slow corner,
-       and repair prices the nominal one. Both are tighter than the kit's
-       limits by exactly that factor
+       outputs); in the slice's routed repair 11% less; at the top 260 fF
+       on every net at every stage
+     - sign-off reads 1.12 times the rules' capacitance at the slow corner.
+       The estimates before routing take that factor, and the routed
+       extraction does not, so the slice keeps 11% in hand in the routed
+       repair alone. The top's 260 fF (1.15 below the cells' 300) is older
+       and holds at every stage, so before routing it counts the factor
+       twice
    * - wire length
      - none
      - sign-off has no length limit
@@ -1210,7 +1232,9 @@ repairs before routing work on those paths, and sign-off reads +0.653 ns
 (run 212).
 
 ``make flow-slack`` times each routed level in each mode in a session of
-its own, with the flow's extraction and the mode's constraints, and
+its own, with the flow's extraction and the mode's constraints (the rules'
+nominal capacitance, without the routed repair's own exact pricing of every
+net), and
 scripts/flow_signoff_table.py sets the worst slacks beside sign-off's
 (setup with recovery, hold with removal). On the layouts of runs 212 and
 213, with sign-off's reports of the same runs:
@@ -1361,6 +1385,36 @@ The routed repair still aims at 0.7 ns of setup on nominal extraction. The
 slice ends its repair at +0.622 ns and the top at +0.657 ns, and sign-off
 reads +0.653 and +0.637 ns.
 
+Clock derate at the slice boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a path between a top register and a slice register, the 5% derate
+applies to each clock path after the point where launch and capture part.
+The slice's own tree (1.229 ns mean insertion at the slow corner) always
+lies on the slice side of that point, and balanced clocks need as much
+delay on the top side after it. A parting point at the slice pin itself
+would still leave 0.05 x 2 x 1.229 = 0.123 ns flat at the slow corner, or
+0.061 ns with the slices as timing models, so the aim of 0.05 ns cannot be
+met with this slice tree.
+
+Run 214 was the third attempt, after runs 132 to 134. One trunk buffer
+between slices 1 and 2 drove the four slice clock pins and the roots of
+both top groups, with the balance buffers ahead of each slice pin. The tree
+builder moved the trunk into the east strip and built a tree over the whole
+die behind it. The shared part grew (0.81 to 1.72 ns against 0.62 ns), but
+the slice pins came 0.77 to 0.81 ns after the trunk, and the worst figure
+rose from 0.184 to 0.258 ns flat at the slow corner (0.124 to 0.208 ns with
+the models). The change was not taken into the flow. The release's layout
+gives 0.107 to 0.262 ns flat at the slow corner over the worst boundary
+paths (run 213), and the tree is the release 1.2 one.
+
+Besides the slice's tree, the floorplan sets the rest. The slices block
+Metal1 to Metal5 over their whole outline, so a clock shared by the west
+and east groups reaches a slice pin only through the east strip or the west
+area and then a run of 1.1 or 1.7 mm along a channel. A shorter slice tree,
+or slice clock pins nearer the east strip, would lower the floor. Both need
+a new slice layout and were not tried.
+
 Open problems
 -------------
 
@@ -1370,6 +1424,13 @@ Open problems
   section Flow and sign-off timing).
 * The slice places 13,362 cells against the aim of 13,000 (Area recovery,
   section Cells added in the slice).
+* The unshared-path derate on the slice boundary paths is 0.107 to
+  0.262 ns against the aim of 0.05 ns, whose floor with this slice tree is
+  0.123 ns (Area recovery, section Clock derate at the slice boundaries).
+* The shift mode is timed after routing but not repaired on its own. The
+  shared memory ties are dont_touch. The top skips the repair on its global
+  routes, and the routed repair's setup aim of 0.7 ns on nominal
+  capacitance is met at neither level (+0.622 and +0.657 ns by the flow).
 * The top's balance buffers stand ahead of the slices'
   root, in the part of the tree that the slices do not share with the top's
   registers, so the 5% derate applies to them on every path between the two.

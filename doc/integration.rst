@@ -46,7 +46,14 @@ or the budgets as numbers, which the pin plan lists.
      - extracted parasitics of each level at each corner
    * - SDC
      - ``sanaga_fec``, ``fec_slice``
-     - constraints for the functional and the shift mode
+     - constraints for the functional and the shift mode (LEVEL.func.sdc and
+       LEVEL.shift.sdc). Each sources the common LEVEL.sdc, which read on its
+       own is the flow's file, with the flow's hold margins, and is not a
+       mode to time with. The top's timing views are written from that
+       file's view branch, which still holds ``scan_en`` at 0 and caps nets
+       at 260 fF. Release 1.2's slow view accordingly has no timing arc on
+       ``scan_en`` and gives 260 fF limits, so shift timing at the top's
+       pins comes from the flat reports, not from that view
    * - pin plan
      - both
      - every pin with its edge, layer, position and budget (Pin plan)
