@@ -937,36 +937,37 @@ added cell at its cause and brings the flow's timing into line with
 sign-off's, so that repair no longer buys cells for errors in the flow's own
 view. The counts below come from scripts/top_cells.py on the routed DEF and
 netlist of run 208 (release 1.2, the same layout as the clean build of
-commit 251ccce) and of runs 212 (slice) and 213 (top).
+commit 251ccce) and of run 215, the layout of the release 1.3 flow, which
+the release build (run 216) made again.
 
 .. list-table::
    :header-rows: 1
 
    * - kind
      - slice, run 208
-     - slice, run 212
+     - slice, run 215
      - top, run 208
-     - top, run 213
+     - top, run 215
    * - left from synthesis
      - 9,123
-     - 9,122
+     - 9,130
      - 22,598
-     - 22,202
+     - 22,024
    * - slew, capacitance, fanout and length buffers
      - 2,000
-     - 1,847
+     - 1,826
      - 3,989
-     - 3,217
+     - 2,915
    * - timing repair
      - 694
-     - 756
+     - 741
      - 2,092
-     - 2,833
+     - 2,868
    * - hold cells
      - 785
-     - 492
+     - 497
      - 2,166
-     - 1,204
+     - 1,164
    * - tie cells
      - 1,154
      - 474
@@ -974,31 +975,31 @@ commit 251ccce) and of runs 212 (slice) and 213 (top).
      - 868
    * - clock tree
      - 410
-     - 401
+     - 394
      - 1,228
-     - 1,200
+     - 1,255
    * - port buffers
      - 211
      - 208
      - 667
-     - 676
+     - 677
    * - antenna diodes
      - 81
-     - 62
+     - 72
      - 1,498
-     - 671
+     - 663
    * - placed cells
      - 14,458
-     - 13,362
+     - 13,342
      - 35,403
-     - 32,871
+     - 32,434
 
-With four slices the block now places 86,319 cells, against 93,235 in
+With four slices the block now places 85,802 cells, against 93,235 in
 release 1.2. The requirements estimated 14,000 cells a slice, 16,000 at
 the top and about 72,000 in all. The slice is now under its estimate, the
 top stays twice its estimate, and the block is 20% over the total. This
 release aimed at 13,000 a slice and 33,000 at the top. The top meets that
-aim, and the slice misses it by 362 cells after three layouts, for the
+aim, and the slice misses it by 342 cells after four layouts, for the
 reasons given under Cells added in the slice.
 
 Cells added in the slice
@@ -1014,7 +1015,7 @@ feature behind each, are:
 
    * - group
      - run 208
-     - run 212
+     - run 215
      - cause
    * - ties at memory pins (828 pins)
      - 828
@@ -1028,37 +1029,39 @@ feature behind each, are:
        without one. The fanout limit of 8 allows no fewer than 270
    * - buffers on ``scan_en`` (2,225 loads)
      - 476
-     - 399
+     - 401
      - fanout limit of 8 (at least 318 buffers), and 154 timing buffers in
        run 208 while the flow timed ``scan_en`` at the functional period
-   * - buffers on the 108 nets of more than 8 loads
+   * - buffers on nets of more than 8 loads (104 and 117 nets)
      - 889
-     - 718
+     - 730
      - fanout limit of 8. Half of these nets are the accumulator's and the
        banks' 64-bit selects, whose loads span the four banks
    * - buffers on nets of up to 8 loads into the memories
      - 385
-     - 377
+     - 382
      - memory inputs whose drivers stand up to 2 mm away across the banks,
        and the memories' tighter slew limits
    * - buffers on other nets of up to 8 loads
-     - 381
      - 404
+     - 407
      - long nets along the 2.77 mm slice and weak drivers
-   * - hold cells at the memory data and address pins
+   * - hold cells at the memory pins
      - 326
-     - 310
+     - 266
      - the memories' long hold times
    * - hold cells at scan data pins
      - 261
-     - 4
+     - 2
      - the 0.1 ns hold margin at every endpoint (run 208)
    * - hold cells at outputs and register data
      - 68
-     - 88
+     - 145
      - outputs timed from the mean clock arrival with a minimum delay of 0
 
-The hold groups are the 30 largest of scripts/top_cells.py's hold report.
+Each row comes from a mode of scripts/top_cells.py on the routed slice: ties,
+nets (the buffer groups, with the timing buffers of ``scan_en`` from repair)
+and hold, whose groups are its 30 largest.
 What remains is set by the fanout limit, which sign-off checks on every net
 (clock nets too), by the distance from the west pins across four banks to
 the east edge, and by the memories' own slew and hold limits. None of these
@@ -1132,10 +1135,11 @@ function groups) ran only in the release build, on the final layout.
   of one buffer's delay, and the step put 40 buffers ahead of the three
   roots in turn, which cost the top 1,500 timing and 1,400 hold cells.
 
-Timing repair grew at both levels (slice 694 to 756, top 2,092 to 2,833),
+Timing repair grew at both levels (slice 694 to 741, top 2,092 to 2,868),
 because placement and the tree's repair now see the slow corner's
 capacitance and the kit's vias. That is what moved sign-off's setup at the
-slice from +0.483 to +0.653 ns and at the top from +0.526 to +0.637 ns.
+slice from +0.483 ns (run 208) through +0.306 ns (run 211) to +0.663 ns
+(run 215).
 
 Hold margins
 ~~~~~~~~~~~~
@@ -1176,7 +1180,8 @@ meet it narrowly, and on the slice's global routes that took 300 cells after
 every end had met (run 210). The extra margins at memory pins and inputs
 live in the SDC's flow-only part, which the mode files and the timing views
 do not read (``timing_view``). Sign-off's hold after the change: slice
-+0.071 ns, top +0.083 ns (runs 212 and 213).
++0.038 ns, top +0.092 ns (run 215). The slice's worst hold is a scan data
+pin fed from ``scan_in[2]``, a class with no extra margin.
 
 Repair limits
 ~~~~~~~~~~~~~
@@ -1422,7 +1427,7 @@ Open problems
   rules' nominal value at both corners, where sign-off scales it by 1.12 and
   0.88. The estimates before routing take the factors (Area recovery,
   section Flow and sign-off timing).
-* The slice places 13,362 cells against the aim of 13,000 (Area recovery,
+* The slice places 13,342 cells against the aim of 13,000 (Area recovery,
   section Cells added in the slice).
 * The unshared-path derate on the slice boundary paths is 0.107 to
   0.262 ns against the aim of 0.05 ns, whose floor with this slice tree is

@@ -896,12 +896,13 @@ one, 10,052 synthesized cells a slice and 24,484 at the top, or 93,404
 placed cells in all against the requirements' 72,000.
 
 Release 1.3 cut the cells that placement, the clock tree and repair add
-(Implementation flow, section Area recovery). A slice now places 13,362
-cells (run 212) and the top 32,871 (run 213), 86,319 in all against 93,235
-in release 1.2. The top meets the aim of 33,000 set for that release. The
-slice misses its aim of 13,000, since what remains is set by the kit's
-fanout limit, the memories' inputs across the banks and their hold, and the
-clock tree.
+(Implementation flow, section Area recovery). A slice now places 13,342
+cells and the top 32,434 (run 215), 85,802 in all against 93,235 in release
+1.2 and the requirements' 72,000. The slice is under the requirements'
+14,000 and the top is twice its 16,000. The release's aims were 13,000 a
+slice and 33,000 at the top. The top meets its aim, and the slice misses it,
+since what remains is set by the kit's fanout limit, the memories' inputs
+across the banks and their hold, and the clock tree.
 
 The top's figure was given as one number and never divided among the units.
 The table divides it by each unit's flops, at the figure's mean of 2.75
