@@ -666,7 +666,7 @@ changed it, against the requirements, the plan and the interface alone.
    * - R56
      - The hold margins were chosen from two figures of run 145, not derived endpoint by endpoint.
      - moderate
-     - Open. The reasons and figures are stated once in the flow document.
+     - Open. The reasons and figures are stated once in the flow document. On the release layout the flow reads 33 ps more hold than sign-off on a scan input path of the slice, more than the 0.02 ns margin there.
      - flow document, section Hold margins
    * - R57
      - Hold at most endpoints rests on the routed repair alone, and nothing fails when it ends short.

@@ -1168,7 +1168,9 @@ reads hold with its own extraction.
    * - every other endpoint, the outputs and the scan data pins among them
      - 0.02 ns
      - the largest difference between the flow's and sign-off's hold slack
-       in the table under Flow and sign-off timing is 9 ps
+       was 9 ps on the layouts of runs 212 and 213. On the release layout
+       it is 33 ps at the fast corner on a scan input path, more than the
+       margin (Flow and sign-off timing)
 
 The ``m_axis_tready`` input takes the inputs' margin with the others. The
 0.02 ns is kept by the repair on extracted wires (``FLOW_HOLD_MARGIN``), so
@@ -1242,7 +1244,9 @@ nominal capacitance, without the routed repair's own exact pricing of every
 net), and
 scripts/flow_signoff_table.py sets the worst slacks beside sign-off's
 (setup with recovery, hold with removal). On the layouts of runs 212 and
-213, with sign-off's reports of the same runs:
+213, twelve of the sixteen figures agreed within 30 ps, every hold figure
+among them within 9 ps. On the release layout (run 215), with sign-off's
+whole run of the slice and its timing groups at the top:
 
 .. list-table::
    :header-rows: 1
@@ -1258,137 +1262,149 @@ scripts/flow_signoff_table.py sets the worst slacks beside sign-off's
      - func
      - slow
      - setup
-     - +0.706
+     - +0.714
+     - +0.663
+     - +52 ps (over 30 ps)
+   * - fec_slice
+     - func
+     - slow
+     - hold
+     - +0.312
+     - +0.229
+     - +83 ps (over 30 ps)
+   * - fec_slice
+     - func
+     - fast
+     - setup
+     - +2.297
+     - +2.354
+     - -57 ps (over 30 ps)
+   * - fec_slice
+     - func
+     - fast
+     - hold
+     - +0.070
+     - +0.038
+     - +33 ps (over 30 ps)
+   * - fec_slice
+     - shift
+     - slow
+     - setup
+     - +17.679
+     - +17.740
+     - -61 ps (over 30 ps)
+   * - fec_slice
+     - shift
+     - slow
+     - hold
+     - +0.312
+     - +0.229
+     - +83 ps (over 30 ps)
+   * - fec_slice
+     - shift
+     - fast
+     - setup
+     - +18.884
+     - +18.941
+     - -57 ps (over 30 ps)
+   * - fec_slice
+     - shift
+     - fast
+     - hold
+     - +0.070
+     - +0.038
+     - +33 ps (over 30 ps)
+   * - sanaga_fec
+     - func
+     - slow
+     - setup
+     - +0.678
      - +0.653
-     - +53 ps (over 30 ps)
-   * - fec_slice
-     - func
-     - slow
-     - hold
-     - +0.293
-     - +0.287
-     - +6 ps
-   * - fec_slice
-     - func
-     - fast
-     - setup
-     - +2.179
-     - +2.208
-     - -29 ps
-   * - fec_slice
-     - func
-     - fast
-     - hold
-     - +0.071
-     - +0.071
-     - -0 ps
-   * - fec_slice
-     - shift
-     - slow
-     - setup
-     - +17.620
-     - +17.582
-     - +38 ps (over 30 ps)
-   * - fec_slice
-     - shift
-     - slow
-     - hold
-     - +0.293
-     - +0.287
-     - +6 ps
-   * - fec_slice
-     - shift
-     - fast
-     - setup
-     - +18.766
-     - +18.795
-     - -29 ps
-   * - fec_slice
-     - shift
-     - fast
-     - hold
-     - +0.071
-     - +0.071
-     - -0 ps
-   * - sanaga_fec
-     - func
-     - slow
-     - setup
-     - +0.657
-     - +0.637
-     - +20 ps
+     - +25 ps
    * - sanaga_fec
      - func
      - slow
      - hold
-     - +0.284
-     - +0.293
-     - -9 ps
+     - +0.271
+     - +0.312
+     - -41 ps (over 30 ps)
    * - sanaga_fec
      - func
      - fast
      - setup
-     - +1.849
-     - +1.872
-     - -23 ps
+     - +1.915
+     - +1.955
+     - -40 ps (over 30 ps)
    * - sanaga_fec
      - func
      - fast
      - hold
-     - +0.084
-     - +0.083
-     - +2 ps
+     - +0.098
+     - +0.092
+     - +7 ps
    * - sanaga_fec
      - shift
      - slow
      - setup
-     - +2.859
-     - +2.449
-     - +410 ps (over 30 ps)
+     - +2.855
+     - +2.517
+     - +338 ps (over 30 ps)
    * - sanaga_fec
      - shift
      - slow
      - hold
-     - +0.284
-     - +0.293
-     - -9 ps
+     - +0.271
+     - +0.312
+     - -41 ps (over 30 ps)
    * - sanaga_fec
      - shift
      - fast
      - setup
-     - +6.209
-     - +6.347
-     - -138 ps (over 30 ps)
+     - +6.181
+     - +6.324
+     - -143 ps (over 30 ps)
    * - sanaga_fec
      - shift
      - fast
      - hold
-     - +0.084
-     - +0.083
-     - +2 ps
+     - +0.098
+     - +0.092
+     - +7 ps
 
-Twelve of the sixteen figures agree within 30 ps, every hold figure among
-them within 9 ps. The four others are explained by their paths:
+Five figures agree within 30 ps. The others fall into four groups of
+paths:
 
-* Slice, functional setup at the slow corner, +53 ps. Both worst paths run
-  from a memory's output to its read register (``u_bank0.u_macro/A_DOUT[39]``
-  in the flow, ``u_bank1.u_macro/A_DOUT[43]`` at sign-off). The memory's
-  output delay rises steeply with its load, and the routed extraction prices
-  that net at the rules' nominal capacitance, where sign-off takes 1.12
-  times it.
-* Slice, shift setup at the slow corner, +38 ps. Both are the recovery check
-  of ``rst_n`` at ``u_fifo.read_pointer`` behind a chain of slew buffers,
-  the same cause.
-* Top, shift setup, +410 ps at slow and -138 ps at fast. Both sides read the
-  same path, the APB request held for the core domain
-  (``u_held_request.q[168]`` to ``u_answer.q[30]``), bounded at 8.5 ns by the
-  crossing's ``set_max_delay``. It crosses the die, and its delay is mostly
-  wire, so sign-off's 1.12 and 0.88 factors move it most. It has 2.4 ns to
-  spare, and in the functional mode it is not the worst path.
+* Memory outputs, slice setup at the slow corner, +52 ps. The worst paths
+  run from a memory's output to its read register. The memory's output
+  delay rises steeply with its load, and the routed extraction prices that
+  net at the rules' nominal capacitance, where sign-off takes 1.12 times it.
+* Scan inputs, hold at both levels. The slice's worst hold at the fast
+  corner is the same path for both (``scan_in[2]`` to ``wr_acc_c1``'s scan
+  data pin), with 33 ps more in the flow, and at the slow corner sign-off's
+  worst is ``scan_in[3]`` to ``u_bank2.rdata[12]``, 83 ps under the flow's
+  worst. At the top, ``scan_in[1]`` into ``u_slice0`` reads 41 ps more at
+  sign-off. These paths are a port, a buffer and a scan data pin, so the
+  reference from which their budget counts, the mean clock arrival, is most
+  of the difference, and each side derives it from its own extraction of
+  the clock tree. The flow's hold margin at scan data pins (0.02 ns) is
+  smaller than the 33 ps at the fast corner. Sign-off still reads +0.038 ns
+  there, because the flow left the path at +0.070 ns, but a path that the
+  flow repairs to its margin could miss at sign-off. A margin of 0.04 ns
+  at the scan inputs would cover it and was not laid out.
+* Reset recovery and the fast corner's setup, -40 to -61 ps. Both sides
+  read the same paths (``rst_n`` into ``u_fifo.write_pointer``, and
+  ``m_axis_tready`` to ``u_egress.out_pop`` at the top), and the flow reads
+  them later, since it prices the fast corner's wires at the nominal value
+  where sign-off takes 0.88 times it.
+* The APB request held for the core domain at the top, shift setup, +338 ps
+  at slow and -143 ps at fast, on the same path for both
+  (``u_held_request.q[168]`` to ``u_answer.q[62]``), bounded at 8.5 ns by
+  the crossing's ``set_max_delay``. It crosses the die, and its delay is
+  mostly wire, so sign-off's factors move it most. It has 2.5 ns to spare.
 
 The routed repair still aims at 0.7 ns of setup on nominal extraction. The
-slice ends its repair at +0.622 ns and the top at +0.657 ns, and sign-off
-reads +0.653 and +0.637 ns.
+slice ends its repair at +0.622 ns and the top at +0.678 ns in run 215
+(+0.657 ns in run 213), and sign-off reads +0.663 and +0.653 ns.
 
 Clock derate at the slice boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1410,8 +1426,9 @@ die behind it. The shared part grew (0.81 to 1.72 ns against 0.62 ns), but
 the slice pins came 0.77 to 0.81 ns after the trunk, and the worst figure
 rose from 0.184 to 0.258 ns flat at the slow corner (0.124 to 0.208 ns with
 the models). The change was not taken into the flow. The release's layout
-gives 0.107 to 0.262 ns flat at the slow corner over the worst boundary
-paths (run 213), and the tree is the release 1.2 one.
+gives 0.097 to 0.256 ns flat at the slow corner over the worst boundary
+paths, and 0.086 to 0.188 ns with the models (run 215), with the tree of
+release 1.2.
 
 Besides the slice's tree, the floorplan sets the rest. The slices block
 Metal1 to Metal5 over their whole outline, so a clock shared by the west
@@ -1429,13 +1446,15 @@ Open problems
   section Flow and sign-off timing).
 * The slice places 13,342 cells against the aim of 13,000 (Area recovery,
   section Cells added in the slice).
-* The unshared-path derate on the slice boundary paths is 0.107 to
-  0.262 ns against the aim of 0.05 ns, whose floor with this slice tree is
+* The unshared-path derate on the slice boundary paths is 0.097 to
+  0.256 ns against the aim of 0.05 ns, whose floor with this slice tree is
   0.123 ns (Area recovery, section Clock derate at the slice boundaries).
 * The shift mode is timed after routing but not repaired on its own. The
   shared memory ties are dont_touch. The top skips the repair on its global
   routes, and the routed repair's setup aim of 0.7 ns on nominal
-  capacitance is met at neither level (+0.622 and +0.657 ns by the flow).
+  capacitance is met at neither level (+0.622 and +0.678 ns by the flow).
+  The hold margin at scan data pins is smaller than the flow-to-sign-off
+  difference at the slice's scan inputs (Flow and sign-off timing).
 * The top's balance buffers stand ahead of the slices'
   root, in the part of the tree that the slices do not share with the top's
   registers, so the 5% derate applies to them on every path between the two.
