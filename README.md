@@ -12,60 +12,56 @@ generator, bank scheduler, egress, the APB registers and four more SRAMs.
 
 ![Routed top level: operation and table memories at the west corners, the four slices in one column, the egress strip at the east edge](doc/images/sanaga_fec_routed.png)
 
-**Status: release 1.2, commit f2d82bc (tag `release-1.2`).** Release 1.2
-finishes the check of the repair promise. The supply model's search of every
-window of real ISIs at every supported K' and B (R from 16 to 64, from ISI
-0, with waits for lists and for output credits) found seven real blocks
-inside the envelope above 4 cycles per beat on the design of release 1.1, up
-to 4.005, all waiting for credits (run 195). A repair group now takes its
-output credits at its last read instead of its first, and the same search of
-the changed design finds none above 4 (runs 198 and 199). The `sizes` run
-holds the block that missed, the search's worst block and its worst
-credit-waiting block from B = 15 on to their modelled spans; it failed on the
-RTL of release 1.1 (run 200) and passes now (run 202). The clean build of
-the release commit (`make signoff RUN=208 THREADS=8` on a clone beside the
-locked limits, so that the lock check applies) gives SIGNOFF PASS at
-`fec_slice` (30 checks) and `sanaga_fec` (31 checks), every own check and
-the views' read-back pass, and the release runs (`signoff run --release`,
-run 207) pass at both levels (runs 204 to 208).
+**Status: release 1.3, commit 7650841 (tag `release-1.3`).** Release 1.3
+recovers area at both levels with the function, RTL, floorplan outlines,
+pins and memories of release 1.2. Every repair stage of the flow now prices
+vias with the kit's cut resistances and wires with sign-off's corner
+capacitance, memory pins share tie cells, output buffers stand at their
+pins, the top drops the diodes beside the gates that a slice drives, and the
+hold margins are set per class of endpoint (doc/flow.rst, section Area
+recovery). A slice places 13,342 cells (14,458 in release 1.2) and the top
+32,434 (35,403), 85,802 in all (93,235), with setup at +0.663 and +0.653 ns.
+The clean build of the release commit (`make signoff RUN=216 THREADS=8` on a
+clone beside the locked limits, so that the lock check applies, testbench
+included) and the release runs (`signoff run --release`, run 217) are
+recorded in runs/216_release_1_3_build.rst.
 
 Releases are named by commit as well as by tag, since tags do not travel
-with every copy: release 1.2 is f2d82bc (`release-1.2`), release 1.1 is
-8a707cf (`release-1.1`), release 1.0 is 61eb003 (`release-1.0`). All three
-build. What stays open is listed at the end.
+with every copy: release 1.3 is 7650841 (`release-1.3`), release 1.2 is
+f2d82bc (`release-1.2`), release 1.1 is 8a707cf (`release-1.1`), release
+1.0 is 61eb003 (`release-1.0`). All four build. What stays open is listed at
+the end.
 
 ## Targets and results
 
-Figures are from run 208, the clean build of release 1.2 (commit f2d82bc),
-unless the run column names another: 190 (f15d14a), 193 (3137605), 195
-(8835569), 198 and 199 (5fe908e), 200 (6bf42a8), 202 (51281f1), 204
-(5cd9226, the same RTL, constraints and flow as f2d82bc), 206 (b4b9d00, the
-same RTL) and 207 (the release runs, f2d82bc on the layout of 204). Records
-are in [runs/](runs/) and
+Figures are from run 216, the clean build of release 1.3 (commit 7650841),
+unless the run column names another: 198 and 199 (5fe908e, the repair-rate
+search, RTL unchanged since), 202 (51281f1, same RTL), 214 (cb612bc, a
+trial kept as tag `trial-214-clock-trunk`), 215 (e2cf338, the same RTL,
+constraints and flow as 7650841) and 217 (the release runs, 7650841 on the
+layout of run 216). Records are in [runs/](runs/) and
 [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.483 ns; top +0.526 ns (+0.471 ns at release 1.1) | 208 |
-| hold | both corners | slice +0.099 ns, top +0.095 ns (+0.084 ns at release 1.1) | 208 |
-| shift mode (20 MHz) | met | slice +17.238 ns, top +2.115 ns setup; hold +0.099 and +0.108 ns | 208 |
-| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.482 / +1.927 ns, hold +0.386 / +0.095 ns; shift setup +2.112 / +6.305 ns, hold +0.386 / +0.096 ns (slow / fast) | 208 |
-| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 208 |
-| source rate | one beat per cycle | 1.000 cycles per beat | 208 (bench workload) |
-| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4 (seven up to 4.005 before the credit change, run 195); bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 208 |
-| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 208 (bench burst) |
-| partition utilization | 53% | 52.8% routed (2,772 x 600 um) | 208 |
-| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 208 |
-| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.753 ns worst sink; top part 1.23 to 1.48 ns, slice part at most 1.28 ns | 208 |
-| static IR drop | 3% (1.5% per level) | slice 0.024%, top 0.027% | 208 |
-| scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, 919 or 920 and 485 at the top), 14,788 flops | 208 |
-| reset | no control output unknown after reset | passes | 208 |
-| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 208 |
-| mutants | 85% and 70% | top 86.7% and 80% with mutant 90 proved equivalent (runs 204, 206, 208), 75% where its proof was stopped at the check's 23 s limit on a loaded machine (run 207; a tool row); slice 96.7% and 95% | 204, 206 to 208, 190, 193 |
-| DRC, LVS | clean | 0 markers at both levels, LVS pass; the release runs leave out the kit's extra rules at over 10,000 cells, which the plain runs include | 207, 208 |
-| process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check) | 208 |
-| power (workload, typical) | recorded | slice 10.8 mW, top 65.2 mW | 208 |
-| cells | about 72,000 placed | slice 14,458 placed, top 35,403 placed (93,235 in all); see the plan, section on size | 208 |
+| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.663 ns, top +0.653 ns (+0.483 and +0.526 ns at release 1.2) | 216 |
+| hold | both corners | slice +0.038 ns, top +0.092 ns (+0.099 and +0.095 ns at release 1.2) | 216 |
+| shift mode (20 MHz) | met | slice +17.740 ns, top +2.517 ns setup; hold +0.038 and +0.092 ns | 216 |
+| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.640 / +1.979 ns, hold +0.309 / +0.072 ns; shift setup +2.517 / +6.324 ns, hold +0.309 / +0.072 ns (slow / fast) | 216 |
+| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 216 |
+| flow against sign-off | within 30 ps, or explained by path | 5 of 16 figures within 30 ps, the rest explained in four groups of paths (doc/flow.rst, section Area recovery) | 215 |
+| boundary clock derate | 0.05 ns at most | 0.097 to 0.256 ns flat at the slow corner; floor 0.123 ns with this slice tree; third attempt worse (0.258 ns) | 215, 214 |
+| source rate | one beat per cycle | 1.000 cycles per beat | 216 (bench workload) |
+| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4; bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 216 |
+| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 216 (bench burst) |
+| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 216 |
+| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.751 ns worst sink; top part 1.14 to 1.32 ns, slice part at most 1.43 ns | 216 |
+| static IR drop | 3% (1.5% per level) | slice 0.022% | 216 |
+| coverage | 90% of lines and branches | slice 100% and 92.6% | 216 |
+| mutants | 85% and 70% | slice 96.7% and 95% | 216 |
+| DRC, LVS | clean | slice: no marker, LVS pass | 216 |
+| power (workload, typical) | recorded | slice 10.9 mW, top 65.8 mW (10.8 and 65.2 mW at release 1.2) | 216 |
+| cells | about 72,000 placed | slice 13,342, top 32,434, 85,802 in all (93,235 at release 1.2); release aims 13,000 and 33,000 | 216 |
 
 ## Using the repository
 
@@ -144,8 +140,15 @@ Closed:
 - Own antenna check on the merged GDS of both levels, stricter than the
   kit's deck about drivers that join on a higher metal: clean on the release
   build, and seen to fail on a bad input (runs 152, 181).
-- The top's routed repair meets its 0.7 ns aim by the router's extraction
-  since the flow's SDC holds `scan_en` at 0 (runs 143, 144, 150).
+- Area recovery for release 1.3 (runs 209 to 215): the cells added after
+  synthesis are counted at both levels by class and cause, before and
+  after, in doc/flow.rst (section Area recovery), each class cut where its
+  cause allows, with timing above +0.65 ns at both levels. Every repair
+  stage prices vias with the kit's cut resistances and wires with
+  sign-off's corner capacitance, the flow times both modes after routing
+  beside sign-off (`make flow-slack`), and the slice model's output pins no
+  longer carry the 336 fF of a misplaced output buffer. An independent
+  review of the changed flow sections and constraints gave R52 to R72.
 
 Open (the misses of the design also stand in signoff/pending as the
 project's own rows, since no sign-off check measures them):
@@ -163,14 +166,21 @@ project's own rows, since no sign-off check measures them):
   193, and the top's release run 207). The pending list keeps this as a
   tool row, and the `resets` run's sweep of `rst_n` across the end of the
   repair phase stands in (run 192).
-- 93,235 cells are placed in all against the requirements' estimate of
-  about 72,000 (the plan, section on size; runs 141, 142, 150, 180, 208).
-- The top's balance step delays only `u_slice1`, and the 5% derate on the
-  unshared clock path costs 0.13 to 0.19 ns on boundary paths. Neither tree
-  change tried gave a gain (runs 132 to 134).
-- About 1,000 hold cells are bought by the 0.1 ns hold margin at the stream
-  outputs. The diodes beside the gates that a slice drives are not needed by
-  either antenna check, and dropping them saves 530 cells net (run 153).
-  Neither change is in the release layout (doc/flow.rst).
-- The flow's own extraction takes the platform's cut resistances, a tenth of
-  the kit's (run 120).
+- 85,802 cells are placed in all against the requirements' estimate of
+  about 72,000. The top meets the release's aim of 33,000; the slice, at
+  13,342, misses its aim of 13,000 after four layouts, bounded by the
+  kit's fanout limit, the memories' inputs across the banks and their hold,
+  and the clock tree (doc/flow.rst, section Area recovery; runs 209 to 215).
+- The 5% derate on the clock paths after launch and capture part costs the
+  boundary paths 0.097 to 0.256 ns against the aim of 0.05 ns. With the
+  slice's own 1.2 ns tree the floor is 0.123 ns, and the third attempt, a
+  shared trunk, made it worse (runs 132 to 134, 214, 215).
+- The flow agrees with sign-off within 30 ps in 5 of 16 figures on the
+  release layout, and the rest are explained by path. On the slice's scan
+  inputs the flow reads 33 ps more hold than sign-off at the fast corner,
+  more than its 0.02 ns margin there; sign-off still meets hold by 0.038 ns
+  (run 215).
+- The shift mode is timed after routing but not repaired on its own, the
+  routed repair's setup aim of 0.7 ns on nominal capacitance is met at
+  neither level, and the router's extraction has no corner factor
+  (doc/flow.rst, Open problems).
