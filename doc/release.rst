@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Sanaga-FEC is commit 7650841, tagged ``release-1.3``. It
+recovers area at both levels without a change to the function: the RTL, the
+floorplan outlines, the die areas, the pins and the memories are those of
+release 1.2, and the locked testbench passes on it unchanged.
+
+What changed:
+
+* Every stage of the flow that times or repairs prices vias with the kit's
+  cut resistances and wires with sign-off's corner capacitance (1.12 at the
+  slow corner, 0.88 at the fast one), through a run-time copy of the
+  platform's setRC.tcl. The flow's worst slacks lie within 30 ps of
+  sign-off's in 12 of 16 figures, and the other four are explained by path
+  (Implementation flow, section Area recovery).
+* The constant pins of each memory share a tie cell, up to 8 within 40 um
+  (688 fewer ties a slice, 297 at the top). Output buffers stand at their
+  pins, which takes the 336 fF that the slice's timing model gave
+  ``scan_out[3]`` down to 8 fF at most. The top places no diode beside the
+  gates that a slice drives (827 fewer diodes).
+* The slice's flow holds ``scan_en`` as the functional mode does. Hold
+  repair keeps 0.02 ns at most endpoints and 0.10 ns at the memory pins and
+  inputs, and the repairs before routing pad only ends that miss. The
+  slice's routed repair keeps 11% of each capacitance limit. The top does no
+  repair on its global routes. The clock balance step stops before a buffer
+  would widen the groups' spread.
+* A slice places 13,342 cells (14,458 in release 1.2) and the top 32,434
+  (35,403), 85,802 in all (93,235). The top meets the release's aim of
+  33,000. The slice misses its aim of 13,000, for reasons that the flow
+  document counts, and the pending list keeps the row.
+* A third attempt at the derate on the clock paths across the slice
+  boundaries (run 214) made it worse and was not taken in. The floor with
+  this slice tree is 0.123 ns against the aim of 0.05 ns, and a pending row
+  keeps it.
+* The design review gained R52 to R72, and the documents no longer say "we"
+  or "our".
+
+The release commit is 7650841, tagged ``release-1.3``. Its parent e2cf338
+holds the same RTL, constraints and flow and renews the sign-off record
+from the layout of run 215; 7650841 adds only the layout pictures. ``make
+signoff RUN=216 THREADS=8`` on a clean clone of 7650841 beside the locked
+limits is the release build, and the release runs of both levels (run 217)
+ran on its layout (runs/216_release_1_3_build.rst).
+
+``git tag release-1.3 7650841`` sets the tag again where it is missing.
+
 Release 1.2
 -----------
 
