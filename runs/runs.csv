@@ -112,3 +112,6 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 212,2026-12-24,4c69844,both,make top-final; signoff --only timing antenna,0.421,0,0.087,,,,,slice 13362 cells at +0.653 / +0.071 ns; top 33718 cells at +0.421 / +0.087 ns
 213,2026-12-24,8567360,both,make top-final; signoff --only timing antenna; own checks; flow-slack; --record at both levels,0.637,0,0.083,,,,,top 32871 cells; flat 8 of 8; contexts 80; latency pass; flow within 30 ps of sign-off in 12 of 16 figures; slice power 10.85 mW
 214,2026-12-24,cb612bc (tag trial-214-clock-trunk; not merged),sanaga_fec,make top-final THREADS=4 from the tree on; signoff --only timing,0.608,0,0.065,,,,,shared clock trunk buffer for the slices and both top groups; tree builder moved it to the east strip; worst unshared-path derate 0.184 to 0.258 ns flat slow (0.124 to 0.208 with models); 32813 placed cells (33722 before)
+215,2026-12-24,e2cf338 (flow of 0aaeef7 and 1dc70ce),both,make top-final THREADS=8; whole slice sign-off; --record at both levels; own checks; flow-slack; pictures,0.653,0,0.092,,0,628740,,slice SIGNOFF PASS (30) at 13342 cells; top 32434 cells; flat 8 of 8; contexts 80; latency pass; flow within 30 ps of sign-off in 5 of 16 figures; derate 0.097 to 0.256 ns flat slow
+216,2026-12-24,7650841 clean clone (release-1.3),both,make signoff RUN=216 THREADS=8 (release build),0.653,0,0.092,,0,628740,,SIGNOFF PASS fec_slice (30) and sanaga_fec (31) with lock; counts as run 215; mutant 90 proved equivalent
+217,2026-12-25,7650841 on the layout of run 216,both,signoff run --release at fec_slice and sanaga_fec (-j 4 each),0.653,0,0.092,,0,628740,,SIGNOFF PASS fec_slice (30) and sanaga_fec (31); lock passes; mutant 90 proved equivalent
