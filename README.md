@@ -56,10 +56,10 @@ layout of run 216). Records are in [runs/](runs/) and
 | short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 216 (bench burst) |
 | die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 216 |
 | clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.751 ns worst sink; top part 1.14 to 1.32 ns, slice part at most 1.43 ns | 216 |
-| static IR drop | 3% (1.5% per level) | slice 0.022% | 216 |
-| coverage | 90% of lines and branches | slice 100% and 92.6% | 216 |
-| mutants | 85% and 70% | slice 96.7% and 95% | 216 |
-| DRC, LVS | clean | slice: no marker, LVS pass | 216 |
+| static IR drop | 3% (1.5% per level) | slice 0.022%, top 0.039% | 216 |
+| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 216 |
+| mutants | 85% and 70% | top 86.7% and 80% with mutant 90 proved equivalent (runs 216, 217; its tool row stays, since its proof has been stopped at the check's 23 s limit on a loaded machine before); slice 96.7% and 95% | 216, 217 |
+| DRC, LVS | clean | 0 markers at both levels, LVS pass; the release runs leave out the kit's extra rules at over 10,000 cells, which the plain runs include | 216, 217 |
 | power (workload, typical) | recorded | slice 10.9 mW, top 65.8 mW (10.8 and 65.2 mW at release 1.2) | 216 |
 | cells | about 72,000 placed | slice 13,342, top 32,434, 85,802 in all (93,235 at release 1.2); release aims 13,000 and 33,000 | 216 |
 
