@@ -62,4 +62,153 @@ tool row was tried again and holds as before. The slice's worst hold, a
 scan data pin fed from ``scan_in[2]``, is 0.038 ns, where the flow read
 0.070 ns (flow document, Area recovery, section Flow and sign-off timing).
 
+Flow and sign-off slack on run 215
+----------------------------------
+
+``make flow-slack`` on the layout of run 215, against the whole sign-off run
+of the slice and the record run of the top on the same layout (the worst
+slack of each side, setup with recovery and hold with removal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - check
+     - flow (ns)
+     - sign-off (ns)
+     - flow less sign-off
+   * - fec_slice
+     - func
+     - slow
+     - setup
+     - +0.714
+     - +0.663
+     - +52 ps (over 30 ps)
+   * - fec_slice
+     - func
+     - slow
+     - hold
+     - +0.312
+     - +0.229
+     - +83 ps (over 30 ps)
+   * - fec_slice
+     - func
+     - fast
+     - setup
+     - +2.297
+     - +2.354
+     - -57 ps (over 30 ps)
+   * - fec_slice
+     - func
+     - fast
+     - hold
+     - +0.070
+     - +0.038
+     - +33 ps (over 30 ps)
+   * - fec_slice
+     - shift
+     - slow
+     - setup
+     - +17.679
+     - +17.740
+     - -61 ps (over 30 ps)
+   * - fec_slice
+     - shift
+     - slow
+     - hold
+     - +0.312
+     - +0.229
+     - +83 ps (over 30 ps)
+   * - fec_slice
+     - shift
+     - fast
+     - setup
+     - +18.884
+     - +18.941
+     - -57 ps (over 30 ps)
+   * - fec_slice
+     - shift
+     - fast
+     - hold
+     - +0.070
+     - +0.038
+     - +33 ps (over 30 ps)
+   * - sanaga_fec
+     - func
+     - slow
+     - setup
+     - +0.678
+     - +0.653
+     - +25 ps
+   * - sanaga_fec
+     - func
+     - slow
+     - hold
+     - +0.271
+     - +0.312
+     - -41 ps (over 30 ps)
+   * - sanaga_fec
+     - func
+     - fast
+     - setup
+     - +1.915
+     - +1.955
+     - -40 ps (over 30 ps)
+   * - sanaga_fec
+     - func
+     - fast
+     - hold
+     - +0.098
+     - +0.092
+     - +7 ps
+   * - sanaga_fec
+     - shift
+     - slow
+     - setup
+     - +2.855
+     - +2.517
+     - +338 ps (over 30 ps)
+   * - sanaga_fec
+     - shift
+     - slow
+     - hold
+     - +0.271
+     - +0.312
+     - -41 ps (over 30 ps)
+   * - sanaga_fec
+     - shift
+     - fast
+     - setup
+     - +6.181
+     - +6.324
+     - -143 ps (over 30 ps)
+   * - sanaga_fec
+     - shift
+     - fast
+     - hold
+     - +0.098
+     - +0.092
+     - +7 ps
+
+Where the two sides differ by more than 30 ps, their worst paths are:
+
+* fec_slice func slow setup: flow ``u_bank1.u_macro/A_DOUT[12] to u_bank1.rdata[12]$_DFF_P_/D``, sign-off ``u_bank1.u_macro/A_DOUT[12] to u_bank1.rdata[12]$_DFF_P_/D``
+* fec_slice func slow hold: flow ``u_fifo.g_entry[10].value[38]$_DFF_P_/Q to u_fifo.g_entry[7].value[38]$_DFF_P_/SCD``, sign-off ``scan_in[3] to u_bank2.rdata[12]$_DFF_P_/SCD``
+* fec_slice func fast setup: flow ``rst_n to u_fifo.write_pointer[3]$_DFF_PN0_/RESET_B``, sign-off ``rst_n to u_fifo.write_pointer[3]$_DFF_PN0_/RESET_B``
+* fec_slice func fast hold: flow ``scan_in[2] to wr_acc_c1$_DFF_P_/SCD``, sign-off ``scan_in[2] to wr_acc_c1$_DFF_P_/SCD``
+* fec_slice shift slow setup: flow ``rst_n to u_fifo.write_pointer[3]$_DFF_PN0_/RESET_B``, sign-off ``rst_n to u_fifo.write_pointer[3]$_DFF_PN0_/RESET_B``
+* fec_slice shift slow hold: flow ``u_fifo.g_entry[10].value[38]$_DFF_P_/Q to u_fifo.g_entry[7].value[38]$_DFF_P_/SCD``, sign-off ``scan_in[3] to u_bank2.rdata[12]$_DFF_P_/SCD``
+* fec_slice shift fast setup: flow ``rst_n to u_fifo.write_pointer[3]$_DFF_PN0_/RESET_B``, sign-off ``rst_n to u_fifo.write_pointer[3]$_DFF_PN0_/RESET_B``
+* fec_slice shift fast hold: flow ``scan_in[2] to wr_acc_c1$_DFF_P_/SCD``, sign-off ``scan_in[2] to wr_acc_c1$_DFF_P_/SCD``
+* sanaga_fec func slow hold: flow ``scan_in[1] to u_slice0/scan_in[1]``, sign-off ``scan_in[1] to u_slice0/scan_in[1]``
+* sanaga_fec func fast setup: flow ``m_axis_tready to u_egress.out_pop[0]$_DFF_PP0_/D``, sign-off ``m_axis_tready to u_egress.out_pop[0]$_DFF_PP0_/D``
+* sanaga_fec shift slow setup: flow ``u_apb_regs.u_apb.u_held_request.q[168]$_DFF_P_/Q to u_apb_regs.u_core.u_answer.q[62]$_DFF_P_/D``, sign-off ``u_apb_regs.u_apb.u_held_request.q[168]$_DFF_P_/Q to u_apb_regs.u_core.u_answer.q[62]$_DFF_P_/D``
+* sanaga_fec shift slow hold: flow ``scan_in[1] to u_slice0/scan_in[1]``, sign-off ``scan_in[1] to u_slice0/scan_in[1]``
+* sanaga_fec shift fast setup: flow ``u_apb_regs.u_apb.u_held_request.q[168]$_DFF_P_/Q to u_apb_regs.u_core.u_answer.q[62]$_DFF_P_/D``, sign-off ``u_apb_regs.u_apb.u_held_request.q[168]$_DFF_P_/Q to u_apb_regs.u_core.u_answer.q[62]$_DFF_P_/D``
+
+The flow document (Area recovery, section Flow and sign-off timing) groups
+these by cause.
+
 Not run: the supply search, whose model and RTL did not change.
