@@ -22,7 +22,23 @@ as run 215, 13,342 cells a slice and 32,434 at the top.
     SIGNOFF PASS fec_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS sanaga_fec: 31 passed; not applicable: frozen, rebuilt, faults
 
-Both lines are those of run 216 and of run 217 alike. The lock check passed
+Both lines are those of run 216 and of run 217 alike. Every step of run 216
+passed (layouts, both sign-off runs, the own checks and the views), in 148
+minutes. The own checks gave:
+
+.. code-block:: text
+
+    RESET X PASS: 100 core and 40 apb cycles after a reset of 160 ns
+    SCAN PASS: 23 chains, 14788 flops, build/signoff/sanaga_fec/layout/final.v and build/signoff/fec_slice/layout/final.v
+    LATENCY PASS: 14808 sinks within 5.1 ns
+    FLAT PASS: 8 of 8 figures read, every one at least 0
+    CONTEXTS PASS: 80 figures, 4 contexts at 2 corners, every one at least 0
+    PASS  fec_slice: no antenna violation
+    PASS  sanaga_fec: no antenna violation
+
+The top's own antenna check passes without the diodes beside the gates that
+a slice drives. The views were written and read back; their MANIFEST is
+doc/views_manifest.txt. The lock check passed
 at the top (0 of 73 locked files missing or changed, the testbench
 included).
 
