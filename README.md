@@ -74,14 +74,15 @@ model, runs the sign-off command's function checks (the testbench's twelve
 runs, coverage and mutants), takes the slice through global placement with
 its gate checks, checks the floorplan and scan targets and the slice's pin
 plan, proves the placed slice netlist equal to its RTL, and runs the early
-sign-off checks of both levels. It takes about 5 minutes on 8 threads.
+sign-off checks of both levels. It takes about 11 minutes on 8 threads.
 
 `make signoff RUN=NAME` rebuilds both levels from a clean checkout to GDS,
 runs the sign-off command on each, the own checks and then `make views`,
 which writes the hand-off views to build/views with a MANIFEST and reads
 every view back. build/signoff/summary.txt keeps one line per step. It takes
-about two and a quarter hours on 8 threads (run 208, beside two other
-sign-off runs). Other targets: `make checks` (the own checks),
+about two and a half hours on 8 threads (148 minutes in run 216, beside the
+release runs). `make flow-slack` sets the flow's worst slacks beside
+sign-off's. Other targets: `make checks` (the own checks),
 `make bench`, `make pin-plan`, `make budget-table`, `make pictures`, and
 `make supply-search TABLES=FILE` (the repair-rate search with the tables that
 firmware loads, about 2.3 hours on 12 processes) with `make supply-long`.
