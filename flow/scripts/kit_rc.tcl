@@ -4,26 +4,10 @@
 # the kit's values, and its estimates and the saved databases keep them. Every
 # stage that times or repairs sources this file through the platform's
 # setRC.tcl, so that the flow prices each via as sign-off's extraction does.
-set stream [open $::env(KIT_TECH_LEF)]
-set layer ""
-set cut 0
-set cuts 0
-while {[gets $stream line] >= 0} {
-  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> layer]} {
-    set cut 0
-  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$cut && $layer ne "Cont" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    # Liberty's resistance unit is the kilohm.
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-    incr cuts
-  } elseif {[regexp {^END\s} $line]} {
-    set cut 0
-  }
-}
-close $stream
-if {$cuts != 6} {
-  utl::error FLW 955 "Found $cuts of the 6 routing cut resistances in $::env(KIT_TECH_LEF)."
+# kit_cuts.tcl stands ahead of this file in the run-time setRC.tcl. Liberty's
+# resistance unit is the kilohm.
+dict for {layer ohms} [kit_cut_resistances $::env(KIT_TECH_LEF)] {
+  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
 }
 
 # Corner capacitance as sign-off states its corners: the platform's value

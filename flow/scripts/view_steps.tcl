@@ -1,5 +1,7 @@
 # Steps shared by the view scripts of both levels
 
+source [file join [file dirname [info script]] kit_cuts.tcl]
+
 # Capacitance and resistance factors on the kit's extraction rules, as sign-off
 # states its corners: max RC at slow, min RC at fast, the rules as they are at
 # typical. Its parasitics of run 111 scale capacitance by 1.12 and 0.88 and
@@ -12,26 +14,11 @@ set corner_rc {
 
 # Extract the routed design with the kit's rules and write the corner's SPEF.
 proc write_corner_spef {corner spef} {
-  # The saved database holds the platform's estimate for each cut, a tenth of
-  # the kit's, so the cut resistances are set from the kit's technology LEF.
-  set stream [open $::env(VIEW_TECH_LEF)]
-  set layer ""
-  set cut 0
-  set cuts 0
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> layer]} {
-      set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-      incr cuts
-    } elseif {[regexp {^END\s} $line]} {
-      set cut 0
-    }
+  # Databases of releases up to 1.2 hold the platform's estimate for each
+  # cut, a tenth of the kit's, so the kit's values are set here too.
+  dict for {layer ohms} [kit_cut_resistances $::env(KIT_TECH_LEF)] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
-  close $stream
-  if {!$cuts} { utl::error FLW 950 "No cut resistance in $::env(VIEW_TECH_LEF)." }
 
   extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
   set raw $spef.rules
