@@ -58,17 +58,18 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYP
   PLATFORM_DIR=$(RUN_PLATFORM)
 
 # The platform as the flow reads it: the installed one, linked file by file,
-# with a setRC.tcl that adds flow/scripts/kit_rc.tcl. The file is copied in,
-# not sourced, so that a change to it restarts both levels' layouts.
+# with a setRC.tcl that adds flow/scripts/kit_cuts.tcl and kit_rc.tcl. The
+# files are copied in, not sourced, so that a change to them restarts both
+# levels' layouts.
 STOCK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 RUN_PLATFORM = $(BUILD)/platform/ihp-sg13g2
 
-$(RUN_PLATFORM)/setRC.tcl: flow/scripts/kit_rc.tcl
+$(RUN_PLATFORM)/setRC.tcl: flow/scripts/kit_cuts.tcl flow/scripts/kit_rc.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	for file in $(STOCK_PLATFORM)/*; do ln -s $$file $(@D)/; done
 	rm $@
 	printf 'set stock_rc %s\nsource $$stock_rc\n' $(STOCK_PLATFORM)/setRC.tcl > $@
-	cat flow/scripts/kit_rc.tcl >> $@
+	cat flow/scripts/kit_cuts.tcl flow/scripts/kit_rc.tcl >> $@
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 flow = $(FLOW) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) SLICE_VIEWS=$(BUILD)/fec_slice/final \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
