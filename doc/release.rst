@@ -36,8 +36,8 @@ What changed:
   boundaries (run 214) made it worse and was not taken in. The floor with
   this slice tree is 0.123 ns against the aim of 0.05 ns, and a pending row
   keeps it.
-* The design review gained R52 to R72, and the documents no longer say "we"
-  or "our".
+* The design review gained R52 to R72, and the documents and run records
+  speak of the design and its runs throughout.
 
 The release commit is 7650841, tagged ``release-1.3``. Its parent e2cf338
 holds the same RTL, constraints and flow and renews the sign-off record

@@ -57,6 +57,9 @@ layout of run 216). Records are in [runs/](runs/) and
 | die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 216 |
 | clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.751 ns worst sink; top part 1.14 to 1.32 ns, slice part at most 1.43 ns | 216 |
 | static IR drop | 3% (1.5% per level) | slice 0.022%, top 0.039% | 216 |
+| scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, at most 920 at the top), 14,788 flops | 216 |
+| reset | no control output unknown after reset | passes | 216 |
+| process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check), without the diodes beside gates that a slice drives | 216 |
 | coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 216 |
 | mutants | 85% and 70% | top 86.7% and 80% with mutant 90 proved equivalent (runs 216, 217; its tool row stays, since its proof has been stopped at the check's 23 s limit on a loaded machine before); slice 96.7% and 95% | 216, 217 |
 | DRC, LVS | clean | 0 markers at both levels, LVS pass; the release runs leave out the kit's extra rules at over 10,000 cells, which the plain runs include | 216, 217 |
