@@ -39,8 +39,9 @@ unless the run column names another: 198 and 199 (5fe908e, the repair-rate
 search, RTL unchanged since), 202 (51281f1, same RTL), 214 (cb612bc, a
 trial kept as tag `trial-214-clock-trunk`), 215 (e2cf338, the same RTL,
 constraints and flow as 7650841) and 217 (the release runs, 7650841 on the
-layout of run 216). Records are in [runs/](runs/) and
-[runs/runs.csv](runs/runs.csv).
+layout of run 216). The area-recovery layouts cited below ran on 70d2580
+(209), working copies of it (210, 211), 4c69844 (212) and 8567360 (213).
+Records are in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
