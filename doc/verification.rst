@@ -914,7 +914,9 @@ at a load average of about 15 on its 15 processors, as did run 191. In each,
 every attempt was stopped at the limit, 23 s after it started, with an empty
 log. The command's second proof, which has not decided any mutant at the
 top, was stopped as well. The varying verdict is therefore a fault of the
-sign-off command, and it stands in the pending list as a tool row.
+sign-off command. It stood in the pending list as a tool row until release
+1.3, whose release build and release runs proved the mutant (runs 216,
+217); on a loaded machine the check can call it a survivor again.
 
 The mutant is equivalent, as the proof says. The flag is loaded every
 cycle with ``repair_symbol_done && repair_left == 1``, and ``repair_left``

@@ -73,8 +73,9 @@ included).
 Power rose by 0.9% at the top and in the slice although fewer cells are
 placed. Timing repair grew at both levels (741 and 2,868 cells against 694
 and 2,092), and the cells taken out are mostly ties, diodes and hold cells;
-the rise was not traced further. Mutant 90 was proved equivalent in both runs 216 and 217, so its
-tool row was tried again and holds as before. The slice's worst hold, a
+the rise was not traced further. Mutant 90 was proved equivalent in both runs 216 and 217, so with its tool
+row tried again nothing failed under it, and the row was taken out of the
+pending list after these runs. The slice's worst hold, a
 scan data pin fed from ``scan_in[2]``, is 0.038 ns, where the flow read
 0.070 ns (flow document, Area recovery, section Flow and sign-off timing).
 
