@@ -39,6 +39,7 @@
       "rtl/fec_config_register.sv",
       "rtl/fec_egress.sv",
       "rtl/fec_ingress.sv",
+      "rtl/fec_metal_revision.sv",
       "rtl/fec_reset_sync.sv",
       "rtl/fec_sequencer.sv",
       "rtl/fec_sequencer_fetch.sv",

@@ -18,6 +18,7 @@
     "rtl/fec_gf_lane.sv",
     "rtl/fec_gf_scale.sv",
     "rtl/fec_ingress.sv",
+    "rtl/fec_metal_revision.sv",
     "rtl/fec_reset_sync.sv",
     "rtl/fec_sequencer.sv",
     "rtl/fec_sequencer_fetch.sv",

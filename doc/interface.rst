@@ -361,8 +361,8 @@ PSLVERR.
    * - 0x000
      - ID
      - RO
-     - 0x5346_0100
-     - identification
+     - 0x5346_1400
+     - 31:16 PRODUCT, 15:8 BASE_RELEASE, 7:0 METAL_REVISION
    * - 0x004
      - CTRL
      - RW, core
@@ -465,6 +465,20 @@ Fields not listed read 0 and ignore writes. Registers without *core* are held
 in the ``apb_clk`` domain and are cleared by ``presetn`` only.
 
 PHASE reads 0 idle, 1 source, 2 zero fill and solve, 3 repair, 4 discard.
+
+ID register
+~~~~~~~~~~~
+
+ID tells firmware which silicon it runs on. PRODUCT is 0x5346 in every
+release. BASE_RELEASE names the release of the base layers, with the major
+number in bits 15:12 and the minor number in bits 11:8, so release 1.4 reads
+0x14. METAL_REVISION counts the metal-only changes made to those base layers
+and is 0x00 until the first one. Each METAL_REVISION bit is wired to one of two
+tie cells, so a metal-only change can give it any value without touching the
+base layers.
+
+Releases 1.0 to 1.3 read 0x5346_0100 (BASE_RELEASE 0x01, METAL_REVISION 0x00).
+Release 1.4 reads 0x5346_1400.
 
 APB errors
 ~~~~~~~~~~

@@ -59,7 +59,9 @@ module fec_apb_slave
   localparam logic [9:0] ADDR_MEM_RDATA_LO = 10'h017;
   localparam logic [9:0] ADDR_MEM_RDATA_HI = 10'h018;
 
-  localparam logic [31:0] ID_VALUE = 32'h5346_0100;
+  // ID fields: product code and base-layer release here, metal revision from its wrapper
+  localparam logic [15:0] ID_PRODUCT = 16'h5346;
+  localparam logic [7:0]  ID_BASE_RELEASE = 8'h14;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -75,6 +77,7 @@ module fec_apb_slave
   logic          read_only;
   logic          core_register;
   logic [31:0]   local_value;
+  logic [7:0]    metal_revision;
   logic          commit_write;
   logic          bad_access;
   logic          core_access;
@@ -100,6 +103,10 @@ module fec_apb_slave
   logic [10:0]   mem_addr_next;
   request_t      request_next;
 
+  fec_metal_revision u_metal_revision (
+    .revision (metal_revision)
+  );
+
   // address decode
   assign address = s_apb_paddr[11:2];
 
@@ -111,7 +118,7 @@ module fec_apb_slave
     case (address)
       ADDR_ID: begin
         read_only = 1'b1;
-        local_value = ID_VALUE;
+        local_value = {ID_PRODUCT, ID_BASE_RELEASE, metal_revision};
       end
       ADDR_CTRL: begin
         core_register = 1'b1;

@@ -36,7 +36,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 \
   --output-split-cfuncs 1000 --output-groups 4 \
   --x-assign unique --x-initial unique -DFUNCTIONAL \
   --top-module sanaga_fec_tb --Mdir "$build/obj" -o sanaga_fec_tb \
-  tb/cells/sg13g2_slgcp_1.sv \
+  tb/cells/sg13g2_slgcp_1.sv tb/cells/sg13g2_tiehi.sv tb/cells/sg13g2_tielo.sv \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
