@@ -718,10 +718,11 @@ def main():
                             for s in dict(((s.k_prime, s.p1), s) for s in case.setups).values())
         print(f"{spec.name}: {len(case.setups)} blocks, {len(case.source_beats)} source beats, "
               f"{len(case.expected_beats)} expected beats, programs {lengths}")
-    # a further case that the list no longer names is left behind on disk
+    # A further case that the list no longer names is left behind on disk. Folders
+    # without case files (the ECO stage's test inputs) are not cases.
     if arguments.check and not arguments.names:
         stale += sorted(name for name in os.listdir(arguments.output)
-                        if os.path.isdir(os.path.join(arguments.output, name)) and name not in known)
+                        if os.path.isfile(os.path.join(arguments.output, name, "counts.hex")) and name not in known)
     if stale:
         print(f"out of date: {', '.join(stale)}", file=sys.stderr)
         return 1
