@@ -1,5 +1,4 @@
-# Parasitics and timing view of the routed top at one corner, with the slices
-# by their views of the same corner, and the top's LEF
+# Parasitics of the routed top at one corner, and its LEF and netlist
 
 source [file join [file dirname [info script]] view_steps.tcl]
 
@@ -13,14 +12,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $results/6_final.odb
 
 # The corner's own extraction
-set spef $views/sanaga_fec_$corner.spef
-write_corner_spef $corner $spef
+write_corner_spef $corner $views/sanaga_fec_$corner.spef
 
-read_view_sdc $::env(LEVEL_SDC) $results/sanaga_fec_views_$corner.sdc
-read_spef $spef
-
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name sanaga_fec_$corner $views/sanaga_fec_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/sanaga_fec.lef
 

@@ -53,17 +53,46 @@ proc write_corner_spef {corner spef} {
 }
 
 # The timing model counts the clock port's driving cell into every arc, so the
-# views read a copy of the constraints without set_driving_cell. timing_view
-# leaves out what only the flow's repairs take.
-proc read_view_sdc {sdc copy} {
+# models read a copy of the constraints without set_driving_cell.
+proc copy_without_drivers {sdc copy {head ""}} {
   set stream [open $sdc]
   set lines [lsearch -all -inline -not -regexp [split [read $stream] "\n"] {^\s*set_driving_cell}]
   close $stream
   set stream [open $copy w]
-  puts $stream "set timing_view 1"
+  if {$head ne ""} {
+    puts $stream $head
+  }
   puts $stream [join $lines "\n"]
   close $stream
+}
+
+# The slice's model reads the common constraints with timing_view set, which
+# leaves out what only the flow's repairs take and leaves scan_en free.
+proc read_view_sdc {sdc copy} {
+  copy_without_drivers $sdc $copy "set timing_view 1"
   set ::clock_tree_built 1
   read_sdc $copy
   set_propagated_clock [all_clocks]
+}
+
+# One mode's constraints as the timer holds them, under a first line that
+# names their source. Every port budget comes out as a number from a register
+# clock pin of the netlist. The driving cell's library is left out, because
+# its name differs from corner to corner.
+proc write_mode_sdc {sdc title} {
+  set raw $sdc.raw
+  write_sdc -no_timestamp -digits 6 $raw
+  set in [open $raw]
+  set lines [split [string trimright [read $in] "\n"] "\n"]
+  close $in
+  file delete $raw
+  set out [open $sdc w]
+  puts $out "# $title"
+  foreach line $lines {
+    if {[regexp {^set_driving_cell } $line]} {
+      regsub { -library \S+} $line {} line
+    }
+    puts $out $line
+  }
+  close $out
 }
