@@ -339,17 +339,44 @@ flow-slack:
 	python3 scripts/flow_signoff_table.py $(BUILD) $(FLOW_SIGNOFF_DIR) | tee $(BUILD)/flow_signoff_table.rst; exit $${PIPESTATUS[0]}
 
 # Hand-off views of the routed top in build/views/sanaga_fec: each corner's
-# own extraction and a timing view of the whole block, with the slices' views
-# of that corner, each corner in a session of its own, and its LEF.
+# own extraction, each corner in a session of its own, and its LEF; then the
+# constraints of each mode; then a timing view of the whole block for each
+# mode and corner, with the slices' views of that corner.
 VIEWS = $(BUILD)/views
+VIEW_MODES = func shift
+VIEW_CORNERS = slow typ fast
 
-.PHONY: top-views
+# A level's constraints of one mode as plain SDC, from a session that holds
+# the routed level with the slow and fast extractions of DIR
+view_sdc = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl RUN_LOG_NAME_STEM=6_sdc_$(2) \
+  VIEW_MODE=$(2) VIEW_SPEF_DIR=$(3) MODE_SDC=$(CURDIR)/constraints/$(1).$(2).sdc VIEW_SDC=$(VIEWS)/$(1)/$(1).$(2).sdc \
+  > $(BUILD)/$(1)/sdc_$(2).log 2>&1 || { tail -n 5 $(BUILD)/$(1)/sdc_$(2).log; exit 1; }
+
+.PHONY: top-views slice-sdc
 top-views:
 	rm -rf $(VIEWS)/sanaga_fec && mkdir -p $(VIEWS)/sanaga_fec
-	for corner in slow typ fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	  $(call flow,sanaga_fec) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS)/sanaga_fec > $(BUILD)/sanaga_fec/views_$$corner.log 2>&1 \
 	    || { tail -n 5 $(BUILD)/sanaga_fec/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  $(call view_sdc,sanaga_fec,$$mode,$(VIEWS)/sanaga_fec); \
+	done
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(call flow,sanaga_fec) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_model.tcl RUN_LOG_NAME_STEM=6_model_$${mode}_$$corner \
+	      VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS)/sanaga_fec > $(BUILD)/sanaga_fec/model_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 5 $(BUILD)/sanaga_fec/model_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+
+# The slice's constraints for the views, from its routed layout and the
+# extractions of slice-final
+slice-sdc:
+	mkdir -p $(VIEWS)/fec_slice
+	for mode in $(VIEW_MODES); do \
+	  $(call view_sdc,fec_slice,$$mode,$(SLICE_FINAL)); \
 	done
 
 # Read-back of the views: LEF and GDS into KLayout, the netlists with their
@@ -361,6 +388,23 @@ VIEWS_ENV = VIEWS_TIMER="$(STA) -no_splash -exit" \
   LIBS_TYP="$(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib" \
   LIBS_FAST="$(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib"
 
-.PHONY: check-views
+VIEWS_SIGNOFF_DIR ?= $(BUILD)/signoff
+
+.PHONY: check-views check-views-bad
 check-views:
-	$(VIEWS_ENV) $(PYTHON_EXE) scripts/check_views.py $(VIEWS) 2>&1 | tee $(BUILD)/check_views.log; exit $${PIPESTATUS[0]}
+	$(VIEWS_ENV) $(PYTHON_EXE) scripts/check_views.py $(VIEWS) $(VIEWS_SIGNOFF_DIR) 2>&1 | tee $(BUILD)/check_views.log; \
+	  exit $${PIPESTATUS[0]}
+
+# The timing read-back on a copy of the slice's views whose functional SDC has
+# a period of 8.0 ns in place of 8.533. It passes only if exactly the three
+# functional corners of the slice fail.
+check-views-bad:
+	rm -rf $(BUILD)/views_bad && mkdir -p $(BUILD)/views_bad
+	cp -al $(VIEWS)/fec_slice $(BUILD)/views_bad/fec_slice
+	rm $(BUILD)/views_bad/fec_slice/fec_slice.func.sdc
+	sed 's/-period 8.533000 /-period 8.000000 /' $(VIEWS)/fec_slice/fec_slice.func.sdc > $(BUILD)/views_bad/fec_slice/fec_slice.func.sdc
+	! cmp -s $(VIEWS)/fec_slice/fec_slice.func.sdc $(BUILD)/views_bad/fec_slice/fec_slice.func.sdc
+	$(VIEWS_ENV) $(PYTHON_EXE) scripts/check_views.py $(BUILD)/views_bad $(VIEWS_SIGNOFF_DIR) --only timing --levels fec_slice \
+	  > $(BUILD)/check_views_bad.log 2>&1; status=$$?; cat $(BUILD)/check_views_bad.log; test $$status -eq 1
+	test "$$(grep -c '^FAIL' $(BUILD)/check_views_bad.log)" -eq 3
+	test "$$(grep -c '^FAIL  timing/fec_slice/func/' $(BUILD)/check_views_bad.log)" -eq 3
