@@ -134,7 +134,8 @@ checks:
 
 # Hand-off views in build/views, from the routed layouts and own checks of
 # this build, with a manifest that names the commit and the run (RUN=), then
-# read back. Nothing is laid out again.
+# read back against this build's sign-off. Nothing is laid out again. Each
+# level's SDC of a mode is written from the routed netlist and reads alone.
 SLICE_VIEW_FILES = fec_slice.gds fec_slice.lef fec_slice.v \
   $(foreach corner,slow typ fast,fec_slice_$(corner).lib fec_slice_$(corner).spef)
 
@@ -143,10 +144,9 @@ views:
 	@test -n "$(RUN)" || { echo "views: name the run for the manifest, RUN=..."; exit 1; }
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/fec_slice $(VIEWS)/flat_timing
 	cd $(SLICE_FINAL) && cp $(SLICE_VIEW_FILES) $(VIEWS)/fec_slice/
-	cp $(call CHECKED_SDC,fec_slice) $(VIEWS)/fec_slice/
+	$(MAKE) --no-print-directory slice-sdc
 	$(MAKE) --no-print-directory top-views
 	cp $(TOP_FINAL)/sanaga_fec.gds $(VIEWS)/sanaga_fec/
-	cp $(call CHECKED_SDC,sanaga_fec) $(VIEWS)/sanaga_fec/
 	@ls $(CHECKS)/flat_timing/*.rpt > /dev/null 2>&1 || { echo "views: no flat timing reports in $(CHECKS)/flat_timing"; exit 1; }
 	cp $(CHECKS)/flat_timing/*.rpt $(VIEWS)/flat_timing/
 	ls $(VIEWS)/flat_timing
