@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
-"""usage: check_views.py VIEWS_DIR
+"""usage: check_views.py VIEWS_DIR SIGNOFF_DIR [--only timing] [--levels LEVEL ...]
 
 Reads every hand-off view back: LEF and GDS into KLayout, each level's netlist
 with its Liberty, SPEF and SDC into the timer, and each level's own Liberty in
 a wrapper netlist built from its LEF pins. VIEWS_TIMER is the timer's command
 line and LIBS_SLOW, LIBS_TYP and LIBS_FAST the cell and memory Liberty files.
-Prints one line a check and fails on any missing, empty or unreadable view.
+Each mode's worst setup and hold at each corner are held to sign-off's
+figures in SIGNOFF_DIR/LEVEL/report.json. Prints one line a check and fails
+on any missing, empty or unreadable view.
 """
 
+import argparse
 import hashlib
+import json
 import os
 import re
 import shlex
@@ -24,6 +28,11 @@ LEVELS = {
                                                      "RM_IHPSG13_1P_512x32_c2_bm_bist"]},
 }
 CORNERS = ["slow", "typ", "fast"]
+MODES = ["func", "shift"]
+# Largest difference from sign-off's worst slack that needs no explanation
+TOLERANCE_NS = 0.010
+# The cap that the top's flow puts on every net, which no view may carry
+FLOW_CAP_PF = 0.26
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SLICES = 4
 HERE = Path(__file__).resolve().parent
@@ -37,15 +46,23 @@ def result(name, ok, text):
         failures.append(name)
 
 
+def model_files(level):
+    """{(mode, corner): Liberty file name}; the slice's model serves both modes."""
+    if level == "fec_slice":
+        return {(None, corner): f"{level}_{corner}.lib" for corner in CORNERS}
+    return {(mode, corner): f"{level}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS}
+
+
 def expected_files(level):
-    names = [f"{level}.gds", f"{level}.lef", f"{level}.v",
-             f"{level}.sdc", f"{level}.func.sdc", f"{level}.shift.sdc"]
-    names += [f"{level}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
+    names += [f"{level}.{mode}.sdc" for mode in MODES]
+    names += [f"{level}_{corner}.spef" for corner in CORNERS]
+    names += sorted(model_files(level).values())
     return names
 
 
-def check_files(views):
-    for level in LEVELS:
+def check_files(views, levels):
+    for level in levels:
         missing = [name for name in expected_files(level)
                    if not (views / level / name).is_file() or (views / level / name).stat().st_size == 0]
         result(f"files/{level}", not missing,
@@ -176,39 +193,151 @@ def check_gds(views, level, lef_box):
 
 
 def run_timer(name, script, environment):
+    """The timer's VIEWS lines as a list of dicts, or None after a failure."""
     command = shlex.split(os.environ["VIEWS_TIMER"]) + [str(HERE / script)]
     try:
         run = subprocess.run(command, env={**os.environ, **environment}, capture_output=True, text=True, timeout=900)
     except subprocess.TimeoutExpired:
         result(name, False, "timed out")
-        return
+        return None
+    output = (run.stdout + run.stderr).splitlines()
     lines = [line for line in run.stdout.splitlines() if line.startswith("VIEWS ")]
-    # The timer only warns of SPEF entries that the netlist lacks.
-    strays = [line for line in (run.stdout + run.stderr).splitlines()
-              if re.match(r"Warning \d+: .*\.spef line \d+, (net|instance|pin) .* not found", line)]
-    if strays:
-        lines.append(f"VIEWS FAIL: {len(strays)} SPEF entries not in the netlist, first: {strays[0]}")
-    if run.returncode != 0 or not lines or any(line.startswith("VIEWS FAIL") for line in lines):
-        tail = (lines or run.stdout.splitlines() or run.stderr.splitlines() or ["no output"])[-1]
-        result(name, False, tail)
-        return
+    problems = [line for line in lines if line.startswith("VIEWS FAIL")]
+    # The timer only warns of SPEF entries that the netlist lacks, and of SDC
+    # lines that match nothing.
+    warnings = [line for line in output if re.match(r"(Warning|Error)\b", line)]
+    if warnings:
+        problems.append(f"{len(warnings)} warnings, first: {warnings[0]}")
+    records = []
     for line in lines:
-        result(name, True, line[len("VIEWS "):])
+        if line.startswith("VIEWS FAIL"):
+            continue
+        fields = line.split()
+        pairs = [field.split("=", 1) for field in fields[2:]]
+        if len(fields) < 3 or any(len(pair) != 2 for pair in pairs):
+            problems.append(f"unparsed line: {line}")
+            continue
+        records.append({"kind": fields[1], **dict(pairs)})
+    if run.returncode != 0 or not records or problems:
+        tail = (problems or output or ["no output"])[-1]
+        result(name, False, tail)
+        return None
+    return records
 
 
-def check_netlists(views):
-    for level in LEVELS:
-        for corner, mode in [(corner, "func") for corner in CORNERS] + [("slow", "shift")]:
-            libs = os.environ[f"LIBS_{corner.upper()}"].split()
-            if level == "sanaga_fec":
-                libs.append(str(views / "fec_slice" / f"fec_slice_{corner}.lib"))
-            run_timer(f"timing/{level}/{corner}/{mode}", "check_views_timing.tcl", {
-                "VIEW_LEVEL": level, "VIEW_CORNER": corner, "VIEW_MODE": mode,
-                "VIEW_NETLIST": str(views / level / f"{level}.v"),
-                "VIEW_SPEF": str(views / level / f"{level}_{corner}.spef"),
-                "VIEW_SDC": str(views / level / f"{level}.{mode}.sdc"),
-                "VIEW_LIBS": " ".join(libs),
-            })
+def signoff_figures(signoff, level):
+    """{(check, mode, corner): slack in ns} from sign-off's report of the level."""
+    report = signoff / level / "report.json"
+    try:
+        figures = json.loads(report.read_text())["figures"]
+    except (OSError, ValueError, KeyError) as error:
+        result(f"signoff/{level}", False, f"{report}: {error}")
+        return None
+    found = {}
+    for check in ("setup", "hold"):
+        for mode in MODES:
+            for corner in CORNERS:
+                keys = [key for key in figures if re.fullmatch(rf"{check}_slack_{mode}_{corner}_\w+_ns", key)]
+                if len(keys) != 1:
+                    result(f"signoff/{level}", False, f"{len(keys)} figures {check}_slack_{mode}_{corner}_*_ns in {report}")
+                    return None
+                found[(check, mode, corner)] = float(figures[keys[0]])
+    result(f"signoff/{level}", True, f"{len(found)} worst-slack figures in {report}")
+    return found
+
+
+def parasitics(signoff, level, corner):
+    """Sign-off's own extraction of the level at the corner."""
+    found = sorted((signoff / level / "parasitics").glob(f"{corner}_*.spef"))
+    return found[0] if len(found) == 1 else None
+
+
+def check_sdc(views, level):
+    for mode in MODES:
+        path = views / level / f"{level}.{mode}.sdc"
+        if not path.is_file():
+            result(f"sdc/{level}/{mode}", False, f"no {path.name}")
+            continue
+        lines = path.read_text().splitlines()
+        problems = []
+        if not lines or not lines[0].startswith("# ") or "written by make views" not in lines[0]:
+            problems.append("first line does not say how the file was made")
+        for number, line in enumerate(lines, 1):
+            if re.match(r"\s*(source|read_\w+|package)\b", line) or re.search(r"mean_clock_arrival|at_mean_arrival", line):
+                problems.append(f"line {number} reads more than the views: {line.strip()[:80]}")
+        references = {pin for line in lines for pin in re.findall(r"-reference_pin \[get_pins \{([^}]+)\}\]", line)}
+        result(f"sdc/{level}/{mode}", not problems,
+               f"{len(lines)} lines, budgets from {len(references)} register clock pins"
+               + ("; " + "; ".join(problems[:3]) if problems else ""))
+
+
+def timing_environment(views, level, mode, corner, spef):
+    libs = os.environ[f"LIBS_{corner.upper()}"].split()
+    if level == "sanaga_fec":
+        libs.append(str(views / "fec_slice" / f"fec_slice_{corner}.lib"))
+    return {
+        "VIEW_LEVEL": level, "VIEW_CORNER": corner, "VIEW_MODE": mode,
+        "VIEW_NETLIST": str(views / level / f"{level}.v"),
+        "VIEW_SPEF": str(spef),
+        "VIEW_SDC": str(views / level / f"{level}.{mode}.sdc"),
+        "VIEW_LIBS": " ".join(libs),
+    }
+
+
+def check_timing(views, signoff, level):
+    """Worst setup and hold of each mode and corner against sign-off's. A larger
+    difference is explained only where the same netlist and SDC on sign-off's
+    own parasitics give sign-off's figure, and the views' worst path is then
+    printed with its slack on both."""
+    figures = signoff_figures(signoff, level)
+    if figures is None:
+        return
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"timing/{level}/{mode}/{corner}"
+            records = run_timer(name, "check_views_timing.tcl",
+                                timing_environment(views, level, mode, corner, views / level / f"{level}_{corner}.spef"))
+            if records is None:
+                continue
+            timing = [record for record in records if record["kind"] == "timing"]
+            paths = {record["check"]: record for record in records if record["kind"] == "path"}
+            if len(timing) != 1 or set(paths) != {"setup", "hold"}:
+                result(name, False, "no worst slack or path in the timer's output")
+                continue
+            views_slack = {check: float(timing[0][check]) for check in ("setup", "hold")}
+            off = {check: views_slack[check] - figures[(check, mode, corner)] for check in ("setup", "hold")}
+            text = "  ".join(f"{check} {views_slack[check]:7.3f} ns (sign-off {figures[(check, mode, corner)]:7.3f}, "
+                             f"{off[check] * 1000:+5.0f} ps)" for check in ("setup", "hold"))
+            wide = [check for check in ("setup", "hold") if abs(off[check]) > TOLERANCE_NS]
+            if not wide:
+                result(name, True, text)
+                continue
+            spef = parasitics(signoff, level, corner)
+            if spef is None:
+                result(name, False, f"{text}; no sign-off parasitics to explain the difference")
+                continue
+            environment = timing_environment(views, level, mode, corner, spef)
+            environment["VIEW_ENDPOINTS"] = " ".join(f"{check} {paths[check]['end']}" for check in wide)
+            again = run_timer(f"{name}/signoff-parasitics", "check_views_timing.tcl", environment)
+            if again is None:
+                result(name, False, f"{text}; the run on sign-off's parasitics failed")
+                continue
+            timing_again = [record for record in again if record["kind"] == "timing"]
+            ends = {record["check"]: record for record in again if record["kind"] == "endpoint"}
+            explained = True
+            notes = []
+            for check in wide:
+                if len(timing_again) != 1 or check not in ends:
+                    explained = False
+                    notes.append(f"{check}: no figures on sign-off's parasitics")
+                    continue
+                same = float(timing_again[0][check]) - figures[(check, mode, corner)]
+                if abs(same) > TOLERANCE_NS:
+                    explained = False
+                notes.append(f"{check}: on sign-off's parasitics {float(timing_again[0][check]):.3f} ns ({same * 1000:+.0f} ps); "
+                             f"the views' worst path {paths[check]['start']} to {paths[check]['end']} reads "
+                             f"{views_slack[check]:.3f} ns on the views' SPEF and {float(ends[check]['slack']):.3f} ns on sign-off's")
+            result(name, explained, text + ("; extraction: " if explained else "; not explained: ") + "; ".join(notes))
 
 
 def wrapper(level, signals, path):
@@ -232,32 +361,76 @@ def check_models(views, level, signals, scratch):
     wrapper(level, signals, netlist)
     pins = scratch / f"{level}_pins.txt"
     pins.write_text("\n".join(sorted(signals)) + "\n")
-    for corner in CORNERS:
-        run_timer(f"model/{level}/{corner}", "check_views_model.tcl", {
+    for (mode, corner), lib in sorted(model_files(level).items(), key=lambda item: (str(item[0][0]), item[0][1])):
+        name = f"model/{level}/{mode}/{corner}" if mode else f"model/{level}/{corner}"
+        records = run_timer(name, "check_views_model.tcl", {
             "VIEW_LEVEL": level, "VIEW_CORNER": corner,
-            "VIEW_LIB": str(views / level / f"{level}_{corner}.lib"),
+            "VIEW_LIB": str(views / level / lib),
             "VIEW_WRAPPER": str(netlist), "VIEW_PINS": str(pins),
         })
+        if records is None:
+            continue
+        arcs, limits = liberty_facts(views / level / lib)
+        problems = []
+        # Shift mode's model leaves scan_en free, so it must hold its checks.
+        if mode == "shift" and not arcs:
+            problems.append("no timing arc on scan_en")
+        if not limits:
+            problems.append("no max_capacitance")
+        if any(abs(limit - FLOW_CAP_PF) < 1e-6 for limit in limits):
+            problems.append(f"the flow's own {FLOW_CAP_PF} pF cap in place of the kit's limits")
+        model = [record for record in records if record["kind"] == "model"]
+        if len(model) != 1:
+            result(name, False, "no model line in the timer's output")
+            continue
+        result(name, not problems,
+               f"{lib}: {model[0]['pins']} pins, {arcs} arcs on scan_en, max_capacitance {min(limits or [0]):.3f} "
+               f"to {max(limits or [0]):.3f} pF, worst arc against 8.533 ns: setup slack {model[0]['setup']} ns"
+               + ("; " + "; ".join(problems) if problems else ""))
+
+
+def liberty_facts(path):
+    """Timing arcs in the scan_en pin group, and every max_capacitance of the file."""
+    text = path.read_text()
+    limits = [float(value) for value in re.findall(r"max_capacitance\s*:\s*([0-9.eE+-]+)", text)]
+    match = re.search(r'pin\s*\(\s*"?scan_en"?\s*\)\s*\{', text)
+    arcs = 0
+    if match:
+        depth = 1
+        at = match.end()
+        while depth and at < len(text):
+            depth += {"{": 1, "}": -1}.get(text[at], 0)
+            at += 1
+        arcs = len(re.findall(r"\btiming_type\s*:", text[match.end():at]))
+    return arcs, limits
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit(__doc__)
-    views = Path(sys.argv[1]).resolve()
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("views", type=Path)
+    parser.add_argument("signoff", type=Path)
+    parser.add_argument("--only", choices=["timing"])
+    parser.add_argument("--levels", nargs="+", choices=list(LEVELS), default=list(LEVELS))
+    options = parser.parse_args()
+    views = options.views.resolve()
+    signoff = options.signoff.resolve()
     scratch = views.parent / "views_check"
     scratch.mkdir(exist_ok=True)
-    check_files(views)
-    check_manifest(views)
-    for level in LEVELS:
-        lef = check_lef(views, level)
-        check_gds(views, level, lef[0] if lef else None)
-        if lef:
-            check_models(views, level, lef[1], scratch)
-    check_netlists(views)
+    if not options.only:
+        check_files(views, options.levels)
+        check_manifest(views)
+        for level in options.levels:
+            lef = check_lef(views, level)
+            check_gds(views, level, lef[0] if lef else None)
+            if lef:
+                check_models(views, level, lef[1], scratch)
+    for level in options.levels:
+        check_sdc(views, level)
+        check_timing(views, signoff, level)
     if failures:
         print(f"VIEWS FAIL: {len(failures)} checks failed: {' '.join(failures)}")
         sys.exit(1)
-    print("VIEWS PASS: every view present, listed and read back")
+    print("VIEWS PASS: every view present, listed and read back, and its timing matches sign-off's or is explained")
 
 
 if __name__ == "__main__":

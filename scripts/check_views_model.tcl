@@ -51,5 +51,4 @@ set_input_delay 0 -clock clk [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]
 set setup [worst_slack -max]
 if {$setup eq ""} { views_fail "$label: no timed arc" }
-puts [format "VIEWS %-10s %-4s model %d pins, worst arc against 8.533 ns: setup slack %.3f ns" \
-  $level $corner [llength $lib_pins] $setup]
+puts [format "VIEWS model level=%s corner=%s pins=%d setup=%.3f" $level $corner [llength $lib_pins] $setup]

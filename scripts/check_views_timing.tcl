@@ -1,5 +1,6 @@
-# Read-back of one level's hand-off netlist at one corner in one mode:
-# libraries, netlist, SPEF and SDC, then the worst setup and hold slack
+# Read-back of one level's hand-off netlist in one mode at one corner, in a
+# fresh session with the views alone: libraries, netlist, SPEF and the mode's
+# SDC, then the worst setup and hold slack and their paths
 
 proc views_fail {message} {
   puts "VIEWS FAIL: $message"
@@ -13,7 +14,7 @@ set netlist $::env(VIEW_NETLIST)
 set spef $::env(VIEW_SPEF)
 set sdc $::env(VIEW_SDC)
 set libs $::env(VIEW_LIBS)
-set label "$level $corner $mode"
+set label "$level $mode $corner"
 
 foreach file [concat $libs [list $netlist $spef $sdc]] {
   if {![file readable $file] || [file size $file] == 0} { views_fail "$label: missing or empty $file" }
@@ -27,10 +28,10 @@ if {[catch {link_design $level} message] || ![llength [get_cells -quiet *]]} {
   views_fail "$label: $level did not link"
 }
 
-set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} { views_fail "$label: $sdc: $message" }
-set_propagated_clock [all_clocks]
+# Parasitics first, so that the SDC is read as an integrator would read it
 if {[catch {read_spef $spef} message]} { views_fail "$label: $spef: $message" }
+if {[catch {read_sdc $sdc} message]} { views_fail "$label: $sdc: $message" }
+if {![llength [all_clocks]]} { views_fail "$label: $sdc creates no clock" }
 
 # Every driver that loads something must be in the SPEF.
 with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
@@ -49,11 +50,33 @@ if {[llength $missing] || $partial} {
   views_fail "$label: [llength $missing] drivers without parasitics, $partial in part: [lrange $missing 0 4]"
 }
 
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-if {$setup eq "" || $hold eq ""} { views_fail "$label: no timed path" }
-puts [format "VIEWS %-10s %-4s %-5s setup WNS %7.3f ns  hold WNS %7.3f ns  %d cells" \
-  $level $corner $mode $setup $hold [llength [get_cells *]]]
+# Worst path of each check: slack, start and end
+proc worst {delay} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { views_fail "$::label: no $delay path" }
+  set path [lindex $paths 0]
+  list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]
+}
+
+lassign [worst max] setup setup_start setup_end
+lassign [worst min] hold hold_start hold_end
+puts [format "VIEWS timing level=%s mode=%s corner=%s setup=%.6f hold=%.6f cells=%d" \
+  $level $mode $corner $setup $hold [llength [get_cells *]]]
+puts "VIEWS path check=setup start=$setup_start end=$setup_end"
+puts "VIEWS path check=hold start=$hold_start end=$hold_end"
+
+# Slack at endpoints named by an earlier session, on these parasitics
+if {[info exists ::env(VIEW_ENDPOINTS)]} {
+  foreach {check end} $::env(VIEW_ENDPOINTS) {
+    set pins [get_pins -quiet $end]
+    if {![llength $pins]} { set pins [get_ports -quiet $end] }
+    if {![llength $pins]} { views_fail "$label: no pin $end" }
+    set paths [find_timing_paths -to $pins -path_delay [expr {$check eq "setup" ? "max" : "min"}]]
+    if {![llength $paths]} { views_fail "$label: no $check path to $end" }
+    puts [format "VIEWS endpoint check=%s slack=%.6f end=%s" $check [get_property [lindex $paths 0] slack] $end]
+  }
+}
 
 # The top's paths into and out of the slice models
 if {$level eq "sanaga_fec"} {
@@ -70,14 +93,14 @@ if {$level eq "sanaga_fec"} {
       }
     }
   }
-  foreach {name option pins} [list "into the slices" -to $into "out of the slices" -through $out_of] {
-    set line [format "VIEWS %-10s %-4s %-5s %-17s" $level $corner $mode $name]
+  foreach {name option pins} [list into -to $into out_of -through $out_of] {
+    set line "VIEWS slices side=$name"
     foreach {check delay} {setup max hold min} {
       set slacks [lmap path [find_timing_paths $option $pins -path_delay $delay -group_path_count 1] {
         get_property $path slack
       }]
-      if {![llength $slacks]} { views_fail "$label: no path $name" }
-      append line [format "  %s %7.3f ns" $check [tcl::mathfunc::min {*}$slacks]]
+      if {![llength $slacks]} { views_fail "$label: no path $name the slices" }
+      append line [format " %s=%.6f" $check [tcl::mathfunc::min {*}$slacks]]
     }
     puts $line
   }
