@@ -18,6 +18,7 @@ import re
 import shlex
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import klayout.db as kdb
@@ -33,6 +34,8 @@ MODES = ["func", "shift"]
 TOLERANCE_NS = 0.010
 # The cap that the top's flow puts on every net, which no view may carry
 FLOW_CAP_PF = 0.26
+# Timer sessions at a time
+JOBS = int(os.environ.get("VIEWS_JOBS", "1"))
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SLICES = 4
 HERE = Path(__file__).resolve().parent
@@ -192,14 +195,13 @@ def check_gds(views, level, lef_box):
     result(f"gds/{level}", not problems, f"{layout.cells()} cells, top {tops}" + ("; " + "; ".join(problems) if problems else ""))
 
 
-def run_timer(name, script, environment):
-    """The timer's VIEWS lines as a list of dicts, or None after a failure."""
+def timer(script, environment):
+    """The timer's VIEWS lines as a list of dicts, and the first problem seen."""
     command = shlex.split(os.environ["VIEWS_TIMER"]) + [str(HERE / script)]
     try:
         run = subprocess.run(command, env={**os.environ, **environment}, capture_output=True, text=True, timeout=900)
     except subprocess.TimeoutExpired:
-        result(name, False, "timed out")
-        return None
+        return None, "timed out"
     output = (run.stdout + run.stderr).splitlines()
     lines = [line for line in run.stdout.splitlines() if line.startswith("VIEWS ")]
     problems = [line for line in lines if line.startswith("VIEWS FAIL")]
@@ -219,9 +221,15 @@ def run_timer(name, script, environment):
             continue
         records.append({"kind": fields[1], **dict(pairs)})
     if run.returncode != 0 or not records or problems:
-        tail = (problems or output or ["no output"])[-1]
-        result(name, False, tail)
-        return None
+        return None, (problems or output or ["no output"])[-1]
+    return records, None
+
+
+def run_timer(name, script, environment):
+    """The timer's records, or None after a failure, which is reported."""
+    records, problem = timer(script, environment)
+    if records is None:
+        result(name, False, problem)
     return records
 
 
@@ -292,52 +300,54 @@ def check_timing(views, signoff, level):
     figures = signoff_figures(signoff, level)
     if figures is None:
         return
-    for mode in MODES:
-        for corner in CORNERS:
-            name = f"timing/{level}/{mode}/{corner}"
-            records = run_timer(name, "check_views_timing.tcl",
-                                timing_environment(views, level, mode, corner, views / level / f"{level}_{corner}.spef"))
-            if records is None:
+    cases = [(mode, corner) for mode in MODES for corner in CORNERS]
+    with ThreadPoolExecutor(max_workers=JOBS) as pool:
+        runs = list(pool.map(lambda case: timer("check_views_timing.tcl", timing_environment(
+            views, level, *case, views / level / f"{level}_{case[1]}.spef")), cases))
+    for (mode, corner), (records, problem) in zip(cases, runs):
+        name = f"timing/{level}/{mode}/{corner}"
+        if records is None:
+            result(name, False, problem)
+            continue
+        timing = [record for record in records if record["kind"] == "timing"]
+        paths = {record["check"]: record for record in records if record["kind"] == "path"}
+        if len(timing) != 1 or set(paths) != {"setup", "hold"}:
+            result(name, False, "no worst slack or path in the timer's output")
+            continue
+        views_slack = {check: float(timing[0][check]) for check in ("setup", "hold")}
+        off = {check: views_slack[check] - figures[(check, mode, corner)] for check in ("setup", "hold")}
+        text = "  ".join(f"{check} {views_slack[check]:7.3f} ns (sign-off {figures[(check, mode, corner)]:7.3f}, "
+                         f"{off[check] * 1000:+5.0f} ps)" for check in ("setup", "hold"))
+        wide = [check for check in ("setup", "hold") if abs(off[check]) > TOLERANCE_NS]
+        if not wide:
+            result(name, True, text)
+            continue
+        spef = parasitics(signoff, level, corner)
+        if spef is None:
+            result(name, False, f"{text}; no sign-off parasitics to explain the difference")
+            continue
+        environment = timing_environment(views, level, mode, corner, spef)
+        environment["VIEW_ENDPOINTS"] = " ".join(f"{check} {paths[check]['end']}" for check in wide)
+        again = run_timer(f"{name}/signoff-parasitics", "check_views_timing.tcl", environment)
+        if again is None:
+            result(name, False, f"{text}; the run on sign-off's parasitics failed")
+            continue
+        timing_again = [record for record in again if record["kind"] == "timing"]
+        ends = {record["check"]: record for record in again if record["kind"] == "endpoint"}
+        explained = True
+        notes = []
+        for check in wide:
+            if len(timing_again) != 1 or check not in ends:
+                explained = False
+                notes.append(f"{check}: no figures on sign-off's parasitics")
                 continue
-            timing = [record for record in records if record["kind"] == "timing"]
-            paths = {record["check"]: record for record in records if record["kind"] == "path"}
-            if len(timing) != 1 or set(paths) != {"setup", "hold"}:
-                result(name, False, "no worst slack or path in the timer's output")
-                continue
-            views_slack = {check: float(timing[0][check]) for check in ("setup", "hold")}
-            off = {check: views_slack[check] - figures[(check, mode, corner)] for check in ("setup", "hold")}
-            text = "  ".join(f"{check} {views_slack[check]:7.3f} ns (sign-off {figures[(check, mode, corner)]:7.3f}, "
-                             f"{off[check] * 1000:+5.0f} ps)" for check in ("setup", "hold"))
-            wide = [check for check in ("setup", "hold") if abs(off[check]) > TOLERANCE_NS]
-            if not wide:
-                result(name, True, text)
-                continue
-            spef = parasitics(signoff, level, corner)
-            if spef is None:
-                result(name, False, f"{text}; no sign-off parasitics to explain the difference")
-                continue
-            environment = timing_environment(views, level, mode, corner, spef)
-            environment["VIEW_ENDPOINTS"] = " ".join(f"{check} {paths[check]['end']}" for check in wide)
-            again = run_timer(f"{name}/signoff-parasitics", "check_views_timing.tcl", environment)
-            if again is None:
-                result(name, False, f"{text}; the run on sign-off's parasitics failed")
-                continue
-            timing_again = [record for record in again if record["kind"] == "timing"]
-            ends = {record["check"]: record for record in again if record["kind"] == "endpoint"}
-            explained = True
-            notes = []
-            for check in wide:
-                if len(timing_again) != 1 or check not in ends:
-                    explained = False
-                    notes.append(f"{check}: no figures on sign-off's parasitics")
-                    continue
-                same = float(timing_again[0][check]) - figures[(check, mode, corner)]
-                if abs(same) > TOLERANCE_NS:
-                    explained = False
-                notes.append(f"{check}: on sign-off's parasitics {float(timing_again[0][check]):.3f} ns ({same * 1000:+.0f} ps); "
-                             f"the views' worst path {paths[check]['start']} to {paths[check]['end']} reads "
-                             f"{views_slack[check]:.3f} ns on the views' SPEF and {float(ends[check]['slack']):.3f} ns on sign-off's")
-            result(name, explained, text + ("; extraction: " if explained else "; not explained: ") + "; ".join(notes))
+            same = float(timing_again[0][check]) - figures[(check, mode, corner)]
+            if abs(same) > TOLERANCE_NS:
+                explained = False
+            notes.append(f"{check}: on sign-off's parasitics {float(timing_again[0][check]):.3f} ns ({same * 1000:+.0f} ps); "
+                         f"the views' worst path {paths[check]['start']} to {paths[check]['end']} reads "
+                         f"{views_slack[check]:.3f} ns on the views' SPEF and {float(ends[check]['slack']):.3f} ns on sign-off's")
+        result(name, explained, text + ("; extraction: " if explained else "; not explained: ") + "; ".join(notes))
 
 
 def wrapper(level, signals, path):
