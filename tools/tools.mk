@@ -383,7 +383,7 @@ slice-sdc:
 # Liberty, SPEF and SDC into OpenSTA, and each level's own Liberty in a
 # wrapper netlist
 STA ?= sta
-VIEWS_ENV = VIEWS_TIMER="$(STA) -no_splash -exit" \
+VIEWS_ENV = VIEWS_TIMER="$(STA) -no_splash -exit" VIEWS_JOBS=$(THREADS) \
   LIBS_SLOW="$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
   LIBS_TYP="$(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib" \
   LIBS_FAST="$(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib"
