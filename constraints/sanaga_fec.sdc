@@ -4,8 +4,8 @@ source /opt/signoff/sdc.tcl
 
 # A mode file sets the periods and the test inputs before it sources this file.
 # Read on its own, as the flow does, the file gives the functional clocks with
-# test_mode and scan_en at 0 and the flow's hold margins. The views read it
-# with timing_view set, and then get no hold margins.
+# test_mode and scan_en at 0 and the flow's hold margins. The hand-off views
+# are written from the mode files.
 if {![info exists core_period]} {
   set core_period 8.533
 }
@@ -147,7 +147,7 @@ if {[info exists test_value]} {
 # APB inputs get 0.08 ns more, because sign-off read them closest to their hold
 # limits once the flow's margin was taken away (Implementation flow, section
 # Hold margins). The stream outputs and the scan data pins get no more.
-if {![info exists test_value] && ![info exists timing_view]} {
+if {![info exists test_value]} {
   set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
   set_clock_uncertainty -hold 0.13 [get_pins -of_objects $memories -filter "name == A_CLK"]
   set_input_delay {*}$core -min -0.08 $ingress_inputs
