@@ -87,7 +87,7 @@ sign-off.
      - build/views
      - both levels' views for chip integration, with a MANIFEST, read back
        by ``check-views``
-     - top_views.tcl, view_steps.tcl
+     - top_views.tcl, mode_sdc.tcl, top_model.tcl, view_steps.tcl
 
 The scripts lie in flow/scripts, the settings in flow/LEVEL/config.mk. The
 flow's tree stage loads 3_place.odb, so tools.mk copies the repaired
@@ -149,11 +149,17 @@ Make targets
        build (nothing is laid out again), the MANIFEST and ``check-views``;
        the last step of ``make signoff``, which therefore needs ``RUN=``
    * - ``top-views``
-     - the top's SPEF and Liberty per corner, its LEF and netlist, in
-       build/views/sanaga_fec
+     - the top's SPEF per corner, its LEF and netlist, its SDC per mode and
+       its Liberty per mode and corner, in build/views/sanaga_fec
+   * - ``slice-sdc``
+     - the slice's SDC per mode, in build/views/fec_slice
    * - ``check-views``
      - reads every view in build/views back and fails on a missing, empty
-       or unreadable one
+       or unreadable one, or on a worst slack more than 10 ps from
+       sign-off's that sign-off's parasitics do not explain
+   * - ``check-views-bad``
+     - the timing read-back on a slice SDC with one period changed, which
+       must fail
 
 Settings
 --------
@@ -249,11 +255,19 @@ views of the same corner.
 
 The hand-off views (``make views``) hold for each level its GDS (the top's
 with the slices and memories merged), LEF, netlist, SPEF and Liberty for
-each corner and the SDC of both modes, then the own flat check's reports and
-a MANIFEST with each file's size and SHA-256, the commit and the run. The
-read-back loads the LEF and GDS into KLayout, each Liberty into a wrapper
-netlist that holds its block once, and each netlist with its Liberty, SPEF
-and SDC into the timer (runs 121 and 122).
+each corner and an SDC for each mode, then the own flat check's reports and
+a MANIFEST with each file's size and SHA-256, the commit and the run. Each
+SDC is written by ``write_sdc`` (mode_sdc.tcl) in a session that holds the
+routed level with its slow and fast extractions and reads the project's mode
+file, so the port budgets come out as numbers from one register's clock pin
+and the file reads without the sign-off helper. The top's Liberty is then
+written for each mode and corner from those files (top_model.tcl), and the
+shift view leaves ``scan_en`` free so that it keeps its arcs. The slice's
+one view per corner serves both modes. The read-back loads the LEF and GDS
+into KLayout, each Liberty into a wrapper netlist that holds its block once,
+and each netlist with its Liberty, SPEF and SDC into the timer, whose worst
+setup and hold in each mode and corner it holds to sign-off's (integration
+notes, section Views; runs 121, 122, 220 and 221).
 
 Slice floorplan
 ---------------

@@ -19,9 +19,8 @@ commit and run, and then reads every view back with KLayout and OpenSTA
 the slice and of the whole block is written one corner a session, each from
 that corner's own extraction (run 120). The whole block's Liberty leaves out
 exceptions given with ``-through`` or ``-to``, so it can read tighter than
-the block itself. The SDC files source the sign-off command's sdc.tcl for the
-port budgets at the mean clock arrival, so a reader of them needs that file
-or the budgets as numbers, which the pin plan lists.
+the block itself. Section Views gives the files of each mode and how they
+read.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +36,8 @@ or the budgets as numbers, which the pin plan lists.
      - outline, pins, blockages and supply pins
    * - Liberty
      - ``fec_slice``, ``sanaga_fec``
-     - timing views at the slow, typical and fast corners
+     - timing views at the slow, typical and fast corners, at the top one
+       for each mode
    * - netlist
      - ``fec_slice``, ``sanaga_fec``
      - routed Verilog with scan stitched
@@ -46,14 +46,8 @@ or the budgets as numbers, which the pin plan lists.
      - extracted parasitics of each level at each corner
    * - SDC
      - ``sanaga_fec``, ``fec_slice``
-     - constraints for the functional and the shift mode (LEVEL.func.sdc and
-       LEVEL.shift.sdc). Each sources the common LEVEL.sdc, which read on its
-       own is the flow's file, with the flow's hold margins, and is not a
-       mode to time with. The top's timing views are written from that
-       file's view branch, which still holds ``scan_en`` at 0 and caps nets
-       at 260 fF. Release 1.2's slow view accordingly has no timing arc on
-       ``scan_en`` and gives 260 fF limits, so shift timing at the top's
-       pins comes from the flat reports, not from that view
+     - constraints of the functional and the shift mode, one file a mode,
+       each read alone with the level's netlist
    * - pin plan
      - both
      - every pin with its edge, layer, position and budget (Pin plan)
@@ -66,6 +60,162 @@ or the budgets as numbers, which the pin plan lists.
      - setup and hold of the flat design with the parasitics of both levels,
        at the slow and fast corners in both modes, with the five worst
        paths at the slice boundaries and at the ports
+
+Views
+-----
+
+Each level's views are written from its routed database. CORNER below is
+slow, typ or fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``fec_slice``
+     - ``sanaga_fec``
+   * - SDC, functional mode
+     - fec_slice.func.sdc
+     - sanaga_fec.func.sdc
+   * - SDC, shift mode
+     - fec_slice.shift.sdc
+     - sanaga_fec.shift.sdc
+   * - Liberty, functional mode
+     - fec_slice_CORNER.lib, for both modes
+     - sanaga_fec_func_CORNER.lib
+   * - Liberty, shift mode
+     - fec_slice_CORNER.lib, for both modes
+     - sanaga_fec_shift_CORNER.lib
+   * - SPEF
+     - fec_slice_CORNER.spef
+     - sanaga_fec_CORNER.spef
+   * - netlist
+     - fec_slice.v
+     - sanaga_fec.v
+
+The project's own constraints count every port budget from the mean clock
+arrival at the level's registers, which a procedure of the sign-off tool
+measures while the file is read, so they cannot be read without that tool.
+The SDC in the views is therefore written by the timer (``write_sdc``) from
+a session that holds the routed level, its slow and fast extractions and the
+project's file of that mode. In it each budget is a plain number, counted
+with ``-reference_pin`` from the clock pin of the one register that lies
+nearest the mean arrival at both corners, for example
+``u_fifo.g_entry[7].value[43]$_DFF_P_/CLK`` in the slice. The reader's own
+session then measures that register's arrival at each corner from the
+view's netlist and SPEF. The file holds the clocks, uncertainty, derates,
+case analysis, exceptions, input drivers and output loads, sources nothing
+and names no library. Its first line says how it was made. We chose a
+written file over numbers worked out once, because the mean arrival differs
+from corner to corner, so numbers would need one file per corner and mode.
+Sign-off picks its register at each corner on its own, so a budget can
+differ from sign-off's by the gap between the two registers' arrivals, a few
+picoseconds.
+
+The top's Liberty is written for each mode and corner from that mode's SDC,
+less its ``set_driving_cell`` lines, which the model would count into every
+arc. Both carry the kit's capacitance limits (0.300 pF at every output pin),
+not the 0.26 pF that the flow's constraints put on every net. The
+functional view holds ``test_mode`` and ``scan_en`` at 0, as the mode does,
+so it has no arc on either. The shift view holds ``test_mode`` at 1 and both
+resets released, and leaves ``scan_en`` free. It therefore has the setup and
+hold checks of ``scan_en`` against ``clk`` and ``pclk``, against which the
+chip times its own ``scan_en`` tree at the shift clocks.
+
+The slice keeps one Liberty per corner for both modes. ``test_mode`` is not
+read inside the slice, and its view leaves ``scan_en`` free, so the one view
+holds both the functional and the scan arcs, and a model holds no clock
+period. The top's layout and sign-off read it under the same names.
+
+``make views`` reads every level, mode and corner back in a fresh timer
+session with the views alone: the kit's cell and memory Liberty, the netlist,
+the SPEF and the mode's SDC (at the top, with the slices' Liberty). Run 220
+did so on the layout of run 216 (release 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - setup, views (ns)
+     - setup, sign-off (ns)
+     - hold, views (ns)
+     - hold, sign-off (ns)
+   * - ``fec_slice``
+     - func
+     - slow
+     - 0.668
+     - 0.663
+     - 0.227
+     - 0.229
+   * - ``fec_slice``
+     - func
+     - fast
+     - 2.354
+     - 2.354
+     - 0.038
+     - 0.038
+   * - ``fec_slice``
+     - shift
+     - slow
+     - 17.732
+     - 17.740
+     - 0.227
+     - 0.229
+   * - ``fec_slice``
+     - shift
+     - fast
+     - 18.941
+     - 18.941
+     - 0.038
+     - 0.038
+   * - ``sanaga_fec``
+     - func
+     - slow
+     - 0.557
+     - 0.653
+     - 0.321
+     - 0.312
+   * - ``sanaga_fec``
+     - func
+     - fast
+     - 1.952
+     - 1.955
+     - 0.092
+     - 0.092
+   * - ``sanaga_fec``
+     - shift
+     - slow
+     - 2.506
+     - 2.517
+     - 0.321
+     - 0.312
+   * - ``sanaga_fec``
+     - shift
+     - fast
+     - 6.321
+     - 6.324
+     - 0.092
+     - 0.092
+
+Every figure lies within 10 ps of sign-off's but two setup figures of the
+top at the slow corner. Both come from the extraction. The views' SPEF is
+the router's extraction, which gives a net from 0.2 fF (small nets) to
+1.7 fF (nets over 100 fF) more than sign-off's extraction with the same
+rules, 2.2% of all capacitance at the top and 2.4% in the slice, so long
+paths read slower in the views. In the functional mode the views' worst
+path runs from ``u_tuple_gen.p1_minus_1[2]`` to
+``u_tuple_gen.g_reduce[2].u_reduce.result[6]`` through about 7 ns of logic.
+It reads 0.557 ns with the views' SPEF and 0.669 ns with sign-off's
+parasitics, where sign-off's worst is 0.653 ns at ``u_op_mem1``. In the
+shift mode the worst path, from the held request to the core's answer under
+the 8.5 ns crossing bound, reads 2.506 against 2.517 ns. With sign-off's
+parasitics in place of the views' SPEF, the same netlist and SDC give
+sign-off's figure to the picosecond in both cases, so the views are
+pessimistic there and the SDC is not. The check prints these paths, and it
+fails on any larger difference that sign-off's parasitics do not explain.
+With the slice's functional period changed to 8.0 ns in its SDC, the check
+fails at all three corners (run 221).
 
 Ports
 -----
