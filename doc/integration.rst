@@ -200,10 +200,10 @@ did so on the layout of run 216 (release 1.3):
 
 Every figure lies within 10 ps of sign-off's but two setup figures of the
 top at the slow corner. Both come from the extraction. The views' SPEF is
-the router's extraction, which gives a net from 0.2 fF (small nets) to
-1.7 fF (nets over 100 fF) more than sign-off's extraction with the same
-rules, 2.2% of all capacitance at the top and 2.4% in the slice, so long
-paths read slower in the views. In the functional mode the views' worst
+the router's extraction, which gives a net about 0.2 fF (under 5 fF) to
+0.7 fF (up to 100 fF) more than sign-off's extraction with the same rules,
+2.2% of all capacitance at the top and 2.4% in the slice, so long paths
+read slower in the views. In the functional mode the views' worst
 path runs from ``u_tuple_gen.p1_minus_1[2]`` to
 ``u_tuple_gen.g_reduce[2].u_reduce.result[6]`` through about 7 ns of logic.
 It reads 0.557 ns with the views' SPEF and 0.669 ns with sign-off's
