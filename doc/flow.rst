@@ -241,8 +241,9 @@ corner per session (slice_views.tcl, top_views.tcl). A session reads the
 routed database, sets the cut resistances from the kit's technology LEF,
 extracts with the kit's rules and scales every capacitance by 1.12 at slow,
 1.00 at typical and 0.88 at fast, with resistance as extracted, which is how
-sign-off prices its corners. It then writes the corner's SPEF and, from it,
-the Liberty view. The cut resistances are set again because the databases
+sign-off prices its corners. It then writes the corner's SPEF and, at the
+slice, from it the Liberty view. The top's Liberty views follow in sessions
+of their own, one per mode and corner, once the SDC of each mode is written. The cut resistances are set again because the databases
 of releases up to 1.2 held the platform's estimate of 2 ohm a via, a tenth
 of the kit's
 (run 120). With several corners loaded, every view would take the slow
