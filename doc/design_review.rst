@@ -657,7 +657,7 @@ changed it, against the requirements, the plan and the interface alone.
      - Read alone, the hand-off's common SDC carries the flow's hold margins, and the top's views still read scan_en held at 0 and the 260 fF cap.
      - moderate
      - The views no longer ship the common SDC. Each level's SDC of a mode is written from the routed netlist, reads alone with its budgets counted from one register's clock pin, and is read back against sign-off at every mode and corner. The top's Liberty is written per mode from those files, with the kit's limits and, in shift mode, the arcs of scan_en.
-     - integration notes, section Views; runs 220 and 221
+     - integration notes, section Views; runs 223 and 224
    * - R55
      - The slice's capacitance margin counted sign-off's factor twice before routing and not at all in the routed repair.
      - moderate

@@ -268,7 +268,7 @@ one view per corner serves both modes. The read-back loads the LEF and GDS
 into KLayout, each Liberty into a wrapper netlist that holds its block once,
 and each netlist with its Liberty, SPEF and SDC into the timer, whose worst
 setup and hold in each mode and corner it holds to sign-off's (integration
-notes, section Views; runs 121, 122, 220 and 221).
+notes, section Views; runs 121, 122, 223 and 224).
 
 Slice floorplan
 ---------------

@@ -128,7 +128,7 @@ period. The top's layout and sign-off read it under the same names.
 
 ``make views`` reads every level, mode and corner back in a fresh timer
 session with the views alone: the kit's cell and memory Liberty, the netlist,
-the SPEF and the mode's SDC (at the top, with the slices' Liberty). Run 220
+the SPEF and the mode's SDC (at the top, with the slices' Liberty). Run 223
 did so on the layout of run 216 (release 1.3):
 
 .. list-table::
@@ -215,7 +215,7 @@ sign-off's figure to the picosecond in both cases, so the views are
 pessimistic there and the SDC is not. The check prints these paths, and it
 fails on any larger difference that sign-off's parasitics do not explain.
 With the slice's functional period changed to 8.0 ns in its SDC, the check
-fails at all three corners (run 221).
+fails at all three corners (run 224).
 
 Ports
 -----

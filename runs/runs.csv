@@ -115,5 +115,5 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 215,2026-12-24,e2cf338 (flow of 0aaeef7 and 1dc70ce),both,make top-final THREADS=8; whole slice sign-off; --record at both levels; own checks; flow-slack; pictures,0.653,0,0.092,,0,628740,,slice SIGNOFF PASS (30) at 13342 cells; top 32434 cells; flat 8 of 8; contexts 80; latency pass; flow within 30 ps of sign-off in 5 of 16 figures; derate 0.097 to 0.256 ns flat slow
 216,2026-12-24,7650841 clean clone (release-1.3),both,make signoff RUN=216 THREADS=8 (release build),0.653,0,0.092,,0,628740,,SIGNOFF PASS fec_slice (30) and sanaga_fec (31) with lock; counts as run 215; mutant 90 proved equivalent
 217,2026-12-25,7650841 on the layout of run 216,both,signoff run --release at fec_slice and sanaga_fec (-j 4 each),0.653,0,0.092,,0,628740,,SIGNOFF PASS fec_slice (30) and sanaga_fec (31); lock passes; mutant 90 proved equivalent
-220,2026-12-25,8c50724 on the layout of run 216,both,make views RUN=220 THREADS=3 (views and read-back only),,,,,,,,SDC per mode written from the routed netlists and read alone; top Liberty per mode (0.300 pF limits; 4 scan_en arcs in shift); 14 of 16 worst-slack figures within 10 ps of sign-off; top slow setup 96 ps (func) and 11 ps (shift) lower from the views' extraction and exact on sign-off's parasitics
-221,2026-12-25,8c50724 on the views of run 220,fec_slice,make check-views-bad THREADS=3,,,,,,,,slice functional SDC at 8.0 ns: the three functional corners fail by 528 to 533 ps as they must
+223,2026-12-25,8c50724 on the layout of run 216,both,make views RUN=220 THREADS=3 (views and read-back only),,,,,,,,SDC per mode written from the routed netlists and read alone; top Liberty per mode (0.300 pF limits; 4 scan_en arcs in shift); 14 of 16 worst-slack figures within 10 ps of sign-off; top slow setup 96 ps (func) and 11 ps (shift) lower from the views' extraction and exact on sign-off's parasitics
+224,2026-12-25,8c50724 on the views of run 223,fec_slice,make check-views-bad THREADS=3,,,,,,,,slice functional SDC at 8.0 ns: the three functional corners fail by 528 to 533 ps as they must

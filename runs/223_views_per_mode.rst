@@ -1,4 +1,4 @@
-Runs 220 and 221: hand-off SDC per mode and its read-back against sign-off
+Runs 223 and 224: hand-off SDC per mode and its read-back against sign-off
 ===========================================================================
 
 Up to release 1.3 the views shipped the project's constraint files. Their
@@ -38,10 +38,11 @@ less its driving cells (top_model.tcl). The shift session releases
 ``scan_en`` before it writes the model. The slice keeps one view a corner
 from its common file's view branch, which leaves ``scan_en`` free.
 
-Run 220
+Run 223
 -------
 
-``make views RUN=220 THREADS=3`` at commit 8c50724, in a build folder holding
+``make views RUN=220 THREADS=3`` (220 was its working number, which its
+manifest names) at commit 8c50724, in a build folder holding
 a copy of run 216's routed levels, own checks and sign-off reports and
 parasitics (release 1.3). Nothing was laid out again. It took about three
 minutes and ended in ``VIEWS PASS`` with 35 checks passed (build/check_views.log).
@@ -148,10 +149,10 @@ below 5 fF and 0.4 to 0.7 fF from 5 to 100 fF at both levels, and above
 2.4% more in the slice and 2.2% at the top (run 120 saw 2.3%). The 7 ns path of the tuple generator collects that over
 about 40 nets.
 
-Run 221
+Run 224
 -------
 
-``make check-views-bad THREADS=3`` on the views of run 220, with the slice's
+``make check-views-bad THREADS=3`` on the views of run 223, with the slice's
 functional SDC changed to a period of 8.0 ns. The three functional corners
 fail, and the target passes because they do:
 
@@ -168,6 +169,6 @@ Not run
 
 The views of release 1.4's layout come from its clean build, which was not
 run here. doc/views_manifest.txt still lists release 1.3's views, since run
-220 is no release build. The views' extraction was left as it is, so the
+223 is no release build. The views' extraction was left as it is, so the
 top's long paths stay pessimistic in the views by up to about 0.1 ns at the
 slow corner.

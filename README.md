@@ -51,7 +51,7 @@ Records are in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.640 / +1.979 ns, hold +0.309 / +0.072 ns; shift setup +2.517 / +6.324 ns, hold +0.309 / +0.072 ns (slow / fast) | 216 |
 | slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 216 |
 | flow against sign-off | within 30 ps, or explained by path | 5 of 16 figures within 30 ps, the rest explained in four groups of paths (doc/flow.rst, section Area recovery) | 215 |
-| hand-off views against sign-off | within 10 ps, or explained by path | 14 of 16 worst-slack figures within 10 ps; the top's slow-corner setup reads 96 ps (func) and 11 ps (shift) lower in the views, from their extraction, and equals sign-off's on sign-off's parasitics | 220 |
+| hand-off views against sign-off | within 10 ps, or explained by path | 14 of 16 worst-slack figures within 10 ps; the top's slow-corner setup reads 96 ps (func) and 11 ps (shift) lower in the views, from their extraction, and equals sign-off's on sign-off's parasitics | 223 |
 | boundary clock derate | 0.05 ns at most | 0.097 to 0.256 ns flat at the slow corner; floor 0.123 ns with this slice tree; third attempt worse (0.258 ns) | 215, 214 |
 | source rate | one beat per cycle | 1.000 cycles per beat | 216 (bench workload) |
 | repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4; bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 216 |
@@ -143,7 +143,7 @@ Closed:
 - Slice Liberty at each corner from its own extraction (run 120).
 - Hand-off views with MANIFEST and read-back (runs 121, 122, 151, 181, 208),
   an SDC per mode that reads alone and the top's Liberty per mode, read back
-  against sign-off (runs 220, 221).
+  against sign-off (runs 223, 224).
 - Pin plan and budget sheet generated from the build (runs 140, 150).
 - Own antenna check on the merged GDS of both levels, stricter than the
   kit's deck about drivers that join on a higher metal: clean on the release
