@@ -27,7 +27,11 @@ package fec_tb_pkg;
   localparam logic [11:0] REG_MEM_RDATA_LO = 12'h05C;
   localparam logic [11:0] REG_MEM_RDATA_HI = 12'h060;
 
-  localparam logic [31:0] ID_VALUE = 32'h5346_0100;
+  // ID fields of release 1.4's base layers
+  localparam logic [15:0] ID_PRODUCT        = 16'h5346;
+  localparam logic [7:0]  ID_BASE_RELEASE   = 8'h14;
+  localparam logic [7:0]  ID_METAL_REVISION = 8'h00;
+  localparam logic [31:0] ID_VALUE          = {ID_PRODUCT, ID_BASE_RELEASE, ID_METAL_REVISION};
 
   // register fields
   localparam logic [31:0] CTRL_ENABLE        = 32'h1;

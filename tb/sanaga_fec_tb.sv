@@ -1622,6 +1622,24 @@ module sanaga_fec_tb;
     return -1;
   endfunction
 
+  // ID by field, then whole
+  task automatic check_id(input logic [11:0] address, input string what);
+    logic [31:0] data;
+    u_apb.read(address, data);
+    if (data[31:16] !== ID_PRODUCT) begin
+      fail($sformatf("%s: ID.PRODUCT reads 0x%04h, expected 0x%04h", what, data[31:16], ID_PRODUCT));
+    end
+    if (data[15:8] !== ID_BASE_RELEASE) begin
+      fail($sformatf("%s: ID.BASE_RELEASE reads 0x%02h, expected 0x%02h", what, data[15:8], ID_BASE_RELEASE));
+    end
+    if (data[7:0] !== ID_METAL_REVISION) begin
+      fail($sformatf("%s: ID.METAL_REVISION reads 0x%02h, expected 0x%02h", what, data[7:0], ID_METAL_REVISION));
+    end
+    if (data !== ID_VALUE) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, ID_VALUE));
+    end
+  endtask
+
   task automatic test_apb();
     logic [11:0] rw_address [0:9];
     logic [31:0] rw_mask [0:9];
@@ -1641,7 +1659,7 @@ module sanaga_fec_tb;
     kb = field_k(block_set[0]) * field_beats(block_set[0]);
 
     // reset values
-    u_apb.check(REG_ID, ID_VALUE, '1, "reset value of ID");
+    check_id(REG_ID, "reset value of ID");
     u_apb.check(REG_CTRL, 32'd0, '1, "reset value of CTRL");
     u_apb.check(REG_STATUS, 32'd0, '1, "reset value of STATUS");
     u_apb.check(REG_ERROR, 32'd0, '1, "reset value of ERROR");
@@ -1654,7 +1672,7 @@ module sanaga_fec_tb;
     u_apb.check(REG_MEM_WDATA_HI, 32'd0, '1, "reset value of MEM_WDATA_HI");
     u_apb.check(REG_MEM_RDATA_HI, 32'd0, '1, "reset value of MEM_RDATA_HI");
     u_apb.read(REG_COMMIT, data);
-    u_apb.check(REG_ID | 12'h3, ID_VALUE, '1, "ID at a byte address with bits 1:0 set");
+    check_id(REG_ID | 12'h3, "ID at a byte address with bits 1:0 set");
 
     // read-back of the APB registers
     rw_address = '{REG_BLOCK_SIZE, REG_PRECODE0, REG_PRECODE1, REG_PRECODE2, REG_SYMBOL,
@@ -1699,7 +1717,7 @@ module sanaga_fec_tb;
     u_apb.write_refused(REG_LINK_STATUS, 32'hFFFF_FFFF, 4'b1111, "write to LINK_STATUS");
     u_apb.write_refused(REG_MEM_RDATA_LO, 32'h1234_5678, 4'b1111, "write to MEM_RDATA_LO");
     u_apb.write_refused(REG_MEM_RDATA_HI, 32'h1234_5678, 4'b1111, "write to MEM_RDATA_HI");
-    u_apb.check(REG_ID, ID_VALUE, '1, "ID after a refused write");
+    check_id(REG_ID, "ID after a refused write");
     u_apb.check(REG_MEM_ADDR, mem_addr_value(0, 7), '1, "MEM_ADDR after a refused write to MEM_RDATA_LO");
     u_apb.check(REG_MEM_RDATA_HI, 32'd0, '1, "MEM_RDATA_HI after a refused write");
     check_status(32'h0, '1, "STATUS after a refused write");
@@ -1744,6 +1762,7 @@ module sanaga_fec_tb;
       if (data[0] === 1'b1) break;
       if (i == 19) fail("LINK_STATUS.CORE_IN_RESET not set while rst_n is low");
     end
+    check_id(REG_ID, "ID while the core is in reset");
     u_apb.write(REG_MEM_ADDR, mem_addr_value(1, 400));
     u_apb.write_refused(REG_CTRL, CTRL_RUN, 4'b1111, "CTRL while the core is in reset");
     u_apb.read_refused(REG_CTRL, "CTRL while the core is in reset");
