@@ -1486,6 +1486,7 @@ module sanaga_fec_tb;
       fail($sformatf("bench: the set for '%s' is %s by the bench's own rules", rule, valid ? "invalid" : "valid"));
     end
     stage(set);
+    u_apb.check(REG_LINK_STATUS, 32'd0, '1, $sformatf("LINK_STATUS with %s staged", rule));
     if (valid) commit(32'h1);
     else u_apb.write_refused(REG_COMMIT, 32'h1, 4'b1111, $sformatf("commit with %s", rule));
   endtask
@@ -1762,6 +1763,7 @@ module sanaga_fec_tb;
       if (data[0] === 1'b1) break;
       if (i == 19) fail("LINK_STATUS.CORE_IN_RESET not set while rst_n is low");
     end
+    u_apb.check(REG_LINK_STATUS, 32'h1, '1, "LINK_STATUS while the core is in reset");
     check_id(REG_ID, "ID while the core is in reset");
     u_apb.write(REG_MEM_ADDR, mem_addr_value(1, 400));
     u_apb.write_refused(REG_CTRL, CTRL_RUN, 4'b1111, "CTRL while the core is in reset");
@@ -1782,6 +1784,7 @@ module sanaga_fec_tb;
       u_apb.check(REG_BLOCK_SIZE + 12'(4 * i), block_set[0][(8 - i) * 32 +: 32], '1, "staging register kept through rst_n");
     end
     stage(block_set[0]);
+    u_apb.check(REG_LINK_STATUS, 32'h0, '1, "LINK_STATUS after rst_n");
 
     // memory write and read-back
     load_memories();
