@@ -1,28 +1,30 @@
 #!/usr/bin/env bash
 # Build the top-level testbench with Verilator and run every bench entry.
-# Usage: scripts/run_bench.sh [BUILD_DIR]   (SEED=N picks the random start)
+# Usage: scripts/run_bench.sh [BUILD_DIR [SOURCE_DIR]]   (SEED=N picks the random start)
+# SOURCE_DIR, from the top, holds copies of designs/, rtl/ and tb/ (an ECO's patched copy).
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${1:-build/bench}
+source=$(cd "${2:-.}" && pwd)
 seed=${SEED:-1}
-design=designs/sanaga_fec.json
+design=$source/designs/sanaga_fec.json
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
 # file lists and runs from the design description
-python3 - "$design" "$build" <<'PY'
-import json, sys
+python3 - "$design" "$build" "$source" "$root" <<'PY'
+import json, os, sys
 design = json.load(open(sys.argv[1]))
-build = sys.argv[2]
+build, source, root = sys.argv[2:5]
 bench = design["bench"]
 with open(build + "/files.f", "w") as out:
     for name in design["files"] + bench["files"]:
-        out.write(name + "\n")
+        out.write(os.path.relpath(os.path.join(source, name), root) + "\n")
 with open(build + "/runs.txt", "w") as out:
     for entry in bench["plusargs"]:
         out.write(entry + "\n")
@@ -36,7 +38,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 \
   --output-split-cfuncs 1000 --output-groups 4 \
   --x-assign unique --x-initial unique -DFUNCTIONAL \
   --top-module sanaga_fec_tb --Mdir "$build/obj" -o sanaga_fec_tb \
-  tb/cells/sg13g2_slgcp_1.sv tb/cells/sg13g2_tiehi.sv tb/cells/sg13g2_tielo.sv \
+  "$source/tb/cells/sg13g2_slgcp_1.sv" "$source/tb/cells/sg13g2_tiehi.sv" "$source/tb/cells/sg13g2_tielo.sv" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
