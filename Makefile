@@ -36,6 +36,19 @@ supply-long:
 bench:
 	scripts/run_bench.sh $(BUILD)/bench
 
+# The ECO rehearsal's testbench runs on the rehearsal's patched RTL, or on
+# another copy named by ECO_BENCH_RTL (ECO_BENCH_RTL=rtl must fail).
+ECO_REHEARSAL = tests/cases/eco_rehearsal
+ECO_BENCH_RTL ?= $(BUILD)/bench_eco_rtl/rtl
+
+.PHONY: bench-eco
+bench-eco:
+	rm -rf $(BUILD)/bench_eco_rtl
+	mkdir -p $(BUILD)/bench_eco_rtl
+	cp -r rtl $(BUILD)/bench_eco_rtl/
+	patch -p1 -s -d $(BUILD)/bench_eco_rtl < $(ECO_REHEARSAL)/rtl.patch
+	scripts/run_eco_bench.sh $(ECO_BENCH_RTL) $(BUILD)/bench_eco
+
 # sign-off groups run on every landing; coverage from the RTL freeze on
 .PHONY: signoff-function
 signoff-function:
@@ -182,4 +195,4 @@ ci:
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/bench $(BUILD)/ci $(BUILD)/signoff $(BUILD)/fec_slice $(BUILD)/sanaga_fec $(BUILD)/views
+	rm -rf $(BUILD)/bench $(BUILD)/bench_eco $(BUILD)/bench_eco_rtl $(BUILD)/ci $(BUILD)/signoff $(BUILD)/fec_slice $(BUILD)/sanaga_fec $(BUILD)/views

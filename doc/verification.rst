@@ -355,7 +355,11 @@ could be held too, but the check does not pick them out.
      - short
      - every register and every APB error of the specification
      - Reset values, read-back with the field masks, and PADDR bits 1:0
-       ignored. PSLVERR and no effect for unmapped addresses (0x420, 0x430
+       ignored. ID field by field (PRODUCT, BASE_RELEASE, METAL_REVISION)
+       and whole, also while the core is in reset. LINK_STATUS whole with
+       each staging set of the commit rules, in core reset and after it,
+       so that its reserved bits read 0 whatever is staged. PSLVERR and no
+       effect for unmapped addresses (0x420, 0x430
        and 0x820 among them, which alias mapped ones if upper bits are
        dropped), writes to read-only registers, PSTRB other than 4'b1111,
        each commit validity rule (and the accepted sets at each limit, with
@@ -528,7 +532,16 @@ with ``+period_ns`` last. It splits long processes into functions of 1,000
 statements as the sign-off build does. It prints one line per run with the
 run's ``FIGURE`` and ``RECORD`` lines, and closes with ``N passed, N
 failed``. ``SEED=N`` gives Verilator's random start state and seed.
-``+verbose`` prints every beat taken at both streams.
+``+verbose`` prints every beat taken at both streams. A second argument
+names a folder with copies of ``designs/``, ``rtl/`` and ``tb/`` to build
+from instead, while the runs still read ``tests/cases``.
+
+The ECO rehearsal has a bench change of its own (``tb.patch`` in the
+rehearsal's test inputs). ``scripts/run_eco_bench.sh RTL_DIR [DIR]`` copies
+the bench, applies that change and runs all twelve entries on the RTL in
+``RTL_DIR``. ``make bench-eco`` runs it on a copy of the RTL with the
+rehearsal's RTL change, and ``make bench-eco ECO_BENCH_RTL=rtl`` on the base
+RTL, where the ``apb`` run must fail.
 
 Results
 -------
