@@ -555,7 +555,9 @@ with P1 = 13 was added after this table (run 185), and all twelve runs pass
 with it (21.0 s). With the supply model that reserves credits at a group's
 last read and the further case ``sizes_2``, the ``sizes`` run fails on the
 current RTL with an envelope figure of 4.005, while the other eleven runs
-pass (run 200, see Misses).
+pass (run 200, see Misses). With the ID register of release 1.4 and the ID
+and LINK_STATUS checks of run 222 all twelve runs pass, in 20.8 s, with the
+figures in the table.
 
 .. list-table::
    :header-rows: 1
@@ -929,7 +931,9 @@ log. The command's second proof, which has not decided any mutant at the
 top, was stopped as well. The varying verdict is therefore a fault of the
 sign-off command. It stood in the pending list as a tool row until release
 1.3, whose release build and release runs proved the mutant (runs 216,
-217); on a loaded machine the check can call it a survivor again.
+217); on a loaded machine the check can call it a survivor again. With the
+ID register of release 1.4 it survived in both mutants runs of run 222,
+each with an empty proof log, so control logic read 15 of 20 (75%).
 
 The mutant is equivalent, as the proof says. The flag is loaded every
 cycle with ``repair_symbol_done && repair_left == 1``, and ``repair_left``

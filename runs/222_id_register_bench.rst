@@ -163,7 +163,11 @@ and 107 in control logic, the ones that the verification plan explains
 (section Mutants). Mutant 90 (``sched_repair_done`` never reset) is the one
 whose verdict rests on a single time-limited proof. Its proof log is empty
 in this run, as in runs 183, 190 and 191, so it counted as a survivor, and
-control logic stays above its bar of 70%. One drawn mutant lies in the
+control logic stays above its bar of 70%. A second ``--only mutants -j 2``
+run gave the same verdicts, with the proof log of mutant 90 empty again
+(1,320 s, at a load average of about 6 on the 15 processors). The mutant is
+equivalent for the reasons the verification plan gives, and nothing in
+this change touches the scheduler, so no test was added for it. One drawn mutant lies in the
 LINK_STATUS decode (23, caught as a hang by ``reencode``), and none in the
 ID wrapper.
 
@@ -172,5 +176,5 @@ Not checked
 
 The rehearsal's bench was not run on an ECO'd netlist, since the ECO stage
 had not made one. Runs other than ``apb`` were not repeated with other
-seeds. The mutants check was not repeated to see whether mutant 90 is
-proved on a quieter machine.
+seeds. We did not find out why mutant 90's proof no longer ends within its
+limit, since the proof is the sign-off command's own.

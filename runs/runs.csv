@@ -115,6 +115,6 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 215,2026-12-24,e2cf338 (flow of 0aaeef7 and 1dc70ce),both,make top-final THREADS=8; whole slice sign-off; --record at both levels; own checks; flow-slack; pictures,0.653,0,0.092,,0,628740,,slice SIGNOFF PASS (30) at 13342 cells; top 32434 cells; flat 8 of 8; contexts 80; latency pass; flow within 30 ps of sign-off in 5 of 16 figures; derate 0.097 to 0.256 ns flat slow
 216,2026-12-24,7650841 clean clone (release-1.3),both,make signoff RUN=216 THREADS=8 (release build),0.653,0,0.092,,0,628740,,SIGNOFF PASS fec_slice (30) and sanaga_fec (31) with lock; counts as run 215; mutant 90 proved equivalent
 217,2026-12-25,7650841 on the layout of run 216,both,signoff run --release at fec_slice and sanaga_fec (-j 4 each),0.653,0,0.092,,0,628740,,SIGNOFF PASS fec_slice (30) and sanaga_fec (31); lock passes; mutant 90 proved equivalent
-222,2026-12-25,0acd159 bench and efe37b6 rehearsal bench on the RTL of 8baf415 (and scratch RTL copies; not kept),sanaga_fec,bench with SEED=1 on the RTL and on RTL copies; make signoff-function THREADS=2; sign-off design and bench on the rehearsal copies,,,,,,,,apb fails on release 1.3's ID 0x53460100 (3 errors) and passes with the ID checked by field; wrong VALUE 0x04 fails apb (8 errors); rehearsal bench fails apb on the base RTL (20 at the limit; 29 with limit 200) and passes 12 of 12 on the rehearsal RTL; STAGING_VALID read as 1 fails apb (101); function checks pass: lines 99.6% branches 98.9% mutants 86.7% and 75% (mutant 90 survived with an empty proof log)
+222,2026-12-25,0acd159 bench and efe37b6 rehearsal bench on the RTL of 8baf415 (and scratch RTL copies; not kept),sanaga_fec,bench with SEED=1 on the RTL and on RTL copies; make signoff-function THREADS=2; sign-off design and bench on the rehearsal copies,,,,,,,,apb fails on release 1.3's ID 0x53460100 (3 errors) and passes with the ID checked by field; wrong VALUE 0x04 fails apb (8 errors); rehearsal bench fails apb on the base RTL (20 at the limit; 29 with limit 200) and passes 12 of 12 on the rehearsal RTL; STAGING_VALID read as 1 fails apb (101); function checks pass: lines 99.6% branches 98.9% mutants 86.7% and 75% (mutant 90 survived with an empty proof log, also in a second mutants run)
 223,2026-12-25,8c50724 on the layout of run 216,both,make views RUN=220 THREADS=3 (views and read-back only),,,,,,,,SDC per mode written from the routed netlists and read alone; top Liberty per mode (0.300 pF limits; 4 scan_en arcs in shift); 14 of 16 worst-slack figures within 10 ps of sign-off; top slow setup 96 ps (func) and 11 ps (shift) lower from the views' extraction and exact on sign-off's parasitics
 224,2026-12-25,8c50724 on the views of run 223,fec_slice,make check-views-bad THREADS=3,,,,,,,,slice functional SDC at 8.0 ns: the three functional corners fail by 528 to 533 ps as they must
