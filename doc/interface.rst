@@ -477,8 +477,9 @@ and is 0x00 until the first one. Each METAL_REVISION bit is wired to one of two
 tie cells, so a metal-only change can give it any value without touching the
 base layers.
 
-Releases 1.0 to 1.3 read 0x5346_0100 (BASE_RELEASE 0x01, METAL_REVISION 0x00).
-Release 1.4 reads 0x5346_1400.
+The field takes this form from release 1.4 on. Releases 1.0 to 1.3 read
+0x5346_0100, and their BASE_RELEASE of 0x01 marks every release before 1.4,
+not a release 0.1. Release 1.4 reads 0x5346_1400.
 
 APB errors
 ~~~~~~~~~~
