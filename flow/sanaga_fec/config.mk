@@ -35,6 +35,7 @@ export FASTROUTE_TCL = $(CURDIR)/flow/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(CURDIR)/flow/scripts/revision_keep.tcl
 export POST_FLOORPLAN_TCL = $(CURDIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CURDIR)/flow/scripts/top_macros.tcl
 export MACRO_PLACE_HALO = 4.8 3.78
@@ -52,6 +53,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/output_buffers.tcl
 export POST_RESIZE_TCL = $(CURDIR)/flow/scripts/tie_share.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/scan_stitch.tcl
+
+# The metal revision's tie pairs are kept from the floorplan step on, and each
+# pair is put side by side ahead of legalization.
+export PRE_DETAIL_PLACE_TCL = $(CURDIR)/flow/scripts/revision_place.tcl
 
 # Clock tree and repair. CTS_ARGS replaces the flow's own tree options, so
 # the cluster size of 8 (the kit's fanout limit) is given here again. The skew

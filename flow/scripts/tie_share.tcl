@@ -83,10 +83,11 @@ foreach tie [lsort -unique $shared] {
   [tie_net $tie] setDoNotTouch 1
 }
 
-# Ties left without a load go, with their nets.
+# Ties left without a load go, with their nets. A dont_touch tie stays: the
+# metal revision's unloaded half is one of them.
 set removed 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo} || [$inst isDoNotTouch]} {
     continue
   }
   set net [tie_net $inst]
