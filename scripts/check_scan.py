@@ -28,6 +28,8 @@ CELL_MODELS = [
 ]
 
 SCAN_FLOP = re.compile(r"^\s*sg13g2_sdf\w+\s", re.M)
+# Spare flops stand in the chains beside the design's own flops.
+SPARE_FLOP = re.compile(r"^\s*sg13g2_sdf\w+\s+\\?spare_", re.M)
 SLICE_INSTANCE = re.compile(r"^\s*fec_slice\s+(\S+)\s*\(", re.M)
 
 
@@ -56,6 +58,7 @@ def bench(args):
     if len(slices) != 4:
         fail("%d slice instances in %s, expected 4" % (len(slices), top))
     flops = len(SCAN_FLOP.findall(top_text)) + len(slices) * len(SCAN_FLOP.findall(slice_text))
+    spares = len(SPARE_FLOP.findall(top_text)) + len(slices) * len(SPARE_FLOP.findall(slice_text))
 
     # ports of the top, so that every input gets a value
     header = top_text[: top_text.index(");")]
@@ -125,8 +128,8 @@ def bench(args):
         for path in CELL_MODELS + [os.path.abspath(slice_), os.path.abspath(top), "scan_tb.sv"]:
             out.write(path + "\n")
     with open(os.path.join(args.out, "netlists.txt"), "w") as out:
-        out.write("top %s\nslice %s\nscan_flops %d\n" % (top, slice_, flops))
-    print("bench for %s and %s, %d scan flops" % (top, slice_, flops))
+        out.write("top %s\nslice %s\nscan_flops %d\nspare_flops %d\n" % (top, slice_, flops, spares))
+    print("bench for %s and %s, %d scan flops, %d of them spares" % (top, slice_, flops, spares))
 
 
 def judge(args):
@@ -137,6 +140,7 @@ def judge(args):
     except OSError as error:
         fail(str(error))
     flops = int(facts["scan_flops"])
+    spares = int(facts.get("spare_flops", 0))
 
     outputs = {}
     done = False
@@ -178,7 +182,7 @@ def judge(args):
             misses += 1
         else:
             print("%-6d %-8s %-8d pass" % (chain, clock, length))
-    print("flops on chains %d, scan flops in the netlists %d" % (total, flops))
+    print("flops on chains %d, scan flops in the netlists %d (%d design, %d spare)" % (total, flops, flops - spares, spares))
     if not misses and total != flops:
         print("FAIL: the chains do not hold every scan flop")
         misses += 1

@@ -2,7 +2,7 @@
 """Cells of a routed level by the kind of step that put them in, with their causes.
 
 Reads the routed netlist and DEF (6_final.v, 6_final.def) and prints:
-kinds   the placed cells by kind, fill and macros left out
+kinds   the placed cells by kind, fill and macros left out, spares apart
 repair  the repair buffers by the net they serve, traced back through buffers
 hold    the hold cells by the pin they pad, traced forward through buffers
 nets    the slew, capacitance, fanout and length buffers by the load count and
@@ -29,6 +29,8 @@ BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 def kind_of(name, master):
     if "fill" in master:
         return "fill"
+    if name.startswith("spare_"):
+        return "spare"
     if master.startswith("RM_") or master == "fec_slice":
         return "macro"
     if "tie" in master:
@@ -149,7 +151,9 @@ def main():
         counts = collections.Counter(kind_of(name, master) for name, (master, x) in places.items())
         for kind, count in counts.most_common():
             print(f"{count:8d}  {kind}")
-        print(f"{sum(count for kind, count in counts.items() if kind not in ('fill', 'macro')):8d}  placed cells")
+        placed = sum(count for kind, count in counts.items() if kind not in ("fill", "macro"))
+        print(f"{placed:8d}  placed cells")
+        print(f"{placed - counts['spare']:8d}  placed cells without spares")
     elif mode == "repair":
         groups = collections.Counter()
         for name, kind in kinds.items():
@@ -230,7 +234,7 @@ def main():
     elif mode == "ties":
         groups, pins = collections.Counter(), collections.Counter()
         for name, master in masters.items():
-            if "tie" not in master:
+            if "tie" not in master or name.startswith("spare_"):
                 continue
             held = [(load, pin) for net in tie_nets(netlist, name) for load, pin in loads.get(net, [])]
             kinds_held = sorted({"memory pins" if masters.get(load, "").startswith("RM_") else

@@ -47,6 +47,14 @@ export POST_RESIZE_TCL = $(CURDIR)/flow/scripts/tie_share.tcl
 export ROUTED_CAP_MARGIN = 11
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/scan_stitch.tcl
 
+# Spare cells for metal-only fixes join the final global placement, so that
+# repair on the placement sees them and legalization gives them their sites.
+# The stitching hook above works on a first placement that the final one
+# replaces. SPARE_CLUSTERS keeps the spares at 2% of the placed cells.
+export POST_GLOBAL_PLACE_TCL = $(CURDIR)/flow/scripts/spare_cells.tcl
+export SPARE_CLUSTERS = 14
+export SPARE_DISTANCE = 250
+
 # Clock tree and repair. CTS_ARGS replaces the flow's own tree options, so
 # the cluster size of 8 (the kit's fanout limit) is given here again. The skew
 # bound keeps the port registers close to their mean arrival.
