@@ -35,9 +35,12 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/slice_fences.tcl
-# Output buffers go to their pins ahead of repair on the placement, and the
-# memory pins share their tie cells after it.
-export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/output_buffers.tcl
+# Port buffers go to their pins ahead of repair on the placement, and the
+# memory pins share their tie cells after it. An input's buffer at its pin
+# gives the top a pin capacitance near one gate's, whatever placement does
+# inside the slice.
+export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/port_buffers.tcl
+export PIN_BUFFER_DIRECTIONS = INPUT OUTPUT
 export POST_RESIZE_TCL = $(CURDIR)/flow/scripts/tie_share.tcl
 
 # The estimates before routing take sign-off's slow-corner capacitance, and

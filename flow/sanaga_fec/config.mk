@@ -50,7 +50,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Output buffers go to their pins ahead of repair on the placement, and the
 # memory pins share their tie cells after it.
-export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/output_buffers.tcl
+export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/port_buffers.tcl
+export PIN_BUFFER_DIRECTIONS = OUTPUT
 export POST_RESIZE_TCL = $(CURDIR)/flow/scripts/tie_share.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/scan_stitch.tcl
 
