@@ -72,4 +72,7 @@ if {![info exists test_value] && ![info exists timing_view]} {
   set_clock_uncertainty -hold 0.13 [get_pins -of_objects $memories -filter "name == A_CLK"]
   set_input_delay {*}$core -min -0.08 $west_inputs
   set_input_delay {*}$core -min -0.08 $east_inputs
+  # The scan inputs get 0.04 ns more, the 33 ps that the flow read above
+  # sign-off's hold on the path from scan_in[2] (release 1.3), rounded up.
+  set_input_delay {*}$core -min -0.04 [get_ports {scan_in[*]}]
 }
