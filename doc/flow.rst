@@ -411,6 +411,147 @@ The script still stitches a chain that is longer than 1,000 flops, with a
 warning (FLW-0908), so that the layout goes on. The floorplan check then
 fails on it.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic fault found after the base
+layers are made can be mended by a change of metal and vias alone. They are
+the block's provision for such fixes and serve no function until an ECO
+wires them in. Each spare is named ``spare_NN_kind`` after its cluster and
+kind (``spare_07_nand2``, ``spare_07_tielo1``), and the ECO stage and the
+sign-off reports find them by that prefix.
+
+A cluster holds the gates that a small logic fix needs, a delay cell for a
+hold fix, a scan flop and the ties that hold their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - use
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, polarity of a new term
+   * - ``sg13g2_buf_2``
+     - 1
+     - a long leg of a fix, a split load
+   * - ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``
+     - 1 each
+     - gating and qualifying terms
+   * - ``sg13g2_xor2_1``, ``xnor2_1``
+     - 1 each
+     - compare and parity terms
+   * - ``sg13g2_mux2_1``, ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - select and and-or terms
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold padding
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new register, with reset and scan
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - input ties, at most 8 pins each (the kit's fanout limit)
+
+The slice has 14 clusters (266 cells) and the top 34 (646 cells), 1.9% of
+each level's placed cells. The count is set by ``SPARE_CLUSTERS`` in each
+level's settings so that the spares stay under 2% of the placed cells.
+
+Placement. spare_cells.tcl runs after the final global placement
+(``POST_GLOBAL_PLACE_TCL``). The stitching hook (``POST_GLOBAL_PLACE_SKIP_IO_TCL``)
+runs on a first placement that the final one replaces, so spares made there
+would be moved off their spots. After the final one they take part in the
+repair on the placement, where dont_touch keeps them out of it, and the
+detailed placement gives them legal sites beside their spot. The script
+reads the placed standard cells in tiles of 10 um, so that rows over and
+under the slice's banks, which hold almost no cells, draw no cluster. It
+then chooses the cluster spots that keep the farthest tile nearest
+(Manhattan distance, from four starts), checks every placed cell against
+them and stops the flow with FLW-0972 when one lies farther than
+``SPARE_DISTANCE``. It writes spares.csv (name, master, planned x and y) into
+the level's results for the ECO stage; the legal places are in the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - mean distance
+     - farthest cell
+     - rule (``SPARE_DISTANCE``)
+   * - ``fec_slice``
+     - 14
+     - 113 um
+     - 237 um
+     - 250 um
+   * - ``sanaga_fec``
+     - 34
+     - 141 um
+     - 300 um
+     - 350 um
+
+Distance rule. A fix that puts a spare gate into a path adds up to twice
+the distance to the cluster in wire, from the old driver to the spare and
+back to the old load. At the slow corner the estimate's wire has 2.07 ohm
+and 0.194 fF per um (sign-off's 1.12 times the nominal capacitance), and a
+size-1 gate such as ``sg13g2_nand2_1`` drives with about 4.3 kohm (its delay
+grows by 0.068 ns from 23 to 39 fF). Each leg then costs 0.84 ps per um, and
+the wire's own RC adds 12 ps at 250 um and 25 ps at 350 um. With the spare
+gate's own delay of about 0.1 ns, a fix at the farthest cell costs about
+0.55 ns in the slice and 0.75 ns at the top, and a fix at the mean distance
+0.3 and 0.35 ns. The fix must keep the release's setup floor of +0.30 ns at
+8.533 ns, so a path with 0.85 ns (slice) or 1.05 ns (top) of slack can take
+a fix anywhere, and a path with less takes it from a nearer cluster or drives
+the long leg with the ``sg13g2_buf_2`` spare (2.2 kohm, half the cost per
+um). The rules are what 2% of the cells buy at each level. A rule of 150 um
+would keep every fix under 0.36 ns, the headroom of the worst paths, but
+would take several times as many clusters.
+
+Ties and dont_touch. Every logic spare's inputs are tied low, and the spare
+flop's reset is tied high. The ties are shared within the cluster up to the
+fanout limit of 8. The logic spares, their ties and the tie nets are
+dont_touch, so that no repair, resizing or buffering touches them. Their
+outputs stay open.
+
+Spare flop. The flop is not dont_touch, because that stops the tree
+builder. Its clock is joined to the level's clock net (``clk``), so the
+tree clocks it like any other register and an ECO needs no clock wiring. At
+the top the clock roots put it into the west or east group by its place.
+It joins the scan chain of the core clock after the nearest chained flop,
+takes that flop's scan enable net and drives the next flop's SCD, so a
+register that an ECO builds from it is scan tested. Its D is tied low, so
+it captures 0 until it is used. An ECO rewires D and the loads of Q (Q keeps
+driving the next SCD) and, where the function needs it, moves RESET_B from
+its tie to a reset net. The chains grow by the spare flops (14 in the slice,
+34 at the top), and the own scan check counts them among the chained flops
+and reports them apart. ``scripts/top_cells.py kinds`` gives spares as a
+class of their own and the placed cells without them.
+
+Metal revision cells
+--------------------
+
+The ID register's metal revision (interface, ID register) comes from eight
+pairs of tie cells at the top, ``u_apb_regs.u_apb.u_metal_revision.g_bit[i]``
+with ``u_high`` (``sg13g2_tiehi``) and ``u_low`` (``sg13g2_tielo``). In the
+base layers every bit reads the low cell, whose net runs to one gate of the
+APB read multiplexer, and the high cell's output is open. Left to the stock
+flow, the floorplan step removed the eight unloaded high cells and gave each
+low net's load a new tie. revision_keep.tcl (``PRE_FLOORPLAN_TCL``) therefore
+marks the 16 cells and their nets dont_touch before that step, and the tie
+sharing after repair keeps dont_touch ties. revision_place.tcl
+(``PRE_DETAIL_PLACE_TCL``) puts each high cell beside its low cell ahead of
+legalization.
+
+In the routed top the pairs stand 1.9 to 10.9 um apart (centre to centre,
+Manhattan), in the APB logic at x = 374 to 461 um and y = 915 to 1,074 um.
+A change of bit i moves the read gate's input pin from net
+``g_bit[i].low`` to net ``g_bit[i].high``: the low net's wire to the gate is
+removed, and a wire of about that length and its vias join the high cell to
+the gate. Nothing else changes, no cell is added or moved, and the low cell
+stays with an open output.
+
 Constraints
 -----------
 
@@ -1102,7 +1243,7 @@ function groups) ran only in the release build, on the final layout.
   (top_route.tcl). Neither antenna check needed them (run 153). The top's
   diodes fell from 1,498 to 671, and sign-off's antenna check and the own
   antenna check pass (run 213 for sign-off's, the release build for both).
-* Output buffers stand at their pins (flow/scripts/output_buffers.tcl,
+* Output buffers stand at their pins (flow/scripts/port_buffers.tcl,
   before repair on the placement). Global placement had put the buffer of
   ``scan_out[3]`` beside its register, 1.6 mm from the pin, and the wire
   from buffer to pin lay outside every repair. The slice's timing model then
@@ -1165,12 +1306,22 @@ reads hold with its own extraction.
      - 0.10 ns
      - with no margin, sign-off read an ``s_axis`` input +0.030 ns from its
        limit (run 145)
-   * - every other endpoint, the outputs and the scan data pins among them
+   * - the slice's scan inputs (minimum input delay -0.04 ns in the flow's
+       SDC)
+     - 0.06 ns
+     - on the release 1.3 layout the flow read 33 ps more hold than
+       sign-off at the fast corner on the path from ``scan_in[2]`` into the
+       slice (Flow and sign-off timing), more than the 0.02 ns that it had
+   * - every other endpoint, the outputs and the other scan data pins among
+       them
      - 0.02 ns
      - the largest difference between the flow's and sign-off's hold slack
-       was 9 ps on the layouts of runs 212 and 213. On the release layout
-       it is 33 ps at the fast corner on a scan input path, more than the
-       margin (Flow and sign-off timing)
+       was 9 ps on the layouts of runs 212 and 213
+
+The scan inputs' margin is the measured difference rounded up to 0.04 ns,
+on top of the 0.02 ns that every endpoint keeps, so that a difference of
+that size still leaves sign-off 0.02 ns. It applies only to the paths from
+``scan_in`` to the first flop of each chain, four in a slice.
 
 The ``m_axis_tready`` input takes the inputs' margin with the others. The
 0.02 ns is kept by the repair on extracted wires (``FLOW_HOLD_MARGIN``), so
