@@ -77,19 +77,35 @@ proc unread_input {name} {
   expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0}
 }
 
+# An output pin that drives nothing, such as a spare cell's, has no wire.
+proc open_output {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} { return 0 }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return 1 }
+  expr {[llength [get_pins -quiet -of_objects $net]] <= 1 && [llength [get_ports -quiet -of_objects $net]] == 0}
+}
+
 # Every driver must have parasitics from a SPEF, so that a missing file is not
-# timed as ideal wire. Input ports that nothing reads have no net to extract.
+# timed as ideal wire. Input ports that nothing reads and open outputs have no
+# net to extract.
 proc check_annotation {} {
   with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
   if {![regexp {Found\s+(\d+)\s+unannotated drivers\.\n(.*)Found\s+(\d+)\s+partially} $text -> count names partial]} {
     flat_fail "no annotation count in the report"
   }
   set missing {}
+  set open 0
   foreach name [split [string trim $names] "\n"] {
     set name [string trim $name]
     if {[unread_input $name]} continue
+    if {[open_output $name]} {
+      incr open
+      continue
+    }
     lappend missing $name
   }
-  puts "parasitics: $count drivers without, [expr {$count - [llength $missing]}] of them unread inputs, $partial in part"
+  puts "parasitics: $count drivers without, [expr {$count - [llength $missing] - $open}] of them unread inputs,\
+    $open open outputs, $partial in part"
   if {[llength $missing] || $partial} { flat_fail "drivers without parasitics: [lrange $missing 0 9]" }
 }
