@@ -666,8 +666,8 @@ changed it, against the requirements, the plan and the interface alone.
    * - R56
      - The hold margins were chosen from two figures of run 145, not derived endpoint by endpoint.
      - moderate
-     - Open. The reasons and figures are stated once in the flow document. On the release layout the flow reads 33 ps more hold than sign-off on a scan input path of the slice, more than the 0.02 ns margin there.
-     - flow document, section Hold margins
+     - The reasons and figures are stated once in the flow document. On the release 1.3 layout the flow read 33 ps more hold than sign-off on a scan input path of the slice, more than the 0.02 ns margin there. Release 1.4 gives the slice's scan inputs 0.06 ns, that difference rounded up over the 0.02 ns, and sign-off reads +0.178 ns on them at the fast corner.
+     - flow document, section Hold margins; run 220c
    * - R57
      - Hold at most endpoints rests on the routed repair alone, and nothing fails when it ends short.
      - minor
@@ -736,8 +736,8 @@ changed it, against the requirements, the plan and the interface alone.
    * - R70
      - The slice's inputs keep up to 413 fF at their pins, and input buffers at their pins were not tried.
      - minor
-     - Open.
-     - none
+     - Each input's buffer stands at its pin. The largest input capacitance of the slice's slow model falls from 409 fF to 15 fF on a data pin (31 fF on ``clk``). The boundary inputs lose 0.54 to 1.08 ns of setup and keep at least +1.28 ns, and their hold rises.
+     - flow document, section Slice input buffers; run 220c, check-slice-contexts
    * - R71
      - Hold-margin comments were repeated, the top's cited a slice run, and the m_axis_tready input's margin has no figure of its own.
      - minor

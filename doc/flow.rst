@@ -455,8 +455,8 @@ hold fix, a scan flop and the ties that hold their inputs:
      - 4 and 1
      - input ties, at most 8 pins each (the kit's fanout limit)
 
-The slice has 14 clusters (266 cells) and the top 34 (646 cells), 1.9% of
-each level's placed cells. The count is set by ``SPARE_CLUSTERS`` in each
+The slice has 14 clusters (266 cells) and the top 34 (646 cells), 1.95% of
+the slice's placed cells and 1.97% of the top's in run 220c. The count is set by ``SPARE_CLUSTERS`` in each
 level's settings so that the spares stay under 2% of the placed cells.
 
 Placement. spare_cells.tcl runs after the final global placement
@@ -476,7 +476,7 @@ the level's results for the ECO stage; the legal places are in the DEF.
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - level (run 220c, at global placement)
      - clusters
      - mean distance
      - farthest cell
@@ -544,8 +544,10 @@ sharing after repair keeps dont_touch ties. revision_place.tcl
 (``PRE_DETAIL_PLACE_TCL``) puts each high cell beside its low cell ahead of
 legalization.
 
-In the routed top the pairs stand 1.9 to 10.9 um apart (centre to centre,
-Manhattan), in the APB logic at x = 374 to 461 um and y = 915 to 1,074 um.
+In the routed top of run 220c the pairs stand 1.9 to 18.2 um apart (origin
+to origin, Manhattan), at most two rows apart, in the APB logic at x = 372 to 458 um and y = 915
+to 1,074 um. The places follow the read multiplexer and can move from one
+layout to the next; the DEF gives them.
 A change of bit i moves the read gate's input pin from net
 ``g_bit[i].low`` to net ``g_bit[i].high``: the low net's wire to the gate is
 removed, and a wire of about that length and its vias join the high cell to
@@ -1087,53 +1089,87 @@ the release build (run 216) made again.
    * - kind
      - slice, run 208
      - slice, run 215
+     - slice, run 220c
      - top, run 208
      - top, run 215
+     - top, run 220c
    * - left from synthesis
      - 9,123
      - 9,130
+     - 9,149
      - 22,598
      - 22,024
+     - 22,293
    * - slew, capacitance, fanout and length buffers
      - 2,000
      - 1,826
+     - 1,805
      - 3,989
      - 2,915
+     - 2,780
    * - timing repair
      - 694
      - 741
+     - 796
      - 2,092
      - 2,868
+     - 2,390
    * - hold cells
      - 785
      - 497
+     - 532
      - 2,166
      - 1,164
+     - 1,225
    * - tie cells
      - 1,154
      - 474
+     - 474
      - 1,165
      - 868
+     - 861
    * - clock tree
      - 410
      - 394
+     - 403
      - 1,228
      - 1,255
+     - 1,310
    * - port buffers
      - 211
      - 208
+     - 210
      - 667
      - 677
+     - 675
    * - antenna diodes
      - 81
      - 72
+     - 0
      - 1,498
      - 663
-   * - placed cells
+     - 646
+   * - spare cells
+     - none
+     - none
+     - 266
+     - none
+     - none
+     - 646
+   * - placed cells without spares
      - 14,458
      - 13,342
+     - 13,369
      - 35,403
      - 32,434
+     - 32,180
+   * - placed cells with spares
+     - 14,458
+     - 13,342
+     - 13,635
+     - 35,403
+     - 32,434
+     - 32,826
 
 With four slices the block now places 85,802 cells, against 93,235 in
 release 1.2. The requirements estimated 14,000 cells a slice, 16,000 at
@@ -1142,6 +1178,15 @@ top stays twice its estimate, and the block is 20% over the total. This
 release aimed at 13,000 a slice and 33,000 at the top. The top meets that
 aim, and the slice misses it by 342 cells after four layouts, for the
 reasons given under Cells added in the slice.
+
+Release 1.4 (run 220c) adds the spare cells, which are counted as a class of
+their own and stand apart from every comparison with the requirements'
+estimate (Spare cells). Without them a slice places 13,369 cells, 27 more
+than release 1.3 for the input buffers now at the slice's pins (Slice input
+buffers), and the top 32,180, 254 fewer than release 1.3. The ID register's
+metal revision alone had taken the top to 32,913 (run 220a, 22,387 cells left
+from synthesis against 22,024), and the slices' lighter input pins took 700
+off again (32,880 in run 220b, 32,180 in run 220c). With the spares the block places 87,366 cells, 85,656 without.
 
 Cells added in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1251,10 +1296,10 @@ function groups) ran only in the release build, on the final layout.
   already held it, so the top read that load twice and could not repair it.
   The 300 fF seen at the top (Cells added at the top) was this wire. With
   the buffer at the pin, the largest output capacitance in the slice's
-  model is 8 fF (run 212). The slice's inputs keep capacitances up to
-  413 fF (``src_data[50]``; 441 fF on ``sched_push[1]`` in run 208), since
-  their buffers stand beside their loads. That load is real, and the top's
-  repair sees it.
+  model is 8 fF (run 212). Release 1.3 left the slice's inputs with
+  capacitances up to 413 fF (``src_data[50]``; 441 fF on ``sched_push[1]``
+  in run 208), since their buffers stood beside their loads. Release 1.4
+  moves them to their pins too (Slice input buffers, below).
 * The flow prices vias and wires as sign-off does (Flow and sign-off
   timing, below).
 * The slice's routed repair keeps 11% of each capacitance limit in hand,
@@ -1587,6 +1632,44 @@ and east groups reaches a slice pin only through the east strip or the west
 area and then a run of 1.1 or 1.7 mm along a channel. A shorter slice tree,
 or slice clock pins nearer the east strip, would lower the floor. Both need
 a new slice layout and were not tried.
+
+Slice input buffers
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 puts each slice input's first buffer at its pin, as release 1.3
+did for the outputs (port_buffers.tcl, ``PIN_BUFFER_DIRECTIONS``). Global
+placement had put these buffers beside their loads, so the wire from the pin
+to the buffer was part of the pin's capacitance in the slice's model, and
+that load depended on where placement put the slice's cells. With the
+buffer at the pin the model gives the top about one gate's load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice's slow model
+     - largest input capacitance
+   * - release 1.3 (run 215)
+     - 413 fF, ``src_data[50]``
+   * - release 1.4's RTL before the change (run 220a)
+     - 409 fF, ``src_data[44]``
+   * - buffers at the pins (run 220c)
+     - 15 fF on a data pin (``src_data[60]``), 24 fF on ``scan_en``, 31 fF
+       on ``clk``, which has no port buffer
+
+The wire now lies behind a slice buffer, and that buffer is often a small
+one. On the boundary paths into the slice this costs setup and buys hold.
+In the four contexts at the slow corner the west inputs (``sched_*``,
+``src_data``, ``rst_n``) lose 0.54 to 1.08 ns of setup (least +2.655 ns,
+from +3.296 ns) and the scan and test inputs 0.62 to 0.68 ns (least +1.282
+ns). Their hold rises from +0.287 to +0.487 ns at the fast corner for the
+west inputs and from +0.081 to +0.297 ns for the scan inputs. The slice's own
+setup on ``src_data`` falls to +0.722 ns against its budget, 0.75 ns less,
+because the buffer at the pin now drives the 1.5 mm to the input registers
+that the top's repeaters drove before, and repair leaves a path alone that
+meets its aim. Every boundary path keeps more than 1.2 ns of setup, so the
+cost is taken for a model that does not depend on the slice's placement.
+The figures come from check-slice-contexts on run 220c, set against release
+1.3's budget sheet (run 216).
 
 Open problems
 -------------
