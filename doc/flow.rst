@@ -32,21 +32,22 @@ sign-off.
    * - floorplan
      - 2_floorplan
      - die, rows, tracks, scan flops, macros, pins, keep-outs, power grid
-     - tracks.tcl, fastroute.tcl, scan_swap.tcl, slice_macros.tcl or
-       top_macros.tcl, slice_pins.tcl or top_pins.tcl, rows.tcl,
-       slice_pdn.tcl or top_pdn.tcl
+     - revision_keep.tcl (top only), tracks.tcl, fastroute.tcl,
+       scan_swap.tcl, slice_macros.tcl or top_macros.tcl, slice_pins.tcl or
+       top_pins.tcl, rows.tcl, slice_pdn.tcl or top_pdn.tcl
    * - first placement
      - 3_1_place_gp_skip_io
      - a coarse placement that only orders the scan chains
      - slice_fences.tcl (slice only), scan_stitch.tcl
    * - global placement
      - 3_3_place_gp
-     - port buffers, then global placement
-     - 
+     - port buffers, then global placement, then the spare cells
+     - spare_cells.tcl
    * - detailed placement
      - 3_place
-     - cell sizing for slew and load, then legal placement
-     - 
+     - port buffers to their pins, cell sizing for slew and load, shared
+       memory ties, then legal placement
+     - port_buffers.tcl, tie_share.tcl, revision_place.tcl (top only)
    * - placed repair
      - 3_6_place_repair_timing
      - setup and hold repair with ideal clocks, then legal placement again

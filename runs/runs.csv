@@ -115,3 +115,6 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 215,2026-12-24,e2cf338 (flow of 0aaeef7 and 1dc70ce),both,make top-final THREADS=8; whole slice sign-off; --record at both levels; own checks; flow-slack; pictures,0.653,0,0.092,,0,628740,,slice SIGNOFF PASS (30) at 13342 cells; top 32434 cells; flat 8 of 8; contexts 80; latency pass; flow within 30 ps of sign-off in 5 of 16 figures; derate 0.097 to 0.256 ns flat slow
 216,2026-12-24,7650841 clean clone (release-1.3),both,make signoff RUN=216 THREADS=8 (release build),0.653,0,0.092,,0,628740,,SIGNOFF PASS fec_slice (30) and sanaga_fec (31) with lock; counts as run 215; mutant 90 proved equivalent
 217,2026-12-25,7650841 on the layout of run 216,both,signoff run --release at fec_slice and sanaga_fec (-j 4 each),0.653,0,0.092,,0,628740,,SIGNOFF PASS fec_slice (30) and sanaga_fec (31); lock passes; mutant 90 proved equivalent
+220a,2026-12-25,03521bb (release 1.4 RTL; flow of release 1.3),both,make top-final THREADS=6,,,,,,,,slice 13342 and top 32913 placed cells; the floorplan step deleted the 8 unloaded revision ties and replaced the 8 loaded ones; not judged by sign-off
+220b,2026-12-25,df48ca5,both,make top-final THREADS=6; signoff --only timing at both levels,0.546,0,0.083,,,,,revision ties kept and paired; spares 266 a slice and 646 at the top; slice 13434 and top 32880 cells without spares; slice +0.546/+0.096 ns and top +0.626/+0.083 ns
+220c,2026-12-25,7d0e4a9,both,make top-final THREADS=6; signoff --only timing at both levels; check-slice-contexts; full sign-off at both levels,0.335,0,0.084,,,,,slice input buffers at their pins (largest input capacitance 409 to 15 fF); scan inputs 0.06 ns hold margin; slice 13369 and top 32180 cells without spares; slice electrical fails on fanout4119/X 308.6 fF of 300; contexts 80 met
