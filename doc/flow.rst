@@ -1379,8 +1379,11 @@ meet it narrowly, and on the slice's global routes that took 300 cells after
 every end had met (run 210). The extra margins at memory pins and inputs
 live in the SDC's flow-only part, which the mode files and the timing views
 do not read (``timing_view``). Sign-off's hold after the change: slice
-+0.038 ns, top +0.092 ns (run 215). The slice's worst hold is a scan data
-pin fed from ``scan_in[2]``, a class with no extra margin.
++0.038 ns, top +0.092 ns (run 215). The slice's worst hold was then a scan
+data pin fed from ``scan_in[2]``, a class with no extra margin. With the
+scan inputs' margin and the input buffers at the pins, sign-off reads
++0.178 ns on the scan input paths at the fast corner, and the slice's worst
+hold is +0.093 ns on a scan path between two of its own flops (run 220c).
 
 Repair limits
 ~~~~~~~~~~~~~
