@@ -123,5 +123,26 @@ with a margin of 14% gave the same layout, cell for cell, so the margin is
 not applied to this net. The miss stays open; the cause lies in the routed
 repair's choice of nets (tools/routed_repair.tcl), not in the design.
 
-Not run here: the own scan, reset and antenna checks and flat timing on
-run 220c; sign-off's full runs are recorded in the section below.
+Full sign-off of run 220c
+-------------------------
+
+``signoff run signoff/fec_slice.toml -j 6 --out build/signoff/full_fec_slice``
+took 29 minutes::
+
+    SIGNOFF FAIL fec_slice (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Equivalence, rtl, structure, placement, routing, antenna, DRC, LVS, grid,
+IR drop, crossings and the timing group pass with the spares in. Four
+failures come from one line of the testbench, which still expects release
+1.3's ID::
+
+    ERROR 399.919 ns [apb] reset value of ID: 0x000 reads 0x53461400, expected 0x53460100 (mask 0xffffffff)
+
+The bench, coverage, mutants and gate-level groups all stop on that run
+(test ``apb``); the bench's update for the new ID is not on this branch.
+The electrical miss is the one described above. The record fails on three
+figures that moved with the layout: cell area 258,026 um2 (recorded
+252,620), power 11.408 mW (10.897; the spare flops are clocked, and 142
+input buffers now drive the wires to their registers) and setup +0.335 ns
+(+0.663).
+
