@@ -456,21 +456,22 @@ hold fix, a scan flop and the ties that hold their inputs:
      - 4 and 1
      - input ties, at most 8 pins each (the kit's fanout limit)
 
-The slice has 14 clusters (266 cells) and the top 34 (646 cells), 1.95% of
-the slice's placed cells and 1.97% of the top's in run 220c. The count is set by ``SPARE_CLUSTERS`` in each
-level's settings so that the spares stay under 2% of the placed cells.
+The slice has 14 clusters (266 cells) and the top 34 (646 cells), 1.95% of the
+slice's placed cells and 1.97% of the top's in run 220c. The count is set by
+``SPARE_CLUSTERS`` in each level's settings so that the spares stay under 2%
+of the placed cells.
 
 Placement. spare_cells.tcl runs after the final global placement
-(``POST_GLOBAL_PLACE_TCL``). The stitching hook (``POST_GLOBAL_PLACE_SKIP_IO_TCL``)
-runs on a first placement that the final one replaces, so spares made there
-would be moved off their spots. After the final one they take part in the
-repair on the placement, where dont_touch keeps them out of it, and the
-detailed placement gives them legal sites beside their spot. The script
-reads the placed standard cells in tiles of 10 um, so that rows over and
-under the slice's banks, which hold almost no cells, draw no cluster. It
-then chooses the cluster spots that keep the farthest tile nearest
-(Manhattan distance, from four starts), checks every placed cell against
-them and stops the flow with FLW-0972 when one lies farther than
+(``POST_GLOBAL_PLACE_TCL``). The stitching hook
+(``POST_GLOBAL_PLACE_SKIP_IO_TCL``) runs on a first placement that the final
+one replaces, so spares made there would be moved off their spots. After the
+final one they take part in the repair on the placement, where dont_touch
+keeps them out of it, and the detailed placement gives them legal sites beside
+their spot. The script reads the placed standard cells in tiles of 10 um, so
+that rows over and under the slice's banks, which hold almost no cells, draw
+no cluster. It then chooses the cluster spots that keep the farthest tile
+nearest (Manhattan distance, from four starts), checks every placed cell
+against them and stops the flow with FLW-0972 when one lies farther than
 ``SPARE_DISTANCE``. It writes spares.csv (name, master, planned x and y) into
 the level's results for the ECO stage; the legal places are in the DEF.
 
@@ -545,14 +546,15 @@ sharing after repair keeps dont_touch ties. revision_place.tcl
 (``PRE_DETAIL_PLACE_TCL``) puts each high cell beside its low cell ahead of
 legalization.
 
-In the routed top of run 220c the pairs stand 1.9 to 18.2 um apart (origin
-to origin, Manhattan), at most two rows apart, in the APB logic at x = 372 to 458 um and y = 915
-to 1,074 um. The places follow the read multiplexer and can move from one
-layout to the next; the DEF gives them.
+In the routed top of run 220c the pairs stand 1.9 to 18.2 um apart (origin to
+origin, Manhattan), at most two rows apart, in the APB logic at x = 372 to 458
+um and y = 915 to 1,074 um. The places follow the read multiplexer and can
+move from one layout to the next, and the DEF gives them.
+
 A change of bit i moves the read gate's input pin from net
 ``g_bit[i].low`` to net ``g_bit[i].high``: the low net's wire to the gate is
-removed, and a wire of about that length and its vias join the high cell to
-the gate. Nothing else changes, no cell is added or moved, and the low cell
+removed, and a wire from the high cell, at most the pair's spacing longer,
+joins the gate with its vias. Nothing else changes, no cell is added or moved, and the low cell
 stays with an open output.
 
 Constraints
