@@ -44,10 +44,13 @@ export PIN_BUFFER_DIRECTIONS = INPUT OUTPUT
 export POST_RESIZE_TCL = $(CURDIR)/flow/scripts/tie_share.tcl
 
 # The estimates before routing take sign-off's slow-corner capacitance, and
-# the routed extraction the rules' nominal one, so only the routed repair keeps
-# 11% of each capacitance limit in hand (run 209 left a memory output at 69 fF
-# against its 64).
-export ROUTED_CAP_MARGIN = 11
+# the routed extraction the rules' nominal one. The routed repair therefore
+# divides each driver's limit by sign-off's slow-corner factor and keeps 2% in
+# hand for the difference between the two extractions. A margin of 11% alone
+# was never applied, since the repair takes its margin only once some pin
+# breaks its plain limit (run 220: 308.6 fF against 300 at sign-off).
+export ROUTED_CAP_SCALE = 1.12
+export ROUTED_CAP_MARGIN = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/scan_stitch.tcl
 
 # Spare cells for metal-only fixes join the final global placement, so that
