@@ -32,21 +32,22 @@ sign-off.
    * - floorplan
      - 2_floorplan
      - die, rows, tracks, scan flops, macros, pins, keep-outs, power grid
-     - tracks.tcl, fastroute.tcl, scan_swap.tcl, slice_macros.tcl or
-       top_macros.tcl, slice_pins.tcl or top_pins.tcl, rows.tcl,
-       slice_pdn.tcl or top_pdn.tcl
+     - revision_keep.tcl (top only), tracks.tcl, fastroute.tcl,
+       scan_swap.tcl, slice_macros.tcl or top_macros.tcl, slice_pins.tcl or
+       top_pins.tcl, rows.tcl, slice_pdn.tcl or top_pdn.tcl
    * - first placement
      - 3_1_place_gp_skip_io
      - a coarse placement that only orders the scan chains
      - slice_fences.tcl (slice only), scan_stitch.tcl
    * - global placement
      - 3_3_place_gp
-     - port buffers, then global placement
-     - 
+     - port buffers, then global placement, then the spare cells
+     - spare_cells.tcl
    * - detailed placement
      - 3_place
-     - cell sizing for slew and load, then legal placement
-     - 
+     - port buffers to their pins, cell sizing for slew and load, shared
+       memory ties, then legal placement
+     - port_buffers.tcl, tie_share.tcl, revision_place.tcl (top only)
    * - placed repair
      - 3_6_place_repair_timing
      - setup and hold repair with ideal clocks, then legal placement again
@@ -425,6 +426,151 @@ until the floorplan check showed it (run 016).
 The script still stitches a chain that is longer than 1,000 flops, with a
 warning (FLW-0908), so that the layout goes on. The floorplan check then
 fails on it.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic fault found after the base
+layers are made can be mended by a change of metal and vias alone. They are
+the block's provision for such fixes and serve no function until an ECO
+wires them in. Each spare is named ``spare_NN_kind`` after its cluster and
+kind (``spare_07_nand2``, ``spare_07_tielo1``), and the ECO stage and the
+sign-off reports find them by that prefix.
+
+A cluster holds the gates that a small logic fix needs, a delay cell for a
+hold fix, a scan flop and the ties that hold their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - use
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, polarity of a new term
+   * - ``sg13g2_buf_2``
+     - 1
+     - a long leg of a fix, a split load
+   * - ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``
+     - 1 each
+     - gating and qualifying terms
+   * - ``sg13g2_xor2_1``, ``xnor2_1``
+     - 1 each
+     - compare and parity terms
+   * - ``sg13g2_mux2_1``, ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - select and and-or terms
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold padding
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new register, with reset and scan
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - input ties, at most 8 pins each (the kit's fanout limit)
+
+The slice has 14 clusters (266 cells) and the top 34 (646 cells), 1.95% of the
+slice's placed cells and 1.97% of the top's in run 220c. The count is set by
+``SPARE_CLUSTERS`` in each level's settings so that the spares stay under 2%
+of the placed cells.
+
+Placement. spare_cells.tcl runs after the final global placement
+(``POST_GLOBAL_PLACE_TCL``). The stitching hook
+(``POST_GLOBAL_PLACE_SKIP_IO_TCL``) runs on a first placement that the final
+one replaces, so spares made there would be moved off their spots. After the
+final one they take part in the repair on the placement, where dont_touch
+keeps them out of it, and the detailed placement gives them legal sites beside
+their spot. The script reads the placed standard cells in tiles of 10 um, so
+that rows over and under the slice's banks, which hold almost no cells, draw
+no cluster. It then chooses the cluster spots that keep the farthest tile
+nearest (Manhattan distance, from four starts), checks every placed cell
+against them and stops the flow with FLW-0972 when one lies farther than
+``SPARE_DISTANCE``. It writes spares.csv (name, master, planned x and y) into
+the level's results for the ECO stage; the legal places are in the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (run 220c, at global placement)
+     - clusters
+     - mean distance
+     - farthest cell
+     - rule (``SPARE_DISTANCE``)
+   * - ``fec_slice``
+     - 14
+     - 113 um
+     - 237 um
+     - 250 um
+   * - ``sanaga_fec``
+     - 34
+     - 141 um
+     - 300 um
+     - 350 um
+
+Distance rule. A fix that puts a spare gate into a path adds up to twice
+the distance to the cluster in wire, from the old driver to the spare and
+back to the old load. At the slow corner the estimate's wire has 2.07 ohm
+and 0.194 fF per um (sign-off's 1.12 times the nominal capacitance), and a
+size-1 gate such as ``sg13g2_nand2_1`` drives with about 4.3 kohm (its delay
+grows by 0.068 ns from 23 to 39 fF). Each leg then costs 0.84 ps per um, and
+the wire's own RC adds 12 ps at 250 um and 25 ps at 350 um. With the spare
+gate's own delay of about 0.1 ns, a fix at the farthest cell costs about
+0.55 ns in the slice and 0.75 ns at the top, and a fix at the mean distance
+0.3 and 0.35 ns. The fix must keep the release's setup floor of +0.30 ns at
+8.533 ns, so a path with 0.85 ns (slice) or 1.05 ns (top) of slack can take
+a fix anywhere, and a path with less takes it from a nearer cluster or drives
+the long leg with the ``sg13g2_buf_2`` spare (2.2 kohm, half the cost per
+um). The rules are what 2% of the cells buy at each level. A rule of 150 um
+would keep every fix under 0.36 ns, the headroom of the worst paths, but
+would take several times as many clusters.
+
+Ties and dont_touch. Every logic spare's inputs are tied low, and the spare
+flop's reset is tied high. The ties are shared within the cluster up to the
+fanout limit of 8. The logic spares, their ties and the tie nets are
+dont_touch, so that no repair, resizing or buffering touches them. Their
+outputs stay open.
+
+Spare flop. The flop is not dont_touch, because that stops the tree
+builder. Its clock is joined to the level's clock net (``clk``), so the
+tree clocks it like any other register and an ECO needs no clock wiring. At
+the top the clock roots put it into the west or east group by its place.
+It joins the scan chain of the core clock after the nearest chained flop,
+takes that flop's scan enable net and drives the next flop's SCD, so a
+register that an ECO builds from it is scan tested. Its D is tied low, so
+it captures 0 until it is used. An ECO rewires D and the loads of Q (Q keeps
+driving the next SCD) and, where the function needs it, moves RESET_B from
+its tie to a reset net. The chains grow by the spare flops (14 in the slice,
+34 at the top), and the own scan check counts them among the chained flops
+and reports them apart. ``scripts/top_cells.py kinds`` gives spares as a
+class of their own and the placed cells without them.
+
+Metal revision cells
+--------------------
+
+The ID register's metal revision (interface, ID register) comes from eight
+pairs of tie cells at the top, ``u_apb_regs.u_apb.u_metal_revision.g_bit[i]``
+with ``u_high`` (``sg13g2_tiehi``) and ``u_low`` (``sg13g2_tielo``). In the
+base layers every bit reads the low cell, whose net runs to one gate of the
+APB read multiplexer, and the high cell's output is open. Left to the stock
+flow, the floorplan step removed the eight unloaded high cells and gave each
+low net's load a new tie. revision_keep.tcl (``PRE_FLOORPLAN_TCL``) therefore
+marks the 16 cells and their nets dont_touch before that step, and the tie
+sharing after repair keeps dont_touch ties. revision_place.tcl
+(``PRE_DETAIL_PLACE_TCL``) puts each high cell beside its low cell ahead of
+legalization.
+
+In the routed top of run 220c the pairs stand 1.9 to 18.2 um apart (origin to
+origin, Manhattan), at most two rows apart, in the APB logic at x = 372 to 458
+um and y = 915 to 1,074 um. The places follow the read multiplexer and can
+move from one layout to the next, and the DEF gives them.
+
+A change of bit i moves the read gate's input pin from net
+``g_bit[i].low`` to net ``g_bit[i].high``: the low net's wire to the gate is
+removed, and a wire from the high cell, at most the pair's spacing longer,
+joins the gate with its vias. Nothing else changes, no cell is added or moved, and the low cell
+stays with an open output.
 
 Constraints
 -----------
@@ -961,53 +1107,87 @@ the release build (run 216) made again.
    * - kind
      - slice, run 208
      - slice, run 215
+     - slice, run 220c
      - top, run 208
      - top, run 215
+     - top, run 220c
    * - left from synthesis
      - 9,123
      - 9,130
+     - 9,149
      - 22,598
      - 22,024
+     - 22,293
    * - slew, capacitance, fanout and length buffers
      - 2,000
      - 1,826
+     - 1,805
      - 3,989
      - 2,915
+     - 2,780
    * - timing repair
      - 694
      - 741
+     - 796
      - 2,092
      - 2,868
+     - 2,390
    * - hold cells
      - 785
      - 497
+     - 532
      - 2,166
      - 1,164
+     - 1,225
    * - tie cells
      - 1,154
      - 474
+     - 474
      - 1,165
      - 868
+     - 861
    * - clock tree
      - 410
      - 394
+     - 403
      - 1,228
      - 1,255
+     - 1,310
    * - port buffers
      - 211
      - 208
+     - 210
      - 667
      - 677
+     - 675
    * - antenna diodes
      - 81
      - 72
+     - 0
      - 1,498
      - 663
-   * - placed cells
+     - 646
+   * - spare cells
+     - none
+     - none
+     - 266
+     - none
+     - none
+     - 646
+   * - placed cells without spares
      - 14,458
      - 13,342
+     - 13,369
      - 35,403
      - 32,434
+     - 32,180
+   * - placed cells with spares
+     - 14,458
+     - 13,342
+     - 13,635
+     - 35,403
+     - 32,434
+     - 32,826
 
 With four slices the block now places 85,802 cells, against 93,235 in
 release 1.2. The requirements estimated 14,000 cells a slice, 16,000 at
@@ -1016,6 +1196,15 @@ top stays twice its estimate, and the block is 20% over the total. This
 release aimed at 13,000 a slice and 33,000 at the top. The top meets that
 aim, and the slice misses it by 342 cells after four layouts, for the
 reasons given under Cells added in the slice.
+
+Release 1.4 (run 220c) adds the spare cells, which are counted as a class of
+their own and stand apart from every comparison with the requirements'
+estimate (Spare cells). Without them a slice places 13,369 cells, 27 more
+than release 1.3 for the input buffers now at the slice's pins (Slice input
+buffers), and the top 32,180, 254 fewer than release 1.3. The ID register's
+metal revision alone had taken the top to 32,913 (run 220a, 22,387 cells left
+from synthesis against 22,024), and the slices' lighter input pins took 700
+off again (32,880 in run 220b, 32,180 in run 220c). With the spares the block places 87,366 cells, 85,656 without.
 
 Cells added in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1117,7 +1306,7 @@ function groups) ran only in the release build, on the final layout.
   (top_route.tcl). Neither antenna check needed them (run 153). The top's
   diodes fell from 1,498 to 671, and sign-off's antenna check and the own
   antenna check pass (run 213 for sign-off's, the release build for both).
-* Output buffers stand at their pins (flow/scripts/output_buffers.tcl,
+* Output buffers stand at their pins (flow/scripts/port_buffers.tcl,
   before repair on the placement). Global placement had put the buffer of
   ``scan_out[3]`` beside its register, 1.6 mm from the pin, and the wire
   from buffer to pin lay outside every repair. The slice's timing model then
@@ -1125,10 +1314,10 @@ function groups) ran only in the release build, on the final layout.
   already held it, so the top read that load twice and could not repair it.
   The 300 fF seen at the top (Cells added at the top) was this wire. With
   the buffer at the pin, the largest output capacitance in the slice's
-  model is 8 fF (run 212). The slice's inputs keep capacitances up to
-  413 fF (``src_data[50]``; 441 fF on ``sched_push[1]`` in run 208), since
-  their buffers stand beside their loads. That load is real, and the top's
-  repair sees it.
+  model is 8 fF (run 212). Release 1.3 left the slice's inputs with
+  capacitances up to 413 fF (``src_data[50]``; 441 fF on ``sched_push[1]``
+  in run 208), since their buffers stood beside their loads. Release 1.4
+  moves them to their pins too (Slice input buffers, below).
 * The flow prices vias and wires as sign-off does (Flow and sign-off
   timing, below).
 * The slice's routed repair keeps 11% of each capacitance limit in hand,
@@ -1180,12 +1369,22 @@ reads hold with its own extraction.
      - 0.10 ns
      - with no margin, sign-off read an ``s_axis`` input +0.030 ns from its
        limit (run 145)
-   * - every other endpoint, the outputs and the scan data pins among them
+   * - the slice's scan inputs (minimum input delay -0.04 ns in the flow's
+       SDC)
+     - 0.06 ns
+     - on the release 1.3 layout the flow read 33 ps more hold than
+       sign-off at the fast corner on the path from ``scan_in[2]`` into the
+       slice (Flow and sign-off timing), more than the 0.02 ns that it had
+   * - every other endpoint, the outputs and the other scan data pins among
+       them
      - 0.02 ns
      - the largest difference between the flow's and sign-off's hold slack
-       was 9 ps on the layouts of runs 212 and 213. On the release layout
-       it is 33 ps at the fast corner on a scan input path, more than the
-       margin (Flow and sign-off timing)
+       was 9 ps on the layouts of runs 212 and 213
+
+The scan inputs' margin is the measured difference rounded up to 0.04 ns,
+on top of the 0.02 ns that every endpoint keeps, so that a difference of
+that size still leaves sign-off 0.02 ns. It applies only to the paths from
+``scan_in`` to the first flop of each chain, four in a slice.
 
 The ``m_axis_tready`` input takes the inputs' margin with the others. The
 0.02 ns is kept by the repair on extracted wires (``FLOW_HOLD_MARGIN``), so
@@ -1197,8 +1396,11 @@ meet it narrowly, and on the slice's global routes that took 300 cells after
 every end had met (run 210). The extra margins at memory pins and inputs
 live in the SDC's flow-only part, which the mode files and the timing views
 do not read (``timing_view``). Sign-off's hold after the change: slice
-+0.038 ns, top +0.092 ns (run 215). The slice's worst hold is a scan data
-pin fed from ``scan_in[2]``, a class with no extra margin.
++0.038 ns, top +0.092 ns (run 215). The slice's worst hold was then a scan
+data pin fed from ``scan_in[2]``, a class with no extra margin. With the
+scan inputs' margin and the input buffers at the pins, sign-off reads
++0.178 ns on the scan input paths at the fast corner, and the slice's worst
+hold is +0.093 ns on a scan path between two of its own flops (run 220c).
 
 Repair limits
 ~~~~~~~~~~~~~
@@ -1451,6 +1653,44 @@ and east groups reaches a slice pin only through the east strip or the west
 area and then a run of 1.1 or 1.7 mm along a channel. A shorter slice tree,
 or slice clock pins nearer the east strip, would lower the floor. Both need
 a new slice layout and were not tried.
+
+Slice input buffers
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 puts each slice input's first buffer at its pin, as release 1.3
+did for the outputs (port_buffers.tcl, ``PIN_BUFFER_DIRECTIONS``). Global
+placement had put these buffers beside their loads, so the wire from the pin
+to the buffer was part of the pin's capacitance in the slice's model, and
+that load depended on where placement put the slice's cells. With the
+buffer at the pin the model gives the top about one gate's load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice's slow model
+     - largest input capacitance
+   * - release 1.3 (run 215)
+     - 413 fF, ``src_data[50]``
+   * - release 1.4's RTL before the change (run 220a)
+     - 409 fF, ``src_data[44]``
+   * - buffers at the pins (run 220c)
+     - 15 fF on a data pin (``src_data[60]``), 24 fF on ``scan_en``, 31 fF
+       on ``clk``, which has no port buffer
+
+The wire now lies behind a slice buffer, and that buffer is often a small
+one. On the boundary paths into the slice this costs setup and buys hold.
+In the four contexts at the slow corner the west inputs (``sched_*``,
+``src_data``, ``rst_n``) lose 0.54 to 1.08 ns of setup (least +2.655 ns,
+from +3.296 ns) and the scan and test inputs 0.62 to 0.68 ns (least +1.282
+ns). Their hold rises from +0.287 to +0.487 ns at the fast corner for the
+west inputs and from +0.081 to +0.297 ns for the scan inputs. The slice's own
+setup on ``src_data`` falls to +0.722 ns against its budget, 0.75 ns less,
+because the buffer at the pin now drives the 1.5 mm to the input registers
+that the top's repeaters drove before, and repair leaves a path alone that
+meets its aim. Every boundary path keeps more than 1.2 ns of setup, so the
+cost is taken for a model that does not depend on the slice's placement.
+The figures come from check-slice-contexts on run 220c, set against release
+1.3's budget sheet (run 216).
 
 Open problems
 -------------

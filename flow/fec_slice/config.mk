@@ -35,17 +35,31 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/slice_fences.tcl
-# Output buffers go to their pins ahead of repair on the placement, and the
-# memory pins share their tie cells after it.
-export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/output_buffers.tcl
+# Port buffers go to their pins ahead of repair on the placement, and the
+# memory pins share their tie cells after it. An input's buffer at its pin
+# gives the top a pin capacitance near one gate's, whatever placement does
+# inside the slice.
+export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/port_buffers.tcl
+export PIN_BUFFER_DIRECTIONS = INPUT OUTPUT
 export POST_RESIZE_TCL = $(CURDIR)/flow/scripts/tie_share.tcl
 
 # The estimates before routing take sign-off's slow-corner capacitance, and
-# the routed extraction the rules' nominal one, so only the routed repair keeps
-# 11% of each capacitance limit in hand (run 209 left a memory output at 69 fF
-# against its 64).
-export ROUTED_CAP_MARGIN = 11
+# the routed extraction the rules' nominal one. The routed repair therefore
+# divides each driver's limit by sign-off's slow-corner factor and keeps 2% in
+# hand for the difference between the two extractions. A margin of 11% alone
+# was never applied, since the repair takes its margin only once some pin
+# breaks its plain limit (run 220: 308.6 fF against 300 at sign-off).
+export ROUTED_CAP_SCALE = 1.12
+export ROUTED_CAP_MARGIN = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/scan_stitch.tcl
+
+# Spare cells for metal-only fixes join the final global placement, so that
+# repair on the placement sees them and legalization gives them their sites.
+# The stitching hook above works on a first placement that the final one
+# replaces. SPARE_CLUSTERS keeps the spares at 2% of the placed cells.
+export POST_GLOBAL_PLACE_TCL = $(CURDIR)/flow/scripts/spare_cells.tcl
+export SPARE_CLUSTERS = 14
+export SPARE_DISTANCE = 250
 
 # Clock tree and repair. CTS_ARGS replaces the flow's own tree options, so
 # the cluster size of 8 (the kit's fanout limit) is given here again. The skew

@@ -35,6 +35,7 @@ export FASTROUTE_TCL = $(CURDIR)/flow/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(CURDIR)/flow/scripts/revision_keep.tcl
 export POST_FLOORPLAN_TCL = $(CURDIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CURDIR)/flow/scripts/top_macros.tcl
 export MACRO_PLACE_HALO = 4.8 3.78
@@ -49,9 +50,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Output buffers go to their pins ahead of repair on the placement, and the
 # memory pins share their tie cells after it.
-export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/output_buffers.tcl
+export PRE_RESIZE_TCL = $(CURDIR)/flow/scripts/port_buffers.tcl
+export PIN_BUFFER_DIRECTIONS = OUTPUT
 export POST_RESIZE_TCL = $(CURDIR)/flow/scripts/tie_share.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scripts/scan_stitch.tcl
+
+# The metal revision's tie pairs are kept from the floorplan step on, and each
+# pair is put side by side ahead of legalization.
+export PRE_DETAIL_PLACE_TCL = $(CURDIR)/flow/scripts/revision_place.tcl
+
+# Spare cells for metal-only fixes join the final global placement, so that
+# repair on the placement sees them and legalization gives them their sites.
+# The stitching hook above works on a first placement that the final one
+# replaces. SPARE_CLUSTERS keeps the spares at 2% of the placed cells.
+export POST_GLOBAL_PLACE_TCL = $(CURDIR)/flow/scripts/spare_cells.tcl
+export SPARE_CLUSTERS = 34
+export SPARE_DISTANCE = 350
 
 # Clock tree and repair. CTS_ARGS replaces the flow's own tree options, so
 # the cluster size of 8 (the kit's fanout limit) is given here again. The skew
