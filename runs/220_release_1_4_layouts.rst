@@ -146,3 +146,10 @@ figures that moved with the layout: cell area 258,026 um2 (recorded
 input buffers now drive the wires to their registers) and setup +0.335 ns
 (+0.663).
 
+``signoff run signoff/sanaga_fec.toml -j 6 --out build/signoff/full_sanaga_fec``
+on the same layout, with the slice's views of run 220c: lock, design,
+structure, placement, antenna, equivalence, grid, crossings, the timing
+group (electrical included), power, routing, macros, IR drop, rtl and LVS
+pass with the spares and the revision cells in. Bench, coverage, mutants and
+gate-level simulation fail on the same ID line of the testbench.
+
