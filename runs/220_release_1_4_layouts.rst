@@ -153,3 +153,22 @@ group (electrical included), power, routing, macros, IR drop, rtl and LVS
 pass with the spares and the revision cells in. Bench, coverage, mutants and
 gate-level simulation fail on the same ID line of the testbench.
 
+The top's DRC had run for over 70 minutes when this record was written
+and gave no verdict, so the top's run has no SIGNOFF line here. Not run on
+run 220c: the own scan shift, reset, antenna, flat timing and clock latency
+checks, the CI gate's equivalence on the placed slice, and ``--early``. The
+floorplan check on the routed levels (check-floorplan-final) passes, with
+the spare flops on the chains (2,210 chained flops in a slice, 6,038 at the
+top, none off a chain).
+
+Open
+----
+
+* The slice's electrical miss on ``fanout4119/X``. The routed repair runs
+  its slew and capacitance repair only when a pin breaks its limit on the
+  nominal extraction, so the capacitance margin never applies to a net at
+  92% of its limit, which is 103% at sign-off's slow corner. A fix is to let
+  that repair judge limits at the slow corner's capacitance; it was not
+  tried.
+* The slice's worst setup fell to +0.335 ns, close to the +0.30 ns floor.
+* The testbench's ID check, which every bench-driven group fails on.
