@@ -77,8 +77,10 @@ proc unread_input {name} {
   expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0}
 }
 
-# An output pin that drives nothing, such as a spare cell's, has no wire.
+# A spare cell's output and the metal revision's unused tie drive nothing and
+# have no wire. Only those are passed over.
 proc open_output {name} {
+  if {![string match *spare_* $name] && ![string match *u_metal_revision* $name]} { return 0 }
   set pin [get_pins -quiet $name]
   if {$pin eq "" || [get_property $pin direction] ne "output"} { return 0 }
   set net [get_nets -quiet -of_objects $pin]
