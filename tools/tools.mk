@@ -364,3 +364,6 @@ VIEWS_ENV = VIEWS_TIMER="$(STA) -no_splash -exit" \
 .PHONY: check-views
 check-views:
 	$(VIEWS_ENV) $(PYTHON_EXE) scripts/check_views.py $(VIEWS) 2>&1 | tee $(BUILD)/check_views.log; exit $${PIPESTATUS[0]}
+
+# The ECO stage
+include tools/eco.mk
