@@ -153,6 +153,53 @@ views:
 	python3 scripts/views_manifest.py $(VIEWS) "$(RUN)"
 	$(MAKE) --no-print-directory check-views
 
+# Metal-only ECO of the top on a routed build (eco/README.rst). ECO names a
+# folder with rtl.patch and, where the bench changes, tb.patch. The stage
+# works in build/eco/NAME on patched copies of rtl/ and tb/ and starts from
+# the routed top of the build in ECO_BASE. The routing and view steps are in
+# tools/eco.mk.
+ECO ?= eco/none
+ECO_NAME = $(notdir $(patsubst %/,%,$(ECO)))
+ECO_DIR = $(BUILD)/eco/$(ECO_NAME)
+ECO_BASE ?= $(BUILD)
+ECO_BASE_RESULTS = $(ECO_BASE)/sanaga_fec/results/ihp-sg13g2/sanaga_fec/base
+ECO_SPARES ?= $(wildcard $(ECO_BASE_RESULTS)/spares.csv)
+ECO_STEP = scripts/eco_step.sh $(ECO_DIR)/times.txt
+
+.PHONY: eco eco-rehearsal eco-source eco-patch
+eco:
+	@test -f $(ECO)/rtl.patch || { echo "eco: ECO=folder with rtl.patch"; exit 1; }
+	@test -f $(ECO_BASE_RESULTS)/6_final.odb || { echo "eco: no routed top in $(ECO_BASE)"; exit 1; }
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	$(ECO_STEP) source $(MAKE) --no-print-directory eco-source
+	$(ECO_STEP) synthesis $(MAKE) --no-print-directory eco-synth
+	$(ECO_STEP) patch $(MAKE) --no-print-directory eco-patch
+	$(ECO_STEP) route $(MAKE) --no-print-directory eco-route
+	$(ECO_STEP) views $(MAKE) --no-print-directory eco-views
+	cat $(ECO_DIR)/times.txt
+
+eco-rehearsal:
+	$(MAKE) --no-print-directory eco ECO=tests/cases/eco_rehearsal
+
+# Patched copies of the RTL and bench, the design file that names them, and
+# the base's final DEF as sign-off's frozen start
+eco-source:
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	cp -r rtl tb $(ECO_DIR)/
+	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $(ECO)/rtl.patch
+	if test -f $(ECO)/tb.patch; then patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $(ECO)/tb.patch; \
+	  else echo "eco: $(ECO) has no tb.patch, the bench is the base's"; fi
+	python3 scripts/eco_design.py designs/sanaga_fec.json $(ECO_DIR) $(ECO_DIR)/sanaga_fec.json
+	cp $(ECO_BASE)/sanaga_fec/final/sanaga_fec.def $(ECO_DIR)/start.def
+
+# The functional patch: tie moves of the metal revision and spare gates
+eco-patch:
+	python3 scripts/eco_patch.py --liberty $(STD_SLOW_LIB) --lef $(SRAM_LEFS) $(ECO_BASE)/fec_slice/final/fec_slice.lef \
+	  --base $(ECO_BASE_RESULTS)/6_final.v --base-def $(ECO_BASE_RESULTS)/6_final.def \
+	  --new $(ECO_DIR)/synth/sanaga_fec.v --revision-rtl $(ECO_DIR)/rtl/fec_metal_revision.sv \
+	  $(if $(ECO_SPARES),--spares $(ECO_SPARES)) --net-prefix eco_$(ECO_NAME)_ \
+	  --patch $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt
+
 # Whole sign-off: both levels rebuilt from nothing to GDS (the routed repair
 # included), the sign-off command on the slice and then on the top, the own
 # checks and the hand-off views. Every step runs; the target fails if any of
