@@ -196,8 +196,9 @@ eco-source:
 eco-patch:
 	python3 scripts/eco_patch.py --liberty $(STD_SLOW_LIB) --lef $(SRAM_LEFS) $(ECO_BASE)/fec_slice/final/fec_slice.lef \
 	  --base $(ECO_BASE_RESULTS)/6_final.v --base-def $(ECO_BASE_RESULTS)/6_final.def \
-	  --new $(ECO_DIR)/synth/sanaga_fec.v --revision-rtl $(ECO_DIR)/rtl/fec_metal_revision.sv \
-	  $(if $(ECO_SPARES),--spares $(ECO_SPARES)) --net-prefix eco_$(ECO_NAME)_ \
+	  --base-synthesis $(ECO_BASE)/sanaga_fec/synth/sanaga_fec.v --new $(ECO_DIR)/synth/sanaga_fec.v \
+	  --jobs $(THREADS) --solver-seconds 2 --revision-rtl $(ECO_DIR)/rtl/fec_metal_revision.sv \
+	  $(if $(ECO_SPARES),--spares $(ECO_SPARES)) --net-prefix $(ECO_NAME)_ \
 	  --patch $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt
 
 # Whole sign-off: both levels rebuilt from nothing to GDS (the routed repair

@@ -14,8 +14,11 @@ import functools
 import hashlib
 import itertools
 import random
+import os
 import re
+import shutil
 import subprocess
+import tempfile
 import sys
 from collections import defaultdict
 
@@ -509,25 +512,47 @@ def smt_cone(simulation, net, tag, state):
     return names[(tag, net)]
 
 
-def equivalent_many(first, second, pairs):
-    """For each pair of nets, True if proved equal, False if not, None if undecided."""
+def solver_script(first, second, pairs, seconds):
     state = {"names": {}, "free": {}, "lines": []}
     checks = []
     for first_net, second_net in pairs:
         one = smt_cone(first, first_net, "a", state)
         other = smt_cone(second, second_net, "b", state)
         checks += ["(push)", f"(assert (not (= {one} {other})))", "(check-sat)", "(pop)"]
-    script = ["(set-option :timeout 60000)"]
+    script = [f"(set-option :timeout {int(seconds * 1000)})"]
     script += [f"(declare-const {symbol} Bool)" for symbol in state["free"].values()]
-    script += state["lines"] + checks
-    try:
-        result = subprocess.run(["z3", "-in"], input="\n".join(script), capture_output=True, text=True,
-                                timeout=120 + 10 * len(pairs))
-    except subprocess.TimeoutExpired:
-        return [None] * len(pairs)
-    answers = result.stdout.split()
-    verdicts = [{"unsat": True, "sat": False}.get(answer) for answer in answers]
-    return (verdicts + [None] * len(pairs))[:len(pairs)]
+    return "\n".join(script + state["lines"] + checks)
+
+
+def equivalent_many(first, second, pairs, seconds=60, jobs=1):
+    """For each pair of nets, True if proved equal, False if not, None if undecided."""
+    chunks = [pairs[i::jobs] for i in range(jobs)]
+    runs = []
+    folder = tempfile.mkdtemp(prefix="eco_patch_")
+    for number, chunk in enumerate(chunks):
+        if chunk:
+            path = os.path.join(folder, f"check{number}.smt2")
+            with open(path, "w") as handle:
+                handle.write(solver_script(first, second, chunk, seconds))
+            process = subprocess.Popen(["z3", path], stdout=subprocess.PIPE, text=True)
+            runs.append((chunk, process))
+    verdicts = {}
+    for chunk, process in runs:
+        try:
+            output, _ = process.communicate(timeout=120 + 2 * seconds * len(chunk))
+        except subprocess.TimeoutExpired:
+            process.kill()
+            output = ""
+        answers = output.split()
+        for index, pair in enumerate(chunk):
+            answer = answers[index] if index < len(answers) else None
+            verdicts[index, id(chunk)] = {"unsat": True, "sat": False}.get(answer)
+    result = []
+    for position in range(len(pairs)):
+        chunk = chunks[position % jobs]
+        result.append(verdicts.get((position // jobs, id(chunk))))
+    shutil.rmtree(folder)
+    return result
 
 
 def equivalent(first, first_net, second, second_net):
@@ -601,6 +626,8 @@ def main():
     parser.add_argument("--net-prefix", default="eco_")
     parser.add_argument("--ignore", nargs="*", default=["port:scan_out*", "pin:*/scan_in*"],
                         help="points that scan stitching rewires after synthesis")
+    parser.add_argument("--jobs", type=int, default=1, help="solver runs side by side")
+    parser.add_argument("--solver-seconds", type=float, default=60.0, help="time limit of one proof")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -676,13 +703,18 @@ def main():
         elif point not in synthesis_points or \
                 new_simulation.structure(net) != base_synthesis.structure(synthesis_points[point]):
             same.append(point)
-    verdicts = equivalent_many(new_simulation, base_simulation, [(new_points[p], base_points[p]) for p in same])
+    verdicts = equivalent_many(new_simulation, base_simulation, [(new_points[p], base_points[p]) for p in same],
+                               seconds=args.solver_seconds, jobs=args.jobs)
     undecided = [point for point, verdict in zip(same, verdicts) if verdict is None]
-    if undecided:
-        sys.exit(f"eco_patch: {len(undecided)} points undecided, {undecided[:5]}")
     changed += [point for point, verdict in zip(same, verdicts) if verdict is False]
     say(f"compare points: {len(new_points)}, changed: {len(changed)} "
         f"({len(same)} with equal signatures and another structure than the base's synthesis went to the solver)")
+    # A point that the solver leaves open within its time is taken as
+    # unchanged here. Sign-off's equivalence check, which compares the whole
+    # patched netlist with the new synthesis, decides it.
+    say(f"undecided within {args.solver_seconds:g} s, taken as unchanged: {len(undecided)}")
+    for point in undecided:
+        say(f"undecided: {point}")
     for point in changed:
         say(f"changed: {point}")
 
@@ -724,6 +756,12 @@ def main():
                 return mapped[net]
             signature = new_simulation.value(net)
             support = new_simulation.support(net)
+            # a net of the same name and function, such as a revision tie
+            if net in base.driver and base_simulation.value(net) == signature and \
+                    base_simulation.support(net) == support and \
+                    (not support or equivalent(new_simulation, net, base_simulation, net)):
+                mapped[net] = ("base", net)
+                return mapped[net]
             if support:
                 candidates = [c for c in by_signature.get(signature, []) if base_simulation.support(c) == support]
                 candidates.sort(key=lambda c: distance(place_of_net(c), target))
@@ -750,57 +788,116 @@ def main():
         result = resolve(new_points[point])
         connections.append((register, "D", result))
 
-    # Spare cells for the new gates, nearest to their register first
+    # Spare cells for the new gates, nearest to their register first. A gate
+    # whose kind no spare has is split into two-input gates and inverters
+    # along its Liberty function.
     free = set(spares)
-    uses = []
     tables = {}
-    for gate in gates:
-        table = library.truth_table(gate["cell"], gate["output"])
-        inputs = library.cells[gate["cell"]]["inputs"]
+
+    def find_spare(table, count, near):
         choice = None
         for spare in free:
             cell = base.instances[spare][0]
-            if cell not in library.cells or library.is_flop(cell) or len(library.cells[cell]["inputs"]) != len(inputs):
+            if cell not in library.cells or library.is_flop(cell) or len(library.cells[cell]["inputs"]) != count:
+                continue
+            rank = distance(locations.get(spare), near)
+            if choice is not None and rank >= choice[0]:
                 continue
             for output in library.cells[cell]["outputs"]:
                 key = (cell, output)
                 if key not in tables:
                     tables[key] = library.truth_table(cell, output)
                 spare_inputs = library.cells[cell]["inputs"]
-                for order in itertools.permutations(range(len(inputs))):
+                for order in itertools.permutations(range(count)):
                     # spare input order[i] takes the gate's input i
                     permuted = 0
-                    for row in range(1 << len(inputs)):
+                    for row in range(1 << count):
                         spare_row = 0
-                        for i in range(len(inputs)):
+                        for i in range(count):
                             if row >> i & 1:
                                 spare_row |= 1 << order[i]
                         if tables[key] >> spare_row & 1:
                             permuted |= 1 << row
                     if permuted == table:
-                        rank = distance(locations.get(spare), locations.get(gate["register"]))
-                        if choice is None or rank < choice[0]:
-                            choice = (rank, spare, output, [spare_inputs[order[i]] for i in range(len(inputs))])
+                        choice = (rank, spare, output, [spare_inputs[order[i]] for i in range(count)])
                         break
-        if choice is None:
-            sys.exit(f"eco_patch: no free spare does {gate['cell']} ({gate['new']})")
-        free.discard(choice[1])
-        gate["spare"] = choice[1]
-        gate["spare_cell"] = base.instances[choice[1]][0]
-        gate["spare_output"] = choice[2]
-        gate["pin_map"] = dict(zip(inputs, choice[3]))
-        uses.append(gate)
-        say(f"gate {gate['new']} ({gate['cell']}) on spare {choice[1]} ({gate['spare_cell']}), "
-            f"{choice[0] / 1000:.1f} um from {gate['register']}")
+                if choice is not None and choice[1] == spare:
+                    break
+        return choice
+
+    uses = []
+
+    def use(choice, inputs, net, label):
+        rank, spare, output, pins = choice
+        free.discard(spare)
+        uses.append({"spare": spare, "output": output, "net": net,
+                     "connections": [(pin, reference[1]) for pin, reference in zip(pins, inputs)]})
+        say(f"{label} on spare {spare} ({base.instances[spare][0]}), {rank / 1000:.1f} um from the register")
+
+    primitive_tables = {"and": 0b1000, "or": 0b1110, "xor": 0b0110,
+                        "nand": 0b0111, "nor": 0b0001, "xnor": 0b1001, "not": 0b01}
+
+    def parse_formula(text):
+        tokens = re.findall(r"\(|\)|[^\s()]+", text)
+        position = 0
+
+        def item():
+            nonlocal position
+            token = tokens[position]
+            position += 1
+            if token != "(":
+                return token
+            operator = tokens[position]
+            position += 1
+            operands = []
+            while tokens[position] != ")":
+                operands.append(item())
+            position += 1
+            return (operator, *operands)
+
+        return item()
+
+    for gate in gates:
+        near = locations.get(gate["register"])
+        inputs = library.cells[gate["cell"]]["inputs"]
+        references = [gate["inputs"][pin] for pin in inputs]
+        choice = find_spare(library.truth_table(gate["cell"], gate["output"]), len(inputs), near)
+        if choice is not None:
+            use(choice, references, gate["net"], f"gate {gate['new']} ({gate['cell']})")
+            continue
+        say(f"gate {gate['new']} ({gate['cell']}): no spare of its kind, split")
+        parts = [0]
+
+        def build(tree, net):
+            if isinstance(tree, str):
+                return references[int(tree.strip("{}"))]
+            operator, *operands = tree
+            if operator == "not" and not isinstance(operands[0], str) and operands[0][0] in ("and", "or", "xor"):
+                operator = "n" + operands[0][0]
+                operands = operands[0][1:]
+                if operator == "nxor":
+                    operator = "xnor"
+            if net is None:
+                parts[0] += 1
+                net = f"{gate['net']}_{parts[0]}"
+            below = [build(operand, None) for operand in operands]
+            choice = find_spare(primitive_tables[operator], len(below), near)
+            if choice is None:
+                sys.exit(f"eco_patch: no free spare does a two-input {operator}")
+            use(choice, below, net, f"  {operator} of {gate['new']}")
+            return ("gate", net)
+
+        formula = library.cells[gate["cell"]]["formulas"][gate["output"]]
+        build(parse_formula(formula.format(*(f"{{{i}}}" for i in range(len(inputs))))), gate["net"])
 
     # The patch as pin operations on the base
     operations = []
     for name, pin, source, target in moves:
         operations.append(("connect", name, pin, target))
-    for gate in uses:
-        operations.append(("connect", gate["spare"], gate["spare_output"], gate["net"]))
-        for pin, (kind, net) in gate["inputs"].items():
-            operations.append(("connect", gate["spare"], gate["pin_map"][pin], net))
+    for entry in uses:
+        operations.append(("connect", entry["spare"], entry["output"], entry["net"]))
+        for pin, net in entry["connections"]:
+            operations.append(("connect", entry["spare"], pin, net))
     for register, pin, (kind, net) in connections:
         operations.append(("connect", register, pin, net))
 
@@ -820,7 +917,7 @@ def main():
     for point in differ[:20]:
         say(f"differs: {point}")
 
-    new_nets = sorted({gate["net"] for gate in uses})
+    new_nets = sorted({entry["net"] for entry in uses})
     with open(args.patch, "w") as out:
         out.write("# Metal-only patch, generated by scripts/eco_patch.py\n")
         out.write(f"# base {args.base}\n# new {args.new}\n")

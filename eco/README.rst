@@ -1,0 +1,121 @@
+Metal-only ECOs
+===============
+
+Once the base layers of a release are made, a fix of the top level can change
+only metal and vias. The block is prepared for that with spare cells in
+clusters over the standard-cell area and with a metal revision in the ID
+register, whose eight bits each have a tie-high and a tie-low cell side by
+side (integration notes, section Metal-only changes). This folder holds the
+real ECOs of the block, one folder each. The stage that applies them is
+scripted, and its rehearsal is a test input in ``tests/cases/eco_rehearsal``.
+
+An ECO folder
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``rtl.patch``
+     - the RTL change, a unified diff against ``rtl/`` (``patch -p1``)
+   * - ``tb.patch``
+     - the testbench change, a unified diff against ``tb/``, whose new checks
+       fail on the base RTL and pass on the changed one
+   * - ``README.rst``
+     - the change of the specification and its reason
+
+Every metal-only change must also raise the metal revision, so that firmware
+can tell the layouts apart. The RTL patch therefore always changes ``VALUE``
+in ``rtl/fec_metal_revision.sv``. The RTL on main and the frozen release's
+scripts stay as they are, so that ``make`` still rebuilds the base.
+
+Running the stage
+-----------------
+
+The stage starts from the routed top of a build that passed sign-off, in
+``build/`` unless ``ECO_BASE`` names another build folder::
+
+    make eco ECO=eco/NAME THREADS=4
+    signoff run signoff/sanaga_fec.eco.toml -D eco=NAME -j 4 --out build/signoff/eco_NAME
+
+``make eco-rehearsal`` is the same with ``ECO=tests/cases/eco_rehearsal``,
+and the sign-off configuration's default is that rehearsal. The stage works
+in ``build/eco/NAME`` and runs these steps, each timed in ``times.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does
+     - result
+   * - source
+     - copies ``rtl/`` and ``tb/``, applies the patches, writes the design
+       file of the copy and copies the base's final DEF as sign-off's frozen
+       start
+     - ``rtl/``, ``tb/``, ``sanaga_fec.json``, ``start.def``
+   * - synthesis
+     - synthesizes the patched RTL with the release's script and settings
+     - ``synth/sanaga_fec.v``
+   * - patch
+     - ``scripts/eco_patch.py`` computes the functional patch (below)
+     - ``patch.tcl``, ``patch.txt``
+   * - route
+     - ``flow/scripts/eco_route.tcl`` applies the patch to the base's
+       ``6_final.odb``, routes the touched nets again and counts what
+       changed; the flow's final report and GDS merge then write the results
+     - ``final/`` (DEF, GDS, netlist), ``changes.txt``
+   * - views
+     - parasitics, timing views and LEF of the changed top at each corner
+     - ``views/sanaga_fec/``
+
+The functional patch
+--------------------
+
+No tool computes the patch, so ``scripts/eco_patch.py`` does it from the two
+netlists. Registers keep their names from synthesis to the routed netlist,
+while gates and nets do not, so the register inputs, macro inputs and output
+ports are the points that are compared. Both netlists are simulated with the
+cells' Liberty functions on 4,096 random patterns, with the same values on
+every port, register output and macro output. Random patterns rarely reach a
+decode of many inputs, so a point whose signatures agree is proved by the SMT
+solver (z3) unless its cone is built exactly as in the base's own synthesis,
+which sign-off proved equal to the routed base. A proof that does not end
+within two seconds is listed in ``patch.txt`` and left to sign-off's
+equivalence check.
+
+The metal revision is set first. For each bit whose new ``VALUE`` differs,
+every load of the bit's tie-low net moves to its tie-high net, or back. For
+each other changed register the script walks the new fan-in cone back from
+the register's D pin, which is the functional input of the scan flop, until
+it reaches nets that the routed base already has (same signature, same
+inputs, proved equal). The gates in between are mapped onto the nearest free
+spares of the same function. A gate whose kind no spare has (an ``a22oi``,
+say) is split along its Liberty function into two-input gates and inverters.
+The old cone stays in place without loads. The script then applies the patch
+to its copy of the base netlist and compares it with the new netlist again on
+fresh patterns.
+
+The script stops when the change needs a register that the base lacks, a
+changed output port or macro input, or more spares of a kind than are left.
+Such a change is not metal-only with this stage.
+
+What sign-off checks
+--------------------
+
+``signoff/sanaga_fec.eco.toml`` includes the locked limits and the settings
+that the release's configuration uses (``signoff/sanaga_fec.common.toml``),
+with the patched copy's design file, the new synthesis as ``files.synth``,
+and the ECO'd DEF and GDS. Its ``[frozen]`` table holds the base layers
+(every cell in its place, fill cells included), the pins and the outline
+against ``start.def``, and the grid's layers (TopVia1 to TopMetal2). Sign-off
+then reports ``cells_added``, ``cells_moved``, ``cells_removed`` and
+``nets_rerouted``, which must be 0, 0, 0 and a count. Its equivalence check
+proves the ECO'd netlist equal to the new synthesis.
+
+Limits
+------
+
+Only the top has a scripted stage. The slices hold spares too, but a slice
+ECO would also need the slice's views written again and the top signed off
+with them, which the stage does not do yet.
