@@ -350,9 +350,10 @@ def pattern(key, seed):
 
 
 class Simulation:
-    def __init__(self, netlist, seed):
+    def __init__(self, netlist, seed, overrides=None):
         self.netlist = netlist
         self.seed = seed
+        self.overrides = overrides or {}
         self.values = {}
         self.variables = {}
         self.support_memo = {}
@@ -392,7 +393,7 @@ class Simulation:
                 if key[0] == "const":
                     self.values[current] = MASK if key[1] == "1'b1" else 0
                 else:
-                    base = pattern(key[0], self.seed)
+                    base = self.overrides.get(key[0], pattern(key[0], self.seed))
                     self.values[current] = base ^ MASK if key[1] else base
                     self.variables[current] = key[0]
                 continue
@@ -555,6 +556,83 @@ def equivalent_many(first, second, pairs, seconds=60, jobs=1):
     return result
 
 
+def solver_models(first, first_net, second, second_net, count, seed=4):
+    """Up to count assignments of the free variables with first_net 1 and
+    second_net 0, each pushed apart by a few random fixed variables."""
+    state = {"names": {}, "free": {}, "lines": []}
+    one = smt_cone(first, first_net, "a", state)
+    other = smt_cone(second, second_net, "b", state)
+    symbols = list(state["free"].values())
+    generator = random.Random(seed)
+    script = ["(set-option :timeout 20000)"]
+    script += [f"(declare-const {symbol} Bool)" for symbol in symbols]
+    script += state["lines"] + [f"(assert (and {one} (not {other})))"]
+    for attempt in range(count):
+        fixed = generator.sample(symbols, min(len(symbols), 6 if attempt else 0))
+        script += ["(push)"] + [f"(assert {s if generator.random() < 0.5 else f'(not {s})'})" for s in fixed]
+        script += ["(check-sat)", "(get-model)", "(pop)"]
+    result = subprocess.run(["z3", "-in"], input="\n".join(script), capture_output=True, text=True,
+                            timeout=60 + 30 * count)
+    keys = {symbol: key for key, symbol in state["free"].items()}
+    models = []
+    for chunk in re.split(r"^(?=sat$|unsat$|unknown$)", result.stdout, flags=re.M):
+        if chunk.startswith("sat"):
+            model = {keys[symbol]: value == "true"
+                     for symbol, value in re.findall(r"define-fun (\S+) \(\) Bool\s+(true|false)", chunk)
+                     if symbol in keys}
+            models.append(model)
+    return models
+
+
+def counterexample(first, first_net, second, second_nets, template, seconds=60):
+    """None if first_net equals the template on the second netlist's nets,
+    else the solver's input values that tell them apart, or 'unknown'."""
+    state = {"names": {}, "free": {}, "lines": []}
+    one = smt_cone(first, first_net, "a", state)
+    others = [smt_cone(second, net, "b", state) for net in second_nets]
+    script = [f"(set-option :timeout {int(seconds * 1000)})"]
+    script += [f"(declare-const {symbol} Bool)" for symbol in state["free"].values()]
+    script += state["lines"] + [f"(assert (not (= {one} {template.format(*others)})))", "(check-sat)", "(get-model)"]
+    result = subprocess.run(["z3", "-in"], input="\n".join(script), capture_output=True, text=True,
+                            timeout=120 + seconds)
+    answer = result.stdout.split("\n", 1)[0].strip()
+    if answer == "unsat":
+        return None
+    if answer != "sat":
+        return "unknown"
+    keys = {symbol: key for key, symbol in state["free"].items()}
+    return {keys[symbol]: value == "true"
+            for symbol, value in re.findall(r"define-fun (\S+) \(\) Bool\s+(true|false)", result.stdout)
+            if symbol in keys}
+
+
+def binary(tree):
+    """A tree with operators of two operands at most, for two-input spares."""
+    if isinstance(tree, str):
+        return tree
+    operator, *operands = tree
+    operands = [binary(operand) for operand in operands]
+    while len(operands) > 2:
+        operands = [(operator, operands[0], operands[1])] + operands[2:]
+    return (operator, *operands)
+
+
+def proved(first, second, checks, seconds=60):
+    """Each check is (first_net, second_nets, template): the template, filled
+    with the second netlist's nets, must equal first_net."""
+    state = {"names": {}, "free": {}, "lines": []}
+    lines = []
+    for first_net, second_nets, template in checks:
+        one = smt_cone(first, first_net, "a", state)
+        others = [smt_cone(second, net, "b", state) for net in second_nets]
+        lines += ["(push)", f"(assert (not (= {one} {template.format(*others)})))", "(check-sat)", "(pop)"]
+    script = [f"(set-option :timeout {int(seconds * 1000)})"]
+    script += [f"(declare-const {symbol} Bool)" for symbol in state["free"].values()]
+    result = subprocess.run(["z3", "-in"], input="\n".join(script + state["lines"] + lines), capture_output=True,
+                            text=True, timeout=120 + 2 * seconds * len(checks))
+    return [answer == "unsat" for answer in result.stdout.split()]
+
+
 def equivalent(first, first_net, second, second_net):
     return equivalent_many(first, second, [(first_net, second_net)])[0]
 
@@ -627,6 +705,8 @@ def main():
     parser.add_argument("--ignore", nargs="*", default=["port:scan_out*", "pin:*/scan_in*"],
                         help="points that scan stitching rewires after synthesis")
     parser.add_argument("--jobs", type=int, default=1, help="solver runs side by side")
+    parser.add_argument("--points", nargs="*", help="changed points, given instead of searched")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the kit's fanout limit")
     parser.add_argument("--solver-seconds", type=float, default=60.0, help="time limit of one proof")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
@@ -698,6 +778,8 @@ def main():
     changed = []
     same = []
     for point, net in sorted(new_points.items()):
+        if args.points is not None:
+            break
         if new_simulation.value(net) != base_simulation.value(base_points[point]):
             changed.append(point)
         elif point not in synthesis_points or \
@@ -705,6 +787,8 @@ def main():
             same.append(point)
     verdicts = equivalent_many(new_simulation, base_simulation, [(new_points[p], base_points[p]) for p in same],
                                seconds=args.solver_seconds, jobs=args.jobs)
+    if args.points is not None:
+        changed = args.points
     undecided = [point for point, verdict in zip(same, verdicts) if verdict is None]
     changed += [point for point, verdict in zip(same, verdicts) if verdict is False]
     say(f"compare points: {len(new_points)}, changed: {len(changed)} "
@@ -741,6 +825,103 @@ def main():
             return float("inf")
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
+    # The smallest patch first: the new function as the old one with one
+    # term added (or taken away) whose literals are nets of the base. The
+    # solver gives the input values on which the two differ, and with those
+    # patterns the base nets near the register are sifted for the term.
+    def render(tree):
+        if isinstance(tree, str):
+            return tree
+        return f"({tree[0]} {' '.join(render(operand) for operand in tree[1:])})"
+
+    def rectify(point, register, extra, count=16, nearest=400, rounds=40):
+        new_net = new_points[point]
+        old_net = base_points[point]
+        near = locations.get(register)
+        if solver_models(base_simulation, old_net, new_simulation, new_net, 1) == []:
+            join = "or"
+            models = solver_models(new_simulation, new_net, base_simulation, old_net, count)
+        elif solver_models(new_simulation, new_net, base_simulation, old_net, 1) == []:
+            join = "and"
+            models = solver_models(base_simulation, old_net, new_simulation, new_net, count)
+        else:
+            return None
+        if not models:
+            return None
+
+        # base nets near the register that depend only on the new input's variables
+        allowed = new_simulation.support(new_net)
+        nets = []
+        for net in sorted(base.driver, key=lambda n: distance(place_of_net(n), near)):
+            if net in spare_nets or net == old_net or len(base.loads.get(net, [])) >= args.max_fanout:
+                continue
+            support = base_simulation.support(net)
+            if support and support <= allowed:
+                nets.append(net)
+            if len(nets) >= nearest:
+                break
+        nets += sorted(net for net in extra - set(nets)
+                       if net not in spare_nets and len(base.loads.get(net, [])) < args.max_fanout)
+        rank = {net: index for index, net in enumerate(nets)}
+
+        # Counterexample-guided: each refuted term adds the solver's input
+        # values to the patterns, until a term holds or the rounds run out.
+        for round_number in range(rounds):
+            overrides = {}
+            for key in set().union(*models):
+                value = pattern(key, 5)
+                for bit, model in enumerate(models):
+                    if key in model:
+                        value = value | (1 << bit) if model[key] else value & ~(1 << bit)
+                overrides[key] = value
+            new_check = Simulation(new, 5, overrides)
+            base_check = Simulation(base, 5, overrides)
+            new_value = new_check.value(new_net)
+            old_value = base_check.value(old_net)
+            if join == "or":
+                must_one, must_zero = new_value & ~old_value & MASK, ~new_value & MASK
+            else:
+                must_one, must_zero = new_value, old_value & ~new_value & MASK
+            literals = []
+            for net in nets:
+                value = base_check.value(net)
+                for polarity, literal in ((0, value), (1, value ^ MASK)):
+                    if literal & must_one == must_one:
+                        literals.append((rank[net], net, polarity, literal))
+            term = None
+            for start in literals[:40]:
+                chosen = [start]
+                remaining = must_zero & start[3]
+                while remaining and len(chosen) < 4:
+                    best = min(literals, key=lambda entry: (bin(remaining & entry[3]).count("1"), entry[0]))
+                    if remaining & best[3] == remaining:
+                        break
+                    chosen.append(best)
+                    remaining &= best[3]
+                if not remaining and (term is None or len(chosen) < len(term)):
+                    term = chosen
+            say(f"  round {round_number + 1}: {len(models)} patterns, {len(literals)} literals, "
+                f"term {[entry[1] for entry in term] if term else None}")
+            if term is None:
+                break
+            leaves = [f"{{{index + 1}}}" if entry[2] == 0 else ("not", f"{{{index + 1}}}")
+                      for index, entry in enumerate(term)]
+            body = leaves[0] if len(leaves) == 1 else ("and", *leaves)
+            tree = (join, "{0}", body)
+            refutation = counterexample(new_simulation, new_net, base_simulation,
+                                        [old_net] + [entry[1] for entry in term], render(tree))
+            if refutation is None:
+                say(f"{point}: new input = old input {join} {render(body)}, with "
+                    f"{', '.join(entry[1] for entry in term)} (round {round_number + 1})")
+                return {"new": f"term of {register}", "tree": binary(tree), "register": register,
+                        "references": [("base", old_net)] + [("base", entry[1]) for entry in term],
+                        "net": f"{args.net_prefix}n{len(gates) + 1}"}
+            if refutation == "unknown":
+                break
+            models.append(refutation)
+        say(f"{point}: no term of up to four base nets found, the cone is rebuilt")
+        return None
+
     # Walk each changed cone back to nets that the base has
     gates = []
     mapped = {}
@@ -763,7 +944,8 @@ def main():
                 mapped[net] = ("base", net)
                 return mapped[net]
             if support:
-                candidates = [c for c in by_signature.get(signature, []) if base_simulation.support(c) == support]
+                candidates = [c for c in by_signature.get(signature, []) if base_simulation.support(c) == support
+                              and len(base.loads.get(c, [])) < args.max_fanout]
                 candidates.sort(key=lambda c: distance(place_of_net(c), target))
                 for candidate in candidates:
                     if equivalent(new_simulation, net, base_simulation, candidate):
@@ -785,7 +967,20 @@ def main():
             mapped[net] = ("gate", gate["net"])
             return mapped[net]
 
+        # The walk's boundary nets join the candidates of the smaller patch.
+        first_gate = len(gates)
         result = resolve(new_points[point])
+        boundary = {net for kind, net in mapped.values() if kind == "base"}
+        rectified = rectify(point, register, boundary)
+        if rectified is not None:
+            dropped = {gate["net"] for gate in gates[first_gate:]}
+            del gates[first_gate:]
+            for net in [n for n, (kind, name) in mapped.items() if kind == "gate" and name in dropped]:
+                del mapped[net]
+            rectified["net"] = f"{args.net_prefix}n{len(gates) + 1}"
+            gates.append(rectified)
+            connections.append((register, "D", ("gate", rectified["net"])))
+            continue
         connections.append((register, "D", result))
 
     # Spare cells for the new gates, nearest to their register first. A gate
@@ -859,14 +1054,17 @@ def main():
 
     for gate in gates:
         near = locations.get(gate["register"])
-        inputs = library.cells[gate["cell"]]["inputs"]
-        references = [gate["inputs"][pin] for pin in inputs]
-        choice = find_spare(library.truth_table(gate["cell"], gate["output"]), len(inputs), near)
-        if choice is not None:
-            use(choice, references, gate["net"], f"gate {gate['new']} ({gate['cell']})")
-            continue
-        say(f"gate {gate['new']} ({gate['cell']}): no spare of its kind, split")
         parts = [0]
+        if "tree" in gate:
+            references = gate["references"]
+        else:
+            inputs = library.cells[gate["cell"]]["inputs"]
+            references = [gate["inputs"][pin] for pin in inputs]
+            choice = find_spare(library.truth_table(gate["cell"], gate["output"]), len(inputs), near)
+            if choice is not None:
+                use(choice, references, gate["net"], f"gate {gate['new']} ({gate['cell']})")
+                continue
+            say(f"gate {gate['new']} ({gate['cell']}): no spare of its kind, split")
 
         def build(tree, net):
             if isinstance(tree, str):
@@ -887,6 +1085,9 @@ def main():
             use(choice, below, net, f"  {operator} of {gate['new']}")
             return ("gate", net)
 
+        if "tree" in gate:
+            build(gate["tree"], gate["net"])
+            continue
         formula = library.cells[gate["cell"]]["formulas"][gate["output"]]
         build(parse_formula(formula.format(*(f"{{{i}}}" for i in range(len(inputs))))), gate["net"])
 
