@@ -36,6 +36,19 @@ supply-long:
 bench:
 	scripts/run_bench.sh $(BUILD)/bench
 
+# The ECO rehearsal's testbench runs on the rehearsal's patched RTL, or on
+# another copy named by ECO_BENCH_RTL (ECO_BENCH_RTL=rtl must fail).
+ECO_REHEARSAL = tests/cases/eco_rehearsal
+ECO_BENCH_RTL ?= $(BUILD)/bench_eco_rtl/rtl
+
+.PHONY: bench-eco
+bench-eco:
+	rm -rf $(BUILD)/bench_eco_rtl
+	mkdir -p $(BUILD)/bench_eco_rtl
+	cp -r rtl $(BUILD)/bench_eco_rtl/
+	patch -p1 -s -d $(BUILD)/bench_eco_rtl < $(ECO_REHEARSAL)/rtl.patch
+	scripts/run_eco_bench.sh $(ECO_BENCH_RTL) $(BUILD)/bench_eco
+
 # sign-off groups run on every landing; coverage from the RTL freeze on
 .PHONY: signoff-function
 signoff-function:
@@ -134,7 +147,8 @@ checks:
 
 # Hand-off views in build/views, from the routed layouts and own checks of
 # this build, with a manifest that names the commit and the run (RUN=), then
-# read back. Nothing is laid out again.
+# read back against this build's sign-off. Nothing is laid out again. Each
+# level's SDC of a mode is written from the routed netlist and reads alone.
 SLICE_VIEW_FILES = fec_slice.gds fec_slice.lef fec_slice.v \
   $(foreach corner,slow typ fast,fec_slice_$(corner).lib fec_slice_$(corner).spef)
 
@@ -143,10 +157,9 @@ views:
 	@test -n "$(RUN)" || { echo "views: name the run for the manifest, RUN=..."; exit 1; }
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/fec_slice $(VIEWS)/flat_timing
 	cd $(SLICE_FINAL) && cp $(SLICE_VIEW_FILES) $(VIEWS)/fec_slice/
-	cp $(call CHECKED_SDC,fec_slice) $(VIEWS)/fec_slice/
+	$(MAKE) --no-print-directory slice-sdc
 	$(MAKE) --no-print-directory top-views
 	cp $(TOP_FINAL)/sanaga_fec.gds $(VIEWS)/sanaga_fec/
-	cp $(call CHECKED_SDC,sanaga_fec) $(VIEWS)/sanaga_fec/
 	@ls $(CHECKS)/flat_timing/*.rpt > /dev/null 2>&1 || { echo "views: no flat timing reports in $(CHECKS)/flat_timing"; exit 1; }
 	cp $(CHECKS)/flat_timing/*.rpt $(VIEWS)/flat_timing/
 	ls $(VIEWS)/flat_timing
@@ -230,4 +243,4 @@ ci:
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/bench $(BUILD)/ci $(BUILD)/signoff $(BUILD)/fec_slice $(BUILD)/sanaga_fec $(BUILD)/views
+	rm -rf $(BUILD)/bench $(BUILD)/bench_eco $(BUILD)/bench_eco_rtl $(BUILD)/ci $(BUILD)/signoff $(BUILD)/fec_slice $(BUILD)/sanaga_fec $(BUILD)/views

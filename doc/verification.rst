@@ -355,7 +355,11 @@ could be held too, but the check does not pick them out.
      - short
      - every register and every APB error of the specification
      - Reset values, read-back with the field masks, and PADDR bits 1:0
-       ignored. PSLVERR and no effect for unmapped addresses (0x420, 0x430
+       ignored. ID field by field (PRODUCT, BASE_RELEASE, METAL_REVISION)
+       and whole, also while the core is in reset. LINK_STATUS whole with
+       each staging set of the commit rules, in core reset and after it,
+       so that its reserved bits read 0 whatever is staged. PSLVERR and no
+       effect for unmapped addresses (0x420, 0x430
        and 0x820 among them, which alias mapped ones if upper bits are
        dropped), writes to read-only registers, PSTRB other than 4'b1111,
        each commit validity rule (and the accepted sets at each limit, with
@@ -528,7 +532,16 @@ with ``+period_ns`` last. It splits long processes into functions of 1,000
 statements as the sign-off build does. It prints one line per run with the
 run's ``FIGURE`` and ``RECORD`` lines, and closes with ``N passed, N
 failed``. ``SEED=N`` gives Verilator's random start state and seed.
-``+verbose`` prints every beat taken at both streams.
+``+verbose`` prints every beat taken at both streams. A second argument
+names a folder with copies of ``designs/``, ``rtl/`` and ``tb/`` to build
+from instead, while the runs still read ``tests/cases``.
+
+The ECO rehearsal has a bench change of its own (``tb.patch`` in the
+rehearsal's test inputs). ``scripts/run_eco_bench.sh RTL_DIR [DIR]`` copies
+the bench, applies that change and runs all twelve entries on the RTL in
+``RTL_DIR``. ``make bench-eco`` runs it on a copy of the RTL with the
+rehearsal's RTL change, and ``make bench-eco ECO_BENCH_RTL=rtl`` on the base
+RTL, where the ``apb`` run must fail.
 
 Results
 -------
@@ -542,7 +555,9 @@ with P1 = 13 was added after this table (run 185), and all twelve runs pass
 with it (21.0 s). With the supply model that reserves credits at a group's
 last read and the further case ``sizes_2``, the ``sizes`` run fails on the
 current RTL with an envelope figure of 4.005, while the other eleven runs
-pass (run 200, see Misses).
+pass (run 200, see Misses). With the ID register of release 1.4 and the ID
+and LINK_STATUS checks of run 222 all twelve runs pass, in 20.8 s, with the
+figures in the table.
 
 .. list-table::
    :header-rows: 1
@@ -916,7 +931,9 @@ log. The command's second proof, which has not decided any mutant at the
 top, was stopped as well. The varying verdict is therefore a fault of the
 sign-off command. It stood in the pending list as a tool row until release
 1.3, whose release build and release runs proved the mutant (runs 216,
-217); on a loaded machine the check can call it a survivor again.
+217); on a loaded machine the check can call it a survivor again. With the
+ID register of release 1.4 it survived in both mutants runs of run 222,
+each with an empty proof log, so control logic read 15 of 20 (75%).
 
 The mutant is equivalent, as the proof says. The flag is loaded every
 cycle with ``repair_symbol_done && repair_left == 1``, and ``repair_left``

@@ -30,13 +30,26 @@ eco-route: $(RUN_PLATFORM)/setRC.tcl
 	cp $(ECO_DIR)/layout/reports/ihp-sg13g2/sanaga_fec/eco/eco_changes.txt $(ECO_DIR)/changes.txt
 	head -n 6 $(ECO_DIR)/changes.txt
 
-# Parasitics, timing views and LEF of the changed top, a session a corner
+# The changed top's views as top-views writes the release's: each corner's
+# extraction and LEF, plain SDC per mode, and a timing model per mode and corner
+ECO_VIEWS = $(ECO_DIR)/views/sanaga_fec
+
 eco-views:
-	rm -rf $(ECO_DIR)/views && mkdir -p $(ECO_DIR)/views/sanaga_fec
-	for corner in slow typ fast; do \
+	rm -rf $(ECO_DIR)/views && mkdir -p $(ECO_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_DIR)/views/sanaga_fec > $(ECO_DIR)/views_$$corner.log 2>&1 \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS) > $(ECO_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -n 5 $(ECO_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(ECO_DIR)/final/sanaga_fec.gds $(ECO_DIR)/views/sanaga_fec/
-	cp $(call CHECKED_SDC,sanaga_fec) $(ECO_DIR)/views/sanaga_fec/
+	for mode in $(VIEW_MODES); do \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl RUN_LOG_NAME_STEM=6_sdc_$$mode \
+	    VIEW_MODE=$$mode VIEW_SPEF_DIR=$(ECO_VIEWS) MODE_SDC=$(CURDIR)/constraints/sanaga_fec.$$mode.sdc \
+	    VIEW_SDC=$(ECO_VIEWS)/sanaga_fec.$$mode.sdc > $(ECO_DIR)/sdc_$$mode.log 2>&1 \
+	    || { tail -n 5 $(ECO_DIR)/sdc_$$mode.log; exit 1; }; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_model.tcl RUN_LOG_NAME_STEM=6_model_$${mode}_$$corner \
+	      VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS) > $(ECO_DIR)/model_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 5 $(ECO_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cp $(ECO_DIR)/final/sanaga_fec.gds $(ECO_VIEWS)/
