@@ -66,7 +66,9 @@ in ``build/eco/NAME`` and runs these steps, each timed in ``times.txt``:
        changed; the flow's final report and GDS merge then write the results
      - ``final/`` (DEF, GDS, netlist), ``changes.txt``
    * - views
-     - parasitics, timing views and LEF of the changed top at each corner
+     - the hand-off views of the changed top, as ``make views`` writes the
+       release's (each corner's extraction, LEF, netlist, plain SDC per mode
+       and a timing model per mode and corner)
      - ``views/sanaga_fec/``
 
 The functional patch
@@ -85,16 +87,28 @@ within two seconds is listed in ``patch.txt`` and left to sign-off's
 equivalence check.
 
 The metal revision is set first. For each bit whose new ``VALUE`` differs,
-every load of the bit's tie-low net moves to its tie-high net, or back. For
-each other changed register the script walks the new fan-in cone back from
-the register's D pin, which is the functional input of the scan flop, until
-it reaches nets that the routed base already has (same signature, same
-inputs, proved equal). The gates in between are mapped onto the nearest free
-spares of the same function. A gate whose kind no spare has (an ``a22oi``,
-say) is split along its Liberty function into two-input gates and inverters.
-The old cone stays in place without loads. The script then applies the patch
-to its copy of the base netlist and compares it with the new netlist again on
-fresh patterns.
+every load of the bit's tie-low net moves to its tie-high net, or back.
+
+For each other changed register the script first looks for the smallest
+change: the new input of the register's D pin (the functional input of the
+scan flop) as the old input with one term added (OR) or taken away (AND),
+where the term is an AND of up to four nets that the base already has. The
+solver gives input values on which the old and new inputs differ, the nets
+near the register are sifted on those values, and each candidate term is
+proved or refuted by the solver, whose counterexamples join the patterns for
+the next round. Synthesis of the changed RTL often restructures the whole
+read multiplexer of a bit, so this finds far smaller patches than copying the
+new cone.
+
+Where no such term exists, the script walks the new fan-in cone back from the
+D pin until it reaches nets that the routed base has (same signature, same
+inputs, proved equal), and the gates in between become new logic. Either way
+the gates are mapped onto the nearest free spares of the same function, and a
+gate whose kind no spare has (an ``a22oi``, say) is split along its Liberty
+function into two-input gates and inverters. Nets at the kit's fanout limit
+of 8 are not used as inputs. The old cone stays in place. The script then
+applies the patch to its copy of the base netlist and compares it with the
+new netlist again on fresh patterns.
 
 The script stops when the change needs a register that the base lacks, a
 changed output port or macro input, or more spares of a kind than are left.
