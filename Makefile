@@ -215,8 +215,9 @@ eco-patch:
 	  --patch $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt
 
 # Whole sign-off: both levels rebuilt from nothing to GDS (the routed repair
-# included), the sign-off command on the slice and then on the top, the own
-# checks and the hand-off views. Every step runs; the target fails if any of
+# included), the sign-off command on the slice and then on the top, each real
+# ECO in eco/ on the routed top with its own sign-off, the own checks and the
+# hand-off views. Every step runs; the target fails if any of
 # them fails, and build/signoff/summary.txt keeps one line per step.
 .PHONY: signoff
 signoff:
@@ -229,9 +230,15 @@ signoff:
 	step signoff_fec_slice $(SIGNOFF) run signoff/fec_slice.toml -j $(THREADS) --out $(BUILD)/signoff/fec_slice; \
 	step layout_sanaga_fec $(MAKE) --no-print-directory top-final; \
 	step signoff_sanaga_fec $(SIGNOFF) run signoff/sanaga_fec.toml -j $(THREADS) --out $(BUILD)/signoff/sanaga_fec; \
+	for eco in $$(ls -d eco/*/ 2>/dev/null); do \
+	  name=$$(basename $$eco); \
+	  step eco_$$name $(MAKE) --no-print-directory eco ECO=$$eco; \
+	  step signoff_eco_$$name $(SIGNOFF) run signoff/sanaga_fec.eco.toml -D eco=$$name -j $(THREADS) --out $(BUILD)/signoff/eco_$$name; \
+	done; \
 	step own_checks $(MAKE) --no-print-directory checks; \
 	step views $(MAKE) --no-print-directory views RUN="$(RUN)"; \
-	grep -h '^SIGNOFF' $(BUILD)/signoff/signoff_fec_slice.log $(BUILD)/signoff/signoff_sanaga_fec.log 2>/dev/null | tee -a $(BUILD)/signoff/summary.txt; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff/signoff_fec_slice.log $(BUILD)/signoff/signoff_sanaga_fec.log \
+	  $(BUILD)/signoff/signoff_eco_*.log 2>/dev/null | tee -a $(BUILD)/signoff/summary.txt; \
 	exit $$status
 
 # landing checks, in the order CI runs them
