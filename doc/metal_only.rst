@@ -37,3 +37,9 @@ changed testbench runs on the RTL and on the patched netlist.
 The slices have spares, but the stage is scripted for the top only, so a fix
 inside a slice needs the slice's views written again by hand before the top
 is signed off with them.
+
+The stage was rehearsed on the top with spares (run 221): the metal
+revision went from 0x00 to 0x01 by one tie move, and a new status flag
+(LINK_STATUS bit 1) was added by one term of four existing nets on four
+spares near the register. No cell was added, moved or removed, 17 nets were
+rerouted, and the whole stage took about seven minutes.
