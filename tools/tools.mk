@@ -408,3 +408,6 @@ check-views-bad:
 	  > $(BUILD)/check_views_bad.log 2>&1; status=$$?; cat $(BUILD)/check_views_bad.log; test $$status -eq 1
 	test "$$(grep -c '^FAIL' $(BUILD)/check_views_bad.log)" -eq 3
 	test "$$(grep -c '^FAIL  timing/fec_slice/func/' $(BUILD)/check_views_bad.log)" -eq 3
+
+# The ECO stage
+include tools/eco.mk
