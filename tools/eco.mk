@@ -20,7 +20,7 @@ eco-route: $(RUN_PLATFORM)/setRC.tcl
 	rm -rf $(ECO_DIR)/layout $(ECO_DIR)/final && mkdir -p $(ECO_RESULTS) $(ECO_DIR)/final
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
 	  ECO_BASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb ECO_BASE_SDC=$(ECO_BASE_RESULTS)/6_final.sdc \
-	  ECO_PATCH=$(ECO_DIR)/patch.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -n 20 $(ECO_DIR)/route.log; exit 1; }
+	  ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_DETAIL_ROUTE_TCL=$(CURDIR)/tools/eco_detail_route.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -n 20 $(ECO_DIR)/route.log; exit 1; }
 	grep -q 'FLW-0934' $(ECO_DIR)/route.log
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds > $(ECO_DIR)/finish.log 2>&1 || { tail -n 20 $(ECO_DIR)/finish.log; exit 1; }
