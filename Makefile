@@ -202,6 +202,8 @@ eco-source:
 	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $(ECO)/rtl.patch
 	if test -f $(ECO)/tb.patch; then patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $(ECO)/tb.patch; \
 	  else echo "eco: $(ECO) has no tb.patch, the bench is the base's"; fi
+	! cmp -s rtl/fec_metal_revision.sv $(ECO_DIR)/rtl/fec_metal_revision.sv \
+	  || { echo "eco: the patch leaves the metal revision as it is (eco/README.rst)"; exit 1; }
 	python3 scripts/eco_design.py designs/sanaga_fec.json $(ECO_DIR) $(ECO_DIR)/sanaga_fec.json
 	cp $(ECO_BASE)/sanaga_fec/final/sanaga_fec.def $(ECO_DIR)/start.def
 

@@ -81,11 +81,7 @@ foreach name $touched {
 }
 global_route -end_incremental
 
-# Antennas are cured by metal bridges only and timing is left out, so that
-# the router adds no diode or repeater.
-detailed_route -bridge_antennas -no_timing -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/eco_route_drc.rpt
+source $::env(ECO_DETAIL_ROUTE_TCL)
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 foreach object [lsort -unique $held] {
   $object setDoNotTouch 1
@@ -131,6 +127,18 @@ close $out
 utl::info FLW 934 "ECO: cells added $added, removed $removed, moved $moved; nets patched [llength $touched], rerouted [llength $rerouted]; antenna violations $antennas"
 if {$added || $removed || $moved} {
   utl::error FLW 935 "ECO: the base layers changed"
+}
+set untouched {}
+foreach name $rerouted {
+  if {[lsearch -exact -sorted $touched $name] < 0} {
+    lappend untouched $name
+  }
+}
+if {[llength $untouched]} {
+  utl::error FLW 936 "ECO: [llength $untouched] nets rerouted that the patch did not touch: [lrange $untouched 0 9]"
+}
+if {$antennas} {
+  utl::error FLW 937 "ECO: $antennas antenna violations left after routing"
 }
 
 write_db $results/6_1_fill.odb
