@@ -79,6 +79,14 @@ recovery and the changed settings, the constraints and flow settings changed
 since release 1.2 and the new flow scripts, against the requirements, with
 the build logs of runs 209 to 213. It ran no build.
 
+R73 to R90 come from a seventh review, of release 1.4. The review, made apart
+from the change, read the ID register's specification, the flow document's
+new sections (spare cells, metal revision cells, slice input buffers, hold
+margins, views), the constraints, flow settings and new scripts, the ECO
+stage (its scripts, its sign-off configuration and eco/README.rst) and the
+integration notes' section Views, against the requirements and the release's
+aims, with the record of runs 220 to 223. It ran no build.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 32 24
@@ -666,7 +674,7 @@ changed it, against the requirements, the plan and the interface alone.
    * - R56
      - The hold margins were chosen from two figures of run 145, not derived endpoint by endpoint.
      - moderate
-     - The reasons and figures are stated once in the flow document. On the release 1.3 layout the flow read 33 ps more hold than sign-off on a scan input path of the slice, more than the 0.02 ns margin there. Release 1.4 gives the slice's scan inputs 0.06 ns, that difference rounded up over the 0.02 ns, and sign-off reads +0.178 ns on them at the fast corner.
+     - The reasons and figures are stated once in the flow document. On the release 1.3 layout the flow read 33 ps more hold than sign-off on a scan input path of the slice, more than the 0.02 ns margin there. Release 1.4 gives the slice's scan inputs 0.06 ns, that difference rounded up over the 0.02 ns, and sign-off reads +0.178 ns on them at the fast corner. Only that class has a derived margin, and the input buffers at the slice's pins changed in the same layout, so the gain is not the margin's alone.
      - flow document, section Hold margins; run 220c
    * - R57
      - Hold at most endpoints rests on the routed repair alone, and nothing fails when it ends short.
@@ -748,3 +756,93 @@ changed it, against the requirements, the plan and the interface alone.
      - minor
      - Listed.
      - flow document, Open problems
+   * - R73
+     - The ECO rehearsal had no run record or verdict, and the section on metal-only changes that two files cite did not exist.
+     - serious
+     - The integration notes gain section Metal-only changes, and both citations name it. The rehearsal runs on the release build's layout and is signed off with the ECO configuration.
+     - integration notes, section Metal-only changes; runs 221 and 227
+   * - R74
+     - The ECO's routing was not held to the touched nets: the stage counted rerouted nets by wire length and bounding box and failed on none of them.
+     - serious
+     - The stage fails when a net that the patch did not touch is rerouted, and when antenna violations remain. Nets are still compared by length and bounding box, not shape by shape, and sign-off's [frozen] check gives nets_rerouted on its own.
+     - commit c657566; run 227
+   * - R75
+     - The ECO script used the router's own options (bridges, no timing) outside tools/.
+     - moderate
+     - That call stands in a tools hook that the ECO script sources.
+     - commit 34ff835
+   * - R76
+     - The ECO'd views were written by the old view script, with the project's SDC that sources the sign-off helper.
+     - moderate
+     - The stage writes the ECO'd views as the release does: each corner's extraction, an SDC per mode written from the netlist and a timing model per mode and corner.
+     - run 221
+   * - R77
+     - The patch cannot use the spare flops, maps no hold fix onto the spare delay cell, and there is no stage for a slice.
+     - moderate
+     - Open. The limits stand in eco/README.rst and in the integration notes, and the pending list keeps the slice's stage.
+     - none
+   * - R78
+     - Points that the stage's own solver leaves undecided are taken as unchanged.
+     - moderate
+     - Stated: the stage's comparison only finds what to patch, and it lists the undecided points (137 of 3,099 in run 221). The proof is sign-off's equivalence check of the patched netlist against the changed RTL's synthesis, which must pass.
+     - eco/README.rst; runs 221 and 227
+   * - R79
+     - The spare distance rule is set by the number of clusters, not by the wire a fix can afford, and its headroom figure came from release 1.3.
+     - moderate
+     - The flow document says that the count sets the rule and gives the headroom of release 1.4's slice.
+     - flow document, section Spare cells
+   * - R80
+     - The distance rule is checked only at global placement, before repair and legalization.
+     - moderate
+     - Open. The rule is checked at global placement only, and the flow document says so.
+     - none
+   * - R81
+     - The slice's setup fell from +0.663 to +0.335 ns and its power rose by 4.7% with the spares and input buffers, and neither was traced.
+     - moderate
+     - The worst path (into an accumulator's clock-gate enable through size-1 cells at slews up to 1.4 ns) was read: the routed repair times it on the router's nominal extraction and reads +0.715 ns, sign-off +0.335 ns at 1.12 times the capacitance. The power rise was not split between the spare flops and the input buffers.
+     - flow document, section Spare cells; runs 220 and 225
+   * - R82
+     - The slice's extra cells were put down to input buffers that the count table does not show, and the pending row kept release 1.3's figures.
+     - moderate
+     - The input buffers were moved, not added. The slice places 13,370 cells without spares, 28 over release 1.3's 13,342, and the pending row states that miss with its classes.
+     - signoff/pending; run 225
+   * - R83
+     - The spare flops' clock, scan and hold costs were not stated.
+     - moderate
+     - The scan check counts the 90 spare flops among the chained flops. Tree cells and hold on spare-flop paths are given in the run record of the layouts.
+     - runs 220 and 225
+   * - R84
+     - The views were read back only on release 1.3's layout, and a faulty SPEF would pass wherever sign-off's parasitics explain the difference.
+     - moderate
+     - The release build reads the views back on release 1.4's layout. A bound on the SPEF itself is open.
+     - run 225
+   * - R85
+     - The slice failed sign-off's electrical check on one net (308.6 fF against 300), without a pending row.
+     - moderate
+     - The routed repair divides every driver's limit by sign-off's slow-corner factor, because its own margin applies only once a pin breaks the plain limit. The net got one buffer, and the check passes.
+     - commits fa1c6d7 and cee4a72; run 225
+   * - R86
+     - BASE_RELEASE's major and minor form read release 1.0 to 1.3's 0x01 as release 0.1.
+     - minor
+     - The specification says the form starts at release 1.4 and 0x01 marks every earlier release.
+     - interface specification, section ID register
+   * - R87
+     - R56 read as closed for every endpoint class, and the scan inputs' new margin was not measured on its own.
+     - minor
+     - R56 names only the slice's scan inputs as derived. The margin and the input buffers changed together, which the flow document says.
+     - flow document, section Hold margins
+   * - R88
+     - The flat checks passed over every open output, not only the spares' and the revision's.
+     - minor
+     - They pass over open outputs of spare cells and revision ties only.
+     - commit 300f424; run 225
+   * - R89
+     - The ECO configuration has no target of its own, and nothing enforces that an ECO raises the metal revision.
+     - minor
+     - The stage fails on a patch that leaves the revision as it is (seen on a patch without it). The [frozen] table is the ECO configuration's own target.
+     - commit c657566
+   * - R90
+     - Figures were repeated in the plan and one figure of the views was not measured.
+     - minor
+     - Open.
+     - none

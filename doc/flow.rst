@@ -522,9 +522,14 @@ gate's own delay of about 0.1 ns, a fix at the farthest cell costs about
 8.533 ns, so a path with 0.85 ns (slice) or 1.05 ns (top) of slack can take
 a fix anywhere, and a path with less takes it from a nearer cluster or drives
 the long leg with the ``sg13g2_buf_2`` spare (2.2 kohm, half the cost per
-um). The rules are what 2% of the cells buy at each level. A rule of 150 um
-would keep every fix under 0.36 ns, the headroom of the worst paths, but
-would take several times as many clusters.
+um). The rules are set by the number of clusters that 2% of the cells buy
+at each level, not by the wire that a fix can afford. The slice's worst path
+keeps +0.335 ns in release 1.4 (run 225), 35 ps above the floor, so a fix on
+one of the slice's worst paths needs a cluster within a few tens of um or a
+spare that is faster than a size-1 gate. A rule of 150 um would keep every
+fix under 0.36 ns but would take several times as many clusters. The rule is
+checked at global placement only. Repair, the clock tree and legalization
+move cells afterwards, and the routed distance is not checked.
 
 Ties and dont_touch. Every logic spare's inputs are tied low, and the spare
 flop's reset is tied high. The ties are shared within the cluster up to the
@@ -1326,7 +1331,13 @@ function groups) ran only in the release build, on the final layout.
   output at 69 fF against its limit of 64. Runs 210 to 213 kept the margin
   in every repair (``CAP_MARGIN``), which counted the factor twice once the
   estimates took it. The release's layout (run 215) keeps it in the routed
-  repair alone.
+  repair alone. Release 1.4 replaces that margin in the slice. The repair
+  takes its margin only once some pin breaks its plain limit, so run 220c
+  left one net at 308.6 fF against 300 fF at sign-off (92% of its limit on
+  the router's extraction). The routed repair now divides each driver's
+  limit from the slow libraries by 1.12 and keeps 2% for the difference
+  between the router's and sign-off's extractions (``ROUTED_CAP_SCALE``,
+  ``ROUTED_CAP_MARGIN``). On release 1.4's layout that took one buffer.
 * The top does no repair on the global routes (``SKIP_INCREMENTAL_REPAIR``).
   Their estimate read the top 0.25 ns worse than the routed extraction, and
   the repair there took 580 buffers and resized 1,589 cells for it (run
@@ -1692,6 +1703,19 @@ cost is taken for a model that does not depend on the slice's placement.
 The figures come from check-slice-contexts on run 220c, set against release
 1.3's budget sheet (run 216).
 
+The slice's worst setup fell from +0.663 ns (run 215) to +0.546 ns with the
+spares (run 220b) and to +0.335 ns with the input buffers as well (runs 220c
+and 225). The worst path now runs from ``rd_hold_c3`` through a chain of
+size-1 inverters and buffers, at slews up to 1.4 ns, into the enable of an
+accumulator's clock gate, whose setup time grows with that slew (0.53 ns).
+The routed repair reads the same path at +0.715 ns, because it times it on
+the router's nominal extraction, and sign-off at +0.335 ns with 1.12 times
+the capacitance on these heavily loaded small cells. The path moved with the
+new placement, and no layout separated the spares' share from the buffers'.
+The slice's power at the workload rose from 10.897 to 11.406 mW (run 225),
+from the 14 clocked spare flops and the input buffers that now drive the long
+wires; the two were not measured apart.
+
 Open problems
 -------------
 
@@ -1699,8 +1723,12 @@ Open problems
   rules' nominal value at both corners, where sign-off scales it by 1.12 and
   0.88. The estimates before routing take the factors (Area recovery,
   section Flow and sign-off timing).
-* The slice places 13,342 cells against the aim of 13,000 (Area recovery,
+* The slice places 13,370 cells without its spares (run 225), 28 more than
+  release 1.3 and 370 over release 1.3's aim of 13,000 (Area recovery,
   section Cells added in the slice).
+* The routed repair's view of the slice's worst path is 0.38 ns better than
+  sign-off's (Slice input buffers), so the routed repair's setup aim does
+  not protect it.
 * The unshared-path derate on the slice boundary paths is 0.097 to
   0.256 ns against the aim of 0.05 ns, whose floor with this slice tree is
   0.123 ns (Area recovery, section Clock derate at the slice boundaries).
