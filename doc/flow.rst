@@ -472,7 +472,7 @@ hold fix, a scan flop and the ties that hold their inputs:
      - input ties, at most 8 pins each (the kit's fanout limit)
 
 The slice has 14 clusters (266 cells) and the top 34 (646 cells), 1.95% of the
-slice's placed cells and 1.97% of the top's in run 220c. The count is set by
+slice's placed cells and 1.97% of the top's in run 225. The count is set by
 ``SPARE_CLUSTERS`` in each level's settings so that the spares stay under 2%
 of the placed cells.
 
@@ -1112,38 +1112,38 @@ the release build (run 216) made again.
    * - kind
      - slice, run 208
      - slice, run 215
-     - slice, run 220c
+     - slice, run 225
      - top, run 208
      - top, run 215
-     - top, run 220c
+     - top, run 225
    * - left from synthesis
      - 9,123
      - 9,130
      - 9,149
      - 22,598
      - 22,024
-     - 22,293
+     - 22,320
    * - slew, capacitance, fanout and length buffers
      - 2,000
      - 1,826
-     - 1,805
+     - 1,806
      - 3,989
      - 2,915
-     - 2,780
+     - 2,842
    * - timing repair
      - 694
      - 741
      - 796
      - 2,092
      - 2,868
-     - 2,390
+     - 2,268
    * - hold cells
      - 785
      - 497
      - 532
      - 2,166
      - 1,164
-     - 1,225
+     - 1,239
    * - tie cells
      - 1,154
      - 474
@@ -1157,7 +1157,7 @@ the release build (run 216) made again.
      - 403
      - 1,228
      - 1,255
-     - 1,310
+     - 1,299
    * - port buffers
      - 211
      - 208
@@ -1171,7 +1171,7 @@ the release build (run 216) made again.
      - 0
      - 1,498
      - 663
-     - 646
+     - 640
    * - spare cells
      - none
      - none
@@ -1182,34 +1182,36 @@ the release build (run 216) made again.
    * - placed cells without spares
      - 14,458
      - 13,342
-     - 13,369
+     - 13,370
      - 35,403
      - 32,434
-     - 32,180
+     - 32,144
    * - placed cells with spares
      - 14,458
      - 13,342
-     - 13,635
+     - 13,636
      - 35,403
      - 32,434
-     - 32,826
+     - 32,790
 
-With four slices the block now places 85,802 cells, against 93,235 in
-release 1.2. The requirements estimated 14,000 cells a slice, 16,000 at
+With four slices the block placed 85,802 cells in release 1.3, against
+93,235 in release 1.2. The requirements estimated 14,000 cells a slice, 16,000 at
 the top and about 72,000 in all. The slice is now under its estimate, the
 top stays twice its estimate, and the block is 20% over the total. This
 release aimed at 13,000 a slice and 33,000 at the top. The top meets that
 aim, and the slice misses it by 342 cells after four layouts, for the
 reasons given under Cells added in the slice.
 
-Release 1.4 (run 220c) adds the spare cells, which are counted as a class of
-their own and stand apart from every comparison with the requirements'
-estimate (Spare cells). Without them a slice places 13,369 cells, 27 more
-than release 1.3 for the input buffers now at the slice's pins (Slice input
-buffers), and the top 32,180, 254 fewer than release 1.3. The ID register's
-metal revision alone had taken the top to 32,913 (run 220a, 22,387 cells left
-from synthesis against 22,024), and the slices' lighter input pins took 700
-off again (32,880 in run 220b, 32,180 in run 220c). With the spares the block places 87,366 cells, 85,656 without.
+Release 1.4 adds the spare cells, which are counted as a class of their own
+and stand apart from every comparison with the requirements' estimate (Spare
+cells). The figures come from the release build (run 225). Without spares a
+slice places 13,370 cells, 28 more than release 1.3, and the top 32,144, 290
+fewer. The input buffers at the slice's pins were moved, not added (210 port
+buffers against 208). The slice's difference lies in timing repair (+55),
+hold cells (+35), cells left from synthesis (+19, on an unchanged slice RTL)
+and the clock tree (+9, the spare flops), against 20 fewer slew buffers and
+72 fewer diodes, and no layout separated the causes further. With the spares
+the block places 87,334 cells, 85,624 without.
 
 Cells added in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -907,8 +907,8 @@ across the banks and their hold, and the clock tree.
 Release 1.4 adds spare cells for metal-only fixes, 266 a slice and 646 at
 the top (Implementation flow, section Spare cells). They are a class of
 their own and are left out of the comparison with the requirements. Without
-them a slice places 13,369 cells and the top 32,180 (run 220c), 85,656 in
-all; with them the block places 87,366.
+them a slice places 13,370 cells and the top 32,144 (run 225), 85,624 in
+all; with them the block places 87,334. The flow document counts each class.
 
 The top's figure was given as one number and never divided among the units.
 The table divides it by each unit's flops, at the figure's mean of 2.75
