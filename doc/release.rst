@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Sanaga-FEC is commit 2a541fd, tagged ``release-1.4``. It
+readies the block for a change of metal and vias alone after the base
+layers are made, and makes the hand-off views complete for chip
+integration. The function changes only in the ID register.
+
+What changed:
+
+* The ID register reads 0x5346_1400: product 0x5346, base-layer release
+  0x14 and metal revision 0x00 (interface specification, section ID
+  register). Releases 1.0 to 1.3 read 0x5346_0100. The metal revision comes
+  from a wrapper of eight pairs of tie cells, which the flow keeps in place
+  side by side, so that a metal change can set any value.
+* Both levels carry spare cells for metal-only fixes: 14 clusters of 19
+  cells in each slice (266) and 34 at the top (646), about 2% of each
+  level's placed cells, each cluster with logic gates, a delay cell, a scan
+  flop and shared ties (Implementation flow, section Spare cells). They are
+  counted apart from the comparison with the requirements' estimate.
+* ``make eco ECO=eco/NAME`` is a scripted metal-only ECO stage for the top.
+  It synthesizes the changed RTL, finds the patch against the routed
+  netlist, moves revision loads between their tie cells, wires spare gates
+  in and reroutes only the touched nets, with no cell added, moved or
+  removed. ``signoff/sanaga_fec.eco.toml`` signs the result off with the
+  locked limits and a ``[frozen]`` table that keeps the base layers, pins
+  and outline. ``make eco-rehearsal`` runs it on the rehearsal's inputs in
+  tests/cases/eco_rehearsal (integration notes, section Metal-only changes).
+* Each level's views hold one SDC per mode that reads alone, and the top's
+  Liberty is written per mode with the kit's limits, the shift view with the
+  arcs of ``scan_en`` (integration notes, section Views).
+* Each slice input's first buffer stands at its pin, so the slice's model
+  gives the top at most 31 fF on an input (409 fF before). The slice's scan
+  inputs keep 0.06 ns of hold in the flow. The slice's routed repair divides
+  each capacitance limit by sign-off's slow-corner factor.
+* A slice places 13,370 cells without its spares and the top 32,144 (13,342
+  and 32,434 in release 1.3). Setup is +0.335 ns at the slice and +0.649 ns
+  at the top, hold +0.092 and +0.093 ns.
+* The design review gained R73 to R90.
+
+``git tag release-1.4 2a541fd`` sets the tag again where it is missing.
+
 Release 1.3
 -----------
 
