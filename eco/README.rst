@@ -84,7 +84,10 @@ decode of many inputs, so a point whose signatures agree is proved by the SMT
 solver (z3) unless its cone is built exactly as in the base's own synthesis,
 which sign-off proved equal to the routed base. A proof that does not end
 within two seconds is listed in ``patch.txt`` and left to sign-off's
-equivalence check.
+equivalence check. Such a point is not taken as proved: the stage's own
+comparison only finds what to patch, and a change that it misses there
+fails sign-off's equivalence check of the patched netlist against the
+changed RTL's synthesis (137 of 3,099 points were left so in run 221).
 
 The metal revision is set first. For each bit whose new ``VALUE`` differs,
 every load of the bit's tie-low net moves to its tie-high net, or back.
@@ -133,3 +136,13 @@ Limits
 Only the top has a scripted stage. The slices hold spares too, but a slice
 ECO would also need the slice's views written again and the top signed off
 with them, which the stage does not do yet.
+
+The patch uses spare gates only. A new register is not mapped onto a spare
+flop, and no hold fix is mapped onto the spare delay cell. The term search
+handles a change that is the old function ANDed or ORed with a term of up to
+four existing nets; anything else falls back to a copy of the new cone,
+which can take more spares than a cluster holds. The stage compares each
+net's wiring before and after by its length and bounding box, not shape by
+shape, and fails when a net that the patch did not touch changed; sign-off's
+``[frozen]`` check counts ``nets_rerouted`` on its own. The pending list
+keeps these limits.
