@@ -93,6 +93,14 @@ export HOLD_SLACK_MARGIN = -0.001
 # extracted wires, does that work.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The routed repair divides each driver's capacitance limit by sign-off's
+# slow-corner factor and keeps 2% for the difference between the router's and
+# sign-off's extractions, as the slice does. The SDC's 0.26 pF cap does not
+# reach a memory's 64 fF outputs, and run 225 left u_op_mem1's A_DOUT[7] at
+# 64.74 fF at sign-off.
+export ROUTED_CAP_SCALE = 1.12
+export ROUTED_CAP_MARGIN = 2
+
 # Routing: clock trunks on Metal4 and Metal5, diodes at the slice pins, and the
 # router's repair on extracted wires after detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/scripts/top_route.tcl
