@@ -12,61 +12,76 @@ generator, bank scheduler, egress, the APB registers and four more SRAMs.
 
 ![Routed top level: operation and table memories at the west corners, the four slices in one column, the egress strip at the east edge](doc/images/sanaga_fec_routed.png)
 
-**Status: release 1.3, commit 7650841 (tag `release-1.3`).** Release 1.3
-recovers area at both levels with the function, RTL, floorplan outlines,
-pins and memories of release 1.2. Every repair stage of the flow now prices
-vias with the kit's cut resistances and wires with sign-off's corner
-capacitance, memory pins share tie cells, output buffers stand at their
-pins, the top drops the diodes beside the gates that a slice drives, and the
-hold margins are set per class of endpoint (doc/flow.rst, section Area
-recovery). A slice places 13,342 cells (14,458 in release 1.2) and the top
-32,434 (35,403), 85,802 in all (93,235), with setup at +0.663 and +0.653 ns.
-The clean build of the release commit (`make signoff RUN=216 THREADS=8` on a
-clone beside the locked limits, so that the lock check applies, testbench
-included) and the release runs (`signoff run --release`, run 217) are
-recorded in runs/216_release_1_3_build.rst.
+**Status: release 1.4 is not yet released; its candidate is commit 5c5c6ff.
+The last release is 1.3, commit 7650841 (tag `release-1.3`).** Release 1.4
+readies the block for a change of metal and vias alone after the base layers
+are made, and makes the hand-off views complete for chip integration. The
+function changes only in the ID register, which now reads 0x5346_1400 with a
+metal revision that eight pairs of tie cells set (doc/interface.rst, section
+ID register). Both levels carry spare cells, 266 in each slice and 646 at the
+top (doc/flow.rst, section Spare cells), and `make eco ECO=eco/NAME` is a
+scripted metal-only ECO stage for the top, signed off by
+signoff/sanaga_fec.eco.toml with a `[frozen]` table that keeps the base
+layers, pins and outline (eco/README.rst; doc/integration.rst, section
+Metal-only changes). Each level's views hold one SDC per mode that reads
+alone, the top's Liberty is written per mode with the kit's limits, and each
+slice input's first buffer stands at its pin.
+
+The clean build of commit 2a541fd (`make signoff RUN=225 THREADS=8` on a
+clone beside the locked limits) signed the slice off, in its plain and its
+release run (run 226), but failed the top's electrical check on one memory
+output (64.74 fF against 64). Commit 5c5c6ff mends that in the top's routed
+repair, and the relaid top passes sign-off's timing and electrical groups
+(run 229). A clean build of 5c5c6ff, the top's release run and the tag are
+open. The ECO rehearsal ran on run 225's layout and passed the `[frozen]`
+check with no cell added, moved or removed (run 227). All is recorded in
+runs/225_release_1_4_build.rst.
 
 Releases are named by commit as well as by tag, since tags do not travel
 with every copy: release 1.3 is 7650841 (`release-1.3`), release 1.2 is
-f2d82bc (`release-1.2`), release 1.1 is 8a707cf (`release-1.1`), release
-1.0 is 61eb003 (`release-1.0`). All four build. What stays open is listed at
-the end.
+f2d82bc (`release-1.2`), release 1.1 is 8a707cf (`release-1.1`), release 1.0
+is 61eb003 (`release-1.0`). All four build. What stays open is listed at the end.
 
 ## Targets and results
 
-Figures are from run 216, the clean build of release 1.3 (commit 7650841),
-unless the run column names another: 198 and 199 (5fe908e, the repair-rate
-search, RTL unchanged since), 202 (51281f1, same RTL), 214 (cb612bc, a
-trial kept as tag `trial-214-clock-trunk`), 215 (e2cf338, the same RTL,
-constraints and flow as 7650841) and 217 (the release runs, 7650841 on the
-layout of run 216). The area-recovery layouts cited below ran on 70d2580
-(209), working copies of it (210, 211), 4c69844 (212) and 8567360 (213).
-Records are in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
+Figures are from run 225, the clean build of commit 2a541fd, unless the run
+column names another: 198 and 199 (5fe908e, the repair-rate search, RTL
+unchanged since), 202 (51281f1, same repair logic), 214 (cb612bc, a trial
+kept as tag `trial-214-clock-trunk`), 215 and 216 (release 1.3), 223 and 224
+(8c50724, the views' read-back on release 1.3's layout), 226 (the release
+runs on run 225's layout), 227 (the ECO rehearsal on run 225's layout), 228
+(reports on a layout byte for byte run 225's) and 229 (5c5c6ff, the top's
+capacitance fix). Records are in [runs/](runs/) and
+[runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.663 ns, top +0.653 ns (+0.483 and +0.526 ns at release 1.2) | 216 |
-| hold | both corners | slice +0.038 ns, top +0.092 ns (+0.099 and +0.095 ns at release 1.2) | 216 |
-| shift mode (20 MHz) | met | slice +17.740 ns, top +2.517 ns setup; hold +0.038 and +0.092 ns | 216 |
-| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.640 / +1.979 ns, hold +0.309 / +0.072 ns; shift setup +2.517 / +6.324 ns, hold +0.309 / +0.072 ns (slow / fast) | 216 |
-| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 216 |
-| flow against sign-off | within 30 ps, or explained by path | 5 of 16 figures within 30 ps, the rest explained in four groups of paths (doc/flow.rst, section Area recovery) | 215 |
-| hand-off views against sign-off | within 10 ps, or explained by path | 14 of 16 worst-slack figures within 10 ps; the top's slow-corner setup reads 96 ps (func) and 11 ps (shift) lower in the views, from their extraction, and equals sign-off's on sign-off's parasitics | 223 |
-| boundary clock derate | 0.05 ns at most | 0.097 to 0.256 ns flat at the slow corner; floor 0.123 ns with this slice tree; third attempt worse (0.258 ns) | 215, 214 |
-| source rate | one beat per cycle | 1.000 cycles per beat | 216 (bench workload) |
-| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4; bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 216 |
-| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 216 (bench burst) |
-| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 216 |
-| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.751 ns worst sink; top part 1.14 to 1.32 ns, slice part at most 1.43 ns | 216 |
-| static IR drop | 3% (1.5% per level) | slice 0.022%, top 0.039% | 216 |
-| scan | chains of at most 1,000 flops, one domain each | 23 chains shift (549 per slice chain, at most 920 at the top), 14,788 flops | 216 |
-| reset | no control output unknown after reset | passes | 216 |
-| process antennas, merged GDS | clean | no violation at either level with a diode credited only from its joining layer (own check), without the diodes beside gates that a slice drives | 216 |
-| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 216 |
-| mutants | 85% and 70% | top 86.7% and 80% with mutant 90 proved equivalent (runs 216, 217; its proof has been stopped at the check's 23 s limit on a loaded machine before); slice 96.7% and 95% | 216, 217 |
-| DRC, LVS | clean | 0 markers at both levels, LVS pass; the release runs leave out the kit's extra rules at over 10,000 cells, which the plain runs include | 216, 217 |
-| power (workload, typical) | recorded | slice 10.9 mW, top 65.8 mW (10.8 and 65.2 mW at release 1.2) | 216 |
-| cells | about 72,000 placed | slice 13,342, top 32,434, 85,802 in all (93,235 at release 1.2); release aims 13,000 and 33,000 | 216 |
+| sign-off | SIGNOFF PASS at both levels | slice PASS (30 checks, and its release run); top FAIL on one memory output, 64.74 fF against 64 fF; the fix passes timing and electrical, its full build is open | 225, 226, 229 |
+| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.335 ns, top +0.649 ns (+0.648 ns with the fix); +0.663 and +0.653 ns at release 1.3 | 225, 229 |
+| hold | both corners | slice +0.092 ns, top +0.093 ns | 225, 229 |
+| shift mode (20 MHz) | met | slice +17.224 ns, top +3.363 ns setup; hold +0.092 and +0.093 ns | 225 |
+| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.335 / +1.924 ns, hold +0.284 / +0.082 ns; shift setup +3.363 / +6.582 ns, hold +0.284 / +0.082 ns (slow / fast) | 228 |
+| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 228 |
+| flow against sign-off | within 30 ps, or explained by path | 12 of 16 figures within 30 ps; the slice's worst path reads 380 ps better in the routed repair, which times it at nominal capacitance | 228 |
+| hand-off views against sign-off | each mode's SDC reads alone, within 10 ps or explained by path | 14 of 16 worst-slack figures within 10 ps on release 1.3's layout, the two others traced to the views' extraction; not yet read back on release 1.4's | 223, 224 |
+| slice input capacitance | near one gate's | 31 fF at most (409 fF before) | 220 |
+| spare cells | at most 2% of a level's placed cells | slice 266 (1.95%), top 646 (1.97%), every cell within 250 and 350 um of a cluster at global placement | 225 |
+| metal-only ECO | sign-off's `[frozen]` with base layers, pins and outline kept | rehearsal: 0 cells added, moved or removed, 18 nets patched and rerouted, `[frozen]` PASS 7 of 7, equivalence PASS | 227 |
+| ID register | 0x5346_1400, metal revision set by tie cells | bench checks each field; fails on a wrong revision | 222 |
+| boundary clock derate | 0.05 ns at most | 0.143 to 0.291 ns flat at the slow corner; floor 0.123 ns with this slice tree | 228, 214 |
+| source rate | one beat per cycle | 1.000 cycles per beat | 225 (bench workload) |
+| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4; bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 225 |
+| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 225 (bench burst) |
+| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 225 |
+| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 3.090 ns worst sink; top part 1.528 to 1.746 ns, slice part at most 1.348 ns | 228 |
+| static IR drop | 3% (1.5% per level) | slice 0.028%, top passes | 225 |
+| scan | chains of at most 1,000 flops, one domain each | 23 chains shift, at most 928 flops, 14,878 flops of which 90 spare | 228 |
+| reset | no control output unknown after reset | passes | 228 |
+| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 225 |
+| mutants | 85% and 70% | top 86.7% and 80% (mutant 90 proved in this build, a survivor with an empty proof log in run 222); slice 96.7% and 95% | 225, 222 |
+| DRC, LVS | clean | slice 0 markers and LVS pass; top LVS pass, its DRC had not ended when this was written | 225 |
+| power (workload, typical) | recorded | slice 11.41 mW, top 68.45 mW (10.90 and 65.80 mW at release 1.3) | 225 |
+| cells | about 72,000 placed | without spares slice 13,370, top 32,144, 85,624 in all; with spares 87,334; release 1.3 13,342 and 32,434 | 225 |
 
 ## Using the repository
 
@@ -158,8 +173,29 @@ Closed:
   longer carry the 336 fF of a misplaced output buffer. An independent
   review of the changed flow sections and constraints gave R52 to R72.
 
+- Release 1.4's base-layer work (runs 220 to 229): the ID register's
+  fields with a metal revision in tie-cell pairs that the layout keeps side
+  by side; spare cells at both levels, counted apart; the scripted ECO stage
+  for the top with its `[frozen]` sign-off configuration and a rehearsal
+  that changed no cell; an SDC per mode that reads alone and the top's
+  Liberty per mode; the slice's input buffers at their pins; the slice's
+  scan-input hold margin from the flow-to-sign-off difference; the routed
+  repair's capacitance limits scaled to sign-off's slow corner at both
+  levels. An independent review gave R73 to R90.
+
 Open (the misses of the design also stand in signoff/pending as the
 project's own rows, since no sign-off check measures them):
+- Release 1.4 is not released. The clean build of 2a541fd failed the top's
+  electrical check on one memory output (run 225); 5c5c6ff mends it and the
+  relaid top passes sign-off's timing and electrical groups (run 229), but a
+  clean build of 5c5c6ff, the top's release run, its DRC, the read-back of
+  the views on release 1.4's layout and the tag `release-1.4` are open.
+- The ECO stage is scripted for the top only; it uses no spare flop and no
+  spare delay cell, and its rehearsal has sign-off's `[frozen]` and
+  equivalence verdicts but no whole SIGNOFF PASS, since its base carries run
+  225's electrical fault (run 227; pending row `eco_stage:fec_slice`).
+- The slice places 28 cells more than release 1.3 without its spares, and
+  the spare distance rule is checked at global placement only.
 - The repair promise is shown for every window of real ISIs with R from 16
   to 64 at every supported K' and B, and by a derived bound for longer
   blocks from B = 5 on, with the project's tables (runs 197 to 199). Not
@@ -171,24 +207,23 @@ project's own rows, since no sign-off check measures them):
   and was proved so in every release build (runs 204, 208, 216) and in the
   release runs of 1.3 (run 217), but the mutants check has called it a
   survivor when its proof did not end within 23 s of processor time on a
-  loaded machine (runs 183, 190, 191, 193, 207). Since it passed in every
-  run of release 1.3, the pending list no longer holds its tool row; on a
-  loaded machine the check can fail on it again. The `resets` run's sweep of
+  loaded machine (runs 183, 190, 191, 193, 207), and again with an empty
+  proof log in run 222, where control logic still read 75% against the
+  bar of 70%. It was proved in run 225. The pending list holds no row for
+  it, since the check passed each time. The `resets` run's sweep of
   `rst_n` across the end of the repair phase stands in (run 192).
-- 85,802 cells are placed in all against the requirements' estimate of
-  about 72,000. The top meets the release's aim of 33,000; the slice, at
-  13,342, misses its aim of 13,000 after four layouts, bounded by the
-  kit's fanout limit, the memories' inputs across the banks and their hold,
-  and the clock tree (doc/flow.rst, section Area recovery; runs 209 to 215).
+- 85,624 cells are placed in all without the spares against the
+  requirements' estimate of about 72,000 (13,370 a slice, 32,144 at the
+  top; run 225), bounded in the slice by the kit's fanout limit, the
+  memories' inputs across the banks and their hold, and the clock tree
+  (doc/flow.rst, section Area recovery).
 - The 5% derate on the clock paths after launch and capture part costs the
-  boundary paths 0.097 to 0.256 ns against the aim of 0.05 ns. With the
+  boundary paths 0.143 to 0.291 ns against the aim of 0.05 ns (run 228). With the
   slice's own 1.2 ns tree the floor is 0.123 ns, and the third attempt, a
   shared trunk, made it worse (runs 132 to 134, 214, 215).
-- The flow agrees with sign-off within 30 ps in 5 of 16 figures on the
-  release layout, and the rest are explained by path. On the slice's scan
-  inputs the flow reads 33 ps more hold than sign-off at the fast corner,
-  more than its 0.02 ns margin there; sign-off still meets hold by 0.038 ns
-  (run 215).
+- The flow agrees with sign-off within 30 ps in 12 of 16 figures on release
+  1.4's layout, and the rest are explained by path; the slice's worst path
+  reads 380 ps better in the routed repair (run 228).
 - The shift mode is timed after routing but not repaired on its own, the
   routed repair's setup aim of 0.7 ns on nominal capacitance is met at
   neither level, and the router's extraction has no corner factor
