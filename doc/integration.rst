@@ -360,7 +360,7 @@ A fault found after the base layers are made can be mended at the top by a
 change of metal and vias alone. Two provisions make that possible. Spare
 cells stand in 34 clusters over the top's standard-cell area (646 cells,
 each cluster with 14 logic spares and 5 ties), so that every placed cell
-lies within 300 um of a cluster, and each slice carries 14 such clusters
+lay within 350 um of a cluster at global placement, and each slice carries 14 such clusters
 (flow document, section Spare cells). Their inputs are tied and their
 outputs are open. The ID register's METAL_REVISION field (Sanaga-FEC
 interface, section ID register) comes from a tie-high and a tie-low cell
@@ -393,11 +393,13 @@ The slices have spares, but the stage is scripted for the top only, so a fix
 inside a slice needs the slice's views written again by hand before the top
 is signed off with them.
 
-The stage was rehearsed on the top with spares (run 221): the metal
-revision went from 0x00 to 0x01 by one tie move, and a new status flag
-(LINK_STATUS bit 1) was added by one term of four existing nets on four
-spares near the register. No cell was added, moved or removed, 17 nets were
-rerouted, and the whole stage took about seven minutes.
+The stage was rehearsed on the top with spares (run 221) and again on the
+layout of release 1.4's build (run 227): the metal revision went from 0x00
+to 0x01 by one tie move, and a new status flag (LINK_STATUS bit 1) was added
+by one term of four existing nets on four spares near the register. No cell
+was added, moved or removed, 18 nets were patched and exactly those were
+rerouted, and sign-off's ``[frozen]`` and equivalence checks passed. The
+stage took 11 minutes on 3 threads.
 
 Status
 ------

@@ -1,11 +1,15 @@
 Release notes
 =============
 
-Release 1.4
------------
+Release 1.4 (not yet released)
+------------------------------
 
-Release 1.4 of Sanaga-FEC is commit 2a541fd, tagged ``release-1.4``. It
-readies the block for a change of metal and vias alone after the base
+Release 1.4 of Sanaga-FEC has no release commit yet. Its clean build of
+commit 2a541fd (run 225) signed the slice off but failed the top's
+electrical check on one memory output, 64.74 fF against 64 fF. Commit
+5c5c6ff mends that and passes sign-off's timing and electrical groups at
+the top (run 229); its clean build and the tag ``release-1.4`` are open
+(runs/225_release_1_4_build.rst). The release readies the block for a change of metal and vias alone after the base
 layers are made, and makes the hand-off views complete for chip
 integration. The function changes only in the ID register.
 
@@ -38,10 +42,9 @@ What changed:
   each capacitance limit by sign-off's slow-corner factor.
 * A slice places 13,370 cells without its spares and the top 32,144 (13,342
   and 32,434 in release 1.3). Setup is +0.335 ns at the slice and +0.649 ns
-  at the top, hold +0.092 and +0.093 ns.
+  at the top, hold +0.092 and +0.093 ns. The routed repair of both levels
+  divides each capacitance limit by sign-off's slow-corner factor.
 * The design review gained R73 to R90.
-
-``git tag release-1.4 2a541fd`` sets the tag again where it is missing.
 
 Release 1.3
 -----------

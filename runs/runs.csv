@@ -122,3 +122,8 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 222,2026-12-25,0acd159 bench and efe37b6 rehearsal bench on the RTL of 8baf415 (and scratch RTL copies; not kept),sanaga_fec,bench with SEED=1 on the RTL and on RTL copies; make signoff-function THREADS=2; sign-off design and bench on the rehearsal copies,,,,,,,,apb fails on release 1.3's ID 0x53460100 (3 errors) and passes with the ID checked by field; wrong VALUE 0x04 fails apb (8 errors); rehearsal bench fails apb on the base RTL (20 at the limit; 29 with limit 200) and passes 12 of 12 on the rehearsal RTL; STAGING_VALID read as 1 fails apb (101); function checks pass: lines 99.6% branches 98.9% mutants 86.7% and 75% (mutant 90 survived with an empty proof log, also in a second mutants run)
 223,2026-12-25,8c50724 on the layout of run 216,both,make views RUN=220 THREADS=3 (views and read-back only),,,,,,,,SDC per mode written from the routed netlists and read alone; top Liberty per mode (0.300 pF limits; 4 scan_en arcs in shift); 14 of 16 worst-slack figures within 10 ps of sign-off; top slow setup 96 ps (func) and 11 ps (shift) lower from the views' extraction and exact on sign-off's parasitics
 224,2026-12-25,8c50724 on the views of run 223,fec_slice,make check-views-bad THREADS=3,,,,,,,,slice functional SDC at 8.0 ns: the three functional corners fail by 528 to 533 ps as they must
+225,2026-12-25,2a541fd clean clone beside the locked limits,both,make signoff RUN=225 THREADS=8 (release build),0.649,0,0.093,,,631663,,slice SIGNOFF PASS (30); top FAIL electrical on u_op_mem1.u_macro/A_DOUT[7] 64.74 fF of 64 with every other ended check passing; slice 13370 and top 32144 cells without spares; layouts byte for byte the working build's
+226,2026-12-25,2a541fd on the layout of run 225,both,signoff run --release (slice -j 3; top -j 4 stopped),0.335,0,0.092,,,,,slice SIGNOFF PASS (30); top stopped after 35 minutes with no verdict once run 225 showed its electrical fault
+227,2026-12-25,2a541fd on the layout of run 225,sanaga_fec,make eco-rehearsal THREADS=3; signoff run sanaga_fec.eco.toml without DRC mutants coverage power ir,,,,,,,,0 cells added moved or removed; 18 nets patched and rerouted; 0 antenna violations; frozen PASS 7 of 7; equiv PASS; 11 minutes
+228,2026-12-25,working build with run 225's layout (2509163 layout inputs),both,own checks; report-clock-derate; flow-slack (THREADS=3 and 4),0.335,0,0.082,,,,,flat 8 of 8; contexts 80; latency worst sink 3.090 ns; scan 23 chains 14878 flops 90 spare; derate 0.143 to 0.291 ns flat slow; flow within 30 ps in 12 of 16
+229,2026-12-25,5c5c6ff,sanaga_fec,top routed again from its clock tree (THREADS=8); signoff --only timing -j 4,0.648,0,0.093,,,,,electrical 19 of 19 pass with ROUTED_CAP_SCALE 1.12; 32146 cells without spares
