@@ -819,8 +819,8 @@ changed it, against the requirements, the plan and the interface alone.
    * - R85
      - The slice failed sign-off's electrical check on one net (308.6 fF against 300), without a pending row.
      - moderate
-     - The routed repair divides every driver's limit by sign-off's slow-corner factor, because its own margin applies only once a pin breaks the plain limit. The net got one buffer, and the check passes.
-     - commits fa1c6d7 and cee4a72; run 225
+     - The routed repair divides every driver's limit by sign-off's slow-corner factor, because its own margin applies only once a pin breaks the plain limit. The slice's net got one buffer. The top had not taken the setting and failed the same check on a memory output in the release build (run 225); with it, the check passes there too (run 229).
+     - commits fa1c6d7, cee4a72 and 5c5c6ff; runs 225 and 229
    * - R86
      - BASE_RELEASE's major and minor form read release 1.0 to 1.3's 0x01 as release 0.1.
      - minor

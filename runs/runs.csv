@@ -119,7 +119,7 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 220b,2026-12-25,df48ca5,both,make top-final THREADS=6; signoff --only timing at both levels,0.546,0,0.083,,,,,revision ties kept and paired; spares 266 a slice and 646 at the top; slice 13434 and top 32880 cells without spares; slice +0.546/+0.096 ns and top +0.626/+0.083 ns
 220c,2026-12-25,7d0e4a9,both,make top-final THREADS=6; signoff --only timing at both levels; check-slice-contexts; full sign-off at both levels,0.335,0,0.084,,,,,slice input buffers at their pins (largest input capacitance 409 to 15 fF); scan inputs 0.06 ns hold margin; slice 13369 and top 32180 cells without spares; slice electrical fails on fanout4119/X 308.6 fF of 300; contexts 80 met
 221,2026-12-25,918004c (ECO stage) on the layout of 9bedc18 (spares of df48ca5),sanaga_fec,make eco-rehearsal THREADS=4 (7 min 22 s); sign-off of the ECO with [frozen],met,,met,,not judged at the time limit,,,revision bit 0 by one tie move; LINK_STATUS bit 1 by one term of four base nets on 4 spares (3 and2 and 1 or2); 0 cells added moved or removed; 17 nets rerouted by the stage; first patch (34 spares) missed setup by 1.512 ns; whole sign-off passed 25 checks and was still running DRC LVS mutants and the project checks at 06:50
-222,2026-12-25,0acd159 bench and efe37b6 rehearsal bench on the RTL of 8baf415 (and scratch RTL copies; not kept),sanaga_fec,bench with SEED=1 on the RTL and on RTL copies; make signoff-function THREADS=2; sign-off design and bench on the rehearsal copies,,,,,,,,apb fails on release 1.3's ID 0x53460100 (3 errors) and passes with the ID checked by field; wrong VALUE 0x04 fails apb (8 errors); rehearsal bench fails apb on the base RTL (20 at the limit; 29 with limit 200) and passes 12 of 12 on the rehearsal RTL; STAGING_VALID read as 1 fails apb (101); function checks pass: lines 99.6% branches 98.9% mutants 86.7% and 75% (mutant 90 survived with an empty proof log, also in a second mutants run)
+222,2026-12-25,0acd159 bench and efe37b6 rehearsal bench on the RTL of 8baf415 (and scratch RTL copies; not kept),sanaga_fec,bench with SEED=1 on the RTL and on RTL copies; make signoff-function THREADS=2; sign-off design and bench on the rehearsal copies,,,,,,,,"apb fails on release 1.3's ID 0x53460100 (3 errors) and passes with the ID checked by field; wrong VALUE 0x04 fails apb (8 errors); rehearsal bench fails apb on the base RTL (20 at the limit; 29 with limit 200) and passes 12 of 12 on the rehearsal RTL; STAGING_VALID read as 1 fails apb (101); function checks pass: lines 99.6% branches 98.9% mutants 86.7% and 75% (mutant 90 survived with an empty proof log,  also in a second mutants run)"
 223,2026-12-25,8c50724 on the layout of run 216,both,make views RUN=220 THREADS=3 (views and read-back only),,,,,,,,SDC per mode written from the routed netlists and read alone; top Liberty per mode (0.300 pF limits; 4 scan_en arcs in shift); 14 of 16 worst-slack figures within 10 ps of sign-off; top slow setup 96 ps (func) and 11 ps (shift) lower from the views' extraction and exact on sign-off's parasitics
 224,2026-12-25,8c50724 on the views of run 223,fec_slice,make check-views-bad THREADS=3,,,,,,,,slice functional SDC at 8.0 ns: the three functional corners fail by 528 to 533 ps as they must
 225,2026-12-25,2a541fd clean clone beside the locked limits,both,make signoff RUN=225 THREADS=8 (release build),0.649,0,0.093,,,631663,,slice SIGNOFF PASS (30); top FAIL electrical on u_op_mem1.u_macro/A_DOUT[7] 64.74 fF of 64 with every other ended check passing; slice 13370 and top 32144 cells without spares; layouts byte for byte the working build's
