@@ -104,8 +104,8 @@ nearest the mean arrival at both corners, for example
 session then measures that register's arrival at each corner from the
 view's netlist and SPEF. The file holds the clocks, uncertainty, derates,
 case analysis, exceptions, input drivers and output loads, sources nothing
-and names no library. Its first line says how it was made. We chose a
-written file over numbers worked out once, because the mean arrival differs
+and names no library. Its first line says how it was made. A written
+file is used in place of numbers worked out once, because the mean arrival differs
 from corner to corner, so numbers would need one file per corner and mode.
 Sign-off picks its register at each corner on its own, so a budget can
 differ from sign-off's by the gap between the two registers' arrivals, a few

@@ -15,7 +15,7 @@ failed while the other eleven passed::
 The bench now holds the three fields as constants and checks each read of ID
 field by field and then as a whole. It reads ID at reset, at a byte address,
 after a refused write, and also while the core is in reset, because ID is an
-``apb_clk`` register that must answer then. We also read LINK_STATUS whole
+``apb_clk`` register that must answer then. LINK_STATUS is also read whole
 for every staging set of the commit rules, in core reset and after it. Bit 1
 is reserved on main and reads 0 whatever is staged, and the rehearsal's
 bench change only has to change those expected values.
@@ -70,8 +70,8 @@ the accepted sets, and these two::
     ERROR 63619.919 ns [apb] LINK_STATUS while the core is in reset: 0x014 reads 0x00000001, expected 0x00000003 (mask 0xffffffff)
     ERROR 65439.919 ns [apb] LINK_STATUS after rst_n: 0x014 reads 0x00000000, expected 0x00000002 (mask 0xffffffff)
 
-The checks for 0 pass on the base RTL, where bit 1 is always 0, so we also
-ran the patched bench (limit at 200) on a scratch copy of the rehearsal's
+The checks for 0 pass on the base RTL, where bit 1 is always 0, so the patched
+bench also ran (limit at 200) on a scratch copy of the rehearsal's
 RTL whose LINK_STATUS read takes 1 in place of ``staging_valid``. Its
 ``apb`` run fails with 101 errors: the reset value, each of the 99 stagings
 of a refused set, and the set with K = 0 in core reset::
@@ -83,7 +83,7 @@ of a refused set, and the set with K = 0 in core reset::
     BENCH FAIL: 101 errors
 
 Sign-off's bench check builds the bench from the design description's file
-list, so we ran ``signoff run --only design,bench`` on a scratch
+list, so ``signoff run --only design,bench`` ran on a scratch
 configuration whose description names the patched RTL and bench copies in
 the build folder. Both checks pass (design 14 of 14, bench 16 of 16 in
 115 s), with the figures of main: repair 2.205, source 1, envelope 4, burst
@@ -176,5 +176,5 @@ Not checked
 
 The rehearsal's bench was not run on an ECO'd netlist, since the ECO stage
 had not made one. Runs other than ``apb`` were not repeated with other
-seeds. We did not find out why mutant 90's proof no longer ends within its
-limit, since the proof is the sign-off command's own.
+seeds. Why mutant 90's proof no longer ended within its
+limit was not traced, since the proof is the sign-off command's own.
