@@ -94,11 +94,35 @@ one tie connection and LINK_STATUS.STAGING_VALID took four spare gates::
 metal-only change (lock, design, bench, equivalence, rtl, structure, frozen,
 placement, routing, antenna, timing, gate-level bench, LVS, crossings,
 macros, grid); DRC, mutants, coverage, power and IR drop were left out for
-time. Its base has run 225's electrical fault, so the ECO'd top cannot pass
-the electrical check either. What had ended by this record::
+time. Its base has run 225's electrical fault, and the ECO'd top fails the
+electrical check on the same pin; every other group that ran passes::
 
     PASS  frozen       7 of 7 items passed, 553 s
-    PASS  equiv, lock, design, structure, antenna, crossings, placement, grid
+    PASS  lock, design, structure, antenna, crossings, placement, equiv, grid,
+          bench, parasitics, routing, slack, corners
+    FAIL  electrical   17 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_op_mem1.u_macro/A_DOUT[7] 64.74 fF (at most 64)
+
+Timing before and after the ECO, functional mode, sign-off's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (run 225)
+     - ECO'd (run 227)
+   * - setup, slow / fast (ns)
+     - +0.649 / +1.911
+     - +0.649 / +1.911
+   * - hold, slow / fast (ns)
+     - +0.317 / +0.093
+     - +0.317 / +0.093
+
+The bench with the rehearsal's change passes on the patched RTL (bench check,
+16 items). The gate-level bench on the ECO'd netlist was not reached by this
+record, and sign-off's cells_added, cells_moved, cells_removed and
+nets_rerouted figures stand in its report.json only at the run's end; the
+stage's own count is the one given above.
 
 Run 228, reports on the release layout
 --------------------------------------
