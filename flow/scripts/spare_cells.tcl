@@ -257,6 +257,9 @@ foreach centre $centres {
   incr cluster
 }
 
+# Supply pins of the new cells
+global_connect
+
 # No repair, resizing or buffering may touch the logic spares and their ties.
 # dont_touch on a net also bars new connections, so it comes last.
 foreach record $records {
