@@ -7,8 +7,9 @@ Release 1.4 (not yet released)
 Release 1.4 of Sanaga-FEC has no release commit yet. Its clean build of
 commit 2a541fd (run 225) signed the slice off but failed the top's
 electrical check on one memory output, 64.74 fF against 64 fF. Commit
-5c5c6ff mends that and passes sign-off's timing and electrical groups at
-the top (run 229); its clean build and the tag ``release-1.4`` are open
+5c5c6ff mends that, and on a clean clone of commit b332674 both levels pass
+sign-off's timing and electrical groups (run 230). A whole sign-off of
+b332674 and the tag ``release-1.4`` are open
 (runs/225_release_1_4_build.rst). The release readies the block for a change of metal and vias alone after the base
 layers are made, and makes the hand-off views complete for chip
 integration. The function changes only in the ID register.

@@ -1,4 +1,4 @@
-Runs 225 to 229: release 1.4 build, release runs, ECO rehearsal and the top's capacitance fix
+Runs 225 to 230: release 1.4 build, release runs, ECO rehearsal and the top's capacitance fix
 ============================================================================================
 
 Run 225 is ``make signoff RUN=225 THREADS=8`` on a clean clone of commit
@@ -158,8 +158,33 @@ the working build (the slice is unchanged). Sign-off's timing group passes::
 The top places 32,146 cells without spares (two more). A sign-off run of
 the fixed top without DRC was started; its state is given below.
 
+A sign-off run of the fixed top in the working build without DRC and
+mutants had passed lock, design, size, structure, antenna, grid, placement,
+equivalence, bench, crossings, electrical, timing, macros, power and routing
+when this record was written; IR drop, LVS, rtl and the record had not ended.
+
+Run 230, the candidate on a clean clone
+---------------------------------------
+
+CI's slice gate failed on the placed slice of these commits: the 532 supply
+pins of the slice's spare cells were not yet on a supply net at global
+placement (the flow connects them later, and LVS passed in run 225). Commit
+b332674 connects them when the spares are made. The slice routed again
+differs from run 225's in the wiring of one net and in nothing else.
+
+``make top-final THREADS=6`` on a clean clone of b332674 and
+``signoff run ... --only timing`` at both levels::
+
+    fec_slice   figures: setup_slack_ns=0.33451 hold_slack_ns=0.092248      (8 passed)
+    sanaga_fec  figures: setup_slack_ns=0.64825 hold_slack_ns=0.093484      (8 passed)
+
+Both levels pass their timing groups, the electrical check included, with
+13,370 and 32,146 placed cells without spares.
+
 Not run
 -------
 
-No clean build of commit 5c5c6ff was made, so release 1.4 has no build that
-signs off both levels. The fixed top's DRC and its release run were not run.
+No whole sign-off of commit b332674 was made, so release 1.4 has no build
+that signs off both levels. Its release runs, the top's DRC, the views'
+read-back on release 1.4's layout and the own checks on it are open. Run
+225's top DRC, own checks and views had not ended when this was written.

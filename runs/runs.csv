@@ -127,3 +127,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 227,2026-12-25,2a541fd on the layout of run 225,sanaga_fec,make eco-rehearsal THREADS=3; signoff run sanaga_fec.eco.toml without DRC mutants coverage power ir,,,,,,,,0 cells added moved or removed; 18 nets patched and rerouted; 0 antenna violations; frozen PASS 7 of 7; equiv PASS; 11 minutes
 228,2026-12-25,working build with run 225's layout (2509163 layout inputs),both,own checks; report-clock-derate; flow-slack (THREADS=3 and 4),0.335,0,0.082,,,,,flat 8 of 8; contexts 80; latency worst sink 3.090 ns; scan 23 chains 14878 flops 90 spare; derate 0.143 to 0.291 ns flat slow; flow within 30 ps in 12 of 16
 229,2026-12-25,5c5c6ff,sanaga_fec,top routed again from its clock tree (THREADS=8); signoff --only timing -j 4,0.648,0,0.093,,,,,electrical 19 of 19 pass with ROUTED_CAP_SCALE 1.12; 32146 cells without spares
+230,2026-12-25,b332674 clean clone,both,make top-final THREADS=6; signoff --only timing at both levels,0.335,0,0.092,,,,,both timing groups pass with electrical; slice 13370 and top 32146 cells without spares; slice differs from run 225 in one net's wiring

@@ -12,7 +12,7 @@ generator, bank scheduler, egress, the APB registers and four more SRAMs.
 
 ![Routed top level: operation and table memories at the west corners, the four slices in one column, the egress strip at the east edge](doc/images/sanaga_fec_routed.png)
 
-**Status: release 1.4 is not yet released; its candidate is commit 5c5c6ff.
+**Status: release 1.4 is not yet released; its candidate is commit b332674.
 The last release is 1.3, commit 7650841 (tag `release-1.3`).** Release 1.4
 readies the block for a change of metal and vias alone after the base layers
 are made, and makes the hand-off views complete for chip integration. The
@@ -31,9 +31,10 @@ The clean build of commit 2a541fd (`make signoff RUN=225 THREADS=8` on a
 clone beside the locked limits) signed the slice off, in its plain and its
 release run (run 226), but failed the top's electrical check on one memory
 output (64.74 fF against 64). Commit 5c5c6ff mends that in the top's routed
-repair, and the relaid top passes sign-off's timing and electrical groups
-(run 229). A clean build of 5c5c6ff, the top's release run and the tag are
-open. The ECO rehearsal ran on run 225's layout and passed the `[frozen]`
+repair, and b332674 connects the spare cells' supply pins when they are made,
+which the slice's CI gate needs. On a clean clone of b332674 both levels pass
+sign-off's timing group, electrical check included (run 230). A whole
+sign-off of b332674, the top's release run and the tag are open. The ECO rehearsal ran on run 225's layout and passed the `[frozen]`
 check with no cell added, moved or removed (run 227). All is recorded in
 runs/225_release_1_4_build.rst.
 
@@ -51,12 +52,12 @@ kept as tag `trial-214-clock-trunk`), 215 and 216 (release 1.3), 223 and 224
 (8c50724, the views' read-back on release 1.3's layout), 226 (the release
 runs on run 225's layout), 227 (the ECO rehearsal on run 225's layout), 228
 (reports on a layout byte for byte run 225's) and 229 (5c5c6ff, the top's
-capacitance fix). Records are in [runs/](runs/) and
+capacitance fix) and 230 (b332674 on a clean clone, timing group). Records are in [runs/](runs/) and
 [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | slice PASS (30 checks, and its release run); top FAIL on one memory output, 64.74 fF against 64 fF; the fix passes timing and electrical, its full build is open | 225, 226, 229 |
+| sign-off | SIGNOFF PASS at both levels | 2a541fd: slice PASS (30 checks, and its release run); top FAIL on one memory output, 64.74 fF against 64 fF. b332674: timing and electrical pass at both levels; its whole sign-off is open | 225, 226, 230 |
 | core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.335 ns, top +0.649 ns (+0.648 ns with the fix); +0.663 and +0.653 ns at release 1.3 | 225, 229 |
 | hold | both corners | slice +0.092 ns, top +0.093 ns | 225, 229 |
 | shift mode (20 MHz) | met | slice +17.224 ns, top +3.363 ns setup; hold +0.092 and +0.093 ns | 225 |
@@ -101,7 +102,8 @@ runs the sign-off command on each, the own checks and then `make views`,
 which writes the hand-off views to build/views with a MANIFEST and reads
 every view back, each mode's timing against sign-off's. build/signoff/summary.txt keeps one line per step. It takes
 about two and a half hours on 8 threads (148 minutes in run 216, beside the
-release runs). `make flow-slack` sets the flow's worst slacks beside
+release runs); run 225 had not ended after two hours, beside its release
+runs and the ECO rehearsal. `make flow-slack` sets the flow's worst slacks beside
 sign-off's. Other targets: `make checks` (the own checks),
 `make bench`, `make pin-plan`, `make budget-table`, `make pictures`, and
 `make supply-search TABLES=FILE` (the repair-rate search with the tables that
@@ -186,10 +188,11 @@ Closed:
 Open (the misses of the design also stand in signoff/pending as the
 project's own rows, since no sign-off check measures them):
 - Release 1.4 is not released. The clean build of 2a541fd failed the top's
-  electrical check on one memory output (run 225); 5c5c6ff mends it and the
-  relaid top passes sign-off's timing and electrical groups (run 229), but a
-  clean build of 5c5c6ff, the top's release run, its DRC, the read-back of
-  the views on release 1.4's layout and the tag `release-1.4` are open.
+  electrical check on one memory output (run 225); 5c5c6ff mends it, and on
+  a clean clone of b332674 both levels pass sign-off's timing group (runs
+  229, 230). A whole `make signoff` of b332674, the top's release run and
+  DRC, the read-back of the views on release 1.4's layout and the tag
+  `release-1.4` are open.
 - The ECO stage is scripted for the top only; it uses no spare flop and no
   spare delay cell, and its rehearsal has sign-off's `[frozen]` and
   equivalence verdicts but no whole SIGNOFF PASS, since its base carries run
