@@ -1340,6 +1340,9 @@ function groups) ran only in the release build, on the final layout.
   limit from the slow libraries by 1.12 and keeps 2% for the difference
   between the router's and sign-off's extractions (``ROUTED_CAP_SCALE``,
   ``ROUTED_CAP_MARGIN``). On release 1.4's layout that took one buffer.
+  The top takes the same setting since its release build failed the check
+  on a memory output (64.74 fF against 64 fF, run 225), which the SDC's
+  0.26 pF cap does not reach (run 229).
 * The top does no repair on the global routes (``SKIP_INCREMENTAL_REPAIR``).
   Their estimate read the top 0.25 ns worse than the routed extraction, and
   the repair there took 580 buffers and resized 1,589 cells for it (run
