@@ -33,6 +33,7 @@ module fec_apb_regs
   output logic          cfg_enable,
   output logic          cfg_program_ready,
   output logic          cfg_committed,
+  output logic          cfg_armed_next,
   output block_params_t cfg_params,
   output logic          cfg_commit,
   output logic          cfg_resync,
@@ -79,7 +80,9 @@ module fec_apb_regs
     .rst_n_out (apb_rst_n)
   );
 
-  fec_reset_sync u_core_reset_sync (
+  fec_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
@@ -176,6 +179,7 @@ module fec_apb_regs
     .cfg_enable        (cfg_enable),
     .cfg_program_ready (cfg_program_ready),
     .cfg_committed     (cfg_committed),
+    .cfg_armed_next    (cfg_armed_next),
     .cfg_params        (cfg_params),
     .cfg_commit        (cfg_commit),
     .cfg_resync        (cfg_resync),

@@ -24,6 +24,7 @@ module fec_config_core
   output logic          cfg_enable,
   output logic          cfg_program_ready,
   output logic          cfg_committed,
+  output logic          cfg_armed_next,
   output block_params_t cfg_params,
   output logic          cfg_commit,
   output logic          cfg_resync,
@@ -80,6 +81,10 @@ module fec_config_core
   logic         error_late;
   logic [63:0]  answer_next;
   committed_t   committed_set;
+  logic         enable_next;
+  logic         program_ready_next;
+  logic         committed_next;
+  logic         sbn_load_fresh;
 
   assign command = held_request.command;
   assign write_bits = held_request.data.access.fields.wdata[2:0];
@@ -145,6 +150,33 @@ module fec_config_core
   assign register_write = take && command == REQUEST_CTRL_WRITE;
   assign error_write = take && command == REQUEST_ERROR_WRITE;
 
+  always_comb begin
+    enable_next = cfg_enable;
+    if (!apb_running) begin
+      enable_next = 1'b0;
+    end else if (register_write) begin
+      enable_next = write_bits[0];
+    end
+
+    program_ready_next = cfg_program_ready;
+    if (!apb_running || memory_start && command == REQUEST_MEM_WRITE) begin
+      program_ready_next = 1'b0;
+    end else if (register_write) begin
+      program_ready_next = write_bits[2];
+    end
+
+    committed_next = cfg_committed;
+    if (!apb_running) begin
+      committed_next = 1'b0;
+    end else if (commit_load) begin
+      committed_next = 1'b1;
+    end
+  end
+
+  // The ingress lowers s_axis_tready on the edge that disarms, so that a block
+  // never starts from a state that is already cleared.
+  assign cfg_armed_next = enable_next && program_ready_next && committed_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 1'b0;
@@ -153,34 +185,24 @@ module fec_config_core
       cfg_commit <= 1'b0;
       cfg_committed <= 1'b0;
       cfg_sbn_load <= 1'b0;
+      sbn_load_fresh <= 1'b0;
     end else begin
       cfg_resync <= register_write && write_bits[0] && write_bits[1];
       cfg_commit <= take && command == REQUEST_COMMIT;
+      cfg_enable <= enable_next;
+      cfg_program_ready <= program_ready_next;
+      cfg_committed <= committed_next;
+      sbn_load_fresh <= commit_load && held_request.data.commit.sbn_load;
 
-      if (!apb_running) begin
-        cfg_enable <= 1'b0;
-      end else if (register_write) begin
-        cfg_enable <= write_bits[0];
-      end
-
-      if (!apb_running || memory_start && command == REQUEST_MEM_WRITE) begin
-        cfg_program_ready <= 1'b0;
-      end else if (register_write) begin
-        cfg_program_ready <= write_bits[2];
-      end
-
-      if (!apb_running) begin
-        cfg_committed <= 1'b0;
-      end else if (commit_load) begin
-        cfg_committed <= 1'b1;
-      end
-
-      // a new SBN_LOAD wins over the block that takes the old one
+      // A new SBN_LOAD wins over the block that takes the old one. A block
+      // samples the load in the cycle of its first beat and reports it taken
+      // one cycle later, so a load committed in that first-beat cycle is not
+      // the one taken.
       if (!apb_running) begin
         cfg_sbn_load <= 1'b0;
       end else if (commit_load && held_request.data.commit.sbn_load) begin
         cfg_sbn_load <= 1'b1;
-      end else if (seq_sbn_taken) begin
+      end else if (seq_sbn_taken && !sbn_load_fresh) begin
         cfg_sbn_load <= 1'b0;
       end
     end

@@ -27,6 +27,7 @@ module fec_ingress
   /* verilator lint_off UNUSEDSIGNAL */
   input  block_params_t seq_params,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic          cfg_armed_next,
   input  logic          cfg_commit,
   input  logic          cfg_resync,
   input  logic          sched_src_room,
@@ -164,11 +165,12 @@ module fec_ingress
     end
 
     // One discard at a time. A request during a block's source phase waits
-    // for the end of that phase.
+    // for the end of that phase, and joins the discard of a missing tlast
+    // that starts there.
     if ((cfg_resync || realign) && mode != DISCARD && mode_next != DISCARD) begin
       discard_pending_next = 1'b1;
     end
-    if (mode_next == IDLE && discard_pending_next) begin
+    if ((mode_next == IDLE || mode_next == DISCARD) && discard_pending_next) begin
       mode_next = DISCARD;
       discard_pending_next = 1'b0;
     end
@@ -184,7 +186,7 @@ module fec_ingress
       SOURCE: tready_next = sched_src_room;
       PAD: tready_next = 1'b0;
       DISCARD: tready_next = 1'b1;
-      default: tready_next = seq_armed && sched_src_room && commit_hold_next == 2'd0 && !cfg_commit;
+      default: tready_next = seq_armed && cfg_armed_next && sched_src_room && commit_hold_next == 2'd0 && !cfg_commit;
     endcase
   end
 

@@ -68,6 +68,7 @@ module fec_sequencer
   logic         commit_last;
   logic         params_clk;
   logic [7:0]   sbn_next;
+  logic         sbn_load_used;
 
   assign block_start = state == BLOCK_IDLE && ing_block_start;
   assign block_abort = (state == BLOCK_SOURCE || block_start) && ing_block_abort;
@@ -153,18 +154,22 @@ module fec_sequencer
   end
 
   // SBN
+  // A block takes the SBN and the load flag of the cycle of its first beat,
+  // like its parameters, and reports that load as taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_sbn <= '0;
       sbn_next <= '0;
+      sbn_load_used <= 1'b0;
     end else if (block_start) begin
       sbn_next <= seq_sbn + 8'd1;
     end else if (state_next == BLOCK_IDLE) begin
       seq_sbn <= cfg_sbn_load ? cfg_sbn_start : sbn_next;
+      sbn_load_used <= cfg_sbn_load;
     end
   end
 
-  assign seq_sbn_taken = block_start && cfg_sbn_load;
+  assign seq_sbn_taken = block_start && sbn_load_used;
 
   // operation program
   fec_sequencer_fetch u_fetch (
@@ -198,7 +203,11 @@ module fec_sequencer
   assert property (@(posedge clk) disable iff (!rst_n) ing_block_abort |-> state == BLOCK_SOURCE || block_start);
   assert property (@(posedge clk) disable iff (!rst_n) cfg_commit || ing_busy_discard |-> !seq_armed);
   assert property (@(posedge clk) disable iff (!rst_n) cfg_commit || commit_last |=> !seq_armed);
-  assert property (@(posedge clk) disable iff (!rst_n) block_start |-> seq_sbn == (cfg_sbn_load ? cfg_sbn_start : sbn_next));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   block_start |-> seq_sbn == $past(cfg_sbn_load ? cfg_sbn_start : sbn_next));
+  assert property (@(posedge clk) disable iff (!rst_n) block_start |-> seq_sbn_taken == $past(cfg_sbn_load));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   block_start |-> $past(cfg_enable && cfg_committed && cfg_program_ready));
   // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -51,6 +51,7 @@ module sanaga_fec
   logic          cfg_enable;
   logic          cfg_program_ready;
   logic          cfg_committed;
+  logic          cfg_armed_next;
   block_params_t cfg_params;
   logic          cfg_commit;
   logic          cfg_resync;
@@ -174,6 +175,7 @@ module sanaga_fec
     .cfg_enable        (cfg_enable),
     .cfg_program_ready (cfg_program_ready),
     .cfg_committed     (cfg_committed),
+    .cfg_armed_next    (cfg_armed_next),
     .cfg_params        (cfg_params),
     .cfg_commit        (cfg_commit),
     .cfg_resync        (cfg_resync),
@@ -199,7 +201,9 @@ module sanaga_fec
   // rst_n comes from a register and is timed as a synchronous signal
   // (recovery and removal). In test mode it passes the reset pin, because the
   // register sits on a scan chain and every shifted 0 would clear the slices.
-  fec_reset_sync u_slice_reset_sync (
+  fec_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_slice_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
@@ -348,6 +352,7 @@ module sanaga_fec
     .s_axis_tlast     (s_axis_tlast),
     .seq_armed        (seq_armed),
     .seq_params       (seq_params),
+    .cfg_armed_next   (cfg_armed_next),
     .cfg_commit       (cfg_commit),
     .cfg_resync       (cfg_resync),
     .sched_src_room   (sched_src_room),
