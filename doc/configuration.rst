@@ -207,15 +207,19 @@ Choices where the interface is silent
 * A commit without SBN_LOAD leaves a pending SBN_LOAD as it is. Every commit
   loads ``cfg_sbn_start``, so a pending load takes the SBN_START of the last
   commit.
-* When a commit with SBN_LOAD lands in the cycle of ``seq_sbn_taken``, the new
-  load stays pending for the next block.
+* A block takes the SBN state of the cycle of its first beat, and
+  ``seq_sbn_taken`` reports in the next cycle whether that state held a load.
+  A commit with SBN_LOAD that lands in either cycle stays pending for the next
+  block.
 * The copy of ``presetn`` clears COMMITTED and a pending SBN_LOAD, but the
-  values of the committed set stay. No block starts before the next commit,
-  so the old values are never used. ``rst_n`` clears the values too.
-* A memory write is done in the cycle after the core takes it. The sequencer
-  can still arm in that cycle, so a block whose first beat is accepted in the
-  one or two cycles after the write runs with the new word although
-  PROGRAM_READY is already 0.
+  values of the committed set stay. A block whose first beat is accepted in
+  the cycle before they clear takes them, and no block starts after that
+  before the next commit. ``rst_n`` clears the values too.
+* ``cfg_armed_next`` gives the next cycle's ENABLE, PROGRAM_READY and
+  COMMITTED, and the ingress lowers ``s_axis_tready`` on the edge at which any
+  of them clears. A first beat is therefore only accepted from an armed state,
+  and a memory write, which is refused while the encoder could arm, never
+  changes the program of a block that starts.
 * When the core reset is seen while a core access is waiting, the access ends
   with PSLVERR even if the acknowledge arrives in the same cycle. A memory
   write that ends this way may have been done, and WORD is not incremented,
@@ -241,7 +245,8 @@ The unit has four reset synchronizers (``fec_reset_sync``), all bypassed in
    * - ``u_core_reset_sync``
      - ``rst_n``
      - ``clk``
-     - ``core_rst_n``, reset of the core domain of the whole top
+     - ``core_rst_n``, reset of the core domain of the whole top, asserted
+       and released on ``clk`` edges
    * - ``u_core_reset_to_apb``
      - ``rst_n``
      - ``pclk``
@@ -252,7 +257,8 @@ The unit has four reset synchronizers (``fec_reset_sync``), all bypassed in
      - ``clk``
      - the core's copy of ``presetn``, and ``link_rst_n``
 
-The chains assert asynchronously, so their outputs change at any time. Where
+The other three chains assert asynchronously, so their outputs change at any
+time. Where
 an output steers a decision (the core reset flag in the slave, the copy of
 ``presetn`` in the core), it is sampled by one more register first, so that
 every register of the domain sees the same value in a cycle. LINK_STATUS, the
@@ -274,14 +280,16 @@ request and clears ENABLE, PROGRAM_READY, COMMITTED and a pending SBN_LOAD.
 before that edge is carried out with the held data that firmware wrote.
 ERROR, the memories and the block in progress are not touched.
 
-``rst_n`` alone clears the core domain at once, which drops ``acknowledge``
-and ``cfg_mem_en``. The address and data registers of the memory port have no
-reset, so a reset in the cycle of a memory write can only drop the write
-enable and never moves the write to another word. In silicon the word being
-written may then be left corrupt, because the enable falls inside the SRAM's
-setup window. The core reset chain on ``pclk`` clears ``request`` at once as
-well, so a request that was waiting can never be taken after the core leaves
-reset. The flag is sampled at the next ``pclk`` edge, and at the edge after
+``rst_n`` alone clears the core domain just after the second ``clk`` edge
+that sees it low, which drops ``acknowledge`` and ``cfg_mem_en``. The core's
+outputs to the packet engine and the framer, which stay out of reset, so
+change only on edges. The address and data registers of the memory port have
+no reset, so a reset in the cycle of a memory write can only drop the write
+enable, on an edge, and never moves the write to another word. The core reset
+chain on ``pclk`` clears ``request`` at once, so a request that was waiting
+can never be taken after the core leaves reset. A request that the core takes
+in the two cycles before its reset is carried out with the held data and
+ends with PSLVERR on the APB side. The flag is sampled at the next ``pclk`` edge, and at the edge after
 that the slave ends a waiting access with PSLVERR.
 
 The reset of ``request`` is the AND of the two ``pclk`` chains. Both only rise
@@ -305,10 +313,11 @@ for this unit, which needs the following.
   slave's acknowledge synchronizer leaves reset, or a new request would take
   the old answer. 6 ``clk`` periods is 51 ns in functional mode and 300 ns in
   scan shift, below the 160 ns and 400 ns of the interface specification.
-* ``rst_n``. The core clears asynchronously and ``request`` is cleared
-  asynchronously too, and the flag chain stays low until two ``pclk`` edges
-  after ``rst_n`` rises, so the slave sees a core reset of any length. The
-  crossing needs no minimum length of ``rst_n``.
+* ``rst_n``. The core enters reset once two ``clk`` edges have seen ``rst_n``
+  low, so it needs ``rst_n`` low for three ``clk`` periods, allowing one for
+  a fall inside the first stage's setup window. ``request`` is cleared
+  asynchronously, and the flag chain stays low until two ``pclk`` edges after
+  ``rst_n`` rises, so the slave sees a core reset of any length.
 
 After ``presetn`` rises, the slave decodes a transfer from the third ``pclk``
 edge on, and the core's copy of ``presetn`` is released at the third ``clk``

@@ -295,7 +295,8 @@ a core reset between blocks nothing is discarded.
 A write of CTRL with ENABLE and RESYNC both 1 requests the same discard, for
 firmware that knows the input is out of step. There is one discard request, so
 a RESYNC while a discard is pending changes nothing. A RESYNC during a block's
-source phase takes effect when that source phase ends.
+source phase takes effect when that source phase ends, and where the phase
+ends with a missing ``s_axis_tlast`` it is that same discard.
 
 Operation program
 -----------------
@@ -542,7 +543,10 @@ Where requests meet
      - a block takes the set committed last before its first beat. Between
        blocks, the ingress holds ``s_axis_tready`` low for three cycles after a
        commit reaches the core, so no first beat is accepted while the set
-       changes. A commit during a block's source phase does not stall it.
+       changes. A first beat accepted in the cycle in which the commit loads
+       its set takes the previous set, and the commit, with its SBN_LOAD, goes
+       wholly to the next block. A commit during a block's source phase does
+       not stall it.
    * - commit with SBN_LOAD against a later commit
      - a commit without SBN_LOAD leaves a pending SBN load in place, a commit
        with SBN_LOAD replaces SBN_START, and the next block that starts takes
@@ -562,8 +566,10 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. With ``test_mode`` = 1 the synchronizers are bypassed.
+Each reset is released through a synchronizer in its own domain. ``presetn``
+clears the APB domain as soon as it is asserted. The core samples ``rst_n``
+instead, and enters reset just after the second ``clk`` edge that sees it low.
+With ``test_mode`` = 1 the synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -580,17 +586,25 @@ its own domain. With ``test_mode`` = 1 the synchronizers are bypassed.
        the operation and table memories
    * - ``presetn`` alone
      - the APB domain registers. The core, through its own synchronized copy
-       of ``presetn``, clears ENABLE, PROGRAM_READY and the committed set, and
-       ignores requests while that copy is asserted.
+       of ``presetn``, clears ENABLE, PROGRAM_READY, the committed set and a
+       pending SBN load, and ignores requests while that copy is asserted. The
+       copy goes low at the first ``clk`` edge after ``presetn`` falls and
+       clears the arming at the second. A first beat accepted at that second
+       edge or before still starts a block, which takes the committed set and
+       the pending SBN load as they were. From the third edge on no first beat
+       is accepted until the encoder is armed again.
      - the block in progress (it finishes), the memories, ERROR, the SBN count.
        The held data of a request already in flight is not cleared, so the core
        never writes reset values into a memory or the committed set.
 
 Neither reset alone creates a request or an answer in the other domain.
-Output beats that are in the output path when ``rst_n`` is asserted are lost,
-and ``m_axis_tvalid`` is low from the assertion on. While a domain is in
-reset, its ports accept no transfer: ``s_axis_tready`` is low while the core is
-in reset, and an APB transfer is not answered while ``presetn`` is low.
+While a domain is in reset, its ports accept no transfer: ``s_axis_tready`` is
+low while the core is in reset, and an APB transfer is not answered while
+``presetn`` is low. The stream ports change only on ``clk`` edges, also when
+``rst_n`` falls. A transfer at or before the second ``clk`` edge that sees
+``rst_n`` low completes as usual, and the inside-a-block flag counts it. From
+the next edge on, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and output
+beats still in the output path are lost.
 
 Each reset must be held low for at least 8 periods of ``apb_clk`` and 8
 periods of ``core_clk`` (160 ns in functional mode, 400 ns in shift mode).
