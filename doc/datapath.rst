@@ -94,8 +94,10 @@ cycle 3.
    * - ``sched_rd_hold``
      - 1
      - 3
-     - the reads of this command load the hold registers instead of adding
-       into the accumulators
+     - all four hold registers are loaded, each with the XOR of this
+       command's reads whose lane names its position, or with zero if none
+       does. The reads do not add into the accumulators. The scheduler sets it only at the
+       start of a scaled group, with that group's reads
    * - ``sched_clear``
      - 1
      - 3
@@ -143,7 +145,8 @@ cycle 3.
 
 Only ``sched_bank_en``, ``sched_clear``, ``sched_src_beat``, ``sched_push``
 and ``sched_scale`` are reset in the slice. The other fields are ignored
-unless one of these is set. Writes are blocked while ``scan_en`` is high.
+unless one of these is set, except ``sched_rd_hold``, which loads the hold
+registers in any command. Writes are blocked while ``scan_en`` is high.
 
 The three kinds of traffic use the command as follows.
 

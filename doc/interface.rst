@@ -185,6 +185,11 @@ A block fits when L * G <= 512, with L = K' + S + H and G = ceil(B/4), and its
 program has at most 2,048 operations. The supported (K', B) pairs are listed in
 the plan, section Supported block sizes.
 
+PRECODE0 to PRECODE2 must hold the values that RFC 6330 gives for K' (S, H, W
+and J from Table 2, P and P1 from section 5.3.3.3). Other values that the
+COMMIT check accepts give undefined repair symbols, and with a P1 that is not
+prime the repair phase may never end.
+
 Throughput
 ----------
 
@@ -194,7 +199,9 @@ The repair rate of a block is measured from its first repair beat to its last
 with ``m_axis_tready`` held high. If the first repair beat leaves in cycle
 c_first and the last in cycle c_last, the rate is (c_last - c_first) / (R*B - 1)
 cycles per beat, for R repair symbols of B beats. It must be at most 4 (7.5
-Gb/s) for every block of at least 16 repair symbols inside the envelope below.
+Gb/s) for every block of at least 16 repair symbols inside the envelope below
+that runs its own solve program, whose zero fill and solve outlast the tuple
+generator's start-up.
 
 A repair symbol with N neighbours reads each of its G groups once per
 neighbour, so it takes N*G read cycles, or fewer where short tails share a
@@ -268,7 +275,8 @@ the output path holds, and ENABLE = 0 does not stop a discard.
 
 A block is *in progress* from its first accepted beat until it is finished.
 STATUS.BUSY shows it. A block with REPAIR_COUNT = 0 is finished when its
-solve has landed.
+solve has landed, and a block with an ``s_axis_tlast`` error when its source
+phase ends.
 
 ``s_axis_tlast`` checks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,8 +380,8 @@ PSLVERR.
      - STATUS
      - RO, core
      - 0
-     - 0 ENABLED, 1 COMMITTED, 2 PROGRAM_READY, 3 BUSY, 6:4 PHASE,
-       15:8 SBN of the block in progress, else of the next block
+     - 0 ENABLED (CTRL.ENABLE), 1 COMMITTED, 2 PROGRAM_READY, 3 BUSY,
+       6:4 PHASE, 15:8 SBN of the block in progress, else of the next block
    * - 0x00C
      - ERROR
      - W1C, core
@@ -465,6 +473,9 @@ Fields not listed read 0 and ignore writes. Registers without *core* are held
 in the ``apb_clk`` domain and are cleared by ``presetn`` only.
 
 PHASE reads 0 idle, 1 source, 2 zero fill and solve, 3 repair, 4 discard.
+It shows the phase of the block in progress, and reads 4 only while no block
+is in progress. After an early ``s_axis_tlast`` the source phase lasts until
+the zero beats are issued.
 
 ID register
 ~~~~~~~~~~~
@@ -544,9 +555,9 @@ Where requests meet
        commit reaches the core, so no first beat is accepted while the set
        changes. A commit during a block's source phase does not stall it.
    * - commit with SBN_LOAD against a later commit
-     - a commit without SBN_LOAD leaves a pending SBN load in place, a commit
-       with SBN_LOAD replaces SBN_START, and the next block that starts takes
-       it. ``presetn`` clears a pending load.
+     - a commit without SBN_LOAD leaves a pending SBN load in place. Every
+       commit replaces SBN_START, so a pending load takes the SBN_START of
+       the last commit. ``presetn`` clears a pending load.
    * - CTRL write of ENABLE = 0 during a block
      - the block finishes, and no new block starts
    * - ``m_axis_tready`` low
@@ -582,7 +593,8 @@ its own domain. With ``test_mode`` = 1 the synchronizers are bypassed.
      - the APB domain registers. The core, through its own synchronized copy
        of ``presetn``, clears ENABLE, PROGRAM_READY and the committed set, and
        ignores requests while that copy is asserted.
-     - the block in progress (it finishes), the memories, ERROR, the SBN count.
+     - the block in progress (it finishes), a discard pending or under way,
+       the memories, ERROR, the SBN count.
        The held data of a request already in flight is not cleared, so the core
        never writes reset values into a memory or the committed set.
 
@@ -605,8 +617,8 @@ reason, and the release of a reset is timed in the functional mode only.
 
 LINK_STATUS.CORE_IN_RESET is 1 from the assertion of ``rst_n`` until the
 second ``pclk`` edge after ``rst_n`` rises. An access to a core register whose
-setup phase comes before the third ``pclk`` edge after ``rst_n`` rises ends
-with PSLVERR, and so does an access that is waiting when ``rst_n`` is
+setup phase is sampled at the first or second ``pclk`` edge after ``rst_n``
+rises ends with PSLVERR, and so does an access that is waiting when ``rst_n`` is
 asserted. The APB side learns of the reset through a synchronizer, so an
 answer that the core sent just before the reset can still arrive: where
 PREADY rises at the first or second ``pclk`` edge after ``rst_n`` is
@@ -616,4 +628,5 @@ carried out when ``rst_n`` is asserted stays done, whatever the response. After 
 ENABLE is 0, so ``s_axis_tready`` stays low until firmware enables the
 encoder again, except for the discard of the rest of a block that the reset
 interrupted (section s_axis_tlast checks). After ``presetn`` rises, the APB slave answers from the third
-``pclk`` edge on.
+``pclk`` edge on. A transfer set up earlier waits with PREADY low and is
+answered from that edge.
