@@ -260,7 +260,7 @@ Limits
   and gets the wrong tuple.
 * The PI walk ends only if some step of b1 lands below P. With P = 0, or
   with a P1 that is not prime, it can run forever and the repair phase does
-  not end. The COMMIT check does not refuse such a set, so firmware must
-  load P and P1 as RFC 6330, section 5.3.3.3, defines them.
+  not end. The COMMIT check does not refuse a P1 that is not prime
+  (Sanaga-FEC interface, section Supported sizes).
 * The reducers need a modulus of at least 1, that is W of at least 2 and
   P1 of at least 2.

@@ -408,8 +408,8 @@ further cases, whose blocks its run checks together with its own.
 The fifth ``back_to_back`` block is there for the expansion's PI walk. For
 every supported K' (10 to 49), P1 - P is 0 or 1, so the walk never meets two
 values from P to P1-1 in a row, and the cycle in which the expansion sends no
-row never comes. Firmware must load the RFC's P1 (Block control and tuple
-generation, section Limits), but PRECODE2 takes another, and the COMMIT check
+row never comes. Firmware must load the RFC's P1 (Sanaga-FEC interface,
+section Supported sizes), but PRECODE2 takes another, and the COMMIT check
 refuses only a P1 below P or below 2. The bench uses that to reach the cycle,
 with a prime P1 so that the walk ends. With P1 = 13 at K' = 10 (P = 10), the
 values 10, 11 and 12 are passed over. P1 enters Tuple (a1 and b1), the PI walk
