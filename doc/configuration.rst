@@ -204,9 +204,6 @@ Choices where the interface is silent
 
 * A read of COMMIT returns 0 without error. Like every COMMIT access it fails
   while the core is in reset.
-* A commit without SBN_LOAD leaves a pending SBN_LOAD as it is. Every commit
-  loads ``cfg_sbn_start``, so a pending load takes the SBN_START of the last
-  commit.
 * A block takes the SBN state of the cycle of its first beat, and
   ``seq_sbn_taken`` reports in the next cycle whether that state held a load.
   A commit with SBN_LOAD that lands in either cycle stays pending for the next

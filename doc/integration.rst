@@ -326,6 +326,11 @@ itself: it discards beats up to and including the next ``s_axis_tlast``. A
 write of CTRL with ENABLE and RESYNC requests the same discard, for firmware
 that knows the input is out of step for another reason.
 
+The APB master must drop a transfer when ``presetn`` is asserted. A transfer
+that is still set up after ``presetn`` rises is taken as a new one from the
+third ``pclk`` edge, against the cleared APB registers, so a memory write
+would then go to word 0.
+
 Scan
 ----
 

@@ -1067,12 +1067,13 @@ Not checked
   The scan shift simulation covers that mode.
 * Values that the specification leaves open: the read value of COMMIT (only
   the absence of PSLVERR is checked), MEM_RDATA_HI after a table memory read,
-  STATUS.BUSY during a discard, STATUS.PHASE while a block's solve or repair
-  runs with a discard pending, the exact edge at which
+  STATUS.BUSY during a discard, the exact edge at which
   LINK_STATUS.CORE_IN_RESET falls (only 1 in reset and 0 later), an SBN_LOAD
   pending across ``rst_n``, the last-ISI rule for REPAIR_COUNT = 0, and WORD
   after a memory write that was carried out but answered with PSLVERR
   (either value is taken).
+* STATUS.PHASE while a block's solve or repair runs beside a discard, which
+  the interface specification gives as the block's phase, is not checked.
 * The supply model's span is required of the 29 case blocks of the eight
   runs that keep ``m_axis_tready`` high, not of the later blocks of those
   runs nor of the whole blocks in ``apb``, ``resets`` and ``tlast``. The
