@@ -89,7 +89,7 @@ def read_budgets(sdc):
                          capture_output=True, text=True, cwd=ROOT)
     if run.returncode != 0:
         raise PlanError(f"{sdc}: the constraints did not read: {run.stderr.strip()[:400]}")
-    budgets = {"delay": [], "clock": [], "case": [], "bound": []}
+    budgets = {"delay": [], "clock": [], "case": [], "bound": [], "uncertainty": []}
     for line in run.stdout.splitlines():
         words = line.split()
         if not words:
@@ -99,6 +99,8 @@ def read_budgets(sdc):
             budgets["delay"].append(tuple(words[1:]))
         elif kind == "clock" and len(words) == 4:
             budgets["clock"].append(tuple(words[1:]))
+        elif kind == "uncertainty" and len(words) == 4:
+            budgets["uncertainty"].append(tuple(words[1:]))
         elif kind in ("case", "bound") and len(words) == 3:
             budgets[kind].append(tuple(words[1:]))
         else:

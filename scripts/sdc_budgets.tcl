@@ -118,8 +118,22 @@ proc set_case_analysis {value objects} {
   }
 }
 
+proc set_clock_uncertainty {args} {
+  set check setup_hold
+  if {[lindex $args 0] in {-setup -hold}} {
+    set check [string range [lindex $args 0] 1 end]
+    set args [lrange $args 1 end]
+  }
+  lassign $args value objects
+  foreach clock $objects {
+    foreach part [split $check _] {
+      puts "uncertainty $part $clock $value"
+    }
+  }
+}
+
 # Commands that set no port budget
-foreach command {set_clock_uncertainty set_false_path set_timing_derate set_driving_cell set_load set_max_capacitance} {
+foreach command {set_false_path set_timing_derate set_driving_cell set_load set_max_capacitance} {
   proc $command {args} {}
 }
 proc all_inputs {} {
