@@ -60,10 +60,13 @@ tool that exits with an error fails the check.
        -0.138 ns at the slow corner) and on a missing fast slice SPEF (4 of
        8 figures read)
    * - ``check-slice-contexts``
-     - least setup and hold slack of each slice port group in ``u_slice0``
-       to ``u_slice3``, flat, functional mode, at the slow and fast corners,
-       and the clock arrival at each slice's port registers
-     - all 80 slacks read and at least 0
+     - the top's side and the slice's side of the budget at every pin of
+       ``sched_*``, ``src_data``, ``rst_n``, ``out_pop`` and ``out_data``
+       in ``u_slice0`` to ``u_slice3``, from the mean clock arrival at that
+       slice's port registers, flat, functional mode, at the slow and fast
+       corners
+     - every pin read, and every side within its share of the slice's
+       constraints for setup and at or above their minimum for hold
      - pass (run 150): least +1.190 ns setup (``scan_out`` of
        ``u_slice3``, slow) and +0.215 ns hold (``out_data`` of
        ``u_slice0``, fast). Run 131 failed on a copy of the constraints at
@@ -216,21 +219,70 @@ Slice contexts
 --------------
 
 scripts/check_slice_contexts.tcl loads the flat design as the flat timing
-check does, in the functional mode, one corner per session. For each of the
-four slice instances and each port group of the budget sheet, it takes the
-least setup and hold slack of the paths through the group's pins. It also
-gives the clock arrival, midway between early and late, at the slice's port
-registers, which are the registers behind ``sched_*``, ``src_data``,
+check does, in the functional mode, one corner per session. Each slice
+instance gets its own reference, the mean clock arrival at its port
+registers, where each register's arrival is taken midway between early and
+late. The port registers are those behind ``sched_*``, ``src_data``,
 ``out_pop`` and ``scan_in`` and ahead of ``out_data`` and ``scan_out``. The
 reset, ``scan_en`` and ``test_mode`` reach every flop and are left out of
-that set. ``scan_en`` and ``test_mode`` are constant in the mode, so the scan
-group's figures come from ``scan_in``.
+that set.
 
-scripts/slice_contexts_table.py fails the check when a figure is missing or
-below 0, and writes the budget sheet's tables into
-build/checks/slice_contexts/budget_contexts.inc. ``make budget-table RUN=N``
-writes the same tables into doc/budget_contexts.inc for run N, which the
-budget sheet includes, so the sheet's figures are only ever generated.
+A slice pin has no timing point of its own in the flat design, so every pin
+of ``sched_*``, ``src_data``, ``rst_n``, ``out_pop`` and ``out_data`` is
+timed at the slice's leaf pins on the net behind it: the loads of an input
+(its input buffer) and the driver of an output (its output buffer). The
+boundary net therefore counts wholly on the top's side. The script reads
+the early and late arrival and the hold and setup required time there for
+each launching clock edge, rise and fall merged to the worse, and writes
+them to build/checks/slice_contexts/CORNER.txt.
+
+scripts/slice_contexts_table.py judges them. It reads the period, the setup
+and hold uncertainty and each port's ``-max`` and ``-min`` delay from the
+slice's functional constraints, through scripts/sdc_budgets.tcl as the pin
+plan does, and fails unless the top's constraints give ``core_clk`` the same
+period and uncertainty. With A the arrival and Q the required time at the
+leaf pin, R the reference, T the period, u the setup and h the hold
+uncertainty, the sides are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - input pin
+     - output pin
+     - limit
+   * - top, setup
+     - A late - R
+     - T - u + R - Q setup
+     - at most the ``-max`` delay
+   * - top, hold margin
+     - A early - R - ``-min``
+     - R + h - ``-min`` - Q hold
+     - at least 0
+   * - slice, setup
+     - T - u + R - Q setup
+     - A late - R
+     - at most T - u - ``-max``
+   * - slice, hold margin
+     - R + ``-min`` - Q hold
+     - A early - R - h + ``-min``
+     - at least 0
+
+The uncertainty stays on the slice's side, as in the budget sheet. At one
+pin the two setup sides add up to T - u less the slack there, and the two
+hold margins to the hold slack.
+
+The check fails when a side is over its limit, when a pin of these groups
+has no figure on the top's side, when a pin is timed from another clock or
+from the falling edge, and on a missing corner or an unread line. Pins that
+are constant in the mode and inputs that the slice does not read are listed
+and not judged, and a slice side with no timed path is listed. The judge
+writes the budget sheet's tables into
+build/checks/slice_contexts/budget_contexts.inc, with the worst pin of each
+port group, context and corner, and each side over its share. ``make
+budget-table RUN=N`` writes the same tables into doc/budget_contexts.inc for
+run N, which the budget sheet includes, so the sheet's figures are only
+ever generated.
 
 Floorplan on the routed levels
 ------------------------------
@@ -255,9 +307,10 @@ What the checks leave out
 -------------------------
 
 * The typical corner is not timed flat.
-* The slice contexts are taken in the functional mode only. In shift mode
-  the scan budgets are shares of 50 ns, and the flat timing check's shift
-  figures cover them.
+* The slice context check judges the data ports of the west and east edges
+  in the functional mode only. The shares of ``scan_in``, ``scan_out``,
+  ``scan_en`` and ``test_mode`` are not measured in context, and the flat
+  timing check's shift figures give only the joined slack of those paths.
 * A net that crosses a slice boundary counts as annotated once the top's part
   has parasitics, so a slice SPEF that lacks only its port nets is not seen
   by the annotation count.

@@ -11,14 +11,21 @@ file mkdir $report_dir
 check_annotation
 read_mode func
 
-# port groups as the budget sheet gives them
-set groups {
-  west_in   {sched_* src_data* rst_n}
-  egress    {out_data*}
-  pop       {out_pop}
-  scan_in   {scan_in* scan_en test_mode}
-  scan_out  {scan_out*}
+set results [open $report_dir/$corner.txt w]
+proc result {line} {
+  puts $line
+  puts $::results $line
 }
+
+# The budgets are on core_clk, and the judge takes its period from here to
+# compare it with the slice's constraints.
+set clock [lindex [get_clocks -quiet core_clk] 0]
+if {$clock eq ""} { flat_fail "no core_clk in the functional mode" }
+result [format "PERIOD %s core_clk %.6f" $corner [get_property $clock period]]
+
+# ports with a budget of the west and east edges
+set budget_ports {sched_* src_data* rst_n out_pop out_data*}
+
 # registers behind the data ports; the reset, scan_en and test_mode reach
 # every flop of the slice and are left out
 set register_ports {sched_* src_data* out_pop scan_in* out_data* scan_out*}
@@ -32,36 +39,63 @@ proc latency {pin} {
   expr {($early + $late) / 2}
 }
 
-set results [open $report_dir/$corner.txt w]
-proc result {line} {
-  puts $line
-  puts $::results $line
-}
-
-set misses 0
-foreach slice $slices {
-  foreach {group patterns} $groups {
-    set pins {}
-    foreach pattern $patterns {
-      lappend pins {*}[get_pins -quiet $slice/$pattern]
-    }
-    if {![llength $pins]} { flat_fail "no pins of $group on $slice" }
-    foreach {check delay} {setup max hold min} {
-      set least ""
-      foreach end [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -sort_by_slack] {
-        set slack [get_property $end slack]
-        if {$least eq "" || $slack < [lindex $least 0]} {
-          set least [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
-        }
+# Times at a leaf pin for each launching clock edge, as {clock edge} ->
+# {early arrival, late arrival, hold required, setup required}; "-" where the
+# timer has none. Rise and fall are merged to the worse of the two.
+proc pin_times {pin} {
+  set times {}
+  foreach {report slot} {report_arrival arrival report_required required} {
+    with_output_to_variable text [list $report -digits 6 $pin]
+    foreach line [split [string trim $text] "\n"] {
+      set line [string trim $line]
+      if {$line eq ""} continue
+      if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock_name edge rise_early rise_late fall_early fall_late]} {
+        flat_fail "unparsed $report line at [get_full_name $pin]: $line"
       }
-      if {$least eq ""} { flat_fail "no $check path through $group of $slice" }
-      lassign $least slack from to
-      if {$slack < 0} { incr misses }
-      result [format "CONTEXT %s %s %s %s %.3f %s %s" $corner $slice $group $check $slack $from $to]
+      set key [list $clock_name $edge]
+      if {![dict exists $times $key]} { dict set times $key {- - - -} }
+      lassign [dict get $times $key] arrival_early arrival_late required_early required_late
+      if {$slot eq "arrival"} {
+        set arrival_early [worse min $arrival_early $rise_early $fall_early]
+        set arrival_late [worse max $arrival_late $rise_late $fall_late]
+      } else {
+        set required_early [worse max $required_early $rise_early $fall_early]
+        set required_late [worse min $required_late $rise_late $fall_late]
+      }
+      dict set times $key [list $arrival_early $arrival_late $required_early $required_late]
     }
   }
+  return $times
+}
 
-  # clock arrival at the slice's port registers
+proc worse {side args} {
+  set values {}
+  foreach value $args {
+    if {$value in {- --- INF -INF}} continue
+    if {![string is double -strict $value]} { flat_fail "not a time: $value" }
+    lappend values $value
+  }
+  if {![llength $values]} { return - }
+  tcl::mathfunc::$side {*}$values
+}
+
+# Merge the times of several loads of one input net.
+proc merge_times {all times} {
+  dict for {key values} $times {
+    if {![dict exists $all $key]} {
+      dict set all $key $values
+      continue
+    }
+    lassign [dict get $all $key] arrival_early arrival_late required_early required_late
+    lassign $values next_arrival_early next_arrival_late next_required_early next_required_late
+    dict set all $key [list [worse min $arrival_early $next_arrival_early] [worse max $arrival_late $next_arrival_late] \
+      [worse max $required_early $next_required_early] [worse min $required_late $next_required_late]]
+  }
+  return $all
+}
+
+foreach slice $slices {
+  # clock arrival at the slice's port registers, the reference of every side
   set clock_pins {}
   foreach pattern $register_ports {
     foreach pin [get_pins -quiet $slice/$pattern] {
@@ -83,10 +117,59 @@ foreach slice $slices {
   set values [lmap pin [dict values $clock_pins] { latency $pin }]
   if {![llength $values]} { flat_fail "no port registers found in $slice" }
   set sorted [lsort -real $values]
-  result [format "LATENCY %s %s %d %.3f %.3f %.3f" $corner $slice [llength $values] \
+  result [format "LATENCY %s %s %d %.6f %.6f %.6f" $corner $slice [llength $values] \
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted 0] [lindex $sorted end]]
+
+  # Each slice pin is timed at the leaf pins of the slice's net behind it:
+  # the loads of an input, the driver of an output. The boundary net as a
+  # whole so counts on the top's side.
+  foreach pattern $budget_ports {
+    set pins [get_pins -quiet $slice/$pattern]
+    if {![llength $pins]} { flat_fail "no pins $pattern on $slice" }
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set direction [get_property $pin direction]
+      set net [get_nets -quiet $name]
+      set leaves [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net]}]
+      set drivers {}
+      set loads {}
+      foreach leaf $leaves {
+        switch [get_property $leaf direction] {
+          output { lappend drivers $leaf }
+          input { lappend loads $leaf }
+          default { flat_fail "[get_full_name $leaf]: a bidirectional pin on a slice port net" }
+        }
+      }
+      if {$direction eq "input"} {
+        if {[llength $drivers]} { flat_fail "$name: an input whose net is driven inside the slice" }
+        if {![llength $loads]} {
+          result "UNREAD $corner $slice $name"
+          continue
+        }
+        set ends $loads
+      } elseif {$direction eq "output"} {
+        if {[llength $drivers] != 1 || [llength $loads]} {
+          flat_fail "$name: an output net with [llength $drivers] drivers and [llength $loads] loads in the slice"
+        }
+        set ends $drivers
+      } else {
+        flat_fail "$name: direction $direction"
+      }
+
+      set times {}
+      foreach end $ends {
+        set times [merge_times $times [pin_times $end]]
+      }
+      set value [sta::pin_sim_logic_value [lindex $ends 0]]
+      if {![dict size $times]} {
+        result "PIN $corner $slice $name $direction $value none - - - - -"
+      }
+      dict for {key values} $times {
+        result "PIN $corner $slice $name $direction $value [join $key] [join $values]"
+      }
+    }
+  }
 }
 close $results
 
-if {$misses} { flat_fail "$misses port groups with negative slack in some context at $corner" }
-puts "CONTEXTS PASS: $corner"
+puts "CONTEXTS MEASURED: $corner"
