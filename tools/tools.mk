@@ -289,7 +289,10 @@ check-flat-timing:
 	python3 scripts/check_flat_figures.py $(CHECKS)/flat_timing || status=1; \
 	exit $$status
 
-# Port groups of the four slice contexts, functional mode, a session a corner
+# Both sides of each slice port budget in the four slice contexts, functional
+# mode, a session a corner; the judge takes the shares from the constraints
+CONTEXT_BUDGETS = --slice-sdc $(FLAT_SDC_DIR)/fec_slice.func.sdc --top-sdc $(FLAT_SDC_DIR)/sanaga_fec.func.sdc
+
 check-slice-contexts:
 	rm -rf $(CHECKS)/slice_contexts && mkdir -p $(CHECKS)/slice_contexts
 	status=0; \
@@ -299,14 +302,15 @@ check-slice-contexts:
 	    > $(CHECKS)/slice_contexts/$$corner.log 2>&1 || status=1; \
 	  grep -E '^(parasitics|CONTEXTS)' $(CHECKS)/slice_contexts/$$corner.log; \
 	done; \
-	python3 scripts/slice_contexts_table.py $(CHECKS)/slice_contexts $(CHECKS)/slice_contexts/budget_contexts.inc "not recorded" \
-	  || status=1; \
+	python3 scripts/slice_contexts_table.py $(CHECKS)/slice_contexts $(CHECKS)/slice_contexts/budget_contexts.inc \
+	  "not recorded" $(CONTEXT_BUDGETS) || status=1; \
 	exit $$status
 
-# The budget sheet's context tables from the last check-slice-contexts, for run RUN
+# The budget sheet's context tables from the last check-slice-contexts, for run
+# RUN; written also when a side is over its share, which fails the target
 budget-table:
 	test -n "$(RUN)" || { echo "RUN=number needed"; exit 1; }
-	python3 scripts/slice_contexts_table.py $(CHECKS)/slice_contexts doc/budget_contexts.inc $(RUN)
+	python3 scripts/slice_contexts_table.py $(CHECKS)/slice_contexts doc/budget_contexts.inc $(RUN) $(CONTEXT_BUDGETS)
 
 # Derate cost of the clock balance buffers on the paths across each slice
 # boundary, flat and with the slices' timing models, a session a view and corner
