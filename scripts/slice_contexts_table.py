@@ -292,7 +292,7 @@ def main():
             bound = "share" if kind.endswith("setup") else "minimum"
             print(f"CONTEXTS FAIL: {kind} {value:.3f} ns against its {bound} {limit:.3f} ns, "
                   f"{group_label(group[0], result['groups'][group]['ports'])} of {slice_name} at {corner}, "
-                  f"{count} pins over, worst {pin}")
+                  f"{count} pin{'s' if count > 1 else ''} over, worst {pin}")
         for line in result["constants"] + [f"{corner} {slice_name} {pin}" for corner, slice_name, pin in result["unread"]]:
             print(f"CONTEXTS NOTE: not judged: {line}")
         for line in result["unmeasured"]:
