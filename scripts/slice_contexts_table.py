@@ -243,9 +243,8 @@ def write_tables(result, output, run):
         lines += ["Sides over their share (each the worst pin of its port group):", ""]
         for (corner, slice_name, group, kind), value, limit, pin in summarize(result["misses"]):
             label = group_label(group[0], groups[group]["ports"])
-            bound = "share" if kind.endswith("setup") else "minimum"
-            lines.append(f"- {kind}, {label} of ``{slice_name}`` at the {corner} corner: {value:.3f} ns "
-                         f"against a {bound} of {limit:.3f} ns (``{pin}``)")
+            lines.append(f"- {kind}, {label} of ``{slice_name}`` at the {corner} corner: "
+                         f"{miss_text(kind, value, limit, groups[group])} (``{pin}``)")
     else:
         lines.append("No side exceeds its share or falls below its hold minimum.")
     lines += [""]
@@ -258,6 +257,12 @@ def write_tables(result, output, run):
         notes.append(f"{len(result['unmeasured'])} slice-side figures have no timed path in the flat run.")
     lines += notes or ["Every pin of these groups has a top-side and a slice-side figure at both corners."]
     output.write_text("\n".join(lines) + "\n")
+
+
+def miss_text(kind, value, limit, group):
+    if kind.endswith("setup"):
+        return f"{value:.3f} ns against a share of {limit:.3f} ns"
+    return f"margin {value:.3f} ns over the minimum of {group['minimum']:.3f} ns"
 
 
 def summarize(misses):
@@ -289,8 +294,7 @@ def main():
         for key, value, limit, pin in summarize(result["misses"]):
             corner, slice_name, group, kind = key
             count = sum(1 for miss in result["misses"] if miss[0] == key)
-            bound = "share" if kind.endswith("setup") else "minimum"
-            print(f"CONTEXTS FAIL: {kind} {value:.3f} ns against its {bound} {limit:.3f} ns, "
+            print(f"CONTEXTS FAIL: {kind}, {miss_text(kind, value, limit, result['groups'][group])}, "
                   f"{group_label(group[0], result['groups'][group]['ports'])} of {slice_name} at {corner}, "
                   f"{count} pin{'s' if count > 1 else ''} over, worst {pin}")
         for line in result["constants"] + [f"{corner} {slice_name} {pin}" for corner, slice_name, pin in result["unread"]]:
