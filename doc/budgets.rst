@@ -95,6 +95,8 @@ scan data in shift mode.
 
 Hold. The outside minimum is 0 on every port. Each side repairs its own hold
 against that, and the flat timing run across both levels checks the joins.
+In context, each side's hold margin over that minimum is measured as well
+(section Measured).
 
 Clock latency at the top's port registers
 -----------------------------------------
@@ -140,33 +142,50 @@ Routed
 On the routed levels the budgets are checked in two parts. The slice's
 sign-off (runs 032 and 111) times the slice alone against the budgets above,
 given as its port delays, and meets every one at every corner. The flat
-design then times the joined paths in each of the four placed contexts, all
-four slice instances with their own parasitics (own check
+design then measures both sides of each budget in each of the four placed
+contexts, all four slice instances with their own parasitics (own check
 ``check-slice-contexts``, functional mode, each corner in a session of its
-own). For each port group and context, the first table gives the least
-setup and hold slack of the paths through the group's pins, register to
-register or port to register, and the second the clock arrival at that
-slice's port registers.
+own, defined in Own checks, section Slice contexts).
+
+Each context has its own reference, the mean clock arrival at that slice's
+204 port registers (the slice's sign-off takes the mean over all its
+registers). At every pin of ``sched_*``, ``src_data``, ``rst_n``,
+``out_pop`` and ``out_data``, the top's side is the latest arrival of the
+top's data after the reference, or for ``out_data`` the time that the top's
+capture needs before the next reference. It is held to the outside share in
+the table above. The slice's side is the slice's part of the same pin's
+paths and is held to the inside share, which already leaves out the
+uncertainty. For hold, each side gets its margin over the minimum of 0, and
+the two margins of a pin add up to its hold slack. The wire between the
+top's driver and the slice's port buffer counts on the top's side. The
+shares, the period and the uncertainty are read from the slice's functional
+constraints.
 
 .. include:: budget_contexts.inc
 
-Both tables are written by ``make budget-table`` from the check's output and
-are never edited by hand. The figures above are those of run 150 (commit
-53deea6), whose layouts the release build repeats.
+The tables are written by ``make budget-table`` from the check's output and
+are never edited by hand. Each cell gives the worst pin of its port group in
+that context, the top's figure first. The figures are those of run
+RUN_PLACEHOLDER, on the layouts of the clean build of commit 295398c.
 
-Every group meets in all four contexts at both corners, so the one set of
-budgets holds. The tightest setup is the scan output of ``u_slice3``
-(+1.190 ns at the slow corner), a path from a slice register to the top's
-``scan_out`` port, and the tightest hold is the egress share of
-``u_slice0`` (+0.215 ns at the fast corner). The commands and source beats
-are tightest in ``u_slice0`` (+2.138 ns). ``out_pop`` keeps over 6 ns of
-setup in every context, since each slice has its own pop register in the
-egress unit (commit 45bd7a6).
+Every side is within its share in all four contexts at both corners, and
+every hold margin is positive, so the one set of budgets holds for the data
+ports of both edges. The top uses at most 3.406 ns of its 5.120 ns for
+``sched_*`` (``sched_push`` into ``u_slice3``) and 3.246 ns for ``rst_n``
+(``u_slice3``), and at most 1.036 ns of 4.266 ns for ``out_data`` and
+0.865 ns for ``out_pop``. The slice uses at most 2.684 ns of its 3.153 ns
+(``rst_n`` in ``u_slice3``) and 1.343 ns of 4.006 ns on the east edge. The
+tightest hold margins are on ``out_data`` at the fast corner, 0.031 ns on
+the top's side in ``u_slice1`` and 0.044 ns on the slice's side in
+``u_slice3``.
 
-The slices' port registers are clocked 2.40 to 2.48 ns after ``clk`` on
-mean at the slow corner, within 0.1 ns of the top's port registers.
-``u_slice1`` is the earliest at both corners, and only it has a balance
-buffer ahead of its clock pin (run 132).
+The shares of ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` are
+not measured in context. The flat timing check gives only the joined slack
+of those paths.
+
+The slices' port registers are clocked 2.76 to 2.98 ns after ``clk`` on
+mean at the slow corner. ``u_slice0`` is the latest at both corners, 0.14 ns
+after the next one at the slow corner and 0.05 ns at the fast corner.
 
 Placed
 ~~~~~~
