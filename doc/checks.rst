@@ -67,10 +67,14 @@ tool that exits with an error fails the check.
        corners
      - every pin read, and every side within its share of the slice's
        constraints for setup and at or above their minimum for hold
-     - pass (run 150): least +1.190 ns setup (``scan_out`` of
-       ``u_slice3``, slow) and +0.215 ns hold (``out_data`` of
-       ``u_slice0``, fast). Run 131 failed on a copy of the constraints at
-       6.8 ns (two groups below 0) and on a missing fast slice SPEF
+     - pass (run RUN_PLACEHOLDER): the top's side at most 3.406 ns of
+       5.120 ns (``sched_push`` into ``u_slice3``, slow), the slice's side
+       at most 2.684 ns of 3.153 ns (``rst_n`` of ``u_slice3``, slow), hold
+       margins from 0.031 ns (``out_data``, fast). The same run failed on a
+       copy of the slice's constraints with the west share at 35% (the
+       top's side over 2.987 ns in all four contexts, 3.406 ns at worst), and
+       its judge failed with the ``out_data`` minimum at 0.1 ns (the top's
+       hold margin down to -0.069 ns)
    * - ``check-floorplan-final``
      - the floorplan check of CI (outline, routing layers, pin layers and
        sides, macro places, keep-outs, slice utilization, chains) on the

@@ -62,7 +62,7 @@ capacitance fix) and 230 (b332674 on a clean clone, timing group). Records are i
 | hold | both corners | slice +0.092 ns, top +0.093 ns | 225, 229 |
 | shift mode (20 MHz) | met | slice +17.224 ns, top +3.363 ns setup; hold +0.092 and +0.093 ns | 225 |
 | flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.335 / +1.924 ns, hold +0.284 / +0.082 ns; shift setup +3.363 / +6.582 ns, hold +0.284 / +0.082 ns (slow / fast) | 228 |
-| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 228 |
+| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | the top's and the slice's side at every data pin of the west and east edges, from the mean clock arrival at that slice's port registers, both corners: every side within its share, the top's at most 3.406 of 5.120 ns (`sched_*`), the slice's at most 2.684 of 3.153 ns (`rst_n`), hold margins at least 0.031 ns; the scan and test ports' shares are not measured in context | RUN_PLACEHOLDER |
 | flow against sign-off | within 30 ps, or explained by path | 12 of 16 figures within 30 ps; the slice's worst path reads 380 ps better in the routed repair, which times it at nominal capacitance | 228 |
 | hand-off views against sign-off | each mode's SDC reads alone, within 10 ps or explained by path | 14 of 16 worst-slack figures within 10 ps on release 1.3's layout, the two others traced to the views' extraction; not yet read back on release 1.4's | 223, 224 |
 | slice input capacitance | near one gate's | 31 fF at most (409 fF before) | 220 |
