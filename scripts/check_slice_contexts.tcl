@@ -120,9 +120,9 @@ foreach slice $slices {
   result [format "LATENCY %s %s %d %.6f %.6f %.6f" $corner $slice [llength $values] \
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted 0] [lindex $sorted end]]
 
-  # Each slice pin is timed at the leaf pins of the slice's net behind it:
-  # the loads of an input, the driver of an output. The boundary net as a
-  # whole so counts on the top's side.
+  # A slice pin has no timing point in the flat design. Each is timed at the
+  # leaf pins of the slice's net behind it, the loads of an input or the
+  # driver of an output, so the whole boundary net counts on the top's side.
   foreach pattern $budget_ports {
     set pins [get_pins -quiet $slice/$pattern]
     if {![llength $pins]} { flat_fail "no pins $pattern on $slice" }
@@ -134,6 +134,7 @@ foreach slice $slices {
       set drivers {}
       set loads {}
       foreach leaf $leaves {
+        if {![string match $slice/* [get_full_name $leaf]]} { flat_fail "$name: [get_full_name $leaf] is outside $slice" }
         switch [get_property $leaf direction] {
           output { lappend drivers $leaf }
           input { lappend loads $leaf }
