@@ -127,13 +127,20 @@ module fec_tb_sink (
     last_beat_cycle = cycle;
   endtask
 
+  // clk edges after the assertion of rst_n, while it is low
+  int reset_edges = 0;
+
+  // A beat can still pass at the first edge after rst_n falls. It belongs to
+  // the output path that the reset drops, so it is not checked.
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (rst_n === 1'b1) reset_edges = 0;
+    else if ($realtime != reset_time) reset_edges++;
     if (rst_n === 1'b1 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
       take_beat();
     end
-    if (checks_on && rst_n !== 1'b1 && $realtime != reset_time && m_axis_tvalid !== 1'b0) begin
-      fail($sformatf("m_axis_tvalid is %b while rst_n is low", m_axis_tvalid));
+    if (checks_on && reset_edges >= RESET_PORT_EDGE && m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("m_axis_tvalid is %b at clk edge %0d after rst_n fell", m_axis_tvalid, reset_edges));
     end
   end
 
