@@ -86,7 +86,8 @@
       "+test=apb",
       "+test=preset_write",
       "+test=resets",
-      "+test=tlast"
+      "+test=tlast",
+      "+test=preset_arming"
     ],
     "timescale": "1ns/1ps"
   },

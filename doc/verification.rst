@@ -431,6 +431,11 @@ could be held too, but the check does not pick them out.
        block encoded whole, the offered block taken at one per cycle and
        dropped, and the block after it taken whole.
      - tlast checks, RESYNC, discard
+   * - ``preset_arming``
+     - short
+     - ``presetn`` alone 0.5, 4.3 and 7.9 ns before a ``clk`` edge, with a first beat offered for edges 1 to 5 after the fall
+     - A block started up to edge 2 runs on the old set with SBN 0x47, none starts later until the encoder is armed again
+     - Block sequence, Commit, Resets
 
 Every run also checks these port rules throughout:
 

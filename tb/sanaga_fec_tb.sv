@@ -135,6 +135,7 @@ module sanaga_fec_tb;
   localparam int RUN_PRESET_WRITE = 10;
   localparam int RUN_RESETS       = 11;
   localparam int RUN_TLAST        = 12;
+  localparam int RUN_PRESET_ARMING = 13;
 
   int selected = 0;
 
@@ -2616,6 +2617,135 @@ module sanaga_fec_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // clk edge numbers. Edge n rises at clk_low_ps + n * period, and the
+  // source's cycle count reads n at that edge.
+
+  function automatic longint clk_edge_after(input realtime t);
+    longint t_ps;
+    longint step;
+    t_ps = longint'($floor(t * 1000.0 + 0.5));
+    step = longint'(clk_low_ps + clk_high_ps);
+    if (t_ps < longint'(clk_low_ps)) return 0;
+    return (t_ps - longint'(clk_low_ps)) / step + 1;
+  endfunction
+
+  function automatic realtime clk_edge_time(input longint n);
+    return real'(longint'(clk_low_ps) + n * longint'(clk_low_ps + clk_high_ps)) / 1000.0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // presetn against a first beat
+
+  localparam logic [7:0] PRESET_SBN = 8'h47;
+
+  int preset_start_edges [0:7] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int preset_held = 0;
+
+  // Armed on set A with an SBN load of 0x47, presetn falls before_ns ahead of
+  // clk edge 1 and the first beat of a block is first offered at edge
+  // offer_edge. A block started up to edge 2 runs on set A with SBN 0x47.
+  // From edge 3 on no first beat is taken until firmware has committed set B
+  // and enabled the encoder, and that block has the next SBN of the count.
+  task automatic preset_against_first_beat(input int offer_edge, input real before_ns,
+                                           input staging_t set_a, input staging_t set_b);
+    string      what;
+    realtime    start;
+    longint     edge_zero;
+    longint     taken_edge;
+    int         slot;
+    int         kb;
+    logic [7:0] sbn;
+    kb = field_k(set_a) * field_beats(set_a);
+    what = $sformatf("presetn %0.1f ns before clk edge 1, first beat offered for edge %0d", before_ns, offer_edge);
+
+    stage(set_a);
+    commit(32'h3);
+    u_apb.write(REG_CTRL, CTRL_RUN);
+    check_status({16'd0, PRESET_SBN, 8'h07}, 32'h0000_FFFF, $sformatf("STATUS armed with an SBN load, before %s", what));
+    repeat (4) @(posedge clk);
+    if (s_axis_tready !== 1'b1) fail($sformatf("%s: s_axis_tready is %b while armed", what, s_axis_tready));
+
+    slot = new_slot(0);
+    @(posedge clk);
+    if (offer_edge == 1) start_send(source_offset[0], kb, kb - 1, slot);
+    @(posedge clk);
+    edge_zero = clk_edge_after($realtime - 0.001);
+    #(period_ns - before_ns);
+    start = $realtime;
+    assert_apb_reset();
+    if (offer_edge >= 2) begin
+      repeat (offer_edge - 2) @(posedge clk);
+      start_send(source_offset[0], kb, kb - 1, slot);
+    end
+
+    // The expected beats follow from the edge of the first beat, and they
+    // are queued before the first of them can leave.
+    taken_edge = -1;
+    while ($realtime < start + RESET_MIN_NS) begin
+      @(posedge clk);
+      #0.01;
+      if (taken_edge < 0 && u_source.slot_beats[slot] > 0) begin
+        taken_edge = u_source.first_cycle[slot] - edge_zero;
+        if (taken_edge > 2) begin
+          fail($sformatf("%s: first beat taken at clk edge %0d after presetn fell, once arming was cleared",
+                         what, taken_edge));
+        end
+        preset_start_edges[taken_edge > 7 ? 7 : taken_edge]++;
+        sbn_load_pending = 1;
+        sbn_load_value = PRESET_SBN;
+        sbn = take_sbn();
+        expect_block(0, sbn, slot, 1'b0);
+      end
+    end
+    presetn = 1'b1;
+    u_apb.start_now();
+    repeat (3) @(posedge pclk);
+
+    if (taken_edge < 0) begin
+      preset_held++;
+      stage(set_b);
+      commit(32'h1);
+      check_not_taken(slot, 20, $sformatf("%s, set B committed but not enabled", what));
+      expect_symbols(0, field_repair_count(set_b), take_sbn(), slot, 1'b0);
+      u_apb.write(REG_CTRL, CTRL_RUN);
+      finish_block($sformatf("block on set B, first offered before %s", what));
+    end else begin
+      finish_block($sformatf("block started through %s", what));
+      stage(set_b);
+      commit(32'h1);
+      u_apb.write(REG_CTRL, CTRL_RUN);
+      slot = new_slot(0);
+      expect_symbols(0, field_repair_count(set_b), take_sbn(), slot, 1'b0);
+      start_send(source_offset[0], kb, kb - 1, slot);
+      finish_block($sformatf("block on set B after %s", what));
+    end
+    check_idle(what);
+  endtask
+
+  task automatic test_preset_arming();
+    real      befores [0:2];
+    staging_t set_a;
+    staging_t set_b;
+    load_case("short");
+    power_up();
+    load_memories();
+    befores = '{0.5, 4.3, 7.9};
+    set_a = block_set[0];
+    set_a.sbn_start = 32'(PRESET_SBN);
+    set_b = block_set[0];
+    set_b.repair_count = 32'd2;
+    set_b.sbn_start = 32'h21;
+    foreach (befores[i]) begin
+      for (int offer_edge = 1; offer_edge <= 5; offer_edge++) begin
+        preset_against_first_beat(offer_edge, befores[i], set_a, set_b);
+      end
+    end
+    note($sformatf("presetn against a first beat: blocks started at clk edge 1: %0d, edge 2: %0d, edge 3: %0d, edge 4: %0d, first beat held until armed again: %0d",
+                   preset_start_edges[1], preset_start_edges[2], preset_start_edges[3], preset_start_edges[4],
+                   preset_held));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Main
 
   initial begin : main
@@ -2663,6 +2793,7 @@ module sanaga_fec_tb;
       "preset_write": selected = RUN_PRESET_WRITE;
       "resets":       selected = RUN_RESETS;
       "tlast":        selected = RUN_TLAST;
+      "preset_arming": selected = RUN_PRESET_ARMING;
       default: begin
         fail($sformatf("no run named %s", test));
         finish_run();
@@ -2757,6 +2888,11 @@ module sanaga_fec_tb;
     finish_run();
   end
 
+  initial begin : preset_arming
+    wait (selected == RUN_PRESET_ARMING);
+    test_preset_arming();
+    finish_run();
+  end
 
 
 
