@@ -87,7 +87,8 @@
       "+test=preset_write",
       "+test=resets",
       "+test=tlast",
-      "+test=preset_arming"
+      "+test=preset_arming",
+      "+test=commit_race"
     ],
     "timescale": "1ns/1ps"
   },

@@ -436,6 +436,11 @@ could be held too, but the check does not pick them out.
      - ``presetn`` alone 0.5, 4.3 and 7.9 ns before a ``clk`` edge, with a first beat offered for edges 1 to 5 after the fall
      - A block started up to edge 2 runs on the old set with SBN 0x47, none starts later until the encoder is armed again
      - Block sequence, Commit, Resets
+   * - ``commit_race``
+     - short
+     - A commit of set B offered against a first beat from three cycles before the last edge that can meet it to three after, with and without SBN_LOAD
+     - Each block runs on one whole set, and exactly the first block on set B takes the SBN load
+     - Commit, Where requests meet
 
 Every run also checks these port rules throughout:
 

@@ -136,6 +136,7 @@ module sanaga_fec_tb;
   localparam int RUN_RESETS       = 11;
   localparam int RUN_TLAST        = 12;
   localparam int RUN_PRESET_ARMING = 13;
+  localparam int RUN_COMMIT_RACE  = 14;
 
   int selected = 0;
 
@@ -2746,6 +2747,142 @@ module sanaga_fec_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Commit against a first beat
+
+  localparam logic [7:0] RACE_SBN = 8'h89;
+  localparam logic [7:0] RACE_PENDING_SBN = 8'h5A;
+
+  bit          race_busy = 0;
+  logic [31:0] race_value = 32'd0;
+
+  // With set A committed and the encoder armed, set B is committed while the
+  // first beat of a block is offered for clk edge race_edge + shift. The
+  // request rises at the pclk edge after the setup phase, and by the
+  // configuration unit's handshake table race_edge is the third clk edge
+  // after the first one that sees it. That is the last edge at which a first
+  // beat can still be taken before the commit holds s_axis_tready low. Each
+  // block must run on one whole set, and the SBN load must go to exactly the
+  // first block on set B. outcome is 0 where the raced block ran on A, 1 on
+  // B and -1 on neither.
+  task automatic commit_against_first_beat(input int shift, input bit b_loads, input staging_t set_a,
+                                           input staging_t set_b, output int outcome);
+    string      what;
+    int         setups;
+    int         slot;
+    int         next;
+    int         kb;
+    int         waited;
+    longint     race_edge;
+    realtime    offer_time;
+    logic [7:0] sbn_a;
+    logic [7:0] sbn_after;
+    logic [7:0] seen;
+    kb = field_k(set_a) * field_beats(set_a);
+    what = $sformatf("commit of set B %s, first beat offered for race edge %0d",
+                     b_loads ? string'("with SBN_LOAD") : string'("with A's SBN load pending"), shift);
+
+    // set A committed, B staged, the handshake idle
+    if (!b_loads) set_a.sbn_start = 32'(RACE_PENDING_SBN);
+    stage(set_a);
+    commit(b_loads ? 32'h1 : 32'h3);
+    sbn_a = b_loads ? sbn_next : RACE_PENDING_SBN;
+    stage(set_b);
+    repeat (8) @(posedge pclk);
+    if (s_axis_tready !== 1'b1) fail($sformatf("%s: s_axis_tready is %b while armed", what, s_axis_tready));
+
+    slot = new_slot(0);
+    setups = u_apb.setup_count;
+    race_value = b_loads ? 32'h3 : 32'h1;
+    race_busy = 1;
+    fork
+      begin
+        commit(race_value);
+        race_busy = 0;
+      end
+    join_none
+    wait (u_apb.setup_count > setups);
+    race_edge = clk_edge_after(u_apb.setup_time + APB_PERIOD_NS) + 3;
+    offer_time = clk_edge_time(race_edge + longint'(shift) - 2) + 0.5;
+    if (offer_time <= $realtime) fail($sformatf("bench: %s comes too early to be placed", what));
+    else #(offer_time - $realtime);
+    start_send(source_offset[0], kb, kb - 1, slot);
+
+    // The raced block's SBN picks which set it must have run on, and its
+    // expected beats are queued before its first beat is taken.
+    waited = 0;
+    while (m_axis_tvalid !== 1'b1 && waited < 2000) begin
+      @(posedge clk);
+      #0.01;
+      waited++;
+    end
+    seen = m_axis_tuser[31:24];
+    if (m_axis_tvalid !== 1'b1) begin
+      fail($sformatf("%s: no output beat of the raced block", what));
+      outcome = -1;
+    end else if (seen == sbn_a) begin
+      outcome = 0;
+      expect_block(0, sbn_a, slot, 1'b0);
+    end else if (seen == RACE_SBN) begin
+      outcome = 1;
+      expect_symbols(0, field_repair_count(set_b), RACE_SBN, slot, 1'b0);
+    end else begin
+      fail($sformatf("%s: the raced block has SBN %0d, neither set A's %0d nor set B's load %0d",
+                     what, seen, sbn_a, RACE_SBN));
+      outcome = -1;
+      expect_symbols(0, field_repair_count(set_b), RACE_SBN, slot, 1'b0);
+    end
+    wait (!race_busy);
+    finish_block($sformatf("raced block, %s", what));
+
+    // the next block runs on set B, with B's load where the raced block
+    // did not take it
+    if (outcome == 0) sbn_after = b_loads ? RACE_SBN : RACE_PENDING_SBN + 8'd1;
+    else sbn_after = RACE_SBN + 8'd1;
+    next = new_slot(0);
+    expect_symbols(0, field_repair_count(set_b), sbn_after, next, 1'b0);
+    start_send(source_offset[0], kb, kb - 1, next);
+    finish_block($sformatf("block after the raced one, %s", what));
+    sbn_next = sbn_after + 8'd1;
+    sbn_load_pending = 0;
+    check_idle(what);
+    note($sformatf("%s: first beat taken at race edge %0d, raced block on set %s", what,
+                   u_source.first_cycle[slot] - race_edge,
+                   outcome == 0 ? string'("A") : (outcome == 1 ? string'("B") : string'("unknown"))));
+  endtask
+
+  task automatic test_commit_race();
+    staging_t set_a;
+    staging_t set_b;
+    int       outcome;
+    int       on_a;
+    int       on_b;
+    load_case("short");
+    power_up();
+    load_memories();
+    set_a = block_set[0];
+    set_b = block_set[0];
+    set_b.repair_count = 32'd2;
+    set_b.sbn_start = 32'(RACE_SBN);
+    stage(set_a);
+    commit(32'h1);
+    u_apb.write(REG_CTRL, CTRL_RUN);
+    run_one_block(0, "block on set A before the commit races");
+    for (int b_loads = 1; b_loads >= 0; b_loads--) begin
+      on_a = 0;
+      on_b = 0;
+      for (int shift = -3; shift <= 3; shift++) begin
+        commit_against_first_beat(shift, 1'(b_loads), set_a, set_b, outcome);
+        if (outcome == 0) on_a++;
+        if (outcome == 1) on_b++;
+      end
+      if (on_a == 0 || on_b == 0) begin
+        fail($sformatf("commit race %s: %0d raced blocks on set A and %0d on set B, so the sweep did not cross the commit",
+                       b_loads ? string'("with SBN_LOAD") : string'("with a load pending"), on_a, on_b));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // Main
 
   initial begin : main
@@ -2794,6 +2931,7 @@ module sanaga_fec_tb;
       "resets":       selected = RUN_RESETS;
       "tlast":        selected = RUN_TLAST;
       "preset_arming": selected = RUN_PRESET_ARMING;
+      "commit_race":  selected = RUN_COMMIT_RACE;
       default: begin
         fail($sformatf("no run named %s", test));
         finish_run();
@@ -2894,6 +3032,11 @@ module sanaga_fec_tb;
     finish_run();
   end
 
+  initial begin : commit_race
+    wait (selected == RUN_COMMIT_RACE);
+    test_commit_race();
+    finish_run();
+  end
 
 
 
