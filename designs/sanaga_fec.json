@@ -88,7 +88,8 @@
       "+test=resets",
       "+test=tlast",
       "+test=preset_arming",
-      "+test=commit_race"
+      "+test=commit_race",
+      "+test=resync_late"
     ],
     "timescale": "1ns/1ps"
   },

@@ -441,6 +441,11 @@ could be held too, but the check does not pick them out.
      - A commit of set B offered against a first beat from three cycles before the last edge that can meet it to three after, with and without SBN_LOAD
      - Each block runs on one whole set, and exactly the first block on set B takes the SBN load
      - Commit, Where requests meet
+   * - ``resync_late``
+     - small_k
+     - RESYNC in the source phase of a block of K = 6 and B = 4 sent with four beats too many, then two good blocks
+     - ERROR.TLAST_LATE, one discard up to that tlast, both good blocks encoded with the next SBNs
+     - tlast checks, RESYNC, discard
 
 Every run also checks these port rules throughout:
 

@@ -137,6 +137,7 @@ module sanaga_fec_tb;
   localparam int RUN_TLAST        = 12;
   localparam int RUN_PRESET_ARMING = 13;
   localparam int RUN_COMMIT_RACE  = 14;
+  localparam int RUN_RESYNC_LATE  = 15;
 
   int selected = 0;
 
@@ -2883,6 +2884,79 @@ module sanaga_fec_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // RESYNC in a block that ends without tlast
+
+  // Block 1 of the small_k case (K = 6, B = 4) is sent with 4 beats too many
+  // and tlast on the last of them, while a CTRL write with ENABLE and RESYNC
+  // lands in its source phase. With pause_at above 0 the beats stop there
+  // until the write is done, else the write starts with the first beat. There
+  // is one discard, up to that tlast, and the next two blocks are encoded.
+  task automatic resync_in_late_block(input int pause_at, input string what, output bit ok);
+    int          kb;
+    int          late;
+    int          slot;
+    int          seen;
+    logic [31:0] status;
+    kb = field_k(block_set[1]) * field_beats(block_set[1]);
+    late = kb + 4;
+    ok = 1;
+    slot = new_slot(1);
+    expect_source(1, kb, take_sbn(), slot, 1'b0);
+    if (pause_at > 0) begin
+      send_now(source_offset[1], pause_at, -1, slot);
+      u_apb.write(REG_CTRL, CTRL_RUN | CTRL_RESYNC);
+      check_status({25'd0, PHASE_SOURCE, 4'hF}, 32'h7F, $sformatf("STATUS after RESYNC, %s", what));
+      send_within(source_offset[1] + pause_at, late - pause_at, late - pause_at - 1, slot, late + 200, what);
+    end else begin
+      start_send(source_offset[1], late, late - 1, slot);
+      wait (u_source.slot_beats[slot] > 0);
+      u_apb.write(REG_CTRL, CTRL_RUN | CTRL_RESYNC);
+      if (u_source.slot_beats[slot] >= kb) begin
+        fail($sformatf("bench: the RESYNC write, %s, ended after beat %0d, outside the source phase",
+                       what, u_source.slot_beats[slot] - 1));
+      end
+      finish_block(what);
+    end
+    drain(what);
+    if (u_source.slot_beats[slot] != late) fail($sformatf("%s: %0d of %0d beats taken", what, u_source.slot_beats[slot], late));
+    u_apb.check(REG_ERROR, ERROR_TLAST_LATE, '1, $sformatf("ERROR, %s", what));
+    u_apb.write(REG_ERROR, ERROR_TLAST_LATE);
+    check_status({25'd0, PHASE_IDLE, 4'h7}, 32'h7F, $sformatf("STATUS after the discard up to beat %0d, %s", late - 1, what));
+
+    for (int n = 1; n <= 2; n++) begin
+      slot = new_slot(1);
+      expect_block(1, take_sbn(), slot, 1'b0);
+      seen = u_sink.beats_seen;
+      send_within(source_offset[1], kb, kb - 1, slot, kb + 200, $sformatf("good block %0d after %s", n, what));
+      repeat (40) @(posedge clk);
+      if (u_sink.source_beats[slot] == 0) begin
+        fail($sformatf("good block %0d after %s: none of its %0d beats was forwarded, so it was discarded (%0d output beats since)",
+                       n, what, kb, u_sink.beats_seen - seen));
+        void'(u_sink.flush());
+        ok = 0;
+        return;
+      end
+      drain($sformatf("good block %0d after %s", n, what));
+      if (u_sink.repair_beats[slot] != field_repair_count(block_set[1]) * field_beats(block_set[1])) begin
+        fail($sformatf("good block %0d after %s: %0d repair beats", n, what, u_sink.repair_beats[slot]));
+      end
+    end
+    check_idle(what);
+  endtask
+
+  task automatic test_resync_late();
+    bit ok;
+    load_case("small_k");
+    power_up();
+    load_memories();
+    stage(block_set[1]);
+    commit(32'h1);
+    u_apb.write(REG_CTRL, CTRL_RUN);
+    resync_in_late_block(8, "RESYNC with the block held at beat 8, 4 beats late", ok);
+    if (ok) resync_in_late_block(0, "RESYNC while the beats flow, 4 beats late", ok);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Main
 
   initial begin : main
@@ -2932,6 +3006,7 @@ module sanaga_fec_tb;
       "tlast":        selected = RUN_TLAST;
       "preset_arming": selected = RUN_PRESET_ARMING;
       "commit_race":  selected = RUN_COMMIT_RACE;
+      "resync_late":  selected = RUN_RESYNC_LATE;
       default: begin
         fail($sformatf("no run named %s", test));
         finish_run();
@@ -3038,6 +3113,10 @@ module sanaga_fec_tb;
     finish_run();
   end
 
-
+  initial begin : resync_late
+    wait (selected == RUN_RESYNC_LATE);
+    test_resync_late();
+    finish_run();
+  end
 
 endmodule
