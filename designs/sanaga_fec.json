@@ -89,7 +89,8 @@
       "+test=tlast",
       "+test=preset_arming",
       "+test=commit_race",
-      "+test=resync_late"
+      "+test=resync_late",
+      "+test=reset_edge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -446,6 +446,11 @@ could be held too, but the check does not pick them out.
      - RESYNC in the source phase of a block of K = 6 and B = 4 sent with four beats too many, then two good blocks
      - ERROR.TLAST_LATE, one discard up to that tlast, both good blocks encoded with the next SBNs
      - tlast checks, RESYNC, discard
+   * - ``reset_edge``
+     - short
+     - ``rst_n`` 8.0 to 0.2 ns before the ``clk`` edge of a block's last or first beat, with the partners sampling 3.8 ns before each edge
+     - Both ports hold from a partner's sample to the edge, and the flag agrees with what the packet engine saw (discard or none, ERROR 0)
+     - Resets, realignment
 
 Every run also checks these port rules throughout:
 

@@ -22,6 +22,12 @@ module fec_tb_source (
   int     accepted = 0;
   bit     verbose = 0;
 
+  // A packet engine behind a long route sees s_axis_tready ready_lead_ns
+  // before each clk edge, and takes that value as the handshake of the edge.
+  real    ready_lead_ns = 0.0;
+  real    period_ns = 8.533;
+  logic   ready_early = 1'b0;
+
   // per slot: first and last accepted beat
   longint first_cycle [0:MAX_SLOTS-1];
   longint last_cycle [0:MAX_SLOTS-1];
@@ -40,6 +46,13 @@ module fec_tb_source (
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    if (ready_lead_ns > 0.0) begin
+      #(period_ns - ready_lead_ns);
+      ready_early = s_axis_tready;
+    end
   end
 
   task automatic load(input string path);
@@ -84,7 +97,7 @@ module fec_tb_source (
       s_axis_tvalid = 1'b1;
       forever begin
         @(posedge clk);
-        taken = (s_axis_tready === 1'b1);
+        taken = ((ready_lead_ns > 0.0 ? ready_early : s_axis_tready) === 1'b1);
         if (taken || abort) break;
       end
       if (taken) begin

@@ -138,6 +138,7 @@ module sanaga_fec_tb;
   localparam int RUN_PRESET_ARMING = 13;
   localparam int RUN_COMMIT_RACE  = 14;
   localparam int RUN_RESYNC_LATE  = 15;
+  localparam int RUN_RESET_EDGE   = 16;
 
   int selected = 0;
 
@@ -2957,6 +2958,146 @@ module sanaga_fec_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // rst_n near a clk edge
+
+  // The packet engine and the framer sample s_axis_tready and m_axis_tvalid
+  // this long before each clk edge, for the route to the west pins and their
+  // own input paths.
+  localparam real PARTNER_LEAD_NS = 3.8;
+
+  real  partner_lead_ns = 0.0;
+  bit   partner_seen_valid = 0;
+  logic engine_ready_seen = 1'b0;
+  logic framer_valid_seen = 1'b0;
+  int   partner_edges = 0;
+  int   engine_views [0:1] = '{0, 0};
+
+  // A partner takes the value it sampled as the handshake of the edge, so
+  // the port must still hold it at the edge.
+  always @(posedge clk) begin
+    if (partner_lead_ns > 0.0) begin
+      if (partner_seen_valid) begin
+        partner_edges++;
+        if (engine_ready_seen !== s_axis_tready) begin
+          fail($sformatf("s_axis_tready was %b %0.1f ns before the clk edge, where the packet engine samples it, and %b at the edge",
+                         engine_ready_seen, partner_lead_ns, s_axis_tready));
+        end
+        if (framer_valid_seen !== m_axis_tvalid) begin
+          fail($sformatf("m_axis_tvalid was %b %0.1f ns before the clk edge, where the framer samples it, and %b at the edge",
+                         framer_valid_seen, partner_lead_ns, m_axis_tvalid));
+        end
+      end
+      #(period_ns - partner_lead_ns);
+      engine_ready_seen = s_axis_tready;
+      framer_valid_seen = m_axis_tvalid;
+      partner_seen_valid = 1;
+    end else begin
+      partner_seen_valid = 0;
+    end
+  end
+
+  // rst_n falls before_ns ahead of the clk edge of the last beat of a block
+  // (on_last) or of the first. The flag must agree with the transfers that
+  // the packet engine saw. Where the engine is inside a block, the rest of it
+  // up to tlast is discarded, and between blocks nothing is. Either way the
+  // next block is encoded whole once firmware arms the encoder, with ERROR 0.
+  task automatic reset_near_edge(input bit on_last, input real before_ns, output bit ok);
+    string       what;
+    realtime     start;
+    int          slot;
+    int          kb;
+    int          view;
+    int          seen;
+    bit          in_block;
+    logic [31:0] status;
+    kb = field_k(block_set[0]) * field_beats(block_set[0]);
+    what = $sformatf("rst_n %0.1f ns before the clk edge of the %s beat", before_ns,
+                     on_last ? string'("last") : string'("first"));
+    ok = 1;
+
+    slot = new_slot(0);
+    expect_block(0, take_sbn(), slot, 1'b0);
+    if (on_last) begin
+      start_send(source_offset[0], kb, kb - 1, slot);
+      wait (u_source.slot_beats[slot] >= kb - 1);
+    end else begin
+      @(posedge clk);
+      start_send(source_offset[0], kb, kb - 1, slot);
+      @(posedge clk);
+    end
+    #(period_ns - before_ns);
+    start = $realtime;
+    assert_core_reset();
+    @(posedge clk);
+    #0.01;
+    view = u_source.slot_beats[slot];
+    in_block = on_last ? view < kb : view > 0;
+    engine_views[in_block]++;
+    release_core_reset(start, what);
+    wait_link_up();
+
+    if (in_block) begin
+      seen = u_sink.beats_seen;
+      for (int i = 0; i < kb + 100 && engine_busy; i++) @(posedge clk);
+      if (engine_busy) begin
+        fail($sformatf("%s: the packet engine saw %0d of %0d beats transferred, so it is inside a block, but the encoder does not discard the rest (%0d taken after the reset)",
+                       what, view, kb, u_source.slot_beats[slot] - view));
+        stop_send();
+        void'(u_sink.flush());
+        ok = 0;
+        return;
+      end
+      repeat (64) @(posedge clk);
+      if (u_sink.beats_seen != seen) fail($sformatf("%s: %0d output beats from the discarded rest", what, u_sink.beats_seen - seen));
+      slot = new_slot(0);
+      expect_block(0, take_sbn(), slot, 1'b0);
+      start_send(source_offset[0], kb, kb - 1, slot);
+    end else begin
+      u_apb.read(REG_STATUS, status);
+      if (status[6:4] !== PHASE_IDLE) begin
+        fail($sformatf("%s: the packet engine saw %0d of %0d beats transferred, so it is between blocks, but STATUS reads 0x%08h after the core reset",
+                       what, view, kb, status));
+        stop_send();
+        void'(u_sink.flush());
+        ok = 0;
+        return;
+      end
+      if (on_last) begin
+        slot = new_slot(0);
+        start_send(source_offset[0], kb, kb - 1, slot);
+      end
+      expect_block(0, take_sbn(), slot, 1'b0);
+    end
+    u_apb.check(REG_ERROR, 32'd0, '1, $sformatf("ERROR after %s", what));
+    check_not_taken(slot, 30, $sformatf("block after %s, not armed", what));
+    arm();
+    finish_block($sformatf("block after %s", what));
+    check_idle($sformatf("after %s", what));
+  endtask
+
+  task automatic test_reset_edge();
+    real befores [0:7];
+    bit  ok;
+    load_case("short");
+    power_up();
+    load_memories();
+    befores = '{8.0, 6.0, 4.0, 3.6, 3.0, 2.0, 1.0, 0.2};
+    u_source.period_ns = period_ns;
+    u_source.ready_lead_ns = PARTNER_LEAD_NS;
+    partner_lead_ns = PARTNER_LEAD_NS;
+    arm();
+    ok = 1;
+    foreach (befores[i]) begin
+      if (ok) reset_near_edge(1'b1, befores[i], ok);
+      if (ok) reset_near_edge(1'b0, befores[i], ok);
+    end
+    partner_lead_ns = 0.0;
+    u_source.ready_lead_ns = 0.0;
+    note($sformatf("rst_n near a clk edge: %0d edges compared at the partners' sampling points, the packet engine inside a block after %0d resets and between blocks after %0d",
+                   partner_edges, engine_views[1], engine_views[0]));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Main
 
   initial begin : main
@@ -3007,6 +3148,7 @@ module sanaga_fec_tb;
       "preset_arming": selected = RUN_PRESET_ARMING;
       "commit_race":  selected = RUN_COMMIT_RACE;
       "resync_late":  selected = RUN_RESYNC_LATE;
+      "reset_edge":   selected = RUN_RESET_EDGE;
       default: begin
         fail($sformatf("no run named %s", test));
         finish_run();
@@ -3116,6 +3258,12 @@ module sanaga_fec_tb;
   initial begin : resync_late
     wait (selected == RUN_RESYNC_LATE);
     test_resync_late();
+    finish_run();
+  end
+
+  initial begin : reset_edge
+    wait (selected == RUN_RESET_EDGE);
+    test_reset_edge();
     finish_run();
   end
 
