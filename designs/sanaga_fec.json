@@ -86,7 +86,11 @@
       "+test=apb",
       "+test=preset_write",
       "+test=resets",
-      "+test=tlast"
+      "+test=tlast",
+      "+test=preset_arming",
+      "+test=commit_race",
+      "+test=resync_late",
+      "+test=reset_edge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -431,6 +431,26 @@ could be held too, but the check does not pick them out.
        block encoded whole, the offered block taken at one per cycle and
        dropped, and the block after it taken whole.
      - tlast checks, RESYNC, discard
+   * - ``preset_arming``
+     - short
+     - ``presetn`` alone 0.5, 4.3 and 7.9 ns before a ``clk`` edge, with a first beat offered for edges 1 to 5 after the fall
+     - A block started up to edge 2 runs on the old set with SBN 0x47, none starts later until the encoder is armed again
+     - Block sequence, Commit, Resets
+   * - ``commit_race``
+     - short
+     - A commit of set B offered against a first beat from three cycles before the last edge that can meet it to three after, with and without SBN_LOAD
+     - Each block runs on one whole set, and exactly the first block on set B takes the SBN load
+     - Commit, Where requests meet
+   * - ``resync_late``
+     - small_k
+     - RESYNC in the source phase of a block of K = 6 and B = 4 sent with four beats too many, then two good blocks
+     - ERROR.TLAST_LATE, one discard up to that tlast, both good blocks encoded with the next SBNs
+     - tlast checks, RESYNC, discard
+   * - ``reset_edge``
+     - short
+     - ``rst_n`` 8.0 to 0.2 ns before the ``clk`` edge of a block's last or first beat, with the partners sampling 3.8 ns before each edge
+     - Both ports hold from a partner's sample to the edge, and the flag agrees with what the packet engine saw (discard or none, ERROR 0)
+     - Resets, realignment
 
 Every run also checks these port rules throughout:
 

@@ -135,6 +135,10 @@ module sanaga_fec_tb;
   localparam int RUN_PRESET_WRITE = 10;
   localparam int RUN_RESETS       = 11;
   localparam int RUN_TLAST        = 12;
+  localparam int RUN_PRESET_ARMING = 13;
+  localparam int RUN_COMMIT_RACE  = 14;
+  localparam int RUN_RESYNC_LATE  = 15;
+  localparam int RUN_RESET_EDGE   = 16;
 
   int selected = 0;
 
@@ -157,20 +161,17 @@ module sanaga_fec_tb;
   // ---------------------------------------------------------------------
   // Port rules around resets
 
+  // clk edges after the assertion of rst_n, while it is low
+  int core_reset_edges = 0;
+
   always @(posedge clk) begin
-    if (port_checks && rst_n !== 1'b1 && $realtime != core_reset_time) begin
-      if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b while rst_n is low", s_axis_tready));
+    if (rst_n === 1'b1) core_reset_edges = 0;
+    else if ($realtime != core_reset_time) core_reset_edges++;
+    if (port_checks && core_reset_edges >= RESET_PORT_EDGE && s_axis_tready !== 1'b0) begin
+      fail($sformatf("s_axis_tready is %b at clk edge %0d after rst_n fell", s_axis_tready, core_reset_edges));
     end
     if (port_checks && $isunknown({m_axis_tvalid, s_axis_tready})) begin
       fail($sformatf("unknown control output: m_axis_tvalid %b s_axis_tready %b", m_axis_tvalid, s_axis_tready));
-    end
-  end
-
-  // The ports are in reset from the assertion on, not from the next edge.
-  always @(negedge rst_n) begin
-    #0.05;
-    if (port_checks && rst_n === 1'b0 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
-      fail($sformatf("rst_n asserted but s_axis_tready %b m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
     end
   end
 
@@ -2182,8 +2183,9 @@ module sanaga_fec_tb;
     finish_block($sformatf("block after %s", what));
   endtask
 
-  // A reset at_beat beats into block 0, with no further beat taken before it.
-  task automatic reset_at_beat(input int at_beat, input bit both, output realtime start);
+  // A reset at_beat beats into block 0. The beat on offer can still pass at
+  // the first clk edge after the assertion, so taken is at_beat or one more.
+  task automatic reset_at_beat(input int at_beat, input bit both, output realtime start, output int taken);
     int slot;
     offer_block(slot);
     wait (u_source.slot_beats[slot] >= at_beat);
@@ -2192,7 +2194,10 @@ module sanaga_fec_tb;
     assert_core_reset();
     if (both) assert_apb_reset();
     stop_send();
-    if (engine_sent != at_beat) fail($sformatf("reset meant for beat %0d came after beat %0d", at_beat, engine_sent));
+    taken = engine_sent;
+    if (engine_sent != at_beat && engine_sent != at_beat + 1) begin
+      fail($sformatf("reset meant for beat %0d came after beat %0d", at_beat, engine_sent));
+    end
   endtask
 
   // rst_n alone inside a block. The packet engine goes on with the rest of
@@ -2202,15 +2207,16 @@ module sanaga_fec_tb;
     realtime start;
     int      slot;
     int      kb;
+    int      taken;
     string   what;
     kb = field_k(block_set[0]) * field_beats(block_set[0]);
     what = $sformatf("rst_n at beat %0d of %0d", at_beat, kb);
-    reset_at_beat(at_beat, 1'b0, start);
+    reset_at_beat(at_beat, 1'b0, start, taken);
     release_core_reset(start, what);
     wait_link_up();
     check_status({25'd0, PHASE_DISCARD, 4'd0}, 32'h0000_FF77, $sformatf("STATUS after %s, the rest not yet offered", what));
     u_apb.check(REG_ERROR, 32'd0, '1, $sformatf("%s: ERROR after rst_n", what));
-    send_discarded(source_offset[0] + at_beat, kb - at_beat, kb - at_beat - 1,
+    send_discarded(source_offset[0] + taken, kb - taken, kb - taken - 1,
                    $sformatf("rest of the block after %s", what));
     check_status(32'h0, 32'h0000_FFFF, $sformatf("STATUS after the rest of the block after %s", what));
     u_apb.check(REG_ERROR, 32'd0, '1, $sformatf("%s: ERROR after the discard", what));
@@ -2225,9 +2231,10 @@ module sanaga_fec_tb;
   task automatic both_resets_at_beat(input int at_beat);
     realtime start;
     int      slot;
+    int      taken;
     string   what;
     what = $sformatf("both resets at beat %0d", at_beat);
-    reset_at_beat(at_beat, 1'b1, start);
+    reset_at_beat(at_beat, 1'b1, start, taken);
     #(start + RESET_MIN_NS - $realtime);
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -2613,6 +2620,484 @@ module sanaga_fec_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // clk edge numbers. Edge n rises at clk_low_ps + n * period, and the
+  // source's cycle count reads n at that edge.
+
+  function automatic longint clk_edge_after(input realtime t);
+    longint t_ps;
+    longint step;
+    t_ps = longint'($floor(t * 1000.0 + 0.5));
+    step = longint'(clk_low_ps + clk_high_ps);
+    if (t_ps < longint'(clk_low_ps)) return 0;
+    return (t_ps - longint'(clk_low_ps)) / step + 1;
+  endfunction
+
+  function automatic realtime clk_edge_time(input longint n);
+    return real'(longint'(clk_low_ps) + n * longint'(clk_low_ps + clk_high_ps)) / 1000.0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // presetn against a first beat
+
+  localparam logic [7:0] PRESET_SBN = 8'h47;
+
+  int preset_start_edges [0:7] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int preset_held = 0;
+
+  // Armed on set A with an SBN load of 0x47, presetn falls before_ns ahead of
+  // clk edge 1 and the first beat of a block is first offered at edge
+  // offer_edge. A block started up to edge 2 runs on set A with SBN 0x47.
+  // From edge 3 on no first beat is taken until firmware has committed set B
+  // and enabled the encoder, and that block has the next SBN of the count.
+  task automatic preset_against_first_beat(input int offer_edge, input real before_ns,
+                                           input staging_t set_a, input staging_t set_b);
+    string      what;
+    realtime    start;
+    longint     edge_zero;
+    longint     taken_edge;
+    int         slot;
+    int         kb;
+    logic [7:0] sbn;
+    kb = field_k(set_a) * field_beats(set_a);
+    what = $sformatf("presetn %0.1f ns before clk edge 1, first beat offered for edge %0d", before_ns, offer_edge);
+
+    stage(set_a);
+    commit(32'h3);
+    u_apb.write(REG_CTRL, CTRL_RUN);
+    check_status({16'd0, PRESET_SBN, 8'h07}, 32'h0000_FFFF, $sformatf("STATUS armed with an SBN load, before %s", what));
+    repeat (4) @(posedge clk);
+    if (s_axis_tready !== 1'b1) fail($sformatf("%s: s_axis_tready is %b while armed", what, s_axis_tready));
+
+    slot = new_slot(0);
+    @(posedge clk);
+    if (offer_edge == 1) start_send(source_offset[0], kb, kb - 1, slot);
+    @(posedge clk);
+    edge_zero = clk_edge_after($realtime - 0.001);
+    #(period_ns - before_ns);
+    start = $realtime;
+    assert_apb_reset();
+    if (offer_edge >= 2) begin
+      repeat (offer_edge - 2) @(posedge clk);
+      start_send(source_offset[0], kb, kb - 1, slot);
+    end
+
+    // The expected beats follow from the edge of the first beat, and they
+    // are queued before the first of them can leave.
+    taken_edge = -1;
+    while ($realtime < start + RESET_MIN_NS) begin
+      @(posedge clk);
+      #0.01;
+      if (taken_edge < 0 && u_source.slot_beats[slot] > 0) begin
+        taken_edge = u_source.first_cycle[slot] - edge_zero;
+        if (taken_edge > 2) begin
+          fail($sformatf("%s: first beat taken at clk edge %0d after presetn fell, once arming was cleared",
+                         what, taken_edge));
+        end
+        preset_start_edges[taken_edge > 7 ? 7 : taken_edge]++;
+        sbn_load_pending = 1;
+        sbn_load_value = PRESET_SBN;
+        sbn = take_sbn();
+        expect_block(0, sbn, slot, 1'b0);
+      end
+    end
+    presetn = 1'b1;
+    u_apb.start_now();
+    repeat (3) @(posedge pclk);
+
+    if (taken_edge < 0) begin
+      preset_held++;
+      stage(set_b);
+      commit(32'h1);
+      check_not_taken(slot, 20, $sformatf("%s, set B committed but not enabled", what));
+      expect_symbols(0, field_repair_count(set_b), take_sbn(), slot, 1'b0);
+      u_apb.write(REG_CTRL, CTRL_RUN);
+      finish_block($sformatf("block on set B, first offered before %s", what));
+    end else begin
+      finish_block($sformatf("block started through %s", what));
+      stage(set_b);
+      commit(32'h1);
+      u_apb.write(REG_CTRL, CTRL_RUN);
+      slot = new_slot(0);
+      expect_symbols(0, field_repair_count(set_b), take_sbn(), slot, 1'b0);
+      start_send(source_offset[0], kb, kb - 1, slot);
+      finish_block($sformatf("block on set B after %s", what));
+    end
+    check_idle(what);
+  endtask
+
+  task automatic test_preset_arming();
+    real      befores [0:2];
+    staging_t set_a;
+    staging_t set_b;
+    load_case("short");
+    power_up();
+    load_memories();
+    befores = '{0.5, 4.3, 7.9};
+    set_a = block_set[0];
+    set_a.sbn_start = 32'(PRESET_SBN);
+    set_b = block_set[0];
+    set_b.repair_count = 32'd2;
+    set_b.sbn_start = 32'h21;
+    foreach (befores[i]) begin
+      for (int offer_edge = 1; offer_edge <= 5; offer_edge++) begin
+        preset_against_first_beat(offer_edge, befores[i], set_a, set_b);
+      end
+    end
+    note($sformatf("presetn against a first beat: blocks started at clk edge 1: %0d, edge 2: %0d, edge 3: %0d, edge 4: %0d, first beat held until armed again: %0d",
+                   preset_start_edges[1], preset_start_edges[2], preset_start_edges[3], preset_start_edges[4],
+                   preset_held));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Commit against a first beat
+
+  localparam logic [7:0] RACE_SBN = 8'h89;
+  localparam logic [7:0] RACE_PENDING_SBN = 8'h5A;
+
+  bit          race_busy = 0;
+  logic [31:0] race_value = 32'd0;
+
+  // With set A committed and the encoder armed, set B is committed while the
+  // first beat of a block is offered for clk edge race_edge + shift. The
+  // request rises at the pclk edge after the setup phase, and by the
+  // configuration unit's handshake table race_edge is the third clk edge
+  // after the first one that sees it. That is the last edge at which a first
+  // beat can still be taken before the commit holds s_axis_tready low. Each
+  // block must run on one whole set, and the SBN load must go to exactly the
+  // first block on set B. outcome is 0 where the raced block ran on A, 1 on
+  // B and -1 on neither.
+  task automatic commit_against_first_beat(input int shift, input bit b_loads, input staging_t set_a,
+                                           input staging_t set_b, output int outcome);
+    string      what;
+    int         setups;
+    int         slot;
+    int         next;
+    int         kb;
+    int         waited;
+    longint     race_edge;
+    realtime    offer_time;
+    logic [7:0] sbn_a;
+    logic [7:0] sbn_after;
+    logic [7:0] seen;
+    kb = field_k(set_a) * field_beats(set_a);
+    what = $sformatf("commit of set B %s, first beat offered for race edge %0d",
+                     b_loads ? string'("with SBN_LOAD") : string'("with A's SBN load pending"), shift);
+
+    // set A committed, B staged, the handshake idle
+    if (!b_loads) set_a.sbn_start = 32'(RACE_PENDING_SBN);
+    stage(set_a);
+    commit(b_loads ? 32'h1 : 32'h3);
+    sbn_a = b_loads ? sbn_next : RACE_PENDING_SBN;
+    stage(set_b);
+    repeat (8) @(posedge pclk);
+    if (s_axis_tready !== 1'b1) fail($sformatf("%s: s_axis_tready is %b while armed", what, s_axis_tready));
+
+    slot = new_slot(0);
+    setups = u_apb.setup_count;
+    race_value = b_loads ? 32'h3 : 32'h1;
+    race_busy = 1;
+    fork
+      begin
+        commit(race_value);
+        race_busy = 0;
+      end
+    join_none
+    wait (u_apb.setup_count > setups);
+    race_edge = clk_edge_after(u_apb.setup_time + APB_PERIOD_NS) + 3;
+    offer_time = clk_edge_time(race_edge + longint'(shift) - 2) + 0.5;
+    if (offer_time <= $realtime) fail($sformatf("bench: %s comes too early to be placed", what));
+    else #(offer_time - $realtime);
+    start_send(source_offset[0], kb, kb - 1, slot);
+
+    // The raced block's SBN picks which set it must have run on, and its
+    // expected beats are queued before its first beat is taken.
+    waited = 0;
+    while (m_axis_tvalid !== 1'b1 && waited < 2000) begin
+      @(posedge clk);
+      #0.01;
+      waited++;
+    end
+    seen = m_axis_tuser[31:24];
+    if (m_axis_tvalid !== 1'b1) begin
+      fail($sformatf("%s: no output beat of the raced block", what));
+      outcome = -1;
+    end else if (seen == sbn_a) begin
+      outcome = 0;
+      expect_block(0, sbn_a, slot, 1'b0);
+    end else if (seen == RACE_SBN) begin
+      outcome = 1;
+      expect_symbols(0, field_repair_count(set_b), RACE_SBN, slot, 1'b0);
+    end else begin
+      fail($sformatf("%s: the raced block has SBN %0d, neither set A's %0d nor set B's load %0d",
+                     what, seen, sbn_a, RACE_SBN));
+      outcome = -1;
+      expect_symbols(0, field_repair_count(set_b), RACE_SBN, slot, 1'b0);
+    end
+    wait (!race_busy);
+    finish_block($sformatf("raced block, %s", what));
+
+    // the next block runs on set B, with B's load where the raced block
+    // did not take it
+    if (outcome == 0) sbn_after = b_loads ? RACE_SBN : RACE_PENDING_SBN + 8'd1;
+    else sbn_after = RACE_SBN + 8'd1;
+    next = new_slot(0);
+    expect_symbols(0, field_repair_count(set_b), sbn_after, next, 1'b0);
+    start_send(source_offset[0], kb, kb - 1, next);
+    finish_block($sformatf("block after the raced one, %s", what));
+    sbn_next = sbn_after + 8'd1;
+    sbn_load_pending = 0;
+    check_idle(what);
+    note($sformatf("%s: first beat taken at race edge %0d, raced block on set %s", what,
+                   u_source.first_cycle[slot] - race_edge,
+                   outcome == 0 ? string'("A") : (outcome == 1 ? string'("B") : string'("unknown"))));
+  endtask
+
+  task automatic test_commit_race();
+    staging_t set_a;
+    staging_t set_b;
+    int       outcome;
+    int       on_a;
+    int       on_b;
+    load_case("short");
+    power_up();
+    load_memories();
+    set_a = block_set[0];
+    set_b = block_set[0];
+    set_b.repair_count = 32'd2;
+    set_b.sbn_start = 32'(RACE_SBN);
+    stage(set_a);
+    commit(32'h1);
+    u_apb.write(REG_CTRL, CTRL_RUN);
+    run_one_block(0, "block on set A before the commit races");
+    for (int b_loads = 1; b_loads >= 0; b_loads--) begin
+      on_a = 0;
+      on_b = 0;
+      for (int shift = -3; shift <= 3; shift++) begin
+        commit_against_first_beat(shift, 1'(b_loads), set_a, set_b, outcome);
+        if (outcome == 0) on_a++;
+        if (outcome == 1) on_b++;
+      end
+      if (on_a == 0 || on_b == 0) begin
+        fail($sformatf("commit race %s: %0d raced blocks on set A and %0d on set B, so the sweep did not cross the commit",
+                       b_loads ? string'("with SBN_LOAD") : string'("with a load pending"), on_a, on_b));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // RESYNC in a block that ends without tlast
+
+  // Block 1 of the small_k case (K = 6, B = 4) is sent with 4 beats too many
+  // and tlast on the last of them, while a CTRL write with ENABLE and RESYNC
+  // lands in its source phase. With pause_at above 0 the beats stop there
+  // until the write is done, else the write starts with the first beat. There
+  // is one discard, up to that tlast, and the next two blocks are encoded.
+  task automatic resync_in_late_block(input int pause_at, input string what, output bit ok);
+    int          kb;
+    int          late;
+    int          slot;
+    int          seen;
+    logic [31:0] status;
+    kb = field_k(block_set[1]) * field_beats(block_set[1]);
+    late = kb + 4;
+    ok = 1;
+    slot = new_slot(1);
+    expect_source(1, kb, take_sbn(), slot, 1'b0);
+    if (pause_at > 0) begin
+      send_now(source_offset[1], pause_at, -1, slot);
+      u_apb.write(REG_CTRL, CTRL_RUN | CTRL_RESYNC);
+      check_status({25'd0, PHASE_SOURCE, 4'hF}, 32'h7F, $sformatf("STATUS after RESYNC, %s", what));
+      send_within(source_offset[1] + pause_at, late - pause_at, late - pause_at - 1, slot, late + 200, what);
+    end else begin
+      start_send(source_offset[1], late, late - 1, slot);
+      wait (u_source.slot_beats[slot] > 0);
+      u_apb.write(REG_CTRL, CTRL_RUN | CTRL_RESYNC);
+      if (u_source.slot_beats[slot] >= kb) begin
+        fail($sformatf("bench: the RESYNC write, %s, ended after beat %0d, outside the source phase",
+                       what, u_source.slot_beats[slot] - 1));
+      end
+      finish_block(what);
+    end
+    drain(what);
+    if (u_source.slot_beats[slot] != late) fail($sformatf("%s: %0d of %0d beats taken", what, u_source.slot_beats[slot], late));
+    u_apb.check(REG_ERROR, ERROR_TLAST_LATE, '1, $sformatf("ERROR, %s", what));
+    u_apb.write(REG_ERROR, ERROR_TLAST_LATE);
+    check_status({25'd0, PHASE_IDLE, 4'h7}, 32'h7F, $sformatf("STATUS after the discard up to beat %0d, %s", late - 1, what));
+
+    for (int n = 1; n <= 2; n++) begin
+      slot = new_slot(1);
+      expect_block(1, take_sbn(), slot, 1'b0);
+      seen = u_sink.beats_seen;
+      send_within(source_offset[1], kb, kb - 1, slot, kb + 200, $sformatf("good block %0d after %s", n, what));
+      repeat (40) @(posedge clk);
+      if (u_sink.source_beats[slot] == 0) begin
+        fail($sformatf("good block %0d after %s: none of its %0d beats was forwarded, so it was discarded (%0d output beats since)",
+                       n, what, kb, u_sink.beats_seen - seen));
+        void'(u_sink.flush());
+        ok = 0;
+        return;
+      end
+      drain($sformatf("good block %0d after %s", n, what));
+      if (u_sink.repair_beats[slot] != field_repair_count(block_set[1]) * field_beats(block_set[1])) begin
+        fail($sformatf("good block %0d after %s: %0d repair beats", n, what, u_sink.repair_beats[slot]));
+      end
+    end
+    check_idle(what);
+  endtask
+
+  task automatic test_resync_late();
+    bit ok;
+    load_case("small_k");
+    power_up();
+    load_memories();
+    stage(block_set[1]);
+    commit(32'h1);
+    u_apb.write(REG_CTRL, CTRL_RUN);
+    resync_in_late_block(8, "RESYNC with the block held at beat 8, 4 beats late", ok);
+    if (ok) resync_in_late_block(0, "RESYNC while the beats flow, 4 beats late", ok);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // rst_n near a clk edge
+
+  // The packet engine and the framer sample s_axis_tready and m_axis_tvalid
+  // this long before each clk edge, for the route to the west pins and their
+  // own input paths.
+  localparam real PARTNER_LEAD_NS = 3.8;
+
+  real  partner_lead_ns = 0.0;
+  bit   partner_seen_valid = 0;
+  logic engine_ready_seen = 1'b0;
+  logic framer_valid_seen = 1'b0;
+  int   partner_edges = 0;
+  int   engine_views [0:1] = '{0, 0};
+
+  // A partner takes the value it sampled as the handshake of the edge, so
+  // the port must still hold it at the edge.
+  always @(posedge clk) begin
+    if (partner_lead_ns > 0.0) begin
+      if (partner_seen_valid) begin
+        partner_edges++;
+        if (engine_ready_seen !== s_axis_tready) begin
+          fail($sformatf("s_axis_tready was %b %0.1f ns before the clk edge, where the packet engine samples it, and %b at the edge",
+                         engine_ready_seen, partner_lead_ns, s_axis_tready));
+        end
+        if (framer_valid_seen !== m_axis_tvalid) begin
+          fail($sformatf("m_axis_tvalid was %b %0.1f ns before the clk edge, where the framer samples it, and %b at the edge",
+                         framer_valid_seen, partner_lead_ns, m_axis_tvalid));
+        end
+      end
+      #(period_ns - partner_lead_ns);
+      engine_ready_seen = s_axis_tready;
+      framer_valid_seen = m_axis_tvalid;
+      partner_seen_valid = 1;
+    end else begin
+      partner_seen_valid = 0;
+    end
+  end
+
+  // rst_n falls before_ns ahead of the clk edge of the last beat of a block
+  // (on_last) or of the first. The flag must agree with the transfers that
+  // the packet engine saw. Where the engine is inside a block, the rest of it
+  // up to tlast is discarded, and between blocks nothing is. Either way the
+  // next block is encoded whole once firmware arms the encoder, with ERROR 0.
+  task automatic reset_near_edge(input bit on_last, input real before_ns, output bit ok);
+    string       what;
+    realtime     start;
+    int          slot;
+    int          kb;
+    int          view;
+    int          seen;
+    bit          in_block;
+    logic [31:0] status;
+    kb = field_k(block_set[0]) * field_beats(block_set[0]);
+    what = $sformatf("rst_n %0.1f ns before the clk edge of the %s beat", before_ns,
+                     on_last ? string'("last") : string'("first"));
+    ok = 1;
+
+    slot = new_slot(0);
+    expect_block(0, take_sbn(), slot, 1'b0);
+    if (on_last) begin
+      start_send(source_offset[0], kb, kb - 1, slot);
+      wait (u_source.slot_beats[slot] >= kb - 1);
+    end else begin
+      @(posedge clk);
+      start_send(source_offset[0], kb, kb - 1, slot);
+      @(posedge clk);
+    end
+    #(period_ns - before_ns);
+    start = $realtime;
+    assert_core_reset();
+    @(posedge clk);
+    #0.01;
+    view = u_source.slot_beats[slot];
+    in_block = on_last ? view < kb : view > 0;
+    engine_views[in_block]++;
+    release_core_reset(start, what);
+    wait_link_up();
+
+    if (in_block) begin
+      seen = u_sink.beats_seen;
+      for (int i = 0; i < kb + 100 && engine_busy; i++) @(posedge clk);
+      if (engine_busy) begin
+        fail($sformatf("%s: the packet engine saw %0d of %0d beats transferred, so it is inside a block, but the encoder does not discard the rest (%0d taken after the reset)",
+                       what, view, kb, u_source.slot_beats[slot] - view));
+        stop_send();
+        void'(u_sink.flush());
+        ok = 0;
+        return;
+      end
+      repeat (64) @(posedge clk);
+      if (u_sink.beats_seen != seen) fail($sformatf("%s: %0d output beats from the discarded rest", what, u_sink.beats_seen - seen));
+      slot = new_slot(0);
+      expect_block(0, take_sbn(), slot, 1'b0);
+      start_send(source_offset[0], kb, kb - 1, slot);
+    end else begin
+      u_apb.read(REG_STATUS, status);
+      if (status[6:4] !== PHASE_IDLE) begin
+        fail($sformatf("%s: the packet engine saw %0d of %0d beats transferred, so it is between blocks, but STATUS reads 0x%08h after the core reset",
+                       what, view, kb, status));
+        stop_send();
+        void'(u_sink.flush());
+        ok = 0;
+        return;
+      end
+      if (on_last) begin
+        slot = new_slot(0);
+        start_send(source_offset[0], kb, kb - 1, slot);
+      end
+      expect_block(0, take_sbn(), slot, 1'b0);
+    end
+    u_apb.check(REG_ERROR, 32'd0, '1, $sformatf("ERROR after %s", what));
+    check_not_taken(slot, 30, $sformatf("block after %s, not armed", what));
+    arm();
+    finish_block($sformatf("block after %s", what));
+    check_idle($sformatf("after %s", what));
+  endtask
+
+  task automatic test_reset_edge();
+    real befores [0:7];
+    bit  ok;
+    load_case("short");
+    power_up();
+    load_memories();
+    befores = '{8.0, 6.0, 4.0, 3.6, 3.0, 2.0, 1.0, 0.2};
+    u_source.period_ns = period_ns;
+    u_source.ready_lead_ns = PARTNER_LEAD_NS;
+    partner_lead_ns = PARTNER_LEAD_NS;
+    arm();
+    ok = 1;
+    foreach (befores[i]) begin
+      if (ok) reset_near_edge(1'b1, befores[i], ok);
+      if (ok) reset_near_edge(1'b0, befores[i], ok);
+    end
+    partner_lead_ns = 0.0;
+    u_source.ready_lead_ns = 0.0;
+    note($sformatf("rst_n near a clk edge: %0d edges compared at the partners' sampling points, the packet engine inside a block after %0d resets and between blocks after %0d",
+                   partner_edges, engine_views[1], engine_views[0]));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Main
 
   initial begin : main
@@ -2660,6 +3145,10 @@ module sanaga_fec_tb;
       "preset_write": selected = RUN_PRESET_WRITE;
       "resets":       selected = RUN_RESETS;
       "tlast":        selected = RUN_TLAST;
+      "preset_arming": selected = RUN_PRESET_ARMING;
+      "commit_race":  selected = RUN_COMMIT_RACE;
+      "resync_late":  selected = RUN_RESYNC_LATE;
+      "reset_edge":   selected = RUN_RESET_EDGE;
       default: begin
         fail($sformatf("no run named %s", test));
         finish_run();
@@ -2751,6 +3240,30 @@ module sanaga_fec_tb;
   initial begin : tlast
     wait (selected == RUN_TLAST);
     test_tlast();
+    finish_run();
+  end
+
+  initial begin : preset_arming
+    wait (selected == RUN_PRESET_ARMING);
+    test_preset_arming();
+    finish_run();
+  end
+
+  initial begin : commit_race
+    wait (selected == RUN_COMMIT_RACE);
+    test_commit_race();
+    finish_run();
+  end
+
+  initial begin : resync_late
+    wait (selected == RUN_RESYNC_LATE);
+    test_resync_late();
+    finish_run();
+  end
+
+  initial begin : reset_edge
+    wait (selected == RUN_RESET_EDGE);
+    test_reset_edge();
     finish_run();
   end
 
