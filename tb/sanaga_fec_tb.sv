@@ -2162,9 +2162,10 @@ module sanaga_fec_tb;
   endtask
 
   // rst_n alone after a block's last source beat, so the input is between
-  // blocks. The packet engine offers block 0 again from the assertion on.
-  // Nothing is discarded, and the offered block waits until firmware
-  // enables the encoder again.
+  // blocks. The packet engine offers block 0 again once the core is in reset,
+  // since an armed encoder can still take beats up to then. Nothing is
+  // discarded, and the offered block waits until firmware enables the
+  // encoder again.
   task automatic core_reset_in_block(input string what);
     realtime start;
     int      slot;
@@ -2173,6 +2174,7 @@ module sanaga_fec_tb;
     start = $realtime;
     assert_core_reset();
     stop_send();
+    repeat (RESET_PORT_EDGE - 1) @(posedge clk);
     offer_block(slot);
     release_core_reset(start, what);
     check_status(32'h0, 32'h0000_00FF, $sformatf("STATUS after %s", what));
