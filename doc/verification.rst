@@ -22,7 +22,7 @@ The bench is built from five files in ``tb/``:
      - content
    * - ``sanaga_fec_tb.sv``
      - the top: clocks, resets, the design as ``dut``, the port rules around
-       resets, firmware sequences, expected beats and the twelve runs
+       resets, firmware sequences, expected beats and the sixteen runs
    * - ``fec_tb_apb_master.sv``
      - APB4 master. One process runs every transfer, and it records the
        time at which PREADY rose
@@ -460,8 +460,8 @@ Every run also checks these port rules throughout:
 * No output beat arrives that is not expected.
 * ``m_axis_tvalid`` and ``s_axis_tready`` are never unknown once the power-up
   reset has acted.
-* While ``rst_n`` is low, from 50 ps after its assertion, ``s_axis_tready``
-  and ``m_axis_tvalid`` are low.
+* From the third ``clk`` edge that sees ``rst_n`` low until it rises,
+  ``s_axis_tready`` and ``m_axis_tvalid`` are low.
 * No APB transfer is answered while ``presetn`` is low, nor at the first two
   ``pclk`` edges after it rises, and every answer has known PSLVERR and read
   data.
@@ -1079,10 +1079,11 @@ Not checked
   R13 were seen to fire on bad RTL in run 106. No assertion checks the N*G
   cycles of one symbol.
 * The outcomes that need an APB access to reach the core in one exact cycle:
-  an ERROR write against a new error in the same cycle, a memory access in
-  the cycle of a block's first beat, and a commit in the cycle of a first
-  beat. The bench cannot place a crossing on a given core cycle from the
-  ports. The three-cycle hold itself is seen at ``s_axis_tready``.
+  an ERROR write against a new error in the same cycle and a memory access in
+  the cycle of a block's first beat. The bench cannot place a crossing on a
+  given core cycle from the ports. The three-cycle hold itself is seen at
+  ``s_axis_tready``. The ``commit_race`` run reaches the cycle of a first beat
+  by sweeping the first beat's offer over the cycles around the commit.
 * ``test_mode`` = 1, scan shift and the 400 ns reset length of shift mode.
   The scan shift simulation covers that mode.
 * Values that the specification leaves open: the read value of COMMIT (only
