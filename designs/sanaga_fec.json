@@ -86,11 +86,7 @@
       "+test=apb",
       "+test=preset_write",
       "+test=resets",
-      "+test=tlast",
-      "+test=preset_arming",
-      "+test=commit_race",
-      "+test=resync_late",
-      "+test=reset_edge"
+      "+test=tlast"
     ],
     "timescale": "1ns/1ps"
   },

@@ -242,8 +242,7 @@ The unit has four reset synchronizers (``fec_reset_sync``), all bypassed in
    * - ``u_core_reset_sync``
      - ``rst_n``
      - ``clk``
-     - ``core_rst_n``, reset of the core domain of the whole top, asserted
-       and released on ``clk`` edges
+     - ``core_rst_n``, reset of the core domain of the whole top
    * - ``u_core_reset_to_apb``
      - ``rst_n``
      - ``pclk``
@@ -254,8 +253,7 @@ The unit has four reset synchronizers (``fec_reset_sync``), all bypassed in
      - ``clk``
      - the core's copy of ``presetn``, and ``link_rst_n``
 
-The other three chains assert asynchronously, so their outputs change at any
-time. Where
+The chains assert asynchronously, so their outputs change at any time. Where
 an output steers a decision (the core reset flag in the slave, the copy of
 ``presetn`` in the core), it is sampled by one more register first, so that
 every register of the domain sees the same value in a cycle. LINK_STATUS, the
@@ -277,16 +275,14 @@ request and clears ENABLE, PROGRAM_READY, COMMITTED and a pending SBN_LOAD.
 before that edge is carried out with the held data that firmware wrote.
 ERROR, the memories and the block in progress are not touched.
 
-``rst_n`` alone clears the core domain just after the second ``clk`` edge
-that sees it low, which drops ``acknowledge`` and ``cfg_mem_en``. The core's
-outputs to the packet engine and the framer, which stay out of reset, so
-change only on edges. The address and data registers of the memory port have
-no reset, so a reset in the cycle of a memory write can only drop the write
-enable, on an edge, and never moves the write to another word. The core reset
-chain on ``pclk`` clears ``request`` at once, so a request that was waiting
-can never be taken after the core leaves reset. A request that the core takes
-in the two cycles before its reset is carried out with the held data and
-ends with PSLVERR on the APB side. The flag is sampled at the next ``pclk`` edge, and at the edge after
+``rst_n`` alone clears the core domain at once, which drops ``acknowledge``
+and ``cfg_mem_en``. The address and data registers of the memory port have no
+reset, so a reset in the cycle of a memory write can only drop the write
+enable and never moves the write to another word. In silicon the word being
+written may then be left corrupt, because the enable falls inside the SRAM's
+setup window. The core reset chain on ``pclk`` clears ``request`` at once as
+well, so a request that was waiting can never be taken after the core leaves
+reset. The flag is sampled at the next ``pclk`` edge, and at the edge after
 that the slave ends a waiting access with PSLVERR.
 
 The reset of ``request`` is the AND of the two ``pclk`` chains. Both only rise
@@ -310,11 +306,11 @@ for this unit, which needs the following.
   slave's acknowledge synchronizer leaves reset, or a new request would take
   the old answer. 6 ``clk`` periods is 51 ns in functional mode and 300 ns in
   scan shift, below the 160 ns and 400 ns of the interface specification.
-* ``rst_n``. The core enters reset once two ``clk`` edges have seen ``rst_n``
-  low, so it needs ``rst_n`` low for three ``clk`` periods, allowing one for
-  a fall inside the first stage's setup window. ``request`` is cleared
-  asynchronously, and the flag chain stays low until two ``pclk`` edges after
-  ``rst_n`` rises, so the slave sees a core reset of any length.
+* ``rst_n``. The core clears asynchronously and ``request`` is cleared
+  asynchronously too, and the flag chain stays low until two ``pclk`` edges
+  after ``rst_n`` rises, so the slave sees a core reset of any length. The
+  stream ports' registers clear at the first ``clk`` edge of the reset, which
+  any reset of the minimum length has.
 
 After ``presetn`` rises, the slave decodes a transfer from the third ``pclk``
 edge on, and the core's copy of ``presetn`` is released at the third ``clk``

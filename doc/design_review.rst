@@ -855,22 +855,22 @@ changed it, against the requirements, the plan and the interface alone.
      - ``presetn`` alone just before a first beat. Arming and ``s_axis_tready`` lagged the configuration state by two cycles, so a first beat taken at the third or fourth ``clk`` edge after the fall started a block from a cleared state, with the old set and the running count as SBN (0x07 for 0x47). At the second edge the sequencer's SBN assertion fired.
      - serious
      - The configuration core gives the next cycle's arming, and the ingress lowers ``s_axis_tready`` on the edge that disarms. The block takes the set and load of the cycle of its first beat, which the assertion now compares. A new assertion requires an armed state at every block start. The interface's Resets table gives the window.
-     - bench run ``preset_arming``, which fails on the earlier RTL (run 232)
+     - the second part of bench run ``preset_write``, which fails on the earlier RTL (run 232)
    * - R92
      - A commit that reaches the core in the cycle of a first beat. The raced block took set A, but ``seq_sbn_taken`` came from the next cycle's state and cleared set B's SBN_LOAD, so the next block ran with the count as SBN. The SBN assertion fired.
      - serious
      - The sequencer samples the load flag with the SBN and reports that sample as taken. The configuration core keeps a load committed in the first-beat cycle. The commit goes wholly to the next block.
-     - bench run ``commit_race``, which fails on the earlier RTL (run 232)
+     - the second part of bench run ``apb``, which fails on the earlier RTL (run 232)
    * - R93
      - RESYNC during a source phase that ends without ``s_axis_tlast``. The pending request survived the TLAST_LATE discard and started a second one, which dropped the next good block with no error bit.
      - moderate
      - A pending request joins a discard that starts in the same cycle.
-     - bench run ``resync_late``, which fails on the earlier RTL (run 232)
+     - the second part of bench run ``tlast``, which fails on the earlier RTL (run 232)
    * - R94
      - ``rst_n`` near a ``clk`` edge. The asynchronous core reset cleared ``s_axis_tready`` and ``m_axis_tvalid`` mid-cycle, so the packet engine could see a transfer that the inside-a-block flag did not, and the engine's next block was then discarded.
      - serious
-     - The core and slice reset synchronizers sample ``rst_n`` for assertion too, so the core enters reset on a ``clk`` edge and its stream ports change only on edges. The interface gives the edge from which the ports take no transfer.
-     - bench run ``reset_edge``, which fails on the earlier RTL (run 232); crossings pass (runs 234 and 236)
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` have no asynchronous reset. ``rst_n`` clears them at the first ``clk`` edge after its assertion, so they change only on edges, and a beat taken at that edge is dropped by the core and counted by the flag. The interface gives that edge. The window up to it is the one place where a port takes a transfer while the core is in reset.
+     - the second part of bench run ``resets``, which fails on the earlier RTL (run 232)
    * - R95
      - The own check of the four slice contexts failed only on a negative joined slack through a port group, and never compared either side with its budget share.
      - moderate

@@ -577,10 +577,8 @@ Where requests meet
 Resets
 ------
 
-Each reset is released through a synchronizer in its own domain. ``presetn``
-clears the APB domain as soon as it is asserted. The core samples ``rst_n``
-instead, and enters reset just after the second ``clk`` edge that sees it low.
-With ``test_mode`` = 1 the synchronizers are bypassed.
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. With ``test_mode`` = 1 the synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -610,13 +608,14 @@ With ``test_mode`` = 1 the synchronizers are bypassed.
        never writes reset values into a memory or the committed set.
 
 Neither reset alone creates a request or an answer in the other domain.
-While a domain is in reset, its ports accept no transfer: ``s_axis_tready`` is
-low while the core is in reset, and an APB transfer is not answered while
-``presetn`` is low. The stream ports change only on ``clk`` edges, also when
-``rst_n`` falls. A transfer at or before the second ``clk`` edge that sees
-``rst_n`` low completes as usual, and the inside-a-block flag counts it. From
-the next edge on, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and output
-beats still in the output path are lost.
+The stream ports change only on ``clk`` edges, since the packet engine and
+the framer stay out of reset. ``rst_n`` clears ``s_axis_tready``,
+``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` at the first ``clk``
+edge after its assertion, so a transfer can still complete at that edge. The
+core, already in reset, drops such a beat, and the inside-a-block flag counts
+it. Output beats in the output path when ``rst_n`` is asserted are lost. From
+that edge until the core leaves reset, its ports accept no transfer, and an
+APB transfer is not answered while ``presetn`` is low.
 
 Each reset must be held low for at least 8 periods of ``apb_clk`` and 8
 periods of ``core_clk`` (160 ns in functional mode, 400 ns in shift mode).

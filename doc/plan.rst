@@ -1105,12 +1105,11 @@ limit.
 Resets
 ------
 
-``rst_n`` resets the core and ``presetn`` the APB domain. Each is released
-through a synchronizer in its own domain, and in ``test_mode`` the
-synchronizers are bypassed. ``presetn`` is asserted asynchronously. The core
-and slice synchronizers also assert on ``clk`` edges, because the packet
-engine and the framer stay out of reset and must see the stream ports change
-only on edges. The slices take the core reset
+``rst_n`` resets the core and ``presetn`` the APB domain. Each is asserted
+asynchronously and released through a synchronizer in its own domain, and in
+``test_mode`` the synchronizers are bypassed. The stream ports' registers,
+which face partners that stay out of reset, are cleared by ``rst_n`` on a
+``clk`` edge instead, so they change only on edges. The slices take the core reset
 from a register at the top, so the release of their ``rst_n`` is timed by
 recovery and removal checks like any path between registers. What each reset clears, what it keeps, and the minimum
 lengths are in the interface specification, section Resets.

@@ -49,10 +49,8 @@ and A_DLY are tied high and the BIST inputs inactive.
 ``fec_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``) holds
 one sg13g2_slgcp_1. ``fec_sync`` is a two-flop synchronizer (``clk``,
 ``rst_n``, ``d``, ``q``). ``fec_reset_sync`` (``clk``, ``rst_n_in``,
-``test_mode``, ``rst_n_out``) releases after two edges, and passes
-``rst_n_in`` straight through when ``test_mode`` is 1. It asserts
-asynchronously, or after two edges as well with ``SYNC_ASSERT`` set, as for the
-core and slice resets.
+``test_mode``, ``rst_n_out``) asserts asynchronously and releases after two
+edges, and passes ``rst_n_in`` straight through when ``test_mode`` is 1.
 
 Configuration, ``fec_apb_regs``
 -------------------------------

@@ -22,7 +22,7 @@ The bench is built from five files in ``tb/``:
      - content
    * - ``sanaga_fec_tb.sv``
      - the top: clocks, resets, the design as ``dut``, the port rules around
-       resets, firmware sequences, expected beats and the sixteen runs
+       resets, firmware sequences, expected beats and the twelve runs
    * - ``fec_tb_apb_master.sv``
      - APB4 master. One process runs every transfer, and it records the
        time at which PREADY rose
@@ -392,8 +392,8 @@ could be held too, but the check does not pick them out.
        each core cycle of a memory write and of a commit, and ``presetn``
        alone and both resets at each core cycle of a commit. ``rst_n`` in
        each core cycle from 20 cycles before the block's last repair beat to
-       2 after it, each followed by the same block, offered from the
-       assertion on. Every reset is at its minimum length.
+       2 after it, each followed by the same block, offered once the core
+       is in reset. Every reset is at its minimum length.
      - After ``rst_n`` at beat 15: PHASE 4 with ENABLE = 0, the other 25
        beats taken at one per cycle and dropped through their tlast, no
        output, ERROR 0, and the next block waiting for firmware and then
@@ -431,22 +431,22 @@ could be held too, but the check does not pick them out.
        block encoded whole, the offered block taken at one per cycle and
        dropped, and the block after it taken whole.
      - tlast checks, RESYNC, discard
-   * - ``preset_arming``
+   * - ``preset_write``, second part
      - short
      - ``presetn`` alone 0.5, 4.3 and 7.9 ns before a ``clk`` edge, with a first beat offered for edges 1 to 5 after the fall
      - A block started up to edge 2 runs on the old set with SBN 0x47, none starts later until the encoder is armed again
      - Block sequence, Commit, Resets
-   * - ``commit_race``
+   * - ``apb``, second part
      - short
      - A commit of set B offered against a first beat from three cycles before the last edge that can meet it to three after, with and without SBN_LOAD
      - Each block runs on one whole set, and exactly the first block on set B takes the SBN load
      - Commit, Where requests meet
-   * - ``resync_late``
+   * - ``tlast``, second part
      - small_k
      - RESYNC in the source phase of a block of K = 6 and B = 4 sent with four beats too many, then two good blocks
      - ERROR.TLAST_LATE, one discard up to that tlast, both good blocks encoded with the next SBNs
      - tlast checks, RESYNC, discard
-   * - ``reset_edge``
+   * - ``resets``, second part
      - short
      - ``rst_n`` 8.0 to 0.2 ns before the ``clk`` edge of a block's last or first beat, with the partners sampling 3.8 ns before each edge
      - Both ports hold from a partner's sample to the edge, and the flag agrees with what the packet engine saw (discard or none, ERROR 0)
@@ -460,7 +460,7 @@ Every run also checks these port rules throughout:
 * No output beat arrives that is not expected.
 * ``m_axis_tvalid`` and ``s_axis_tready`` are never unknown once the power-up
   reset has acted.
-* From the third ``clk`` edge that sees ``rst_n`` low until it rises,
+* From the second ``clk`` edge after ``rst_n`` falls until it rises,
   ``s_axis_tready`` and ``m_axis_tvalid`` are low.
 * No APB transfer is answered while ``presetn`` is low, nor at the first two
   ``pclk`` edges after it rises, and every answer has known PSLVERR and read
@@ -1082,8 +1082,8 @@ Not checked
   an ERROR write against a new error in the same cycle and a memory access in
   the cycle of a block's first beat. The bench cannot place a crossing on a
   given core cycle from the ports. The three-cycle hold itself is seen at
-  ``s_axis_tready``. The ``commit_race`` run reaches the cycle of a first beat
-  by sweeping the first beat's offer over the cycles around the commit.
+  ``s_axis_tready``. The ``apb`` run's second part reaches the cycle of a first
+  beat by sweeping the first beat's offer over the cycles around the commit.
 * ``test_mode`` = 1, scan shift and the 400 ns reset length of shift mode.
   The scan shift simulation covers that mode.
 * Values that the specification leaves open: the read value of COMMIT (only

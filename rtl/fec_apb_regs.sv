@@ -80,9 +80,7 @@ module fec_apb_regs
     .rst_n_out (apb_rst_n)
   );
 
-  fec_reset_sync #(
-    .SYNC_ASSERT (1'b1)
-  ) u_core_reset_sync (
+  fec_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),

@@ -268,25 +268,24 @@ module fec_egress (
   end
 
   // The sideband loads only with a beat, and is reset, so that tlast and
-  // tuser are never unknown while the head is empty.
+  // tuser are never unknown while the head is empty. The framer stays out of
+  // reset, so tvalid and the sideband change only on an edge: rst_n clears
+  // them at the first edge after its assertion, and a beat on offer stays
+  // whole until then.
   assign head_has_beat = entry_count != 2'd0 || pop_data;
 
-  always_ff @(posedge head_clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= '0;
-    end else if (head_has_beat) begin
+    end else if (head_load && head_has_beat) begin
       m_axis_tlast <= head_next.last;
       m_axis_tuser <= head_next.user;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
-    end else begin
-      m_axis_tvalid <= m_axis_tready ? valid_if_ready : valid_if_stalled;
-    end
+  always_ff @(posedge clk) begin
+    m_axis_tvalid <= rst_n && (m_axis_tready ? valid_if_ready : valid_if_stalled);
   end
 
   // queue limits

@@ -197,15 +197,21 @@ module fec_ingress
       symbol <= '0;
       discard_pending <= 1'b0;
       commit_hold <= '0;
-      s_axis_tready <= 1'b0;
     end else begin
       mode <= mode_next;
       beat <= beat_next;
       symbol <= symbol_next;
       discard_pending <= discard_pending_next;
       commit_hold <= commit_hold_next;
-      s_axis_tready <= tready_next;
     end
+  end
+
+  // The packet engine stays out of reset, so s_axis_tready changes only on an
+  // edge, where the engine and inside_block see the same handshake. rst_n
+  // clears it at the first edge after its assertion, and a beat taken there
+  // is dropped by the core but counted by the flag.
+  always_ff @(posedge clk) begin
+    s_axis_tready <= rst_n && tready_next;
   end
 
   assign ing_busy_discard = mode == DISCARD || discard_pending || realign;

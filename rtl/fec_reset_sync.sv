@@ -1,9 +1,6 @@
-// Reset synchronizer, synchronous release, and synchronous assertion too
-// where SYNC_ASSERT is set
+// Reset synchronizer, asynchronous assert and synchronous release
 
-module fec_reset_sync #(
-  parameter bit SYNC_ASSERT = 1'b0
-) (
+module fec_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
@@ -13,23 +10,13 @@ module fec_reset_sync #(
   logic first;
   logic second;
 
-  if (SYNC_ASSERT) begin : sync_assert
-    // The reset is sampled like any other input, so the domain enters reset
-    // on an edge and its outputs to partners that stay out of reset never
-    // change mid-cycle.
-    always_ff @(posedge clk) begin
-      first <= rst_n_in;
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first <= 1'b1;
       second <= first;
-    end
-  end else begin : async_assert
-    always_ff @(posedge clk or negedge rst_n_in) begin
-      if (!rst_n_in) begin
-        first <= 1'b0;
-        second <= 1'b0;
-      end else begin
-        first <= 1'b1;
-        second <= first;
-      end
     end
   end
 

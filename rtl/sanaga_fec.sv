@@ -201,9 +201,7 @@ module sanaga_fec
   // rst_n comes from a register and is timed as a synchronous signal
   // (recovery and removal). In test mode it passes the reset pin, because the
   // register sits on a scan chain and every shifted 0 would clear the slices.
-  fec_reset_sync #(
-    .SYNC_ASSERT (1'b1)
-  ) u_slice_reset_sync (
+  fec_reset_sync u_slice_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),

@@ -75,4 +75,4 @@ reason = "the core's answer: held until the acknowledge falls and read by the AP
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets: presetn and the pclk copy of rst_n assert at once and release through two flops; the core and slice synchronizers sample rst_n through two flops for assertion and release; the shift mode holds both at 1"
+reason = "asynchronous resets, each released through a two-flop synchronizer in both domains; the shift mode holds them at 1"

@@ -58,10 +58,9 @@ package fec_tb_pkg;
   // reach flops that sample the same edge.
   localparam real DRIVE_DELAY_NS = 1.0;
 
-  // The core enters reset just after the second clk edge that sees rst_n low,
-  // so a transfer can still occur at that edge, and the stream ports accept
-  // none from this edge on.
-  localparam int RESET_PORT_EDGE = 3;
+  // After rst_n falls, a transfer can still occur at the first clk edge, and
+  // the stream ports accept none from this edge on.
+  localparam int RESET_PORT_EDGE = 2;
 
   // reset minimum: 8 periods of either clock, 160 ns in functional mode
   localparam real APB_PERIOD_NS = 20.0;

@@ -135,10 +135,6 @@ module sanaga_fec_tb;
   localparam int RUN_PRESET_WRITE = 10;
   localparam int RUN_RESETS       = 11;
   localparam int RUN_TLAST        = 12;
-  localparam int RUN_PRESET_ARMING = 13;
-  localparam int RUN_COMMIT_RACE  = 14;
-  localparam int RUN_RESYNC_LATE  = 15;
-  localparam int RUN_RESET_EDGE   = 16;
 
   int selected = 0;
 
@@ -3147,10 +3143,6 @@ module sanaga_fec_tb;
       "preset_write": selected = RUN_PRESET_WRITE;
       "resets":       selected = RUN_RESETS;
       "tlast":        selected = RUN_TLAST;
-      "preset_arming": selected = RUN_PRESET_ARMING;
-      "commit_race":  selected = RUN_COMMIT_RACE;
-      "resync_late":  selected = RUN_RESYNC_LATE;
-      "reset_edge":   selected = RUN_RESET_EDGE;
       default: begin
         fail($sformatf("no run named %s", test));
         finish_run();
@@ -3224,49 +3216,33 @@ module sanaga_fec_tb;
   initial begin : apb
     wait (selected == RUN_APB);
     test_apb();
+    test_commit_race();
     finish_run();
   end
 
   initial begin : preset_write
     wait (selected == RUN_PRESET_WRITE);
     test_preset_write();
+    test_preset_arming();
     finish_run();
   end
 
   initial begin : resets
     wait (selected == RUN_RESETS);
     test_resets();
+    test_reset_edge();
     finish_run();
   end
 
   initial begin : tlast
     wait (selected == RUN_TLAST);
     test_tlast();
-    finish_run();
-  end
-
-  initial begin : preset_arming
-    wait (selected == RUN_PRESET_ARMING);
-    test_preset_arming();
-    finish_run();
-  end
-
-  initial begin : commit_race
-    wait (selected == RUN_COMMIT_RACE);
-    test_commit_race();
-    finish_run();
-  end
-
-  initial begin : resync_late
-    wait (selected == RUN_RESYNC_LATE);
     test_resync_late();
     finish_run();
   end
 
-  initial begin : reset_edge
-    wait (selected == RUN_RESET_EDGE);
-    test_reset_edge();
-    finish_run();
-  end
+
+
+
 
 endmodule
