@@ -33,19 +33,36 @@ if {[catch {read_spef $spef} message]} { views_fail "$label: $spef: $message" }
 if {[catch {read_sdc $sdc} message]} { views_fail "$label: $sdc: $message" }
 if {![llength [all_clocks]]} { views_fail "$label: $sdc creates no clock" }
 
+# A spare cell's output and the metal revision's unused tie drive nothing and
+# have no wire. Only those are passed over.
+proc open_output {name} {
+  if {![string match *spare_* $name] && ![string match *u_metal_revision* $name]} { return 0 }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} { return 0 }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return 1 }
+  expr {[llength [get_pins -quiet -of_objects $net]] <= 1 && [llength [get_ports -quiet -of_objects $net]] == 0}
+}
+
 # Every driver that loads something must be in the SPEF.
 with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
 if {![regexp {Found\s+(\d+)\s+unannotated drivers\.\n(.*)Found\s+(\d+)\s+partially} $text -> count names partial]} {
   views_fail "$label: no annotation count in the report"
 }
 set missing {}
+set open 0
 foreach name [split [string trim $names] "\n"] {
   set name [string trim $name]
   set port [get_ports -quiet $name]
   if {$port ne "" && [get_property $port direction] eq "input"
       && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} continue
+  if {[open_output $name]} {
+    incr open
+    continue
+  }
   lappend missing $name
 }
+puts "parasitics: $count drivers without, $open of them open outputs of spare or revision cells"
 if {[llength $missing] || $partial} {
   views_fail "$label: [llength $missing] drivers without parasitics, $partial in part: [lrange $missing 0 4]"
 }
