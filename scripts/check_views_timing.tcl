@@ -40,7 +40,7 @@ proc open_output {name} {
   set pin [get_pins -quiet $name]
   if {$pin eq "" || [get_property $pin direction] ne "output"} { return 0 }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} { return 1 }
+  if {$net eq "" || $net eq "NULL"} { return 1 }
   expr {[llength [get_pins -quiet -of_objects $net]] <= 1 && [llength [get_ports -quiet -of_objects $net]] == 0}
 }
 
