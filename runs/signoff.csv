@@ -32,3 +32,20 @@ sanaga_fec,setup_slack_ns,0.649173
 sanaga_fec,synth_cells,24123
 sanaga_fec,timed_endpoints,27377
 sanaga_fec,wire_length_um,2.55085e+06
+sanaga_fec.eco,bench_burst_cycles_per_beat,7.667
+sanaga_fec.eco,bench_envelope_repair_cycles_per_beat,4
+sanaga_fec.eco,bench_repair_cycles_per_beat,2.205
+sanaga_fec.eco,bench_source_cycles_per_beat,1
+sanaga_fec.eco,cell_area_um2,631711
+sanaga_fec.eco,core_area_um2,9.78306e+06
+sanaga_fec.eco,die_area_um2,9.8304e+06
+sanaga_fec.eco,excepted_endpoints,1590
+sanaga_fec.eco,exceptions,9
+sanaga_fec.eco,hold_slack_ns,0.093189
+sanaga_fec.eco,max_delays_ns,8.5
+sanaga_fec.eco,period_ns,8.533
+sanaga_fec.eco,power_mw,68.4474
+sanaga_fec.eco,setup_slack_ns,0.648246
+sanaga_fec.eco,synth_cells,24087
+sanaga_fec.eco,timed_endpoints,27377
+sanaga_fec.eco,wire_length_um,2.55306e+06
