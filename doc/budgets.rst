@@ -151,22 +151,19 @@ slice's port registers.
 .. include:: budget_contexts.inc
 
 Both tables are written by ``make budget-table`` from the check's output and
-are never edited by hand. The figures above are those of run 150 (commit
-53deea6), whose layouts the release build repeats.
+are never edited by hand. The figures above are those of run 231, the
+release build of commit 295398c.
 
-Every group meets in all four contexts at both corners, so the one set of
-budgets holds. The tightest setup is the scan output of ``u_slice3``
-(+1.190 ns at the slow corner), a path from a slice register to the top's
-``scan_out`` port, and the tightest hold is the egress share of
-``u_slice0`` (+0.215 ns at the fast corner). The commands and source beats
-are tightest in ``u_slice0`` (+2.138 ns). ``out_pop`` keeps over 6 ns of
-setup in every context, since each slice has its own pop register in the
-egress unit (commit 45bd7a6).
+Every group meets in all four contexts at both corners. The tightest setup
+is the scan input group of ``u_slice3`` (+1.149 ns at the slow corner), and
+the tightest hold is the egress share of ``u_slice3`` (+0.210 ns at the fast
+corner). The commands and source beats are tightest in ``u_slice3``
+(+2.366 ns). ``out_pop`` keeps over 6 ns of setup in every context, since
+each slice has its own pop register in the egress unit (commit 45bd7a6).
 
-The slices' port registers are clocked 2.40 to 2.48 ns after ``clk`` on
-mean at the slow corner, within 0.1 ns of the top's port registers.
-``u_slice1`` is the earliest at both corners, and only it has a balance
-buffer ahead of its clock pin (run 132).
+The slices' port registers are clocked 2.76 to 2.98 ns after ``clk`` on
+mean at the slow corner. ``u_slice1`` is the earliest at both corners and
+``u_slice0`` the latest.
 
 Placed
 ~~~~~~

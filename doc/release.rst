@@ -1,18 +1,18 @@
 Release notes
 =============
 
-Release 1.4 (not yet released)
-------------------------------
+Release 1.4
+-----------
 
-Release 1.4 of Sanaga-FEC has no release commit yet. Its clean build of
-commit 2a541fd (run 225) signed the slice off but failed the top's
-electrical check on one memory output, 64.74 fF against 64 fF. Commit
-5c5c6ff mends that, and on a clean clone of commit b332674 both levels pass
-sign-off's timing and electrical groups (run 230). A whole sign-off of
-b332674 and the tag ``release-1.4`` are open
-(runs/225_release_1_4_build.rst). The release readies the block for a change of metal and vias alone after the base
-layers are made, and makes the hand-off views complete for chip
-integration. The function changes only in the ID register.
+Release 1.4 of Sanaga-FEC is tagged ``release-1.4``. Its build is run 231,
+the clean build of commit 295398c, which signs off both levels (SIGNOFF PASS,
+30 checks at the slice and 31 at the top) and passes every own check. The
+release commit adds to 295398c only the views' read-back fix for the spare
+cells' open outputs and the release's records, and the views of run 231 read
+back with it (runs/231_release_1_4_signoff.rst). The release readies the block
+for a change of metal and vias alone after the base layers are made, and
+makes the hand-off views complete for chip integration. The function changes
+only in the ID register.
 
 What changed:
 
@@ -41,8 +41,8 @@ What changed:
   gives the top at most 31 fF on an input (409 fF before). The slice's scan
   inputs keep 0.06 ns of hold in the flow. The slice's routed repair divides
   each capacitance limit by sign-off's slow-corner factor.
-* A slice places 13,370 cells without its spares and the top 32,144 (13,342
-  and 32,434 in release 1.3). Setup is +0.335 ns at the slice and +0.649 ns
+* A slice places 13,370 cells without its spares and the top 32,146 (13,342
+  and 32,434 in release 1.3). Setup is +0.335 ns at the slice and +0.648 ns
   at the top, hold +0.092 and +0.093 ns. The routed repair of both levels
   divides each capacitance limit by sign-off's slow-corner factor.
 * The design review gained R73 to R90.

@@ -12,8 +12,9 @@ generator, bank scheduler, egress, the APB registers and four more SRAMs.
 
 ![Routed top level: operation and table memories at the west corners, the four slices in one column, the egress strip at the east edge](doc/images/sanaga_fec_routed.png)
 
-**Status: release 1.4 is not yet released; its candidate is commit b332674.
-The last release is 1.3, commit 7650841 (tag `release-1.3`).** Release 1.4
+**Status: release 1.4 is signed off: its build is run 231, the clean build
+of commit 295398c, and the release commit adds only the views' read-back
+fix and the release's records (tag `release-1.4`).** Release 1.4
 readies the block for a change of metal and vias alone after the base layers
 are made, and makes the hand-off views complete for chip integration. The
 function changes only in the ID register, which now reads 0x5346_1400 with a
@@ -27,62 +28,60 @@ Metal-only changes). Each level's views hold one SDC per mode that reads
 alone, the top's Liberty is written per mode with the kit's limits, and each
 slice input's first buffer stands at its pin.
 
-The clean build of commit 2a541fd (`make signoff RUN=225 THREADS=8` on a
-clone beside the locked limits) signed the slice off, in its plain and its
-release run (run 226), but failed the top's electrical check on one memory
-output (64.74 fF against 64). Commit 5c5c6ff mends that in the top's routed
-repair, and b332674 connects the spare cells' supply pins when they are made,
-which the slice's CI gate needs. On a clean clone of b332674 both levels pass
-sign-off's timing group, electrical check included (run 230). A whole
-sign-off of b332674, the top's release run and the tag are open. The ECO rehearsal ran on run 225's layout and passed the `[frozen]`
-check with no cell added, moved or removed (run 227). All is recorded in
-runs/225_release_1_4_build.rst.
+The clean build (`make signoff RUN=231 THREADS=8` on a clone beside the
+locked limits) gives SIGNOFF PASS at `fec_slice` (30 checks) and
+`sanaga_fec` (31 checks), and every own check passes. Its views step failed
+on the spare cells' open outputs, which the read-back had never met; commit
+27bfc1f passes over those outputs alone, as the flat checks do, and the
+views of run 231 then read back within 10 ps of sign-off or explained by
+extraction. The release runs and the ECO rehearsal on that layout are in
+run 232. All is recorded in runs/231_release_1_4_signoff.rst.
 
 Releases are named by commit as well as by tag, since tags do not travel
-with every copy: release 1.3 is 7650841 (`release-1.3`), release 1.2 is
+with every copy: release 1.4 is the commit that carries this text (`release-1.4`, built as 295398c in run 231), release 1.3 is 7650841 (`release-1.3`), release 1.2 is
 f2d82bc (`release-1.2`), release 1.1 is 8a707cf (`release-1.1`), release 1.0
-is 61eb003 (`release-1.0`). All four build. What stays open is listed at the end.
+is 61eb003 (`release-1.0`). All five build. What stays open is listed at the end.
 
 ## Targets and results
 
-Figures are from run 225, the clean build of commit 2a541fd, unless the run
+Figures are from run 231, the clean build of commit 295398c, unless the run
 column names another: 198 and 199 (5fe908e, the repair-rate search, RTL
 unchanged since), 202 (51281f1, same repair logic), 214 (cb612bc, a trial
-kept as tag `trial-214-clock-trunk`), 215 and 216 (release 1.3), 223 and 224
-(8c50724, the views' read-back on release 1.3's layout), 226 (the release
-runs on run 225's layout), 227 (the ECO rehearsal on run 225's layout), 228
-(reports on a layout byte for byte run 225's) and 229 (5c5c6ff, the top's
-capacitance fix) and 230 (b332674 on a clean clone, timing group). Records are in [runs/](runs/) and
-[runs/runs.csv](runs/runs.csv).
+kept as tag `trial-214-clock-trunk`), 215 and 216 (release 1.3), 220 (the
+slice input buffers), 222 (the ID register's bench check), 228 (reports on
+run 225's layout, which run 231 repeats for the slice and, but for one net's
+wiring and the top's capacitance fix, for the top) and 232 (the release runs
+and the ECO rehearsal on run 231's layout). Records are in [runs/](runs/)
+and [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | 2a541fd: slice PASS (30 checks, and its release run); top FAIL on one memory output, 64.74 fF against 64 fF. b332674: timing and electrical pass at both levels; its whole sign-off is open | 225, 226, 230 |
-| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.335 ns, top +0.649 ns (+0.648 ns with the fix); +0.663 and +0.653 ns at release 1.3 | 225, 229 |
-| hold | both corners | slice +0.092 ns, top +0.093 ns | 225, 229 |
-| shift mode (20 MHz) | met | slice +17.224 ns, top +3.363 ns setup; hold +0.092 and +0.093 ns | 225 |
-| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.335 / +1.924 ns, hold +0.284 / +0.082 ns; shift setup +3.363 / +6.582 ns, hold +0.284 / +0.082 ns (slow / fast) | 228 |
-| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | all 80 figures met | 228 |
+| sign-off | SIGNOFF PASS at both levels | slice PASS (30 checks), top PASS (31 checks); release runs PASS at both levels | 231, 232 |
+| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.335 ns, top +0.648 ns; +0.663 and +0.653 ns at release 1.3 | 231 |
+| hold | both corners | slice +0.092 ns, top +0.093 ns | 231 |
+| shift mode (20 MHz) | met | slice +17.224 ns, top +3.363 ns setup; hold +0.092 and +0.093 ns | 231 |
+| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.335 / +1.924 ns, hold +0.284 / +0.082 ns; shift setup +3.363 / +6.582 ns, hold +0.284 / +0.082 ns (slow / fast) | 231 |
+| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | the joined paths through every port group meet in all four contexts at both corners (80 figures); the check does not compare either side with its share | 231 |
 | flow against sign-off | within 30 ps, or explained by path | 12 of 16 figures within 30 ps; the slice's worst path reads 380 ps better in the routed repair, which times it at nominal capacitance | 228 |
-| hand-off views against sign-off | each mode's SDC reads alone, within 10 ps or explained by path | 14 of 16 worst-slack figures within 10 ps on release 1.3's layout, the two others traced to the views' extraction; not yet read back on release 1.4's | 223, 224 |
+| hand-off views against sign-off | each mode's SDC reads alone, within 10 ps or explained by path | on release 1.4's layout 10 of 12 setup figures within 10 ps, the slice's slow figures 58 and 21 ps worse from the views' own extraction (on sign-off's parasitics within 4 ps); every hold figure within 3 ps | 231 |
 | slice input capacitance | near one gate's | 31 fF at most (409 fF before) | 220 |
-| spare cells | at most 2% of a level's placed cells | slice 266 (1.95%), top 646 (1.97%), every cell within 250 and 350 um of a cluster at global placement | 225 |
-| metal-only ECO | sign-off's `[frozen]` with base layers, pins and outline kept | rehearsal: 0 cells added, moved or removed, 18 nets patched and rerouted, `[frozen]` PASS 7 of 7, equivalence PASS | 227 |
+| spare cells | at most 2% of a level's placed cells | slice 266 (1.95%), top 646 (1.97%), every cell within 250 and 350 um of a cluster at global placement | 231 |
+| metal-only ECO | sign-off's `[frozen]` with base layers, pins and outline kept | rehearsal: 0 cells added, moved or removed, 18 nets patched and rerouted, `[frozen]` PASS 7 of 7; whole ECO sign-off ECO_SIGNOFF | 232 |
 | ID register | 0x5346_1400, metal revision set by tie cells | bench checks each field; fails on a wrong revision | 222 |
 | boundary clock derate | 0.05 ns at most | 0.143 to 0.291 ns flat at the slow corner; floor 0.123 ns with this slice tree | 228, 214 |
-| source rate | one beat per cycle | 1.000 cycles per beat | 225 (bench workload) |
-| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4; bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 225 |
-| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 225 (bench burst) |
-| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 225 |
+| source rate | one beat per cycle | 1.000 cycles per beat | 231 (bench workload) |
+| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4; bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 231 |
+| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 231 (bench burst) |
+| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 231 |
 | clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 3.090 ns worst sink; top part 1.528 to 1.746 ns, slice part at most 1.348 ns | 228 |
-| static IR drop | 3% (1.5% per level) | slice 0.028%, top passes | 225 |
+| static IR drop | 3% (1.5% per level) | slice 0.028%, top 0.044% | 231 |
 | scan | chains of at most 1,000 flops, one domain each | 23 chains shift, at most 928 flops, 14,878 flops of which 90 spare | 228 |
 | reset | no control output unknown after reset | passes | 228 |
-| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 225 |
-| mutants | 85% and 70% | top 86.7% and 80% (mutant 90 proved in this build, a survivor with an empty proof log in run 222); slice 96.7% and 95% | 225, 222 |
-| DRC, LVS | clean | slice 0 markers and LVS pass; top LVS pass, its DRC had not ended when this was written | 225 |
-| power (workload, typical) | recorded | slice 11.41 mW, top 68.45 mW (10.90 and 65.80 mW at release 1.3) | 225 |
-| cells | about 72,000 placed | without spares slice 13,370, top 32,144, 85,624 in all; with spares 87,334; release 1.3 13,342 and 32,434 | 225 |
+| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 231 |
+| mutants | 85% and 70% | top 86.7% and 80%; slice 96.7% and 95% | 231 |
+| DRC, LVS | clean | 0 markers and LVS pass at both levels | 231 |
+| power (workload, typical) | recorded | slice 11.41 mW, top 68.45 mW (10.90 and 65.80 mW at release 1.3) | 231 |
+| cells | about 72,000 placed | without spares slice 13,370, top 32,146, 85,626 in all; with spares 87,336; release 1.3 13,342 and 32,434 | 230, 231 |
 
 ## Using the repository
 
@@ -100,10 +99,9 @@ sign-off checks of both levels. It takes about 11 minutes on 8 threads.
 `make signoff RUN=NAME` rebuilds both levels from a clean checkout to GDS,
 runs the sign-off command on each, the own checks and then `make views`,
 which writes the hand-off views to build/views with a MANIFEST and reads
-every view back, each mode's timing against sign-off's. build/signoff/summary.txt keeps one line per step. It takes
-about two and a half hours on 8 threads (148 minutes in run 216, beside the
-release runs); run 225 had not ended after two hours, beside its release
-runs and the ECO rehearsal. `make flow-slack` sets the flow's worst slacks beside
+every view back, each mode's timing against sign-off's. build/signoff/summary.txt keeps one line per step. It took an
+hour and 40 minutes on 8 threads in run 231, beside the release runs and
+the ECO rehearsal. `make flow-slack` sets the flow's worst slacks beside
 sign-off's. Other targets: `make checks` (the own checks),
 `make bench`, `make pin-plan`, `make budget-table`, `make pictures`, and
 `make supply-search TABLES=FILE` (the repair-rate search with the tables that
@@ -175,7 +173,8 @@ Closed:
   longer carry the 336 fF of a misplaced output buffer. An independent
   review of the changed flow sections and constraints gave R52 to R72.
 
-- Release 1.4's base-layer work (runs 220 to 229): the ID register's
+- Release 1.4 (runs 220 to 232), signed off in run 231 with its release
+  runs and the ECO rehearsal's sign-off in run 232: the ID register's
   fields with a metal revision in tie-cell pairs that the layout keeps side
   by side; spare cells at both levels, counted apart; the scripted ECO stage
   for the top with its `[frozen]` sign-off configuration and a rehearsal
@@ -187,16 +186,8 @@ Closed:
 
 Open (the misses of the design also stand in signoff/pending as the
 project's own rows, since no sign-off check measures them):
-- Release 1.4 is not released. The clean build of 2a541fd failed the top's
-  electrical check on one memory output (run 225); 5c5c6ff mends it, and on
-  a clean clone of b332674 both levels pass sign-off's timing group (runs
-  229, 230). A whole `make signoff` of b332674, the top's release run and
-  DRC, the read-back of the views on release 1.4's layout and the tag
-  `release-1.4` are open.
-- The ECO stage is scripted for the top only; it uses no spare flop and no
-  spare delay cell, and its rehearsal has sign-off's `[frozen]` and
-  equivalence verdicts but no whole SIGNOFF PASS, since its base carries run
-  225's electrical fault (run 227; pending row `eco_stage:fec_slice`).
+- The ECO stage is scripted for the top only, and it uses no spare flop and
+  no spare delay cell (pending row `eco_stage:fec_slice`).
 - The slice places 28 cells more than release 1.3 without its spares, and
   the spare distance rule is checked at global placement only.
 - The repair promise is shown for every window of real ISIs with R from 16
