@@ -128,4 +128,15 @@ On run 231's layout, in the same clone:
       nets rerouted 18
       antenna violations 0
 
-* ``signoff run signoff/sanaga_fec.eco.toml -j 3``, every check: ECO_SIGNOFF.
+* ``signoff run signoff/sanaga_fec.eco.toml -j 3``, every check, failed
+  only its record check, since runs/signoff.csv held no row for the ECO
+  configuration (31 checks passed). Its rows were written from ``--record``
+  runs of the checks that give the recorded figures (commit 3334b94), and
+  the whole run again gives::
+
+      SIGNOFF PASS sanaga_fec.eco: 32 passed; not applicable: rebuilt, faults
+
+  with ``[frozen]`` 7 of 7 (base layers, pins, outline and TopVia1 to
+  TopMetal2 unchanged), cells_added, cells_removed, cells_resized and
+  cells_moved 0, nets_rerouted 18, and timing as the base's (setup
+  +0.648 ns, hold +0.093 ns).

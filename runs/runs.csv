@@ -129,4 +129,4 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 229,2026-12-25,5c5c6ff,sanaga_fec,top routed again from its clock tree (THREADS=8); signoff --only timing -j 4,0.648,0,0.093,,,,,electrical 19 of 19 pass with ROUTED_CAP_SCALE 1.12; 32146 cells without spares
 230,2026-12-25,b332674 clean clone,both,make top-final THREADS=6; signoff --only timing at both levels,0.335,0,0.092,,,,,both timing groups pass with electrical; slice 13370 and top 32146 cells without spares; slice differs from run 225 in one net's wiring
 231,2026-12-25,295398c clean clone (views read back at 27bfc1f),both,make signoff RUN=231 THREADS=8; make views RUN=231 after the read-back fix,0.335,0,0.092,,0,,,SIGNOFF PASS at both levels (30 and 31 checks); own checks pass; views step failed on spare cells' open outputs and passes with 27bfc1f; top setup +0.648 hold +0.093; 13370 and 32146 cells without spares
-232,2026-12-25,295398c layout of run 231,both,signoff --release at both levels; make eco-rehearsal THREADS=3; signoff sanaga_fec.eco.toml,,,,,,,,slice release PASS; top release SIGNOFF PASS (31 checks); ECO 0 cells added moved or removed 18 nets patched and rerouted 0 antennas; ECO sign-off ECO_SIGNOFF
+232,2026-12-25,295398c layout of run 231,both,signoff --release at both levels; make eco-rehearsal THREADS=3; signoff sanaga_fec.eco.toml,,,,,,,,slice release PASS; top release SIGNOFF PASS (31 checks); ECO 0 cells added moved or removed 18 nets patched and rerouted 0 antennas; ECO sign-off SIGNOFF PASS 32 checks after its record rows (cells added moved removed 0; nets rerouted 18)

@@ -34,8 +34,8 @@ locked limits) gives SIGNOFF PASS at `fec_slice` (30 checks) and
 on the spare cells' open outputs, which the read-back had never met; commit
 27bfc1f passes over those outputs alone, as the flat checks do, and the
 views of run 231 then read back within 10 ps of sign-off or explained by
-extraction. The release runs and the ECO rehearsal on that layout are in
-run 232. All is recorded in runs/231_release_1_4_signoff.rst.
+extraction. The release runs pass at both levels, and the ECO rehearsal on that layout
+changed no cell and passes its own whole sign-off (run 232). All is recorded in runs/231_release_1_4_signoff.rst.
 
 Releases are named by commit as well as by tag, since tags do not travel
 with every copy: release 1.4 is the commit that carries this text (`release-1.4`, built as 295398c in run 231), release 1.3 is 7650841 (`release-1.3`), release 1.2 is
@@ -66,7 +66,7 @@ and [runs/runs.csv](runs/runs.csv).
 | hand-off views against sign-off | each mode's SDC reads alone, within 10 ps or explained by path | on release 1.4's layout 10 of 12 setup figures within 10 ps, the slice's slow figures 58 and 21 ps worse from the views' own extraction (on sign-off's parasitics within 4 ps); every hold figure within 3 ps | 231 |
 | slice input capacitance | near one gate's | 31 fF at most (409 fF before) | 220 |
 | spare cells | at most 2% of a level's placed cells | slice 266 (1.95%), top 646 (1.97%), every cell within 250 and 350 um of a cluster at global placement | 231 |
-| metal-only ECO | sign-off's `[frozen]` with base layers, pins and outline kept | rehearsal: 0 cells added, moved or removed, 18 nets patched and rerouted, `[frozen]` PASS 7 of 7; whole ECO sign-off ECO_SIGNOFF | 232 |
+| metal-only ECO | sign-off's `[frozen]` with base layers, pins and outline kept | rehearsal: 0 cells added, moved or removed, 18 nets patched and rerouted, `[frozen]` PASS 7 of 7; the ECO configuration's whole run SIGNOFF PASS (32 checks) | 232 |
 | ID register | 0x5346_1400, metal revision set by tie cells | bench checks each field; fails on a wrong revision | 222 |
 | boundary clock derate | 0.05 ns at most | 0.143 to 0.291 ns flat at the slow corner; floor 0.123 ns with this slice tree | 228, 214 |
 | source rate | one beat per cycle | 1.000 cycles per beat | 231 (bench workload) |
