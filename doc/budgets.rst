@@ -165,27 +165,26 @@ constraints.
 
 The tables are written by ``make budget-table`` from the check's output and
 are never edited by hand. Each cell gives the worst pin of its port group in
-that context, the top's figure first. The figures are those of run
-RUN_PLACEHOLDER, on the layouts of the clean build of commit 295398c.
+that context, the top's figure first. The figures are those of run 237, the
+clean build of commit fd6e3bd.
 
 Every side is within its share in all four contexts at both corners, and
 every hold margin is positive, so the one set of budgets holds for the data
-ports of both edges. The top uses at most 3.406 ns of its 5.120 ns for
-``sched_*`` (``sched_push`` into ``u_slice3``) and 3.246 ns for ``rst_n``
-(``u_slice3``), and at most 1.036 ns of 4.266 ns for ``out_data`` and
-0.865 ns for ``out_pop``. The slice uses at most 2.684 ns of its 3.153 ns
-(``rst_n`` in ``u_slice3``) and 1.343 ns of 4.006 ns on the east edge. The
-tightest hold margins are on ``out_data`` at the fast corner, 0.031 ns on
-the top's side in ``u_slice1`` and 0.044 ns on the slice's side in
-``u_slice3``.
+ports of both edges. The top uses at most 4.097 ns of its 5.120 ns for
+``sched_*`` (``u_slice3``) and 2.900 ns for ``rst_n`` (``u_slice3``), and
+at most 1.097 ns of 4.266 ns for ``out_data`` and 0.821 ns for ``out_pop``.
+The slice uses at most 2.679 ns of its 3.153 ns (``rst_n`` in ``u_slice3``)
+and 1.343 ns of 4.006 ns on the east edge. The tightest hold margins are on
+``out_data`` at the fast corner in ``u_slice0``, 0.041 ns on the top's side
+and 0.046 ns on the slice's side.
 
 The shares of ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` are
 not measured in context. The flat timing check gives only the joined slack
 of those paths.
 
-The slices' port registers are clocked 2.76 to 2.98 ns after ``clk`` on
-mean at the slow corner. ``u_slice0`` is the latest at both corners, 0.14 ns
-after the next one at the slow corner and 0.05 ns at the fast corner.
+The slices' port registers are clocked 2.55 to 2.72 ns after ``clk`` on
+mean at the slow corner. ``u_slice1`` is the latest at both corners, 0.13 ns
+after the next one at the slow corner and 0.06 ns at the fast corner.
 
 Placed
 ~~~~~~

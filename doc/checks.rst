@@ -67,14 +67,14 @@ tool that exits with an error fails the check.
        corners
      - every pin read, and every side within its share of the slice's
        constraints for setup and at or above their minimum for hold
-     - pass (run RUN_PLACEHOLDER): the top's side at most 3.406 ns of
-       5.120 ns (``sched_push`` into ``u_slice3``, slow), the slice's side
-       at most 2.684 ns of 3.153 ns (``rst_n`` of ``u_slice3``, slow), hold
-       margins from 0.031 ns (``out_data``, fast). The same run failed on a
-       copy of the slice's constraints with the west share at 35% (the
-       top's side over 2.987 ns in all four contexts, 3.406 ns at worst), and
-       its judge failed with the ``out_data`` minimum at 0.1 ns (the top's
-       hold margin down to -0.069 ns)
+     - pass (run 237): the top's side at most 4.097 ns of 5.120 ns
+       (``sched_*`` into ``u_slice3``, slow), the slice's side at most
+       2.679 ns of 3.153 ns (``rst_n`` of ``u_slice3``, slow), hold margins
+       from 0.041 ns (``out_data``, fast). On run 231's layouts (run 234) it
+       failed on a copy of the slice's constraints with the west share at
+       35% (the top's side over 2.987 ns in all four contexts, 3.406 ns at
+       worst), and its judge failed with the ``out_data`` minimum at 0.1 ns
+       (the top's hold margin down to -0.069 ns)
    * - ``check-floorplan-final``
      - the floorplan check of CI (outline, routing layers, pin layers and
        sides, macro places, keep-outs, slice utilization, chains) on the

@@ -855,27 +855,27 @@ changed it, against the requirements, the plan and the interface alone.
      - ``presetn`` alone just before a first beat. Arming and ``s_axis_tready`` lagged the configuration state by two cycles, so a first beat taken at the third or fourth ``clk`` edge after the fall started a block from a cleared state, with the old set and the running count as SBN (0x07 for 0x47). At the second edge the sequencer's SBN assertion fired.
      - serious
      - The configuration core gives the next cycle's arming, and the ingress lowers ``s_axis_tready`` on the edge that disarms. The block takes the set and load of the cycle of its first beat, which the assertion now compares. A new assertion requires an armed state at every block start. The interface's Resets table gives the window.
-     - the second part of bench run ``preset_write``, which fails on the earlier RTL (run 232)
+     - the second part of bench run ``preset_write``, which fails on the earlier RTL (run 233)
    * - R92
      - A commit that reaches the core in the cycle of a first beat. The raced block took set A, but ``seq_sbn_taken`` came from the next cycle's state and cleared set B's SBN_LOAD, so the next block ran with the count as SBN. The SBN assertion fired.
      - serious
      - The sequencer samples the load flag with the SBN and reports that sample as taken. The configuration core keeps a load committed in the first-beat cycle. The commit goes wholly to the next block.
-     - the second part of bench run ``apb``, which fails on the earlier RTL (run 232)
+     - the second part of bench run ``apb``, which fails on the earlier RTL (run 233)
    * - R93
      - RESYNC during a source phase that ends without ``s_axis_tlast``. The pending request survived the TLAST_LATE discard and started a second one, which dropped the next good block with no error bit.
      - moderate
      - A pending request joins a discard that starts in the same cycle.
-     - the second part of bench run ``tlast``, which fails on the earlier RTL (run 232)
+     - the second part of bench run ``tlast``, which fails on the earlier RTL (run 233)
    * - R94
      - ``rst_n`` near a ``clk`` edge. The asynchronous core reset cleared ``s_axis_tready`` and ``m_axis_tvalid`` mid-cycle, so the packet engine could see a transfer that the inside-a-block flag did not, and the engine's next block was then discarded.
      - serious
      - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` have no asynchronous reset. ``rst_n`` clears them at the first ``clk`` edge after its assertion, so they change only on edges, and a beat taken at that edge is dropped by the core and counted by the flag. The interface gives that edge. The window up to it is the one place where a port takes a transfer while the core is in reset.
-     - the second part of bench run ``resets``, which fails on the earlier RTL (run 232)
+     - the second part of bench run ``resets``, which fails on the earlier RTL (run 233)
    * - R95
      - The own check of the four slice contexts failed only on a negative joined slack through a port group, and never compared either side with its budget share.
      - moderate
      - The check measures the top's and the slice's side at every slice pin against the mean clock arrival at that slice's port registers, and fails when a side exceeds its share or its hold minimum. It failed on a smaller west share and on a larger ``out_data`` minimum.
-     - runs 233 and 236
+     - runs 234 and 237
    * - R96
      - An APB transfer still set up after ``presetn`` rises is taken as a new one from the third ``pclk`` edge, against the cleared APB registers, so a memory write would go to word 0.
      - minor

@@ -1,6 +1,35 @@
 Release notes
 =============
 
+Changes after release 1.4 (not released)
+----------------------------------------
+
+Main holds release 1.4 with the changes below. Its clean build is run 237,
+of commit fd6e3bd, which signs off both levels (SIGNOFF PASS, 30 checks at
+the slice and 31 at the top) and passes every own check and the views'
+read-back (runs/233_request_races_and_port_reset.rst).
+
+* Four faults of the top's RTL where legal requests meet are mended, each
+  with a bench test that fails on release 1.4's RTL (design review, R91 to
+  R94). A first beat is only taken from an armed state, so ``presetn`` no
+  longer lets a block start from the cleared state. A commit in the cycle of
+  a first beat goes wholly to the next block, its SBN_LOAD included. A
+  RESYNC joins the discard of a missing ``s_axis_tlast``. ``s_axis_tready``,
+  ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` change only on
+  ``clk`` edges and are cleared at the first edge after ``rst_n``, so the
+  packet engine, the framer and the inside-a-block flag agree (interface
+  specification, section Resets).
+* The top is laid out again: setup +0.648 ns, hold +0.091 ns, 32,226 cells
+  without spares (32,146 in release 1.4), 68.04 mW. The slice is release
+  1.4's.
+* The own check of the slice contexts measures the top's and the slice's
+  side at every slice data pin against its share.
+* The specification states the slice's hold command, the code parameters
+  that PRECODE0 to PRECODE2 must hold, the SBN_START of a pending load, what
+  the resets keep, PHASE beside a discard and the throughput promise's
+  condition on the solve.
+* The design review gained R91 to R96.
+
 Release 1.4
 -----------
 

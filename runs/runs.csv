@@ -130,3 +130,8 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 230,2026-12-25,b332674 clean clone,both,make top-final THREADS=6; signoff --only timing at both levels,0.335,0,0.092,,,,,both timing groups pass with electrical; slice 13370 and top 32146 cells without spares; slice differs from run 225 in one net's wiring
 231,2026-12-25,295398c clean clone (views read back at 27bfc1f),both,make signoff RUN=231 THREADS=8; make views RUN=231 after the read-back fix,0.335,0,0.092,,0,,,SIGNOFF PASS at both levels (30 and 31 checks); own checks pass; views step failed on spare cells' open outputs and passes with 27bfc1f; top setup +0.648 hold +0.093; 13370 and 32146 cells without spares
 232,2026-12-25,295398c layout of run 231,both,signoff --release at both levels; make eco-rehearsal THREADS=3; signoff sanaga_fec.eco.toml,,,,,,,,slice release PASS; top release SIGNOFF PASS (31 checks); ECO 0 cells added moved or removed 18 nets patched and rerouted 0 antennas; ECO sign-off SIGNOFF PASS 32 checks after its record rows (cells added moved removed 0; nets rerouted 18)
+233,2026-12-25,295398c RTL and the mended RTL with the final bench,sanaga_fec,scripts/run_bench.sh on both,,,,,,,,earlier RTL: apb preset_write resets tlast fail in their new parts and 8 pass; mended RTL: 12 of 12 pass in 25.4 s
+234,2026-12-25,rewritten slice context check on run 231's layouts,both,make check-slice-contexts FLAT_SIGNOFF_DIR of run 231; bad inputs,,,,,,,,pass; fails with a west share of 35% and with an out_data minimum of 0.1 ns
+235,2026-12-25,5faf7cd (core and slice resets entering on a clk edge),both,layouts at THREADS=6 and 8; signoff --only groups,0.594,0,0.071,,,,,crossings equiv timing pass; gatesim fails from random starts at both levels; design check fails on 16 bench runs; mend replaced in 1c0d8f2
+236,2026-12-25,1c0d8f2 layout inputs,both,layout THREADS=8; signoff groups; --record,0.648,0,0.091,,,,,top lock design structure equiv crossings timing bench coverage mutants rtl gatesim pass; record renewed in fd6e3bd
+237,2026-12-25,fd6e3bd clean clone,both,make signoff RUN=237 THREADS=8,0.335,0,0.091,,0,,,SIGNOFF PASS at both levels (30 and 31 checks); own checks and views pass; top 32226 cells without spares; contexts 160 side figures within shares

@@ -12,76 +12,100 @@ generator, bank scheduler, egress, the APB registers and four more SRAMs.
 
 ![Routed top level: operation and table memories at the west corners, the four slices in one column, the egress strip at the east edge](doc/images/sanaga_fec_routed.png)
 
-**Status: release 1.4 is signed off: its build is run 231, the clean build
-of commit 295398c, and the release commit adds only the views' read-back
-fix and the release's records (tag `release-1.4`).** Release 1.4
-readies the block for a change of metal and vias alone after the base layers
-are made, and makes the hand-off views complete for chip integration. The
-function changes only in the ID register, which now reads 0x5346_1400 with a
-metal revision that eight pairs of tie cells set (doc/interface.rst, section
-ID register). Both levels carry spare cells, 266 in each slice and 646 at the
-top (doc/flow.rst, section Spare cells), and `make eco ECO=eco/NAME` is a
+**Status: the last release is 1.4, commit 440fa15 (tag `release-1.4`),
+signed off in run 231. Main is release 1.4 with four mends of the top's RTL
+where legal requests meet, a slice-context check that measures each side of
+every budget, and gaps of the specification closed. Its clean build is run
+237, of commit fd6e3bd: SIGNOFF PASS at both levels, and every own
+check and the views' read-back pass. Main is not released.**
+
+Release 1.4 readies the block for a change of metal and vias alone after
+the base layers are made, and makes the hand-off views complete for chip
+integration. The ID register reads 0x5346_1400 with a metal revision that
+eight pairs of tie cells set (doc/interface.rst, section ID register). Both
+levels carry spare cells, 266 in each slice and 646 at the top
+(doc/flow.rst, section Spare cells), and `make eco ECO=eco/NAME` is a
 scripted metal-only ECO stage for the top, signed off by
 signoff/sanaga_fec.eco.toml with a `[frozen]` table that keeps the base
 layers, pins and outline (eco/README.rst; doc/integration.rst, section
 Metal-only changes). Each level's views hold one SDC per mode that reads
 alone, the top's Liberty is written per mode with the kit's limits, and each
-slice input's first buffer stands at its pin.
+slice input's first buffer stands at its pin. The release's clean build
+(`make signoff RUN=231 THREADS=8` of 295398c on a clone beside the locked
+limits) gives SIGNOFF PASS at `fec_slice` (30 checks) and `sanaga_fec` (31
+checks), every own check passes, and the views read back once their check
+passed over the spare cells' open outputs (commit 27bfc1f). The release runs
+pass at both levels, and the ECO rehearsal on that layout changed no cell and
+passes its own whole sign-off, 32 checks (run 232; runs/231_release_1_4_signoff.rst).
 
-The clean build (`make signoff RUN=231 THREADS=8` on a clone beside the
-locked limits) gives SIGNOFF PASS at `fec_slice` (30 checks) and
-`sanaga_fec` (31 checks), and every own check passes. Its views step failed
-on the spare cells' open outputs, which the read-back had never met; commit
-27bfc1f passes over those outputs alone, as the flat checks do, and the
-views of run 231 then read back within 10 ps of sign-off or explained by
-extraction. The release runs pass at both levels, and the ECO rehearsal on that layout
-changed no cell and passes its own whole sign-off (run 232). All is recorded in runs/231_release_1_4_signoff.rst.
+Since the release, the top's RTL was mended where legal requests meet
+(design review, R91 to R94), each with a bench test that fails on release
+1.4's RTL (run 233):
+
+- a first beat taken in the two edges after `presetn` cleared the arming no
+  longer starts a block from the cleared state, with the wrong SBN;
+- a commit that reaches the core in the cycle of a first beat no longer
+  loses its SBN_LOAD;
+- a RESYNC during a source phase that ends without `s_axis_tlast` no longer
+  discards the next good block;
+- `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` and `m_axis_tuser` change
+  only on `clk` edges, also when `rst_n` is asserted, so the packet engine,
+  the framer and the inside-a-block flag see the same transfers.
+
+The interface gives the `presetn` window and the `rst_n` edge (section
+Resets). The top was laid out again from synthesis; the slice is release
+1.4's. The own check of the slice contexts now measures the top's and the
+slice's side at every slice data pin against its share (R95). The ECO
+rehearsal's inputs (tests/cases/eco_rehearsal) and its stage were run at
+release 1.4 on run 231's layout (run 232); they apply to main's RTL but were
+not run on run 237's layout, and neither is part of the build or CI. All is
+recorded in runs/233_request_races_and_port_reset.rst.
 
 Releases are named by commit as well as by tag, since tags do not travel
-with every copy: release 1.4 is the commit that carries this text (`release-1.4`, built as 295398c in run 231), release 1.3 is 7650841 (`release-1.3`), release 1.2 is
-f2d82bc (`release-1.2`), release 1.1 is 8a707cf (`release-1.1`), release 1.0
-is 61eb003 (`release-1.0`). All five build. What stays open is listed at the end.
+with every copy: release 1.4 is 440fa15 (`release-1.4`), release 1.3 is
+7650841 (`release-1.3`), release 1.2 is f2d82bc (`release-1.2`), release 1.1
+is 8a707cf (`release-1.1`), release 1.0 is 61eb003 (`release-1.0`). All five
+build. What stays open is listed at the end.
 
 ## Targets and results
 
-Figures are from run 231, the clean build of commit 295398c, unless the run
-column names another: 198 and 199 (5fe908e, the repair-rate search, RTL
-unchanged since), 202 (51281f1, same repair logic), 214 (cb612bc, a trial
+Figures are from run 237, the clean build of main's commit fd6e3bd, unless
+the run column names another: 198 and 199 (5fe908e, the repair-rate search,
+RTL unchanged since), 202 (51281f1, same repair logic), 214 (cb612bc, a trial
 kept as tag `trial-214-clock-trunk`), 215 and 216 (release 1.3), 220 (the
 slice input buffers), 222 (the ID register's bench check), 228 (reports on
-run 225's layout, which run 231 repeats for the slice and, but for one net's
-wiring and the top's capacitance fix, for the top) and 232 (the release runs
-and the ECO rehearsal on run 231's layout). Records are in [runs/](runs/)
-and [runs/runs.csv](runs/runs.csv).
+release 1.4's layout), 231 and 232 (release 1.4, commit 440fa15, and its
+release runs and ECO rehearsal) and 233 (the bench before and after the
+mends). Records are in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | slice PASS (30 checks), top PASS (31 checks); release runs PASS at both levels | 231, 232 |
-| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.335 ns, top +0.648 ns; +0.663 and +0.653 ns at release 1.3 | 231 |
-| hold | both corners | slice +0.092 ns, top +0.093 ns | 231 |
-| shift mode (20 MHz) | met | slice +17.224 ns, top +3.363 ns setup; hold +0.092 and +0.093 ns | 231 |
-| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.335 / +1.924 ns, hold +0.284 / +0.082 ns; shift setup +3.363 / +6.582 ns, hold +0.284 / +0.082 ns (slow / fast) | 231 |
-| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | the joined paths through every port group meet in all four contexts at both corners (80 figures); the check does not compare either side with its share | 231 |
-| flow against sign-off | within 30 ps, or explained by path | 12 of 16 figures within 30 ps; the slice's worst path reads 380 ps better in the routed repair, which times it at nominal capacitance | 228 |
-| hand-off views against sign-off | each mode's SDC reads alone, within 10 ps or explained by path | on release 1.4's layout 10 of 12 setup figures within 10 ps, the slice's slow figures 58 and 21 ps worse from the views' own extraction (on sign-off's parasitics within 4 ps); every hold figure within 3 ps | 231 |
+| sign-off | SIGNOFF PASS at both levels | main: slice PASS (30 checks), top PASS (31 checks); release 1.4: both PASS, and its release runs | 237; 231, 232 |
+| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.335 ns, top +0.648 ns, as at release 1.4 | 237 |
+| hold | both corners | slice +0.092 ns, top +0.091 ns (+0.093 ns at release 1.4) | 237 |
+| shift mode (20 MHz) | met | slice +17.224 ns, top +2.206 ns setup (+3.363 ns at release 1.4); hold +0.092 and +0.091 ns | 237 |
+| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.335 / +1.906 ns, hold +0.284 / +0.090 ns; shift setup +2.206 / +6.276 ns, hold +0.284 / +0.090 ns (slow / fast) | 237 |
+| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | each side measured at every pin of `sched_*`, `src_data`, `rst_n`, `out_pop` and `out_data` from the mean clock arrival at that slice's port registers, both corners: every side within its share, the top's at most 4.097 of 5.120 ns (`sched_*` into `u_slice3`), the slice's at most 2.679 of 3.153 ns (`rst_n`), hold margins at least 0.041 ns (`out_data`, fast); the scan and test ports are not measured in context | 237 |
+| flow against sign-off | within 30 ps, or explained by path | on release 1.4's layout, 12 of 16 figures within 30 ps; the slice's worst path reads 380 ps better in the routed repair, which times it at nominal capacitance; not run on main's layout | 228 |
+| hand-off views against sign-off | each mode's SDC reads alone, within 10 ps or explained by path | 10 of 12 setup figures within 10 ps; the slice's slow figures read 58 and 21 ps worse and the top's functional slow 47 ps worse, its shift figures 18 to 60 ps better, each equal to sign-off's on sign-off's parasitics (the views' own extraction); every hold figure within 6 ps | 237 |
 | slice input capacitance | near one gate's | 31 fF at most (409 fF before) | 220 |
-| spare cells | at most 2% of a level's placed cells | slice 266 (1.95%), top 646 (1.97%), every cell within 250 and 350 um of a cluster at global placement | 231 |
+| spare cells | at most 2% of a level's placed cells | slice 266 (1.95%), top 646 (1.97%), every cell within 250 and 350 um of a cluster at global placement | 237 |
 | metal-only ECO | sign-off's `[frozen]` with base layers, pins and outline kept | rehearsal: 0 cells added, moved or removed, 18 nets patched and rerouted, `[frozen]` PASS 7 of 7; the ECO configuration's whole run SIGNOFF PASS (32 checks) | 232 |
 | ID register | 0x5346_1400, metal revision set by tie cells | bench checks each field; fails on a wrong revision | 222 |
-| boundary clock derate | 0.05 ns at most | 0.143 to 0.291 ns flat at the slow corner; floor 0.123 ns with this slice tree | 228, 214 |
-| source rate | one beat per cycle | 1.000 cycles per beat | 231 (bench workload) |
-| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4; bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 231 |
-| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 231 (bench burst) |
-| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 231 |
-| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 3.090 ns worst sink; top part 1.528 to 1.746 ns, slice part at most 1.348 ns | 228 |
-| static IR drop | 3% (1.5% per level) | slice 0.028%, top 0.044% | 231 |
-| scan | chains of at most 1,000 flops, one domain each | 23 chains shift, at most 928 flops, 14,878 flops of which 90 spare | 228 |
-| reset | no control output unknown after reset | passes | 228 |
-| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 231 |
-| mutants | 85% and 70% | top 86.7% and 80%; slice 96.7% and 95% | 231 |
-| DRC, LVS | clean | 0 markers and LVS pass at both levels | 231 |
-| power (workload, typical) | recorded | slice 11.41 mW, top 68.45 mW (10.90 and 65.80 mW at release 1.3) | 231 |
-| cells | about 72,000 placed | without spares slice 13,370, top 32,146, 85,626 in all; with spares 87,336; release 1.3 13,342 and 32,434 | 230, 231 |
+| boundary clock derate | 0.05 ns at most | 0.142 to 0.260 ns flat at the slow corner; floor 0.123 ns with this slice tree | 237, 214 |
+| source rate | one beat per cycle | 1.000 cycles per beat | 237 (bench workload) |
+| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4; bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 237 |
+| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 237 (bench burst) |
+| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 237 |
+| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.833 ns worst sink; top part 1.316 to 1.488 ns, slice part at most 1.347 ns | 237 |
+| static IR drop | 3% (1.5% per level) | slice 0.028%, top 0.030% | 237 |
+| scan | chains of at most 1,000 flops, one domain each | 23 chains shift, at most 929 flops, 14,880 flops of which 90 spare | 237 |
+| reset | no control output unknown after reset | passes | 237 |
+| coverage | 90% of lines and branches | top 99.6% and 98.9%, slice 100% and 92.6% | 237 |
+| mutants | 85% and 70% | top 86.7% and 80%; slice 96.7% and 95% | 237 |
+| DRC, LVS | clean | 0 markers and LVS pass at both levels | 237 |
+| power (workload, typical) | recorded | slice 11.41 mW, top 68.04 mW (68.45 mW at release 1.4) | 237 |
+| cells | about 72,000 placed | without spares slice 13,370, top 32,226, 85,706 in all; with spares 87,416; release 1.4 32,146 at the top, release 1.3 13,342 and 32,434 | 237, 231 |
 
 ## Using the repository
 
@@ -183,9 +207,30 @@ Closed:
   scan-input hold margin from the flow-to-sign-off difference; the routed
   repair's capacitance limits scaled to sign-off's slow corner at both
   levels. An independent review gave R73 to R90.
+- After release 1.4 (runs 233 to 237): the four RTL faults where legal
+  requests meet (R91 to R94), each with a bench test that fails on release
+  1.4's RTL; the slice context check measuring both sides of every budget
+  (R95); the specification's gaps on the slice's hold command, supported
+  code parameters, SBN_START, the reset tables, PHASE and the throughput
+  condition. The top laid out again and signed off with every own check and
+  the views in run 237.
 
 Open (the misses of the design also stand in signoff/pending as the
 project's own rows, since no sign-off check measures them):
+- After `rst_n` is asserted, a stream port can still complete one transfer
+  at the next `clk` edge while the core is already in reset; the core drops
+  the beat and the inside-a-block flag counts it, so the partners agree with
+  the flag, but the requirement that no port accept a transfer while the
+  logic behind it is in reset is met only from that edge (pending row
+  `design_miss:reset_port_window`). Entering reset on a `clk` edge closed
+  the window but failed sign-off's gate-level runs from random starts (run
+  235).
+- Main's changes are not released, and the ECO rehearsal was not run on
+  main's layout (run 237).
+- The slice context check does not measure the scan and test ports.
+- An APB transfer still set up after `presetn` rises is taken again against
+  the cleared APB registers; the integration notes make dropping it the APB
+  master's duty, and no test covers it (R96).
 - The ECO stage is scripted for the top only, and it uses no spare flop and
   no spare delay cell (pending row `eco_stage:fec_slice`).
 - The slice places 28 cells more than release 1.3 without its spares, and
@@ -206,13 +251,13 @@ project's own rows, since no sign-off check measures them):
   bar of 70%. It was proved in run 225. The pending list holds no row for
   it, since the check passed each time. The `resets` run's sweep of
   `rst_n` across the end of the repair phase stands in (run 192).
-- 85,624 cells are placed in all without the spares against the
-  requirements' estimate of about 72,000 (13,370 a slice, 32,144 at the
-  top; run 225), bounded in the slice by the kit's fanout limit, the
+- 85,706 cells are placed in all without the spares against the
+  requirements' estimate of about 72,000 (13,370 a slice, 32,226 at the
+  top, 80 more than release 1.4; run 237), bounded in the slice by the kit's fanout limit, the
   memories' inputs across the banks and their hold, and the clock tree
   (doc/flow.rst, section Area recovery).
 - The 5% derate on the clock paths after launch and capture part costs the
-  boundary paths 0.143 to 0.291 ns against the aim of 0.05 ns (run 228). With the
+  boundary paths 0.142 to 0.260 ns against the aim of 0.05 ns (run 237). With the
   slice's own 1.2 ns tree the floor is 0.123 ns, and the third attempt, a
   shared trunk, made it worse (runs 132 to 134, 214, 215).
 - The flow agrees with sign-off within 30 ps in 12 of 16 figures on release
