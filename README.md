@@ -57,7 +57,7 @@ Resets). The top was laid out again from synthesis; the slice is release
 1.4's. The own check of the slice contexts now measures the top's and the
 slice's side at every slice data pin against its share (R95). The ECO
 rehearsal's inputs (tests/cases/eco_rehearsal) and its stage were run at
-release 1.4 on run 231's layout (run 232); they apply to main's RTL but were
+release 1.4 (440fa15) on run 231's layout (run 232); they apply to main's RTL but were
 not run on run 237's layout, and neither is part of the build or CI. All is
 recorded in runs/233_request_races_and_port_reset.rst.
 
