@@ -162,3 +162,11 @@ by 1.16 ns with the new layout and stays positive; it was not traced.
 
 Not run on this layout: the release runs, the ECO rehearsal and ``make
 flow-slack``.
+
+After run 237, the rule that passes over the open outputs of spare and
+revision cells moved into one file, scripts/open_outputs.tcl, which the flat
+checks and the views' read-back both source. On run 237's build,
+``make check-flat-timing`` again gives 8 of 8 (1,178 open outputs, 0
+drivers missing otherwise), ``make check-views`` passes with the same
+twelve timing figures, and the read-back still fails on the slice views
+with one net taken out of the slow SPEF.

@@ -77,16 +77,7 @@ proc unread_input {name} {
   expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0}
 }
 
-# A spare cell's output and the metal revision's unused tie drive nothing and
-# have no wire. Only those are passed over.
-proc open_output {name} {
-  if {![string match *spare_* $name] && ![string match *u_metal_revision* $name]} { return 0 }
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "output"} { return 0 }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} { return 1 }
-  expr {[llength [get_pins -quiet -of_objects $net]] <= 1 && [llength [get_ports -quiet -of_objects $net]] == 0}
-}
+source [file join [file dirname [info script]] open_outputs.tcl]
 
 # Every driver must have parasitics from a SPEF, so that a missing file is not
 # timed as ideal wire. Input ports that nothing reads and open outputs have no

@@ -33,16 +33,7 @@ if {[catch {read_spef $spef} message]} { views_fail "$label: $spef: $message" }
 if {[catch {read_sdc $sdc} message]} { views_fail "$label: $sdc: $message" }
 if {![llength [all_clocks]]} { views_fail "$label: $sdc creates no clock" }
 
-# A spare cell's output and the metal revision's unused tie drive nothing and
-# have no wire. Only those are passed over.
-proc open_output {name} {
-  if {![string match *spare_* $name] && ![string match *u_metal_revision* $name]} { return 0 }
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "output"} { return 0 }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || $net eq "NULL"} { return 1 }
-  expr {[llength [get_pins -quiet -of_objects $net]] <= 1 && [llength [get_ports -quiet -of_objects $net]] == 0}
-}
+source [file join [file dirname [info script]] open_outputs.tcl]
 
 # Every driver that loads something must be in the SPEF.
 with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
