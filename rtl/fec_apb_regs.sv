@@ -15,6 +15,7 @@ module fec_apb_regs
   input  logic          test_mode,
   input  logic          scan_en,
   output logic          core_rst_n,
+  output logic          core_rst_n_next,
   output logic          link_rst_n,
 
   // APB4
@@ -74,32 +75,40 @@ module fec_apb_regs
 
   // reset of each domain
   fec_reset_sync u_apb_reset_sync (
-    .clk       (pclk),
-    .rst_n_in  (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .clk        (pclk),
+    .rst_n_in   (presetn),
+    .test_mode  (test_mode),
+    .rst_n_out  (apb_rst_n),
+    .rst_n_next ()
   );
 
-  fec_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+  // The core enters reset on a clk edge, so that the stream ports can close
+  // on that same edge.
+  fec_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n),
+    .rst_n_next (core_rst_n_next)
   );
 
   // each reset as seen in the other domain
   fec_reset_sync u_core_reset_to_apb (
-    .clk       (pclk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_reset_chain_n)
+    .clk        (pclk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_reset_chain_n),
+    .rst_n_next ()
   );
 
   fec_reset_sync u_apb_reset_to_core (
-    .clk       (clk),
-    .rst_n_in  (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (apb_reset_chain_n)
+    .clk        (clk),
+    .rst_n_in   (presetn),
+    .test_mode  (test_mode),
+    .rst_n_out  (apb_reset_chain_n),
+    .rst_n_next ()
   );
 
   // The ingress keeps its inside-a-block flag under presetn alone.

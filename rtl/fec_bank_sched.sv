@@ -366,15 +366,25 @@ module fec_bank_sched
     end
   end
 
-  one_access_bank0: assert property (@(posedge clk) disable iff (!rst_n) bank_claims[0] <= 3'd1);
-  one_access_bank1: assert property (@(posedge clk) disable iff (!rst_n) bank_claims[1] <= 3'd1);
-  one_access_bank2: assert property (@(posedge clk) disable iff (!rst_n) bank_claims[2] <= 3'd1);
-  one_access_bank3: assert property (@(posedge clk) disable iff (!rst_n) bank_claims[3] <= 3'd1);
-  no_mixed_access: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_access_bank0: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) bank_claims[0] <= 3'd1);
+  one_access_bank1: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) bank_claims[1] <= 3'd1);
+  one_access_bank2: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) bank_claims[2] <= 3'd1);
+  one_access_bank3: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) bank_claims[3] <= 3'd1);
+  no_mixed_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(we_next && (solve_rd_mask | repair_mask) != 4'b0000));
-  credits_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  credits_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !credits_next[5] && credits_next <= 6'd16);
-  one_push: assert property (@(posedge clk) disable iff (!rst_n)
+  one_push: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(ing_beat_valid && repair_push != 3'd0));
 
 endmodule

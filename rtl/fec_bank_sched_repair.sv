@@ -257,23 +257,33 @@ module fec_bank_sched_repair (
     end
   end
 
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A list longer than the 33 entries of a buffer would overwrite its neighbour.
-  list_length: assert property (@(posedge clk) disable iff (!rst_n)
+  list_length: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (nb_valid && nb_ready) |-> load_index < 6'(ENTRIES));
-  list_not_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  list_not_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     full[read_buffer] |-> length_store[read_buffer] != 6'd0);
 
-  written_matches_length: assert property (@(posedge clk) disable iff (!rst_n)
+  written_matches_length: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     complete |-> written[read_buffer] == (ENTRIES'(1) << length_store[read_buffer]) - ENTRIES'(1));
 
   // The last entry of a list comes with its end, so an open group always has
   // an entry to read once its list is complete.
-  open_group_reads: assert property (@(posedge clk) disable iff (!rst_n)
+  open_group_reads: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (open && complete) |-> candidates != '0);
 
   // Every selected neighbour must get its own banks, so the reads of one
   // cycle add up to the banks enabled.
-  reads_match_banks: assert property (@(posedge clk) disable iff (!rst_n)
+  reads_match_banks: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     active |-> $countones(rd_mask) == $countones(selected) * 32'(group_beats));
 
 endmodule

@@ -333,13 +333,23 @@ module fec_bank_sched_solve
     end
   end
 
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // pattern checks
-  one_read: assert property (@(posedge clk) disable iff (!rst_n) !(start && second_valid));
-  read_or_write: assert property (@(posedge clk) disable iff (!rst_n)
+  one_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(start && second_valid));
+  read_or_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(rd_mask != 4'b0000 && wr_mask != 4'b0000));
-  line_free: assert property (@(posedge clk) disable iff (!rst_n)
+  line_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (start && !scaled_code) |-> !write_line[XOR_WRITE].valid);
-  steps_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  steps_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (start && scaled_code) |-> steps_left <= 4'd1);
 
 endmodule

@@ -289,7 +289,17 @@ module fec_config_core
     .q       ({answer_error, answer_data})
   );
 
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the answer is loaded before the acknowledge rises and kept until it falls
-  answer_before_acknowledge: assert property (@(posedge clk) disable iff (!rst_n) answer_load |-> !acknowledge);
+  answer_before_acknowledge: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) answer_load |-> !acknowledge);
 
 endmodule

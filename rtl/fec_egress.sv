@@ -11,6 +11,7 @@
 module fec_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_next,
   input  logic         scan_en,
 
   input  logic         sched_push_valid,
@@ -269,13 +270,13 @@ module fec_egress (
 
   // The sideband loads only with a beat, and is reset, so that tlast and
   // tuser are never unknown while the head is empty. The framer stays out of
-  // reset, so tvalid and the sideband change only on an edge: rst_n clears
-  // them at the first edge after its assertion, and a beat on offer stays
-  // whole until then.
+  // reset, so tvalid and the sideband change only on an edge. They clear on
+  // the edge at which the core enters reset, and a beat on offer stays whole
+  // until then.
   assign head_has_beat = entry_count != 2'd0 || pop_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_next) begin
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= '0;
     end else if (head_load && head_has_beat) begin
@@ -285,19 +286,29 @@ module fec_egress (
   end
 
   always_ff @(posedge clk) begin
-    m_axis_tvalid <= rst_n && (m_axis_tready ? valid_if_ready : valid_if_stalled);
+    m_axis_tvalid <= rst_n_next && (m_axis_tready ? valid_if_ready : valid_if_stalled);
+  end
+
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
   end
 
   // queue limits
-  symbol_room: assert property (@(posedge clk) disable iff (!rst_n)
+  symbol_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(ready_valid && ready_first && symbol_count == 4'(SYMBOLS)));
-  symbol_known: assert property (@(posedge clk) disable iff (!rst_n)
+  symbol_known: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     pop_data |-> symbol_count != 4'd0);
-  entries_room: assert property (@(posedge clk) disable iff (!rst_n)
+  entries_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(entry_store && entry_count == 2'd3));
-  entries_behind_head: assert property (@(posedge clk) disable iff (!rst_n)
+  entries_behind_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     entry_count != 2'd0 |-> m_axis_tvalid);
-  pop_counted: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_counted: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(pop_sent && available == 5'd0));
 
   // A group whose last read issues while the output path is empty reaches the
@@ -309,7 +320,7 @@ module fec_egress (
   assign path_empty = available == 5'd0 && !ready_valid && !pop_sent && !pop_slice && !pop_data
                    && entry_count == 2'd0;
 
-  first_beat_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  first_beat_latency: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ($past(announce_valid && path_empty && m_axis_tready, 6) && $past(m_axis_tready, 5)
      && $past(m_axis_tready, 4) && $past(m_axis_tready, 3) && $past(m_axis_tready, 2)
      && $past(m_axis_tready, 1)) |-> m_axis_tvalid);

@@ -14,6 +14,7 @@ module fec_ingress
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_n_next,
   input  logic          link_rst_n,
   input  logic          scan_en,
 
@@ -207,11 +208,11 @@ module fec_ingress
   end
 
   // The packet engine stays out of reset, so s_axis_tready changes only on an
-  // edge, where the engine and inside_block see the same handshake. rst_n
-  // clears it at the first edge after its assertion, and a beat taken there
-  // is dropped by the core but counted by the flag.
+  // edge, where the engine and inside_block see the same handshake. It falls
+  // on the edge at which the core enters reset, so every beat it takes
+  // reaches a core out of reset.
   always_ff @(posedge clk) begin
-    s_axis_tready <= rst_n && tready_next;
+    s_axis_tready <= rst_n_next && tready_next;
   end
 
   assign ing_busy_discard = mode == DISCARD || discard_pending || realign;
@@ -267,10 +268,20 @@ module fec_ingress
     src_data <= in_pad ? 256'd0 : in_data;
   end
 
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // discard and realignment
-  no_start_in_discard: assert property (@(posedge clk) disable iff (!rst_n)
+  no_start_in_discard: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     block_start_next |-> !(mode == DISCARD || discard_pending || realign));
-  discard_drops_beats: assert property (@(posedge clk) disable iff (!rst_n)
+  discard_drops_beats: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     mode == DISCARD |-> !take);
   inside_block_follows_beats: assert property (@(posedge clk) disable iff (!link_rst_n)
     inside_block == ($past(link_rst_n) && ($past(accept) ? !$past(s_axis_tlast) : $past(inside_block))));

@@ -194,19 +194,29 @@ module fec_sequencer
     .sched_wr_row1 (sched_wr_row1)
   );
 
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    !seq_repair_go && !(ops_done && sched_zero_done && sched_wr_busy == 2'b00) |=> !seq_repair_go);
-  assert property (@(posedge clk) disable iff (!rst_n) !seq_repair_go |=> !seq_repair_go || sched_wr_busy == 2'b00);
-  assert property (@(posedge clk) disable iff (!rst_n) op_mem_en != 2'b00 |-> seq_busy);
-  assert property (@(posedge clk) disable iff (!rst_n) ing_block_start |-> state == BLOCK_IDLE);
-  assert property (@(posedge clk) disable iff (!rst_n) ing_block_abort |-> state == BLOCK_SOURCE || block_start);
-  assert property (@(posedge clk) disable iff (!rst_n) cfg_commit || ing_busy_discard |-> !seq_armed);
-  assert property (@(posedge clk) disable iff (!rst_n) cfg_commit || commit_last |=> !seq_armed);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !seq_repair_go |=> !seq_repair_go || sched_wr_busy == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) op_mem_en != 2'b00 |-> seq_busy);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ing_block_start |-> state == BLOCK_IDLE);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ing_block_abort |-> state == BLOCK_SOURCE || block_start);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) cfg_commit || ing_busy_discard |-> !seq_armed);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) cfg_commit || commit_last |=> !seq_armed);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    block_start |-> seq_sbn == $past(cfg_sbn_load ? cfg_sbn_start : sbn_next));
-  assert property (@(posedge clk) disable iff (!rst_n) block_start |-> seq_sbn_taken == $past(cfg_sbn_load));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) block_start |-> seq_sbn_taken == $past(cfg_sbn_load));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    block_start |-> $past(cfg_enable && cfg_committed && cfg_program_ready));
   // verilator lint_on SYNCASYNCNET
 

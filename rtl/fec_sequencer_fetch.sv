@@ -248,14 +248,24 @@ module fec_sequencer_fetch
 
   assign ops_done = fetching && ops_left == 12'd0 && pending == 3'd0 && count == 3'd0 && !op_full;
 
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                    op_valid |-> !(sched_wr_busy[0] && (op.src == sched_wr_row0 || op.dst == sched_wr_row0)) &&
                                 !(sched_wr_busy[1] && (op.src == sched_wr_row1 || op.dst == sched_wr_row1)));
-  assert property (@(posedge clk) disable iff (!rst_n) op_valid && !op_ready |-> !pop);
-  assert property (@(posedge clk) disable iff (!rst_n) op_valid && !op_ready && !stop |=> op_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count != 3'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) !(unpack_low && unpack_high));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) op_valid && !op_ready |-> !pop);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) op_valid && !op_ready && !stop |=> op_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> count != 3'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(unpack_low && unpack_high));
   // verilator lint_on SYNCASYNCNET
 
 endmodule

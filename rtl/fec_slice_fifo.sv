@@ -84,11 +84,21 @@ module fec_slice_fifo (
     data <= entry[read_pointer];
   end
 
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The credit count at the top must keep pushes within the 16 entries and
   // pops behind the pushes.
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     count + 5'(push) <= 5'd16 + 5'(pop_q));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     pop_q |-> count != 5'd0);
 
 endmodule

@@ -158,10 +158,20 @@ module fec_tuple_expand (
     end
   end
 
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n) tuple_pop |-> tuple_d1 == 2'd2 || tuple_d1 == 2'd3);
-  assert property (@(posedge clk) disable iff (!rst_n) nb_valid && !nb_ready |-> !emit);
-  assert property (@(posedge clk) disable iff (!rst_n) nb_valid && !nb_ready && !flush |=> nb_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) tuple_pop |-> tuple_d1 == 2'd2 || tuple_d1 == 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) nb_valid && !nb_ready |-> !emit);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) nb_valid && !nb_ready && !flush |=> nb_valid);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -431,9 +431,19 @@ module fec_tuple_gen
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> field_written == 5'b11111);
-  assert property (@(posedge clk) disable iff (!rst_n) (field_written & field_write) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) in_flight != 2'd3);
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> field_written == 5'b11111);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (field_written & field_write) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) in_flight != 2'd3);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -63,9 +63,19 @@ module fec_tuple_reduce (
     end
   end
 
+  // Checks begin once the reset has acted at an edge. Before the first
+  // reset after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n) load |-> !busy);
-  assert property (@(posedge clk) disable iff (!rst_n) busy |-> result < modulus);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) busy |-> result < modulus);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -44,6 +44,7 @@ module sanaga_fec
 
   // core reset
   logic core_rst_n;
+  logic core_rst_n_next;
   logic link_rst_n;
   logic slice_rst_n;
 
@@ -161,6 +162,7 @@ module sanaga_fec
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .core_rst_n        (core_rst_n),
+    .core_rst_n_next   (core_rst_n_next),
     .link_rst_n        (link_rst_n),
     .s_apb_paddr       (s_apb_paddr),
     .s_apb_psel        (s_apb_psel),
@@ -197,16 +199,18 @@ module sanaga_fec
   );
 
   // slice reset
-  // The slices take the core reset from a synchronizer of their own, so their
-  // rst_n comes from a register and is timed as a synchronous signal
+  // The slices take the core reset from a register of their own, loaded from
+  // the core's synchronizer beside the core's, so they enter and leave reset
+  // on the core's edges and their rst_n is timed as a synchronous signal
   // (recovery and removal). In test mode it passes the reset pin, because the
   // register sits on a scan chain and every shifted 0 would clear the slices.
-  fec_reset_sync u_slice_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (slice_rst_n)
-  );
+  logic slice_reset_entry;
+
+  always_ff @(posedge clk) begin
+    slice_reset_entry <= core_rst_n_next;
+  end
+
+  assign slice_rst_n = test_mode ? rst_n : slice_reset_entry;
 
   // block phases and program fetch
   fec_sequencer u_sequencer (
@@ -342,6 +346,7 @@ module sanaga_fec
   fec_ingress u_ingress (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_n_next       (core_rst_n_next),
     .link_rst_n       (link_rst_n),
     .scan_en          (scan_en),
     .s_axis_tdata     (s_axis_tdata),
@@ -528,6 +533,7 @@ module sanaga_fec
   fec_egress u_egress (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
+    .rst_n_next              (core_rst_n_next),
     .scan_en                 (scan_en),
     .sched_push_valid        (sched_push_valid),
     .sched_push_beats        (sched_push_beats),
@@ -547,5 +553,21 @@ module sanaga_fec
 
   // The top's own chains (16 to 22) are stitched after placement.
   assign scan_out[22:16] = 7'd0;
+
+  // stream transfers only into a core out of reset
+  // Checks begin once the reset has acted at an edge. Before the first reset
+  // after power-up the registers hold a random state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || !slice_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  source_transfer_out_of_reset: assert property (@(posedge clk) disable iff (!reset_seen || test_mode)
+    s_axis_tvalid && s_axis_tready |-> core_rst_n && slice_rst_n);
+  output_transfer_out_of_reset: assert property (@(posedge clk) disable iff (!reset_seen || test_mode)
+    m_axis_tvalid && m_axis_tready |-> core_rst_n && slice_rst_n);
 
 endmodule
