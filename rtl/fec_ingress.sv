@@ -210,9 +210,11 @@ module fec_ingress
   // The packet engine stays out of reset, so s_axis_tready changes only on an
   // edge, where the engine and inside_block see the same handshake. It falls
   // on the edge at which the core enters reset, so every beat it takes
-  // reaches a core out of reset.
+  // reaches a core out of reset. After the reset it rises one edge after the
+  // core has left reset, since tready_next of a core in reset would admit a
+  // beat that the first cycle's discard must drop.
   always_ff @(posedge clk) begin
-    s_axis_tready <= rst_n_next && tready_next;
+    s_axis_tready <= rst_n_next && rst_n && tready_next;
   end
 
   assign ing_busy_discard = mode == DISCARD || discard_pending || realign;
