@@ -58,9 +58,11 @@ package fec_tb_pkg;
   // reach flops that sample the same edge.
   localparam real DRIVE_DELAY_NS = 1.0;
 
-  // After rst_n falls, a transfer can still occur at the first clk edge, and
-  // the stream ports accept none from this edge on.
-  localparam int RESET_PORT_EDGE = 2;
+  // clk edges are counted from the fall of rst_n, the first edge after it
+  // being edge 1. The core enters reset at edge 3, so a stream transfer can
+  // still complete at edges 1 to 3, and the ports accept none from this edge
+  // on until the core leaves reset.
+  localparam int RESET_PORT_EDGE = 4;
 
   // reset minimum: 8 periods of either clock, 160 ns in functional mode
   localparam real APB_PERIOD_NS = 20.0;

@@ -130,8 +130,8 @@ module fec_tb_sink (
   // clk edges after the assertion of rst_n, while it is low
   int reset_edges = 0;
 
-  // A beat can still pass at the first edge after rst_n falls. It belongs to
-  // the output path that the reset drops, so it is not checked.
+  // Beats can still pass at the edges before RESET_PORT_EDGE. They belong to
+  // the output path that the reset drops, so they are not checked.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n === 1'b1) reset_edges = 0;

@@ -313,9 +313,10 @@ module sanaga_fec_tb;
   // Resets
 
   // The resets fall after time 0, so that flops with asynchronous reset see
-  // the edge. From a random start state a flop whose reset input was already
-  // low sees no edge and clears only at its next clock edge, so the port
-  // checks start once both clocks have ticked three times in reset.
+  // the edge. From a random start state the core runs until it enters reset
+  // at the third clk edge, and a flop whose reset input was already low sees
+  // no edge and clears only at its next clock edge, so the port checks start
+  // once both clocks have ticked three times in reset.
   task automatic power_up();
     realtime start;
     #1.0;
@@ -2158,7 +2159,7 @@ module sanaga_fec_tb;
   endtask
 
   // rst_n alone after a block's last source beat, so the input is between
-  // blocks. The packet engine offers block 0 again once the core is in reset,
+  // blocks. The packet engine offers block 0 again from RESET_PORT_EDGE on,
   // since an armed encoder can still take beats up to then. Nothing is
   // discarded, and the offered block waits until firmware enables the
   // encoder again.
@@ -2170,7 +2171,8 @@ module sanaga_fec_tb;
     start = $realtime;
     assert_core_reset();
     stop_send();
-    repeat (RESET_PORT_EDGE - 1) @(posedge clk);
+    // the first beat is offered for RESET_PORT_EDGE
+    repeat (RESET_PORT_EDGE - 2) @(posedge clk);
     offer_block(slot);
     release_core_reset(start, what);
     check_status(32'h0, 32'h0000_00FF, $sformatf("STATUS after %s", what));
@@ -2182,7 +2184,8 @@ module sanaga_fec_tb;
   endtask
 
   // A reset at_beat beats into block 0. The beat on offer can still pass at
-  // the first clk edge after the assertion, so taken is at_beat or one more.
+  // the edges before RESET_PORT_EDGE, so taken is at_beat to
+  // at_beat + RESET_PORT_EDGE - 1.
   task automatic reset_at_beat(input int at_beat, input bit both, output realtime start, output int taken);
     int slot;
     offer_block(slot);
@@ -2193,7 +2196,7 @@ module sanaga_fec_tb;
     if (both) assert_apb_reset();
     stop_send();
     taken = engine_sent;
-    if (engine_sent != at_beat && engine_sent != at_beat + 1) begin
+    if (engine_sent < at_beat || engine_sent > at_beat + RESET_PORT_EDGE - 1) begin
       fail($sformatf("reset meant for beat %0d came after beat %0d", at_beat, engine_sent));
     end
   endtask
@@ -3026,7 +3029,7 @@ module sanaga_fec_tb;
     #(period_ns - before_ns);
     start = $realtime;
     assert_core_reset();
-    @(posedge clk);
+    repeat (RESET_PORT_EDGE - 1) @(posedge clk);
     #0.01;
     view = u_source.slot_beats[slot];
     in_block = on_last ? view < kb : view > 0;
