@@ -64,6 +64,10 @@ package fec_tb_pkg;
   // on until the core leaves reset.
   localparam int RESET_PORT_EDGE = 4;
 
+  // The core leaves reset at the third clk edge after rst_n rises, and the
+  // stream ports accept no transfer up to and including that edge.
+  localparam int RELEASE_PORT_EDGE = 3;
+
   // reset minimum: 8 periods of either clock, 160 ns in functional mode
   localparam real APB_PERIOD_NS = 20.0;
   localparam real RESET_MIN_NS  = 160.0;

@@ -157,14 +157,23 @@ module sanaga_fec_tb;
   // ---------------------------------------------------------------------
   // Port rules around resets
 
-  // clk edges after the assertion of rst_n, while it is low
+  // clk edges after the assertion of rst_n, while it is low, and after its
+  // release, up to RELEASE_PORT_EDGE + 1
   int core_reset_edges = 0;
+  int core_release_edges = 0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b1) core_reset_edges = 0;
     else if ($realtime != core_reset_time) core_reset_edges++;
     if (port_checks && core_reset_edges >= RESET_PORT_EDGE && s_axis_tready !== 1'b0) begin
       fail($sformatf("s_axis_tready is %b at clk edge %0d after rst_n fell", s_axis_tready, core_reset_edges));
+    end
+    if (rst_n !== 1'b1) core_release_edges = 0;
+    else if (core_release_edges <= RELEASE_PORT_EDGE) core_release_edges++;
+    if (port_checks && core_release_edges >= 1 && core_release_edges <= RELEASE_PORT_EDGE
+        && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+      fail($sformatf("s_axis_tready %b m_axis_tvalid %b at clk edge %0d after rst_n rose, before the core leaves reset",
+                     s_axis_tready, m_axis_tvalid, core_release_edges));
     end
     if (port_checks && $isunknown({m_axis_tvalid, s_axis_tready})) begin
       fail($sformatf("unknown control output: m_axis_tvalid %b s_axis_tready %b", m_axis_tvalid, s_axis_tready));
