@@ -27,6 +27,7 @@ module fec_tb_sink (
   int           made_count = 0;
 
   beat_t  expected [$];
+  beat_t  dropped [$];
   int     ready_mode = READY_HIGH;
   int     ready_low_percent = 0;
   longint cycle = 0;
@@ -36,6 +37,9 @@ module fec_tb_sink (
   bit     verbose = 0;
   bit     checks_on = 0;
   realtime reset_time = 0.0;
+
+  // clk edges after the assertion of rst_n, while it is low
+  int reset_edges = 0;
 
   // per slot: first and last repair beat, source and repair beat counts
   longint repair_first [0:MAX_SLOTS-1];
@@ -85,24 +89,42 @@ module fec_tb_sink (
     return count;
   endfunction
 
+  // At rst_n the output path is dropped. Its beats stay known for the edges
+  // at which a transfer can still complete.
+  function automatic void drop_path();
+    beats_flushed += expected.size();
+    dropped = expected;
+    expected.delete();
+  endfunction
+
   function automatic int pending();
     return expected.size();
   endfunction
 
-  // beat check
-  task automatic take_beat();
+  // beat check, against the dropped path at an edge after rst_n fell
+  task automatic take_beat(input bit in_reset);
     beat_t        beat;
     logic [255:0] data;
     string        kind;
-    if (expected.size() == 0) begin
-      fail($sformatf("output beat %0d not expected: tuser 0x%08h tlast %b tdata 0x%064h",
-                     beats_seen, m_axis_tuser, m_axis_tlast, m_axis_tdata));
+    string        where;
+    where = in_reset ? $sformatf(" at clk edge %0d after rst_n fell", reset_edges) : "";
+    if (in_reset ? dropped.size() == 0 : expected.size() == 0) begin
+      fail($sformatf("output beat %0d%s not expected: tuser 0x%08h tlast %b tdata 0x%064h",
+                     beats_seen, where, m_axis_tuser, m_axis_tlast, m_axis_tdata));
       beats_seen++;
       return;
     end
-    if (verbose) $display("%0.3f ns output beat %0d: tuser 0x%08h tlast %b tdata 0x%064h", $realtime, beats_seen,
-                          m_axis_tuser, m_axis_tlast, m_axis_tdata);
-    beat = expected.pop_front();
+    if (verbose) $display("%0.3f ns output beat %0d%s: tuser 0x%08h tlast %b tdata 0x%064h", $realtime, beats_seen,
+                          where, m_axis_tuser, m_axis_tlast, m_axis_tdata);
+    // Read, then delete: the simulator merges two arms that assign beat from
+    // pop_front into one conditional that pops both queues.
+    if (in_reset) begin
+      beat = dropped[0];
+      dropped.delete(0);
+    end else begin
+      beat = expected[0];
+      expected.delete(0);
+    end
     if (beat.zero) data = 256'd0;
     else if (beat.made) data = made_data[beat.line];
     else data = lines[beat.line][255:0];
@@ -110,8 +132,8 @@ module fec_tb_sink (
     else if (beat.repair) kind = "repair";
     else kind = "source";
     if (m_axis_tdata !== data || m_axis_tuser !== beat.user || m_axis_tlast !== beat.last) begin
-      fail($sformatf("output beat %0d (cycle %0d, SBN %0d ESI %0d beat %0d, %s, expect line %0d) differs: tuser 0x%08h expected 0x%08h, tlast %b expected %b, tdata %s",
-                     beats_seen, cycle, beat.user[31:24], beat.user[23:0], beat.beat, kind, beat.line,
+      fail($sformatf("output beat %0d%s (cycle %0d, SBN %0d ESI %0d beat %0d, %s, expect line %0d) differs: tuser 0x%08h expected 0x%08h, tlast %b expected %b, tdata %s",
+                     beats_seen, where, cycle, beat.user[31:24], beat.user[23:0], beat.beat, kind, beat.line,
                      m_axis_tuser, beat.user, m_axis_tlast, beat.last,
                      m_axis_tdata === data ? "equal" :
                      $sformatf("0x%064h expected 0x%064h", m_axis_tdata, data)));
@@ -127,17 +149,19 @@ module fec_tb_sink (
     last_beat_cycle = cycle;
   endtask
 
-  // clk edges after the assertion of rst_n, while it is low
-  int reset_edges = 0;
-
   // Beats can still pass at the edges before RESET_PORT_EDGE. They belong to
-  // the output path that the reset drops, so they are not checked.
+  // the output path that the reset drops and must be its next beats.
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (rst_n === 1'b1) reset_edges = 0;
-    else if ($realtime != reset_time) reset_edges++;
-    if (rst_n === 1'b1 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-      take_beat();
+    if (rst_n === 1'b1) begin
+      reset_edges = 0;
+      dropped.delete();
+    end else if ($realtime != reset_time) begin
+      reset_edges++;
+    end
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      if (rst_n === 1'b1) take_beat(1'b0);
+      else if (checks_on && reset_edges < RESET_PORT_EDGE) take_beat(1'b1);
     end
     if (checks_on && reset_edges >= RESET_PORT_EDGE && m_axis_tvalid !== 1'b0) begin
       fail($sformatf("m_axis_tvalid is %b at clk edge %0d after rst_n fell", m_axis_tvalid, reset_edges));

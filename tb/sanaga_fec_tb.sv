@@ -374,7 +374,7 @@ module sanaga_fec_tb;
   function automatic void core_reset_model();
     sbn_next = 8'd0;
     sbn_load_pending = 0;
-    void'(u_sink.flush());
+    u_sink.drop_path();
   endfunction
 
   // Holds rst_n low for length_ns. Beats in the output path are lost.
