@@ -162,9 +162,24 @@ module sanaga_fec_tb;
   int core_reset_edges = 0;
   int core_release_edges = 0;
 
+  // transfers at each edge before RESET_PORT_EDGE, source and output port
+  int source_reset_transfers [1:RESET_PORT_EDGE-1];
+  int output_reset_transfers [1:RESET_PORT_EDGE-1];
+
+  initial begin
+    for (int n = 1; n < RESET_PORT_EDGE; n++) begin
+      source_reset_transfers[n] = 0;
+      output_reset_transfers[n] = 0;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n === 1'b1) core_reset_edges = 0;
     else if ($realtime != core_reset_time) core_reset_edges++;
+    if (port_checks && core_reset_edges >= 1 && core_reset_edges < RESET_PORT_EDGE) begin
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) source_reset_transfers[core_reset_edges]++;
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) output_reset_transfers[core_reset_edges]++;
+    end
     if (port_checks && core_reset_edges >= RESET_PORT_EDGE && s_axis_tready !== 1'b0) begin
       fail($sformatf("s_axis_tready is %b at clk edge %0d after rst_n fell", s_axis_tready, core_reset_edges));
     end
@@ -2192,9 +2207,9 @@ module sanaga_fec_tb;
     finish_block($sformatf("block after %s", what));
   endtask
 
-  // A reset at_beat beats into block 0. The beat on offer can still pass at
-  // the edges before RESET_PORT_EDGE, so taken is at_beat to
-  // at_beat + RESET_PORT_EDGE - 1.
+  // A reset at_beat beats into block 0, while the beats and their forwarded
+  // copies pass at one per cycle. The packet engine goes on offering up to
+  // RESET_PORT_EDGE, so taken is at_beat to at_beat + RESET_PORT_EDGE - 1.
   task automatic reset_at_beat(input int at_beat, input bit both, output realtime start, output int taken);
     int slot;
     offer_block(slot);
@@ -2203,6 +2218,7 @@ module sanaga_fec_tb;
     start = $realtime;
     assert_core_reset();
     if (both) assert_apb_reset();
+    repeat (RESET_PORT_EDGE) @(posedge clk);
     stop_send();
     taken = engine_sent;
     if (engine_sent < at_beat || engine_sent > at_beat + RESET_PORT_EDGE - 1) begin
@@ -2339,6 +2355,22 @@ module sanaga_fec_tb;
     note($sformatf("rst_n at the end of the repair phase: %0d resets before the last of %0d repair beats, %0d after it",
                    before_last, repair_total, REPAIR_END_LEAD + 3 - before_last));
   endtask
+
+  // The design checks that every stream transfer reaches a core out of
+  // reset, so each port must complete transfers at every edge before
+  // RESET_PORT_EDGE.
+  function automatic void check_reset_edge_transfers();
+    string counts;
+    counts = "";
+    for (int n = 1; n < RESET_PORT_EDGE; n++) begin
+      counts = {counts, $sformatf(" edge %0d: %0d and %0d,", n, source_reset_transfers[n], output_reset_transfers[n])};
+      if (source_reset_transfers[n] == 0 || output_reset_transfers[n] == 0) begin
+        fail($sformatf("resets: %0d s_axis and %0d m_axis transfers at clk edge %0d after rst_n fell, so a port went untested there",
+                       source_reset_transfers[n], output_reset_transfers[n], n));
+      end
+    end
+    note($sformatf("s_axis and m_axis transfers after rst_n fell:%s", counts.substr(0, counts.len() - 2)));
+  endfunction
 
   bit hold_busy = 0;
 
@@ -2526,6 +2558,7 @@ module sanaga_fec_tb;
     offer_block(slot);
     finish_block("last block");
     check_idle("resets");
+    check_reset_edge_transfers();
   endtask
 
   // ---------------------------------------------------------------------
