@@ -157,14 +157,38 @@ module sanaga_fec_tb;
   // ---------------------------------------------------------------------
   // Port rules around resets
 
-  // clk edges after the assertion of rst_n, while it is low
+  // clk edges after the assertion of rst_n, while it is low, and after its
+  // release, up to RELEASE_PORT_EDGE + 1
   int core_reset_edges = 0;
+  int core_release_edges = 0;
+
+  // transfers at each edge before RESET_PORT_EDGE, source and output port
+  int source_reset_transfers [1:RESET_PORT_EDGE-1];
+  int output_reset_transfers [1:RESET_PORT_EDGE-1];
+
+  initial begin
+    for (int n = 1; n < RESET_PORT_EDGE; n++) begin
+      source_reset_transfers[n] = 0;
+      output_reset_transfers[n] = 0;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n === 1'b1) core_reset_edges = 0;
     else if ($realtime != core_reset_time) core_reset_edges++;
+    if (port_checks && core_reset_edges >= 1 && core_reset_edges < RESET_PORT_EDGE) begin
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) source_reset_transfers[core_reset_edges]++;
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) output_reset_transfers[core_reset_edges]++;
+    end
     if (port_checks && core_reset_edges >= RESET_PORT_EDGE && s_axis_tready !== 1'b0) begin
       fail($sformatf("s_axis_tready is %b at clk edge %0d after rst_n fell", s_axis_tready, core_reset_edges));
+    end
+    if (rst_n !== 1'b1) core_release_edges = 0;
+    else if (core_release_edges <= RELEASE_PORT_EDGE) core_release_edges++;
+    if (port_checks && core_release_edges >= 1 && core_release_edges <= RELEASE_PORT_EDGE
+        && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+      fail($sformatf("s_axis_tready %b m_axis_tvalid %b at clk edge %0d after rst_n rose, before the core leaves reset",
+                     s_axis_tready, m_axis_tvalid, core_release_edges));
     end
     if (port_checks && $isunknown({m_axis_tvalid, s_axis_tready})) begin
       fail($sformatf("unknown control output: m_axis_tvalid %b s_axis_tready %b", m_axis_tvalid, s_axis_tready));
@@ -313,9 +337,10 @@ module sanaga_fec_tb;
   // Resets
 
   // The resets fall after time 0, so that flops with asynchronous reset see
-  // the edge. From a random start state a flop whose reset input was already
-  // low sees no edge and clears only at its next clock edge, so the port
-  // checks start once both clocks have ticked three times in reset.
+  // the edge. From a random start state the core runs until it enters reset
+  // at the third clk edge, and a flop whose reset input was already low sees
+  // no edge and clears only at its next clock edge, so the port checks start
+  // once both clocks have ticked three times in reset.
   task automatic power_up();
     realtime start;
     #1.0;
@@ -364,7 +389,7 @@ module sanaga_fec_tb;
   function automatic void core_reset_model();
     sbn_next = 8'd0;
     sbn_load_pending = 0;
-    void'(u_sink.flush());
+    u_sink.drop_path();
   endfunction
 
   // Holds rst_n low for length_ns. Beats in the output path are lost.
@@ -2158,7 +2183,7 @@ module sanaga_fec_tb;
   endtask
 
   // rst_n alone after a block's last source beat, so the input is between
-  // blocks. The packet engine offers block 0 again once the core is in reset,
+  // blocks. The packet engine offers block 0 again from RESET_PORT_EDGE on,
   // since an armed encoder can still take beats up to then. Nothing is
   // discarded, and the offered block waits until firmware enables the
   // encoder again.
@@ -2170,7 +2195,8 @@ module sanaga_fec_tb;
     start = $realtime;
     assert_core_reset();
     stop_send();
-    repeat (RESET_PORT_EDGE - 1) @(posedge clk);
+    // the first beat is offered for RESET_PORT_EDGE
+    repeat (RESET_PORT_EDGE - 2) @(posedge clk);
     offer_block(slot);
     release_core_reset(start, what);
     check_status(32'h0, 32'h0000_00FF, $sformatf("STATUS after %s", what));
@@ -2181,8 +2207,9 @@ module sanaga_fec_tb;
     finish_block($sformatf("block after %s", what));
   endtask
 
-  // A reset at_beat beats into block 0. The beat on offer can still pass at
-  // the first clk edge after the assertion, so taken is at_beat or one more.
+  // A reset at_beat beats into block 0, while the beats and their forwarded
+  // copies pass at one per cycle. The packet engine goes on offering up to
+  // RESET_PORT_EDGE, so taken is at_beat to at_beat + RESET_PORT_EDGE - 1.
   task automatic reset_at_beat(input int at_beat, input bit both, output realtime start, output int taken);
     int slot;
     offer_block(slot);
@@ -2191,9 +2218,10 @@ module sanaga_fec_tb;
     start = $realtime;
     assert_core_reset();
     if (both) assert_apb_reset();
+    repeat (RESET_PORT_EDGE) @(posedge clk);
     stop_send();
     taken = engine_sent;
-    if (engine_sent != at_beat && engine_sent != at_beat + 1) begin
+    if (engine_sent < at_beat || engine_sent > at_beat + RESET_PORT_EDGE - 1) begin
       fail($sformatf("reset meant for beat %0d came after beat %0d", at_beat, engine_sent));
     end
   endtask
@@ -2327,6 +2355,22 @@ module sanaga_fec_tb;
     note($sformatf("rst_n at the end of the repair phase: %0d resets before the last of %0d repair beats, %0d after it",
                    before_last, repair_total, REPAIR_END_LEAD + 3 - before_last));
   endtask
+
+  // The design checks that every stream transfer reaches a core out of
+  // reset, so each port must complete transfers at every edge before
+  // RESET_PORT_EDGE.
+  function automatic void check_reset_edge_transfers();
+    string counts;
+    counts = "";
+    for (int n = 1; n < RESET_PORT_EDGE; n++) begin
+      counts = {counts, $sformatf(" edge %0d: %0d and %0d,", n, source_reset_transfers[n], output_reset_transfers[n])};
+      if (source_reset_transfers[n] == 0 || output_reset_transfers[n] == 0) begin
+        fail($sformatf("resets: %0d s_axis and %0d m_axis transfers at clk edge %0d after rst_n fell, so a port went untested there",
+                       source_reset_transfers[n], output_reset_transfers[n], n));
+      end
+    end
+    note($sformatf("s_axis and m_axis transfers after rst_n fell:%s", counts.substr(0, counts.len() - 2)));
+  endfunction
 
   bit hold_busy = 0;
 
@@ -2514,6 +2558,7 @@ module sanaga_fec_tb;
     offer_block(slot);
     finish_block("last block");
     check_idle("resets");
+    check_reset_edge_transfers();
   endtask
 
   // ---------------------------------------------------------------------
@@ -3026,7 +3071,7 @@ module sanaga_fec_tb;
     #(period_ns - before_ns);
     start = $realtime;
     assert_core_reset();
-    @(posedge clk);
+    repeat (RESET_PORT_EDGE - 1) @(posedge clk);
     #0.01;
     view = u_source.slot_beats[slot];
     in_block = on_last ? view < kb : view > 0;
