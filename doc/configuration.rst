@@ -77,8 +77,12 @@ unit interfaces page, section Configuration. The unit adds these:
      - test enable of the clock gates
    * - ``core_rst_n``
      - out
-     - synchronized core reset for every other unit of the top (asynchronous
-       assertion, release two ``clk`` edges after ``rst_n`` rises)
+     - synchronized core reset for every other unit of the top (asserted and
+       released at the third ``clk`` edge after ``rst_n`` falls or rises)
+   * - ``core_rst_n_next``
+     - out
+     - the value ``core_rst_n`` takes at the next ``clk`` edge, for the
+       stream ports and the slices' reset register
    * - ``link_rst_n``
      - out
      - ``presetn`` synchronized to ``clk``, the reset of the ingress flag that
@@ -242,7 +246,9 @@ The unit has four reset synchronizers (``fec_reset_sync``), all bypassed in
    * - ``u_core_reset_sync``
      - ``rst_n``
      - ``clk``
-     - ``core_rst_n``, reset of the core domain of the whole top
+     - ``core_rst_n``, reset of the core domain of the whole top, and
+       ``core_rst_n_next``, which clears the stream ports and loads the
+       slices' reset register
    * - ``u_core_reset_to_apb``
      - ``rst_n``
      - ``pclk``
@@ -253,7 +259,15 @@ The unit has four reset synchronizers (``fec_reset_sync``), all bypassed in
      - ``clk``
      - the core's copy of ``presetn``, and ``link_rst_n``
 
-The chains assert asynchronously, so their outputs change at any time. Where
+``u_core_reset_sync`` samples ``rst_n`` for assertion as well. Two stages
+synchronize it and a third register drives ``core_rst_n``, so the core enters
+reset at the third ``clk`` edge after ``rst_n`` falls. The second stage's
+output, ``core_rst_n_next``, is the value that register takes at the next edge.
+The ingress and the egress clear the stream ports from it, and the slices'
+reset register loads it, so the ports close and the slices enter reset on the
+core's edge.
+
+The other three chains assert asynchronously, so their outputs change at any time. Where
 an output steers a decision (the core reset flag in the slave, the copy of
 ``presetn`` in the core), it is sampled by one more register first, so that
 every register of the domain sees the same value in a cycle. LINK_STATUS, the
@@ -306,16 +320,17 @@ for this unit, which needs the following.
   slave's acknowledge synchronizer leaves reset, or a new request would take
   the old answer. 6 ``clk`` periods is 51 ns in functional mode and 300 ns in
   scan shift, below the 160 ns and 400 ns of the interface specification.
-* ``rst_n``. The core clears asynchronously and ``request`` is cleared
-  asynchronously too, and the flag chain stays low until two ``pclk`` edges
-  after ``rst_n`` rises, so the slave sees a core reset of any length. The
-  stream ports' registers clear at the first ``clk`` edge of the reset, which
-  any reset of the minimum length has.
+* ``rst_n``. ``request`` is cleared asynchronously, and the flag chain stays
+  low until two ``pclk`` edges after ``rst_n`` rises, so the slave sees a core
+  reset of any length. The core, the slices and the stream ports' registers
+  clear at the third ``clk`` edge of the reset, together with an
+  ``acknowledge`` that the core raised before that edge. Any reset of the
+  minimum length has those three edges.
 
 After ``presetn`` rises, the slave decodes a transfer from the third ``pclk``
 edge on, and the core's copy of ``presetn`` is released at the third ``clk``
-edge. After ``rst_n`` rises, ``core_rst_n`` is released at the second ``clk``
-edge, and a request level already present would be taken at the fifth. On the
+edge. After ``rst_n`` rises, ``core_rst_n`` is released at the third ``clk``
+edge, and a request level already present would be taken at the sixth. On the
 APB side CORE_IN_RESET clears at the second ``pclk`` edge and the flag used
 for decisions at the third, so an access to a core register that reaches its
 issue step before that ends with PSLVERR. Firmware waits for

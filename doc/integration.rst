@@ -321,7 +321,9 @@ Resets
 asserted alone and at any time. Each must be held low for at least 8 periods
 of both clocks, which is 160 ns in functional mode and 400 ns in shift mode.
 The interface specification (section Resets) gives what each reset clears
-and keeps. After a core reset in mid-block the encoder realigns the input by
+and keeps. At power-up the stream ports show the registers' random state
+until the third ``core_clk`` edge of the first ``rst_n``, so the packet engine
+and the framer must not complete a transfer before that edge. After a core reset in mid-block the encoder realigns the input by
 itself: it discards beats up to and including the next ``s_axis_tlast``. A
 write of CTRL with ENABLE and RESYNC requests the same discard, for firmware
 that knows the input is out of step for another reason.

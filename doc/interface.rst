@@ -577,8 +577,11 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. With ``test_mode`` = 1 the synchronizers are bypassed.
+``presetn`` is asserted asynchronously and released through a synchronizer in
+the APB domain. ``rst_n`` is sampled on ``clk`` for both edges: the core and
+the slices enter reset at the third ``clk`` edge after ``rst_n`` falls and
+leave it at the third ``clk`` edge after it rises. With ``test_mode`` = 1 the
+synchronizers are bypassed and both resets act at once.
 
 .. list-table::
    :header-rows: 1
@@ -609,18 +612,27 @@ its own domain. With ``test_mode`` = 1 the synchronizers are bypassed.
 
 Neither reset alone creates a request or an answer in the other domain.
 The stream ports change only on ``clk`` edges, since the packet engine and
-the framer stay out of reset. ``rst_n`` clears ``s_axis_tready``,
-``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` at the first ``clk``
-edge after its assertion, so a transfer can still complete at that edge. The
-core, already in reset, drops such a beat, and the inside-a-block flag counts
-it. Output beats in the output path when ``rst_n`` is asserted are lost. From
-that edge until the core leaves reset, its ports accept no transfer, and an
-APB transfer is not answered while ``presetn`` is low.
+the framer stay out of reset. ``s_axis_tready``, ``m_axis_tvalid``,
+``m_axis_tlast`` and ``m_axis_tuser`` are cleared at the third ``clk`` edge
+after ``rst_n`` falls, the edge at which the core enters reset. A transfer can
+still complete at the first three edges. The core is out of reset at each of
+them and takes such a beat as one in flight, which the reset then clears with
+the rest of the block, and the inside-a-block flag counts it. Output beats
+still in the output path at the third edge are lost. From that edge until the
+core leaves reset, its ports accept no transfer, and ``s_axis_tready`` rises
+no earlier than the edge after that. An APB transfer is not answered while
+``presetn`` is low.
+
+At power-up the core and the stream port registers hold a random state until
+the third ``clk`` edge of the first ``rst_n`` assertion, so the packet engine
+and the framer must ignore ``s_axis_tready`` and ``m_axis_tvalid`` until then.
+A reset of the minimum length below covers it.
 
 Each reset must be held low for at least 8 periods of ``apb_clk`` and 8
 periods of ``core_clk`` (160 ns in functional mode, 400 ns in shift mode).
 That covers the reset synchronizers and the request handshake between the
-clocks.
+clocks. A shorter ``rst_n`` pulse can be missed by the core, which samples
+it, while the APB side, which does not, sees it.
 
 In test mode (``test_mode`` at 1) the reset synchronizers are bypassed, so a
 tester asserts and releases either reset only while both clocks are stopped,
@@ -636,8 +648,8 @@ asserted. The APB side learns of the reset through a synchronizer, so an
 answer that the core sent just before the reset can still arrive: where
 PREADY rises at the first or second ``pclk`` edge after ``rst_n`` is
 asserted, the access ends either as the core answered it or with PSLVERR.
-From the third edge on it ends with PSLVERR. A memory write that was already
-carried out when ``rst_n`` is asserted stays done, whatever the response. After ``rst_n``
+From the third edge on it ends with PSLVERR. A memory write that the core
+carried out before it entered reset stays done, whatever the response. After ``rst_n``
 ENABLE is 0, so ``s_axis_tready`` stays low until firmware enables the
 encoder again, except for the discard of the rest of a block that the reset
 interrupted (section s_axis_tlast checks). After ``presetn`` rises, the APB slave answers from the third

@@ -1105,14 +1105,19 @@ limit.
 Resets
 ------
 
-``rst_n`` resets the core and ``presetn`` the APB domain. Each is asserted
-asynchronously and released through a synchronizer in its own domain, and in
-``test_mode`` the synchronizers are bypassed. The stream ports' registers,
-which face partners that stay out of reset, are cleared by ``rst_n`` on a
-``clk`` edge instead, so they change only on edges. The slices take the core reset
-from a register at the top, so the release of their ``rst_n`` is timed by
-recovery and removal checks like any path between registers. What each reset clears, what it keeps, and the minimum
-lengths are in the interface specification, section Resets.
+``rst_n`` resets the core and ``presetn`` the APB domain. ``presetn`` is
+asserted asynchronously and released through a synchronizer. ``rst_n`` is
+sampled on ``clk`` by two synchronizer stages and reaches the core from a
+third register, so the core enters reset at the third ``clk`` edge after
+``rst_n`` falls and leaves it at the third edge after it rises. The stream
+ports' registers face partners that stay out of reset. They are cleared from
+the second stage on the edge at which the core enters reset, so every
+transfer completes while the core is out of reset. The slices' reset register
+at the top loads from the same stage, so the slices enter and leave reset
+with the core, and the release of their ``rst_n`` is timed by recovery and
+removal checks like any path between registers. In ``test_mode`` the
+synchronizers are bypassed. What each reset clears, what it keeps, and the
+minimum lengths are in the interface specification, section Resets.
 
 Test
 ----

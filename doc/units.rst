@@ -4,7 +4,7 @@ Unit interfaces
 The top level ``sanaga_fec`` wires the units below. All signals are in the
 ``core_clk`` domain unless marked ``pclk``. Types come from ``fec_pkg``. A
 "pulse" is high for exactly one cycle. Every unit has ``clk`` and ``rst_n``
-(asynchronous assert, synchronous release, already synchronized at the top).
+(synchronized at the top, asserted and released on a ``clk`` edge).
 
 Memory wrappers
 ---------------
@@ -49,8 +49,11 @@ and A_DLY are tied high and the BIST inputs inactive.
 ``fec_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``) holds
 one sg13g2_slgcp_1. ``fec_sync`` is a two-flop synchronizer (``clk``,
 ``rst_n``, ``d``, ``q``). ``fec_reset_sync`` (``clk``, ``rst_n_in``,
-``test_mode``, ``rst_n_out``) asserts asynchronously and releases after two
-edges, and passes ``rst_n_in`` straight through when ``test_mode`` is 1.
+``test_mode``, ``rst_n_out``, ``rst_n_next``) asserts asynchronously and
+releases after two edges, and passes ``rst_n_in`` straight through when
+``test_mode`` is 1. With ``SYNC_ASSERT`` set it samples both edges and drives
+``rst_n_out`` from a third register, and ``rst_n_next`` is the value that
+register takes at the next edge.
 
 Configuration, ``fec_apb_regs``
 -------------------------------

@@ -451,6 +451,11 @@ could be held too, but the check does not pick them out.
      - ``rst_n`` 8.0 to 0.2 ns before the ``clk`` edge of a block's last or first beat, with the partners sampling 3.8 ns before each edge
      - Both ports hold from a partner's sample to the edge, and the flag agrees with what the packet engine saw (discard or none, ERROR 0)
      - Resets, realignment
+   * - ``resets``, rst_n at beat 15
+     - short
+     - the packet engine keeps offering the block through the third ``clk`` edge after ``rst_n`` falls, with output beats flowing and ``m_axis_tready`` high
+     - Each port completes a transfer at each of edges 1 to 3, each with the core and the slices out of reset, and the output beats there are the dropped path's next ones
+     - Resets
 
 Every run also checks these port rules throughout:
 
@@ -460,16 +465,26 @@ Every run also checks these port rules throughout:
 * No output beat arrives that is not expected.
 * ``m_axis_tvalid`` and ``s_axis_tready`` are never unknown once the power-up
   reset has acted.
-* From the second ``clk`` edge after ``rst_n`` falls until it rises,
-  ``s_axis_tready`` and ``m_axis_tvalid`` are low.
+* From the fourth ``clk`` edge after ``rst_n`` falls until it rises, and at
+  the first three edges after it rises, ``s_axis_tready`` and
+  ``m_axis_tvalid`` are low. An output beat that passes at one of the first
+  three edges after the fall must be the next beat of the output path that
+  the reset drops.
+* At every ``clk`` edge at which an ``s_axis`` or ``m_axis`` transfer
+  completes, the core reset and the slices' reset are released (the RTL
+  assertions ``source_transfer_out_of_reset`` and
+  ``output_transfer_out_of_reset`` at the top).
 * No APB transfer is answered while ``presetn`` is low, nor at the first two
   ``pclk`` edges after it rises, and every answer has known PSLVERR and read
   data.
 
 The port checks start once both clocks have had three edges in the power-up
-reset. From a random start state a flop whose reset input was already low
-sees no edge and clears only at its next clock edge, so the first edges are
-not judged.
+reset. From a random start state the core runs until it enters reset at the
+third ``clk`` edge, and a flop whose reset input was already low sees no edge
+and clears only at its next clock edge, so the first edges are not judged.
+For the same reason every RTL assertion of a unit behind the core or slice
+reset is held off until that reset has been seen low at a ``clk`` edge, by a
+flag that only simulation has.
 
 The PREADY rule is judged by the edge at which PREADY rose, which the APB
 master records from the port. The edge counts from the assertion of
@@ -668,11 +683,10 @@ PREADY rise at the first or second ``pclk`` edge after the assertion (30 or
 third edge on is met by accesses that start during the reset and is not
 reached by one that was waiting.
 
-Before commit 8e78d1a, SEED=1 and SEED=8 failed every run at the first core
-clock edge of the power-up reset, where the RTL assertion
-``no_overflow`` of a slice FIFO fired before the slice's reset had acted.
-That commit gave the slices their own reset synchronizer, asserted by the
-pin, and the failure is gone.
+From random starts, the RTL assertion ``no_overflow`` of a slice FIFO fired
+at the first core clock edges of the power-up reset, before the slice's
+reset had acted (SEED=1 and SEED=8 before commit 8e78d1a, and sign-off's
+gate-level runs in run 235). The hold-off flag above prevents it.
 
 Each new check was seen to fail on bad input, in a scratch copy of the bench
 with 26 faults chosen by a plusarg: the PREADY rule with its expectation
@@ -1072,6 +1086,15 @@ lines 102 and 127) as not reached. The points not reached at the top in run
 Not checked
 -----------
 
+* The hold rule of R1 (``r1_beat_holds``) is off while ``rst_n`` is low, and
+  no run stalls the output at the three edges after ``rst_n`` falls at which
+  a beat can still pass.
+* The top's transfer assertions judge the entry into reset. The release is
+  judged by the bench's rule for the first three edges after ``rst_n`` rises,
+  by the ingress assertion ``no_start_in_discard`` and by the discard checks.
+* An ``rst_n`` pulse shorter than one ``clk`` period can be missed by the core
+  while the APB side sees it. That is below the interface's minimum length,
+  and no run drives one.
 * Internal timing, which the ports cannot show: the read latency of review
   finding R13, the one access per bank and cycle of R2, and the bound of at
   most N*G read cycles for one repair symbol are left to the RTL's
