@@ -70,6 +70,22 @@ $(RUN_PLATFORM)/setRC.tcl: flow/scripts/kit_cuts.tcl flow/scripts/kit_rc.tcl
 	rm $@
 	printf 'set stock_rc %s\nsource $$stock_rc\n' $(STOCK_PLATFORM)/setRC.tcl > $@
 	cat flow/scripts/kit_cuts.tcl flow/scripts/kit_rc.tcl >> $@
+
+# The SRAMs' LEFs as the router reads them. The kit gives a few address
+# inputs' gate area at Metal3, and the router's antenna check then leaves out
+# their Metal2 wire, which
+# sign-off's check counts (run 238). The copies give every gate area without
+# a layer, so that both checks count from Metal2 and the router's repair sees
+# what sign-off sees. The copies stay in the build folder.
+ROUTER_SRAM_LEFS = $(RUN_PLATFORM)/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(RUN_PLATFORM)/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
+$(RUN_PLATFORM)/sram/%.lef: $(KIT)/sg13g2_sram/lef/%.lef $(RUN_PLATFORM)/setRC.tcl
+	mkdir -p $(@D)
+	sed -E 's/(ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $< > $@
+	grep -q 'ANTENNAGATEAREA' $@
+	! grep -q 'ANTENNAGATEAREA .* LAYER' $@
+
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 flow = $(FLOW) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) SLICE_VIEWS=$(BUILD)/fec_slice/final \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
@@ -78,15 +94,18 @@ flow = $(FLOW) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) SLICE_V
 to_def = STAGE_ODB=$(1).odb STAGE_DEF=$(1).def $(LAYPNR) -exit -threads $(THREADS) flow/scripts/write_def.tcl > $(1).def.log 2>&1
 
 define level_rules
-# A new netlist or SDC, judged by content, restarts the level's layout.
-$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc $(RUN_PLATFORM)/setRC.tcl
+# A new netlist, SDC or platform file, judged by content, restarts the
+# level's layout.
+$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc $(RUN_PLATFORM)/setRC.tcl $(ROUTER_SRAM_LEFS)
 	mkdir -p $$(@D)
 	if ! cmp -s $(BUILD)/$(1)/synth/$(1).v $$@ || ! cmp -s constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc \
-	  || ! cmp -s $(RUN_PLATFORM)/setRC.tcl $(call results,$(1))/setRC.tcl; then \
+	  || ! cmp -s $(RUN_PLATFORM)/setRC.tcl $(call results,$(1))/setRC.tcl \
+	  || ! cat $(ROUTER_SRAM_LEFS) | cmp -s - $(call results,$(1))/sram_lefs.txt; then \
 	  rm -f $(call results,$(1))/[1-6]_*; \
 	  cp $(BUILD)/$(1)/synth/$(1).v $$@; \
 	  cp constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc; \
 	  cp $(RUN_PLATFORM)/setRC.tcl $(call results,$(1))/setRC.tcl; \
+	  cat $(ROUTER_SRAM_LEFS) > $(call results,$(1))/sram_lefs.txt; \
 	fi
 	touch $$@
 
