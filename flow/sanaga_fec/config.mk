@@ -11,8 +11,8 @@ export SDC_FILE = $(CURDIR)/constraints/sanaga_fec.sdc
 SLICE_VIEWS ?= $(CURDIR)/build/fec_slice/final
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-  $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(PLATFORM_DIR)/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   $(SLICE_VIEWS)/fec_slice.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
