@@ -197,7 +197,11 @@ The hold margins differ by class of endpoint (Area recovery, section Hold
 margins).
 
 Routing. Antenna repair runs after global and after detailed routing. The
-slice repairs on its global routes, the top does not (Area recovery). Once
+slice repairs on its global routes, the top does not (Area recovery). Both
+levels read copies of the SRAM LEFs made at build time, whose gate areas name
+no layer, because the kit gives a few address inputs' gate area at Metal3 and
+the router's check would then leave out their Metal2 wire, which sign-off's
+check counts. Once
 detailed routing is done, the router repairs on extracted wires and routes
 the touched nets again (tools/routed_repair.tcl). It prices every net exactly
 and aims to keep 0.7 ns of setup in hand. Sign-off reads the slow corner
