@@ -870,7 +870,7 @@ changed it, against the requirements, the plan and the interface alone.
      - ``rst_n`` near a ``clk`` edge. The asynchronous core reset cleared ``s_axis_tready`` and ``m_axis_tvalid`` mid-cycle, so the packet engine could see a transfer that the inside-a-block flag did not, and the engine's next block was then discarded.
      - serious
      - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` have no asynchronous reset, so they change only on edges. The core and the slices enter reset at the third ``clk`` edge after ``rst_n`` falls, through a synchronizer that samples the assertion too, and the ports are cleared on that same edge, so every transfer completes at an edge at which the core and the slices are out of reset. Two assertions at the top check that at every transfer. The interface gives the edge.
-     - the second and third parts of bench run ``resets`` with the top's assertions ``source_transfer_out_of_reset`` and ``output_transfer_out_of_reset``, which fail on the earlier RTL (runs 233 and 238)
+     - bench run ``resets``: its second part, and its ``rst_n`` at beat 15 with transfers at both ports at edges 1 to 3 under the top's assertions ``source_transfer_out_of_reset`` and ``output_transfer_out_of_reset``; each fails on the RTL before its mend (runs 233 and 238)
    * - R95
      - The own check of the four slice contexts failed only on a negative joined slack through a port group, and never compared either side with its budget share.
      - moderate

@@ -4,7 +4,10 @@ Unit interfaces
 The top level ``sanaga_fec`` wires the units below. All signals are in the
 ``core_clk`` domain unless marked ``pclk``. Types come from ``fec_pkg``. A
 "pulse" is high for exactly one cycle. Every unit has ``clk`` and ``rst_n``
-(synchronized at the top, asserted and released on a ``clk`` edge).
+(synchronized at the top, asserted and released on a ``clk`` edge). The
+ingress and the egress also take ``rst_n_next``, the value ``rst_n`` takes at
+the next edge, which clears the stream ports' registers on the edge at which
+the core enters reset.
 
 Memory wrappers
 ---------------
