@@ -27,15 +27,33 @@ foreach line [split $written "\n"] {
 }
 puts "exceptions: $exceptions, each on clocks or ports only"
 
+# A pin whose only arrival comes from an asynchronous input, such as the
+# first stage of the core's reset synchronizer, has no clocked arrival, so
+# check_setup lists it although set_max_delay times it. It counts as
+# constrained when a max-delay path to it is reported and met.
+proc bounded_by_max_delay {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { return 0 }
+  with_output_to_variable text [list report_checks -to $pin -path_delay max -format end]
+  expr {[regexp {max_delay/setup group path delay} $text]
+        && [regexp {\(MET\)} $text] && ![regexp {VIOLATED} $text]}
+}
+
 # constraints complete, apart from input ports that nothing reads
 with_output_to_variable text [list check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks]
 set gaps {}
+set bounded {}
 foreach line [split $text "\n"] {
   if {[string trim $line] eq "" || [string match "Warning: *" $line]} continue
   set name [string trim $line]
   if {[unread_input $name]} continue
+  if {[bounded_by_max_delay $name]} {
+    lappend bounded $name
+    continue
+  }
   lappend gaps $name
 }
+if {[llength $bounded]} { puts "bounded by set_max_delay alone: $bounded" }
 if {[llength $gaps]} {
   puts $text
   flat_fail "check_setup: [llength $gaps] gaps in the constraints, [lrange $gaps 0 4]"
