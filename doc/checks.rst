@@ -177,7 +177,11 @@ counted from a top register with 0.072 ns.
 
 Before timing, every net driver must carry parasitics (input ports that
 nothing reads have no net), and check_setup must find no unclocked register,
-unconstrained endpoint, loop or stray generated clock. The SDC as read is
+unconstrained endpoint, loop or stray generated clock. One kind of pin that
+check_setup lists is taken as constrained: a pin reached only from an
+asynchronous input, such as the D pin of the first stage of the core's reset
+synchronizer, when a ``set_max_delay`` path to it is reported and met (run
+240; a copy of the constraints without the bound on ``rst_n`` fails). The SDC as read is
 written out, and every exception in it may name clocks and ports only. That
 is stricter than the rule against exceptions for one instance, and the top's
 SDC keeps to it.

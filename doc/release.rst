@@ -4,10 +4,11 @@ Release notes
 Changes after release 1.4 (not released)
 ----------------------------------------
 
-Main holds release 1.4 with the changes below. Its clean build is run 237,
-of commit fd6e3bd, which signs off both levels (SIGNOFF PASS, 30 checks at
+Main holds release 1.4 with the changes below. Its clean build is run 239,
+of commit 086a349, which signs off both levels (SIGNOFF PASS, 30 checks at
 the slice and 31 at the top) and passes every own check and the views'
-read-back (runs/233_request_races_and_port_reset.rst).
+read-back (runs/233_request_races_and_port_reset.rst,
+runs/238_reset_entry_on_clk_edge.rst).
 
 * Four faults of the top's RTL where legal requests meet are mended, each
   with a bench test that fails on release 1.4's RTL (design review, R91 to
@@ -16,12 +17,20 @@ read-back (runs/233_request_races_and_port_reset.rst).
   a first beat goes wholly to the next block, its SBN_LOAD included. A
   RESYNC joins the discard of a missing ``s_axis_tlast``. ``s_axis_tready``,
   ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` change only on
-  ``clk`` edges and are cleared at the first edge after ``rst_n``, so the
-  packet engine, the framer and the inside-a-block flag agree (interface
-  specification, section Resets).
-* The top is laid out again: setup +0.648 ns, hold +0.091 ns, 32,226 cells
-  without spares (32,146 in release 1.4), 68.04 mW. The slice is release
-  1.4's.
+  ``clk`` edges, so the packet engine, the framer and the inside-a-block flag
+  agree.
+* The core and the slices enter reset at the third ``clk`` edge after
+  ``rst_n`` falls and leave it at the third edge after it rises, and the
+  stream ports close on the edge of entry, so every transfer reaches a core
+  out of reset (interface specification, section Resets). Two assertions at
+  the top check it at every transfer and fail on the earlier RTL.
+* The top is laid out again: setup +0.673 ns, hold +0.088 ns, 32,278 cells
+  without spares (32,146 in release 1.4), 68.27 mW (run 239). The router
+  reads copies of the SRAM LEFs whose gate areas name no layer, so its
+  antenna repair counts what sign-off counts. The slice is release 1.4's,
+  DEF for DEF.
+* Open: the slice context check misses by 6 ps at the top's hold side of
+  ``u_slice1``'s ``out_data`` (run 240).
 * The own check of the slice contexts measures the top's and the slice's
   side at every slice data pin against its share.
 * The specification states the slice's hold command, the code parameters

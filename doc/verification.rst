@@ -972,8 +972,8 @@ each with an empty proof log, so control logic read 15 of 20 (75%).
 The mutant is equivalent, as the proof says. The flag is loaded every
 cycle with ``repair_symbol_done && repair_left == 1``, and ``repair_left``
 is 0 while the core is in reset, so a stale 1 lasts only to the first clock
-edge after the assertion. The core reset is released through a two-flop
-synchronizer, so there are at least two such edges. The sequencer reads the
+edge after the assertion. A reset of the minimum length keeps the core in
+reset for at least eight ``clk`` edges, so there are such edges. The sequencer reads the
 flag only in its repair phase, and after any reset it starts in the idle
 phase and needs an APB enable, a source phase and a solve before it gets
 there. The ``resets`` run now sweeps ``rst_n`` across the end of the repair
@@ -985,7 +985,8 @@ seeds 1 to 3 and from the all-ones start. The same sweep fails on a
 sequencer whose phase register loses its reset (run 192).
 
 The eight survivors of run 185 are the ones of the earlier runs, numbered
-as in run 185, and no run that can reach them was found:
+as in run 185, and no run that can reach them was found. Run 239 left the
+same eight, with the four in control logic numbered 93, 101, 103 and 108:
 
 .. list-table::
    :header-rows: 1
@@ -1060,14 +1061,18 @@ the failing ``sizes`` run. On the RTL of run 180 with the P1 = 13 block
 fallback cycle, which only that block reaches, is among the points reached.
 Before it, run 180 listed the fallback's two arms (``fec_tuple_expand.sv``
 lines 102 and 127) as not reached. The points not reached at the top in run
-185 are the seven of run 164:
+185 are the seven of run 164. Run 239, with the core's reset entering on a
+``clk`` edge, gives 99.66% of lines (1,456 of 1,461) and 98.61% of branches
+(638 of 647). It misses the same points, at the lines below, and two more
+test-mode arms, since the synchronizer has a second form and the slices'
+reset has its own bypass at the top:
 
 .. list-table::
    :header-rows: 1
 
    * - place
      - reason
-   * - ``fec_bank_sched_repair.sv:133``, the else arm of ``loaded``
+   * - ``fec_bank_sched_repair.sv:134``, the else arm of ``loaded``
      - a tail group before its list is complete, which B of at least 4
        never gives, since the first group of a symbol is always full
    * - ``fec_bank_sched_solve.sv:161``, the no-operation branch
@@ -1076,9 +1081,10 @@ lines 102 and 127) as not reached. The points not reached at the top in run
      - needs S + H = 0, which commits but has no case
    * - ``fec_gf_scale.sv:33`` and ``:50``, the else arms
      - one scale step at 8 GF lanes, so the condition is always true
-   * - ``fec_reset_sync.sv:24``, test mode
+   * - ``fec_reset_sync.sv:29`` and ``:42``, and ``sanaga_fec.sv:213``, test
+       mode
      - the bench holds ``test_mode`` at 0
-   * - ``fec_sequencer.sv:83``, abort in the cycle of a block start
+   * - ``fec_sequencer.sv:84``, abort in the cycle of a block start
      - not reached by the early tlast on beat 0 of the ``tlast`` run, so the
        ingress reports that abort after the start; the bench has no other
        way to make both come together

@@ -135,3 +135,6 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 235,2026-12-25,5faf7cd (core and slice resets entering on a clk edge),both,layouts at THREADS=6 and 8; signoff --only groups,0.594,0,0.071,,,,,crossings equiv timing pass; gatesim fails from random starts at both levels; design check fails on 16 bench runs; mend replaced in 1c0d8f2
 236,2026-12-25,1c0d8f2 layout inputs,both,layout THREADS=8; signoff groups; --record,0.648,0,0.091,,,,,top lock design structure equiv crossings timing bench coverage mutants rtl gatesim pass; record renewed in fd6e3bd
 237,2026-12-25,fd6e3bd clean clone,both,make signoff RUN=237 THREADS=8,0.335,0,0.091,,0,,,SIGNOFF PASS at both levels (30 and 31 checks); own checks and views pass; top 32226 cells without spares; contexts 160 side figures within shares
+238,2026-12-25,d4d39bd to 086a349 (reset entry on a clk edge; SRAM LEF copies for the router),both,bench on main with the top assertions and on the mend; layouts THREADS=8; signoff groups; --record,0.673,0,0.088,,,,,main with the assertions fails resets and tlast; 12 of 12 pass on the mend; first layout failed sign-off antenna (210.08 against 200 at u_table_mem0 A_ADDR[3]); with the LEF copies antenna passes; record renewed in 086a349
+239,2026-12-25,086a349 clean clone,both,make signoff RUN=239 THREADS=8,0.335,0,0.088,,0,,,SIGNOFF PASS at both levels (30 and 31 checks); views pass; own checks fail: flat timing on the synchronizer's first stage (no clocked arrival) and slice contexts (top hold side at u_slice1 out_data[33] -0.006 ns); top 32278 cells without spares
+240,2026-12-25,31ac94a own checks on run 239's build,both,make checks THREADS=8,0.335,0,0.085,,,,,flat timing passes with the max-delay rule and fails on constraints without the bound on rst_n; slice contexts still fail at u_slice1 out_data[33] by 0.006 ns; all else passes
