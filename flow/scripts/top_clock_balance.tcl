@@ -90,9 +90,80 @@ proc delay_group {group index} {
   $input connect $net
 }
 
+# slices within their group
+# The tree reaches the four slice clock pins at different times, and a slice
+# whose clock comes early leaves the top less hold on that slice's out_data
+# (run 239: u_slice1 0.186 ns before the latest, and the top's side of its
+# out_data hold 6 ps under its minimum). Buffers go in front of the earliest
+# slice's clock pin, one at a time, until every slice lies within half a
+# buffer's delay of the latest. The groups are balanced after that.
+proc slice_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fec_slice"} { continue }
+    dict set arrivals [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc delay_slice {name index} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm clk]
+  set upstream [$iterm getNet]
+  set net [odb::dbNet_create $block clk_${name}_delay$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $::clock_step_master clkdelay_${name}_$index]
+  set pin [$iterm getBBox]
+  set box [$inst getBBox]
+  set offset [expr {round((6.0 + 4.0 * $index) * $dbu)}]
+  set x [$pin xMin]
+  set y [$pin yMin]
+  if {$y <= [$box yMin]} {
+    set y [expr {$y - $offset}]
+  } elseif {$y >= [$box yMax]} {
+    set y [expr {$y + $offset}]
+  } elseif {$x <= [$box xMin]} {
+    set x [expr {$x - $offset}]
+  } else {
+    set x [expr {$x + $offset}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+}
+
+estimate_parasitics -placement
+set slice_inserted {}
+set slice_step 0.0
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals [slice_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set earliest_name ""
+  set gap 0.0
+  dict for {name arrival} $arrivals {
+    if {$latest - $arrival > $gap} {
+      set gap [expr {$latest - $arrival}]
+      set earliest_name $name
+    }
+  }
+  utl::info FLW 958 [format "Slice clock pins, round %d: %s, %.3f ns before the latest." $round $earliest_name $gap]
+  set half [expr {$slice_step > 0.0 ? $slice_step / 2.0 : 0.05}]
+  if {$earliest_name eq "" || $gap <= $half} { break }
+  set before [dict get $arrivals $earliest_name]
+  dict incr slice_inserted $earliest_name
+  delay_slice $earliest_name [dict get $slice_inserted $earliest_name]
+  estimate_parasitics -placement
+  set slice_step [expr {max($slice_step, [dict get [slice_arrivals] $earliest_name] - $before)}]
+}
+utl::info FLW 959 "Delay buffers ahead of the slice clock pins: [expr {[llength $slice_inserted] ? $slice_inserted : {none}}]."
+
 set inserted {west 0 east 0 slices 0}
 set step 0.0
-estimate_parasitics -placement
 set means [group_means]
 for {set round 0} {$round < 40} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
