@@ -218,8 +218,14 @@ clock and for ``apb_clk`` (``-clk_nets``), obstruction-aware so that it keeps
 its buffers off the slices. Given the whole net, it had laid one H-tree over
 the die, which reached the slice pins through the die's centre and its east
 quarter at 2.3 ns (run 026). The separate trees are not balanced to each other,
-so top_clock_balance.tcl, first in the repair after the tree, adds
-``sg13g2_buf_8`` buffers ahead of the roots of the early groups, one at a
+so top_clock_balance.tcl, first in the repair after the tree, balances
+them. It first puts ``sg13g2_buf_8`` buffers in front of the clock pin of
+the earliest slice, one at a time, until the four slice pins lie within half
+a buffer's delay of the latest, because an early slice leaves the top less
+hold at its ``out_data`` (run 239: ``u_slice1`` 0.186 ns early, 6 ps under
+the top's hold minimum; run 241: one buffer each at ``u_slice1`` and
+``u_slice0``). It then adds such buffers ahead of the roots of the early
+groups, one at a
 time, until every group's mean arrival is within half a buffer's delay of the
 latest, or until the next buffer would leave the groups further apart than
 they are. A slice counts its pin's arrival plus its own mean insertion delay,
