@@ -19,19 +19,19 @@ sanaga_fec,bench_burst_cycles_per_beat,7.667
 sanaga_fec,bench_envelope_repair_cycles_per_beat,4
 sanaga_fec,bench_repair_cycles_per_beat,2.205
 sanaga_fec,bench_source_cycles_per_beat,1
-sanaga_fec,cell_area_um2,631616
+sanaga_fec,cell_area_um2,630838
 sanaga_fec,core_area_um2,9.78306e+06
 sanaga_fec,die_area_um2,9.8304e+06
 sanaga_fec,excepted_endpoints,1592
 sanaga_fec,exceptions,9
-sanaga_fec,hold_slack_ns,0.087727
+sanaga_fec,hold_slack_ns,0.084852
 sanaga_fec,max_delays_ns,8.5
 sanaga_fec,period_ns,8.533
-sanaga_fec,power_mw,68.2676
-sanaga_fec,setup_slack_ns,0.672836
+sanaga_fec,power_mw,68.2704
+sanaga_fec,setup_slack_ns,0.681783
 sanaga_fec,synth_cells,24118
 sanaga_fec,timed_endpoints,27351
-sanaga_fec,wire_length_um,2.83291e+06
+sanaga_fec,wire_length_um,2.83115e+06
 sanaga_fec.eco,bench_burst_cycles_per_beat,7.667
 sanaga_fec.eco,bench_envelope_repair_cycles_per_beat,4
 sanaga_fec.eco,bench_repair_cycles_per_beat,2.205
