@@ -165,14 +165,14 @@ constraints.
 
 The tables are written by ``make budget-table`` from the check's output and
 are never edited by hand. Each cell gives the worst pin of its port group in
-that context, the top's figure first. The figures are those of run 237, the
-clean build of commit fd6e3bd.
+that context, the top's figure first. The figures are those of run 242, the
+clean build of commit 1c184b6.
 
 Every side is within its share in all four contexts at both corners, and
 every hold margin is positive, so the one set of budgets holds for the data
-ports of both edges. The top uses at most 4.097 ns of its 5.120 ns for
-``sched_*`` (``u_slice3``) and 2.900 ns for ``rst_n`` (``u_slice3``), and
-at most 1.097 ns of 4.266 ns for ``out_data`` and 0.821 ns for ``out_pop``.
+ports of both edges. The top uses at most 4.638 ns of its 5.120 ns for
+``sched_*`` (``u_slice3``) and 3.125 ns for ``rst_n`` (``u_slice3``), and
+at most 1.542 ns of 4.266 ns for ``out_data`` and 0.750 ns for ``out_pop``.
 The slice uses at most 2.679 ns of its 3.153 ns (``rst_n`` in ``u_slice3``)
 and 1.343 ns of 4.006 ns on the east edge. The tightest hold margins are on
 ``out_data`` at the fast corner in ``u_slice0``, 0.041 ns on the top's side

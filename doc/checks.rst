@@ -67,10 +67,12 @@ tool that exits with an error fails the check.
        corners
      - every pin read, and every side within its share of the slice's
        constraints for setup and at or above their minimum for hold
-     - pass (run 237): the top's side at most 4.097 ns of 5.120 ns
+     - pass (run 242): the top's side at most 4.638 ns of 5.120 ns
        (``sched_*`` into ``u_slice3``, slow), the slice's side at most
-       2.679 ns of 3.153 ns (``rst_n`` of ``u_slice3``, slow), hold margins
-       from 0.041 ns (``out_data``, fast). On run 231's layouts (run 234) it
+       2.625 ns of 3.153 ns (``rst_n`` of ``u_slice0``, slow), hold margins
+       from 0.047 ns (``out_pop``, fast). Run 239 failed with the top's hold
+       side at ``u_slice1``'s ``out_data[33]`` 6 ps under its minimum, before
+       the slice clock pins were balanced. On run 231's layouts (run 234) it
        failed on a copy of the slice's constraints with the west share at
        35% (the top's side over 2.987 ns in all four contexts, 3.406 ns at
        worst), and its judge failed with the ``out_data`` minimum at 0.1 ns

@@ -4,8 +4,8 @@ Release notes
 Changes after release 1.4 (not released)
 ----------------------------------------
 
-Main holds release 1.4 with the changes below. Its clean build is run 239,
-of commit 086a349, which signs off both levels (SIGNOFF PASS, 30 checks at
+Main holds release 1.4 with the changes below. Its clean build is run 242,
+of commit 1c184b6, which signs off both levels (SIGNOFF PASS, 30 checks at
 the slice and 31 at the top) and passes every own check and the views'
 read-back (runs/233_request_races_and_port_reset.rst,
 runs/238_reset_entry_on_clk_edge.rst).
@@ -24,13 +24,16 @@ runs/238_reset_entry_on_clk_edge.rst).
   stream ports close on the edge of entry, so every transfer reaches a core
   out of reset (interface specification, section Resets). Two assertions at
   the top check it at every transfer and fail on the earlier RTL.
-* The top is laid out again: setup +0.673 ns, hold +0.088 ns, 32,278 cells
-  without spares (32,146 in release 1.4), 68.27 mW (run 239). The router
+* The top is laid out again: setup +0.682 ns, hold +0.085 ns, 32,247 cells
+  without spares (32,146 in release 1.4), 68.27 mW (run 242). The router
   reads copies of the SRAM LEFs whose gate areas name no layer, so its
   antenna repair counts what sign-off counts. The slice is release 1.4's,
   DEF for DEF.
-* Open: the slice context check misses by 6 ps at the top's hold side of
-  ``u_slice1``'s ``out_data`` (run 240).
+* The clock balance evens out the four slice clock pins before it balances
+  the groups, so that no slice's port registers are clocked early against
+  the others (run 241).
+* The flat timing check takes a pin that only ``set_max_delay`` bounds from
+  an asynchronous input as constrained (run 240).
 * The own check of the slice contexts measures the top's and the slice's
   side at every slice data pin against its share.
 * The specification states the slice's hold command, the code parameters

@@ -985,8 +985,9 @@ seeds 1 to 3 and from the all-ones start. The same sweep fails on a
 sequencer whose phase register loses its reset (run 192).
 
 The eight survivors of run 185 are the ones of the earlier runs, numbered
-as in run 185, and no run that can reach them was found. Run 239 left the
-same eight, with the four in control logic numbered 93, 101, 103 and 108:
+as in run 185, and no run that can reach them was found. Runs 239 and 242
+left the same eight, with the four in control logic numbered 93, 101, 103
+and 108:
 
 .. list-table::
    :header-rows: 1
@@ -1061,9 +1062,9 @@ the failing ``sizes`` run. On the RTL of run 180 with the P1 = 13 block
 fallback cycle, which only that block reaches, is among the points reached.
 Before it, run 180 listed the fallback's two arms (``fec_tuple_expand.sv``
 lines 102 and 127) as not reached. The points not reached at the top in run
-185 are the seven of run 164. Run 239, with the core's reset entering on a
-``clk`` edge, gives 99.66% of lines (1,456 of 1,461) and 98.61% of branches
-(638 of 647). It misses the same points, at the lines below, and two more
+185 are the seven of run 164. Runs 239 and 242, with the core's reset entering on a
+``clk`` edge, give 99.66% of lines (1,456 of 1,461) and 98.61% of branches
+(638 of 647). They miss the same points, at the lines below, and two more
 test-mode arms, since the synchronizer has a second form and the slices'
 reset has its own bypass at the top:
 

@@ -130,3 +130,90 @@ then passes every check but the slice contexts, whose one miss is as above.
 The flat figures are functional +0.335 / +1.887 ns setup and +0.284 /
 +0.085 ns hold, shift +2.489 / +6.360 ns and +0.284 / +0.085 ns (slow /
 fast).
+
+Run 241, the slice clock pins balanced
+--------------------------------------
+
+The groups' balance (top_clock_balance.tcl) evens out the mean arrival of
+each group, and the four slice pins inside their group were left as the
+tree made them. The step now first puts ``sg13g2_buf_8`` buffers in front of
+the earliest slice's clock pin until the four pins lie within half a
+buffer's delay of the latest (commit 9c0303e). On the placement estimate it
+took one buffer at ``u_slice1`` and one at ``u_slice0``::
+
+    [INFO FLW-0958] Slice clock pins, round 0: u_slice1, 0.110 ns before the latest.
+    [INFO FLW-0958] Slice clock pins, round 1: u_slice0, 0.109 ns before the latest.
+    [INFO FLW-0958] Slice clock pins, round 2: u_slice1, 0.011 ns before the latest.
+    [INFO FLW-0959] Delay buffers ahead of the slice clock pins: u_slice1 1 u_slice0 1.
+
+Only the top was laid out again, from the tree on. At the slow corner the
+slices' port registers now lie within 0.09 ns of each other (2.499 to
+2.588 ns, against 2.400 to 2.585 ns in run 239), and the context check
+passes on that layout::
+
+    CONTEXTS PASS: 160 worst-pin figures, 4 contexts at 2 corners, every side within its share
+
+Sign-off's parasitics, slack, routing and antenna groups pass (setup
++0.682 ns, hold +0.085 ns), and the record was renewed from ``--record``
+runs (commit 1c184b6).
+
+Run 242, the clean build
+------------------------
+
+Run 242 is ``make signoff RUN=242 THREADS=8`` on a clean clone of commit
+1c184b6, beside the locked limits, with an empty HOME. The slice's DEF is
+run 231's and the top's equals run 241's (md5 08d1f973). Every step passes::
+
+    PASS  layout_fec_slice
+    PASS  signoff_fec_slice
+    PASS  layout_sanaga_fec
+    PASS  signoff_sanaga_fec
+    PASS  own_checks
+    PASS  views
+    SIGNOFF PASS fec_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sanaga_fec: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 237
+     - run 239
+     - run 242
+   * - top setup, hold (ns)
+     - +0.648, +0.091
+     - +0.673, +0.088
+     - +0.682, +0.085
+   * - top shift setup (ns)
+     - +2.206
+     - +2.488
+     - +2.517
+   * - top cells without spares
+     - 32,226
+     - 32,278
+     - 32,247
+   * - top power (mW)
+     - 68.04
+     - 68.27
+     - 68.27
+   * - top part of the slice clock (ns)
+     - 1.316 to 1.488
+     - 1.165 to 1.351
+     - 1.259 to 1.352
+   * - worst top hold side in the contexts (ns)
+     - +0.041
+     - -0.006
+     - +0.047
+
+The flat figures are functional +0.335 / +1.873 ns setup and +0.284 /
++0.085 ns hold, shift +2.518 / +6.339 ns and +0.284 / +0.085 ns (slow /
+fast). In the contexts the top's side reaches 4.638 of 5.120 ns
+(``sched_*`` into ``u_slice3``) and the slice's 2.625 of 3.153 ns. The
+boundary clock derate is 0.141 to 0.255 ns flat at the slow corner, measured
+on run 241's build, whose top DEF run 242 repeats. The coverage, the
+mutants' survivors and the views' read-back are as in run 239, but for the
+top's shift setup in the views, 37 ps under sign-off's on the views' own
+extraction and equal on sign-off's.
+
+Not run: the ECO rehearsal and the flow-against-sign-off comparison on this
+layout.

@@ -138,3 +138,5 @@ run,date,commit or state,level,stage reached,WNS (ns),TNS (ns),hold WNS (ns),ove
 238,2026-12-25,d4d39bd to 086a349 (reset entry on a clk edge; SRAM LEF copies for the router),both,bench on main with the top assertions and on the mend; layouts THREADS=8; signoff groups; --record,0.673,0,0.088,,,,,main with the assertions fails resets and tlast; 12 of 12 pass on the mend; first layout failed sign-off antenna (210.08 against 200 at u_table_mem0 A_ADDR[3]); with the LEF copies antenna passes; record renewed in 086a349
 239,2026-12-25,086a349 clean clone,both,make signoff RUN=239 THREADS=8,0.335,0,0.088,,0,,,SIGNOFF PASS at both levels (30 and 31 checks); views pass; own checks fail: flat timing on the synchronizer's first stage (no clocked arrival) and slice contexts (top hold side at u_slice1 out_data[33] -0.006 ns); top 32278 cells without spares
 240,2026-12-25,31ac94a own checks on run 239's build,both,make checks THREADS=8,0.335,0,0.085,,,,,flat timing passes with the max-delay rule and fails on constraints without the bound on rst_n; slice contexts still fail at u_slice1 out_data[33] by 0.006 ns; all else passes
+241,2026-12-25,9c0303e layout inputs (slice clock pins balanced),sanaga_fec,top from the tree on THREADS=8; signoff groups; check-slice-contexts; own checks but antenna; --record,0.682,0,0.085,,,,,one buffer each ahead of u_slice1 and u_slice0; contexts pass (u_slice1 out_data hold side was -0.006); record renewed in 1c184b6; derate 0.141 to 0.255 flat slow
+242,2026-12-25,1c184b6 clean clone,both,make signoff RUN=242 THREADS=8,0.335,0,0.085,,0,,,SIGNOFF PASS at both levels (30 and 31 checks); own checks and views pass; top DEF equals run 241's; top 32247 cells without spares; contexts worst top hold side +0.047

@@ -16,11 +16,9 @@ generator, bank scheduler, egress, the APB registers and four more SRAMs.
 signed off in run 231. Main is release 1.4 with five mends of the top's RTL
 where legal requests or a reset meet the stream ports, a slice-context check
 that measures each side of every budget, and gaps of the specification
-closed. Its clean build is run 239, of commit 086a349: SIGNOFF PASS at both
-levels, and the views' read-back passes. Of the own checks, every one but
-the slice contexts passes once the flat timing check takes the new reset
-synchronizer's first stage as bounded (run 240, commit 31ac94a). The slice
-context check misses by 6 ps at one pin. Main is not released.**
+closed. Its clean build is run 242, of commit 1c184b6: SIGNOFF PASS at both
+levels, and every own check and the views' read-back pass. Main is not
+released.**
 
 Release 1.4 readies the block for a change of metal and vias alone after
 the base layers are made, and makes the hand-off views complete for chip
@@ -63,11 +61,12 @@ The interface gives the `presetn` window and the `rst_n` edges (section
 Resets). The top was laid out again from synthesis, and the router now
 reads copies of the SRAM LEFs whose gate areas name no layer, so that its
 antenna repair counts what sign-off's check counts (run 238). The slice's
-layout is release 1.4's, DEF for DEF. The own check of the slice contexts now measures the top's and the
+layout is release 1.4's, DEF for DEF. The top's clock balance now also
+evens out the four slice clock pins (run 241). The own check of the slice contexts now measures the top's and the
 slice's side at every slice data pin against its share (R95). The ECO
 rehearsal's inputs (tests/cases/eco_rehearsal) and its stage were run at
 release 1.4 (440fa15) on run 231's layout (run 232); they apply to main's RTL but were
-not run on run 239's layout, and neither is part of the build or CI. All is
+not run on run 242's layout, and neither is part of the build or CI. All is
 recorded in runs/233_request_races_and_port_reset.rst and
 runs/238_reset_entry_on_clk_edge.rst.
 
@@ -79,43 +78,44 @@ build. What stays open is listed at the end.
 
 ## Targets and results
 
-Figures are from run 239, the clean build of main's commit 086a349, unless
+Figures are from run 242, the clean build of main's commit 1c184b6, unless
 the run column names another: 198 and 199 (5fe908e, the repair-rate search,
 RTL unchanged since), 202 (51281f1, same repair logic), 214 (cb612bc, a trial
 kept as tag `trial-214-clock-trunk`), 215 and 216 (release 1.3), 220 (the
 slice input buffers), 222 (the ID register's bench check), 228 (reports on
 release 1.4's layout), 231 and 232 (release 1.4, commit 440fa15, and its
 release runs and ECO rehearsal), 233 and 238 (the bench before and after the
-mends) and 237 (main before the reset-entry change). Records are in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
+mends), 237 (main before the reset-entry change) and 239 (the first clean
+build of that change). Records are in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | main: slice PASS (30 checks), top PASS (31 checks); release 1.4: both PASS, and its release runs | 239; 231, 232 |
-| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.335 ns, top +0.673 ns (+0.648 ns at release 1.4) | 239 |
-| hold | both corners | slice +0.092 ns, top +0.088 ns (+0.093 ns at release 1.4) | 239 |
-| shift mode (20 MHz) | met | slice +17.224 ns, top +2.488 ns setup (+3.363 ns at release 1.4, +2.206 ns in run 237); hold +0.092 and +0.088 ns | 239 |
-| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.335 / +1.887 ns, hold +0.284 / +0.085 ns; shift setup +2.489 / +6.360 ns, hold +0.284 / +0.085 ns (slow / fast) | 240 |
-| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | each side measured at every pin of `sched_*`, `src_data`, `rst_n`, `out_pop` and `out_data` from the mean clock arrival at that slice's port registers, both corners: every side within its share but one: the top's hold side at `u_slice1`'s `out_data[33]` is 0.006 ns under its minimum of 0 at the slow corner (whole path +0.234 ns); the top's setup side at most 4.144 of 5.120 ns (`sched_*` into `u_slice0`), the slice's at most 2.652 of 3.153 ns (`rst_n`), other hold margins at least 0.025 ns; the scan and test ports are not measured in context | 240 |
+| sign-off | SIGNOFF PASS at both levels | main: slice PASS (30 checks), top PASS (31 checks); release 1.4: both PASS, and its release runs | 242; 231, 232 |
+| core clock, setup | 8.533 ns, slow corner, 5% OCV, 0.26 ns uncertainty | slice +0.335 ns, top +0.682 ns (+0.648 ns at release 1.4) | 242 |
+| hold | both corners | slice +0.092 ns, top +0.085 ns (+0.093 ns at release 1.4) | 242 |
+| shift mode (20 MHz) | met | slice +17.224 ns, top +2.517 ns setup (+3.363 ns at release 1.4, +2.206 ns in run 237); hold +0.092 and +0.085 ns | 242 |
+| flat timing, 8 figures | setup and hold at slow and fast, both modes | func setup +0.335 / +1.873 ns, hold +0.284 / +0.085 ns; shift setup +2.518 / +6.339 ns, hold +0.284 / +0.085 ns (slow / fast) | 242 |
+| slice budgets in 4 contexts | one set holds in `u_slice0` to `u_slice3` | each side measured at every pin of `sched_*`, `src_data`, `rst_n`, `out_pop` and `out_data` from the mean clock arrival at that slice's port registers, both corners: every side within its share, the top's at most 4.638 of 5.120 ns (`sched_*` into `u_slice3`), the slice's at most 2.625 of 3.153 ns (`rst_n`), hold margins at least 0.047 ns (`out_pop`, fast); run 239 missed by 6 ps at `u_slice1`'s `out_data` before the slice clock pins were balanced; the scan and test ports are not measured in context | 242 |
 | flow against sign-off | within 30 ps, or explained by path | on release 1.4's layout, 12 of 16 figures within 30 ps; the slice's worst path reads 380 ps better in the routed repair, which times it at nominal capacitance; not run on main's layout | 228 |
-| hand-off views against sign-off | each mode's SDC reads alone, within 10 ps or explained by path | 10 of 12 setup figures within 10 ps; the slice's slow figures read 58 and 21 ps worse, each equal to sign-off's on sign-off's parasitics (the views' own extraction); every hold figure within 2 ps | 239 |
+| hand-off views against sign-off | each mode's SDC reads alone, within 10 ps or explained by path | 7 of 12 setup figures within 10 ps; the other five (the slice's slow figures 58 and 21 ps worse, the top's functional typical 14 ps and shift slow and typical 37 and 18 ps worse) equal sign-off's within 5 ps on sign-off's parasitics (the views' own extraction); every hold figure within 2 ps | 242 |
 | slice input capacitance | near one gate's | 31 fF at most (409 fF before) | 220 |
-| spare cells | at most 2% of a level's placed cells | slice 266 (1.95%), top 646 (1.96%), every cell within 250 and 350 um of a cluster at global placement | 239 |
+| spare cells | at most 2% of a level's placed cells | slice 266 (1.95%), top 646 (1.96%), every cell within 250 and 350 um of a cluster at global placement | 242 |
 | metal-only ECO | sign-off's `[frozen]` with base layers, pins and outline kept | rehearsal: 0 cells added, moved or removed, 18 nets patched and rerouted, `[frozen]` PASS 7 of 7; the ECO configuration's whole run SIGNOFF PASS (32 checks) | 232 |
 | ID register | 0x5346_1400, metal revision set by tie cells | bench checks each field; fails on a wrong revision | 222 |
-| boundary clock derate | 0.05 ns at most | 0.145 to 0.255 ns flat at the slow corner; floor 0.123 ns with this slice tree | 239, 214 |
-| source rate | one beat per cycle | 1.000 cycles per beat | 239 (bench workload) |
-| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4; bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 239 |
-| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 239 (bench burst) |
-| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 239 |
-| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.695 ns worst sink; top part 1.165 to 1.351 ns, slice part at most 1.351 ns | 240 |
-| static IR drop | 3% (1.5% per level) | slice 0.028%, top 0.032% | 239 |
-| scan | chains of at most 1,000 flops, one domain each | 23 chains shift, at most 930 flops, 14,880 flops of which 90 spare | 240 |
-| reset | no control output unknown after reset; no stream transfer into a core or slice in reset | passes; the top's transfer assertions hold in every bench run and fail on the earlier RTL | 239, 238 |
-| coverage | 90% of lines and branches | top 99.7% and 98.6%, slice 100% and 93.1% | 239 |
-| mutants | 85% and 70% | top 86.7% and 80%; slice 96.7% and 95% | 239 |
-| DRC, LVS | clean | 0 markers and LVS pass at both levels | 239 |
-| power (workload, typical) | recorded | slice 11.41 mW, top 68.27 mW (68.45 mW at release 1.4) | 239 |
-| cells | about 72,000 placed | without spares slice 13,370, top 32,278, 85,758 in all; with spares 87,468; release 1.4 32,146 at the top, release 1.3 13,342 and 32,434 | 239, 231 |
+| boundary clock derate | 0.05 ns at most | 0.141 to 0.255 ns flat at the slow corner; floor 0.123 ns with this slice tree | 241, 214 |
+| source rate | one beat per cycle | 1.000 cycles per beat | 242 (bench workload) |
+| repair rate | one beat per 4 cycles over a block, inside the interface's envelope | bench: 2.205 in the workload's worst block, 4.000 in the worst block inside the envelope over `sizes` and `sizes_2`; search of every window of real ISIs at every supported K' and B, R 16 to 64, project's tables: worst 4.000, none above 4; bound for longer blocks holds from B = 5 on; open: R above 64 at B = 4, K < K', firmware's tables, constructed sequences | 198, 199, 202, 242 |
+| short burst (2 symbols, N = 32, B = 32) | recorded, no target | 7.667 cycles per beat | 242 (bench burst) |
+| die area goals | slice 1,663,200 um2, top 9,830,400 um2 | both exactly at the goal (outline fixed at RTL freeze) | 242 |
+| clock insertion | 5.1 ns at most, 2.0 ns top and 2.5 ns slice | 2.698 ns worst sink; top part 1.259 to 1.352 ns, slice part at most 1.349 ns | 242 |
+| static IR drop | 3% (1.5% per level) | slice 0.028%, top 0.032% | 242 |
+| scan | chains of at most 1,000 flops, one domain each | 23 chains shift, at most 930 flops, 14,880 flops of which 90 spare | 242 |
+| reset | no control output unknown after reset; no stream transfer into a core or slice in reset | passes; the top's transfer assertions hold in every bench run and fail on the earlier RTL | 242, 238 |
+| coverage | 90% of lines and branches | top 99.7% and 98.6%, slice 100% and 93.1% | 242 |
+| mutants | 85% and 70% | top 86.7% and 80%; slice 96.7% and 95% | 242 |
+| DRC, LVS | clean | 0 markers and LVS pass at both levels | 242 |
+| power (workload, typical) | recorded | slice 11.41 mW, top 68.27 mW (68.45 mW at release 1.4) | 242 |
+| cells | about 72,000 placed | without spares slice 13,370, top 32,247, 85,727 in all; with spares 87,437; release 1.4 32,146 at the top, release 1.3 13,342 and 32,434 | 242, 231 |
 
 ## Using the repository
 
@@ -226,8 +226,11 @@ Closed:
   the views in run 237.
 - The core and the slices enter reset on the `clk` edge at which the stream
   ports close, so no port takes a transfer while the logic behind it is in
-  reset (R94, runs 238 and 239); the router's antenna repair counts the
-  SRAM inputs' Metal2 wire as sign-off does.
+  reset (R94, runs 238 to 242); the router's antenna repair counts the
+  SRAM inputs' Metal2 wire as sign-off does; the clock balance evens out the
+  four slice clock pins, which the slice context check needed (run 241); the
+  flat timing check takes a pin that only `set_max_delay` bounds from an
+  asynchronous input as constrained (run 240).
 
 Open (the misses of the design also stand in signoff/pending as the
 project's own rows, since no sign-off check measures them):
@@ -237,11 +240,7 @@ project's own rows, since no sign-off check measures them):
   `rst_n` pulse shorter than a `clk` period can be missed by the core while
   the APB side sees it (below the interface's minimum length, untested).
 - Main's changes are not released, and the ECO rehearsal was not run on
-  main's layout (run 239).
-- The slice context check fails at one pin: the tree reaches `u_slice1`'s
-  clock pin 0.186 ns before `u_slice0`'s, and the top's side of the hold at
-  `u_slice1`'s `out_data[33]` is 0.006 ns under its minimum at the slow corner
-  (run 240). The whole path meets hold by 0.234 ns, and sign-off passes.
+  main's layout (run 242).
 - The slice context check does not measure the scan and test ports.
 - An APB transfer still set up after `presetn` rises is taken again against
   the cleared APB registers; the integration notes make dropping it the APB
@@ -266,13 +265,13 @@ project's own rows, since no sign-off check measures them):
   bar of 70%. It was proved in run 225. The pending list holds no row for
   it, since the check passed each time. The `resets` run's sweep of
   `rst_n` across the end of the repair phase stands in (run 192).
-- 85,758 cells are placed in all without the spares against the
-  requirements' estimate of about 72,000 (13,370 a slice, 32,278 at the
-  top, 132 more than release 1.4; run 239), bounded in the slice by the kit's fanout limit, the
+- 85,727 cells are placed in all without the spares against the
+  requirements' estimate of about 72,000 (13,370 a slice, 32,247 at the
+  top, 101 more than release 1.4; run 242), bounded in the slice by the kit's fanout limit, the
   memories' inputs across the banks and their hold, and the clock tree
   (doc/flow.rst, section Area recovery).
 - The 5% derate on the clock paths after launch and capture part costs the
-  boundary paths 0.145 to 0.255 ns against the aim of 0.05 ns (run 239). With the
+  boundary paths 0.141 to 0.255 ns against the aim of 0.05 ns (run 241, whose top layout run 242 repeats). With the
   slice's own 1.2 ns tree the floor is 0.123 ns, and the third attempt, a
   shared trunk, made it worse (runs 132 to 134, 214, 215).
 - The flow agrees with sign-off within 30 ps in 12 of 16 figures on release
