@@ -200,7 +200,7 @@ run 231's and the top's equals run 241's (md5 08d1f973). Every step passes::
      - 1.316 to 1.488
      - 1.165 to 1.351
      - 1.259 to 1.352
-   * - worst top hold side in the contexts (ns)
+   * - worst hold margin in the contexts (ns)
      - +0.041
      - -0.006
      - +0.047
