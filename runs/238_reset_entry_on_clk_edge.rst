@@ -37,8 +37,9 @@ transfer at each of edges 1 to 3.
 Run 238, bench and layouts
 --------------------------
 
-On main's RTL with only the two top assertions added (branch ``probe34``,
-not merged), the bench fails the runs that transfer across a core reset::
+On the RTL of commit c4a07aa with only the two top assertions added
+(tests/cases/reset_entry_probe/rtl.patch), the bench fails the runs that
+transfer across a core reset::
 
     FAIL test=resets   [182482000] %Error: sanaga_fec.sv:560: Assertion failed in sanaga_fec_tb.dut.source_transfer_out_of_reset
     FAIL test=tlast    [215804000] %Error: sanaga_fec.sv:562: Assertion failed in sanaga_fec_tb.dut.output_transfer_out_of_reset
