@@ -242,6 +242,11 @@ project's own rows, since no sign-off check measures them):
 - Main's changes are not released, and the ECO rehearsal was not run on
   main's layout (run 242).
 - The slice context check does not measure the scan and test ports.
+- The top's wire is 11% longer than in run 237 (2.83 against 2.56 m; global
+  placement ended at an HPWL of 2.21 against 1.94 m in run 238), and its
+  shift-mode setup is +2.517 ns against +3.363 ns at release 1.4; neither
+  was traced. The flow-against-sign-off comparison was not run on main's
+  layout.
 - An APB transfer still set up after `presetn` rises is taken again against
   the cleared APB registers; the integration notes make dropping it the APB
   master's duty, and no test covers it (R96).
