@@ -71,23 +71,28 @@ proc group_means {} {
   return $means
 }
 
+# one buffer driving iterm from its net, named after label
+proc buffer_ahead {iterm label index x y} {
+  set block [ord::get_db_block]
+  set upstream [$iterm getNet]
+  set net [odb::dbNet_create $block clk_${label}_delay$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $::clock_step_master clkdelay_${label}_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+}
+
 # one buffer ahead of a group's root
 proc delay_group {group index} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set root [$block findInst clkroot_$group]
-  set input [$root findITerm A]
-  set upstream [$input getNet]
-  set net [odb::dbNet_create $block clk_${group}_delay$index]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $::clock_step_master clkdelay_${group}_$index]
-  set location [$root getLocation]
-  $buffer setLocation [lindex $location 0] [expr {[lindex $location 1] + round(4.0 * $dbu * ($index + 1))}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $upstream
-  [$buffer findITerm X] connect $net
-  $input disconnect
-  $input connect $net
+  lassign [$root getLocation] x y
+  buffer_ahead [$root findITerm A] $group $index $x [expr {$y + round(4.0 * $dbu * ($index + 1))}]
 }
 
 # slices within their group
@@ -111,10 +116,6 @@ proc delay_slice {name index} {
   set dbu [$block getDbUnitsPerMicron]
   set inst [$block findInst $name]
   set iterm [$inst findITerm clk]
-  set upstream [$iterm getNet]
-  set net [odb::dbNet_create $block clk_${name}_delay$index]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $::clock_step_master clkdelay_${name}_$index]
   set pin [$iterm getBBox]
   set box [$inst getBBox]
   set offset [expr {round((6.0 + 4.0 * $index) * $dbu)}]
@@ -129,12 +130,7 @@ proc delay_slice {name index} {
   } else {
     set x [expr {$x + $offset}]
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $upstream
-  [$buffer findITerm X] connect $net
-  $iterm disconnect
-  $iterm connect $net
+  buffer_ahead $iterm $name $index $x $y
 }
 
 estimate_parasitics -placement
