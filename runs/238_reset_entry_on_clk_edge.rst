@@ -218,3 +218,8 @@ extraction and equal on sign-off's.
 
 Not run: the ECO rehearsal and the flow-against-sign-off comparison on this
 layout.
+
+After run 242 the balance script's two buffer insertions were merged into
+one procedure (commit 332b3e9). The top laid out again from the tree at
+THREADS=8 gives the same DEF (md5 08d1f973), so run 242's figures stand for
+it.
