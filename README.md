@@ -17,8 +17,9 @@ signed off in run 231. Main is release 1.4 with five mends of the top's RTL
 where legal requests or a reset meet the stream ports, a slice-context check
 that measures each side of every budget, and gaps of the specification
 closed. Its clean build is run 242, of commit 1c184b6: SIGNOFF PASS at both
-levels, and every own check and the views' read-back pass. Main is not
-released.**
+levels, and every own check and the views' read-back pass. The one later
+layout input change, a refactor of the clock balance script (332b3e9), gives
+the same top DEF. Main is not released.**
 
 Release 1.4 readies the block for a change of metal and vias alone after
 the base layers are made, and makes the hand-off views complete for chip
@@ -242,6 +243,9 @@ project's own rows, since no sign-off check measures them):
 - Main's changes are not released, and the ECO rehearsal was not run on
   main's layout (run 242).
 - The slice context check does not measure the scan and test ports.
+- Each of the 14 units with assertions holds its own copy of the
+  simulation-only flag that holds them off until the first reset; one
+  shared module would change the RTL and need sign-off again.
 - The top's wire is 11% longer than in run 237 (2.83 against 2.56 m; global
   placement ended at an HPWL of 2.21 against 1.94 m in run 238), and its
   shift-mode setup is +2.517 ns against +3.363 ns at release 1.4; neither
