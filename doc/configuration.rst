@@ -289,15 +289,16 @@ request and clears ENABLE, PROGRAM_READY, COMMITTED and a pending SBN_LOAD.
 before that edge is carried out with the held data that firmware wrote.
 ERROR, the memories and the block in progress are not touched.
 
-``rst_n`` alone clears the core domain at once, which drops ``acknowledge``
-and ``cfg_mem_en``. The address and data registers of the memory port have no
-reset, so a reset in the cycle of a memory write can only drop the write
-enable and never moves the write to another word. In silicon the word being
-written may then be left corrupt, because the enable falls inside the SRAM's
-setup window. The core reset chain on ``pclk`` clears ``request`` at once as
-well, so a request that was waiting can never be taken after the core leaves
-reset. The flag is sampled at the next ``pclk`` edge, and at the edge after
-that the slave ends a waiting access with PSLVERR.
+``rst_n`` alone clears the core domain at the third ``clk`` edge after it
+falls, which drops ``acknowledge`` and ``cfg_mem_en``. ``core_rst_n`` falls
+just after that edge, so the memories sample the write enable low from the
+next edge on, and a memory write is done whole at or before the entry edge,
+or not at all. The address and data registers of the memory port have no
+reset, so the reset can only drop the write enable and never moves a write to
+another word. The core reset chain on ``pclk`` clears ``request`` at once, so
+a request that was waiting can never be taken after the core leaves reset.
+The flag is sampled at the next ``pclk`` edge, and at the edge after that the
+slave ends a waiting access with PSLVERR.
 
 The reset of ``request`` is the AND of the two ``pclk`` chains. Both only rise
 on a ``pclk`` edge and only fall asynchronously, so the AND cannot pulse when

@@ -230,7 +230,8 @@ group                             pins   edge    notes
 ``scan_in``, ``scan_out``         46     south   23 chains
 ``scan_en``, ``test_mode``        2      south   static 0 in functional mode
 ``clk``, ``pclk``                 2      south   ``clk`` at x = 695 um
-``rst_n``, ``presetn``            2      south   asynchronous assertion
+``rst_n``, ``presetn``            2      south   asynchronous inputs; ``rst_n``
+                                                 is sampled on ``clk``
 ================================  =====  ======  =================================
 
 The 140 south-edge pins lie between x = 440 and 700 um, on Metal2 and Metal4.
