@@ -246,6 +246,9 @@ project's own rows, since no sign-off check measures them):
 - Each of the 14 units with assertions holds its own copy of the
   simulation-only flag that holds them off until the first reset; one
   shared module would change the RTL and need sign-off again.
+- The top's clock balance script searches for the earliest of a set twice
+  in the same way (the slice clock pins, then the clock groups); one shared
+  procedure would be a layout input change and was not made.
 - The top's wire is 11% longer than in run 237 (2.83 against 2.56 m; global
   placement ended at an HPWL of 2.21 against 1.94 m in run 238), and its
   shift-mode setup is +2.517 ns against +3.363 ns at release 1.4; neither
